@@ -1,0 +1,48 @@
+{
+  "top": "cte_slice",
+  "files": [
+    "rtl/cte_clock_gate.sv",
+    "rtl/cte_share_calc.sv",
+    "rtl/cte_acc_ram.sv",
+    "rtl/cte_weight_ram.sv",
+    "rtl/cte_steer.sv",
+    "rtl/cte_bank.sv",
+    "rtl/cte_drain.sv",
+    "rtl/cte_split.sv",
+    "rtl/cte_slice_cfg.sv",
+    "rtl/cte_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.1765, "target_ns": 1.1765}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "jarosite_cte_tb",
+    "files": [
+      "rtl/cte_sync.sv",
+      "rtl/cte_station.sv",
+      "rtl/cte_reset.sv",
+      "rtl/cte_axil.sv",
+      "rtl/cte_cfg_hub.sv",
+      "rtl/cte_grant_split.sv",
+      "rtl/cte_uplink_merge.sv",
+      "rtl/cte_spine.sv",
+      "rtl/jarosite_cte.sv",
+      "tb/cte_ref_model.sv",
+      "tb/jarosite_cte_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/cte_ref_model.sv",
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/cte_slice.mk", "sdc": ["constraints/cte_slice_func.sdc", "constraints/cte_slice_shift.sdc"]},
+  "goal": {"figure": "bench_credit_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,11 @@
+# Jarosite-CTE block
+include = "signoff/jarosite_cte.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
