@@ -16,6 +16,10 @@ A source holds valid and its data stable until the transfer. Ready never
 depends on valid in the same cycle. A valid-only lane carries one item in
 each cycle in which valid is high, and cannot be stalled.
 
+While valid is low, the data of an output lane holds the value of its last
+transfer. After a reset it is undefined until the first transfer. The AXI4-Lite
+response data and ``s_axi_bresp`` follow the same rule.
+
 Buses of several lanes are packed vectors: lane ``i`` of a ``W``-bit lane
 occupies bits ``[W*i+W-1:W*i]``. Reserved input bits are ignored and
 reserved output bits are driven to 0.
