@@ -27,26 +27,26 @@ reserved output bits are driven to 0.
 Block ports
 -----------
 
-=================== ===== ========= ========== ============================================
-port                width direction clock      content
-=================== ===== ========= ========== ============================================
-``clk``             1     in                   core clock, 850 MHz
-``axi_clk``         1     in                   AXI4-Lite clock, ``clk`` divided by two,
-                                               rising edges aligned with ``clk``
-``rst_n``           1     in        (async)    core reset, active low
-``axi_aresetn``     1     in        (async)    AXI4-Lite reset, active low
-``cr_valid``        16    in        ``clk``    credit lane valid, lane ``i`` to slice ``i/2``
-``cr_ready``        16    out       ``clk``    credit lane ready
-``cr_data``         512   in        ``clk``    credit messages, 32 bits a lane
-``bnd_valid``       64    out       ``clk``    bundle lane valid (valid only), lane ``j``
-                                               from slice ``j/8``, bundle ``j%8``
-``bnd_data``        1536  out       ``clk``    bundle shares, 24 bits a lane
-``upl_valid``       2     out       ``clk``    uplink lane valid
-``upl_ready``       2     in        ``clk``    uplink lane ready
-``upl_data``        80    out       ``clk``    uplink grants, 40 bits a lane
-``grant_valid``     1     in        ``clk``    downward grant valid
-``grant_ready``     1     out       ``clk``    downward grant ready
-``grant_data``      40    in        ``clk``    downward grant
+=================== ===== ========= =========== ============================================
+port                width direction clock       content
+=================== ===== ========= =========== ============================================
+``clk``             1     in                    core clock, 850 MHz
+``axi_clk``         1     in                    AXI4-Lite clock, ``clk`` divided by two,
+                                                rising edges aligned with ``clk``
+``rst_n``           1     in        (async)     core reset, active low
+``axi_aresetn``     1     in        (async)     AXI4-Lite reset, active low
+``cr_valid``        16    in        ``clk``     credit lane valid, lane ``i`` to slice ``i/2``
+``cr_ready``        16    out       ``clk``     credit lane ready
+``cr_data``         512   in        ``clk``     credit messages, 32 bits a lane
+``bnd_valid``       64    out       ``clk``     bundle lane valid (valid only), lane ``j``
+                                                from slice ``j/8``, bundle ``j%8``
+``bnd_data``        1536  out       ``clk``     bundle shares, 24 bits a lane
+``upl_valid``       2     out       ``clk``     uplink lane valid
+``upl_ready``       2     in        ``clk``     uplink lane ready
+``upl_data``        80    out       ``clk``     uplink grants, 40 bits a lane
+``grant_valid``     1     in        ``clk``     downward grant valid
+``grant_ready``     1     out       ``clk``     downward grant ready
+``grant_data``      40    in        ``clk``     downward grant
 ``s_axi_awvalid``   1     in        ``axi_clk`` AXI4-Lite write address channel
 ``s_axi_awready``   1     out       ``axi_clk``
 ``s_axi_awaddr``    16    in        ``axi_clk`` byte address
@@ -64,11 +64,11 @@ port                width direction clock      content
 ``s_axi_rready``    1     in        ``axi_clk``
 ``s_axi_rdata``     32    out       ``axi_clk``
 ``s_axi_rresp``     2     out       ``axi_clk``
-``scan_in``         40    in        ``clk``    scan chain inputs (shift mode)
-``scan_out``        40    out       ``clk``    scan chain outputs (shift mode)
-``scan_en``         1     in                   scan shift enable, 0 in functional mode
-``test_mode``       1     in                   test mode, 0 in functional mode
-=================== ===== ========= ========== ============================================
+``scan_in``         40    in        ``clk``     scan chain inputs (shift mode)
+``scan_out``        40    out       ``clk``     scan chain outputs (shift mode)
+``scan_en``         1     in                    scan shift enable, 0 in functional mode
+``test_mode``       1     in                    test mode, 0 in functional mode
+=================== ===== ========= =========== ============================================
 
 Scan chains ``4*s`` to ``4*s+3`` belong to slice ``s``. Chains 32 to 37 are
 the spine's ``clk`` chains and chains 38 and 39 its ``axi_clk`` chains.
@@ -181,9 +181,10 @@ With ``AGE_INTERVAL`` not 0, each bank visits one accumulator word every
 ``AGE_INTERVAL`` cycles, going through its words in turn. For each entry of
 the word with a count that is not 0, the age is incremented, saturating at
 255. An entry whose new age is at least ``MAX_AGE`` is drained with
-``aged = 1``. An entry is therefore drained at the latest
-``MAX_AGE * 64 * AGE_INTERVAL`` cycles after its first credit, plus the
-queueing time, provided that the uplink takes entries.
+``aged = 1``. A bank has ``W`` accumulator words (64, or 128 at two banks),
+so an entry is drained at the latest ``MAX_AGE * W * AGE_INTERVAL`` cycles
+after its first credit, plus the queueing time, provided that the uplink
+takes entries.
 
 Writing 1 to ``CONTROL.flush`` starts a flush of the slice. Each bank
 visits all of its words once, one word a cycle as its drain queue allows,
@@ -213,9 +214,10 @@ Ready
 ~~~~~
 
 A slice holds both of its ``cr_ready`` low from reset until ``init_done``
-is high, and then lowers them only while its bank queues lack room. Under
-traffic spread evenly over the groups at two messages a cycle, with
-drains that the uplink can carry, ``cr_ready`` stays high.
+is high, and then lowers them only while its bank queues lack room. With
+four or eight banks, under traffic spread evenly over the groups at two
+messages a cycle and with drains that the uplink can carry, ``cr_ready``
+stays high. At two banks a slice sustains 1.5 messages a cycle.
 
 Grant path
 ----------
@@ -270,13 +272,13 @@ and a read when ``s_axi_arvalid`` is high. When a write and a read are
 offered together, the write is taken first. No further address is accepted
 until the response of the open transaction has been taken.
 
-========== =====================================================================
-response   when
-========== =====================================================================
-OKAY (00)  a mapped address, with ``s_axi_wstrb`` of ``4'b1111`` for a write
+=========== =====================================================================
+response    when
+=========== =====================================================================
+OKAY (00)   a mapped address, with ``s_axi_wstrb`` of ``4'b1111`` for a write
 SLVERR (10) an unmapped address, a write with any other strobe (not performed),
-           or a transaction open when a core reset arrives
-========== =====================================================================
+            or a transaction open when a core reset arrives
+=========== =====================================================================
 
 The read data of an error response is 0. The response of a write is
 returned after the write has taken effect, so that it is seen by every
@@ -287,19 +289,19 @@ response came before.
 Block register map
 ~~~~~~~~~~~~~~~~~~
 
-=========================== ========= ==== =================================================
-byte address                name      mode content
-=========================== ========= ==== =================================================
-``0x0000``                  ``ID``    RO   ``0x4354_0100``
-``0x0004``                  ``STATUS`` RW  [7:0] ``init_done`` of slices 0 to 7 (RO),
-                                           [8] class ``over`` (sticky), [9] class ``zero``
-                                           (sticky); writing 1 clears bits 8 and 9
-``0x0100 + 8*k``            ``CW_LO`` RW   class ``k`` weights of slices 0 to 3
-``0x0104 + 8*k``            ``CW_HI`` RW   class ``k`` weights of slices 4 to 7, pointer
-``0x4000 + 0x100*s + off``  slice     RW   control register ``off`` of slice ``s``
-``0x8000 + 0x1000*s + 8*g`` ``GW_LO`` RW   group ``g`` weights of bundles 0 to 3 in slice ``s``
-``0x8004 + 0x1000*s + 8*g`` ``GW_HI`` RW   group ``g`` weights of bundles 4 to 7, pointer
-=========================== ========= ==== =================================================
+=========================== ========== ==== ==================================================
+byte address                name       mode content
+=========================== ========== ==== ==================================================
+``0x0000``                  ``ID``     RO   ``0x4354_0100``
+``0x0004``                  ``STATUS`` RW   [7:0] ``init_done`` of slices 0 to 7 (RO),
+                                            [8] class ``over`` (sticky), [9] class ``zero``
+                                            (sticky); writing 1 clears bits 8 and 9
+``0x0100 + 8*k``            ``CW_LO``  RW   class ``k`` weights of slices 0 to 3
+``0x0104 + 8*k``            ``CW_HI``  RW   class ``k`` weights of slices 4 to 7, pointer
+``0x4000 + 0x100*s + off``  slice      RW   control register ``off`` of slice ``s``
+``0x8000 + 0x1000*s + 8*g`` ``GW_LO``  RW   group ``g`` weights of bundles 0 to 3 in slice ``s``
+``0x8004 + 0x1000*s + 8*g`` ``GW_HI``  RW   group ``g`` weights of bundles 4 to 7, pointer
+=========================== ========== ==== ==================================================
 
 Every other address is unmapped. ``k`` is 0 to 7, ``s`` 0 to 7 and ``g``
 0 to 511.
@@ -335,22 +337,23 @@ control register it is the byte offset divided by 4 (``cfg_req_addr[10]``
 is 0). For a group weight word it is ``{1'b1, g[8:0], half}`` with half 1
 for HI.
 
-========= ============== ==== ======== ===============================================
-offset    name           mode reset    content
-========= ============== ==== ======== ===============================================
-``0x00``  ``THRESHOLD0`` RW   0x001000 [23:0] threshold of groups with ``g[8:6] = 0``;
-to 0x1C   to 7                         a write above ``0xF00000`` stores ``0xF00000``
-``0x20``  ``AGE_INTERVAL`` RW 16       [15:0] cycles between sweep visits, 0 stops
-                                       the sweep
-``0x24``  ``MAX_AGE``    RW   255      [7:0] age at which an entry is drained
-``0x28``  ``CONTROL``    RW   0        [0] ``flush``: write 1 to start, reads 1 while
-                                       the flush runs
-``0x2C``  ``STATUS``     RW   0        [0] group ``over`` (sticky), [1] group ``zero``
-                                       (sticky), [2] ``init_done`` (RO); writing 1
-                                       clears bits 0 and 1
-``0x30``  ``SAT_COUNT``  RW   0        [15:0] saturating adds, saturating at 65535;
-                                       any write clears it
-========= ============== ==== ======== ===============================================
+================ ================== ==== ======== ================================================
+offset           name               mode reset    content
+================ ================== ==== ======== ================================================
+``0x00 + 4*t``   ``THRESHOLD[t]``   RW   0x001000 [23:0] threshold of groups with ``g[8:6] = t``
+                                                  (``t`` 0 to 7); a write above ``0xF00000``
+                                                  stores ``0xF00000``
+``0x20``         ``AGE_INTERVAL``   RW   16       [15:0] cycles between sweep visits, 0 stops
+                                                  the sweep
+``0x24``         ``MAX_AGE``        RW   255      [7:0] age at which an entry is drained
+``0x28``         ``CONTROL``        RW   0        [0] ``flush``: write 1 to start, reads 1 while
+                                                  the flush runs
+``0x2C``         ``STATUS``         RW   0        [0] group ``over`` (sticky), [1] group ``zero``
+                                                  (sticky), [2] ``init_done`` (RO); writing 1
+                                                  clears bits 0 and 1
+``0x30``         ``SAT_COUNT``      RW   0        [15:0] saturating adds, saturating at 65535;
+                                                  any write clears it
+================ ================== ==== ======== ================================================
 
 Unlisted bits read 0. Offsets from ``0x34`` to ``0xFC`` are unmapped.
 
@@ -374,9 +377,10 @@ Resets
 
 ``rst_n`` and ``axi_aresetn`` are asynchronous at the pins and synchronized
 in the spine, each to its own clock, by two flip-flops. Every register in
-the design has a synchronous reset. A reset pulse of any length, one cycle
-included, resets the whole domain. In test mode the core reset is taken
-straight from ``rst_n``.
+the design has a synchronous reset. A reset pulse that holds the pin low
+over at least one rising edge of its clock, one cycle included, resets the
+whole domain. A shorter pulse may be missed. In test mode the core reset is
+taken straight from ``rst_n``.
 
 Core reset
 ~~~~~~~~~~

@@ -1,0 +1,292 @@
+Jarosite-CTE design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the levels and corners, the clock and power plans, and the design's own
+hazards. Each finding below is a fault shown by a failing case. The fix is in
+*Jarosite-CTE plan* or *Jarosite-CTE interface*, and the last column names
+the test or run that covers it. A test marked "to be added" does not exist
+yet.
+
+A finding is high when credits or grants are lost, duplicated or stuck,
+medium when a target or a timing margin of the specification is missed, and
+low when a statement fails only at a bank count other than the planned four.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Threshold 100, stored count 90, updates of 20 and 5 back to back. The
+       first makes 110, drains it and writes 0, but the second starts from
+       the forwarded 110 and stores 115. 225 credits leave for 115 received.
+     - high
+     - The drain is decided in the accumulate cycle, and the value forwarded
+       is the value written, which is 0 after a drain.
+     - Directed test of back-to-back updates across a threshold (to be
+       added). Bank pipeline model.
+   * - R2
+     - Weights (64, 64, 0, 0, 0, 0, 0, 0) and shares of 1. The pointer
+       rotates over all eight bundles, so six credits in eight go to bundles
+       of weight 0. The spine did the same across slices.
+     - high
+     - The remainder, and the whole share when the weights sum over 128, go
+       to the first bundle with a weight other than 0 at or after the
+       pointer, and the pointer moves past it. Only all-zero weights fall
+       back to the pointer, and they set a sticky bit.
+     - Directed split tests with zero weights, one non-zero weight and sums
+       below, at and above 128, in the slice and the spine (to be added).
+   * - R3
+     - The spine leaves reset at cycle R and accepts a grant at R + 1, while
+       each slice writes its weight memory until about R + 130. The grant
+       reads stale weights, and its pointer write-back collides with the
+       initialization.
+     - high
+     - Each slice drives ``init_done``. The hub raises ``grant_ready`` and
+       the AXI4-Lite ready signals, and sends requests, only when all eight
+       are high.
+     - Core reset test with an access in the first cycle after
+       ``grant_ready`` and ``s_axi_awready`` rise (to be added).
+   * - R4
+     - A core reset clears a request in flight, so the open AXI4-Lite write
+       never gets ``s_axi_bvalid``. An AXI4-Lite reset during a request lets
+       a new read in, and the old write's response comes back as the read's
+       data.
+     - high
+     - The hub keeps ``cfg_busy``. After its reset the slave waits for it to
+       clear and drops a response with no open transaction. A core reset
+       ends the open transaction with SLVERR.
+     - Each reset alone in mid-traffic with requests in flight, and an
+       access in the first cycle after it ends (to be added). Message model.
+   * - R5
+     - ``upl_ready`` low, drain queues full, and the banks still retire
+       updates of 131,070 a cycle to one group. After 129 cycles the entry
+       saturates and credits are dropped.
+     - high
+     - A bank issues only while its drain queue has room for every drain of
+       the operations in flight, so a stall backs up into ``cr_ready``.
+       Thresholds are clamped to 0xF00000.
+     - Uplink held low for thousands of cycles under full traffic, then
+       released and flushed, with exact conservation per group (to be
+       added).
+   * - R6
+     - One group on both lanes every cycle gives one update a cycle on one
+       bank. A sweep slot every 16 cycles grows its queue until ``cr_ready``
+       falls one cycle in 16, which is 1.875 messages a cycle.
+     - medium
+     - The steering unit coalesces an update into the tail entry of its bank
+       queue when the group matches.
+     - Incast run that measures 2 messages a cycle per slice with the sweep
+       on (to be added).
+   * - R7
+     - A flush finds up to 128 non-zero entries a bank in 64 cycles while
+       the up lane takes 64 a slice, so entries are skipped. A swept word can
+       also hold two aged entries.
+     - medium
+     - A visit waits on its word until the drain queue can take both of its
+       entries. Ages saturate at 255.
+     - Flush of all eight slices with every entry non-zero, with exact
+       conservation (to be added).
+   * - R8
+     - With the drain queue full, an urgent update of 10 is refused and waits
+       up to 261,120 cycles for the sweep.
+     - medium
+     - Drains are never refused, by the issue rule of R5.
+     - Urgent updates during an uplink stall, with the drain checked within
+       a bounded time after release (to be added).
+   * - R9
+     - Changing the weights (16 x 8) to (32, 32, 32, 32, 0, 0, 0, 0) takes
+       two writes. Between them the word sums to 192, so a share goes whole
+       to one bundle and the error bit is set on a legal change.
+     - medium
+     - The low half is staged, and the write of the high half commits both
+       as one access. Class weights work the same way.
+     - Weights rewritten under one grant a cycle, with every grant checked
+       against the old or the new set (to be added).
+   * - R10
+     - Top budget 470 ps and slice budget 520 ps on the link lanes. A
+       derated BUFx2 port buffer takes 33 to 47 ps, and a 95 ps clock window
+       makes an instance miss by 37.5 ps.
+     - medium
+     - The first slice budgets of ``cr_`` and ``bnd_`` are 550 ps.
+     - Flat timing run, all eight instances, against both budget tables (to
+       be added).
+   * - R11
+     - A slice clock window of 150 to 245 ps, with registers 30 ps from their
+       slice's mean, puts 155 ps between slices, over the 100 ps limit.
+     - medium
+     - The window is 225 to 245 ps. Skew is shared as 60 ps inside a slice,
+       20 ps between slice clock pins and 20 ps between the spine and the
+       slices' mean.
+     - Insertion and skew script on the assembled block (to be added). Flat
+       timing run.
+
+Design work
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - The plan did not say from which clock arrival a budget counts, nor
+       where the register outside a port is clocked. Read from the slice's
+       clock pin (about 235 ps) or from its registers' mean (about 555 ps),
+       the same slice budget differs by some 320 ps, so each level can close
+       against its own reading and still fail flat.
+     - medium
+     - Every budget at both levels counts from the mean clock arrival at the
+       level's own registers (``at_mean_arrival``), and the outside register
+       is taken to be clocked at that same insertion. At the top that is the
+       spine registers, near 575 ps. The link neighbors closed at 595 ps,
+       which the integration notes give.
+     - ``at_mean_arrival`` in the constraints of both levels. Flat timing
+       run in all eight instances (to be added).
+   * - R13
+     - A one-cycle core reset in mid-traffic. The hub left reset before the
+       reset had reached the slices and their ``init_done`` had fallen, so
+       it saw the old high values, raised ``grant_ready`` and accepted grants
+       that the resetting slices then lost.
+     - high
+     - The synchronized core reset is stretched to at least 32 cycles, so
+       every slice is in reset and its low ``init_done`` has reached the hub
+       before the hub's reset ends.
+     - One-cycle core reset in mid-traffic (to be added).
+   * - R14
+     - A congested uplink frees drain entries one at a time. Each freed entry
+       is taken by an update, which needs one, while a due sweep or flush
+       visit needs two and never issues. Ageing stops and a flush never
+       ends.
+     - medium
+     - A due sweep or flush visit blocks further updates in its bank until
+       it has issued.
+     - Bank pipeline model with sustained urgent traffic. Sweep starvation
+       run (to be added).
+   * - R15
+     - A configuration write to a group weight word is performed while an
+       earlier share of that group is still in flight. The share's pointer
+       write-back lands after the write and overwrites the new word.
+     - high
+     - Weight accesses ride in the empty slot of the downward pipeline that
+       the hub makes by holding ``grant_ready`` low for one cycle. A write is
+       performed at the write-back stage and forwarded to later shares.
+     - Pipeline model (weight part). Configuration race run (to be added).
+
+Second review
+-------------
+
+These faults were found in the review of the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - Slice budgets were taken from the latest of the eight instances, and
+       no minimum was given. With the spine registers 20 ps below the
+       slices' mean and a slice 10 ps above it, a link input that changes at
+       the top's reference reaches that slice 13 ps later through the port
+       buffer at the fast corner, which is 17 ps before the slice's
+       reference. A slice closed with a minimum input delay of 0 passes hold
+       alone and fails it flat at any input register with less than 17 ps of
+       hold slack.
+     - medium
+     - Minimum budgets come from the earliest instance. Every slice port has
+       a minimum of -20 ps, with the spine band of R17.
+     - Flat timing run, hold at the fast corner in all eight instances (to
+       be added).
+   * - R17
+     - With the spine registers allowed 20 ps on either side of the slices'
+       mean, a slice's reference can lie 30 ps after the top's. A ``bnd_``
+       output of that slice passes a port buffer that takes 53 ps into the
+       8 fF load at the slow corner (OpenSTA, RVT, 5% derate), so its budget
+       would need 470 + 53 + 30 = 553 ps. The planned 550 ps leaves the top
+       3 ps short before the strip wire is counted.
+     - medium
+     - The spine registers sit from 0 to 20 ps above the slices' mean and
+       never below it. The top's reference then lies from 10 ps before a
+       slice's to 30 ps after it, and both link budgets keep 17 ps in hand.
+     - Flat timing run, setup at the slow corner in all eight instances.
+       Insertion and skew script (to be added).
+   * - R18
+     - The plan gave no insertion for ``axi_clk``. A slave on its own short
+       tree (about 100 ps) against hub registers at about 555 ps needs about
+       450 ps of hold delay on every path from the slave to the hub, which
+       is timed in one ``clk`` period, and puts the two domains 450 ps apart
+       against the 100 ps skew limit.
+     - medium
+     - The ``axi_clk`` registers are balanced to the spine registers (555 to
+       575 ps), within the 700 ps limit, and the AXI4-Lite budgets count
+       from their mean.
+     - Flat timing run with both clocks. Insertion and skew script (to be
+       added).
+   * - R19
+     - ``upl_ready[0]`` low and ``upl_ready[1]`` high. Slice 3's drain A
+       takes lane 0 and waits, its next drain B takes lane 1 and leaves
+       first, against the per-slice order that the interface gives.
+     - medium
+     - The merge gives an entry of a slice to a lane only when no earlier
+       entry of that slice is waiting in the merge or the north stations.
+     - Run with one uplink lane stalled and the other free, checking the
+       order per slice (to be added).
+   * - R20
+     - ``NUM_BANKS`` = 8 gives 16 macros a slice (4,120 um2). In the planned
+       core that is (3,500 + 4,120) / 10,500 = 73% utilization against 53%,
+       and the block holds 128 macros against the 64 of the requirements.
+     - low
+     - The floorplan is stated for two and four banks. Eight banks need a
+       new outline and depart from the requirements' macro count.
+     - Trial synthesis at two and eight banks. Floorplan check of
+       utilization (to be added).
+   * - R21
+     - ``NUM_BANKS`` = 2, ``AGE_INTERVAL`` 16 and ``MAX_AGE`` 255. A bank
+       has 128 words, so each word is visited every 2,048 cycles, and an
+       entry can wait 522,240 cycles for its age-out, twice the bound of
+       ``MAX_AGE * 64 * AGE_INTERVAL`` in the interface.
+     - low
+     - The bound counts the words of a bank, which are 64 at four and eight
+       banks and 128 at two.
+     - None by simulation, because the testbench runs the default bank
+       count.
+   * - R22
+     - ``NUM_BANKS`` = 2 and traffic spread evenly at two messages a cycle.
+       Each bank receives one update a cycle and retires 15 in 16 with the
+       sweep on, so its queue fills and ``cr_ready`` falls, although the
+       interface says it stays high.
+     - low
+     - The statement holds at four banks or more. At two banks the rate is
+       1.5 messages a cycle, as the requirements give.
+     - None by simulation, because the testbench runs the default bank
+       count.
+   * - R23
+     - The reset synchronizers sample their pins on clock edges. ``rst_n``
+       low for 0.5 ns between two ``clk`` edges is never sampled and resets
+       nothing, although the interface says that a pulse of any length
+       resets the domain. A pulse of one cycle whose edges fall inside the
+       flip-flop's setup and hold window can be lost the same way.
+     - medium
+     - The minimum pulse is one rising edge of the domain's clock with setup
+       and hold met, or two cycles where the source cannot guarantee that.
+       The integration notes give it, and the interface needs the same
+       wording.
+     - None by simulation, since a missed sample needs metastability. The
+       reset crossing check of sign-off covers the synchronizer.

@@ -1,0 +1,604 @@
+Jarosite-CTE plan
+=================
+
+Jarosite-CTE is the credit tree engine of a Clos fabric element. It collects
+the egress credit messages of the 192 fabric links, sums them per destination
+group and sends the sums north as grants. In the other direction it accepts
+one downward grant per cycle and splits it across the bundles of links by
+programmable weights. It runs at 850 MHz in ASAP7.
+
+The block (``jarosite_cte``) is built from one hardened slice (``cte_slice``),
+placed eight times in mirrored pairs, and a spine (``cte_spine``) that is
+implemented flat in the top. Each slice serves 24 links as eight bundles of
+three. What you see at the ports and registers is specified in *Jarosite-CTE
+interface*, and where this plan and the interface differ, the interface
+holds. This plan gives the reasons, the sizes and the margins.
+
+Upward, a slice takes two credit lanes. Its steering unit hashes the group of
+each message onto one of ``NUM_BANKS`` accumulator banks and merges two
+messages of one group that arrive together. Each bank performs one
+read-modify-write per cycle on its accumulator memory, and hands an entry to
+the drain unit when the count reaches its threshold, when its age runs out or
+when a message is urgent. The drain unit sends the entry to the spine on the
+slice's up lane, and the spine merges the eight up lanes onto the two uplink
+lanes at the north edge.
+
+Downward, the spine splits each grant across the eight slices by the weights
+of the grant's class. Each slice splits its share across its eight bundles by
+the weights of the grant's group, which it reads from the weight memory of the
+group's bank, and drives the results on its bundle lanes.
+
+Levels, clocks and modes
+------------------------
+
+======================== ================================================ ============= ===========
+level                    content                                          planned cells cells limit
+======================== ================================================ ============= ===========
+top (``jarosite_cte``)   spine, flat, and eight ``cte_slice`` macros      15,000 own    30,000
+slice (``cte_slice``)    one hardened partition, one netlist and layout   26,000        52,000
+======================== ================================================ ============= ===========
+
+=========== ============= ======================================================
+clock       period        use
+=========== ============= ======================================================
+``clk``     1176.5 ps     core clock of the slices and the spine
+``axi_clk`` 2353 ps       AXI4-Lite slave only, divided from ``clk`` outside the
+                          block, rising edges aligned with ``clk`` at the pins
+=========== ============= ======================================================
+
+There are no asynchronous clocks, so the paths between ``clk`` and ``axi_clk``
+are timed like any other. The slice has ``clk`` only, and its configuration
+port runs on ``clk``.
+
+The modes are functional (``func``) and scan shift (``shift``). In shift mode
+both clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are held at 1 by
+case analysis. In functional mode both are 0. Registers are reset
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+Units
+-----
+
+================= ==========================================================
+slice unit        content
+================= ==========================================================
+``cte_steer``     lane input registers, hash, same-group merge, one queue per
+                  bank (depth 8, two writes and one read a cycle, tail
+                  coalescing)
+``cte_bank``      read-modify-write pipeline on ``cte_acc_ram``, age sweep,
+                  flush, drain decision
+``cte_drain``     one drain queue per bank (depth 8), round robin onto the up
+                  lane
+``cte_split``     weight memories (``cte_weight_ram``), eight products,
+                  remainder, pointer write-back, bundle lane registers
+``cte_slice_cfg`` thresholds, age settings, flush, status, weight memory
+                  access
+================= ==========================================================
+
+==================== =====================================================
+spine unit           content
+==================== =====================================================
+``cte_axil``         AXI4-Lite slave on ``axi_clk``, at the spine centre
+``cte_cfg_hub``      spine registers, class weight staging, one request
+                     at a time to a slice
+``cte_grant_split``  class weights and pointers in flip-flops, eight
+                     products, remainder
+``cte_uplink_merge`` eight up lanes onto two uplink lanes
+``cte_station``      pipeline registers on long spine wires, with skid
+                     buffering on valid/ready lanes
+``cte_reset``        reset synchronizers, core reset stretch, reset
+                     pipeline to the slices
+==================== =====================================================
+
+Banks
+~~~~~
+
+A bank's stages are issue (read address to the macro), read (macro access and
+read data registered), accumulate and write. The accumulate stage is the
+one-cycle loop of the specification. It runs from the registered read data
+through the compare against every write that its read did not see and the
+forwarding mux to the 24-bit saturating add. The threshold compare runs in
+parallel with the add, so the drain decision is taken in the same cycle, and
+the value forwarded is the value written (zero after a drain).
+
+A bank issues an operation only while its drain queue has room for every
+drain that the operations in flight could produce. Up to three operations can
+be between issue and the drain queue, and a sweep or flush visit can produce
+two drains, so a visit that issues behind three other visits needs eight free
+entries. The drain queue therefore has 8 entries, which a flush, issuing visit
+after visit, can fill. Because a drain is never refused, an uplink stall backs
+up into the bank queues and then into ``cr_ready``, and no credit is held or
+lost.
+
+A due sweep or flush visit blocks further updates in its bank until it has
+issued. Without this rule, updates that need one free drain entry keep taking
+the room that a visit, which needs two, is waiting for. Thresholds are clamped
+to at most 0xF00000, so a count below its threshold plus the largest coalesced
+increment (below 2^20) never reaches 2^24.
+
+Rate
+~~~~
+
+At four banks, traffic spread over the groups at two messages a cycle loads
+each bank to half a slot a cycle, and the sweep takes one slot in
+``AGE_INTERVAL`` (16 after reset). One group arriving on both lanes every
+cycle is merged into one update a cycle, and tail coalescing absorbs the
+sweep's slot. Two different groups of one bank on both lanes every cycle can
+halve the slice's rate, which is a property of the hash and not a fault. At
+two banks the sustained rate is 1.5 messages a cycle, as the requirements
+state.
+
+Memories
+--------
+
+Each bank has one accumulator macro and one weight macro, except at two
+banks, where a bank holds 256 groups and uses two of each, selected by the top
+entry bit.
+
+========================= ==================== ======================= ==================================
+macro                     wrapper              size (um)               use
+========================= ==================== ======================= ==================================
+``fakeregfile_64x64``     ``cte_acc_ram``      8.36 x 28.0 (234.1 um2) accumulator, two entries a word
+``fakeregfile_128x64``    ``cte_weight_ram``   8.36 x 33.6 (280.9 um2) weights and pointer of one group
+========================= ==================== ======================= ==================================
+
+============= ============= ============== ============== ============= ==============
+``NUM_BANKS`` groups a bank accumulator    weight macros  macros in the macro area a
+                            macros a slice a slice        block         slice (um2)
+============= ============= ============== ============== ============= ==============
+2             256           4              4              64            2,060
+4 (planned)   128           4              4              64            2,060
+8             64            8              8              128           4,120
+============= ============= ============== ============== ============= ==============
+
+The floorplan below is drawn for two and four banks. At eight banks the
+macro area doubles, the block holds 128 macros instead of the 64 of the
+requirements, and the slice outline must be derived again.
+
+Both clocks of every macro are tied to ``clk``. The macros have a typical
+timing view only, so they carry the 10% derate. Their signal pins are all on
+the left edge, on M4, and their 50 ps hold time needs hold buffers at every
+corner. After a core reset each bank and the splitter write every word to its
+reset value before ``init_done`` rises, which takes about 130 cycles because a
+weight macro has 128 words.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline is sized from its cell and macro area at 53% utilization,
+counted as cells and macros over the core. The cell area is an estimate until
+trial synthesis, and the outline is set again from it.
+
+============================================================= ============ ==========
+item                                                          cells        area (um2)
+============================================================= ============ ==========
+scan flip-flops (SDFHx1, 0.36 um2)                            4,000        1,460
+other logic (0.08 um2 on average)                             18,600       1,490
+hold buffers at the macro inputs (630 nets, five BUFx2 each)  3,150        230
+clock tree and repair (10% of the above)                                   320
+standard cells                                                about 26,000 3,500
+macros at four banks                                          8            2,060
+total                                                                      5,560
+============================================================= ============ ==========
+
+The core therefore needs 5,560 / 0.53 = 10,490 um2, which at 1.5:1 is
+125 x 84 um (311 rows of 0.27 um). A margin of 2.16 um (eight rows) on each
+side keeps the rows clear of the pins, so the slice outline is 129.3 x 88.3 um.
+Each 10% of extra cell area raises utilization by about 3.3 points.
+
+The eight macros sit in two rows of four. The accumulator macros are flush
+with the north edge of the core and the weight macros flush with its south
+edge, and each bank's pair shares one x position. This leaves a logic channel
+of about 18 um between the rows once the 2 um halos are taken off. The macro
+pins face west, in the slice's own orientation, into the bank's logic. The steering unit sits near the outer
+edge, the drain unit and the ``dn_`` and configuration inputs near the spine
+edge, and the bundle lane registers near the outer edge.
+
+Slices route signals on M1 to M5. Their pins are on M4.
+
+========== =========================================================== ====
+slice edge ports                                                       pins
+========== =========================================================== ====
+outer      ``cr_`` (68), ``bnd_`` (200)                                268
+spine      ``up_`` (42), ``dn_`` (34), ``cfg_req_`` (45), ``cfg_rsp_``  168
+           (34), ``init_done``, ``rst_n``, ``clk``, scan (10)
+========== =========================================================== ====
+
+The clock pin is at mid-height on the spine edge. The spine lanes are grouped
+within 20 um of it, so that the farthest lane of an outer row stays about
+170 um from the spine centre. The 268 outer pins take 77 um of the 88 um edge
+at one pin every six M4 tracks.
+
+Top
+~~~
+
+The spine is a column in the middle of the die over its full height. Four
+rows of slices sit on each side of it, the west column in orientation R0 and
+the east column mirrored (MY), so that every slice has its link lanes on the
+die edge and its spine lanes on the spine. Slice ``s`` is in row ``s/2``,
+counted from the north, on the west side for even ``s``.
+
+============================== ============================================= =========
+dimension                      parts                                         um
+============================== ============================================= =========
+width                          two edge strips (6), two slices (129.3), two   310.6
+                               gaps to the spine (2), spine (36)
+height                         two end strips (9), four slices (88.3), three  401.3
+                               channels (10)
+============================== ============================================= =========
+
+The edge strips hold the port buffers of the link lanes, one beside each slice
+pin. The north end strip holds the north port buffers and the south one the
+scan port buffers. The channels between rows are 10 um, the widest that the
+specification allows. No signal crosses them, and they carry only taps, fill
+and power.
+
+The spine width is set by the wires that run along it. The busiest place is
+the cut between rows 0 and 1, because the north pins and the lanes of the two
+north slices all run from there to the centre.
+
+=================================================== =====
+wires across the cut between rows 0 and 1           count
+=================================================== =====
+uplink lanes (2 x 42)                               84
+downward grant and ``grant_ready``                  42
+AXI4-Lite, since the slave is at the centre         114
+clocks, resets and the hub's grant controls         6
+spine lanes of slices 0 and 1 (2 x 157)             314
+clock branches to slices 0 and 1                    2
+scan of slices 0 and 1, ``scan_en``, ``test_mode``  18
+spine scan chains, twice each                       16
+total                                               596
+=================================================== =====
+
+Long vertical runs in the spine use M5 (48 nm pitch) and M7 (64 nm pitch).
+With half of their tracks counted as usable, which leaves the rest to power
+vias, cell access and detours, a spine of width ``W`` carries
+``W x (1/0.048 + 1/0.064) / 2`` wires, or 18.2 wires per um. The 596 wires
+then need 33 um, and the 36 um spine leaves 10% in hand. M7 over the inner
+10 um of the slices on each side adds 156 wires more, and M3 is held in
+reserve.
+
+========= ========================================================= =====
+top edge  ports                                                     pins
+========= ========================================================= =====
+north     ``upl_``, ``grant_``, ``s_axi_``, ``clk``, ``axi_clk``,    244
+          ``rst_n``, ``axi_aresetn``
+west      link lanes of slices 0, 2, 4 and 6, each beside its slice  1,072
+east      link lanes of slices 1, 3, 5 and 7, each beside its slice  1,072
+south     ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``      82
+========= ========================================================= =====
+
+The top routes signals on M1 to M7 and carries power on M8 and M9. Slices are
+placed with ``place_macro``, which puts a mirrored copy on the same tracks as
+an unmirrored one.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice grid has M1 and M2 rails, M5 straps that also reach the macros' M4
+supply stripes, and M6 straps as supply pins. The top has rails and M5 straps
+in the spine and a mesh on M8 and M9, and joins the slices' M6 pins to M9.
+
+The static drops of the two levels add on the way from a bump to a slice cell,
+so the 2.5% of the specification is shared out as 1.0% in the slice and 1.5%
+at the top. The top gets the larger share because it carries the current of
+all eight slices and the spine across up to half the die, while a slice
+carries only its own current from its M6 pins down to its rails. The macros
+alone draw 14 mW a slice (four at 1.5 mW and four at 2.0 mW) and 112 mW in
+the block, which is 160 mA at the 0.7 V of the typical corner. Logic power
+comes from the sustained workload of the testbench. The top's drop is computed
+with each slice's power from its own sign-off run.
+
+Downward latency
+----------------
+
+A grant accepted on edge 0 must be on the bundle lanes of every slice after
+edge 12 at the latest. A wire of about 150 um is planned per cycle. The north
+pins are 200 um from the centre and the spine lanes of rows 0 and 3 up to
+170 um, so each of those paths takes one station.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - edge, rows 1 and 2
+     - edge, rows 0 and 3
+     - where
+     - step
+   * - 0
+     - 0
+     - spine, north
+     - input register
+   * - 1
+     - 1
+     - spine, halfway
+     - station
+   * - 2
+     - 2
+     - spine, centre
+     - class weight select, pointer forwarding
+   * - 3
+     - 3
+     - spine, centre
+     - eight products
+   * - 4
+     - 4
+     - spine, centre
+     - sum, remainder, slice share registers
+   * -
+     - 5
+     - spine, outer rows
+     - station
+   * - 5
+     - 6
+     - slice
+     - ``dn_`` input register
+   * - 6
+     - 7
+     - slice
+     - weight memory read (address taken)
+   * - 7
+     - 8
+     - slice
+     - weight word registered after pointer forwarding
+   * - 8
+     - 9
+     - slice
+     - eight products
+   * - 9
+     - 10
+     - slice
+     - sum, remainder, bundle lane registers
+
+This leaves three spare edges for rows 1 and 2 and two for rows 0 and 3. The
+rule of 150 um a cycle is conservative. A register driving 170 um of M7
+through two BUFx12f repeaters reached a slice input in about 180 ps at the
+slow corner (OpenSTA on a hand-built path, RVT cells, platform RC for M7, 5%
+derate), so a station can be removed later if flat timing allows it.
+
+Every spine-to-slice lane of one slice passes the same number of stations.
+The configuration request and the empty grant slot then reach the slice in
+the same cycle (see `Configuration slot`_), and the reset and ``init_done``
+round trip stays fixed.
+
+Clock tree and skew
+-------------------
+
+``clk`` enters at the north edge above the spine. A trunk on M7 runs down the
+spine to its centre, and a balanced tree reaches the eight slice clock pins
+and the spine registers. ``axi_clk`` follows the same trunk to the AXI4-Lite
+slave at the centre.
+
+================================ =================== =================================
+clock point                      insertion (ps)      how it is set
+================================ =================== =================================
+slice clock pins                 225 to 245          top tree, source latency window
+                                                     of the slice constraints
+inside a slice                   290 to 350          slice tree, spread at most 60
+slice registers                  515 to 595          sum of the two rows above
+slices' mean register arrival    at most 555         235 + 320
+spine ``clk`` registers          mean to mean + 20   top tree, at most 575
+``axi_clk`` registers            as the spine        top tree, within the 700 ps limit
+================================ =================== =================================
+
+The latest register is at 245 + 350 = 595 ps, the specification's limit. The
+100 ps of skew is shared as 60 ps inside a slice, 20 ps between slice clock
+pins and 20 ps between the spine registers and the slices' mean. The spine
+band lies above the slices' mean and never below it, which keeps the port
+budgets below balanced and brings the top's reference closer to the 595 ps of
+the link-layer neighbors. Any two ``clk`` registers are then within 80 ps of
+each other.
+
+The ``axi_clk`` registers are balanced to the spine registers and not to
+their own short tree. The crossings between the hub and the slave are timed in
+one ``clk`` period, and a slave clocked 450 ps ahead of the hub would need
+that much hold delay on every path from the slave to the hub.
+
+Port budgets
+------------
+
+Reference
+~~~~~~~~~
+
+Every port budget, at both levels, counts from the mean clock arrival at the
+level's own registers (``at_mean_arrival`` in the constraints). The register
+outside the port is taken to be clocked at that same insertion.
+
+* At the top, the reference is the mean arrival at the spine's registers
+  (planned 555 to 575 ps from the ``clk`` pin) for ``clk`` ports and at the slave's
+  registers for ``axi_clk`` ports.
+* In a slice, the reference is the mean arrival at the slice's own registers,
+  with the clock arriving at the slice pin inside its 225 to 245 ps window.
+
+In the assembled block, a slice's reference and the top's differ by the
+spine band and half the window. The top's reference lies from 10 ps before a
+slice's to 30 ps after it, and the slice budgets below absorb that.
+
+Slice
+~~~~~
+
+Each slice budget holds in all eight placements. The figures for the
+top-level side come from OpenSTA on hand-built paths with RVT cells and 5%
+derate (a BUFx2 port buffer took 33 ps into a slice pin and 53 ps into the
+8 fF output load at the slow corner, and 13 ps and 22 ps at the fast corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 7 7 50
+
+   * - ports
+     - dir
+     - max (ps)
+     - min (ps)
+     - top-level side, slow corner (ps)
+   * - ``cr_valid``, ``cr_data``
+     - in
+     - 550
+     - -20
+     - 470 + 33 (port buffer) + 30 (reference) = 533, 17 in hand
+   * - ``cr_ready``, ``bnd_valid``, ``bnd_data``
+     - out
+     - 550
+     - -20
+     - 470 + 53 (port buffer into 8 fF) + 10 (reference) = 533, 17 in hand
+   * - ``dn_``, ``cfg_req_``, ``up_ready``, ``rst_n``
+     - in
+     - 450
+     - -20
+     - 30 (reference) + 180 (register and 170 um) = 210, 240 in hand
+   * - ``up_valid``, ``up_data``, ``cfg_rsp_``, ``init_done``
+     - out
+     - 450
+     - -20
+     - 10 (reference) + 180 (170 um, as above) + 35 (uncertainty) + 20 (setup)
+       = 245, 205 in hand
+
+The minimum budgets come from the earliest instance, not the latest. A link
+input can change 13 ps after the top's reference at the fast corner, which is
+3 ps after a slice reference that lies 10 ps later. A link output must hold
+until 30 ps after the slice reference, less the port buffer's 22 ps. A
+minimum of -20 ps on every slice port covers both with margin, and the top's
+own hold repair covers the spine lanes. The slice closes hold with a further
+10 ps in hand, to allow for the difference between timing it alone and
+flat.
+
+Top
+~~~
+
+The top's budgets are the specification's. The top-level side below is
+planned from the same OpenSTA figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 7 57
+
+   * - ports
+     - dir
+     - max (ps)
+     - top-level side, slow corner
+   * - ``grant_valid``, ``grant_data``, ``upl_ready``
+     - in
+     - 640
+     - port buffer, north register setup and 35 ps uncertainty, about 420 ps
+       in hand
+   * - ``upl_valid``, ``upl_data``, ``grant_ready``
+     - out
+     - 640
+     - north register and port buffer into 8 fF, about 350 ps in hand
+   * - ``s_axi_`` (on ``axi_clk``)
+     - both
+     - 1,100
+     - 200 um to the slave at the centre, about 900 ps in hand of the
+       2,353 ps period
+   * - ``cr_``, ``bnd_``
+     - both
+     - 470
+     - through the slice budgets above
+
+All minimum budgets at the top are 0. The first slice budgets are estimates.
+Flat timing with extracted parasitics across both levels gives the arrival at
+every slice port in every instance, the budgets are revised once from it, and
+the slice and top are closed again. The exit criterion is that every flat
+arrival falls within its revised budget in all eight instances.
+
+Reset stretch
+-------------
+
+Each reset is synchronized in the spine by two flip-flops on its own clock.
+The synchronized core reset is stretched to at least 32 ``clk`` cycles, and
+reaches the hub and the slices through the reset pipeline, which has the
+same stations as the other spine lanes. From the start of the stretched reset
+to the hub seeing ``init_done`` low, an outer slice takes about eight cycles
+(the stations, the slice's input register and its ``init_done`` register).
+The stretch therefore keeps the hub in reset until it has seen every
+``init_done`` low, even after a one-cycle pulse at the pin, with about 24
+cycles in hand. The hub never raises ``grant_ready`` on a stale
+``init_done``.
+
+After the reset each slice initializes its memories and raises ``init_done``.
+The hub then raises ``grant_ready`` and the AXI4-Lite ready signals. In test
+mode the core reset is taken straight from ``rst_n``.
+
+Configuration slot
+------------------
+
+The weight memory of a bank is read by every share of its groups and written
+by the pointer write-back of that share, so a configuration access to a group
+weight word needs a cycle without a share. The hub makes one by holding
+``grant_ready`` low for one cycle. The empty slot travels down the grant
+pipeline, and the hub sends the slice request so that it arrives together
+with the slot, which the matching stations guarantee.
+
+The slice carries the access through its downward pipeline in that slot. A
+write is performed at the write-back stage, in order with the pointer
+write-backs of earlier shares, and its whole word is forwarded to later
+shares. An earlier share therefore cannot overwrite the new word, and a later
+one starts from it. A class weight commit takes a slot in the spine's grant
+pipeline in the same way. Each such access costs one grant cycle, so
+rewriting every group of all eight slices takes 4,096 cycles of grant rate.
+
+Implementation and sign-off
+---------------------------
+
+The flow is the project's own Yosys and OpenROAD Tcl, one script per stage,
+driven by make for each level. Synthesis keeps the slice's hierarchy. The Vt
+mix is RVT with LVT and SLVT allowed, and SLVT is kept to 25% of each level's
+cells. The flow times both corners, repairs hold at the fast corner and reads
+the constraints again after the clock tree, so that the budgets follow the
+built tree. The slice is signed off first, and its abstract, its Liberty view
+for each corner (each written in a session of its own, from constraints
+without a driving cell) and its netlist and parasitics feed the top.
+
+The reference model and the two Murphi models come before the bank and
+splitter RTL. *Jarosite-CTE models* describes what they cover and what they
+leave out. The top-level testbench is written from *Jarosite-CTE interface*.
+Its sustained workload measures 16 credit messages a cycle, one grant a cycle
+and a grant latency of at most 12 edges.
+
+Integration notes
+-----------------
+
+Clocks
+~~~~~~
+
+Drive ``clk`` at 850 MHz and ``axi_clk`` at half that rate, divided from
+``clk`` with rising edges aligned at the pins. Any offset between the two
+pins adds to the skew of the paths between the hub and the AXI4-Lite slave.
+Insertion inside the block is at most 595 ps on ``clk`` and 700 ps on
+``axi_clk``. The spine and slave registers are planned at 555 to 575 ps, and
+the flat timing report gives the final figure.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``axi_aresetn`` are active low and asynchronous at the pins.
+Each is sampled by a two-flop synchronizer, so a pulse must cover one rising
+edge of its clock with the flip-flop's setup and hold. Hold each reset for at
+least two cycles of its own clock if your source cannot guarantee that.
+Either reset may be applied alone, and *Jarosite-CTE interface*, section
+Resets, gives what each one does.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets of the block's ports count from the mean arrival at the spine's
+registers (planned 555 to 575 ps), and the outside register is taken to be
+clocked at that same insertion. The link-layer neighbors closed at 595 ps, so
+their registers are 20 ps or more later than the reference. That difference
+comes off the neighbors' input paths into the block and is added to their
+output paths from it, and you must account for it when you match the 470 ps
+link budgets with the neighbors'. For hold it works the other way, because a
+block output may change up to 20 ps before a neighbor's capture edge. All
+minimum budgets at the block pins are 0.
+
+Mirroring and views
+~~~~~~~~~~~~~~~~~~~
+
+The slice is delivered as one layout for orientations R0 and MY. A mirrored
+slice keeps the vertical order of its pins, so lane ``i`` of every bus is at
+the same height in both columns. Other orientations are not checked. The
+slice's Liberty views are written one corner per session without a driving
+cell on the clock, and the block's views are written the same way.
