@@ -207,7 +207,8 @@ decisions within a bank, and takes the banks in round-robin order. The
 spine merges the eight up lanes onto the two uplink lanes, takes slices in
 round-robin order, and writes the slice index into ``upl_data[6:4]``. Drains
 of one slice leave the block in the order in which the slice sent them,
-whichever uplink lane each takes. Drains of different slices are in no
+whichever uplink lane each takes, because the merge takes an entry of a
+slice only while neither uplink lane holds an entry of that slice. Drains of different slices are in no
 defined order.
 
 Ready
@@ -395,8 +396,11 @@ memories to its reset value and then raises ``init_done``, which takes about
 130 cycles. Until then its ``cr_ready`` is low. The hub raises
 ``grant_ready``, the AXI4-Lite ready signals and configuration requests
 only when its own reset is over and all eight ``init_done`` are high. No
-lane drives valid during a reset. An AXI4-Lite transaction open when the
-core reset arrives ends with SLVERR, and the AXI4-Lite domain runs on.
+lane drives valid during a reset. An AXI4-Lite transaction that is still
+waiting for the core when the core reset arrives ends with SLVERR. One
+whose response is already presented (``s_axi_bvalid`` or ``s_axi_rvalid``
+high) completes with that response, as AXI4-Lite requires a presented
+response to be held. The AXI4-Lite domain runs on.
 
 AXI4-Lite reset
 ~~~~~~~~~~~~~~~
