@@ -178,7 +178,9 @@ Age sweep and flush
 ~~~~~~~~~~~~~~~~~~~
 
 With ``AGE_INTERVAL`` not 0, each bank visits one accumulator word every
-``AGE_INTERVAL`` cycles, going through its words in turn. For each entry of
+``AGE_INTERVAL`` cycles, going through its words in turn. Note that an
+``AGE_INTERVAL`` of 1 gives every cycle of a bank to the sweep, so that no
+credit update issues. Use 2 or more. For each entry of
 the word with a count that is not 0, the age is incremented, saturating at
 255. An entry whose new age is at least ``MAX_AGE`` is drained with
 ``aged = 1``. A bank has ``W`` accumulator words (64, or 128 at two banks),
@@ -304,8 +306,10 @@ byte address                name       mode content
 ``0x8004 + 0x1000*s + 8*g`` ``GW_HI``  RW   group ``g`` weights of bundles 4 to 7, pointer
 =========================== ========== ==== ==================================================
 
-Every other address is unmapped. ``k`` is 0 to 7, ``s`` 0 to 7 and ``g``
-0 to 511.
+Every other address is unmapped, and so is every address that is not a
+multiple of 4. ``k`` is 0 to 7, ``s`` 0 to 7 and ``g`` 0 to 511. A write to
+a read-only register or bit is answered with OKAY and changes nothing. A
+sticky bit that is set in the cycle in which it is cleared stays set.
 
 Weight words
 ~~~~~~~~~~~~
@@ -377,8 +381,9 @@ Resets
 ------
 
 ``rst_n`` and ``axi_aresetn`` are asynchronous at the pins and synchronized
-in the spine, each to its own clock, by two flip-flops. Every register in
-the design has a synchronous reset. A reset pulse that holds the pin low
+in the spine, each to its own clock, by two flip-flops. Every control
+register has a synchronous reset. Data registers, whose content is
+undefined until their first load, have none. A reset pulse that holds the pin low
 over at least one rising edge of its clock, one cycle included, resets the
 whole domain. A shorter pulse may be missed. In test mode the core reset is
 taken straight from ``rst_n``.
