@@ -1,0 +1,161 @@
+# Jarosite-CTE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_RC       := $(PLATFORM_DIR)/setRC.tcl
+KIT_TRACKS   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+KIT_GROUPS   := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz \
+                SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+
+# $(call kit_lefs,VT list) and $(call kit_libs,VT list,SS or FF)
+kit_lefs   = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+kit_libs   = $(foreach vt,$(1),$(foreach group,$(KIT_GROUPS),$(KIT_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(2)_nldm,$(group))))
+macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
+macro_libs = $(foreach macro,$(1),$(KIT_LIB_DIR)/$(macro).lib)
+
+# Content stamps
+# $(call stage,CHECKPOINT,INPUT FILES,SETTINGS TEXT,COMMAND) runs COMMAND
+# unless the hash of the inputs' content and the settings equals the one
+# kept beside the checkpoint from its last good run.
+define stage
+	@mkdir -p $(dir $(1))logs
+	@hash=$$( { sha256sum $(2) && echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	stamp=$(1).stamp; \
+	if [ -f $(1) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "== $(notdir $(1)): inputs unchanged, kept"; \
+	else \
+	  echo "== $(notdir $(1)): running, log in $(dir $(1))logs/$(basename $(notdir $(1))).log"; \
+	  rm -f $$stamp; \
+	  start=$$(date +%s); \
+	  ( $(4) ) 2>&1 | tee $(dir $(1))logs/$(basename $(notdir $(1))).log || exit 1; \
+	  [ -f $(1) ] || { echo "== $(notdir $(1)) was not written"; exit 1; }; \
+	  echo $$hash > $$stamp; \
+	  echo "== $(notdir $(1)): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# CI steps in order; a level's settings may append its own.
+CI_TARGETS := slice-ci slice-ci-cases slice-ci-early
+
+include flow/cte_slice.mk
+-include flow/jarosite_cte.mk
+
+# Tool environment of the slice
+SLICE_ENV = FLOW_DESIGN=$(SLICE_DESIGN) FLOW_BUILD=$(SLICE_BUILD) FLOW_THREADS=$(SLICE_THREADS) \
+  FLOW_TECH_LEF=$(TECH_LEF) FLOW_RC=$(KIT_RC) FLOW_TRACKS=$(KIT_TRACKS) \
+  FLOW_CELL_LEFS="$(call kit_lefs,$(SLICE_VT))" FLOW_MACRO_LEFS="$(call macro_lefs,$(SLICE_MACROS))" \
+  FLOW_LIBS_SLOW="$(call kit_libs,$(SLICE_VT),SS)" FLOW_LIBS_FAST="$(call kit_libs,$(SLICE_VT),FF)" \
+  FLOW_MACRO_LIBS="$(call macro_libs,$(SLICE_MACROS))" FLOW_VT="$(SLICE_VT)" \
+  FLOW_DONT_USE="$(SLICE_DONT_USE)" FLOW_SDC=$(SLICE_SDC_FUNC) FLOW_MAX_LAYER=$(SLICE_MAX_LAYER)
+
+SLICE_SYNTH_SET = FLOW_RTL="$(SLICE_RTL)" FLOW_PARAMS="$(SLICE_PARAMS)" FLOW_KEEP="$(SLICE_KEEP)" \
+  FLOW_PERIOD=$(SLICE_PERIOD) FLOW_SYNTH_DONT_USE="$(SLICE_SYNTH_DONT_USE)"
+SLICE_FLOORPLAN_SET = FLOW_UTIL=$(SLICE_UTIL) FLOW_ASPECT=$(SLICE_ASPECT) \
+  FLOW_CORE_MARGIN=$(SLICE_CORE_MARGIN) FLOW_MACRO_HALO=$(SLICE_MACRO_HALO) \
+  FLOW_TAP_DISTANCE=$(SLICE_TAP_DISTANCE) FLOW_PIN_LAYER=$(SLICE_PIN_LAYER) \
+  FLOW_GROWTH_TREE=$(SLICE_GROWTH_TREE) FLOW_GROWTH_REPAIR=$(SLICE_GROWTH_REPAIR) \
+  FLOW_HOLD_BUFFERS=$(SLICE_HOLD_BUFFERS) \
+  FLOW_MACRO_PLAN=flow/slice_floorplan.tcl FLOW_SCAN_CHAINS=$(SLICE_SCAN_CHAINS) \
+  FLOW_DIE="$(SLICE_DIE)"
+SLICE_PDN_SET = FLOW_PDN_GRID=$(SLICE_PDN)
+SLICE_PLACE_SET = FLOW_DENSITY=$(SLICE_DENSITY) FLOW_SCAN_CHAINS=$(SLICE_SCAN_CHAINS) \
+  FLOW_SLVT_MAX=$(SLICE_SLVT_MAX)
+
+# Slice stages
+.PHONY: help slice-synth slice-floorplan slice-pdn slice-place slice-report slice-abstract slice-ci slice-gp \
+  slice-ci-cases slice-early slice-ci-early ci
+
+help:
+	@echo "slice-synth slice-floorplan slice-pdn slice-place slice-abstract slice-ci slice-ci-cases slice-early"
+	@echo "top-synth top-floorplan top-pdn top-place"
+	@echo "THREADS=N sets the thread count; NUM_BANKS=2|4|8 builds a trial slice under build/cte_slice/banksN"
+
+slice-synth:
+	$(call stage,$(SLICE_BUILD)/1_synth.v,flow/synth.tcl flow/abc_speed.script designs/cte_slice.json $(SLICE_RTL),$(SLICE_SYNTH_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_SYNTH_SET) $(YOSYS) -c flow/synth.tcl)
+
+slice-floorplan: slice-synth
+	$(call stage,$(SLICE_BUILD)/2_floorplan.odb,flow/open.tcl flow/floorplan.tcl flow/slice_floorplan.tcl flow/scan_swap.tcl $(SLICE_BUILD)/1_synth.v,$(SLICE_FLOORPLAN_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_FLOORPLAN_SET) $(OPENROAD) -exit -no_init flow/floorplan.tcl)
+
+slice-pdn: slice-floorplan
+	$(call stage,$(SLICE_BUILD)/3_pdn.odb,flow/open.tcl flow/pdn.tcl $(SLICE_PDN) $(SLICE_BUILD)/2_floorplan.odb,$(SLICE_PDN_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_PDN_SET) $(OPENROAD) -exit -no_init flow/pdn.tcl)
+
+slice-place: slice-pdn
+	$(call stage,$(SLICE_BUILD)/4_place.odb,flow/open.tcl flow/place.tcl flow/scan_stitch.tcl flow/vt_recover.tcl flow/report_place.tcl $(SLICE_BUILD)/3_pdn.odb $(SLICE_SDC_FUNC),$(SLICE_PLACE_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_PLACE_SET) $(OPENROAD) -exit -no_init flow/place.tcl)
+
+# Reports of the placed slice, again
+slice-report:
+	@env $(SLICE_ENV) $(SLICE_PLACE_SET) $(OPENROAD) -exit -no_init flow/report_place.tcl 2>&1 | \
+	  tee $(SLICE_BUILD)/logs/report_place.log | grep "^report_place"
+
+# Abstract views for the top
+# Each corner's Liberty view is written in a session with only that corner
+# loaded, because a session with both gives every view the slow corner's
+# clock-to-output.
+slice-abstract: slice-place
+	$(call stage,$(SLICE_BUILD)/views/cte_slice.lef,flow/open.tcl flow/abstract.tcl $(SLICE_BUILD)/4_place.odb $(SLICE_SDC_FUNC),$(SLICE_ENV),\
+	  env $(SLICE_ENV) FLOW_VIEW=lef $(OPENROAD) -exit -no_init flow/abstract.tcl && \
+	  env $(SLICE_ENV) FLOW_VIEW=slow $(OPENROAD) -exit -no_init flow/abstract.tcl && \
+	  env $(SLICE_ENV) FLOW_VIEW=fast $(OPENROAD) -exit -no_init flow/abstract.tcl)
+
+# CI flow stage
+# The slice is built through global placement and held to its constraints,
+# macros and supplies.
+SLICE_CI_BUILD := build/cte_slice/ci
+slice-ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory slice-gp SLICE_BUILD=$(SLICE_CI_BUILD) && \
+	env $(SLICE_ENV) FLOW_BUILD=$(SLICE_CI_BUILD) FLOW_CHECK_DB=$(SLICE_CI_BUILD)/4_gp.odb \
+	  $(OPENROAD) -exit -no_init flow/ci_check.tcl 2>&1 | tee $(SLICE_CI_BUILD)/logs/ci_check.log && \
+	echo "slice-ci: passed in $$(( $$(date +%s) - start )) s"
+
+slice-gp: slice-pdn
+	$(call stage,$(SLICE_BUILD)/4_gp.odb,flow/open.tcl flow/place.tcl flow/scan_stitch.tcl $(SLICE_BUILD)/3_pdn.odb $(SLICE_SDC_FUNC),$(SLICE_PLACE_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_PLACE_SET) FLOW_STOP_AFTER_GP=1 $(OPENROAD) -exit -no_init flow/place.tcl)
+
+# Each bad input must fail the check named before it.
+SLICE_CI_CASES := constrained:unconstrained_endpoint.sdc sdc:unmatched_object.sdc \
+                  macros:macro_overlap.tcl supplies:supply_open.tcl
+slice-ci-cases:
+	@failed=0; \
+	for entry in $(SLICE_CI_CASES); do \
+	  check=$${entry%%:*}; case=$${entry#*:}; log=$(SLICE_CI_BUILD)/logs/case_$$case.log; \
+	  echo "== slice-ci-cases: $$case must fail $$check"; \
+	  env $(SLICE_ENV) FLOW_BUILD=$(SLICE_CI_BUILD) FLOW_CHECK_DB=$(SLICE_CI_BUILD)/4_gp.odb \
+	    FLOW_CHECK_CASE=tests/cases/slice_ci/$$case $(OPENROAD) -exit -no_init flow/ci_check.tcl > $$log 2>&1; \
+	  if grep -q "^ci_check: FAIL $$check:" $$log; then \
+	    grep -h -m 3 "^ci_check: FAIL" $$log | sed 's/^/   /'; \
+	  else \
+	    echo "   did not fail $$check, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "slice-ci-cases: $$(( $(words $(SLICE_CI_CASES)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Early sign-off of the placed slice, and of the CI placement
+slice-early: slice-place
+	$(SIGNOFF) run signoff/cte_slice.toml --early $(SLICE_BUILD)/4_place.odb \
+	  --out build/signoff/cte_slice.early -j $(SLICE_THREADS)
+
+slice-ci-early:
+	$(SIGNOFF) run signoff/cte_slice.toml --early $(SLICE_CI_BUILD)/4_gp.odb \
+	  --out build/signoff/cte_slice.ci_early -j $(SLICE_THREADS)
+
+ci:
+	@for target in $(CI_TARGETS); do \
+	  echo "== ci: $$target"; \
+	  $(MAKE) --no-print-directory $$target || exit 1; \
+	done

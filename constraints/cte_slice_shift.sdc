@@ -1,0 +1,44 @@
+# Slice constraints, scan shift mode
+
+# Core clock at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_latency -source -min 225 [get_clocks clk]
+set_clock_latency -source -max 245 [get_clocks clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Mode
+# Scan enable and test mode are held high while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The register files have a typical view only, so they get twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# Port drivers and loads
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 8 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every timed port, both edges
+set timed_inputs [get_ports {cr_valid[*] cr_data[*] up_ready dn_valid dn_group[*] dn_count[*] cfg_req_* rst_n scan_in[*]}]
+set timed_outputs [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*] up_valid up_data[*] cfg_rsp_* init_done scan_out[*]}]
+set_input_delay {*}$outside -max 2500 $timed_inputs
+set_input_delay {*}$outside -min 0 $timed_inputs
+set_output_delay {*}$outside -max 2500 $timed_outputs
+set_output_delay {*}$outside -min 0 $timed_outputs

@@ -1,0 +1,41 @@
+# Placement
+
+set checkpoint $::env(FLOW_BUILD)/3_pdn.odb
+source flow/open.tcl
+read_sdc $::env(FLOW_SDC)
+
+# Place globally with timing
+global_placement -timing_driven -density $::env(FLOW_DENSITY)
+
+# Stitch the scan chains by location
+if {$::env(FLOW_SCAN_CHAINS) > 0} {
+  source flow/scan_stitch.tcl
+}
+
+# Connect the new cells to the supplies
+global_connect
+
+# Stop here for the CI stage
+if {[info exists ::env(FLOW_STOP_AFTER_GP)]} {
+  write_db $build/4_gp.odb
+  puts "place: wrote $build/4_gp.odb"
+  exit
+}
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+source flow/vt_recover.tcl
+global_connect
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report
+source flow/report_place.tcl
+
+write_db $build/4_place.odb
+puts "place: wrote $build/4_place.odb"
