@@ -55,6 +55,7 @@ SLICE_ENV = FLOW_DESIGN=$(SLICE_DESIGN) FLOW_BUILD=$(SLICE_BUILD) FLOW_THREADS=$
   FLOW_TECH_LEF=$(TECH_LEF) FLOW_RC=$(KIT_RC) FLOW_TRACKS=$(KIT_TRACKS) \
   FLOW_CELL_LEFS="$(call kit_lefs,$(SLICE_VT))" FLOW_MACRO_LEFS="$(call macro_lefs,$(SLICE_MACROS))" \
   FLOW_LIBS_SLOW="$(call kit_libs,$(SLICE_VT),SS)" FLOW_LIBS_FAST="$(call kit_libs,$(SLICE_VT),FF)" \
+  FLOW_LIBS_TYPICAL="$(call kit_libs,$(SLICE_VT),TT)" \
   FLOW_MACRO_LIBS="$(call macro_libs,$(SLICE_MACROS))" FLOW_VT="$(SLICE_VT)" \
   FLOW_DONT_USE="$(SLICE_DONT_USE)" FLOW_SDC=$(SLICE_SDC_FUNC) FLOW_MAX_LAYER=$(SLICE_MAX_LAYER)
 
@@ -109,7 +110,8 @@ slice-abstract: slice-place
 	$(call stage,$(SLICE_BUILD)/views/cte_slice.lef,flow/open.tcl flow/abstract.tcl $(SLICE_BUILD)/4_place.odb $(SLICE_SDC_FUNC),$(SLICE_ENV),\
 	  env $(SLICE_ENV) FLOW_VIEW=lef $(OPENROAD) -exit -no_init flow/abstract.tcl && \
 	  env $(SLICE_ENV) FLOW_VIEW=slow $(OPENROAD) -exit -no_init flow/abstract.tcl && \
-	  env $(SLICE_ENV) FLOW_VIEW=fast $(OPENROAD) -exit -no_init flow/abstract.tcl)
+	  env $(SLICE_ENV) FLOW_VIEW=fast $(OPENROAD) -exit -no_init flow/abstract.tcl && \
+	  env $(SLICE_ENV) FLOW_VIEW=typical $(OPENROAD) -exit -no_init flow/abstract.tcl)
 
 # CI flow stage
 # The slice is built through global placement and held to its constraints,

@@ -24,7 +24,8 @@ if {![info exists corners]} {
 define_corners {*}$corners
 suppress_message STA 1212
 foreach corner $corners {
-  set libs [expr {$corner eq "slow" ? $::env(FLOW_LIBS_SLOW) : $::env(FLOW_LIBS_FAST)}]
+  set libs [dict get [dict create slow $::env(FLOW_LIBS_SLOW) fast $::env(FLOW_LIBS_FAST) \
+    typical [expr {[info exists ::env(FLOW_LIBS_TYPICAL)] ? $::env(FLOW_LIBS_TYPICAL) : ""}]] $corner]
   foreach lib [concat $libs $::env(FLOW_MACRO_LIBS)] {
     read_liberty -corner $corner $lib
   }

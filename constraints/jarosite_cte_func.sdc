@@ -1,0 +1,85 @@
+# Jarosite-CTE block, functional mode
+
+# Clocks
+# axi_clk is divided from clk outside the block with rising edges aligned at
+# the pins, so both are port clocks of the same phase and are timed together.
+create_clock -name clk -period 1176.5 [get_ports clk]
+create_clock -name axi_clk -period 2353 [get_ports axi_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Hold the scan muxes and the test-mode reset bypass in their functional state.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# Credit and bundle lanes
+set link_in [get_ports {cr_valid* cr_data*}]
+set link_out [get_ports {cr_ready* bnd_valid* bnd_data*}]
+set_input_delay {*}$outside -max 470 $link_in
+set_input_delay {*}$outside -min 0 $link_in
+set_output_delay {*}$outside -max 470 $link_out
+set_output_delay {*}$outside -min 0 $link_out
+
+# Uplink and downward grant
+set north_in [get_ports {upl_ready* grant_valid grant_data*}]
+set north_out [get_ports {upl_valid* upl_data* grant_ready}]
+set_input_delay {*}$outside -max 640 $north_in
+set_input_delay {*}$outside -min 0 $north_in
+set_output_delay {*}$outside -max 640 $north_out
+set_output_delay {*}$outside -min 0 $north_out
+
+# AXI4-Lite
+set axi_in [get_ports -filter "direction == input" s_axi_*]
+set axi_out [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_outside -max 1100 $axi_in
+set_input_delay {*}$axi_outside -min 0 $axi_in
+set_output_delay {*}$axi_outside -max 1100 $axi_out
+set_output_delay {*}$axi_outside -min 0 $axi_out
+
+# Scan and test
+# Chains 38 and 39 run through the AXI4-Lite registers, the others on clk.
+set scan_core_in [get_ports {scan_en test_mode}]
+set scan_core_out {}
+for {set chain 0} {$chain < 38} {incr chain} {
+  lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+  lappend scan_core_out [get_ports "scan_out\[$chain\]"]
+}
+set scan_axi_in [get_ports {scan_in[38] scan_in[39]}]
+set scan_axi_out [get_ports {scan_out[38] scan_out[39]}]
+set_input_delay {*}$outside -max 470 $scan_core_in
+set_input_delay {*}$outside -min 0 $scan_core_in
+set_output_delay {*}$outside -max 470 $scan_core_out
+set_output_delay {*}$outside -min 0 $scan_core_out
+set_input_delay {*}$axi_outside -max 470 $scan_axi_in
+set_input_delay {*}$axi_outside -min 0 $scan_axi_in
+set_output_delay {*}$axi_outside -max 470 $scan_axi_out
+set_output_delay {*}$axi_outside -min 0 $scan_axi_out
+
+# Resets
+# rst_n and axi_aresetn are asynchronous at the pins and each enters a
+# two-flop synchronizer. Bound the wire to the first stage by one period of
+# its clock and drop the hold check, which has no meaning for them.
+set_max_delay -ignore_clock_latency 1176.5 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 2353 -from [get_ports axi_aresetn]
+set_false_path -hold -from [get_ports axi_aresetn]

@@ -1,0 +1,123 @@
+# Top settings
+
+TOP_DESIGN  := jarosite_cte
+TOP_BUILD   := build/jarosite_cte
+TOP_THREADS := $(or $(THREADS),4)
+
+# Synthesis
+# The spine is flattened into the top and each slice stays a black box.
+TOP_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TOP_VT       := RVT LVT SLVT
+TOP_PERIOD   := 1176.5
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx* DFFASRHQN*
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF* ICG*
+
+# Constraints
+# The flow times the functional mode; sign-off also reads the shift mode.
+TOP_SDC_FUNC := constraints/jarosite_cte_func.sdc
+
+# Slice views
+# A stand-in abstract can be named on the command line before the slice
+# is hardened.
+TOP_SLICE_VIEWS    := build/cte_slice/views
+TOP_SLICE_LEF      ?= $(TOP_SLICE_VIEWS)/cte_slice.lef
+TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/cte_slice_slow.lib
+TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/cte_slice_fast.lib
+
+# Floorplan
+# Outline from the slice: two columns around the spine, four rows.
+TOP_SPINE_WIDTH  := 36
+TOP_SLICE_GAP    := 2
+TOP_ROW_CHANNEL  := 10
+TOP_EDGE_STRIP   := 6
+TOP_END_STRIP    := 9
+TOP_CORE_MARGIN  := 1.08
+TOP_MACRO_HALO_X := 1
+TOP_MACRO_HALO_Y := 5
+TOP_TAP_DISTANCE := 25
+TOP_PIN_LAYER_H  := M4
+TOP_PIN_LAYER_V  := M5 M7
+
+# Power grid
+TOP_RAIL_STRAP_PITCH := 5.4
+TOP_MESH_WIDTH       := 1.6
+TOP_MESH_PITCH       := 24
+TOP_POWER_LAYERS     := M8 M9
+
+# Placement
+TOP_MIN_LAYER := M2
+TOP_MAX_LAYER := M7
+TOP_DENSITY   := 0.60
+TOP_SLVT_MAX  := 0.25
+
+# Tool environment of the top
+TOP_ENV = TOP_DESIGN=$(TOP_DESIGN) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) TOP_VT="$(TOP_VT)" TOP_DONT_USE="$(TOP_DONT_USE)"
+TOP_VIEWS = TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB_SLOW=$(wildcard $(TOP_SLICE_LIB_SLOW)) \
+  TOP_SLICE_LIB_FAST=$(wildcard $(TOP_SLICE_LIB_FAST)) TOP_SDC=$(TOP_SDC_FUNC) \
+  TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER)
+TOP_OPEN = flow/open_top.tcl $(TOP_SLICE_LEF) $(wildcard $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST))
+
+TOP_SYNTH_SET = TOP_RTL="$(TOP_RTL)" TOP_PERIOD=$(TOP_PERIOD) TOP_SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)"
+TOP_FLOORPLAN_SET = TOP_SPINE_WIDTH=$(TOP_SPINE_WIDTH) TOP_SLICE_GAP=$(TOP_SLICE_GAP) \
+  TOP_ROW_CHANNEL=$(TOP_ROW_CHANNEL) TOP_EDGE_STRIP=$(TOP_EDGE_STRIP) TOP_END_STRIP=$(TOP_END_STRIP) \
+  TOP_CORE_MARGIN=$(TOP_CORE_MARGIN) TOP_MACRO_HALO_X=$(TOP_MACRO_HALO_X) TOP_MACRO_HALO_Y=$(TOP_MACRO_HALO_Y) \
+  TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_PIN_LAYER_H=$(TOP_PIN_LAYER_H) TOP_PIN_LAYER_V="$(TOP_PIN_LAYER_V)"
+TOP_PDN_SET = TOP_RAIL_STRAP_PITCH=$(TOP_RAIL_STRAP_PITCH) TOP_MESH_WIDTH=$(TOP_MESH_WIDTH) \
+  TOP_MESH_PITCH=$(TOP_MESH_PITCH) TOP_POWER_LAYERS="$(TOP_POWER_LAYERS)" \
+  TOP_MACRO_HALO_X=$(TOP_MACRO_HALO_X) TOP_MACRO_HALO_Y=$(TOP_MACRO_HALO_Y)
+TOP_PLACE_SET = TOP_DENSITY=$(TOP_DENSITY) TOP_SLVT_MAX=$(TOP_SLVT_MAX)
+
+# Top stages
+.PHONY: top-synth top-floorplan top-pdn top-place top-early
+
+top-synth:
+	$(call stage,$(TOP_BUILD)/1_synth.v,flow/synth_top.tcl flow/abc_speed.script design.json $(TOP_RTL),$(TOP_SYNTH_SET) $(TOP_ENV),\
+	  env $(TOP_ENV) $(TOP_SYNTH_SET) $(YOSYS) -c flow/synth_top.tcl)
+
+top-floorplan: top-synth
+	$(call stage,$(TOP_BUILD)/2_floorplan.odb,flow/floorplan_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/1_synth.v,$(TOP_FLOORPLAN_SET) $(TOP_ENV) $(TOP_VIEWS),\
+	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_FLOORPLAN_SET) $(OPENROAD) -exit -no_init flow/floorplan_top.tcl)
+
+top-pdn: top-floorplan
+	$(call stage,$(TOP_BUILD)/3_pdn.odb,flow/pdn_top.tcl $(TOP_OPEN) $(TOP_BUILD)/2_floorplan.odb,$(TOP_PDN_SET) $(TOP_ENV) $(TOP_VIEWS),\
+	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_PDN_SET) $(OPENROAD) -exit -no_init flow/pdn_top.tcl)
+
+top-place: top-pdn
+	$(call stage,$(TOP_BUILD)/4_place.odb,flow/place_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/3_pdn.odb,$(TOP_PLACE_SET) $(TOP_ENV) $(TOP_VIEWS),\
+	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_PLACE_SET) $(OPENROAD) -exit -no_init flow/place_top.tcl)
+
+# Early sign-off on the placed top
+top-early: top-place
+	$(SIGNOFF) run signoff/jarosite_cte.toml --early $(TOP_BUILD)/4_place.odb
+
+# Floorplan and scan targets of both levels
+CHECK_SLICE_DB ?= build/cte_slice/4_place.odb
+CHECK_TOP_DB   ?= $(TOP_BUILD)/4_place.odb
+CHECK_RUN = $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+CHECK_SLICE = CHECK_LEVEL=slice CHECK_DB=$(CHECK_SLICE_DB) CHECK_SETTINGS=flow/cte_slice.mk
+CHECK_TOP = CHECK_LEVEL=top CHECK_DB=$(CHECK_TOP_DB) CHECK_SETTINGS=flow/jarosite_cte.mk
+
+.PHONY: check-floorplan check-floorplan-cases
+check-floorplan:
+	@mkdir -p $(TOP_BUILD)/logs; status=0; \
+	env $(CHECK_SLICE) $(CHECK_RUN) 2>&1 | tee $(TOP_BUILD)/logs/check_floorplan_slice.log | grep '^check_floorplan:' || status=1; \
+	env $(CHECK_TOP) $(CHECK_RUN) 2>&1 | tee $(TOP_BUILD)/logs/check_floorplan_top.log | grep '^check_floorplan:' || status=1; \
+	exit $$status
+
+# Each bad input is named LEVEL-CHECK and must fail that check.
+check-floorplan-cases:
+	@mkdir -p $(TOP_BUILD)/logs/cases; failed=0; count=0; \
+	for case in tests/cases/floorplan/*; do \
+	  name=$$(basename $${case%.*}); level=$${name%%-*}; check=$${name#*-}; \
+	  log=$(TOP_BUILD)/logs/cases/$$name.log; count=$$((count + 1)); \
+	  if [ $$level = slice ]; then setup="$(CHECK_SLICE)"; else setup="$(CHECK_TOP)"; fi; \
+	  env $$setup CHECK_CASE=$$case $(CHECK_RUN) > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^check_floorplan: FAIL $$check:" $$log; then \
+	    echo "check-floorplan-cases: $$name failed as expected: $$(grep -m1 "FAIL $$check:" $$log | cut -d' ' -f3-)"; \
+	  else \
+	    echo "check-floorplan-cases: $$name did not fail $$check (exit $$status), see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "check-floorplan-cases: $$((count - failed)) of $$count failed as expected"; \
+	[ $$failed -eq 0 ]

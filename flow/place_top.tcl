@@ -1,0 +1,98 @@
+# Top placement
+
+set checkpoint $::env(TOP_BUILD)/3_pdn.odb
+source flow/open_top.tcl
+read_sdc $::env(TOP_SDC)
+
+# Set the routing layers
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
+  -clock $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+set_global_routing_layer_adjustment $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) 0.25
+
+# Keep the dont-use cells out of repair
+set_dont_use $::env(TOP_DONT_USE)
+
+# Place the spine
+global_placement -density $::env(TOP_DENSITY) -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Buffer the ports and repair
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing
+# Setup is worst at the slow corner and hold at the fast one, so the
+# figures over both corners are those of the slow and the fast corner.
+set reports $build/reports
+report_wns -max -digits 1
+report_tns -max -digits 1
+report_wns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+
+# Report each group of spine paths with its worst path
+proc report_group {name file args} {
+  set paths [find_timing_paths {*}$args -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set tns 0.0
+  set failing 0
+  foreach path $paths {
+    if {[$path slack] < 0} {
+      set tns [expr {$tns + [$path slack]}]
+      incr failing
+    }
+  }
+  set wns [expr {[llength $paths] ? [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "none"}]
+  set line [format "place_top: %-18s %5d endpoints, WNS %7s ps, TNS %9.1f ps, %d failing" \
+    $name [llength $paths] $wns [sta::time_sta_ui $tns] $failing]
+  puts $line
+  puts $file $line
+  if {[llength $paths]} {
+    report_checks {*}$args -path_delay max -scenes slow -group_path_count 3 -sort_by_slack \
+      -digits 1 -fields {fanout capacitance slew} >> $::build/reports/place_paths.rpt
+  }
+}
+set flops [get_cells -filter "ref_name =~ DFF* || ref_name =~ SDF*"]
+set slice_in [get_pins -of_objects [get_cells g_slice*] -filter "direction == input"]
+set slice_out [get_pins -of_objects [get_cells g_slice*] -filter "direction == output"]
+set north_in [get_ports -filter "direction == input" {upl_* grant_* s_axi_*}]
+set north_out [get_ports -filter "direction == output" {upl_* grant_* s_axi_*}]
+file delete $reports/place_paths.rpt
+set summary [open $reports/place_timing.txt w]
+report_group spine $summary -from $flops -to $flops
+report_group north_to_spine $summary -from $north_in -to $flops
+report_group spine_to_north $summary -from $flops -to $north_out
+report_group spine_to_slices $summary -from $flops -to $slice_in
+report_group slices_to_spine $summary -from $slice_out -to $flops
+report_group ports_to_slices $summary -from [all_inputs -no_clocks] -to $slice_in
+report_group slices_to_ports $summary -from $slice_out -to [all_outputs]
+close $summary
+
+# Count the spine's threshold voltages
+set total 0
+foreach vt {R L SL} {
+  set count($vt) 0
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    incr count($vt)
+    incr total
+  }
+}
+foreach vt {R L SL} {
+  puts [format "place_top: %sVT %d cells, %.1f%%" $vt $count($vt) [expr {100.0 * $count($vt) / max($total, 1)}]]
+}
+if {$count(SL) > $::env(TOP_SLVT_MAX) * $total} {
+  puts "place_top: SLVT share over [expr {100 * $::env(TOP_SLVT_MAX)}]%"
+}
+report_design_area
+
+write_db $build/4_place.odb

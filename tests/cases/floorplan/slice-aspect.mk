@@ -1,0 +1,2 @@
+# Square slice
+SLICE_ASPECT := 1.0

@@ -1,0 +1,16 @@
+# Row laid into a macro halo
+
+# Find the first accumulator macro and the row site
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set macro $inst
+    break
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+
+# Lay a short row one micron below the macro
+set box [$macro getBBox]
+set y [expr {[$box yMin] - [ord::microns_to_dbu 1.0] - [$site getHeight]}]
+odb::dbRow_create $block HALO_ROW $site [$box xMin] $y R0 HORIZONTAL 20 [$site getWidth]

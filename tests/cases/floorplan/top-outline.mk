@@ -1,0 +1,2 @@
+# Spine widened past the plan
+TOP_SPINE_WIDTH := 40
