@@ -45,7 +45,8 @@ define stage
 endef
 
 # CI steps in order; a level's settings may append its own.
-CI_TARGETS := slice-ci slice-ci-cases slice-ci-early
+CI_TARGETS := ci-function-top ci-function-slice slice-ci slice-ci-cases slice-ci-early slice-ci-abstract top-ci
+CI_CORES   ?= 14
 
 include flow/cte_slice.mk
 -include flow/jarosite_cte.mk
@@ -155,6 +156,41 @@ slice-early: slice-place
 slice-ci-early:
 	$(SIGNOFF) run signoff/cte_slice.toml --early $(SLICE_CI_BUILD)/4_gp.odb \
 	  --out build/signoff/cte_slice.ci_early -j $(SLICE_THREADS)
+
+# CI function checks
+# Lock, design, bench and mutants of both levels.
+ci-function-top:
+	$(SIGNOFF) run signoff/jarosite_cte.toml --only lock,design,bench,mutants \
+	  --out build/signoff/jarosite_cte.ci -j $(CI_CORES)
+
+ci-function-slice:
+	$(SIGNOFF) run signoff/cte_slice.toml --only lock,design,bench,mutants \
+	  --out build/signoff/cte_slice.ci -j $(CI_CORES)
+
+# CI views of the slice
+# The abstract and timing views come from the CI placement, so that the
+# top's floorplan and early run need no hardened slice.
+slice-ci-abstract:
+	@for view in lef slow fast typical; do \
+	  env $(SLICE_ENV) FLOW_BUILD=$(SLICE_CI_BUILD) FLOW_CHECKPOINT=$(SLICE_CI_BUILD)/4_gp.odb FLOW_VIEW=$$view \
+	    $(OPENROAD) -exit -no_init flow/abstract.tcl > $(SLICE_CI_BUILD)/logs/abstract_$$view.log 2>&1 || \
+	    { echo "slice-ci-abstract: the $$view view failed, see $(SLICE_CI_BUILD)/logs/abstract_$$view.log"; exit 1; }; \
+	  grep "^abstract:" $(SLICE_CI_BUILD)/logs/abstract_$$view.log; \
+	done
+
+# CI top
+# The top is synthesized, floorplanned and given its grid against the CI
+# views, held to its constraints by an early run on its netlist, and both
+# levels are held to the floorplan and scan targets.
+SLICE_CI_VIEWS := $(SLICE_CI_BUILD)/views
+TOP_CI_SET := TOP_SLICE_LEF=$(SLICE_CI_VIEWS)/cte_slice.lef TOP_SLICE_LIB_SLOW=$(SLICE_CI_VIEWS)/cte_slice_slow.lib \
+  TOP_SLICE_LIB_FAST=$(SLICE_CI_VIEWS)/cte_slice_fast.lib
+top-ci:
+	$(MAKE) --no-print-directory top-pdn $(TOP_CI_SET)
+	$(SIGNOFF) run signoff/jarosite_cte.toml --early build/jarosite_cte/1_synth.v -D slice_views=$(SLICE_CI_VIEWS) \
+	  --out build/signoff/jarosite_cte.ci_early -j $(CI_CORES)
+	$(MAKE) --no-print-directory check-floorplan CHECK_SLICE_DB=$(SLICE_CI_BUILD)/4_gp.odb CHECK_TOP_DB=build/jarosite_cte/3_pdn.odb
+	$(MAKE) --no-print-directory check-floorplan-cases CHECK_SLICE_DB=$(SLICE_CI_BUILD)/4_gp.odb CHECK_TOP_DB=build/jarosite_cte/3_pdn.odb
 
 ci:
 	@for target in $(CI_TARGETS); do \

@@ -257,13 +257,17 @@ Latency
 ~~~~~~~
 
 The downward path has no stall. The bundle lanes of every slice are loaded
-at most 12 ``clk`` edges after the edge that accepts the grant. Bundle
-shares of one slice appear in the order of their grants.
+at most 12 ``clk`` edges after the edge that accepts the grant. The latency
+is the same for every grant of one slice, and all bundle shares of one
+slice share are loaded on one edge. Bundle shares of one slice appear in
+the order of their grants.
 
 ``grant_ready`` is low from reset until the core reset is over and every
 slice has ``init_done`` high. After that it is low for exactly one cycle
-for each class weight commit and for each access to a group weight word,
-and is otherwise high.
+for each performed class weight commit (a ``CW_HI`` write) and for each
+performed access to a group weight word (a ``GW_HI`` write or a read of
+either half), and is otherwise high. Other accesses, and accesses answered
+with SLVERR, take no cycle from it.
 
 Configuration
 -------------
@@ -331,7 +335,7 @@ no weight. A write to a HI address commits the staging register as the LO
 half and its own data as the HI half of the word it addresses, as one
 access, pointer included. The hub has one staging register for the class
 weights, and each slice one for its group weights, whatever LO address was
-written. Staging registers reset to 0. A read of either half returns the
+written. Staging registers reset to 0 and keep their value after a commit. A read of either half returns the
 committed word. Weights and pointers reset to 16 and 0.
 
 Slice registers
@@ -346,8 +350,8 @@ for HI.
 offset           name               mode reset    content
 ================ ================== ==== ======== ================================================
 ``0x00 + 4*t``   ``THRESHOLD[t]``   RW   0x001000 [23:0] threshold of groups with ``g[8:6] = t``
-                                                  (``t`` 0 to 7); a write above ``0xF00000``
-                                                  stores ``0xF00000``
+                                                  (``t`` 0 to 7); a write whose 32-bit value
+                                                  is above ``0xF00000`` stores ``0xF00000``
 ``0x20``         ``AGE_INTERVAL``   RW   16       [15:0] cycles between sweep visits, 0 stops
                                                   the sweep
 ``0x24``         ``MAX_AGE``        RW   255      [7:0] age at which an entry is drained
@@ -458,4 +462,7 @@ an AXI4-Lite reset and core traffic          credits and grants are unaffected; 
                                              flight completes and its response is dropped
 a read of a weight word and grants of its    the read returns the word as some share at that
 group                                        point of the slot order left it
+a read of a class weight word and grants of  class reads take no slot, so the pointer read is
+that class                                   the one left by some grant of the class accepted
+                                             from 16 cycles before the read to its response
 ============================================ ====================================================

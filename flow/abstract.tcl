@@ -3,7 +3,7 @@
 # Each Liberty view is written in a session that loads its corner alone.
 set view $::env(FLOW_VIEW)
 set corners [expr {$view eq "lef" ? "slow" : $view}]
-set checkpoint $::env(FLOW_BUILD)/4_place.odb
+set checkpoint [expr {[info exists ::env(FLOW_CHECKPOINT)] ? $::env(FLOW_CHECKPOINT) : "$::env(FLOW_BUILD)/4_place.odb"}]
 source flow/open.tcl
 set views $build/views
 file mkdir $views

@@ -82,6 +82,9 @@ tapcell -distance $::env(TOP_TAP_DISTANCE) \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $::env(TOP_MACRO_HALO_X) -halo_width_y $::env(TOP_MACRO_HALO_Y)
 
+# Swap the spine's flops for their scan twins
+source flow/scan_swap.tcl
+
 # Pin the north edge
 # The clock enters at the middle of the spine, with the uplink, grant,
 # configuration and reset pins around it.

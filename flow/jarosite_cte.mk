@@ -76,7 +76,7 @@ top-synth:
 	  env $(TOP_ENV) $(TOP_SYNTH_SET) $(YOSYS) -c flow/synth_top.tcl)
 
 top-floorplan: top-synth
-	$(call stage,$(TOP_BUILD)/2_floorplan.odb,flow/floorplan_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/1_synth.v,$(TOP_FLOORPLAN_SET) $(TOP_ENV) $(TOP_VIEWS),\
+	$(call stage,$(TOP_BUILD)/2_floorplan.odb,flow/floorplan_top.tcl flow/scan_swap.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/1_synth.v,$(TOP_FLOORPLAN_SET) $(TOP_ENV) $(TOP_VIEWS),\
 	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_FLOORPLAN_SET) $(OPENROAD) -exit -no_init flow/floorplan_top.tcl)
 
 top-pdn: top-floorplan

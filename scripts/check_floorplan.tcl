@@ -422,6 +422,7 @@ if {$level eq "slice"} {
     foreach layer [setting TOP_POWER_LAYERS] {
       if {$layer ni $straps} { lappend high "no $net strap on $layer" }
     }
+    if {[$block findNet $net] eq "NULL"} continue
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
@@ -456,7 +457,7 @@ if {$level eq "slice"} {
     if {![regexp {g_slice\\?\[(\d+)\\?\]} [$macro getName] -> index]} continue
     for {set chain 0} {$chain < $slice_chains} {incr chain} {
       set iterm [$macro findITerm "scan_in\[$chain\]"]
-      set net [$iterm getNet]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
       set port "scan_in\[[expr {4 * $index + $chain}]\]"
       # Step back through the port buffer
       for {set step 0} {$step < 3 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr step} {

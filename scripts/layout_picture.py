@@ -23,8 +23,9 @@ print(f"layout_picture: {block.getName()}, die {die.dx() / 1000:.1f} x {die.dy()
 # Colour cells by the unit in their name
 unit_colours = {
     "u_steer": (70, 130, 200), "u_drain": (220, 150, 40), "u_split": (90, 170, 90), "u_cfg": (170, 90, 170),
-    "u_bank": (200, 80, 80), "g_bank": (200, 80, 80), "u_spine": (120, 120, 120), "u_grant_split": (90, 170, 90),
-    "u_uplink_merge": (220, 150, 40), "u_cfg_hub": (170, 90, 170), "u_axil": (150, 60, 150), "u_reset": (60, 60, 60),
+    "u_bank": (200, 80, 80), "g_bank": (200, 80, 80), "u_grant_split": (90, 170, 90), "u_share": (90, 170, 90),
+    "u_uplink_merge": (220, 150, 40), "u_hub": (170, 90, 170), "u_axil": (150, 60, 150), "u_reset": (60, 60, 60),
+    "g_port": (70, 130, 200), "u_spine": (120, 120, 120),
 }
 other_colour = (160, 190, 220)
 macro_colour = (40, 40, 40)

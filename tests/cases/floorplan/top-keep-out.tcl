@@ -1,6 +1,6 @@
-# Spine cell moved against a slice
+# Row laid into a slice halo
 
-# Find the first slice and a cell
+# Find the first slice and the row site
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cte_slice"} {
@@ -8,17 +8,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
-    set cell $inst
-    break
-  }
-}
+set site [[lindex [$block getRows] 0] getSite]
 
-# Put the cell on a row just east of the slice
+# Lay a short row one micron below the slice, inside its 5 um halo
 set box [$slice getBBox]
-foreach row [$block getRows] {
-  set y [[$row getBBox] yMin]
-  if {$y > [$box yMin] && $y < [$box yMax]} break
-}
-$cell setLocation [expr {[$box xMax] + [ord::microns_to_dbu 0.2]}] $y
+set y [expr {[$box yMin] - [ord::microns_to_dbu 1.0] - [$site getHeight]}]
+odb::dbRow_create $block HALO_ROW $site [$box xMin] $y R0 HORIZONTAL 20 [$site getWidth]
