@@ -9,6 +9,7 @@ OPENROAD ?= openroad
 SIGNOFF  ?= signoff
 
 # Kit
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

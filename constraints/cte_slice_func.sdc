@@ -36,6 +36,8 @@ if {![info exists ::views_without_driver] || !$::views_without_driver} {
 set_load 8 [all_outputs]
 
 # Port budgets
+# The minimum of -20 ps on link and spine ports covers the earliest of the
+# eight placements, whose clock reference can lie 20 ps after the top's.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -43,17 +45,17 @@ set outside [at_mean_arrival clk]
 set link_inputs [get_ports {cr_valid[*] cr_data[*]}]
 set link_outputs [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
 set_input_delay {*}$outside -max 550 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min -20 $link_inputs
 set_output_delay {*}$outside -max 550 $link_outputs
-set_output_delay {*}$outside -min 0 $link_outputs
+set_output_delay {*}$outside -min -20 $link_outputs
 
 # Spine lanes, configuration and reset, spine edge
 set spine_inputs [get_ports {up_ready dn_valid dn_group[*] dn_count[*] cfg_req_* rst_n}]
 set spine_outputs [get_ports {up_valid up_data[*] cfg_rsp_* init_done}]
 set_input_delay {*}$outside -max 450 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min -20 $spine_inputs
 set_output_delay {*}$outside -max 450 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -min -20 $spine_outputs
 
 # Scan chains, spine edge
 # The chains only shift in shift mode, but their ends are ordinary paths

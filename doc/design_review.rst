@@ -6,8 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 the levels and corners, the clock and power plans, and the design's own
 hazards. Each finding below is a fault shown by a failing case. The fix is in
 *Jarosite-CTE plan* or *Jarosite-CTE interface*, and the last column names
-the test or run that covers it. A test marked "to be added" does not exist
-yet.
+the test or run that covers it. A run marked "not built yet" belongs to a
+later stage of the flow.
 
 A finding is high when credits or grants are lost, duplicated or stuck,
 medium when a target or a timing margin of the specification is missed, and
@@ -32,8 +32,9 @@ First review
      - high
      - The drain is decided in the accumulate cycle, and the value forwarded
        is the value written, which is 0 after a drain.
-     - Directed test of back-to-back updates across a threshold (to be
-       added). Bank pipeline model.
+     - Testbench run ``drains`` (threshold 100, 90, then +20 and +5 back to
+       back in every slice). Bank pipeline model and its pre-drain forwarding
+       variant.
    * - R2
      - Weights (64, 64, 0, 0, 0, 0, 0, 0) and shares of 1. The pointer
        rotates over all eight bundles, so six credits in eight go to bundles
@@ -43,8 +44,7 @@ First review
        to the first bundle with a weight other than 0 at or after the
        pointer, and the pointer moves past it. Only all-zero weights fall
        back to the pointer, and they set a sticky bit.
-     - Directed split tests with zero weights, one non-zero weight and sums
-       below, at and above 128, in the slice and the spine (to be added).
+     - Testbench run ``split``, in the slice and the spine.
    * - R3
      - The spine leaves reset at cycle R and accepts a grant at R + 1, while
        each slice writes its weight memory until about R + 130. The grant
@@ -54,8 +54,8 @@ First review
      - Each slice drives ``init_done``. The hub raises ``grant_ready`` and
        the AXI4-Lite ready signals, and sends requests, only when all eight
        are high.
-     - Core reset test with an access in the first cycle after
-       ``grant_ready`` and ``s_axi_awready`` rise (to be added).
+     - Testbench run ``core_reset``, with an access in the first cycle after
+       ``grant_ready`` and ``s_axi_awready`` rise.
    * - R4
      - A core reset clears a request in flight, so the open AXI4-Lite write
        never gets ``s_axi_bvalid``. An AXI4-Lite reset during a request lets
@@ -65,8 +65,9 @@ First review
      - The hub keeps ``cfg_busy``. After its reset the slave waits for it to
        clear and drops a response with no open transaction. A core reset
        ends the open transaction with SLVERR.
-     - Each reset alone in mid-traffic with requests in flight, and an
-       access in the first cycle after it ends (to be added). Message model.
+     - Testbench runs ``core_reset`` and ``axi_reset``, each with requests in
+       flight and an access in the first cycle after the reset ends. Message
+       model.
    * - R5
      - ``upl_ready`` low, drain queues full, and the banks still retire
        updates of 131,070 a cycle to one group. After 129 cycles the entry
@@ -75,9 +76,8 @@ First review
      - A bank issues only while its drain queue has room for every drain of
        the operations in flight, so a stall backs up into ``cr_ready``.
        Thresholds are clamped to 0xF00000.
-     - Uplink held low for thousands of cycles under full traffic, then
-       released and flushed, with exact conservation per group (to be
-       added).
+     - Testbench run ``drains`` (3,000-cycle stall under full traffic,
+       release, flush, exact conservation per group).
    * - R6
      - One group on both lanes every cycle gives one update a cycle on one
        bank. A sweep slot every 16 cycles grows its queue until ``cr_ready``
@@ -85,8 +85,8 @@ First review
      - medium
      - The steering unit coalesces an update into the tail entry of its bank
        queue when the group matches.
-     - Incast run that measures 2 messages a cycle per slice with the sweep
-       on (to be added).
+     - Testbench run ``drains`` (incast with the sweep on, 2.000 messages a
+       cycle in every slice).
    * - R7
      - A flush finds up to 128 non-zero entries a bank in 64 cycles while
        the up lane takes 64 a slice, so entries are skipped. A swept word can
@@ -94,15 +94,15 @@ First review
      - medium
      - A visit waits on its word until the drain queue can take both of its
        entries. Ages saturate at 255.
-     - Flush of all eight slices with every entry non-zero, with exact
-       conservation (to be added).
+     - Testbench run ``drains`` (flush of all eight slices with every entry
+       holding credits), and the flush that ends ``workload``.
    * - R8
      - With the drain queue full, an urgent update of 10 is refused and waits
        up to 261,120 cycles for the sweep.
      - medium
      - Drains are never refused, by the issue rule of R5.
-     - Urgent updates during an uplink stall, with the drain checked within
-       a bounded time after release (to be added).
+     - Testbench run ``drains`` (urgent credits during the stall, all drained
+       within 105 cycles of the release).
    * - R9
      - Changing the weights (16 x 8) to (32, 32, 32, 32, 0, 0, 0, 0) takes
        two writes. Between them the word sums to 192, so a share goes whole
@@ -110,16 +110,16 @@ First review
      - medium
      - The low half is staged, and the write of the high half commits both
        as one access. Class weights work the same way.
-     - Weights rewritten under one grant a cycle, with every grant checked
-       against the old or the new set (to be added).
+     - Testbench run ``split`` (weight rewrites under one grant a cycle, each
+       grant checked against the old or the new set with one cut point).
    * - R10
      - Top budget 470 ps and slice budget 520 ps on the link lanes. A
        derated BUFx2 port buffer takes 33 to 47 ps, and a 95 ps clock window
        makes an instance miss by 37.5 ps.
      - medium
      - The first slice budgets of ``cr_`` and ``bnd_`` are 550 ps.
-     - Flat timing run, all eight instances, against both budget tables (to
-       be added).
+     - Flat timing run over all eight instances against both budget tables
+       (not built yet).
    * - R11
      - A slice clock window of 150 to 245 ps, with registers 30 ps from their
        slice's mean, puts 155 ps between slices, over the 100 ps limit.
@@ -127,11 +127,13 @@ First review
      - The window is 225 to 245 ps. Skew is shared as 60 ps inside a slice,
        20 ps between slice clock pins and 20 ps between the spine and the
        slices' mean.
-     - Insertion and skew script on the assembled block (to be added). Flat
-       timing run.
+     - Insertion and skew script on the assembled block and flat timing run
+       (not built yet).
 
-Design work
------------
+Second review
+-------------
+
+These cases were found by reading the revised plan and the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +156,8 @@ Design work
        is taken to be clocked at that same insertion. At the top that is the
        spine registers, near 575 ps. The link neighbors closed at 595 ps,
        which the integration notes give.
-     - ``at_mean_arrival`` in the constraints of both levels. Flat timing
-       run in all eight instances (to be added).
+     - ``at_mean_arrival`` in the constraints of both levels. Flat timing run
+       in all eight instances (not built yet).
    * - R13
      - A one-cycle core reset in mid-traffic. The hub left reset before the
        reset had reached the slices and their ``init_done`` had fallen, so
@@ -165,7 +167,8 @@ Design work
      - The synchronized core reset is stretched to at least 32 cycles, so
        every slice is in reset and its low ``init_done`` has reached the hub
        before the hub's reset ends.
-     - One-cycle core reset in mid-traffic (to be added).
+     - Testbench run ``core_reset`` (one-cycle pulse in mid-traffic). Message
+       model and its variant without the stretch.
    * - R14
      - A congested uplink frees drain entries one at a time. Each freed entry
        is taken by an update, which needs one, while a due sweep or flush
@@ -174,8 +177,10 @@ Design work
      - medium
      - A due sweep or flush visit blocks further updates in its bank until
        it has issued.
-     - Bank pipeline model with sustained urgent traffic. Sweep starvation
-       run (to be added).
+     - Bank pipeline model with sustained urgent traffic and its variant
+       without the priority. Testbench run ``sweep`` (uplink ready one cycle
+       in eight, urgent traffic, age-out within the derived bound, flush
+       ends).
    * - R15
      - A configuration write to a group weight word is performed while an
        earlier share of that group is still in flight. The share's pointer
@@ -184,12 +189,13 @@ Design work
      - Weight accesses ride in the empty slot of the downward pipeline that
        the hub makes by holding ``grant_ready`` low for one cycle. A write is
        performed at the write-back stage and forwarded to later shares.
-     - Pipeline model (weight part). Configuration race run (to be added).
+     - Bank pipeline model (weight part) and its variant that writes at read
+       time. Testbench run ``race``.
 
-Second review
--------------
+Derivation of the plan
+----------------------
 
-These faults were found in the review of the revised plan.
+These faults were found while the plan's sizes and budgets were derived.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +218,9 @@ These faults were found in the review of the revised plan.
      - medium
      - Minimum budgets come from the earliest instance. Every slice port has
        a minimum of -20 ps, with the spine band of R17.
-     - Flat timing run, hold at the fast corner in all eight instances (to
-       be added).
+     - Slice constraints with a minimum of -20 ps on every link and spine
+       port. Flat timing run, hold at the fast corner in all eight instances
+       (not built yet).
    * - R17
      - With the spine registers allowed 20 ps on either side of the slices'
        mean, a slice's reference can lie 30 ps after the top's. A ``bnd_``
@@ -225,8 +232,8 @@ These faults were found in the review of the revised plan.
      - The spine registers sit from 0 to 20 ps above the slices' mean and
        never below it. The top's reference then lies from 10 ps before a
        slice's to 30 ps after it, and both link budgets keep 17 ps in hand.
-     - Flat timing run, setup at the slow corner in all eight instances.
-       Insertion and skew script (to be added).
+     - Flat timing run, setup at the slow corner in all eight instances, and
+       the insertion and skew script (not built yet).
    * - R18
      - The plan gave no insertion for ``axi_clk``. A slave on its own short
        tree (about 100 ps) against hub registers at about 555 ps needs about
@@ -237,8 +244,8 @@ These faults were found in the review of the revised plan.
      - The ``axi_clk`` registers are balanced to the spine registers (555 to
        575 ps), within the 700 ps limit, and the AXI4-Lite budgets count
        from their mean.
-     - Flat timing run with both clocks. Insertion and skew script (to be
-       added).
+     - Flat timing run with both clocks and the insertion and skew script (not
+       built yet).
    * - R19
      - ``upl_ready[0]`` low and ``upl_ready[1]`` high. Slice 3's drain A
        takes lane 0 and waits, its next drain B takes lane 1 and leaves
@@ -246,8 +253,8 @@ These faults were found in the review of the revised plan.
      - medium
      - The merge gives an entry of a slice to a lane only when no earlier
        entry of that slice is waiting in the merge or the north stations.
-     - Run with one uplink lane stalled and the other free, checking the
-       order per slice (to be added).
+     - Message model and its variant without the merge rule. Testbench runs
+       with an uplink lane stalled, checking the order per slice.
    * - R20
      - ``NUM_BANKS`` = 8 gives 16 macros a slice (4,120 um2). In the planned
        core that is (3,500 + 4,120) / 10,500 = 73% utilization against 53%,
@@ -255,8 +262,8 @@ These faults were found in the review of the revised plan.
      - low
      - The floorplan is stated for two and four banks. Eight banks need a
        new outline and depart from the requirements' macro count.
-     - Trial synthesis at two and eight banks. Floorplan check of
-       utilization (to be added).
+     - Trial synthesis at two, four and eight banks (run record *Trial
+       synthesis and the bank count*). Floorplan check of utilization.
    * - R21
      - ``NUM_BANKS`` = 2, ``AGE_INTERVAL`` 16 and ``MAX_AGE`` 255. A bank
        has 128 words, so each word is visited every 2,048 cycles, and an
@@ -286,7 +293,6 @@ These faults were found in the review of the revised plan.
      - medium
      - The minimum pulse is one rising edge of the domain's clock with setup
        and hold met, or two cycles where the source cannot guarantee that.
-       The integration notes give it, and the interface needs the same
-       wording.
+       The integration notes and the interface give it.
      - None by simulation, since a missed sample needs metastability. The
        reset crossing check of sign-off covers the synchronizer.

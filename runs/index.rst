@@ -1,0 +1,27 @@
+Jarosite-CTE runs
+=================
+
+Each row is a run that decided something. Its record, with the tool's own
+lines, the layout picture and what followed, is named in the last column.
+Figures are at the slow corner (SS, 0.63 V, 100 C) with the constraints of
+the level, OCV derates and uncertainty in, and an ideal clock with the
+slice's source latency window. Hold is at the fast corner before the clock
+tree. Overflow and DRC count are blank where the run did not route.
+
+=========== ============ ============= ========= ======== ========= ======== === ============== ==================
+run         level        stage reached WNS (ps)  TNS (ps) hold (ps) overflow DRC area (um2)     record
+=========== ============ ============= ========= ======== ========= ======== === ============== ==================
+synth-banks cte_slice    synthesis     not timed                                 3,577 to 8,370 `Trial synthesis`_
+place-1     cte_slice    placement     +82.0     0.0      -24.0                  17,181         `Slice placement`_
+place-1     jarosite_cte placement     +85.7     0.0                             177,681        `Top placement`_
+=========== ============ ============= ========= ======== ========= ======== === ============== ==================
+
+The area is the die's. The cell area of the synthesis run is given for two
+and eight banks.
+
+.. _Trial synthesis: trial_synthesis.rst
+.. _Slice placement: slice_placement.rst
+.. _Top placement: top_placement.rst
+
+The testbench, mutant and model runs are recorded in `Function runs
+<function.rst>`_.
