@@ -194,7 +194,15 @@ top-ci:
 	$(MAKE) --no-print-directory check-floorplan-cases CHECK_SLICE_DB=$(SLICE_CI_BUILD)/4_gp.odb CHECK_TOP_DB=build/jarosite_cte/3_pdn.odb
 
 ci:
-	@for target in $(CI_TARGETS); do \
+	@start=$$(date +%s); passed=0; \
+	for target in $(CI_TARGETS); do \
 	  echo "== ci: $$target"; \
-	  $(MAKE) --no-print-directory $$target || exit 1; \
-	done
+	  if ! $(MAKE) --no-print-directory $$target; then \
+	    echo "== ci: $$target failed after $$(( $$(date +%s) - start )) s"; \
+	    echo "ci: $$passed passed, 1 failed"; \
+	    exit 1; \
+	  fi; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "== ci: done in $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, 0 failed"

@@ -210,7 +210,9 @@ spine merges the eight up lanes onto the two uplink lanes, takes slices in
 round-robin order, and writes the slice index into ``upl_data[6:4]``. Drains
 of one slice leave the block in the order in which the slice sent them,
 whichever uplink lane each takes, because the merge takes an entry of a
-slice only while neither uplink lane holds an entry of that slice. Drains of different slices are in no
+slice only while neither uplink lane holds an entry of that slice. With
+both lanes ready and entries waiting in four or more slices, the uplink
+carries two entries a cycle. Drains of different slices are in no
 defined order.
 
 Ready

@@ -133,6 +133,7 @@ module jarosite_cte_tb;
   longint    grant_accepted = 0;
   longint    cr_low_cycles = 0;
   longint    drains_seen = 0;
+  longint    upl_carried = 0;
   longint    aged_seen = 0;
   bit        require_cr_ready = 0;
 
@@ -267,6 +268,10 @@ module jarosite_cte_tb;
       end
       3: group = $urandom_range(credit_high_group, credit_low_group);
       4: group = credit_lane_group[lane];
+      5: begin
+        group = credit_lane_group[lane] + $urandom_range(3);
+        if ($urandom_range(1) == 1) group = group ^ 256;
+      end
       default: group = $urandom_range(511);
     endcase
     count = $urandom_range(credit_count_max, credit_count_min);
@@ -461,6 +466,8 @@ module jarosite_cte_tb;
         if (data[2:0] != 0) fail($sformatf("upl lane %0d drives reserved bits %b", l, data[2:0]));
         if (upl_ready[l]) begin
           is_taken[l] = 1;
+          if (fault_name == "uplink" && l == 1) faults_planted++;
+          else upl_carried++;
           taken[l] = data;
           upl_last[l] = data;
           upl_known[l] = 1;
@@ -726,6 +733,13 @@ module jarosite_cte_tb;
       3: upl_ready <= {$urandom_range(99) < upl_percent, $urandom_range(99) < upl_percent};
       4: upl_ready <= 2'b01;
       5: upl_ready <= 2'b10;
+      6: begin
+        case ((now / upl_period) % 4)
+          1: upl_ready <= 2'b01;
+          3: upl_ready <= 2'b10;
+          default: upl_ready <= 2'b11;
+        endcase
+      end
       default: upl_ready <= 2'b11;
     endcase
   endtask
@@ -799,6 +813,13 @@ module jarosite_cte_tb;
     return {7'(w7), 7'(w6), 7'(w5), 7'(w4), 7'(w3), 7'(w2), 7'(w1), 7'(w0)};
   endfunction
 
+  // Draw one weight of 64 to 112 and seven of 1 or 2
+  function automatic bit [55:0] heavy_weights(int heavy);
+    bit [55:0] word;
+    for (int i = 0; i < 8; i++) word[7 * i +: 7] = 7'((i == heavy) ? $urandom_range(112, 64) : $urandom_range(2, 1));
+    return word;
+  endfunction
+
   task automatic set_group(int s, int group, bit [55:0] word, int pointer);
     write_reg(group_addr(s, group, 0), {4'b0, word[27:0]});
     write_reg(group_addr(s, group, 1), {1'b0, 3'(pointer), word[55:28]});
@@ -829,6 +850,11 @@ module jarosite_cte_tb;
 
   task automatic credits_on(int rate);
     for (int i = 0; i < 16; i++) credit_on[i] = 1;
+    credit_rate = rate;
+  endtask
+
+  task automatic slices_on(bit [7:0] mask, int rate);
+    for (int i = 0; i < 16; i++) credit_on[i] = mask[i / 2];
     credit_rate = rate;
   endtask
 
@@ -1071,26 +1097,32 @@ module jarosite_cte_tb;
     settle(40, 4000);
     check(model.check_settled(cycle, 0, 0));
 
-    // Large counts in both halves of one word
-    note("both halves of one accumulator word, counts up to 65535, thresholds near the clamp");
+    // Large counts in every bank
+    // Four consecutive groups fall in the four banks, and bit 8 moves a group to the high half of its word.
+    note("counts up to 65535 in both halves of every bank, low-half thresholds near the clamp");
     for (int s = 0; s < 8; s++) begin
-      int low_group = 20 + 29 * s;
+      int low_group = (20 + 29 * s) & 9'h1FC;
       credit_lane_group[2 * s] = low_group;
-      credit_lane_group[2 * s + 1] = low_group ^ 9'h101;
+      credit_lane_group[2 * s + 1] = low_group;
       write_reg(slice_addr(s, 4 * (low_group / 64)), 32'h00E0_0000);
-      write_reg(slice_addr(s, 4 * ((low_group ^ 9'h101) / 64)), 32'h00D0_0000);
+      write_reg(slice_addr(s, 4 * ((low_group ^ 9'h100) / 64)), 32'h0050_0000);
     end
-    credit_mode = 4;
+    credit_mode = 5;
     credit_count_min = 30000;
     credit_count_max = 65535;
     credits_on(100);
-    cycles(1400);
+    cycles(2000);
     traffic_off();
     settle(40, 4000);
     check(model.check_settled(cycle, 0, 0));
-    for (int s = 0; s < 8; s++)
-      if (model.drain_total[s * 512 + 20 + 29 * s] < 2) fail($sformatf("slice %0d drains its large low-half count fewer than twice", s));
-    note("both halves drained at their thresholds");
+    for (int s = 0; s < 8; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        int q = s * 512 + ((20 + 29 * s) & 9'h1FC) + b;
+        if (model.drain_total[q] < 1) fail($sformatf("slice %0d group %0d drains its large low-half count fewer than once", s, q % 512));
+        if (model.drain_total[q ^ 256] < 2) fail($sformatf("slice %0d group %0d drains its large high-half count fewer than twice", s, (q ^ 256) % 512));
+      end
+    end
+    note("both halves of every bank drained at their thresholds");
 
     // R6 incast with every update drained
     note("R6: incast with threshold 1 and a random-ready uplink, so every update of a slice drains to one group");
@@ -1163,6 +1195,10 @@ module jarosite_cte_tb;
     for (int i = 0; i < 6; i++) grant_queue.push_back(grant_message(group, $urandom_range(100000, 1), k));
   endtask
 
+  task automatic large_grants(int group, int k, int number);
+    for (int i = 0; i < number; i++) grant_queue.push_back(grant_message(group, $urandom_range(24'hFFFFFF, 24'h100000), k));
+  endtask
+
   task automatic run_split();
     // R2 in the slice
     note("R2: group weight cases in slice 2");
@@ -1199,6 +1235,20 @@ module jarosite_cte_tb;
     read_check(16'h0004);
     note("R2: slice split cases checked, over and zero flags set and cleared");
 
+    // R2 carry chains in every slice
+    // Class 1 sends a whole grant to one slice. A weight of 64 or more on a bundle that is not the
+    // target reaches the top bits of its product, and large counts give long carry runs there.
+    note("R2: one heavy bundle weight at a time in every slice, large counts");
+    for (int s = 0; s < 8; s++) begin
+      set_class(1, 56'(1) << (7 * s), 0);
+      for (int j = 0; j < 8; j++) set_group(s, 60 + j, heavy_weights(j), (j + 1) % 8);
+      set_group(s, 68, weight_word(15, 13, 11, 7, 15, 13, 11, 7), s);
+      for (int j = 0; j < 8; j++) large_grants(60 + j, 1, 24);
+      grant_series(68, 1);
+      settle(20, 2000);
+    end
+    note("R2: every slice split its carry cases");
+
     // R2 in the spine
     note("R2: class weight cases in the spine");
     set_class(2, weight_word(64, 64, 0, 0, 0, 0, 0, 0), 0);
@@ -1214,6 +1264,11 @@ module jarosite_cte_tb;
     settle(20, 2000);
     read_check(16'h0004);
     read_check(class_addr(2, 1));
+    for (int j = 0; j < 8; j++) begin
+      set_class(3, heavy_weights(j), (j + 1) % 8);
+      large_grants(70 + j, 3, 24);
+      settle(20, 2000);
+    end
     set_class(6, weight_word(127, 127, 0, 0, 0, 0, 0, 0), 2);
     grant_series(40, 6);
     settle(20, 2000);
@@ -1267,6 +1322,7 @@ module jarosite_cte_tb;
   task automatic run_core_reset();
     int id;
     int first;
+    longint start;
     note("traffic with a grant a cycle, then a one-cycle core reset with a write open");
     write_reg(slice_addr(1, 8'h08), 32'h800);
     set_group(0, 40, weight_word(0, 0, 0, 64, 64, 0, 0, 0), 2);
@@ -1304,14 +1360,27 @@ module jarosite_cte_tb;
     wait_probe();
     cycles(300);
 
-    note("a core reset with only an AXI4-Lite access waiting");
+    note("every entry of every slice filled, then a core reset with only an AXI4-Lite access waiting");
     traffic_off();
+    settle(20, 4000);
+
+    // Fill every entry before the reset
+    for (int s = 0; s < 8; s++)
+      for (int g = 0; g < 512; g++) lane_queue[2 * s + g % 2].push_back(credit_message(g, $urandom_range(4095, 1), 0));
+    while (lane_total() != 0) @(posedge clk);
     settle(20, 4000);
     core_pulse(3);
     cycles(RESET_GRACE + 4);
     axi_start(0, slice_addr(6, 8'h20), 0, 4'hF, 0, first);
     axi_wait(first);
     wait_probe();
+
+    // Flush the freshly initialized slices
+    start = drains_seen;
+    flush_all(2000);
+    settle(40, 4000);
+    if (drains_seen != start) fail($sformatf("%0d drains after a core reset with no credit accepted", drains_seen - start));
+    note("flush after the reset finds every entry empty");
     credits_on(100);
     grant_on = 1;
     cycles(300);
@@ -1370,6 +1439,8 @@ module jarosite_cte_tb;
 
   // Configuration racing traffic
   task automatic run_race();
+    int stall_periods[6] = '{3, 17, 40, 90, 7, 250};
+    bit [7:0] rate_slices[2] = '{8'b1010_0101, 8'hFF};
     note("threshold writes under traffic");
     credit_mode = 3;
     credit_low_group = 0;
@@ -1390,6 +1461,78 @@ module jarosite_cte_tb;
     settle(60, 8000);
     check(model.check_settled(cycle, 0, 0));
     note("thresholds changed under traffic, every drain matched an old or new threshold");
+
+    // Uplink lanes stalled in turn
+    // With one group a slice and threshold 1 every update drains to that group, so any drain that
+    // overtakes an earlier one of its slice breaks the run order that the model checks.
+    note("one group a slice at threshold 1, uplink lanes stalled one at a time");
+    for (int s = 0; s < 8; s++) begin
+      credit_fixed[s] = 448 + 7 * s;
+      write_reg(slice_addr(s, 8'h1C), 32'h1);
+    end
+    credit_mode = 1;
+    credit_count_min = 1;
+    credit_count_max = 65535;
+    upl_mode = 6;
+
+    // Stall each lane in turn, short and long
+    foreach (stall_periods[i]) begin
+      bit [7:0] active = (i % 2 == 0) ? 8'hFF : 8'(8'h49 << (i / 2));
+      upl_period = stall_periods[i];
+      slices_on(active, 100);
+      cycles(8 * stall_periods[i] + 100);
+      traffic_off();
+      settle(20, 8000);
+      note($sformatf("stalls of %0d cycles with slices %b active, %0d drains so far in order", stall_periods[i], active, drains_seen));
+    end
+    upl_mode = 0;
+    check(model.check_settled(cycle, 0, 0));
+
+    // Measure the uplink rate with both lanes free
+    foreach (rate_slices[i]) begin
+      longint carried;
+      longint window_start;
+      real rate;
+      slices_on(rate_slices[i], 100);
+      cycles(100);
+      carried = upl_carried;
+      window_start = cycle;
+      cycles(400);
+      rate = real'(upl_carried - carried) / real'(cycle - window_start);
+      traffic_off();
+      settle(20, 8000);
+      note($sformatf("slices %b carried at %0.3f entries a cycle", rate_slices[i], rate));
+      if (rate < 1.9) fail($sformatf("uplink carries %0.3f entries a cycle from slices %b with both lanes free", rate, rate_slices[i]));
+    end
+
+    // One slice alone
+    // A slice alone leaves one uplink lane idle, and its drains must still leave fast enough to keep cr_ready high.
+    note("each slice alone at two messages a cycle over every group, drains well within the uplink");
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 8; t++) if (t < 2 || t == 7) write_reg(slice_addr(s, 4 * t), 32'h1000);
+
+    // Prime every entry below its threshold
+    for (int s = 0; s < 8; s++)
+      for (int g = 0; g < 512; g++) lane_queue[2 * s + g % 2].push_back(credit_message(g, $urandom_range(4095), 0));
+    while (lane_total() != 0) @(posedge clk);
+    credit_mode = 0;
+    credit_count_min = 0;
+    credit_count_max = 1535;
+
+    // Run each slice in turn
+    for (int s = 0; s < 8; s++) begin
+      longint carried = upl_carried;
+      slices_on(8'(1) << s, 100);
+      cycles(50);
+      require_cr_ready = 1;
+      cycles(300);
+      require_cr_ready = 0;
+      traffic_off();
+      note($sformatf("slice %0d alone kept cr_ready high for 300 cycles, %0d drains carried", s, upl_carried - carried));
+    end
+    settle(40, 8000);
+    check(model.check_settled(cycle, 0, 0));
+    credit_count_max = 511;
 
     note("group 33 of slice 6 rewritten under a grant a cycle");
     grant_group_mode = 1;
@@ -1678,8 +1821,8 @@ module jarosite_cte_tb;
     end
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    // Plant a fault in the model's view of the inputs, to see the checks fail
-    if ($value$plusargs("fault=%s", fault_name)) note($sformatf("fault %s planted in the bench's view of the inputs", fault_name));
+    // Plant a fault in the bench's view of the ports, to see the checks fail
+    if ($value$plusargs("fault=%s", fault_name)) note($sformatf("fault %s planted in the bench's view of the ports", fault_name));
     note("start");
     start_run();
     case (test_name)
