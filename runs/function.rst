@@ -11,7 +11,8 @@ mutants 677 s), and ``make -C model model`` (14:09 UTC, 4 threads, 5 min
 Testbench
 ---------
 
-Eight runs, 9.2 s of simulation in all. Each run prints ``BENCH PASS``.
+Eight runs, 9.5 s of simulation in all at the top and 10.5 s at the slice
+(second runs). Each run prints ``BENCH PASS``.
 
 =========== ==================================================================
 run         content
@@ -43,32 +44,42 @@ figure             value    goal                   met
 Mutants
 -------
 
-============== ================= =================== ========================
-level          all (of 30)       control (of 20)     survivors
-============== ================= =================== ========================
-jarosite_cte   27 caught (90%)   18 caught (90%)     5
-cte_slice      29 caught (97%)   16 caught (80%)     5
-============== ================= =================== ========================
+The first runs (above) left five survivors at each level. The testbench
+was then extended (commit of this record): uplink lanes stalled one at a
+time with every slice or a subset active and a rate check with both lanes
+free, each slice alone at two messages a cycle, large counts in both
+halves of every bank of every slice, one heavy bundle weight at a time with
+large counts in slice and spine, and every entry of every slice filled
+before a core reset. The second runs are ``signoff run --only
+lock,design,bench,mutants`` at both levels (16:40 UTC, 3 cores each,
+``build/signoff/tb2_top`` and ``build/signoff/tb2_slice``).
 
-Both pass the bars (85% and 70%). The survivors, each of which needs a
-better test:
+============== ============ ============ ================ ================
+level          all, first   all, second  control, first   control, second
+============== ============ ============ ================ ================
+jarosite_cte   27 of 30     29 of 30     18 of 20         19 of 20
+cte_slice      29 of 30     30 of 30     16 of 20         16 of 20
+============== ============ ============ ================ ================
 
-- ``cte_uplink_merge``: the lane migration condition inverted, and the
-  lane binding condition stuck at 1. The bench never stalls one uplink
-  lane while the other is free long enough to show a slice moving lanes.
-- ``cte_bank``: bit 13 of the read count stuck at 0. No run holds a stored
-  count at or above 8,192 while more credits arrive.
-- ``cte_bank``: the saturation flag stuck at 0. The threshold clamp keeps
-  every sum below 2^24, so no input reaches it, and the mutant can only be
-  answered by a proof.
-- ``cte_bank``: the accumulator read enable stuck at 1, a power-saving
-  enable whose extra reads no output uses.
-- ``cte_split``: the weight memory read enable stuck at 1, as above.
-- ``cte_share_calc``: one propagate term of the remainder adder's prefix
-  tree stuck at 0. Random shares do not reach the carry pattern.
-- ``cte_bank``: bit 2 of the initialization word inverted, a lost reset of
-  ``write_valid``, and ``write_valid`` stuck at 1 during initialization.
-  The core reset run does not fill every word before the reset.
+The bars are 26 of 30 and 14 of 20. The six survivors of the second runs
+change nothing that reaches a port:
+
+- ``cte_bank``, the saturation flag stuck at 0: a kept entry is at most
+  ``0xEFFFFF`` and a coalesced increment is below 2^20, so no sum reaches
+  2^24. Only a proof can answer it.
+- ``cte_bank`` and ``cte_split``, the register files' read enables stuck at
+  1: the memories are also read in idle cycles, and nothing uses that data.
+- ``cte_bank``, bit 2 of the initialization word inverted: every word is
+  still written once in the 64 cycles, in another order. The
+  fill-before-reset case shows that no pre-reset count survives.
+- ``cte_bank``, the lost reset of ``write_valid``: the stage before it is
+  reset, so it clears on the second cycle of a reset that lasts at least
+  32.
+- ``cte_bank``, the write enable stuck at 1 during initialization: in idle
+  cycles the write mask is 0, so the extra writes change nothing.
+
+The testbench's own faults (``tests/cases/bench_faults.txt``, seven runs
+with ``+fault=``) each end in BENCH FAIL with the listed text.
 
 Models
 ------

@@ -36,8 +36,8 @@ the details.
 | slice utilization | 53% | 46.1% placed, 53.0% predicted after tree and repair | `make slice-place` | 1c73554 |
 | slice aspect | about 1.5:1 | 1.49:1 (159.08 x 108.00 um) | `make slice-floorplan` | 1c73554 |
 | channels between slices | at most 10 um | 9.98 um | `make check-floorplan` | 228aef1 |
-| mutants caught, top | 85% of 30, 70% of 20 | 90%, 90% | `signoff run --only mutants` (`runs/function.rst`) | ffdd4a7 |
-| mutants caught, slice | 85% of 30, 70% of 20 | 97%, 80% | `signoff run --only mutants` | ffdd4a7 |
+| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | `signoff run --only mutants` | bfb0399 |
 | clock insertion and skew, hold, IR drop, DRC, LVS, flat budgets | see the plan | not run | | |
 
 ## What is closed and what is open
@@ -51,9 +51,9 @@ through placement at both levels, and the CI checks below.
 Open: scan chains of the spine (the flops are swapped, the chains are not
 stitched), clock trees, routing, GDS, the slice's hand-off views from a
 routed layout, flat timing and the budget tables, coverage, gate-level
-simulation, IR drop, and the full `signoff run` at both levels. Mutant
-survivors that still need better tests are listed in `runs/function.rst`.
-The RTL is not frozen.
+simulation, IR drop, and the full `signoff run` at both levels. Six mutants
+survive, none of which changes a port; each is listed with its reason in
+`runs/function.rst`. The RTL is not frozen.
 
 ## Tools
 
