@@ -253,8 +253,8 @@ These faults were found while the plan's sizes and budgets were derived.
      - medium
      - The merge gives an entry of a slice to a lane only when no earlier
        entry of that slice is waiting in the merge or the north stations.
-     - Message model and its variant without the merge rule. Testbench runs
-       with an uplink lane stalled, checking the order per slice.
+     - Message model and its variant without the merge rule. Testbench
+       run ``race`` (each uplink lane stalled in turn, order per slice).
    * - R20
      - ``NUM_BANKS`` = 8 gives 16 macros a slice (4,120 um2). In the planned
        core that is (3,500 + 4,120) / 10,500 = 73% utilization against 53%,

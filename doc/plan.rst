@@ -188,6 +188,14 @@ The core therefore needs 5,560 / 0.53 = 10,490 um2, which at 1.5:1 is
 side keeps the rows clear of the pins, so the slice outline is 129.3 x 88.3 um.
 Each 10% of extra cell area raises utilization by about 3.3 points.
 
+Trial synthesis at four banks gave 41,776 cells and 5,203 um2 of logic, 49%
+more area than the estimate (run record *Trial synthesis and the bank
+count*). With scan (+360 um2), hold buffers on the 1,144 macro inputs
+(+417 um2) and tree and repair growth (+696 um2, 14% of logic), the cells
+come to 6,444 um2, and 53% needs a core of 16,046 um2. The slice outline is
+therefore 159.08 x 108.00 um, with a core of 154.76 x 103.68 um (1.49:1),
+and the logic channel between the macro rows is about 38 um.
+
 The eight macros sit in two rows of four. The accumulator macros are flush
 with the north edge of the core and the weight macros flush with its south
 edge, and each bank's pair shares one x position. This leaves a logic channel
@@ -228,6 +236,10 @@ width                          two edge strips (6), two slices (129.3), two   31
 height                         two end strips (9), four slices (88.3), three  401.3
                                channels (10)
 ============================== ============================================= =========
+
+With the slice outline from trial synthesis the die is 370.17 x 480.00 um.
+The row channels come to 9.98 um, because each row's y is rounded to the M4
+pitch.
 
 The edge strips hold the port buffers of the link lanes, one beside each slice
 pin. The north end strip holds the north port buffers and the south one the
