@@ -46,7 +46,7 @@ define stage
 endef
 
 # CI steps in order; a level's settings may append its own.
-CI_TARGETS := ci-function-top ci-function-slice slice-ci slice-ci-cases slice-ci-early slice-ci-abstract top-ci
+CI_TARGETS := ci-function-top ci-function-slice fourstate fourstate-case slice-ci slice-ci-cases slice-ci-early slice-ci-abstract top-ci
 CI_CORES   ?= 14
 
 include flow/cte_slice.mk

@@ -121,3 +121,25 @@ check-floorplan-cases:
 	done; \
 	echo "check-floorplan-cases: $$((count - failed)) of $$count failed as expected"; \
 	[ $$failed -eq 0 ]
+
+# Four-state reset simulation
+.PHONY: fourstate fourstate-case
+fourstate:
+	scripts/fourstate.sh --build build/fourstate
+
+# Each bad input names on its Expect line the failure it must show.
+fourstate-case:
+	@failed=0; count=0; \
+	for case in tests/cases/fourstate/*.patch; do \
+	  name=$$(basename $${case%.*}); count=$$((count + 1)); \
+	  expect=$$(sed -n 's/^Expect: //p' $$case); \
+	  log=build/fourstate/cases/$$name/logs/run.log; mkdir -p $$(dirname $$log); \
+	  scripts/fourstate.sh --build build/fourstate --patch $$case > $$log 2>&1; status=$$?; \
+	  if [ -n "$$expect" ] && [ $$status -ne 0 ] && grep -q "^$$expect" $$log; then \
+	    echo "fourstate-case: $$name failed as expected: $$(grep -m1 "^$$expect" $$log)"; \
+	  else \
+	    echo "fourstate-case: $$name did not fail with '$$expect' (exit $$status), see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "fourstate-case: $$((count - failed)) of $$count failed as expected"; \
+	[ $$count -gt 0 ] && [ $$failed -eq 0 ]

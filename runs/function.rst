@@ -94,3 +94,27 @@ model                         states       rules fired  time    result
 ============================= ============ ============ ======= ==========
 
 Each of the eight broken variants in ``tests/cases`` is caught.
+
+Four-state reset simulation
+---------------------------
+
+Run: ``make fourstate fourstate-case`` (17:00 UTC, Icarus Verilog 13, one
+thread, 5 s and 18 s). The block starts with every register and memory at
+X, both resets are held for 16 cycles, and every control output is checked
+in each of the 400 cycles after the release.
+
+========================== ==================================================
+result                     value
+========================== ==================================================
+control output samples     4,001 passed, 0 failed
+block ready                ``grant_ready`` and every ``cr_ready`` high by
+                           cycle 172
+bad inputs                 3 of 3 failed as expected (a lost reset of
+                           ``s_axi_bvalid``, ``init_done`` held low, a
+                           station valid reset to 1)
+========================== ==================================================
+
+With idle inputs no valid rises, so the check that data is defined while
+its valid is high ran only in the bad input that sets a valid. Icarus
+treats an X condition of an ``if`` as false, so an X inside a control path
+that no output shows is not ruled out.
