@@ -38,6 +38,7 @@ the details.
 | channels between slices | at most 10 um | 9.98 um | `make check-floorplan` | 228aef1 |
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
 | mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | `signoff run --only mutants` | bfb0399 |
+| no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
 | clock insertion and skew, hold, IR drop, DRC, LVS, flat budgets | see the plan | not run | | |
 
 ## What is closed and what is open
@@ -45,7 +46,7 @@ the details.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
 RTL at full size with `NUM_BANKS` 4, the reference model and testbench,
-mutants at both levels, the constraints of both levels and modes, the flow
+mutants at both levels, the four-state reset simulation, the constraints of both levels and modes, the flow
 through placement at both levels, and the CI checks below.
 
 Open: scan chains of the spine (the flops are swapped, the chains are not
@@ -70,11 +71,12 @@ and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make slice-place`, `make top-place` | the flow of a level through placement, each stage with its checkpoint in `build/` |
 | `make slice-abstract` | the slice's abstract LEF and Liberty views for the top |
 | `make check-floorplan` | both placed levels against the floorplan and scan targets |
+| `make fourstate` | the four-state reset simulation in Icarus |
 | `make -C model model` | both Murphi models and their broken variants (about 5 minutes, outside CI) |
 | `signoff run signoff/cte_slice.toml` | the sign-off of a level |
 
 `make ci` runs, in order: `signoff run --only lock,design,bench,mutants` on
-both levels; the slice through global placement with its checks for
+both levels; the four-state reset simulation and its bad inputs; the slice through global placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and open
 supplies, each also shown to fail on a bad input from `tests/cases/`;
 `signoff run --early` on the slice's placement; the slice views from that
