@@ -6,13 +6,14 @@ lines, the layout picture and what followed, is named in the last column.
 Figures are at the slow corner (SS, 0.63 V, 100 C) with the constraints of
 the level, OCV derates and uncertainty in, and an ideal clock with the
 slice's source latency window. Hold is at the fast corner before the clock
-tree. Overflow and DRC count are blank where the run did not route.
+tree, and blank where the run did not report it. Overflow and DRC count are
+blank where the run did not route.
 
 =========== ============ ============= ========= ======== ========= ======== === ============== ==================
 run         level        stage reached WNS (ps)  TNS (ps) hold (ps) overflow DRC area (um2)     record
 =========== ============ ============= ========= ======== ========= ======== === ============== ==================
 synth-banks cte_slice    synthesis     not timed                                 3,577 to 8,370 `Trial synthesis`_
-place-1     cte_slice    placement     +82.0     0.0      -24.0                  17,181         `Slice placement`_
+place-1     cte_slice    placement     +82.0     0.0                             17,181         `Slice placement`_
 place-1     jarosite_cte placement     +85.7     0.0                             177,681        `Top placement`_
 =========== ============ ============= ========= ======== ========= ======== === ============== ==================
 
