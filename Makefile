@@ -206,3 +206,13 @@ ci:
 	done; \
 	echo "== ci: done in $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$passed passed, 0 failed"
+
+# Slice clock tree
+SLICE_CTS_SET = FLOW_CTS_BUFFER=$(SLICE_CTS_BUFFER) FLOW_INSERTION_MAX=$(SLICE_INSERTION_MAX) \
+  FLOW_SKEW_MAX=$(SLICE_SKEW_MAX) FLOW_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) \
+  FLOW_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) FLOW_HOLD_BUFFER_PCT=$(SLICE_HOLD_BUFFER_PCT) FLOW_SLVT_MAX=$(SLICE_SLVT_MAX)
+
+.PHONY: slice-cts
+slice-cts: slice-place
+	$(call stage,$(SLICE_BUILD)/5_cts.odb,flow/open.tcl flow/cts.tcl flow/vt_recover.tcl $(SLICE_BUILD)/4_place.odb $(SLICE_SDC_FUNC),$(SLICE_CTS_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_CTS_SET) $(OPENROAD) -exit -no_init flow/cts.tcl)

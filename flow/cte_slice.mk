@@ -53,3 +53,15 @@ SLICE_SCAN_CHAINS := 4
 # Placement
 SLICE_DENSITY      := 0.62
 SLICE_SLVT_MAX     := 0.25
+
+# Clock tree
+# The 6 ps hold margin is a first setting, not yet checked against the
+# sign-off timing of the routed slice.
+SLICE_CTS_BUFFER   := BUFx12f_ASAP7_75t_L
+SLICE_INSERTION_MAX := 350
+SLICE_SKEW_MAX     := 60
+SLICE_SETUP_MARGIN := 0
+SLICE_HOLD_MARGIN  := 6
+
+# Hold repair stops once its buffers reach this share of the cells.
+SLICE_HOLD_BUFFER_PCT := 10

@@ -4,9 +4,10 @@ Jarosite-CTE runs
 Each row is a run that decided something. Its record, with the tool's own
 lines, the layout picture and what followed, is named in the last column.
 Figures are at the slow corner (SS, 0.63 V, 100 C) with the constraints of
-the level, OCV derates and uncertainty in, and an ideal clock with the
-slice's source latency window. Hold is at the fast corner before the clock
-tree, and blank where the run did not report it. Overflow and DRC count are
+the level, OCV derates and uncertainty in, and the slice's source latency
+window. The clock is ideal up to placement and propagated from the clock
+tree on. Hold is at the fast corner after hold repair, and blank where the
+run did not report it. Overflow and DRC count are
 blank where the run did not route.
 
 =========== ============ ============= ========= ======== ========= ======== === ============== ==================
@@ -15,6 +16,7 @@ run         level        stage reached WNS (ps)  TNS (ps) hold (ps) overflow DRC
 synth-banks cte_slice    synthesis     not timed                                 3,577 to 8,370 `Trial synthesis`_
 place-1     cte_slice    placement     +82.0     0.0                             17,181         `Slice placement`_
 place-1     jarosite_cte placement     +85.7     0.0                             177,681        `Top placement`_
+cts-1       cte_slice    clock tree    +2.8      0.0      +4.1                   17,181         `Slice clock tree`_
 =========== ============ ============= ========= ======== ========= ======== === ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -23,6 +25,7 @@ and eight banks.
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
 .. _Top placement: top_placement.rst
+.. _Slice clock tree: slice_cts.rst
 
 The testbench, mutant and model runs are recorded in `Function runs
 <function.rst>`_.

@@ -1,0 +1,200 @@
+# Clock tree
+
+set checkpoint $::env(FLOW_BUILD)/4_place.odb
+set corners {slow fast typical}
+source flow/open.tcl
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+
+# Take the register files off the clock
+# The tree builder would put them on a macro tree of their own and clock
+# them early, so their pins are hung on the register tree afterwards.
+set macro_pins {}
+set register_pins {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_pins] register file clock pins taken off, [llength $register_pins] sinks left"
+
+# Build the tree
+# Dummy loads are left out, because the builder's dummy cell
+# (CKINVDCx5p33) stops it with CTS-0118.
+clock_tree_synthesis -buf_list $::env(FLOW_CTS_BUFFER) -root_buf $::env(FLOW_CTS_BUFFER) \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Hang the register files on the register tree
+# Each register file gets a buffer of its own beside the nearest leaf
+# buffer, driven from the same net, because its two clock pins (25 fF
+# each) would slow a shared leaf by about 40 ps.
+set leaf_buffers {}
+foreach iterm $register_pins {
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]] && [lsearch -exact $leaf_buffers $driver] < 0} {
+    lappend leaf_buffers $driver
+  }
+}
+set macros {}
+foreach iterm $macro_pins {
+  set macro [$iterm getInst]
+  if {[lsearch -exact $macros $macro] < 0} {
+    lappend macros $macro
+  }
+}
+set count 0
+foreach macro $macros {
+  lassign [[$macro findITerm rclk] getAvgXY] found x y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set name [$macro getName]
+  foreach pin {rclk wclk} {
+    [$macro findITerm $pin] connect $parent
+  }
+  insert_buffer -buffer_cell $::env(FLOW_CTS_BUFFER) -net [$parent getName] \
+    -load_pins [concat [get_pins $name/rclk] [get_pins $name/wclk]] \
+    -location [list [expr {[ord::dbu_to_microns $x] - 2.0}] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_macro_$count -net_name clknet_macro
+  puts [format "cts: %s on a buffer from %s, %.1f um from that leaf" $name [$parent getName] \
+    [ord::dbu_to_microns $nearest_distance]]
+  incr count
+}
+
+# Time the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -verbose
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent $::env(FLOW_HOLD_BUFFER_PCT) -verbose
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
+source flow/vt_recover.tcl
+global_connect
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build/5_cts.odb
+puts "cts: wrote $build/5_cts.odb"
+
+# Report slack
+set reports $build/reports
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/cts_hold_paths.txt
+report_clock_skew -setup -scenes slow -digits 1 > $reports/cts_skew.txt
+report_clock_skew -setup -scenes typical -digits 1 >> $reports/cts_skew.txt
+report_clock_skew -hold -scenes fast -digits 1 >> $reports/cts_skew.txt
+
+# Early and late arrival of a rising clock at a pin, by corner
+proc clock_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+        set time [sta::time_sta_ui [$path arrival]]
+        if {[dict exists $found $corner $side]} {
+          set time [tcl::mathfunc::$side $time [dict get $found $corner $side]]
+        }
+        dict set found $corner $side $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Measure insertion from the clock pin
+# Each sink counts at the midpoint of its early and late arrival, less
+# that of the first buffer on the clock net.
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks $pin
+  }
+}
+foreach macro $macros {
+  lappend sinks [get_pins [$macro getName]/wclk]
+}
+set root [clock_arrivals [lindex [get_pins -of_objects [get_nets clk] -filter "direction==input"] 0]]
+set file [open $reports/cts_insertion.txt w]
+foreach corner {slow typical fast} {
+  set start [expr {([dict get $root $corner min] + [dict get $root $corner max]) / 2}]
+  set times {}
+  foreach pin $sinks {
+    set arrivals [clock_arrivals $pin]
+    lappend times [expr {([dict get $arrivals $corner min] + [dict get $arrivals $corner max]) / 2 - $start}]
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set line [format "%-8s sinks %d  insertion min %.1f  max %.1f  mean %.1f  spread %.1f ps" $corner [llength $times] \
+    $low $high [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$high - $low}]]
+  puts $file $line
+  puts "cts: $line"
+  if {$high > $::env(FLOW_INSERTION_MAX) || $high - $low > $::env(FLOW_SKEW_MAX)} {
+    puts "cts: $corner insertion over $::env(FLOW_INSERTION_MAX) ps or spread over $::env(FLOW_SKEW_MAX) ps"
+  }
+}
+close $file
+
+# Count cells by Vt
+array set vt_count {L 0 R 0 SL 0}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] && ![string match TAPCELL* [$master getName]]} {
+    incr vt_count($vt)
+  }
+}
+set cells [expr {$vt_count(L) + $vt_count(R) + $vt_count(SL)}]
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+# Write the summary
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set file [open $reports/cts_summary.txt w]
+foreach {name value} [list \
+    setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]] \
+    setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
+    hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $fast min]]] \
+    hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]] \
+    cells $cells hold_buffers $hold_buffers slvt $vt_count(SL) \
+    slvt_share_pct [format %.1f [expr {100.0 * $vt_count(SL) / $cells}]] \
+    cell_area_um2 [format %.1f $cell_area] \
+    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]] {
+  puts $file [format "%-18s %s" $name $value]
+  puts [format "cts: %-18s %s" $name $value]
+}
+close $file
