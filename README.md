@@ -10,8 +10,9 @@ around a spine that is implemented flat in the top (`jarosite_cte`).
 ![Placed slice: banks red, steering blue, splitter green, drain orange, configuration purple, register files black](runs/pictures/cte_slice_place.png)
 
 The design is not signed off. It is at the trial stage: full RTL and
-testbench at both levels, models, constraints, and both levels placed.
-Clock trees, routing, GDS and the full sign-off run have not been run.
+testbench at both levels, models, constraints, both levels placed and a
+first clock tree in the slice. Routing, GDS and the full sign-off run have
+not been run.
 
 ## Targets
 
@@ -39,7 +40,9 @@ the details.
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
 | mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | `signoff run --only mutants` | bfb0399 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
-| clock insertion and skew, hold, IR drop, DRC, LVS, flat budgets | see the plan | not run | | |
+| slice clock insertion, first tree | at most 350 ps, 60 ps of spread | 195.9 to 245.2 ps, 49.3 ps (slow) | `make slice-cts` (`runs/slice_cts.rst`) | 3e28f7f |
+| slice setup and hold after the tree | met | +2.8 ps, +4.1 ps (fast) | `make slice-cts` | 3e28f7f |
+| top clock tree, IR drop, DRC, LVS, flat budgets | see the plan | not run | | |
 
 ## What is closed and what is open
 
@@ -50,7 +53,8 @@ mutants at both levels, the four-state reset simulation, the constraints of both
 through placement at both levels, and the CI checks below.
 
 Open: scan chains of the spine (the flops are swapped, the chains are not
-stitched), clock trees, routing, GDS, the slice's hand-off views from a
+stitched), the top's clock tree (the slice has a first tree with only
++2.8 ps of setup slack and an unbuffered `scan_en`), routing, GDS, the slice's hand-off views from a
 routed layout, flat timing and the budget tables, coverage, gate-level
 simulation, IR drop, and the full `signoff run` at both levels. Six mutants
 survive, none of which changes a port; each is listed with its reason in
@@ -69,6 +73,7 @@ and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` | the test command: what CI runs (`.ci/run` calls it) |
 | `make slice-place`, `make top-place` | the flow of a level through placement, each stage with its checkpoint in `build/` |
+| `make slice-cts` | the slice's clock tree, timing repair and hold repair |
 | `make slice-abstract` | the slice's abstract LEF and Liberty views for the top |
 | `make check-floorplan` | both placed levels against the floorplan and scan targets |
 | `make fourstate` | the four-state reset simulation in Icarus |
