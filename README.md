@@ -17,15 +17,16 @@ not been run.
 ## Targets
 
 Timing is at the slow corner with scan flops, clock gates, 5% OCV and
-35 ps of uncertainty, before the clock tree. Each figure names the run and
+35 ps of uncertainty, before the clock tree except in the two rows of the
+slice's first tree. Each figure names the run and
 the commit whose RTL and scripts made it; the run records in `runs/` give
 the details.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| credit messages a cycle | at least 16 | 16.000 | bench `workload` (`runs/function.rst`) | ffdd4a7 |
-| downward grants a cycle | at least 1 | 1.000 | bench `workload` | ffdd4a7 |
-| grant latency, north pin to bundle lanes | at most 12 edges | 10 | bench `workload` | ffdd4a7 |
+| credit messages a cycle | at least 16 | 16.000 | bench `workload` (`runs/function.rst`) | bfb0399 |
+| downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
+| grant latency, north pin to bundle lanes | at most 12 edges | 10 | bench `workload` | bfb0399 |
 | slice setup WNS, placed | within 5% of the period (-59 ps) | +82.0 ps | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
 | spine setup WNS, placed | within 5% of the period (-59 ps) | +85.7 ps | `make top-place` (`runs/top_placement.rst`) | 228aef1 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps | `make slice-place` | 1c73554 |
@@ -49,15 +50,16 @@ the details.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
 RTL at full size with `NUM_BANKS` 4, the reference model and testbench,
-mutants at both levels, the four-state reset simulation, the constraints of both levels and modes, the flow
-through placement at both levels, and the CI checks below.
+mutants at both levels, the four-state reset simulation, the constraints
+of both levels and modes, the flow through placement at both levels, and
+the CI checks below.
 
 Open: scan chains of the spine (the flops are swapped, the chains are not
 stitched), the top's clock tree (the slice has a first tree with only
-+2.8 ps of setup slack and an unbuffered `scan_en`), routing, GDS, the slice's hand-off views from a
-routed layout, flat timing and the budget tables, coverage, gate-level
-simulation, IR drop, and the full `signoff run` at both levels. Six mutants
-survive, none of which changes a port; each is listed with its reason in
++2.8 ps of setup slack and an unbuffered `scan_en`), routing, GDS, the
+slice's hand-off views from a routed layout, flat timing and the budget
+tables, coverage, gate-level simulation, IR drop, and the full `signoff
+run` at both levels. Six mutants survive, none of which changes a port; each is listed with its reason in
 `runs/function.rst`. The RTL is not frozen.
 
 ## Tools
