@@ -51,6 +51,8 @@ CI_CORES   ?= 14
 
 include flow/cte_slice.mk
 -include flow/jarosite_cte.mk
+-include flow/flat.mk
+-include flow/checks.mk
 
 # Tool environment of the slice
 SLICE_ENV = FLOW_DESIGN=$(SLICE_DESIGN) FLOW_BUILD=$(SLICE_BUILD) FLOW_THREADS=$(SLICE_THREADS) \
@@ -159,13 +161,13 @@ slice-ci-early:
 	  --out build/signoff/cte_slice.ci_early -j $(SLICE_THREADS)
 
 # CI function checks
-# Lock, design, bench and mutants of both levels.
+# Lock, design, bench, mutants and coverage of both levels.
 ci-function-top:
-	$(SIGNOFF) run signoff/jarosite_cte.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/jarosite_cte.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/jarosite_cte.ci -j $(CI_CORES)
 
 ci-function-slice:
-	$(SIGNOFF) run signoff/cte_slice.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/cte_slice.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/cte_slice.ci -j $(CI_CORES)
 
 # CI views of the slice
@@ -216,3 +218,9 @@ SLICE_CTS_SET = FLOW_CTS_BUFFER=$(SLICE_CTS_BUFFER) FLOW_INSERTION_MAX=$(SLICE_I
 slice-cts: slice-place
 	$(call stage,$(SLICE_BUILD)/5_cts.odb,flow/open.tcl flow/cts.tcl flow/vt_recover.tcl $(SLICE_BUILD)/4_place.odb $(SLICE_SDC_FUNC),$(SLICE_CTS_SET) $(SLICE_ENV),\
 	  env $(SLICE_ENV) $(SLICE_CTS_SET) $(OPENROAD) -exit -no_init flow/cts.tcl)
+
+# Protocol models
+# The Murphi models run outside CI, in about five minutes.
+.PHONY: model
+model:
+	$(MAKE) -C model model
