@@ -13,8 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Scan enable and test mode are held low in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable and test mode are held low in functional mode. The flow leaves
+# scan enable free, so that its net is buffered and shift paths get hold
+# repair.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # Derates

@@ -65,3 +65,93 @@ SLICE_HOLD_MARGIN  := 6
 
 # Hold repair stops once its buffers reach this share of the cells.
 SLICE_HOLD_BUFFER_PCT := 10
+
+# Routing
+# Signals route on M2 to M5. M2 gives up the most capacity, because the
+# pin access of the cells lands on it beside the rails. With half of M2
+# held back, the router did not clear its overflow.
+SLICE_GRT_ADJUST := M2 0.3 M3 0.2 M4 0.15 M5 0.15
+SLICE_RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Finishing
+# The filler placer matches each gap to the Vt implant of its neighbours,
+# so fill and decap come in every Vt of the cells.
+SLICE_FILL_CELLS := $(foreach vt,$(SLICE_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+  $(cell)_ASAP7_75t_$(patsubst %VT,%,$(vt))))
+SLICE_CELL_GDS   := $(foreach vt,$(SLICE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+SLICE_KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+SLICE_DEF2STREAM := $(FLOW_HOME)/util/def2stream.py
+
+# Hand-off views
+# The views are written into a folder of their own and moved beside the
+# top's only once every one of them is complete.
+SLICE_VIEWS     := $(SLICE_BUILD)/views
+SLICE_VIEWS_NEW := $(SLICE_BUILD)/views.new
+
+# Slice routing and views
+SLICE_ROUTE_SET = FLOW_GRT_ADJUST="$(SLICE_GRT_ADJUST)" FLOW_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) \
+  FLOW_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) FLOW_HOLD_BUFFER_PCT=$(SLICE_HOLD_BUFFER_PCT) \
+  FLOW_SLVT_MAX=$(SLICE_SLVT_MAX) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
+SLICE_FINISH_SET = FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_CELL_GDS="$(SLICE_CELL_GDS)" \
+  FLOW_KLAYOUT_TECH=$(SLICE_KLAYOUT_TECH) FLOW_DEF2STREAM=$(SLICE_DEF2STREAM)
+SLICE_VIEWS_SET = FLOW_VIEWS=$(SLICE_VIEWS_NEW) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
+
+.PHONY: slice-grt slice-route slice-finish slice-views
+slice-grt: slice-cts
+	$(call stage,$(SLICE_BUILD)/6_grt.odb,flow/open.tcl flow/route.tcl flow/vt_recover.tcl $(SLICE_BUILD)/5_cts.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_ROUTE_STEP=global $(OPENROAD) -exit -no_init flow/route.tcl)
+
+slice-route: slice-grt
+	$(call stage,$(SLICE_BUILD)/6_route.odb,flow/open.tcl flow/route.tcl $(SLICE_BUILD)/6_grt.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_ROUTE_STEP=detailed $(OPENROAD) -exit -no_init flow/route.tcl)
+
+slice-finish: slice-route
+	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_FINISH_SET) $(OPENROAD) -exit -no_init flow/finish.tcl)
+
+# The spef session comes first, because the Liberty sessions read its file.
+slice-views: slice-finish
+	$(call stage,$(SLICE_VIEWS)/cte_slice.gds,flow/open.tcl flow/views.tcl $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds $(SLICE_SDC_FUNC),$(SLICE_VIEWS_SET) $(SLICE_ENV),\
+	  rm -rf $(SLICE_VIEWS_NEW); mkdir -p $(SLICE_VIEWS_NEW); \
+	  echo "slice-views: spef"; \
+	  env $(SLICE_ENV) $(SLICE_VIEWS_SET) FLOW_VIEW=spef $(OPENROAD) -exit -no_init flow/views.tcl \
+	    > $(SLICE_BUILD)/logs/views_spef.log 2>&1 || { echo "slice-views: the spef view failed"; exit 1; }; \
+	  for view in lef netlist slow fast typical; do \
+	    echo "slice-views: $$view"; \
+	    env $(SLICE_ENV) $(SLICE_VIEWS_SET) FLOW_VIEW=$$view $(OPENROAD) -exit -no_init flow/views.tcl \
+	      > $(SLICE_BUILD)/logs/views_$$view.log 2>&1 & \
+	  done; \
+	  failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	  grep -h "^views: wrote" $(SLICE_BUILD)/logs/views_*.log; \
+	  [ $$failed -eq 0 ] || { echo "slice-views: a view failed and its log is in $(SLICE_BUILD)/logs"; exit 1; }; \
+	  cp $(SLICE_SDC_FUNC) $(SLICE_VIEWS_NEW)/cte_slice.sdc && \
+	  cp $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS_NEW)/cte_slice.gds && \
+	  for file in cte_slice.lef cte_slice.v cte_slice.spef cte_slice_slow.lib cte_slice_fast.lib cte_slice_typical.lib \
+	    cte_slice.sdc cte_slice.gds; do \
+	    [ -s $(SLICE_VIEWS_NEW)/$$file ] || { echo "slice-views: $$file is missing"; exit 1; }; \
+	  done && \
+	  mkdir -p $(SLICE_VIEWS) && mv -f $(SLICE_VIEWS_NEW)/* $(SLICE_VIEWS)/ && rmdir $(SLICE_VIEWS_NEW) && \
+	  echo "views complete $$(date -u +%H:%M)" > $(SLICE_BUILD)/views.done && \
+	  echo "slice-views: moved into $(SLICE_VIEWS)")
+
+# Each bad input must stop the stream of the GDS.
+SLICE_FINISH_CASES := cell_gds_without_slvt.tcl missing_technology_lef.tcl
+SLICE_CASE_BUILD   := $(SLICE_BUILD)/cases
+SLICE_CASE_CHECKPOINT := $(SLICE_BUILD)/6_route.odb
+.PHONY: slice-finish-cases
+slice-finish-cases:
+	@failed=0; mkdir -p $(SLICE_CASE_BUILD)/logs $(SLICE_CASE_BUILD)/reports; \
+	for case in $(SLICE_FINISH_CASES); do \
+	  log=$(SLICE_CASE_BUILD)/logs/finish_$$case.log; \
+	  echo "== slice-finish-cases: $$case must stop the stream"; \
+	  rm -f $(SLICE_CASE_BUILD)/6_final.gds; \
+	  env $(SLICE_ENV) $(SLICE_FINISH_SET) FLOW_BUILD=$(SLICE_CASE_BUILD) FLOW_CHECKPOINT=$(SLICE_CASE_CHECKPOINT) \
+	    FLOW_FINISH_CASE=tests/cases/slice_finish/$$case $(OPENROAD) -exit -no_init flow/finish.tcl > $$log 2>&1; \
+	  if grep -q "^finish: the stream failed" $$log && [ ! -f $(SLICE_CASE_BUILD)/6_final.gds ]; then \
+	    grep -h -m 1 "^finish: the stream failed" $$log | sed 's/^/   /'; \
+	  else \
+	    echo "   did not stop, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "slice-finish-cases: $$(( $(words $(SLICE_FINISH_CASES)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

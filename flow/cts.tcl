@@ -3,6 +3,7 @@
 set checkpoint $::env(FLOW_BUILD)/4_place.odb
 set corners {slow fast typical}
 source flow/open.tcl
+set ::flow_scan_free 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 

@@ -2,6 +2,7 @@
 
 set checkpoint $::env(FLOW_BUILD)/3_pdn.odb
 source flow/open.tcl
+set ::flow_scan_free 1
 read_sdc $::env(FLOW_SDC)
 
 # Place globally with timing

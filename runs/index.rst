@@ -17,6 +17,7 @@ synth-banks cte_slice    synthesis     not timed                                
 place-1     cte_slice    placement     +82.0     0.0                             17,181         `Slice placement`_
 place-1     jarosite_cte placement     +85.7     0.0                             177,681        `Top placement`_
 cts-1       cte_slice    clock tree    +2.8      0.0      +4.1                   17,181         `Slice clock tree`_
+route-1     cte_slice    global route  -23.9     -60.1    +5.4      0                17,181         `Slice routing`_
 =========== ============ ============= ========= ======== ========= ======== === ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -26,6 +27,7 @@ and eight banks.
 .. _Slice placement: slice_placement.rst
 .. _Top placement: top_placement.rst
 .. _Slice clock tree: slice_cts.rst
+.. _Slice routing: slice_route.rst
 
 The testbench, mutant and model runs are recorded in `Function runs
 <function.rst>`_.

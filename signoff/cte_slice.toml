@@ -12,6 +12,8 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [files]
 synth = "build/cte_slice/1_synth.v"
+odb = "build/cte_slice/6_final.odb"
+gds = "build/cte_slice/6_final.gds"
 
 [[mode]]
 name = "func"

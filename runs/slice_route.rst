@@ -1,0 +1,151 @@
+Slice routing
+=============
+
+Run: ``make slice-grt`` and ``make slice-route`` at 8 threads on the clock
+tree of 19:10 UTC (``make slice-cts`` on the constraints that leave
+``scan_en`` free in the flow, so that placement buffers its net and the
+shift paths get hold repair). Synthesis, floorplan, grid, placement and tree
+were kept by their stamps. Both stages load the slow and fast corners. The
+global stage routes signals on M2 to M5 with the capacity adjustments of
+``SLICE_GRT_ADJUST`` (0.3 on M2, 0.2 on M3, 0.15 on M4 and M5), times the
+routed wires, repairs slew, setup and then hold with the 6 ps margin, swaps
+SLVT back to LVT where it is over its share, legalizes and routes the moved
+nets again. It writes ``6_grt.odb``, from which the detailed stage starts.
+
+.. image:: pictures/slice_route.png
+
+The picture is of ``6_grt.odb``, written by ``scripts/layout_picture.py``
+with the colours of the placement picture. The splitter (green) fills the
+south half around the four weight memories.
+
+Starting point
+--------------
+
+The tree that routing starts from has ``scan_en`` on one port buffer, where
+the first tree had 5,002 loads on the port. Its figures
+(``build/cte_slice/reports/cts_summary.txt`` and ``cts_insertion.txt``)::
+
+  setup_wns_ps       1.2
+  hold_wns_ps        3.1
+  cells              42149
+  hold_buffers       2365
+  slow     sinks 4952  insertion min 194.1  max 258.9  mean 225.6  spread 64.8 ps
+
+Insertion is within the 350 ps limit. The spread is 4.8 ps over the 60 ps
+share of the skew, which was left for the next tree run.
+
+Global route
+------------
+
+Global routing took 3 min 29 s after 3 min 31 s of pin access, and left no
+overflow. M5 carries little, so there is room to move long nets up::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              365187        161009           44.09%             0 /  0 /  0
+  M3              532000        208453           39.18%             0 /  0 /  0
+  M4              448662        120970           26.96%             0 /  0 /  0
+  M5              428109         42334            9.89%             0 /  0 /  0
+  Total          1773958        532766           30.03%             0 /  0 /  0
+
+A first trial on the tree of the first run, with 0.5 on M2, 0.3 on M3 and
+0.2 on M4 and M5, was still resolving overflow after 39 extra iterations of
+the router and was stopped. The adjustments were lowered to the values above.
+
+Timed on the routed wires before repair, setup was at -247.9 ps. The worst
+paths run from the splitter's weight registers to the write data of its
+weight memories. The weight register drives 37.6 fF at 493 ps of slew, and
+the last buffer drives 52.2 fF to the memory pin at 502 ps
+(``build/cte_slice/reports/grt_before_repair_setup_paths.txt``)::
+
+     5   37.6  493.4  219.3  800.7 ^ u_split/u_share.in_weights[37]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     2   52.2   29.5   38.4 1695.3 v u_split/place2063/Y (BUFx5_ASAP7_75t_L)
+               502.1  223.4 1918.7 v u_split/g_ram[0].u_ram.u_macro/wdata_in[57] (fakeregfile_128x64)
+                             -247.9   slack (VIOLATED)
+
+``repair_design`` buffered the 70 nets over the slew limit (125 buffers),
+after which setup stood at -150.4 ps on 104 endpoints. Setup repair took it
+to +0.6 ps, and hold repair inserted 339 buffers. Legalization and the
+incremental route then left six endpoints at -23.9 ps
+(``build/cte_slice/reports/grt_setup_endpoints.txt``)::
+
+  u_split/u_share.product_shares[143]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1661.4 1685.2  -23.9 (VIOLATED)
+  u_split/u_share.product_shares[141]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1668.6 1686.3  -17.7 (VIOLATED)
+  u_split/u_share.product_shares[142]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1667.3 1678.2  -10.9 (VIOLATED)
+  u_split/u_share.product_shares[140]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1668.7 1674.8   -6.1 (VIOLATED)
+  u_steer/g_queue[2].g_entry[7].u_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1516.3 1517.8   -1.5 (VIOLATED)
+  u_steer/g_queue[0].g_entry[4].u_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1522.2 1522.3   -0.1 (VIOLATED)
+
+The worst is a product of the splitter. Its weight register is clocked at
+581.9 ps from a leaf under ``clkbuf_4_8__f_clk_regs``, and the product
+register at 508.2 ps from an early leaf, so 73.7 ps of the tree's spread
+(30 ps after reconvergence pessimism) works against a path that is 23
+cells deep. The other two are the clock gate enables that the clock tree
+record names. The hold margin came out at +5.4 ps at the fast corner. The
+figures were within 30 ps of met, so detailed routing went ahead.
+
+=========================== ===================== ===================== ==========
+figure                      clock tree            global route          target
+=========================== ===================== ===================== ==========
+setup WNS, TNS (slow)       +1.2 ps, 0.0 ps       -23.9 ps, -60.1 ps    met
+hold WNS, TNS (fast)        +3.1 ps, 0.0 ps       +5.4 ps, 0.0 ps       met
+overflow                    not routed            0
+cells                       42,149                42,627                52,000
+utilization                 48.7%                 49.1%                 53%
+stage run time              463 s                 1,200 s
+=========================== ===================== ===================== ==========
+
+The utilization at global route is that of a fill trial on ``6_grt.odb``,
+which counted 5,810.9 um2 of cells and taps.
+
+Detailed route
+--------------
+
+The first detailed route was stopped by the kernel for lack of memory, at
+17.5 GB in its iteration 1, while other jobs on the machine held about
+26 GB. It was started again from ``6_grt.odb`` with the same settings at
+20:19 UTC. Pin access took 4 min 3 s and iteration 0 took 21 min 34 s. It
+left 15,828 violations, most of them end-of-line keep-outs and shorts on
+M2::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0    169      0    106      0
+  EOL                  0    880      0    176      0    119      0      8
+  Metal Spacing       63    383      0    998      0    385      0     35
+  Recheck             14   2412      0   1428      0    372      0     52
+  Short                0   1461     47    429     12    383      6     13
+  eolKeepOut           0   4707      0    588      0    558      0     24
+
+Iteration 1 took 35 min 23 s at a peak of 17.3 GB and left 3,348::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0     82      0     29      0
+  EOL                  0    219      0     65      0     50      0      0
+  Metal Spacing       27     81      0    479      0    138      0      5
+  Recheck              2    111      0     75      0      9      0      0
+  Short                0    197      6    120      2    142      1      5
+  eolKeepOut           0    999      0    218      0    280      0      6
+
+``build/cte_slice/logs/route_memory.txt`` logs the router's memory each
+minute, and ``build/cte_slice/logs/route_progress.txt`` the milestones of
+both stages. This record was written at 21:45 UTC, while iteration 2 ran
+at 2,754 violations with 70% of it done.
+
+Open
+----
+
+Nothing after global routing has been timed, extracted or checked yet:
+the detailed route, fill, the GDS, the hand-off views and the sign-off
+layout checks are still to come from this run. The first thing to fix is
+the spread of the tree (64.8 ps at the slow corner), whose late leaves
+launch the splitter's weight registers. Balancing those leaves, or a setup
+margin of about 25 ps in the repair after the tree, would take the products
+of the splitter out of the worst paths. The router needs about 17 GB at 8
+threads, which is more than the machine had free while the top was routed
+alongside it.
+
+The stream of the GDS stops on any reader warning but that of the DEF
+units. ``make slice-finish-cases`` held it to two bad inputs in
+``tests/cases/slice_finish`` on the global-route checkpoint, and both
+stopped it: without the SLVT cell layouts (72 empty cells), and with a
+technology LEF that cannot be found (65 warnings, the first
+``Cannot determine routing layers for via: VIA23_1_3_36_36``).
