@@ -224,3 +224,31 @@ slice-cts: slice-place
 .PHONY: model
 model:
 	$(MAKE) -C model model
+
+# Full sign-off
+# Both levels are built to GDS and signed off, the slice first, because the
+# top's run reads the slice's sign-off outputs. The project's own checks then
+# run on the final databases and on sign-off's netlists and parasitics. Every
+# step runs even when an earlier one fails, and the target fails at the end.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-insertion vt-mix scan-shift \
+  signoff-floorplan fourstate
+.PHONY: signoff signoff-slice signoff-top signoff-floorplan
+
+signoff-slice: slice-views
+	$(SIGNOFF) run signoff/cte_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: top-finish
+	$(SIGNOFF) run signoff/jarosite_cte.toml -j $(SIGNOFF_JOBS)
+
+signoff-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_SLICE_DB=$(SLICE_BUILD)/6_final.odb CHECK_TOP_DB=$(TOP_BUILD)/6_final.odb
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

@@ -14,7 +14,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Mode
 # Hold the scan muxes and the test-mode reset bypass in their functional state.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan enable free, so that its net is buffered and the shift
+# paths get hold repair.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan enable is freed in the flow only to buffer it and to repair hold on
+  # the shift paths. Its setup belongs to shift mode and its 10 ns clock.
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads

@@ -73,6 +73,10 @@ SLICE_HOLD_BUFFER_PCT := 10
 SLICE_GRT_ADJUST := M2 0.3 M3 0.2 M4 0.15 M5 0.15
 SLICE_RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Detailed routing takes most of the run time, so it gets more threads than
+# the other stages. It needs about 17 GB at 8 threads.
+SLICE_ROUTE_THREADS := $(or $(ROUTE_THREADS),12)
+
 # Finishing
 # The filler placer matches each gap to the Vt implant of its neighbours,
 # so fill and decap come in every Vt of the cells.
@@ -102,8 +106,8 @@ slice-grt: slice-cts
 	  env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_ROUTE_STEP=global $(OPENROAD) -exit -no_init flow/route.tcl)
 
 slice-route: slice-grt
-	$(call stage,$(SLICE_BUILD)/6_route.odb,flow/open.tcl flow/route.tcl $(SLICE_BUILD)/6_grt.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV),\
-	  env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_ROUTE_STEP=detailed $(OPENROAD) -exit -no_init flow/route.tcl)
+	$(call stage,$(SLICE_BUILD)/6_route.odb,flow/open.tcl flow/route.tcl $(SLICE_BUILD)/6_grt.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
+	  env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) FLOW_ROUTE_STEP=detailed $(OPENROAD) -exit -no_init flow/route.tcl)
 
 slice-finish: slice-route
 	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV),\

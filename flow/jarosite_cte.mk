@@ -49,6 +49,7 @@ TOP_MIN_LAYER := M2
 TOP_MAX_LAYER := M7
 TOP_DENSITY   := 0.60
 TOP_SLVT_MAX  := 0.25
+TOP_MAX_FANOUT := 24
 
 # Tool environment of the top
 TOP_ENV = TOP_DESIGN=$(TOP_DESIGN) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
@@ -66,7 +67,7 @@ TOP_FLOORPLAN_SET = TOP_SPINE_WIDTH=$(TOP_SPINE_WIDTH) TOP_SLICE_GAP=$(TOP_SLICE
 TOP_PDN_SET = TOP_RAIL_STRAP_PITCH=$(TOP_RAIL_STRAP_PITCH) TOP_MESH_WIDTH=$(TOP_MESH_WIDTH) \
   TOP_MESH_PITCH=$(TOP_MESH_PITCH) TOP_POWER_LAYERS="$(TOP_POWER_LAYERS)" \
   TOP_MACRO_HALO_X=$(TOP_MACRO_HALO_X) TOP_MACRO_HALO_Y=$(TOP_MACRO_HALO_Y)
-TOP_PLACE_SET = TOP_DENSITY=$(TOP_DENSITY) TOP_SLVT_MAX=$(TOP_SLVT_MAX)
+TOP_PLACE_SET = TOP_DENSITY=$(TOP_DENSITY) TOP_SLVT_MAX=$(TOP_SLVT_MAX) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT)
 
 # Top stages
 .PHONY: top-synth top-floorplan top-pdn top-place top-early
@@ -84,7 +85,7 @@ top-pdn: top-floorplan
 	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_PDN_SET) $(OPENROAD) -exit -no_init flow/pdn_top.tcl)
 
 top-place: top-pdn
-	$(call stage,$(TOP_BUILD)/4_place.odb,flow/place_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/3_pdn.odb,$(TOP_PLACE_SET) $(TOP_ENV) $(TOP_VIEWS),\
+	$(call stage,$(TOP_BUILD)/4_place.odb,flow/place_top.tcl flow/scan_stitch_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/3_pdn.odb,$(TOP_PLACE_SET) $(TOP_ENV) $(TOP_VIEWS),\
 	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_PLACE_SET) $(OPENROAD) -exit -no_init flow/place_top.tcl)
 
 # Early sign-off on the placed top
@@ -143,3 +144,90 @@ fourstate-case:
 	done; \
 	echo "fourstate-case: $$((count - failed)) of $$count failed as expected"; \
 	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
+
+# Clock tree
+# The slice pins' window, the spine's band above the slices' mean register
+# arrival and the latest register follow the plan's clock tree section. The
+# slice's own insertion is read from its clock tree report.
+TOP_CTS_BUFFER      := BUFx12f_ASAP7_75t_L
+TOP_CTS_DELAY_CELL  := BUFx2_ASAP7_75t_L
+TOP_TRUNK_STEP      := 120
+TOP_SLICE_PIN_MIN   := 225
+TOP_SLICE_PIN_MAX   := 245
+TOP_SPINE_BAND      := 20
+TOP_INSERTION_MAX   := 595
+TOP_DELAY_TOLERANCE := 12
+TOP_SLICE_INSERTION := build/cte_slice/reports/cts_insertion.txt
+TOP_SETUP_MARGIN    := 0
+TOP_HOLD_MARGIN     := 6
+TOP_HOLD_BUFFER_PCT := 15
+
+# Routing
+# The router's own limit of 64 passes stands unless a shorter run is asked
+# for on the command line.
+TOP_ROUTE_ADJUSTMENT := M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+TOP_ROUTE_END_ITER   ?= 64
+
+# Finishing
+TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+TOP_SLICE_GDS  := $(TOP_SLICE_VIEWS)/cte_slice.gds
+TOP_KIT_GDS    := $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+TOP_CTS_SET = TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_CTS_DELAY_CELL=$(TOP_CTS_DELAY_CELL) \
+  TOP_TRUNK_STEP=$(TOP_TRUNK_STEP) TOP_SLICE_PIN_MIN=$(TOP_SLICE_PIN_MIN) TOP_SLICE_PIN_MAX=$(TOP_SLICE_PIN_MAX) \
+  TOP_SPINE_BAND=$(TOP_SPINE_BAND) TOP_INSERTION_MAX=$(TOP_INSERTION_MAX) \
+  TOP_DELAY_TOLERANCE=$(TOP_DELAY_TOLERANCE) TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) \
+  TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  TOP_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) TOP_SLVT_MAX=$(TOP_SLVT_MAX) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT)
+TOP_ROUTE_SET = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
+  TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) \
+  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT)
+TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+
+# GDS merge
+# The KLayout technology names its LEFs relative to the DEF's folder. The
+# register files inside the slice have no layout, so they may stay empty.
+TOP_LYT := $(TOP_BUILD)/gds/klayout.lyt
+TOP_GDS_MERGE = mkdir -p $(TOP_BUILD)/gds && \
+  $(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(TOP_LYT) \
+    --lef-files $(TECH_LEF) $(call kit_lefs,$(TOP_VT)) $(TOP_SLICE_LEF) --reference-dir $(TOP_BUILD) && \
+  { [ -f $(TOP_SLICE_GDS) ] || { echo "top-finish: no GDS of cte_slice at $(TOP_SLICE_GDS)"; exit 1; }; } && \
+  GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(TOP_DESIGN) \
+    -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_KIT_GDS) $(TOP_SLICE_GDS)" \
+    -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_LYT) -rd out_file=$(TOP_BUILD)/6_final.gds \
+    -r $(FLOW_HOME)/util/def2stream.py
+
+# Top clock tree, routing and finishing
+.PHONY: top-cts top-route top-finish
+
+top-cts: top-place
+	$(call stage,$(TOP_BUILD)/5_cts.odb,flow/cts_top.tcl flow/vt_recover.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_SLICE_INSERTION) $(TOP_BUILD)/4_place.odb,$(TOP_CTS_SET) $(TOP_ENV) $(TOP_VIEWS),\
+	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_CTS_SET) $(OPENROAD) -exit -no_init flow/cts_top.tcl)
+
+top-route: top-cts
+	$(call stage,$(TOP_BUILD)/6_route.odb,flow/route_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/5_cts.odb,$(TOP_ROUTE_SET) $(TOP_ENV) $(TOP_VIEWS),\
+	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_ROUTE_SET) $(OPENROAD) -exit -no_init flow/route_top.tcl)
+
+top-finish: top-route
+	$(call stage,$(TOP_BUILD)/6_final.gds,flow/finish_top.tcl $(TOP_OPEN) $(TOP_BUILD)/6_route.odb $(wildcard $(TOP_SLICE_GDS)),$(TOP_FINISH_SET) $(TOP_ENV) $(TOP_VIEWS) $(TOP_KIT_GDS),\
+	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_FINISH_SET) $(OPENROAD) -exit -no_init flow/finish_top.tcl && $(TOP_GDS_MERGE))
+
+# Bad input for the routing stage
+# The case's settings overload every layer, and the stage must stop on the
+# overflow before detailed routing.
+TOP_ROUTE_CASE_BUILD := $(TOP_BUILD)/cases/route
+.PHONY: top-route-case
+top-route-case: top-cts
+	@mkdir -p $(TOP_ROUTE_CASE_BUILD)/logs $(TOP_ROUTE_CASE_BUILD)/reports; \
+	cp $(TOP_BUILD)/5_cts.odb $(TOP_ROUTE_CASE_BUILD)/5_cts.odb; \
+	adjustment="$$(sed -n 's/^TOP_ROUTE_ADJUSTMENT := //p' tests/cases/top_route/congested.mk)"; \
+	log=$(TOP_ROUTE_CASE_BUILD)/logs/route.log; \
+	echo "top-route-case: routing with layer adjustments $$adjustment"; \
+	env $(TOP_ENV) $(TOP_VIEWS) $(TOP_ROUTE_SET) TOP_BUILD=$(TOP_ROUTE_CASE_BUILD) TOP_ROUTE_ADJUSTMENT="$$adjustment" \
+	  $(OPENROAD) -exit -no_init flow/route_top.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "route_top: global routing overflows" $$log; then \
+	  echo "top-route-case: failed as expected: $$(grep -m1 'route_top: global routing overflows' $$log)"; \
+	else \
+	  echo "top-route-case: did not stop on overflow (exit $$status), see $$log"; exit 1; \
+	fi

@@ -2,6 +2,7 @@
 
 set checkpoint $::env(TOP_BUILD)/3_pdn.odb
 source flow/open_top.tcl
+set ::flow_scan_free 1
 read_sdc $::env(TOP_SDC)
 
 # Set the routing layers
@@ -12,13 +13,26 @@ set_global_routing_layer_adjustment $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) 
 # Keep the dont-use cells out of repair
 set_dont_use $::env(TOP_DONT_USE)
 
+# Hold scan enable through global placement
+# The placer's buffering of its 3,356 loads stopped with RSZ-2008.
+set_case_analysis 0 [get_ports scan_en]
+
 # Place the spine
 global_placement -density $::env(TOP_DENSITY) -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+
+# Stitch the spine's scan chains
+source flow/scan_stitch_top.tcl
+
+# Free the scan enable
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # Buffer the ports and repair
+# A fanout limit makes repair build a tree on the scan enable, which slew
+# repair alone left unbuffered.
 buffer_ports -inputs -outputs
+set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
 

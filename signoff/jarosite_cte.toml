@@ -10,7 +10,8 @@ slice_views = "build/cte_slice/views"
 
 [files]
 synth = "build/jarosite_cte/1_synth.v"
-odb = "build/jarosite_cte/4_place.odb"
+odb = "build/jarosite_cte/6_final.odb"
+gds = "build/jarosite_cte/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -42,6 +43,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "cte_slice"
 lef = "$slice_views/cte_slice.lef"
+gds = "$slice_views/cte_slice.gds"
 lib = { slow = "$slice_views/cte_slice_slow.lib", typical = "$slice_views/cte_slice_typical.lib", fast = "$slice_views/cte_slice_fast.lib" }
 
 [routing]

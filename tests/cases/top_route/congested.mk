@@ -1,0 +1,4 @@
+# Overloaded routing layers
+# Every signal layer keeps 3% of its tracks, so global routing must overflow
+# and the routing stage must stop before detailed routing.
+TOP_ROUTE_ADJUSTMENT := M2 0.97 M3 0.97 M4 0.97 M5 0.97 M6 0.97 M7 0.97
