@@ -7,7 +7,6 @@ read_sdc $::env(TOP_SDC)
 set block [ord::get_db_block]
 set_dont_use $::env(TOP_DONT_USE)
 set buffer $::env(TOP_CTS_BUFFER)
-set delay_cell $::env(TOP_CTS_DELAY_CELL)
 
 # Read the slice's own insertion
 set slice_report [open $::env(TOP_SLICE_INSERTION) r]
@@ -98,8 +97,9 @@ dict for {index iterm} $slice_pins {
 }
 
 # Build the spine's register trees
-# Clock wires are estimated on M5, which is where the tree is routed, and
-# dummy loads are left out because the builder's dummy cell stops it.
+# Clock wires are estimated with M5's resistance, because the platform's
+# clock default is nearly three times higher. Dummy loads are left out,
+# because the builder's dummy cell stops it.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $buffer -root_buf $buffer -sink_clustering_enable \
   -repair_clock_nets -dont_use_dummy_load

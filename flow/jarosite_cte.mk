@@ -2,7 +2,7 @@
 
 TOP_DESIGN  := jarosite_cte
 TOP_BUILD   := build/jarosite_cte
-TOP_THREADS := $(or $(THREADS),4)
+TOP_THREADS := $(or $(THREADS),8)
 
 # Synthesis
 # The spine is flattened into the top and each slice stays a black box.

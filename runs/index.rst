@@ -10,23 +10,27 @@ tree on. Hold is at the fast corner after hold repair, and blank where the
 run did not report it. Overflow and DRC count are
 blank where the run did not route.
 
-=========== ============ ============= ========= ======== ========= ======== === ============== ==================
-run         level        stage reached WNS (ps)  TNS (ps) hold (ps) overflow DRC area (um2)     record
-=========== ============ ============= ========= ======== ========= ======== === ============== ==================
-synth-banks cte_slice    synthesis     not timed                                 3,577 to 8,370 `Trial synthesis`_
-place-1     cte_slice    placement     +82.0     0.0                             17,181         `Slice placement`_
-place-1     jarosite_cte placement     +85.7     0.0                             177,681        `Top placement`_
-cts-1       cte_slice    clock tree    +2.8      0.0      +4.1                   17,181         `Slice clock tree`_
-route-1     cte_slice    global route  -23.9     -60.1    +5.4      0                17,181         `Slice routing`_
-=========== ============ ============= ========= ======== ========= ======== === ============== ==================
+=========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
+run         level        stage reached WNS (ps)  TNS (ps) hold (ps) overflow DRC   area (um2)     record
+=========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
+synth-banks cte_slice    synthesis     not timed                                   3,577 to 8,370 `Trial synthesis`_
+place-1     cte_slice    placement     +82.0     0.0                               17,181         `Slice placement`_
+place-1     jarosite_cte placement     +85.7     0.0                               177,681        `Top placement`_
+cts-1       cte_slice    clock tree    +2.8      0.0      +4.1                     17,181         `Slice clock tree`_
+route-1     jarosite_cte global route  -1,761.5           -1,976.1  0        6,953 177,681        `Top routing`_
+route-1     cte_slice    global route  -23.9     -60.1    +5.4      0                  17,181         `Slice routing`_
+=========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
-and eight banks.
+and eight banks. The top's route-1 ran on the placement views of the slice,
+stopped in detailed routing, and its hold is over both corners and its DRC
+count that of the router's first pass.
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
 .. _Top placement: top_placement.rst
 .. _Slice clock tree: slice_cts.rst
+.. _Top routing: top_route.rst
 .. _Slice routing: slice_route.rst
 
 The testbench, mutant and model runs are recorded in `Function runs
