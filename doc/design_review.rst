@@ -6,8 +6,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 the levels and corners, the clock and power plans, and the design's own
 hazards. Each finding below is a fault shown by a failing case. The fix is in
 *Jarosite-CTE plan* or *Jarosite-CTE interface*, and the last column names
-the test or run that covers it. A run marked "not built yet" belongs to a
-later stage of the flow.
+the test or run that covers it. A run marked "not yet run on routed
+layouts" has its script in place (``make flat-timing`` and ``make
+flat-insertion``) and waits for both levels to be routed.
 
 A finding is high when credits or grants are lost, duplicated or stuck,
 medium when a target or a timing margin of the specification is missed, and
@@ -119,7 +120,7 @@ First review
      - medium
      - The first slice budgets of ``cr_`` and ``bnd_`` are 550 ps.
      - Flat timing run over all eight instances against both budget tables
-       (not built yet).
+       (scripts written, not yet run on routed layouts).
    * - R11
      - A slice clock window of 150 to 245 ps, with registers 30 ps from their
        slice's mean, puts 155 ps between slices, over the 100 ps limit.
@@ -128,7 +129,7 @@ First review
        20 ps between slice clock pins and 20 ps between the spine and the
        slices' mean.
      - Insertion and skew script on the assembled block and flat timing run
-       (not built yet).
+       (scripts written, not yet run on routed layouts).
 
 Second review
 -------------
@@ -157,7 +158,7 @@ These cases were found by reading the revised plan and the requirements.
        spine registers, near 575 ps. The link neighbors closed at 595 ps,
        which the integration notes give.
      - ``at_mean_arrival`` in the constraints of both levels. Flat timing run
-       in all eight instances (not built yet).
+       in all eight instances (scripts written, not yet run on routed layouts).
    * - R13
      - A one-cycle core reset in mid-traffic. The hub left reset before the
        reset had reached the slices and their ``init_done`` had fallen, so
@@ -220,7 +221,7 @@ These faults were found while the plan's sizes and budgets were derived.
        a minimum of -20 ps, with the spine band of R17.
      - Slice constraints with a minimum of -20 ps on every link and spine
        port. Flat timing run, hold at the fast corner in all eight instances
-       (not built yet).
+       (scripts written, not yet run on routed layouts).
    * - R17
      - With the spine registers allowed 20 ps on either side of the slices'
        mean, a slice's reference can lie 30 ps after the top's. A ``bnd_``
@@ -233,7 +234,7 @@ These faults were found while the plan's sizes and budgets were derived.
        never below it. The top's reference then lies from 10 ps before a
        slice's to 30 ps after it, and both link budgets keep 17 ps in hand.
      - Flat timing run, setup at the slow corner in all eight instances, and
-       the insertion and skew script (not built yet).
+       the insertion and skew script (scripts written, not yet run on routed layouts).
    * - R18
      - The plan gave no insertion for ``axi_clk``. A slave on its own short
        tree (about 100 ps) against hub registers at about 555 ps needs about

@@ -1,7 +1,7 @@
 Slice routing
 =============
 
-Run: ``make slice-grt`` and ``make slice-route`` at 8 threads on the clock
+Run: ``make slice-grt`` at 8 threads and ``make slice-route`` at 12 on the clock
 tree of 19:10 UTC (``make slice-cts`` on the constraints that leave
 ``scan_en`` free in the flow, so that placement buffers its net and the
 shift paths get hold repair). Synthesis, floorplan, grid, placement and tree
@@ -14,7 +14,7 @@ nets again. It writes ``6_grt.odb``, from which the detailed stage starts.
 
 .. image:: pictures/slice_route.png
 
-The picture is of ``6_grt.odb``, written by ``scripts/layout_picture.py``
+The picture is of ``6_final.odb``, written by ``scripts/layout_picture.py``
 with the colours of the placement picture. The splitter (green) fills the
 south half around the four weight memories.
 
@@ -125,23 +125,71 @@ Iteration 1 took 35 min 23 s at a peak of 17.3 GB and left 3,348::
   Short                0    197      6    120      2    142      1      5
   eolKeepOut           0    999      0    218      0    280      0      6
 
-``build/cte_slice/logs/route_memory.txt`` logs the router's memory each
-minute, and ``build/cte_slice/logs/route_progress.txt`` the milestones of
-both stages. This record was written at 21:45 UTC, while iteration 2 ran
-at 2,754 violations with 70% of it done.
+That run was lost at 21:42 UTC, with iteration 2 at 70%, when the process
+that had started it ended and took its jobs along. The detailed stage then
+got a thread count of its own (``SLICE_ROUTE_THREADS``, 12), and was run
+again from ``6_grt.odb`` at 21:44 UTC. It ended at 23:16 UTC after 87 min
+28 s of routing (12 h 36 min of CPU) at a peak of 18.9 GB, with no
+violation left:
+
+========= ========== ==========
+iteration violations minutes
+========= ========== ==========
+0         15,828     21
+1         3,348      21
+2         2,263      17
+3         159        about 10
+4         49
+5 to 6    2
+7         0
+========= ========== ==========
+
+``check_antennas`` found no violation. Timed with parasitics from
+``extract_parasitics`` (the kit's ``rcx_patterns.rules``), at both corners
+(``build/cte_slice/reports/route_summary.txt``)::
+
+  setup_wns_ps       -45.0
+  setup_tns_ps       -448.0
+  hold_wns_ps        2.8
+  hold_tns_ps        0.0
+  cells              42627
+
+Setup lost 21 ps from global route. The worst path is still a product of
+the splitter (``build/cte_slice/reports/route_setup_paths.txt``). Its weight
+register is clocked at 540.9 ps, 69.3 ps after the product register at
+471.6 ps, and its ``QN`` drives 18.8 fF through two buffers at 247.6 ps of
+slew::
+
+    10   33.8   45.1   33.3  495.6 ^ clkbuf_4_8__f_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+    22   14.4   22.5   43.8  539.3 ^ clkbuf_leaf_149_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+     5   18.8  247.6  151.8  692.8 ^ u_split/u_share.in_weights[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     2   14.6  343.6  152.7 1228.7 ^ u_split/_17754_/Y (AOI221x1_ASAP7_75t_R)
+                51.3    1.5 1667.4 ^ u_split/u_share.product_shares[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                            1622.4   data required time
+
+=========================== ===================== ===================== ===================== ==========
+figure                      clock tree            global route          detailed route        target
+=========================== ===================== ===================== ===================== ==========
+setup WNS, TNS (slow)       +1.2 ps, 0.0 ps       -23.9 ps, -60.1 ps    -45.0 ps, -448.0 ps   met
+hold WNS, TNS (fast)        +3.1 ps, 0.0 ps       +5.4 ps, 0.0 ps       +2.8 ps, 0.0 ps       met
+routing violations                                                      0                     0
+antenna violations                                0                     0                     0
+cells                       42,149                42,627                42,627                52,000
+=========================== ===================== ===================== ===================== ==========
 
 Open
 ----
 
-Nothing after global routing has been timed, extracted or checked yet:
-the detailed route, fill, the GDS, the hand-off views and the sign-off
-layout checks are still to come from this run. The first thing to fix is
-the spread of the tree (64.8 ps at the slow corner), whose late leaves
-launch the splitter's weight registers. Balancing those leaves, or a setup
-margin of about 25 ps in the repair after the tree, would take the products
-of the splitter out of the worst paths. The router needs about 17 GB at 8
-threads, which is more than the machine had free while the top was routed
-alongside it.
+The slice misses setup by 45.0 ps on 448 ps of total negative slack, all
+of it measured by the flow's own extraction; sign-off has not timed it yet.
+The first thing to fix is the spread of the tree (64.8 ps at the slow
+corner), whose late leaves launch the splitter's weight registers.
+Balancing those leaves, a setup margin of about 25 ps in the repair after
+the tree, and a stronger flop or a buffer on the weight registers' ``QN``
+would each take the products of the splitter out of the worst paths. The
+remaining misses can then be repaired by an ECO stage on the routed
+database. The router needs about 19 GB at 12 threads and must run alone
+beside at most one other large job.
 
 The stream of the GDS stops on any reader warning but that of the DEF
 units. ``make slice-finish-cases`` held it to two bad inputs in

@@ -7,66 +7,101 @@ bundles of links by programmable weights. It is built in ASAP7 at 850 MHz
 as one hardened slice (`cte_slice`), placed eight times in mirrored pairs
 around a spine that is implemented flat in the top (`jarosite_cte`).
 
-![Placed slice: banks red, steering blue, splitter green, drain orange, configuration purple, register files black](runs/pictures/cte_slice_place.png)
+![Routed slice: banks red, steering blue, splitter green, drain orange, configuration purple, register files black](runs/pictures/slice_route.png)
 
-The design is not signed off. It is at the trial stage: full RTL and
-testbench at both levels, models, constraints, both levels placed and a
-first clock tree in the slice. Routing, GDS and the full sign-off run have
-not been run.
+The design is not signed off. The slice is routed to GDS with no routing
+violation and misses setup by 45.0 ps at the slow corner. The top has its
+scan chains, clock tree and global route, but no routed database yet,
+because its first routing ran on slice views written before the slice had
+a clock tree. Neither level has had a full `signoff run`, and flat timing
+has run only on development netlists.
 
 ## Targets
 
 Timing is at the slow corner with scan flops, clock gates, 5% OCV and
-35 ps of uncertainty, before the clock tree except in the two rows of the
-slice's first tree. Each figure names the run and
-the commit whose RTL and scripts made it; the run records in `runs/` give
-the details.
+35 ps of uncertainty; hold is at the fast corner. Each figure names the
+run and the commit whose RTL and scripts made it; the run records in
+`runs/` give the details.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | credit messages a cycle | at least 16 | 16.000 | bench `workload` (`runs/function.rst`) | bfb0399 |
 | downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
 | grant latency, north pin to bundle lanes | at most 12 edges | 10 | bench `workload` | bfb0399 |
-| slice setup WNS, placed | within 5% of the period (-59 ps) | +82.0 ps | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
-| spine setup WNS, placed | within 5% of the period (-59 ps) | +85.7 ps | `make top-place` (`runs/top_placement.rst`) | 228aef1 |
-| accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps | `make slice-place` | 1c73554 |
-| SLVT share, slice | at most 25% | 23.8% | `make slice-place` | 1c73554 |
-| SLVT share, spine | at most 25% | 12.8% | `make top-place` | 228aef1 |
-| slice cells (planned 26,000) | at most 52,000 | 41,776 at first synthesis, 38,781 placed | `make slice-synth` (`runs/trial_synthesis.rst`) | 33f3e6e |
-| spine cells (planned 15,000) | at most 30,000 | 20,489 at first synthesis, 19,728 now | `make top-synth` | 33f3e6e |
+| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage` | 8fabbe6 |
+| slice setup WNS, routed (extracted) | met | -45.0 ps, TNS -448.0 ps | `make slice-route` (`runs/slice_route.rst`) | 897f911 |
+| slice hold WNS, routed (extracted) | met | +2.8 ps | `make slice-route` | 897f911 |
+| slice routing violations, antennas | none | 0, 0 | `make slice-route` | 897f911 |
+| slice setup WNS, global route | | -23.9 ps | `make slice-grt` (`runs/slice_route.rst`) | ad2b71f |
+| slice clock insertion | at most 350 ps, 60 ps of spread | 194.1 to 258.9 ps, 64.8 ps | `make slice-cts` (`runs/slice_route.rst`) | ad2b71f |
+| spine setup WNS, placed, with scan chains | | +4.2 ps | `make top-place` (`runs/top_route.rst`) | 897f911 |
+| top clock tree | slice pins 225 to 245 ps, spine at the slices' mean to +20 ps | not met: the run used slice views without a tree (`runs/top_route.rst`) | `make top-cts` | 897f911 |
+| accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
+| SLVT share, slice | at most 25% | 21.8% (9,293 of 42,627 cells) | `make vt-mix` on the routed slice (`runs/scan_shift.rst`) | 0d75788 |
+| SLVT share, spine | at most 25% | 12.6% | `make vt-mix` on the placed top | 8fabbe6 |
+| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` on the clock tree and placed databases (`runs/scan_shift.rst`) | 8fabbe6 |
+| slice cells (planned 26,000) | at most 52,000 | 41,776 at synthesis, 42,627 routed | `make slice-synth`, `make slice-route` | 897f911 |
+| spine cells (planned 15,000) | at most 30,000 | 19,728 at synthesis | `make top-synth` | 33f3e6e |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
-| slice utilization | 53% | 46.1% placed, 53.0% predicted after tree and repair | `make slice-place` | 1c73554 |
+| slice utilization | 53% | 48.7% after the tree | `make slice-cts` | ad2b71f |
 | slice aspect | about 1.5:1 | 1.49:1 (159.08 x 108.00 um) | `make slice-floorplan` | 1c73554 |
 | channels between slices | at most 10 um | 9.98 um | `make check-floorplan` | 228aef1 |
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
 | mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | `signoff run --only mutants` | bfb0399 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
-| slice clock insertion, first tree | at most 350 ps, 60 ps of spread | 195.9 to 245.2 ps, 49.3 ps (slow) | `make slice-cts` (`runs/slice_cts.rst`) | 3e28f7f |
-| slice setup and hold after the tree | met | +2.8 ps, +4.1 ps (fast) | `make slice-cts` | 3e28f7f |
-| top clock tree, IR drop, DRC, LVS, flat budgets | see the plan | not run | | |
+| flat port budgets, insertion and skew | every port in eight instances | not run on routed layouts | `make flat-timing`, `make flat-insertion` (`runs/flat_timing.rst`) | |
+| static IR drop, DRC, LVS, gate-level simulation | see the plan | not run | `signoff run` | |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
 RTL at full size with `NUM_BANKS` 4, the reference model and testbench,
-mutants at both levels, the four-state reset simulation, the constraints
-of both levels and modes, the flow through placement at both levels, and
-the CI checks below.
+coverage and mutants at both levels, the four-state reset simulation, the
+constraints of both levels and modes, the slice flow from synthesis to GDS
+and hand-off views, the top flow through global routing, scan stitching at
+both levels, and the project's own checks (flat timing and budget table,
+clock insertion and skew, Vt mix, scan shift, floorplan), each seen to fail
+on its bad inputs.
 
-Open: scan chains of the spine (the flops are swapped, the chains are not
-stitched), the top's clock tree (the slice has a first tree with only
-+2.8 ps of setup slack and an unbuffered `scan_en`), routing, GDS, the
-slice's hand-off views from a routed layout, flat timing and the budget
-tables, coverage, gate-level simulation, IR drop, and the full `signoff
-run` at both levels. Six mutants survive, none of which changes a port; each is listed with its reason in
-`runs/function.rst`. The RTL is not frozen.
+Open, in the order of the next work:
+
+- The top's clock tree, routing and GDS on the routed slice's views, then
+  the full `signoff run` of both levels (`make signoff`).
+- Flat timing and the first budget table on the routed layouts. The
+  development runs already show two budget faults that are not a matter of
+  layout: in shift mode the top and the slice both give the link and scan
+  ports 2,500 ps, so the port buffer always pushes past the slice budget,
+  and in functional mode the slice gives its scan ports 450 ps where the
+  top gives 470 ps.
+- The slice's setup miss of 45.0 ps, on the splitter's products, whose
+  launching weight registers sit on late leaves of a tree with 64.8 ps of
+  spread (the plan allows 60).
+- The scan path from the south pins to the north row of slices missed its
+  470 ps budget by 72.7 ps in a trial top tree.
+- The top's overflow check (`make top-route-case`) has not yet been seen to
+  fail.
+- Six mutants survive, none of which changes a port; each is listed with
+  its reason in `runs/function.rst`.
+- Static IR drop is judged by sign-off's own `ir` check, with the 1.0% and
+  1.5% shares and the register files' power from the locked limits; the
+  project writes no drop check of its own.
+
+## RTL freeze
+
+The RTL is frozen at its state of commit 33f3e6e, in which every design file
+under `rtl/` has stood since (`rtl/models/` holds simulation models only).
+The runs of the first full pass asked for no RTL change:
+every miss so far lies in the constraints, the clock trees or the layout.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message. CI runs coverage at both
+levels.
 
 ## Tools
 
 The project needs the `signoff` command (version 1.6d), Yosys with
-`read_slang`, OpenROAD, Verilator 5, rumur (only for `make model`), GNU make
-and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
+`read_slang`, OpenROAD, OpenSTA (`sta`), KLayout, Verilator 5, Icarus
+Verilog, rumur (only for `make model`), GNU make and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`. Only `signoff run` signs the design off.
 
 ## Use
@@ -74,15 +109,18 @@ and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs (`.ci/run` calls it) |
-| `make slice-place`, `make top-place` | the flow of a level through placement, each stage with its checkpoint in `build/` |
-| `make slice-cts` | the slice's clock tree, timing repair and hold repair |
-| `make slice-abstract` | the slice's abstract LEF and Liberty views for the top |
+| `make slice-views` | the slice from synthesis through placement, clock tree, global and detailed routing and finishing to its GDS, then its hand-off views in `build/cte_slice/views` (abstract LEF, Liberty for the slow, typical and fast corners, each written in a session of its own, netlist, SPEF, SDC and GDS) |
+| `make top-finish` | the top from synthesis through placement with scan stitching, clock tree, routing and finishing to its GDS, on the slice's views |
+| `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, clock insertion, Vt mix, scan shift, floorplan and four-state checks; it takes hours and runs outside CI |
+| `make flat-timing`, `make flat-insertion` | flat timing of both levels over the eight slice instances with the budget table, and the clock insertion and skew check |
+| `make vt-mix`, `make scan-shift` | the SLVT share of the slice and the spine, and a shift through every scan chain in Verilator |
 | `make check-floorplan` | both placed levels against the floorplan and scan targets |
 | `make fourstate` | the four-state reset simulation in Icarus |
-| `make -C model model` | both Murphi models and their broken variants (about 5 minutes, outside CI) |
+| `make model` | both Murphi models and their broken variants (about 5 minutes, outside CI) |
+| `make flat-cases`, `make vt-mix-cases`, `make scan-shift-cases`, `make slice-finish-cases`, `make check-floorplan-cases` | each check on its bad inputs from `tests/cases/`, each of which must fail |
 | `signoff run signoff/cte_slice.toml` | the sign-off of a level |
 
-`make ci` runs, in order: `signoff run --only lock,design,bench,mutants` on
+`make ci` runs, in order: `signoff run --only lock,design,bench,mutants,coverage` on
 both levels; the four-state reset simulation and its bad inputs; the slice through global placement with its checks for
 unconstrained endpoints, unmatched constraints, illegal macros and open
 supplies, each also shown to fail on a bad input from `tests/cases/`;
@@ -91,19 +129,22 @@ placement; the top's synthesis, floorplan and power grid; `signoff run
 --early` on the top's netlist; and the floorplan and scan checker on both
 levels with its own bad inputs.
 
-A stage is run again when the content of its inputs changes. `build/` may
-be a link to a folder elsewhere.
+A stage is run again when the content of its inputs changes, and the thread
+count (8 at both levels, 12 for the slice's detailed routing) is part of its
+inputs, because results repeat only at a fixed count. `build/` may be a link
+to a folder elsewhere. The slice's detailed routing needs about 18 GB and
+the top's more than 15 GB.
 
 ## Layout
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file, with own models of the register files in `rtl/models/` |
-| `tb/` | reference model and top-level testbench |
+| `tb/` | reference model, top-level testbench and the scan shift testbench |
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage, and the settings of each level |
-| `scripts/` | the floorplan checker and the layout picture |
+| `scripts/` | the project's own checks (floorplan, flat timing, clock insertion, Vt mix, scan shift, four-state) and the layout picture |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | plan, interface, models and review table |
 | `runs/` | the table of runs and their records |
