@@ -18,6 +18,7 @@ place-1     cte_slice    placement     +82.0     0.0                            
 place-1     jarosite_cte placement     +85.7     0.0                               177,681        `Top placement`_
 cts-1       cte_slice    clock tree    +2.8      0.0      +4.1                     17,181         `Slice clock tree`_
 route-1     jarosite_cte global route  -1,761.5           -1,976.1  0        6,953 177,681        `Top routing`_
+cts-2       jarosite_cte clock tree    +3.6      0.0      +4.5                     177,681        `Top routing`_
 cts-2       cte_slice    clock tree    +1.2      0.0      +3.1                     17,181         `Slice routing`_
 route-1     cte_slice    global route  -23.9     -60.1    +5.4      0                  17,181         `Slice routing`_
 route-1     cte_slice    detailed      -45.0     -448.0   +2.8      0        0     17,181         `Slice routing`_

@@ -66,6 +66,25 @@ length is odd. A first run on the top placement of 16:05 UTC, before the
 spine was stitched, passed the 32 slice chains and failed chains 32 to 39 as not stitched,
 because their scan inputs reached no scan flop.
 
+Routed slice
+------------
+
+At 23:24 UTC the slice was shifted again on its routed database
+(``scripts/scan_shift.sh --level slice --slice-db build/cte_slice/6_final.odb``,
+109 s). Detailed routing, fill and the repairs after the tree left the
+chains as stitched::
+
+  scan_shift: slice: PASS chain 0: 1234 flops, not inverting, 512 bits checked
+  scan_shift: slice: PASS chain 1: 1234 flops, not inverting, 512 bits checked
+  scan_shift: slice: PASS chain 2: 1234 flops, not inverting, 512 bits checked
+  scan_shift: slice: PASS chain 3: 1234 flops, not inverting, 512 bits checked
+
+``make vt-mix`` on the same database counted 42,627 cells, of which 9,293
+(21.80%) are SLVT, 9,005 (21.13%) LVT and 24,329 (57.07%) RVT, leaving out
+the 8 register files, 3,146 taps and 62,270 fill and decap cells. The top
+has no routed database yet, so its 40 chains and the spine's Vt mix stand
+as measured on its placement above.
+
 Build time
 ----------
 

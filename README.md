@@ -10,11 +10,11 @@ around a spine that is implemented flat in the top (`jarosite_cte`).
 ![Routed slice: banks red, steering blue, splitter green, drain orange, configuration purple, register files black](runs/pictures/slice_route.png)
 
 The design is not signed off. The slice is routed to GDS with no routing
-violation and misses setup by 45.0 ps at the slow corner. The top has its
-scan chains, clock tree and global route, but no routed database yet,
-because its first routing ran on slice views written before the slice had
-a clock tree. Neither level has had a full `signoff run`, and flat timing
-has run only on development netlists.
+violation, passes LVS and equivalence, and misses setup by 45.0 ps at the
+slow corner. The top has its scan chains and a clock tree built on the
+routed slice's views, but no routed database or GDS yet. Only the slice has
+had a full `signoff run`, and flat timing has run only on development
+netlists.
 
 ## Targets
 
@@ -34,8 +34,11 @@ run and the commit whose RTL and scripts made it; the run records in
 | slice routing violations, antennas | none | 0, 0 | `make slice-route` | 897f911 |
 | slice setup WNS, global route | | -23.9 ps | `make slice-grt` (`runs/slice_route.rst`) | ad2b71f |
 | slice clock insertion | at most 350 ps, 60 ps of spread | 194.1 to 258.9 ps, 64.8 ps | `make slice-cts` (`runs/slice_route.rst`) | ad2b71f |
-| spine setup WNS, placed, with scan chains | | +4.2 ps | `make top-place` (`runs/top_route.rst`) | 897f911 |
-| top clock tree | slice pins 225 to 245 ps, spine at the slices' mean to +20 ps | not met: the run used slice views without a tree (`runs/top_route.rst`) | `make top-cts` | 897f911 |
+| spine setup WNS, placed, with scan chains | | +5.2 ps | `make top-place` (`runs/top_route.rst`) | 0d75788 |
+| top clock tree, slice pins | 225 to 245 ps | 248.1 to 248.6 ps | `make top-cts` on the routed slice's views (`runs/top_route.rst`) | 0d75788 |
+| top clock tree, spine registers | the slices' mean register arrival (474.0 ps) to 20 ps above | 430.7 to 510.2 ps, mean 472.9 ps | `make top-cts` | 0d75788 |
+| latest register, block clock pin | at most 595 ps | 510.2 ps (slow) | `make top-cts` | 0d75788 |
+| top setup and hold after the tree | met | +3.6 ps, +4.5 ps | `make top-cts` | 0d75788 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
 | SLVT share, slice | at most 25% | 21.8% (9,293 of 42,627 cells) | `make vt-mix` on the routed slice (`runs/scan_shift.rst`) | 0d75788 |
 | SLVT share, spine | at most 25% | 12.6% | `make vt-mix` on the placed top | 8fabbe6 |
@@ -66,8 +69,10 @@ on its bad inputs.
 
 Open, in the order of the next work:
 
-- The top's clock tree, routing and GDS on the routed slice's views, then
-  the full `signoff run` of both levels (`make signoff`).
+- The top's routing and GDS on the routed slice's views, then its full
+  `signoff run` (`make signoff`). The top's tree puts the slice pins 3.6 ps
+  above their window and spreads the spine registers over 79.6 ps against
+  the plan's 20 ps band.
 - Flat timing and the first budget table on the routed layouts. The
   development runs already show two budget faults that are not a matter of
   layout: in shift mode the top and the slice both give the link and scan
