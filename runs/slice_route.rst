@@ -177,6 +177,45 @@ antenna violations                                0                     0       
 cells                       42,149                42,627                42,627                52,000
 =========================== ===================== ===================== ===================== ==========
 
+Sign-off
+--------
+
+``signoff run signoff/cte_slice.toml -j 6 --record`` ran on ``6_final.odb``
+and ``6_final.gds`` from 23:19 to 00:04 UTC and ended in SIGNOFF FAIL, with
+20 checks passed and 7 failed. Its figures are in ``runs/signoff.csv``, and
+each failed item stands in ``signoff/pending`` with its figure.
+
+=========== ======= =====================================================================
+check       verdict what it found
+=========== ======= =====================================================================
+lvs         pass    7 of 7 items, GDS equal to the database
+drc         pass    258 rules of the kit's deck
+equiv       pass    final netlist equal to the synthesized one
+routing     pass    5 of 5 items
+power       pass    60.83 mW on the workload run at TT, 100% of 152,954 pins annotated
+coverage    pass    lines and branches
+mutants     pass    both draws
+gatesim     fail    every run, both netlists: ``upl lane 0 drives reserved bits 110``
+                    in its first cycle
+rtl         fail    ``cr_ready[1]``, 1,653 of 4,900 register next states and 45
+                    register-file inputs differ from the RTL
+structure   fail    reserved ``cr_data`` bits, ``test_mode`` and reserved ``up_data``
+                    bits not listed (listed since, and ``--only structure`` passes)
+ir          fail    1.35% on VDD, 1.37% on VSS, against 1.0%
+slack       fail    setup -45.0 ps (34 endpoints), hold -0.3 ps (one scan path)
+clocks      fail    slew 106.0 ps against 60 ps at 49 clock pins (TT)
+electrical  fail    45 pins over the 320 ps slew limit (SS), in the splitter
+=========== ======= =====================================================================
+
+The gate-level failure comes from the spine's RTL, which the slice's
+bench runs around the slice netlist. The uplink leaves the spine through a
+station whose data register has no reset, so a random start leaves the
+reserved bits set until the register's first load, while the RTL runs
+start from zero. The ``rtl`` mismatch is not yet understood. Since
+``equiv`` passes, it lies between the RTL and synthesis. Both are the
+first work of the next pass, and the first may need an RTL change, whose
+reason is this run.
+
 Open
 ----
 

@@ -10,11 +10,12 @@ around a spine that is implemented flat in the top (`jarosite_cte`).
 ![Routed slice: banks red, steering blue, splitter green, drain orange, configuration purple, register files black](runs/pictures/slice_route.png)
 
 The design is not signed off. The slice is routed to GDS with no routing
-violation, passes LVS and equivalence, and misses setup by 45.0 ps at the
-slow corner. The top has its scan chains and a clock tree built on the
-routed slice's views, but no routed database or GDS yet. Only the slice has
-had a full `signoff run`, and flat timing has run only on development
-netlists.
+violation, and its full `signoff run` ends in SIGNOFF FAIL: DRC, LVS and
+equivalence pass, while gate-level simulation, the netlist against the RTL,
+IR drop, setup (-45.0 ps), clock slew and slew miss (`signoff/pending`).
+The top has its scan chains and a clock tree built on the routed slice's
+views, but no routed database or GDS yet, and no `signoff run`. Flat timing
+has run only on development netlists.
 
 ## Targets
 
@@ -53,7 +54,12 @@ run and the commit whose RTL and scripts made it; the run records in
 | mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | `signoff run --only mutants` | bfb0399 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
 | flat port budgets, insertion and skew | every port in eight instances | not run on routed layouts | `make flat-timing`, `make flat-insertion` (`runs/flat_timing.rst`) | |
-| static IR drop, DRC, LVS, gate-level simulation | see the plan | not run | `signoff run` | |
+| slice static IR drop | at most 1.0% a rail | 1.35% VDD, 1.37% VSS | `signoff run signoff/cte_slice.toml` (`runs/slice_route.rst`) | 4ce13e1 |
+| slice DRC, LVS, equivalence | clean | pass, pass, pass | `signoff run signoff/cte_slice.toml` | 4ce13e1 |
+| slice gate-level simulation | every run passes | fails in every run (reserved uplink bits after a random start) | `signoff run signoff/cte_slice.toml` | 4ce13e1 |
+| slice netlist against the RTL | equal | differs (`cr_ready[1]`, 1,653 register next states) | `signoff run signoff/cte_slice.toml` | 4ce13e1 |
+| slice power, workload at TT | | 60.83 mW | `signoff run signoff/cte_slice.toml` | 4ce13e1 |
+| top static IR drop, DRC, LVS | see the plan | not run | `signoff run signoff/jarosite_cte.toml` | |
 
 ## What is closed and what is open
 
@@ -69,6 +75,14 @@ on its bad inputs.
 
 Open, in the order of the next work:
 
+- The slice's gate-level simulation fails in every run, because the
+  spine's uplink station leaves the reserved bits of `upl_data` in a data
+  register without reset. The slice's netlist also differs from the RTL
+  (sign-off's `rtl` check) at `cr_ready[1]` and at 1,653 register next
+  states, while the final netlist equals the synthesized one. Both come
+  first, and the first needs an RTL change with this run as its reason.
+- The slice's IR drop (1.35% against its 1.0% share), clock slew (106 ps
+  at 49 pins against 60 ps) and 45 slew misses in the splitter.
 - The top's routing and GDS on the routed slice's views, then its full
   `signoff run` (`make signoff`). The top's tree puts the slice pins 3.6 ps
   above their window and spreads the spine registers over 79.6 ps against
@@ -94,13 +108,13 @@ Open, in the order of the next work:
 
 ## RTL freeze
 
-The RTL is frozen at its state of commit 33f3e6e, in which every design file
-under `rtl/` has stood since (`rtl/models/` holds simulation models only).
-The runs of the first full pass asked for no RTL change:
-every miss so far lies in the constraints, the clock trees or the layout.
-From here on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit message. CI runs coverage at both
-levels.
+The RTL is not frozen yet. Every design file under `rtl/` has stood since
+commit 33f3e6e (`rtl/models/` holds simulation models only), and the freeze
+was to be declared on it, but the slice's first full sign-off run calls for
+one RTL change: the spine's uplink station must clear the reserved bits of
+`upl_data`, which a random start now leaves set. The freeze follows that
+change and the diagnosis of the netlist's mismatch against the RTL. CI
+already runs coverage at both levels.
 
 ## Tools
 
