@@ -19,15 +19,18 @@ place-1     jarosite_cte placement     +85.7     0.0                            
 cts-1       cte_slice    clock tree    +2.8      0.0      +4.1                     17,181         `Slice clock tree`_
 route-1     jarosite_cte global route  -1,761.5           -1,976.1  0        6,953 177,681        `Top routing`_
 cts-2       jarosite_cte clock tree    +3.6      0.0      +4.5                     177,681        `Top routing`_
+route-2     jarosite_cte global route  +3.0               +6.0      0              177,681        `Top routing`_
 cts-2       cte_slice    clock tree    +1.2      0.0      +3.1                     17,181         `Slice routing`_
 route-1     cte_slice    global route  -23.9     -60.1    +5.4      0                  17,181         `Slice routing`_
 route-1     cte_slice    detailed      -45.0     -448.0   +2.8      0        0     17,181         `Slice routing`_
+signoff-1   cte_slice    sign-off      -45.0     -448.0   -0.3      0        0     17,181         `Slice routing`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
 and eight banks. The top's route-1 ran on the placement views of the slice,
 stopped in detailed routing, and its hold is over both corners and its DRC
-count that of the router's first pass.
+count that of the router's first pass. The slice's signoff-1 row is sign-off's
+own timing of the routed slice, and its DRC count that of the kit's deck.
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst

@@ -174,8 +174,12 @@ The spine's band is taken from the slice pins' mean (248.4 ps) and the
 slice's own mean insertion (225.6 ps at the slow corner, from the slice's
 clock tree report). After the tree, setup and hold repair left +3.6 ps of
 setup and +4.5 ps of hold with 861 hold buffers and 24,840 cells
-(``cts_summary.txt``). Global and detailed routing were still running
-when this record was written, so this run has no routed database yet.
+(``cts_summary.txt``). Global routing then left no congested cell.
+Timed on the global routes, setup stood at -50.2 ps and hold at -33.5 ps,
+and repair took them to +3.0 ps and +6.0 ps with 573 hold buffers
+(``build/jarosite_cte/logs/6_route.log``). Detailed routing left 6,177
+violations after its first pass and was still running when this record was
+written, so this run has no routed database, GDS or sign-off run yet.
 
 Open
 ----
