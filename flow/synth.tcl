@@ -47,11 +47,21 @@ foreach unit $::env(FLOW_KEEP) {
   puts "synth: kept [llength $found] of $unit"
 }
 
+# Keep the registers' own names on their flops
+# Arrays that the frontend reads as memories are mapped to registers word
+# by word before synthesis can widen them, so that each flop takes the name
+# of its register and word. Without this and the splitnets below, sign-off's
+# rtl check could not pair 1,543 of the slice's registers with the RTL's
+# (run record: Slice netlist against the RTL).
+yosys memory_collect
+yosys memory_map
+
 # Elaborate and flatten the rest
 synth -top $design -flatten -noabc
 opt -purge
 
 # Name the flops after their registers
+yosys splitnets
 yosys rename -wire {t:$_*DFF*}
 
 # Map flops to the first Vt

@@ -390,7 +390,7 @@ module jarosite_cte_tb;
     for (int s = 0; s < 8; s++) begin
       bit [7:0] valid = bnd_valid[8*s +: 8];
       bit [191:0] data = bnd_data[192*s +: 192];
-      if (!model.bundles(s, valid, data, now - 1, grace)) fail(model.error);
+      if (!grace && !model.bundles(s, valid, data, now - 1, 1'b0)) fail(model.error);
     end
     for (int j = 0; j < 64; j++) begin
       if (bnd_valid[j]) begin
@@ -404,7 +404,7 @@ module jarosite_cte_tb;
     // Credit lanes
     for (int i = 0; i < 16; i++) begin
       cr_taken[i] = cr_valid[i] && cr_ready[i];
-      if (cr_taken[i]) begin
+      if (cr_taken[i] && !grace) begin
         bit [31:0] message = cr_data[32*i +: 32];
         int count = int'(message[22:7]);
         if (fault_name == "credit" && credit_accepted % 1000 == 999) begin
@@ -421,7 +421,7 @@ module jarosite_cte_tb;
 
     // Grant lane
     grant_taken = grant_valid && grant_ready;
-    if (grant_taken) begin
+    if (grant_taken && !grace) begin
       longint count = longint'(grant_data[30:7]);
       if (fault_name == "grant" && grant_accepted % 100 == 99) begin
         count = count + 8;
@@ -441,6 +441,13 @@ module jarosite_cte_tb;
     if (model.states.size() > 1 && now % 4 == 0) model.merge_states();
 
     drive(now, cr_taken, grant_taken);
+    // Within the reset grace the bench offers nothing, because the bench's
+    // own state may start anywhere (sign-off starts gate runs from random
+    // values and all ones) until the reset has acted.
+    if (grace) begin
+      cr_valid <= '0;
+      grant_valid <= 1'b0;
+    end
     cycle = now + 1;
   endtask
 
@@ -457,6 +464,13 @@ module jarosite_cte_tb;
     for (int l = 0; l < 2; l++) begin
       bit [39:0] data = upl_data[40*l +: 40];
       is_taken[l] = 0;
+      // Within the reset grace the lanes still show their power-up state,
+      // which the reset has not yet reached through the synchronizer.
+      if (grace) begin
+        upl_waiting[l] = 0;
+        upl_known[l] = 0;
+        continue;
+      end
       if (upl_waiting[l] && !grace && (!upl_valid[l] || data != upl_waiting_data[l]))
         fail($sformatf("upl lane %0d drops or changes its valid entry before the transfer", l));
       if (!upl_valid[l] && upl_known[l] && !grace && data != upl_last[l])
