@@ -9,7 +9,7 @@ CHECKS_THREADS := $(or $(THREADS),2)
 CHECKS_SLICE_DB     ?= build/cte_slice/6_final.odb
 CHECKS_TOP_DB       ?= build/jarosite_cte/6_final.odb
 CHECKS_SLICE_REPORT ?= build/cte_slice/reports/scan_chains.txt
-CHECKS_TOP_REPORT   ?= build/jarosite_cte/reports/scan_chains.txt
+CHECKS_TOP_REPORT   ?= build/jarosite_cte/reports/scan_chains_top.txt
 
 # SLVT share
 # The limit is the specification's, for the slice and for the spine alike,

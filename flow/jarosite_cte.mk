@@ -106,11 +106,12 @@ check-floorplan:
 	env $(CHECK_TOP) $(CHECK_RUN) 2>&1 | tee $(TOP_BUILD)/logs/check_floorplan_top.log | grep '^check_floorplan:' || status=1; \
 	exit $$status
 
-# Each bad input is named LEVEL-CHECK and must fail that check.
+# Each bad input is named LEVEL-CHECK, or LEVEL-CHECK+VARIANT, and must fail
+# that check.
 check-floorplan-cases:
 	@mkdir -p $(TOP_BUILD)/logs/cases; failed=0; count=0; \
 	for case in tests/cases/floorplan/*; do \
-	  name=$$(basename $${case%.*}); level=$${name%%-*}; check=$${name#*-}; \
+	  name=$$(basename $${case%.*}); level=$${name%%-*}; check=$${name#*-}; check=$${check%%+*}; \
 	  log=$(TOP_BUILD)/logs/cases/$$name.log; count=$$((count + 1)); \
 	  if [ $$level = slice ]; then setup="$(CHECK_SLICE)"; else setup="$(CHECK_TOP)"; fi; \
 	  env $$setup CHECK_CASE=$$case $(CHECK_RUN) > $$log 2>&1; status=$$?; \

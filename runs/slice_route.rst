@@ -207,14 +207,29 @@ clocks      fail    slew 106.0 ps against 60 ps at 49 clock pins (TT)
 electrical  fail    45 pins over the 320 ps slew limit (SS), in the splitter
 =========== ======= =====================================================================
 
-The gate-level failure comes from the spine's RTL, which the slice's
-bench runs around the slice netlist. The uplink leaves the spine through a
-station whose data register has no reset, so a random start leaves the
-reserved bits set until the register's first load, while the RTL runs
-start from zero. The ``rtl`` mismatch is not yet understood. Since
-``equiv`` passes, it lies between the RTL and synthesis. Both are the
-first work of the next pass, and the first may need an RTL change, whose
-reason is this run.
+A second run of the same command on the same layout, from 01:38 to 02:25
+UTC on 2026-12-22 with the bench of 79a6c91, ended in SIGNOFF FAIL with 21
+checks passed, five open under their pending rows (``rtl``, ``ir``,
+``slack``, ``clocks``, ``electrical``) and one failed: ``gatesim`` passed
+all 16 of its runs, and failed only because its pending row no longer
+covered a miss, so the row was removed. The gate-level failure of the
+first run lay in the bench, and the ``rtl`` mismatch in the names that
+synthesis gave the flops; neither needs an RTL change. Both are traced in
+`Slice netlist against the RTL <rtl_check.rst>`_. The layout of this pass
+predates the synthesis fix, so its ``rtl`` item stays open until the slice
+is synthesized again.
+
+=========== ======= =====================================================================
+check       verdict second run (02:25 UTC)
+=========== ======= =====================================================================
+gatesim     pass    16 runs (8 tests, 4 starts, both netlists); the stale pending row failed
+rtl         open    the same figures as the first run
+mutants     pass    both draws, with the bench of 79a6c91
+ir          open    1.35% on VDD, 1.37% on VSS (9.47 and 9.58 mV)
+slack       open    setup -45.0 ps (34 endpoints, TNS -448 ps); hold -0.3 ps
+clocks      open    106.0 ps at 49 of 4,936 clock pins (TT)
+electrical  open    45 pins over 320 ps, worst 348.9 ps at ``u_split/place3291/A``
+=========== ======= =====================================================================
 
 Open
 ----

@@ -179,15 +179,25 @@ if {$level eq "slice"} {
   # A placed slice still lacks the clock tree, the hold buffers and part of
   # the repair, which the floorplan sizes in at 6 to 7% of the core, so the
   # band reaches 9 points below the 53% target and 3 points above it.
+  # Filler and decap cells, which finishing adds to a routed slice, are not
+  # counted.
   set used 0.0
+  set fillers 0
   foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match {FILLER*} [$master getName]] ||
+        [string match {DECAP*} [$master getName]]} {
+      incr fillers
+      continue
+    }
     set box [$inst getBBox]
     set used [expr {$used + double([$box getDX]) * [$box getDY]}]
   }
   set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
   set target [setting SLICE_UTIL]
   check utilization [expr {$target == 0.53 && $utilization >= 0.44 && $utilization <= 0.56}] \
-    [format "%.1f%% of the core, target %.0f%% (44%% to 56%%)" [expr {100 * $utilization}] [expr {100 * $target}]]
+    [format "%.1f%% of the core, target %.0f%% (44%% to 56%%), %d filler and decap cells left out" \
+       [expr {100 * $utilization}] [expr {100 * $target}] $fillers]
 
   # Check the aspect
   set aspect [expr {double([$core dx]) / [$core dy]}]
@@ -278,19 +288,32 @@ if {$level eq "slice"} {
 
   # Count the stitched chains
   # A chain is stitched when its scan input reaches an SI pin, directly or
-  # through its port buffer.
+  # through its port buffer and the buffers that repair adds after it (up
+  # to 16 in a row, through single-input cells with an A input and a Y
+  # output).
   set stitched 0
   for {set chain 0} {$chain < 4} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
     set loads [[$bterm getNet] getITerms]
-    foreach iterm $loads {
-      if {[[$iterm getMTerm] getName] eq "A"} {
-        set output [[$iterm getInst] findITerm Y]
+    set frontier $loads
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach iterm $frontier {
+        if {[[$iterm getMTerm] getName] ne "A"} continue
+        set inst [$iterm getInst]
+        set inputs 0
+        foreach term [[$inst getMaster] getMTerms] {
+          if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} { incr inputs }
+        }
+        if {$inputs != 1} continue
+        set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          set loads [concat $loads [[$output getNet] getITerms]]
+          lappend next {*}[[$output getNet] getITerms]
         }
       }
+      lappend loads {*}$next
+      set frontier $next
     }
     if {[lsearch -exact [lmap iterm $loads {[$iterm getMTerm] getName}] SI] >= 0} {
       incr stitched

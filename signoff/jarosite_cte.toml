@@ -22,15 +22,30 @@ name = "shift"
 sdc = ["constraints/jarosite_cte_shift.sdc"]
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "axi_aresetn"]
-reason = "test mode takes both resets straight from their pins, which the tester holds steady while it shifts and captures"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer on its own clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the spine's flops are swapped for scan flops after the floorplan and stitched after global placement, and the slices' chains are joined to the top's pins there"
+
+[[allow]]
+what = "constant_output"
+names = ["upl_data[0]", "upl_data[1]", "upl_data[2]", "upl_data[40]", "upl_data[41]", "upl_data[42]"]
+reason = "reserved bits [2:0] of each uplink lane, which the interface says are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers OKAY or SLVERR only, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["grant_data[0]", "grant_data[1]", "grant_data[2]", "grant_data[3]"]
+reason = "reserved bits [3:0] of the downward grant, which the interface says are ignored"
 
 [[macro]]
 name = "fakeregfile_64x64"
