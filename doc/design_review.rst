@@ -6,9 +6,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 the levels and corners, the clock and power plans, and the design's own
 hazards. Each finding below is a fault shown by a failing case. The fix is in
 *Jarosite-CTE plan* or *Jarosite-CTE interface*, and the last column names
-the test or run that covers it. A run marked "not yet run on routed
-layouts" has its script in place (``make flat-timing`` and ``make
-flat-insertion``) and waits for both levels to be routed.
+the test or run that covers it. The flat runs (``make flat-timing`` and
+``make flat-insertion``) first ran on the routed layouts of both levels on
+2026-12-22; their results are in *Jarosite-CTE runs*, Flat timing of the
+slice ports, and in the first budget table.
 
 A finding is high when credits or grants are lost, duplicated or stuck,
 medium when a target or a timing margin of the specification is missed, and
@@ -119,8 +120,10 @@ First review
        makes an instance miss by 37.5 ps.
      - medium
      - The first slice budgets of ``cr_`` and ``bnd_`` are 550 ps.
-     - Flat timing run over all eight instances against both budget tables
-       (scripts written, not yet run on routed layouts).
+     - Flat timing run over all eight instances against both budget tables.
+       First run: ``cr_`` and ``bnd_`` met in functional mode (worst
+       542.2 ps against 550 ps); in shift mode both levels give 2,500 ps and
+       every instance misses by its port buffer.
    * - R11
      - A slice clock window of 150 to 245 ps, with registers 30 ps from their
        slice's mean, puts 155 ps between slices, over the 100 ps limit.
@@ -128,8 +131,10 @@ First review
      - The window is 225 to 245 ps. Skew is shared as 60 ps inside a slice,
        20 ps between slice clock pins and 20 ps between the spine and the
        slices' mean.
-     - Insertion and skew script on the assembled block and flat timing run
-       (scripts written, not yet run on routed layouts).
+     - Insertion and skew script on the assembled block and flat timing run.
+       First run: slice clock pins within 5.4 ps of each other, but skew
+       112.0 ps, a slice's spread 75.7 ps and the spine 33.2 ps before the
+       slices' mean (open).
 
 Second review
 -------------
@@ -158,7 +163,8 @@ These cases were found by reading the revised plan and the requirements.
        spine registers, near 575 ps. The link neighbors closed at 595 ps,
        which the integration notes give.
      - ``at_mean_arrival`` in the constraints of both levels. Flat timing run
-       in all eight instances (scripts written, not yet run on routed layouts).
+       in all eight instances (first run on the routed layouts: 31 port and
+       instance pairs miss in functional mode at the slow corner).
    * - R13
      - A one-cycle core reset in mid-traffic. The hub left reset before the
        reset had reached the slices and their ``init_done`` had fallen, so
@@ -221,7 +227,8 @@ These faults were found while the plan's sizes and budgets were derived.
        a minimum of -20 ps, with the spine band of R17.
      - Slice constraints with a minimum of -20 ps on every link and spine
        port. Flat timing run, hold at the fast corner in all eight instances
-       (scripts written, not yet run on routed layouts).
+       (first run: configuration request lanes of slices 0 and 1 reach
+       -29.9 ps, open).
    * - R17
      - With the spine registers allowed 20 ps on either side of the slices'
        mean, a slice's reference can lie 30 ps after the top's. A ``bnd_``
@@ -234,7 +241,8 @@ These faults were found while the plan's sizes and budgets were derived.
        never below it. The top's reference then lies from 10 ps before a
        slice's to 30 ps after it, and both link budgets keep 17 ps in hand.
      - Flat timing run, setup at the slow corner in all eight instances, and
-       the insertion and skew script (scripts written, not yet run on routed layouts).
+       the insertion and skew script (first run: the spine lies 33.2 ps below
+       the slices' mean, so this plan is not yet met, open).
    * - R18
      - The plan gave no insertion for ``axi_clk``. A slave on its own short
        tree (about 100 ps) against hub registers at about 555 ps needs about

@@ -249,12 +249,61 @@ nothing, because the unbuffered top clock net then reached its loads between
 ``FLAT_NO_SPEF``. The 204 unannotated drivers were not looked at, and the
 sessions now list them in their log.
 
-What is not run yet
--------------------
+First run on the routed layouts
+-------------------------------
 
-No session has read extracted parasitics, and the only top clock tree seen
-so far is a trial one timed without its wires, so no figure here is a budget
-figure. The flow's slice views and the top's final database did not exist
-when these runs were made. The budget table of the first round must be
-written again by ``make flat-timing`` from the final layouts of both levels,
-and ``make flat-insertion`` run on the same inputs.
+``make flat-timing`` and ``make flat-insertion`` ran at 03:05 and 03:43 UTC
+on 2026-12-22 (commit c45cb84's scripts) on the defaults: sign-off's final
+netlist and extracted parasitics of the routed slice (layout of 897f911) and
+of the routed top (layout of 34e6aa4), read for every instance with
+``read_spef -path``. Each session took 8.5 to 9 minutes at two threads;
+two ran side by side. The sessions found 204 drivers without parasitics,
+all with no load: 20 unused register-file outputs of each slice
+(``rdata_out[59]`` to ``[63]`` of the weight files), four unloaded buffers
+in each slice and eight in the top, and the four reserved ``grant_data``
+inputs. The table it wrote is the first budget table,
+``runs/budget_table.rst``.
+
+========================= ============ ============ ============ ============
+figure                    func slow    func fast    shift slow   shift fast
+========================= ============ ============ ============ ============
+block setup WNS (ps)      -45.0        +233.5       +6,832.4     +7,032.8
+block setup TNS (ps)      -3,104.0     0.0          0.0          0.0
+block hold WNS (ps)       +14.7        -0.1         -57.4        -37.9
+port and slice misses     31           23           78           100
+========================= ============ ============ ============ ============
+
+The block's setup WNS is the slice's own miss on the splitter's products,
+seen in all eight instances. In functional mode the misses are the north
+rows' scan ports (``scan_in`` up to 815.3 ps and ``scan_out`` up to
+861.9 ps against 450 ps), four spine lanes of slices 4 and 5 (worst
+``cfg_req_wdata``, 494.5 ps against 450 ps), and minimum figures a few ps
+under their budgets. In shift mode every ``cr_`` and scan port misses by
+the port buffer's delay, as the development runs predicted, and the
+minimum figures of many spine lanes, most of them into slices 0, 1, 6 and
+7, lie between 0 and -29.9 ps: shift mode gives them a minimum of 0 ps,
+where functional mode allows -20 ps.
+
+Clock insertion at the slow corner (``build/flat/final/insertion_slow``)::
+
+  group                    pins  clk pin      min     mean      max   spread   inside
+  spine clk                3183        -    436.8    468.6    505.7     69.0        -
+  spine axi_clk             102        -    470.9    473.9    476.9      6.0        -
+  g_slice[0].u_slice       4952    288.5    471.3    503.0    546.9     75.6    258.4
+  g_slice[3].u_slice       4952    290.1    473.1    504.9    548.7     75.7    258.6
+  g_slice[7].u_slice       4952    284.8    467.4    499.1    542.9     75.5    258.2
+  clock_insertion: PASS insertion: latest clk arrival 548.7 ps, limit 595 ps
+  clock_insertion: PASS axi_insertion: latest axi_clk arrival 476.9 ps, limit 700 ps
+  clock_insertion: PASS slice_insertion: 258.6 ps from the clock pin inside g_slice[3].u_slice, limit 350 ps
+  clock_insertion: FAIL skew: 112.0 ps over 42799 clk pins, limit 100 ps
+  clock_insertion: FAIL slice_spread: 75.7 ps inside g_slice[3].u_slice, limit 60 ps
+  clock_insertion: PASS slice_pins: 5.4 ps between the eight slice clock pins, limit 20 ps
+  clock_insertion: FAIL spine_offset: spine clk mean 468.6 ps is -33.2 ps after the slices' mean 501.8 ps, window 0 to 20 ps
+
+With the top's wires extracted, the slice clock pins are reached at 284.8
+to 290.1 ps, about 40 ps later than the 248 ps that the top's tree was
+built to from the slice's Liberty view, so the spine's registers, balanced
+to that figure, are now 33.2 ps early. The slice's own spread grows from
+64.8 ps alone to 75.7 ps behind the top's slower clock edge at its pin. At
+the fast corner (reported, not judged) skew is 100.3 ps, the slices'
+spread 58.3 ps and the spine 39.2 ps early.

@@ -24,13 +24,25 @@ cts-2       cte_slice    clock tree    +1.2      0.0      +3.1                  
 route-1     cte_slice    global route  -23.9     -60.1    +5.4      0                  17,181         `Slice routing`_
 route-1     cte_slice    detailed      -45.0     -448.0   +2.8      0        0     17,181         `Slice routing`_
 signoff-1   cte_slice    sign-off      -45.0     -448.0   -0.3      0        0     17,181         `Slice routing`_
+signoff-2   cte_slice    sign-off      -45.0     -448.0   -0.3      0        0     17,181         `Slice routing`_
+route-3     jarosite_cte detailed      +3.0      0.0      +6.0      0        0     177,681        `Top routing`_
+signoff-1   jarosite_cte sign-off      -10.6     -10.6    -86.0     0        523   177,681        `Top routing`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
 and eight banks. The top's route-1 ran on the placement views of the slice,
 stopped in detailed routing, and its hold is over both corners and its DRC
 count that of the router's first pass. The slice's signoff-1 row is sign-off's
-own timing of the routed slice, and its DRC count that of the kit's deck.
+own timing of the routed slice, and its DRC count that of the kit's deck;
+signoff-2 is the same layout with the mended bench. The top's route-3 is
+the flow's own timing with extracted parasitics, and its signoff-1 row
+gives sign-off's worst setup (an output port) and worst hold (shift mode,
+from ``rst_n``) over every mode and corner, and as its DRC count the 523
+markers of the three rules that stock blocks do not break.
+The netlist experiments behind the synthesis fix are recorded in `Slice
+netlist against the RTL <rtl_check.rst>`_, and the flat timing of both
+levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its
+`budget table <budget_table.rst>`_.
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst

@@ -140,6 +140,26 @@ Not checked
 
 The simulation has no delays, so it shows the chains' connections and
 order, not shift timing. Hold and setup in shift mode are left to sign-off's
-timing of the ``shift`` mode. The run was made on the clock tree database
-of the slice and the placed top, and must be repeated on the routed
-databases once they exist.
+timing of the ``shift`` mode.
+
+Routed databases
+----------------
+
+``make scan-shift`` ran again at 03:51 UTC on 2026-12-22 (commit c45cb84's
+scripts) on its defaults, the ``6_final.odb`` of both levels (the slice of
+897f911 and the top of 34e6aa4), with the stitch reports of the runs that
+built them (``scan_chains.txt`` and, since c45cb84 names it by default,
+``scan_chains_top.txt``). It took 524 seconds::
+
+  scan_shift: slice: 4 passed, 0 failed
+  scan_shift: top: 40 of 40 chains stitched
+  scan_shift: top: 40 passed, 0 failed
+  scan_shift: PASSED
+
+The slice's four chains have 1,234 flops each, the top's 32 slice chains
+1,234 each through their slices, chains 32 to 37 530 or 531 spine flops and
+chains 38 and 39 51 each. Repair and hold buffering after stitching did not
+change any chain's order or polarity. ``make vt-mix`` on the same two
+databases gave 21.8% SLVT in the slice (9,293 of 42,627 cells) and 11.8% in
+the spine (2,999 of 25,415 cells, with 11,577 taps, 684,856 fillers and the
+eight slices left out).
