@@ -212,7 +212,10 @@ UTC on 2026-12-22 with the bench of 79a6c91, ended in SIGNOFF FAIL with 21
 checks passed, five open under their pending rows (``rtl``, ``ir``,
 ``slack``, ``clocks``, ``electrical``) and one failed: ``gatesim`` passed
 all 16 of its runs, and failed only because its pending row no longer
-covered a miss, so the row was removed. The gate-level failure of the
+covered a miss, so the row was removed. A third run from 04:31 to 05:05
+UTC, with that row gone, ended in SIGNOFF OPEN: 22 checks passed, and
+``rtl``, ``ir``, ``slack``, ``clocks`` and ``electrical`` open under their
+rows, with the same figures. The gate-level failure of the
 first run lay in the bench, and the ``rtl`` mismatch in the names that
 synthesis gave the flops; neither needs an RTL change. Both are traced in
 `Slice netlist against the RTL <rtl_check.rst>`_. The layout of this pass

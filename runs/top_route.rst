@@ -240,7 +240,8 @@ drc         fail    3 of 6 items: M4.W.3 (8 markers on the clock trunk's double-
                     M4), M6.W.2 (204) and M7.W.2 (311), wide M6 and M7 shapes of the
                     top's grid; 108,988 markers in 21 rules that stock blocks break
                     too are not judged
-levels      fail    the slice's own report said FAIL (its stale gatesim row)
+levels      fail    the slice's own report said FAIL (its stale gatesim row); OPEN in
+                    ``--only levels`` after the slice's third run (05:06 UTC)
 goals       pass    3 of 3
 =========== ======= ==========================================================================
 

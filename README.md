@@ -9,13 +9,27 @@ around a spine that is implemented flat in the top (`jarosite_cte`).
 
 ![Routed slice: banks red, steering blue, splitter green, drain orange, configuration purple, register files black](runs/pictures/slice_route.png)
 
-The design is not signed off. The slice is routed to GDS with no routing
-violation, and its full `signoff run` ends in SIGNOFF FAIL: DRC, LVS and
-equivalence pass, while gate-level simulation, the netlist against the RTL,
-IR drop, setup (-45.0 ps), clock slew and slew miss (`signoff/pending`).
-The top has its scan chains and a clock tree built on the routed slice's
-views, but no routed database or GDS yet, and no `signoff run`. Flat timing
-has run only on development netlists.
+The design is not signed off. Both levels are routed to GDS with no routing
+violation, and each has had a full `signoff run`, with every miss listed in
+`signoff/pending`.
+
+- The slice (layout of 897f911, run with the bench of 79a6c91) passes DRC,
+  LVS, equivalence, gate-level simulation, power, coverage and mutants, and
+  leaves setup (-45.0 ps), hold (-0.3 ps), IR drop, clock slew, slew and the
+  netlist against the RTL open: its third run ends in SIGNOFF OPEN with 22
+  checks passed and those five open under their pending rows.
+- The top (layout of 34e6aa4) ends in SIGNOFF FAIL with 18 checks passed,
+  gate-level simulation, power, routing and the bench among them. Four
+  failures were of its configuration, since mended, and those four checks
+  pass on the same layout; `levels`, which failed on the slice's earlier
+  verdict, is OPEN since the slice's third run. It misses IR drop (3.5% and 4.8% against 1.5%),
+  three DRC rules (wide M6 and M7 grid shapes, double-width M4), the n-well
+  tap rule in the east slices, slew on the unbuffered `test_mode`, clock
+  slew, one scan output by 10.6 ps and a few hold paths.
+- Flat timing over the eight slice instances has run on both levels'
+  sign-off netlists and parasitics, and its first budget table is
+  `runs/budget_table.rst`.
+- RTL freeze is declared (below).
 
 ## Targets
 
@@ -30,91 +44,109 @@ run and the commit whose RTL and scripts made it; the run records in
 | downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
 | grant latency, north pin to bundle lanes | at most 12 edges | 10 | bench `workload` | bfb0399 |
 | RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage` | 8fabbe6 |
-| slice setup WNS, routed (extracted) | met | -45.0 ps, TNS -448.0 ps | `make slice-route` (`runs/slice_route.rst`) | 897f911 |
-| slice hold WNS, routed (extracted) | met | +2.8 ps | `make slice-route` | 897f911 |
-| slice routing violations, antennas | none | 0, 0 | `make slice-route` | 897f911 |
-| slice setup WNS, global route | | -23.9 ps | `make slice-grt` (`runs/slice_route.rst`) | ad2b71f |
-| slice clock insertion | at most 350 ps, 60 ps of spread | 194.1 to 258.9 ps, 64.8 ps | `make slice-cts` (`runs/slice_route.rst`) | ad2b71f |
-| spine setup WNS, placed, with scan chains | | +5.2 ps | `make top-place` (`runs/top_route.rst`) | 0d75788 |
-| top clock tree, slice pins | 225 to 245 ps | 248.1 to 248.6 ps | `make top-cts` on the routed slice's views (`runs/top_route.rst`) | 0d75788 |
-| top clock tree, spine registers | the slices' mean register arrival (474.0 ps) to 20 ps above | 430.7 to 510.2 ps, mean 472.9 ps | `make top-cts` | 0d75788 |
-| latest register, block clock pin | at most 595 ps | 510.2 ps (slow) | `make top-cts` | 0d75788 |
-| top setup and hold after the tree | met | +3.6 ps, +4.5 ps | `make top-cts` | 0d75788 |
+| slice setup WNS, routed | met | -45.0 ps, TNS -448.0 ps (sign-off, SS) | `signoff run signoff/cte_slice.toml` (`runs/slice_route.rst`) | layout 897f911, run 79a6c91 |
+| slice hold WNS, routed | met | -0.3 ps (one scan input path, FF) | `signoff run signoff/cte_slice.toml` | layout 897f911, run 79a6c91 |
+| slice routing violations, DRC | none | 0 routing violations; DRC, LVS and equivalence pass | `make slice-route`, `signoff run` | layout 897f911, run 79a6c91 |
+| slice clock insertion | at most 350 ps, 60 ps of spread | 194.1 to 258.9 ps, 64.8 ps (alone); 258.6 ps and 75.7 ps in the flat session | `make slice-cts`, `make flat-insertion` (`runs/flat_timing.rst`) | ad2b71f, c45cb84 |
+| slice clock slew | at most 60 ps (TT) | 106.0 ps at 49 of 4,936 pins | `signoff run signoff/cte_slice.toml` | layout 897f911 |
+| slice static IR drop | at most 1.0% a rail | 1.35% VDD, 1.37% VSS | `signoff run signoff/cte_slice.toml` | layout 897f911 |
+| slice gate-level simulation | every run passes | 16 of 16 | `signoff run signoff/cte_slice.toml` (`runs/rtl_check.rst`) | 79a6c91 |
+| slice netlist against the RTL | equal | differs on the routed slice; equal (6 of 6 items) on the netlist of the mended synthesis | `signoff run`, `signoff run --only rtl` (`runs/rtl_check.rst`) | 897f911, 79a6c91 |
+| slice power, workload at TT | | 60.83 mW | `signoff run signoff/cte_slice.toml` | layout 897f911 |
+| top setup and hold, routed (flow extraction) | met | +3.0 ps, +6.0 ps | `make top-finish` (`runs/top_route.rst`) | 34e6aa4 |
+| top routing violations | none | 0 after 37 passes (98 min, 17.0 GB) | `make top-finish` | 34e6aa4 |
+| top setup and hold, sign-off | met | output setup -10.6 ps (`scan_out[3]`); hold -5.1 ps (SS), -7.2 ps (FF), -86.0 ps in shift mode (`rst_n`) | `signoff run signoff/jarosite_cte.toml` (`runs/top_route.rst`) | layout 34e6aa4 |
+| top static IR drop | at most 1.5% a rail | 3.50% VDD, 4.81% VSS | `signoff run signoff/jarosite_cte.toml` | layout 34e6aa4 |
+| top LVS | clean | 6 of 7 items; 4,520 n-wells reach no tap | `signoff run signoff/jarosite_cte.toml` | layout 34e6aa4 |
+| top DRC | clean | 3 rules fail: M4.W.3 (8 markers), M6.W.2 (204), M7.W.2 (311) | `signoff run signoff/jarosite_cte.toml` | layout 34e6aa4 |
+| top gate-level simulation, equivalence, netlist against the RTL | pass | 16 of 16 runs; equiv and rtl 6 of 6 items each | `signoff run`, `signoff run --only structure,equiv,rtl,crossings` | layout 34e6aa4, c45cb84 |
+| top clock tree, slice pins | 225 to 245 ps | 248.1 to 248.6 ps | `make top-cts` (`runs/top_route.rst`) | 0d75788 |
+| top clock tree, spine registers | the slices' mean register arrival to 20 ps above | spine mean 33.2 ps before the slices' mean 501.8 ps (flat, slow) | `make flat-insertion` | c45cb84 |
+| latest register, block clock pin | at most 595 ps | 548.7 ps (flat, slow) | `make flat-insertion` | c45cb84 |
+| latest register, `axi_clk` | at most 700 ps | 476.9 ps (flat, slow) | `make flat-insertion` | c45cb84 |
+| skew across the block | at most 100 ps | 112.0 ps over 42,799 pins (flat, slow) | `make flat-insertion` | c45cb84 |
+| flat port budgets, eight instances | every port met | misses: 31 port and instance pairs (func, slow), 23 (func, fast), 78 (shift, slow), 100 (shift, fast) | `make flat-timing` (`runs/budget_table.rst`) | c45cb84 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
-| SLVT share, slice | at most 25% | 21.8% (9,293 of 42,627 cells) | `make vt-mix` on the routed slice (`runs/scan_shift.rst`) | 0d75788 |
-| SLVT share, spine | at most 25% | 12.6% | `make vt-mix` on the placed top | 8fabbe6 |
-| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` on the clock tree and placed databases (`runs/scan_shift.rst`) | 8fabbe6 |
-| slice cells (planned 26,000) | at most 52,000 | 41,776 at synthesis, 42,627 routed | `make slice-synth`, `make slice-route` | 897f911 |
-| spine cells (planned 15,000) | at most 30,000 | 19,728 at synthesis | `make top-synth` | 33f3e6e |
+| SLVT share, slice | at most 25% | 21.8% (9,293 of 42,627 cells), routed | `make vt-mix` (`runs/scan_shift.rst`) | 0d75788 |
+| SLVT share, spine | at most 25% | 11.8% (2,999 of 25,415 cells), routed | `make vt-mix` | c45cb84 |
+| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) on both levels' final databases | `make scan-shift` (`runs/scan_shift.rst`) | c45cb84 |
+| slice cells (planned 26,000) | at most 52,000 | 40,118 at synthesis, 42,627 routed | `make slice-synth`, `make slice-route` | 897f911 |
+| spine cells (planned 15,000) | at most 30,000 | 19,728 at synthesis, 25,415 routed | `make top-synth`, `make vt-mix` | 33f3e6e, c45cb84 |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
-| slice utilization | 53% | 48.7% after the tree | `make slice-cts` | ad2b71f |
+| slice utilization | 53% | 49.1% routed, fillers and decaps left out | `make signoff-floorplan` | c45cb84 |
 | slice aspect | about 1.5:1 | 1.49:1 (159.08 x 108.00 um) | `make slice-floorplan` | 1c73554 |
-| channels between slices | at most 10 um | 9.98 um | `make check-floorplan` | 228aef1 |
+| channels between slices | at most 10 um | 9.98 um | `make signoff-floorplan` | c45cb84 |
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
 | mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | `signoff run --only mutants` | bfb0399 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
-| flat port budgets, insertion and skew | every port in eight instances | not run on routed layouts | `make flat-timing`, `make flat-insertion` (`runs/flat_timing.rst`) | |
-| slice static IR drop | at most 1.0% a rail | 1.35% VDD, 1.37% VSS | `signoff run signoff/cte_slice.toml` (`runs/slice_route.rst`) | 4ce13e1 |
-| slice DRC, LVS, equivalence | clean | pass, pass, pass | `signoff run signoff/cte_slice.toml` | 4ce13e1 |
-| slice gate-level simulation | every run passes | fails in every run (reserved uplink bits after a random start) | `signoff run signoff/cte_slice.toml` | 4ce13e1 |
-| slice netlist against the RTL | equal | differs (`cr_ready[1]`, 1,653 register next states) | `signoff run signoff/cte_slice.toml` | 4ce13e1 |
-| slice power, workload at TT | | 60.83 mW | `signoff run signoff/cte_slice.toml` | 4ce13e1 |
-| top static IR drop, DRC, LVS | see the plan | not run | `signoff run signoff/jarosite_cte.toml` | |
+
+The slice's layout figures come from the routed slice of 897f911 and the
+top's from the run of 34e6aa4 on that slice's views; the sign-off runs of
+2026-12-22 read them with the bench and configuration of the commit named.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
-RTL at full size with `NUM_BANKS` 4, the reference model and testbench,
-coverage and mutants at both levels, the four-state reset simulation, the
-constraints of both levels and modes, the slice flow from synthesis to GDS
-and hand-off views, the top flow through global routing, scan stitching at
-both levels, and the project's own checks (flat timing and budget table,
-clock insertion and skew, Vt mix, scan shift, floorplan), each seen to fail
-on its bad inputs.
+RTL at full size with `NUM_BANKS` 4 (frozen), the reference model and
+testbench, coverage and mutants at both levels, the four-state reset
+simulation, the constraints of both levels and modes, the flow of both
+levels from synthesis to GDS with the slice's hand-off views, scan
+stitching at both levels, a full `signoff run` of each level, the first
+budget table from flat timing over the eight instances, and the project's
+own checks (flat timing and budget table, clock insertion and skew, Vt mix,
+scan shift, floorplan and utilization, four-state), each seen to fail on
+its bad inputs.
 
 Open, in the order of the next work:
 
-- The slice's gate-level simulation fails in every run, because the
-  spine's uplink station leaves the reserved bits of `upl_data` in a data
-  register without reset. The slice's netlist also differs from the RTL
-  (sign-off's `rtl` check) at `cr_ready[1]` and at 1,653 register next
-  states, while the final netlist equals the synthesized one. Both come
-  first, and the first needs an RTL change with this run as its reason.
-- The slice's IR drop (1.35% against its 1.0% share), clock slew (106 ps
-  at 49 pins against 60 ps) and 45 slew misses in the splitter.
-- The top's routing and GDS on the routed slice's views, then its full
-  `signoff run` (`make signoff`). The top's tree puts the slice pins 3.6 ps
-  above their window and spreads the spine registers over 79.6 ps against
-  the plan's 20 ps band.
-- Flat timing and the first budget table on the routed layouts. The
-  development runs already show two budget faults that are not a matter of
-  layout: in shift mode the top and the slice both give the link and scan
-  ports 2,500 ps, so the port buffer always pushes past the slice budget,
-  and in functional mode the slice gives its scan ports 450 ps where the
-  top gives 470 ps.
-- The slice's setup miss of 45.0 ps, on the splitter's products, whose
-  launching weight registers sit on late leaves of a tree with 64.8 ps of
-  spread (the plan allows 60).
-- The scan path from the south pins to the north row of slices missed its
-  470 ps budget by 72.7 ps in a trial top tree.
-- The top's overflow check (`make top-route-case`) has not yet been seen to
-  fail.
-- Six mutants survive, none of which changes a port; each is listed with
-  its reason in `runs/function.rst`.
+- Both levels are to be synthesized again. Synthesis now maps memories
+  before it runs and splits nets before it names the flops, which made
+  sign-off's `rtl` check pass on the slice's netlist; the routed slice
+  predates that and still fails it (`runs/rtl_check.rst`).
+- Power: the top drops 3.50% on VDD and 4.81% on VSS against 1.5%, fed
+  from 17 pin shapes a rail on M9, and the slice alone 1.35% and 1.37%
+  against 1.0%. The grids change the floorplan, so they come first.
+- The top's `lvs` check finds 4,520 n-wells with no tap inside the east
+  (mirrored) slices, which the slice alone does not show. It is not yet
+  diagnosed.
+- `test_mode` is held by case analysis in the flow, so repair never
+  buffered it (1,266 ps of slew at 18 pins).
+- Flat timing: the slice scan ports of the north rows arrive up to 412 ps
+  after their 450 ps budget (a spine register on each slice chain near the
+  south pins is the fix). In functional mode the maximum budgets of four
+  spine link ports of slices 4 and 5 miss by up to 44.5 ps
+  (`cfg_req_wdata`), and minimum budgets by up to 9.9 ps (configuration
+  requests at the fast corner), 8.3 ps (scan inputs of slices 6 and 7) and
+  4.8 ps (`up_data`) and 1.8 ps (`cr_data`). In shift mode both levels give the link and scan
+  ports 2,500 ps, so the port buffer always pushes past the slice budget.
+- The slice's setup miss of 45.0 ps on the splitter's products, its hold
+  miss of 0.3 ps, its clock slew (106 ps at 49 pins against 60 ps), its
+  tree spread (64.8 ps alone, 75.7 ps in the flat session, against 60 ps)
+  and 45 slew misses in the splitter.
+- The top's clocks: skew 112.0 ps against 100 ps, the spine's mean 33.2 ps
+  before the slices' mean instead of 0 to 20 ps after, and clock slew of
+  70.6 ps at six spine pins; the shift-mode hold of 86.0 ps from `rst_n`
+  into the core reset synchronizer, which the flow times as asynchronous.
+- The top's overflow check (`make top-route-case`) has still not been seen
+  to fail: global routing of its overloaded case runs for over an hour.
+- Six mutants survive at the slice level, and two at the top, none of
+  which changes a port; each is listed with its reason in
+  `runs/function.rst` or in the run's notes.
 - Static IR drop is judged by sign-off's own `ir` check, with the 1.0% and
   1.5% shares and the register files' power from the locked limits; the
   project writes no drop check of its own.
 
 ## RTL freeze
 
-The RTL is not frozen yet. Every design file under `rtl/` has stood since
-commit 33f3e6e (`rtl/models/` holds simulation models only), and the freeze
-was to be declared on it, but the slice's first full sign-off run calls for
-one RTL change: the spine's uplink station must clear the reserved bits of
-`upl_data`, which a random start now leaves set. The freeze follows that
-change and the diagnosis of the netlist's mismatch against the RTL. CI
-already runs coverage at both levels.
+RTL freeze is declared at commit 79a6c91. The design files under `rtl/`
+have stood since commit 33f3e6e (`rtl/models/` holds simulation models
+only). The first full pass called for no RTL change: its gate-level
+failures lay in the bench, which judged outputs before the reset had acted,
+and the netlist's mismatch against the RTL lay in the names that synthesis
+gave the flops (`runs/rtl_check.rst`). From here on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+CI runs coverage at both levels against 90% of lines and branches.
 
 ## Tools
 
@@ -133,7 +165,7 @@ Verilog, rumur (only for `make model`), GNU make and Python 3, with the ASAP7 pl
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, clock insertion, Vt mix, scan shift, floorplan and four-state checks; it takes hours and runs outside CI |
 | `make flat-timing`, `make flat-insertion` | flat timing of both levels over the eight slice instances with the budget table, and the clock insertion and skew check |
 | `make vt-mix`, `make scan-shift` | the SLVT share of the slice and the spine, and a shift through every scan chain in Verilator |
-| `make check-floorplan` | both placed levels against the floorplan and scan targets |
+| `make check-floorplan`, `make signoff-floorplan` | both placed levels, or both final databases, against the floorplan, utilization and scan targets |
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make model` | both Murphi models and their broken variants (about 5 minutes, outside CI) |
 | `make flat-cases`, `make vt-mix-cases`, `make scan-shift-cases`, `make slice-finish-cases`, `make check-floorplan-cases` | each check on its bad inputs from `tests/cases/`, each of which must fail |
@@ -151,8 +183,10 @@ levels with its own bad inputs.
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing) is part of its
 inputs, because results repeat only at a fixed count. `build/` may be a link
-to a folder elsewhere. The slice's detailed routing needs about 18 GB and
-the top's more than 15 GB.
+to a folder elsewhere. The slice's detailed routing needs about 19 GB at 12
+threads and the top's 17 GB at 8; they must not run side by side. A change
+to `flow/synth.tcl` or `flow/synth_top.tcl` reruns every stage of its level
+after it.
 
 ## Layout
 
