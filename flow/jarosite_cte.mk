@@ -223,9 +223,11 @@ top-route-case: top-cts
 	@mkdir -p $(TOP_ROUTE_CASE_BUILD)/logs $(TOP_ROUTE_CASE_BUILD)/reports; \
 	cp $(TOP_BUILD)/5_cts.odb $(TOP_ROUTE_CASE_BUILD)/5_cts.odb; \
 	adjustment="$$(sed -n 's/^TOP_ROUTE_ADJUSTMENT := //p' tests/cases/top_route/congested.mk)"; \
+	iterations="$$(sed -n 's/^TOP_ROUTE_CONGESTION_ITER := //p' tests/cases/top_route/congested.mk)"; \
 	log=$(TOP_ROUTE_CASE_BUILD)/logs/route.log; \
 	echo "top-route-case: routing with layer adjustments $$adjustment"; \
 	env $(TOP_ENV) $(TOP_VIEWS) $(TOP_ROUTE_SET) TOP_BUILD=$(TOP_ROUTE_CASE_BUILD) TOP_ROUTE_ADJUSTMENT="$$adjustment" \
+	  TOP_ROUTE_CONGESTION_ITER="$$iterations" \
 	  $(OPENROAD) -exit -no_init flow/route_top.tcl > $$log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "route_top: global routing overflows" $$log; then \
 	  echo "top-route-case: failed as expected: $$(grep -m1 'route_top: global routing overflows' $$log)"; \

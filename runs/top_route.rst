@@ -296,6 +296,13 @@ Open, in the order of the next work
 * The top's grid: M6 and M7 shapes wider than 640 nm, and the clock
   trunk's double-width rule on M4, which the deck's even-multiple rule
   forbids.
-* The overflow check of the routing stage (``make top-route-case``) was
-  run again alongside from 02:26 UTC, and global routing of its overloaded
-  case was still in its second round of congestion passes two hours later.
+* The overflow check of the routing stage (``make top-route-case``) has
+  still not been seen to fail. Its recipe, run by hand on this clock tree
+  from 02:26 UTC, was still in global routing's congestion passes (286 of
+  them, in rounds of 100) at 05:05 and was stopped. The case now sets
+  ``TOP_ROUTE_CONGESTION_ITER`` to 5, which ``flow/route_top.tcl`` passes
+  to ``global_route``; run again from 05:08, it was still going at 05:39
+  (71 passes) and was stopped too. After each round the router drops the
+  non-default rule of a few more of the 519 clock nets (123 by then) and
+  starts another, so the case should also take those rules off before
+  routing.

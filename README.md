@@ -129,7 +129,10 @@ Open, in the order of the next work:
   70.6 ps at six spine pins; the shift-mode hold of 86.0 ps from `rst_n`
   into the core reset synchronizer, which the flow times as asynchronous.
 - The top's overflow check (`make top-route-case`) has still not been seen
-  to fail: global routing of its overloaded case runs for over an hour.
+  to fail: global routing of its overloaded case ran for over two hours,
+  and with its congestion passes cut to 5 a round for half an hour, without
+  ending, because the router keeps dropping clock nets' non-default rules
+  and starting new rounds (`runs/top_route.rst`).
 - Six mutants survive at the slice level, and two at the top, none of
   which changes a port; each is listed with its reason in
   `runs/function.rst` or in the run's notes.
