@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at 53% utilization (cells, taps and register files over the core)
+[[goal]]
+figure = "die_area_um2"
+max = 16000

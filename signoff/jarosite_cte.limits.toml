@@ -82,3 +82,8 @@ min = 1.0
 [[goal]]
 figure = "bench_grant_latency"
 max = 12
+
+# Outline from the slices at 53% utilization, the spine column and the channels
+[[goal]]
+figure = "die_area_um2"
+max = 167000
