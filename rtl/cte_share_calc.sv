@@ -1,7 +1,8 @@
 // Share calculation stages
 
 module cte_share_calc #(
-  parameter bit HOLD_ZERO_SHARES = 1'b0
+  parameter bit HOLD_ZERO_SHARES = 1'b0,
+  parameter int PRODUCT_STAGES   = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,6 +24,14 @@ module cte_share_calc #(
   logic [191:0] next_shares;
   logic [23:0]  target_share;
   logic [7:0]   lane_load;
+  logic [7:0][31:0] partial_sum;
+  logic [7:0][31:0] partial_carry;
+  logic [7:0][31:0] added_sum;
+  logic [7:0][31:0] added_carry;
+  logic         added_valid;
+  logic [23:0]  added_count;
+  logic [2:0]   added_target;
+  logic         added_whole;
 
   // Add three rows into two
   function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
@@ -54,7 +63,7 @@ module cte_share_calc #(
     fast_add = propagate_bits ^ {group_generate[30:0], 1'b0};
   endfunction
 
-  // Form the eight floored products
+  // Reduce each product to two rows
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic [31:0] row [7];
@@ -62,9 +71,6 @@ module cte_share_calc #(
       logic [63:0] level2;
       logic [63:0] level3;
       logic [63:0] level4;
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [31:0] product;
-      /* verilator lint_on UNUSEDSIGNAL */
       for (int k = 0; k < 7; k++) begin
         row[k] = in_weights[7*i + k] ? (32'(in_count) << k) : 32'd0;
       end
@@ -73,7 +79,46 @@ module cte_share_calc #(
       level2 = compress(level1[0][31:0], level1[0][63:32], level1[1][31:0]);
       level3 = compress(level2[31:0], level2[63:32], level1[1][63:32]);
       level4 = compress(level3[31:0], level3[63:32], row[6]);
-      product = fast_add(level4[31:0], level4[63:32]);
+      partial_sum[i] = level4[31:0];
+      partial_carry[i] = level4[63:32];
+    end
+  end
+
+  // Register the two rows
+  // With two product stages the carry-save rows are registered ahead of the
+  // carry-propagate adders, which splits a path of about 23 cells.
+  if (PRODUCT_STAGES == 2) begin : g_row_stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        added_valid <= 1'b0;
+      end else begin
+        added_valid <= in_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      added_sum <= partial_sum;
+      added_carry <= partial_carry;
+      added_count <= in_count;
+      added_target <= in_target;
+      added_whole <= in_whole;
+    end
+  end else begin : g_row_pass
+    assign added_sum = partial_sum;
+    assign added_carry = partial_carry;
+    assign added_valid = in_valid;
+    assign added_count = in_count;
+    assign added_target = in_target;
+    assign added_whole = in_whole;
+  end
+
+  // Form the eight floored products
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [31:0] product;
+      /* verilator lint_on UNUSEDSIGNAL */
+      product = fast_add(added_sum[i], added_carry[i]);
       next_products[24*i +: 24] = product[30:7];
     end
   end
@@ -83,14 +128,14 @@ module cte_share_calc #(
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= in_valid;
+      product_valid <= added_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_count <= in_count;
-    product_target <= in_target;
-    product_whole <= in_whole;
+    product_count <= added_count;
+    product_target <= added_target;
+    product_whole <= added_whole;
     product_shares <= next_products;
   end
 

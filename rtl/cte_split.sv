@@ -283,7 +283,8 @@ module cte_split #(
   // valid output is not needed.
   /* verilator lint_off PINCONNECTEMPTY */
   cte_share_calc #(
-    .HOLD_ZERO_SHARES (1'b1)
+    .HOLD_ZERO_SHARES (1'b1),
+    .PRODUCT_STAGES   (2)
   ) u_share (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -302,7 +303,9 @@ module cte_split #(
   // always gets one because the slice share is never 0.
   logic [7:0] lane_reach;
   logic [7:0] lane_flags;
+  logic [7:0] lane_flags_late;
   logic       flags_valid;
+  logic       flags_valid_late;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -315,12 +318,14 @@ module cte_split #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flags_valid <= 1'b0;
+      flags_valid_late <= 1'b0;
       bnd_valid <= 8'd0;
       over <= 1'b0;
       zero <= 1'b0;
     end else begin
       flags_valid <= split_valid;
-      bnd_valid <= flags_valid ? lane_flags : 8'd0;
+      flags_valid_late <= flags_valid;
+      bnd_valid <= flags_valid_late ? lane_flags_late : 8'd0;
       over <= split_valid && weight_over;
       zero <= split_valid && all_zero;
     end
@@ -330,6 +335,7 @@ module cte_split #(
     for (int i = 0; i < 8; i++) begin
       lane_flags[i] <= (target == 3'(i)) || (!split_whole && lane_reach[i]);
     end
+    lane_flags_late <= lane_flags;
   end
 
 endmodule
