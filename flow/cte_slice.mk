@@ -27,9 +27,11 @@ SLICE_SDC_FUNC  := constraints/cte_slice_func.sdc
 SLICE_SDC_SHIFT := constraints/cte_slice_shift.sdc
 
 # Floorplan
-# The outline follows the synthesized area unless SLICE_DIE gives it as
-# width and height in um, which fixes it for the top once the RTL is frozen.
-SLICE_DIE        ?=
+# The outline is fixed for the top since RTL freeze. It gives 53% of the
+# core to the cells, taps and register files of the routed slice, on the
+# grid of row pairs and site pairs. An empty SLICE_DIE sizes the core from
+# the synthesized area instead, as the trial sizes are built.
+SLICE_DIE        ?= $(if $(NUM_BANKS),,152.928 104.220)
 SLICE_UTIL       := 0.53
 SLICE_ASPECT     := 1.5
 SLICE_CORE_MARGIN := 2.16
@@ -55,13 +57,15 @@ SLICE_DENSITY      := 0.62
 SLICE_SLVT_MAX     := 0.25
 
 # Clock tree
-# The 6 ps hold margin is a first setting, not yet checked against the
-# sign-off timing of the routed slice.
+# Setup lost 48 ps from the tree to the routed slice in the first pass, and
+# hold inside a slice reads 4 to 6 ps worse in flat timing than alone, so
+# repair keeps 30 ps of setup and 10 ps of hold in hand.
 SLICE_CTS_BUFFER   := BUFx12f_ASAP7_75t_L
+SLICE_CTS_ARGS     := -balance_levels
 SLICE_INSERTION_MAX := 350
 SLICE_SKEW_MAX     := 60
-SLICE_SETUP_MARGIN := 0
-SLICE_HOLD_MARGIN  := 6
+SLICE_SETUP_MARGIN := 30
+SLICE_HOLD_MARGIN  := 10
 
 # Hold repair stops once its buffers reach this share of the cells.
 SLICE_HOLD_BUFFER_PCT := 10

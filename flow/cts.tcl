@@ -28,7 +28,7 @@ puts "cts: [llength $macro_pins] register file clock pins taken off, [llength $r
 # Dummy loads are left out, because the builder's dummy cell
 # (CKINVDCx5p33) stops it with CTS-0118.
 clock_tree_synthesis -buf_list $::env(FLOW_CTS_BUFFER) -root_buf $::env(FLOW_CTS_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$::env(FLOW_CTS_ARGS)
 
 # Hang the register files on the register tree
 # Each register file gets a buffer of its own beside the nearest leaf
@@ -74,6 +74,22 @@ foreach macro $macros {
     [ord::dbu_to_microns $nearest_distance]]
   incr count
 }
+
+# Drive the tree from a buffer at the clock pin
+# Without it, the wire from the pin to the tree's root loads the top's last
+# clock buffer, and the slice's timing view, which sees only the root's pin,
+# gave the top 40 ps less latency at the pin than flat timing did.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set pin_x [expr {[ord::dbu_to_microns [$pin_box xMin]] - 1.5}]
+set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set clock_loads {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  lappend clock_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+insert_buffer -buffer_cell $::env(FLOW_CTS_BUFFER) -net clk -load_pins $clock_loads \
+  -location [list $pin_x $pin_y] -buffer_name clkbuf_pin -net_name clknet_pin
+puts [format "cts: clock pin buffer at %.2f %.2f drives %d loads" $pin_x $pin_y [llength $clock_loads]]
 
 # Time the built tree
 set ::clock_tree_built 1

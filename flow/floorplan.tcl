@@ -101,10 +101,15 @@ source $::env(FLOW_MACRO_PLAN)
 # Cut rows at the macros and place taps
 # Rows narrower than a tap and its two end caps would have no tap, so they
 # are removed.
+# The taps are the RVT cell, as at the top. The top's well check counts a
+# cell as a tap only by a master that the top itself places, and missed
+# every well of a slice tapped with the LVT cell, although the two taps
+# are drawn alike but for the Vt layer.
 set halo $::env(FLOW_MACRO_HALO)
-set tap_width [ord::dbu_to_microns [[$db findMaster TAPCELL_ASAP7_75t_$tag] getWidth]]
+set tap TAPCELL_ASAP7_75t_R
+set tap_width [ord::dbu_to_microns [[$db findMaster $tap] getWidth]]
 tapcell -distance $::env(FLOW_TAP_DISTANCE) \
-  -tapcell_master TAPCELL_ASAP7_75t_$tag -endcap_master TAPCELL_ASAP7_75t_$tag \
+  -tapcell_master $tap -endcap_master $tap \
   -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {4 * $tap_width}]
 
 # Swap flops for their scan twins

@@ -62,8 +62,14 @@ if {$step eq "global"} {
 
   # Route globally
   # The router stops with an error while any edge is over capacity.
+  # A bad input may bound the router's congestion rounds, so that it ends
+  # within minutes.
+  set iterations {}
+  if {[info exists ::env(FLOW_GRT_ITERATIONS)] && $::env(FLOW_GRT_ITERATIONS) ne ""} {
+    set iterations [list -congestion_iterations $::env(FLOW_GRT_ITERATIONS)]
+  }
   pin_access
-  if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose} message]} {
+  if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose {*}$iterations} message]} {
     write_db $build/6_grt_failed.odb
     milestone "global route stopped with overflow: $message"
     error "route: global route left overflow, see $reports/grt_congestion.rpt and $build/6_grt_failed.odb"
@@ -78,7 +84,9 @@ if {$step eq "global"} {
   summary $reports/grt_before_repair_summary.txt
 
   # Repair slew, setup, then hold
-  repair_design
+  # Slew grew by up to 9% from these wires to the extracted ones in the
+  # first pass, so repair aims 15% below the limit.
+  repair_design -slew_margin 15
   repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent $::env(FLOW_HOLD_BUFFER_PCT) -verbose
   source flow/vt_recover.tcl

@@ -176,13 +176,15 @@ proc strap_layers {net_name} {
 if {$level eq "slice"} {
 
   # Check the utilization
-  # A placed slice still lacks the clock tree, the hold buffers and part of
-  # the repair, which the floorplan sizes in at 6 to 7% of the core, so the
-  # band reaches 9 points below the 53% target and 3 points above it.
-  # Filler and decap cells, which finishing adds to a routed slice, are not
-  # counted.
+  # The specification asks for 53% within 2 points with the clock tree,
+  # repair and hold buffers in. A database without a clock tree (global or
+  # detailed placement) still lacks them, and the first full pass grew by
+  # 3.0 points of the core from placement to the routed slice, so its band
+  # stands that much lower. Filler and decap cells, which finishing adds to a
+  # routed slice, are not counted.
   set used 0.0
   set fillers 0
+  set tree 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER" || [string match {FILLER*} [$master getName]] ||
@@ -190,14 +192,21 @@ if {$level eq "slice"} {
       incr fillers
       continue
     }
+    if {[string match {clkbuf_*} [$inst getName]]} {
+      set tree 1
+    }
     set box [$inst getBBox]
     set used [expr {$used + double([$box getDX]) * [$box getDY]}]
   }
-  set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
+  set utilization [expr {100 * $used / (double([$core dx]) * [$core dy])}]
   set target [setting SLICE_UTIL]
-  check utilization [expr {$target == 0.53 && $utilization >= 0.44 && $utilization <= 0.56}] \
-    [format "%.1f%% of the core, target %.0f%% (44%% to 56%%), %d filler and decap cells left out" \
-       [expr {100 * $utilization}] [expr {100 * $target}] $fillers]
+  set growth [expr {$tree ? 0.0 : 3.0}]
+  set low [expr {100 * $target - 2 - $growth}]
+  set high [expr {100 * $target + 2 - $growth}]
+  check utilization [expr {$target == 0.53 && $utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% of the core %s, target %.0f%% (%.1f%% to %.1f%%), %d filler and decap cells left out" \
+       $utilization [expr {$tree ? "with the clock tree" : "before the clock tree"}] [expr {100 * $target}] \
+       $low $high $fillers]
 
   # Check the aspect
   set aspect [expr {double([$core dx]) / [$core dy]}]
