@@ -74,7 +74,7 @@ SLICE_HOLD_BUFFER_PCT := 10
 # Signals route on M2 to M5. M2 gives up the most capacity, because the
 # pin access of the cells lands on it beside the rails. With half of M2
 # held back, the router did not clear its overflow.
-SLICE_GRT_ADJUST := M2 0.3 M3 0.2 M4 0.15 M5 0.15
+SLICE_GRT_ADJUST := M2 0.25 M3 0.2 M4 0.10 M5 0.15
 SLICE_RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Detailed routing takes most of the run time, so it gets more threads than
