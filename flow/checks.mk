@@ -92,3 +92,42 @@ scan-shift-cases:
 	fi; \
 	echo "scan-shift-cases: $$((count - failed)) of $$count failed as expected"; \
 	[ $$failed -eq 0 ]
+
+# Overflow of the slice's global route
+# The bad input edits a copy of the clock tree checkpoint, and the global
+# route stage must then stop on its overflow. The checkpoint is read as it
+# stands, so that the case never starts a rebuild of the slice.
+SLICE_ROUTE_CASE       := tests/cases/slice_route/blocked_square.tcl
+SLICE_ROUTE_CASE_BUILD := $(SLICE_BUILD)/cases/route
+SLICE_ROUTE_CASE_LIMIT := 1800
+
+# Five congestion passes leave the overflow in place. The router's own 50
+# took 19 minutes on this case.
+SLICE_ROUTE_CASE_ITERATIONS := 5
+
+.PHONY: slice-route-case
+slice-route-case:
+	@[ -f $(SLICE_BUILD)/5_cts.odb ] || { echo "slice-route-case: FAIL, $(SLICE_BUILD)/5_cts.odb not found"; exit 1; }; \
+	mkdir -p $(SLICE_ROUTE_CASE_BUILD)/logs; \
+	rm -f $(SLICE_ROUTE_CASE_BUILD)/5_cts.odb $(SLICE_ROUTE_CASE_BUILD)/6_grt.odb $(SLICE_ROUTE_CASE_BUILD)/6_grt_failed.odb; \
+	start=$$(date +%s); \
+	echo "slice-route-case: applying $(SLICE_ROUTE_CASE) to $(SLICE_BUILD)/5_cts.odb"; \
+	printf 'read_db %s\nsource %s\nwrite_db %s\n' $(SLICE_BUILD)/5_cts.odb $(SLICE_ROUTE_CASE) $(SLICE_ROUTE_CASE_BUILD)/5_cts.odb | \
+	  $(OPENROAD) -exit -no_init > $(SLICE_ROUTE_CASE_BUILD)/logs/case.log 2>&1; \
+	grep '^case:' $(SLICE_ROUTE_CASE_BUILD)/logs/case.log | sed 's/^/   /'; \
+	[ -f $(SLICE_ROUTE_CASE_BUILD)/5_cts.odb ] && ! grep -q '^Error' $(SLICE_ROUTE_CASE_BUILD)/logs/case.log || \
+	  { echo "slice-route-case: FAIL, the case was not applied, see $(SLICE_ROUTE_CASE_BUILD)/logs/case.log"; exit 1; }; \
+	expect=$$(sed -n 's/^# Expect: //p' $(SLICE_ROUTE_CASE)); log=$(SLICE_ROUTE_CASE_BUILD)/logs/6_grt.log; \
+	echo "slice-route-case: global route, log in $$log"; \
+	timeout $(SLICE_ROUTE_CASE_LIMIT) env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_BUILD=$(SLICE_ROUTE_CASE_BUILD) FLOW_ROUTE_STEP=global \
+	  FLOW_GRT_ITERATIONS=$(SLICE_ROUTE_CASE_ITERATIONS) \
+	  $(OPENROAD) -exit -no_init flow/route.tcl 2>&1 | tee $$log | \
+	  grep --line-buffered -E '^route: |DRT-0166|GRT-0101|GRT-0102|GRT-0273' | sed -u 's/^/   /'; \
+	status=$${PIPESTATUS[0]}; took=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 124 ]; then \
+	  echo "slice-route-case: FAIL, the stage did not end within $(SLICE_ROUTE_CASE_LIMIT) s"; exit 1; \
+	elif [ -n "$$expect" ] && [ $$status -ne 0 ] && grep -q "$$expect" $$log && [ ! -f $(SLICE_ROUTE_CASE_BUILD)/6_grt.odb ]; then \
+	  echo "slice-route-case: failed as expected in $$took s: $$(grep -m1 -o "$$expect.*" $$log)"; \
+	else \
+	  echo "slice-route-case: FAIL, the stage did not stop on overflow (exit $$status, $$took s), see $$log"; exit 1; \
+	fi
