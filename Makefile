@@ -106,16 +106,24 @@ slice-report:
 	@env $(SLICE_ENV) $(SLICE_PLACE_SET) $(OPENROAD) -exit -no_init flow/report_place.tcl 2>&1 | \
 	  tee $(SLICE_BUILD)/logs/report_place.log | grep "^report_place"
 
-# Abstract views for the top
+# Abstract views of the placed slice
+# The views go to a folder of their own, because the top reads the routed
+# views in $(SLICE_BUILD)/views. An early top takes them only when named on
+# the command line, for example
+#   make top-place TOP_SLICE_LEF=$(SLICE_ABSTRACT)/cte_slice.lef \
+#     TOP_SLICE_LIB_SLOW=$(SLICE_ABSTRACT)/cte_slice_slow.lib TOP_SLICE_LIB_FAST=$(SLICE_ABSTRACT)/cte_slice_fast.lib
 # Each corner's Liberty view is written in a session with only that corner
 # loaded, because a session with both gives every view the slow corner's
 # clock-to-output.
+SLICE_ABSTRACT_BUILD := $(SLICE_BUILD)/abstract
+SLICE_ABSTRACT       := $(SLICE_ABSTRACT_BUILD)/views
+SLICE_ABSTRACT_ENV    = $(SLICE_ENV) FLOW_BUILD=$(SLICE_ABSTRACT_BUILD) FLOW_CHECKPOINT=$(SLICE_BUILD)/4_place.odb
 slice-abstract: slice-place
-	$(call stage,$(SLICE_BUILD)/views/cte_slice.lef,flow/open.tcl flow/abstract.tcl $(SLICE_BUILD)/4_place.odb $(SLICE_SDC_FUNC),$(SLICE_ENV),\
-	  env $(SLICE_ENV) FLOW_VIEW=lef $(OPENROAD) -exit -no_init flow/abstract.tcl && \
-	  env $(SLICE_ENV) FLOW_VIEW=slow $(OPENROAD) -exit -no_init flow/abstract.tcl && \
-	  env $(SLICE_ENV) FLOW_VIEW=fast $(OPENROAD) -exit -no_init flow/abstract.tcl && \
-	  env $(SLICE_ENV) FLOW_VIEW=typical $(OPENROAD) -exit -no_init flow/abstract.tcl)
+	$(call stage,$(SLICE_ABSTRACT)/cte_slice.lef,flow/open.tcl flow/abstract.tcl $(SLICE_BUILD)/4_place.odb $(SLICE_SDC_FUNC),$(SLICE_ABSTRACT_ENV),\
+	  env $(SLICE_ABSTRACT_ENV) FLOW_VIEW=lef $(OPENROAD) -exit -no_init flow/abstract.tcl && \
+	  env $(SLICE_ABSTRACT_ENV) FLOW_VIEW=slow $(OPENROAD) -exit -no_init flow/abstract.tcl && \
+	  env $(SLICE_ABSTRACT_ENV) FLOW_VIEW=fast $(OPENROAD) -exit -no_init flow/abstract.tcl && \
+	  env $(SLICE_ABSTRACT_ENV) FLOW_VIEW=typical $(OPENROAD) -exit -no_init flow/abstract.tcl)
 
 # CI flow stage
 # The slice is built through global placement and held to its constraints,

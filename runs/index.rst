@@ -27,6 +27,10 @@ signoff-1   cte_slice    sign-off      -45.0     -448.0   -0.3      0        0  
 signoff-2   cte_slice    sign-off      -45.0     -448.0   -0.3      0        0     17,181         `Slice routing`_
 route-3     jarosite_cte detailed      +3.0      0.0      +6.0      0        0     177,681        `Top routing`_
 signoff-1   jarosite_cte sign-off      -10.6     -10.6    -86.0     0        523   177,681        `Top routing`_
+place-2     cte_slice    placement     +91.3     0.0                               15,938         `Slice closure`_
+cts-3       cte_slice    clock tree    +36.3     0.0      +6.3                     15,938         `Slice closure`_
+route-2     cte_slice    global route                               14                 15,938         `Slice closure`_
+route-3     cte_slice    global route  -126.2    -793.7   -39.8     0                  15,938         `Slice closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -39,6 +43,9 @@ the flow's own timing with extracted parasitics, and its signoff-1 row
 gives sign-off's worst setup (an output port) and worst hold (shift mode,
 from ``rst_n``) over every mode and corner, and as its DRC count the 523
 markers of the three rules that stock blocks do not break.
+The slice's route-2 stopped on its overflow, and route-3 gives the
+figures read after global routing and before the stage's repair, which
+had not ended when the record was written.
 The netlist experiments behind the synthesis fix are recorded in `Slice
 netlist against the RTL <rtl_check.rst>`_, and the flat timing of both
 levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its
@@ -50,6 +57,7 @@ levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its
 .. _Slice clock tree: slice_cts.rst
 .. _Top routing: top_route.rst
 .. _Slice routing: slice_route.rst
+.. _Slice closure: slice_closure.rst
 
 The testbench, mutant and model runs are recorded in `Function runs
 <function.rst>`_.

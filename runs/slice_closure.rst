@@ -1,0 +1,71 @@
+Slice closure on the 16,000 um2 outline
+=======================================
+
+The slice was rebuilt on the outline of the locked goal (152.928 x 104.220
+um, 15,938 um2) from the RTL of 19d271c, in which the splitter's products
+are registered in carry-save form ahead of the adders. Every stage ran with
+``make`` at 8 threads on a clean build folder, so each figure below comes
+from the stage's own log.
+
+.. image:: pictures/cte_slice_cts_outline16k.png
+
+The picture is of the clock tree database (5_cts.odb), rendered by
+``scripts/layout_picture.py``. The register files stand in four columns,
+the weights on the south edge and the accumulators on the north edge, and
+every east-west net crosses the slice through the middle band between
+them.
+
+Placement and clock tree
+------------------------
+
+Synthesis gave 5,381 flops. The floorplan estimated 58.2% at the end of
+repair, and placement reached 51.3%.
+
+========================== ============ ============
+figure                     placement    clock tree
+========================== ============ ============
+setup WNS (ps, SS)         +91.3        +36.3
+setup TNS (ps)             0.0          0.0
+hold WNS (ps, FF)                       +6.3
+cells                      39,066       42,896
+hold buffers                            3,265
+SLVT share                 20.1%        18.4%
+utilization                51.3%        53.9%
+========================== ============ ============
+
+The tree is built with ``-balance_levels`` and a ``BUFx12f`` beside the
+clock pin. Its insertion and spread, as the stage prints them::
+
+  cts: slow     sinks 5397  insertion min 220.0  max 276.3  mean 236.8  spread 56.3 ps
+  cts: typical  sinks 5397  insertion min 165.8  max 212.3  mean 178.0  spread 46.5 ps
+  cts: fast     sinks 5397  insertion min 135.1  max 177.7  mean 145.3  spread 42.5 ps
+
+The spread is within the slice's 60 ps share of the skew budget at every
+corner, against 64.8 ps in the first pass, and the insertion is within the
+350 ps limit. The same figures came out of two runs on two machines at 8
+threads.
+
+Global route
+------------
+
+The first global route on this outline ran 47 minutes through 50 extra
+congestion passes and stopped with overflow 14 (M2 3, M4 11) at three
+gcells at x 88.35 to 88.92 um and y 53.6, 66.1 and 72.4 um. They lie on
+the west edge of the third column's register files, where the pins of
+both macros of the column meet the east-west traffic of the middle band.
+Both layers that overflowed are the horizontal ones, so only their reserve
+was cut (d7a6112)::
+
+  SLICE_GRT_ADJUST := M2 0.25 M3 0.2 M4 0.10 M5 0.15    (was M2 0.3 ... M4 0.15)
+
+The second global route cleared the overflow in about 25 minutes::
+
+  M2              357888        161956           45.25%             0 /  0 /  0
+  M4              415940        124347           29.90%             0 /  0 /  0
+  Total          1654216        557564           33.71%             0 /  0 /  0
+  route: global route overflow 0
+
+With global route parasitics and before repair the stage read setup -126.2
+ps (TNS -793.7 ps) and hold -39.8 ps. Hold repair then worked on the scan
+inputs (SI) of flops in the splitter and in bank 1, which the clock tree
+stage had left at +6.3 ps on placement estimates.

@@ -100,6 +100,16 @@ its bad inputs.
 
 Open, in the order of the next work:
 
+- The slice is being closed on the 16,000 um2 outline of the locked goal
+  (152.928 x 104.220 um), with the splitter's products in carry-save
+  registers (19d271c). At its clock tree the spread is 56.3 ps (SS) against
+  60 ps, setup +36.3 ps and hold +6.3 ps, and its global route has no
+  overflow (`runs/slice_closure.rst`, runs of d7a6112). Detailed routing,
+  its views and its sign-off run have not yet been made on this outline, so
+  the slice figures in the table above are still those of the first pass.
+- The top's outline on the new slice is 357.86 x 464.88 um (166,361 um2)
+  at `make top-ci` on d7a6112's scripts; the top has not been placed or
+  routed on it.
 - Both levels are to be synthesized again. Synthesis now maps memories
   before it runs and splits nets before it names the flops, which made
   sign-off's `rtl` check pass on the slice's netlist; the routed slice
@@ -108,8 +118,9 @@ Open, in the order of the next work:
   from 17 pin shapes a rail on M9, and the slice alone 1.35% and 1.37%
   against 1.0%. The grids change the floorplan, so they come first.
 - The top's `lvs` check finds 4,520 n-wells with no tap inside the east
-  (mirrored) slices, which the slice alone does not show. It is not yet
-  diagnosed.
+  (mirrored) slices, which the slice alone does not show. The slice placed
+  its taps in a master that the top's check does not count, and now places
+  `TAPCELL_ASAP7_75t_R` (5ca5b43); the top's check has not been run again.
 - `test_mode` is held by case analysis in the flow, so repair never
   buffered it (1,266 ps of slew at 18 pins).
 - Flat timing: the slice scan ports of the north rows arrive up to 412 ps
@@ -128,6 +139,9 @@ Open, in the order of the next work:
   before the slices' mean instead of 0 to 20 ps after, and clock slew of
   70.6 ps at six spine pins; the shift-mode hold of 86.0 ps from `rst_n`
   into the core reset synchronizer, which the flow times as asynchronous.
+- The slice's overflow check (`make slice-route-case`) fails on its bad
+  input in 272 s (7e13f4e), and stands in for the top's case, which is still
+  in the flow and is to be dropped.
 - The top's overflow check (`make top-route-case`) has still not been seen
   to fail: global routing of its overloaded case ran for over two hours,
   and with its congestion passes cut to 5 a round for half an hour, without
