@@ -14,16 +14,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Mode
 # Hold the scan muxes and the test-mode reset bypass in their functional state.
-# The flow leaves scan enable free, so that its net is buffered and the shift
-# paths get hold repair.
-if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+# The flow leaves scan enable and test mode free, so that both nets are
+# buffered and the shift paths get hold repair.
+set flow_free [expr {[info exists ::flow_scan_free] && $::flow_scan_free}]
+if {!$flow_free} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 } else {
   # Scan enable is freed in the flow only to buffer it and to repair hold on
   # the shift paths. Its setup belongs to shift mode and its 10 ns clock.
   set_false_path -setup -from [get_ports scan_en]
+  # Test mode is freed in the flow only to buffer it. It is constant in each
+  # mode (0 here and 1 in shift mode), so no path from it is ever timed.
+  set_false_path -from [get_ports test_mode]
 }
-set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -86,8 +90,17 @@ set_output_delay {*}$axi_outside -min 0 $scan_axi_out
 # Resets
 # rst_n and axi_aresetn are asynchronous at the pins and each enters a
 # two-flop synchronizer. Bound the wire to the first stage by one period of
-# its clock and drop the hold check, which has no meaning for them.
+# its clock.
 set_max_delay -ignore_clock_latency 1176.5 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 2353 -from [get_ports axi_aresetn]
-set_false_path -hold -from [get_ports axi_aresetn]
+if {!$flow_free} {
+  # The hold check has no meaning for an asynchronous reset in this mode.
+  set_false_path -hold -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports axi_aresetn]
+} else {
+  # Shift mode times both resets as ordinary inputs of their clocks, with the
+  # same minimum of 0 after the mean arrival, so the flow repairs their hold
+  # here against that minimum.
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$axi_outside -min 0 [get_ports axi_aresetn]
+}

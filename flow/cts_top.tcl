@@ -17,6 +17,18 @@ if {![regexp -line {^slow .* max ([0-9.]+) +mean ([0-9.]+)} $slice_text -> slice
 }
 puts "cts_top: slice insertion at the slow corner, mean $slice_mean ps, max $slice_max ps"
 
+# Read the slice pins' window
+# The window is the source latency that the slice's own constraints assume,
+# so both levels time the slice with the same clock arrival.
+set slice_sdc [open $::env(TOP_SLICE_SDC) r]
+set slice_text [read $slice_sdc]
+close $slice_sdc
+if {![regexp -line {set_clock_latency -source -min ([0-9.]+)} $slice_text -> pin_min]
+    || ![regexp -line {set_clock_latency -source -max ([0-9.]+)} $slice_text -> pin_max]} {
+  error "cts_top: no source latency window in $::env(TOP_SLICE_SDC)"
+}
+puts "cts_top: slice pins' window $pin_min to $pin_max ps"
+
 # Early and late arrival of a rising clock at a pin, by corner
 proc clock_arrivals {pin} {
   set found {}
@@ -103,6 +115,12 @@ dict for {index iterm} $slice_pins {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $buffer -root_buf $buffer -sink_clustering_enable \
   -repair_clock_nets -dont_use_dummy_load
+
+# Split the long clock wires
+# The builder chains registers that lie in a line along the narrow spine
+# into one leaf, and such a leaf of 10 registers stretched over 158 um and
+# broke the clock slew limit. Its own repair splits only wires over 173 um.
+repair_clock_nets -max_wire_length $::env(TOP_CLOCK_WIRE_MAX)
 set spine_roots [list]
 foreach iterm [$core_net getITerms] {
   lappend spine_roots $iterm
@@ -156,7 +174,11 @@ foreach {name y rows} [list north $north_y {0 1} south $south_y {2 3}] {
 puts "cts_top: slice trunk of $segments segments over [format %.1f $span] um"
 
 # Give the branch wide, widely spaced wires
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# The deck forbids an even multiple of the minimum width on M4 to M7, and
+# the technology's width tables allow five times it, so the branch takes
+# that width there. With the minimum width it reached the slice pins 30 ps
+# after the window's end.
+create_ndr -name clock_trunk -spacing {*2} -width $::env(TOP_TRUNK_WIDTH)
 foreach net [$block getNets] {
   if {[string match clknet_slice_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -191,8 +213,10 @@ puts "cts_top: [llength $spine_sinks] spine clk registers, [llength $axi_sinks] 
 
 # Delay a clock group to a target mean
 # Each batch of delay cells covers four fifths of the distance left, at the
-# step that the last batch gave, starting with one cell. A cell goes between the net and the loads it is
-# given, beside the last one, so the chain grows towards the loads.
+# step that the last batch gave, starting with one cell. A cell goes between
+# the net and the loads it is given, beside the last one, so the chain grows
+# towards the loads. Each batch is legalized before it is timed, because
+# legalizing afterwards moved the slice pins by 6 ps.
 proc delay_to_target {name net loads sinks target x y} {
   set count 0
   set cells 1
@@ -213,6 +237,7 @@ proc delay_to_target {name net loads sinks target x y} {
         [expr {$x + 1.0 * ($count % 10)}] [expr {$y - 1.0 * ($count / 10)}]]
       incr count
     }
+    detailed_placement
     estimate_parasitics -placement
     set times [insertions $sinks slow]
   }
@@ -222,19 +247,22 @@ proc delay_to_target {name net loads sinks target x y} {
 # Delay the slice branch into its window
 # Delay cells go between the root and the trunk, beside the root, until the
 # pins' mean reaches the middle of the slice's source latency window.
-set target [expr {($::env(TOP_SLICE_PIN_MIN) + $::env(TOP_SLICE_PIN_MAX)) / 2.0}]
+detailed_placement
+estimate_parasitics -placement
+set target [expr {($pin_min + $pin_max) / 2.0}]
 set pin_mean [delay_to_target slice_pins $trunk_net [$trunk_net getITerms] $slice_clock_pins $target \
   [expr {$axis + 2.0}] [expr {$root_y - 1.0}]]
+if {$pin_mean > $pin_max} {
+  puts [format "cts_top: slice pins at %.1f ps without delay, after the window's end" $pin_mean]
+}
 
 # Delay the spine's registers into their band
-# The band runs from the slices' mean register arrival to TOP_SPINE_BAND
-# after it, and both clocks aim at its middle, because the hub and the
-# AXI4-Lite slave exchange data in one clk period. The delay goes between
-# the clock pin and the tree that the builder made.
-# A slice branch that misses its window is not followed beyond its edge, so
-# that the spine stays within its own limit.
-set pin_reference [expr {min(max($pin_mean, $::env(TOP_SLICE_PIN_MIN)), $::env(TOP_SLICE_PIN_MAX))}]
-set slice_register_mean [expr {$pin_reference + $slice_mean}]
+# The band runs from the slices' mean register arrival, the pins' mean as
+# built plus the slice's own mean insertion, to TOP_SPINE_BAND after it.
+# Both clocks aim at its middle, because the hub and the AXI4-Lite slave
+# exchange data in one clk period. The delay goes between the clock pin and
+# the tree that the builder made.
+set slice_register_mean [expr {$pin_mean + $slice_mean}]
 set target [expr {$slice_register_mean + $::env(TOP_SPINE_BAND) / 2.0}]
 puts [format "cts_top: slices' mean register arrival %.1f ps, spine target %.1f ps" $slice_register_mean $target]
 foreach {name net loads sinks} [list spine_registers $core_net $spine_roots $spine_sinks \
@@ -315,9 +343,12 @@ set line [format "slow  latest slice register %.1f ps (pin %.1f + slice %.1f), l
 puts $file $line
 puts "cts_top: $line"
 close $file
-if {[dict get $summary slice_min] < $::env(TOP_SLICE_PIN_MIN) || [dict get $summary slice_max] > $::env(TOP_SLICE_PIN_MAX)} {
-  puts "cts_top: slice pins outside $::env(TOP_SLICE_PIN_MIN) to $::env(TOP_SLICE_PIN_MAX) ps"
+if {[dict get $summary slice_min] < $pin_min || [dict get $summary slice_max] > $pin_max} {
+  puts "cts_top: slice pins outside $pin_min to $pin_max ps"
 }
+set offset [expr {[dict get $summary spine_mean] - [dict get $summary slice_mean] - $slice_mean}]
+puts [format "cts_top: spine mean %.1f ps after the slices' mean register arrival, band 0 to %s ps" \
+  $offset $::env(TOP_SPINE_BAND)]
 if {max($latest_slice, [dict get $summary spine_max]) > $::env(TOP_INSERTION_MAX)} {
   puts "cts_top: a register later than $::env(TOP_INSERTION_MAX) ps"
 }

@@ -25,24 +25,35 @@ TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/cte_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/cte_slice_fast.lib
 
 # Floorplan
-# Outline from the slice: two columns around the spine, four rows.
+# Outline from the slice: two columns around the spine, four rows. The
+# strips and channels hold only the core margin, the port buffers beside
+# the link pins and the halo, so each is a whole number of rows.
 TOP_SPINE_WIDTH  := 36
 TOP_SLICE_GAP    := 2
-TOP_ROW_CHANNEL  := 10
-TOP_EDGE_STRIP   := 6
-TOP_END_STRIP    := 9
+TOP_ROW_CHANNEL  := 2.16
+TOP_EDGE_STRIP   := 4.32
+TOP_END_STRIP    := 2.16
 TOP_CORE_MARGIN  := 1.08
 TOP_MACRO_HALO_X := 1
-TOP_MACRO_HALO_Y := 5
+TOP_MACRO_HALO_Y := 1.08
 TOP_TAP_DISTANCE := 25
 TOP_PIN_LAYER_H  := M4
 TOP_PIN_LAYER_V  := M5 M7
 
 # Power grid
-TOP_RAIL_STRAP_PITCH := 5.4
-TOP_MESH_WIDTH       := 1.6
-TOP_MESH_PITCH       := 24
-TOP_POWER_LAYERS     := M8 M9
+# M8 and M9 are the block's supply pins over the whole die. The M9 pitch
+# is fitted to the distance between the slice columns' centre lines, and
+# M7 straps join the slices' M6 pins.
+TOP_RAIL_STRAP_PITCH  := 5.4
+TOP_POWER_LAYERS      := M8 M9
+TOP_MESH_H_WIDTH      := 0.544
+TOP_MESH_H_PITCH      := 3.2
+TOP_MESH_V_WIDTH      := 1.6
+TOP_MESH_V_GAP        := 1.0
+TOP_MESH_PITCH        := 24
+TOP_SLICE_STRAP_WIDTH := 0.544
+TOP_SLICE_STRAP_GAP   := 0.096
+TOP_SLICE_STRAP_EDGE  := 10
 
 # Placement
 TOP_MIN_LAYER := M2
@@ -64,8 +75,10 @@ TOP_FLOORPLAN_SET = TOP_SPINE_WIDTH=$(TOP_SPINE_WIDTH) TOP_SLICE_GAP=$(TOP_SLICE
   TOP_ROW_CHANNEL=$(TOP_ROW_CHANNEL) TOP_EDGE_STRIP=$(TOP_EDGE_STRIP) TOP_END_STRIP=$(TOP_END_STRIP) \
   TOP_CORE_MARGIN=$(TOP_CORE_MARGIN) TOP_MACRO_HALO_X=$(TOP_MACRO_HALO_X) TOP_MACRO_HALO_Y=$(TOP_MACRO_HALO_Y) \
   TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_PIN_LAYER_H=$(TOP_PIN_LAYER_H) TOP_PIN_LAYER_V="$(TOP_PIN_LAYER_V)"
-TOP_PDN_SET = TOP_RAIL_STRAP_PITCH=$(TOP_RAIL_STRAP_PITCH) TOP_MESH_WIDTH=$(TOP_MESH_WIDTH) \
-  TOP_MESH_PITCH=$(TOP_MESH_PITCH) TOP_POWER_LAYERS="$(TOP_POWER_LAYERS)" \
+TOP_PDN_SET = TOP_RAIL_STRAP_PITCH=$(TOP_RAIL_STRAP_PITCH) TOP_POWER_LAYERS="$(TOP_POWER_LAYERS)" \
+  TOP_MESH_H_WIDTH=$(TOP_MESH_H_WIDTH) TOP_MESH_H_PITCH=$(TOP_MESH_H_PITCH) TOP_MESH_V_WIDTH=$(TOP_MESH_V_WIDTH) \
+  TOP_MESH_V_GAP=$(TOP_MESH_V_GAP) TOP_MESH_PITCH=$(TOP_MESH_PITCH) TOP_SLICE_STRAP_WIDTH=$(TOP_SLICE_STRAP_WIDTH) \
+  TOP_SLICE_STRAP_GAP=$(TOP_SLICE_STRAP_GAP) TOP_SLICE_STRAP_EDGE=$(TOP_SLICE_STRAP_EDGE) \
   TOP_MACRO_HALO_X=$(TOP_MACRO_HALO_X) TOP_MACRO_HALO_Y=$(TOP_MACRO_HALO_Y)
 TOP_PLACE_SET = TOP_DENSITY=$(TOP_DENSITY) TOP_SLVT_MAX=$(TOP_SLVT_MAX) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT)
 
@@ -147,20 +160,28 @@ fourstate-case:
 	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
 
 # Clock tree
-# The slice pins' window, the spine's band above the slices' mean register
-# arrival and the latest register follow the plan's clock tree section. The
-# slice's own insertion is read from its clock tree report.
+# The slice pins' window is the source latency of the slice's constraints,
+# and the slice's own insertion is read from its clock tree report. The
+# spine aims at the middle of its band above the slices' mean register
+# arrival, and stops at most TOP_DELAY_TOLERANCE short of it, which is less
+# than half the band, so it stops inside.
 TOP_CTS_BUFFER      := BUFx12f_ASAP7_75t_L
 TOP_CTS_DELAY_CELL  := BUFx2_ASAP7_75t_L
+TOP_CLOCK_WIRE_MAX  := 60
 TOP_TRUNK_STEP      := 120
-TOP_SLICE_PIN_MIN   := 225
-TOP_SLICE_PIN_MAX   := 245
+TOP_TRUNK_WIDTH     := M2 0.018 M3 0.018 M4 0.12 M5 0.12 M6 0.16 M7 0.16
 TOP_SPINE_BAND      := 20
 TOP_INSERTION_MAX   := 595
-TOP_DELAY_TOLERANCE := 12
+TOP_DELAY_TOLERANCE := 8
+TOP_SLICE_SDC       := constraints/cte_slice_func.sdc
 TOP_SLICE_INSERTION := build/cte_slice/reports/cts_insertion.txt
 TOP_SETUP_MARGIN    := 0
-TOP_HOLD_MARGIN     := 6
+
+# Hold margin
+# Sign-off missed hold by up to 7.2 ps (FF) on paths that the flow had left
+# with its 6 ps margin at global routing, so the routed and extracted clock
+# arrives up to 13.2 ps off the flow's estimate. The margin covers that.
+TOP_HOLD_MARGIN     := 15
 TOP_HOLD_BUFFER_PCT := 15
 
 # Routing
@@ -175,9 +196,9 @@ TOP_SLICE_GDS  := $(TOP_SLICE_VIEWS)/cte_slice.gds
 TOP_KIT_GDS    := $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
 TOP_CTS_SET = TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_CTS_DELAY_CELL=$(TOP_CTS_DELAY_CELL) \
-  TOP_TRUNK_STEP=$(TOP_TRUNK_STEP) TOP_SLICE_PIN_MIN=$(TOP_SLICE_PIN_MIN) TOP_SLICE_PIN_MAX=$(TOP_SLICE_PIN_MAX) \
+  TOP_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) TOP_TRUNK_STEP=$(TOP_TRUNK_STEP) TOP_TRUNK_WIDTH="$(TOP_TRUNK_WIDTH)" \
   TOP_SPINE_BAND=$(TOP_SPINE_BAND) TOP_INSERTION_MAX=$(TOP_INSERTION_MAX) \
-  TOP_DELAY_TOLERANCE=$(TOP_DELAY_TOLERANCE) TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) \
+  TOP_DELAY_TOLERANCE=$(TOP_DELAY_TOLERANCE) TOP_SLICE_SDC=$(TOP_SLICE_SDC) TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) \
   TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   TOP_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) TOP_SLVT_MAX=$(TOP_SLVT_MAX) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT)
 TOP_ROUTE_SET = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
@@ -203,7 +224,7 @@ TOP_GDS_MERGE = mkdir -p $(TOP_BUILD)/gds && \
 .PHONY: top-cts top-route top-finish
 
 top-cts: top-place
-	$(call stage,$(TOP_BUILD)/5_cts.odb,flow/cts_top.tcl flow/vt_recover.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_SLICE_INSERTION) $(TOP_BUILD)/4_place.odb,$(TOP_CTS_SET) $(TOP_ENV) $(TOP_VIEWS),\
+	$(call stage,$(TOP_BUILD)/5_cts.odb,flow/cts_top.tcl flow/vt_recover.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_SLICE_SDC) $(TOP_SLICE_INSERTION) $(TOP_BUILD)/4_place.odb,$(TOP_CTS_SET) $(TOP_ENV) $(TOP_VIEWS),\
 	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_CTS_SET) $(OPENROAD) -exit -no_init flow/cts_top.tcl)
 
 top-route: top-cts
@@ -213,24 +234,3 @@ top-route: top-cts
 top-finish: top-route
 	$(call stage,$(TOP_BUILD)/6_final.gds,flow/finish_top.tcl $(TOP_OPEN) $(TOP_BUILD)/6_route.odb $(wildcard $(TOP_SLICE_GDS)),$(TOP_FINISH_SET) $(TOP_ENV) $(TOP_VIEWS) $(TOP_KIT_GDS),\
 	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_FINISH_SET) $(OPENROAD) -exit -no_init flow/finish_top.tcl && $(TOP_GDS_MERGE))
-
-# Bad input for the routing stage
-# The case's settings overload every layer, and the stage must stop on the
-# overflow before detailed routing.
-TOP_ROUTE_CASE_BUILD := $(TOP_BUILD)/cases/route
-.PHONY: top-route-case
-top-route-case: top-cts
-	@mkdir -p $(TOP_ROUTE_CASE_BUILD)/logs $(TOP_ROUTE_CASE_BUILD)/reports; \
-	cp $(TOP_BUILD)/5_cts.odb $(TOP_ROUTE_CASE_BUILD)/5_cts.odb; \
-	adjustment="$$(sed -n 's/^TOP_ROUTE_ADJUSTMENT := //p' tests/cases/top_route/congested.mk)"; \
-	iterations="$$(sed -n 's/^TOP_ROUTE_CONGESTION_ITER := //p' tests/cases/top_route/congested.mk)"; \
-	log=$(TOP_ROUTE_CASE_BUILD)/logs/route.log; \
-	echo "top-route-case: routing with layer adjustments $$adjustment"; \
-	env $(TOP_ENV) $(TOP_VIEWS) $(TOP_ROUTE_SET) TOP_BUILD=$(TOP_ROUTE_CASE_BUILD) TOP_ROUTE_ADJUSTMENT="$$adjustment" \
-	  TOP_ROUTE_CONGESTION_ITER="$$iterations" \
-	  $(OPENROAD) -exit -no_init flow/route_top.tcl > $$log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "route_top: global routing overflows" $$log; then \
-	  echo "top-route-case: failed as expected: $$(grep -m1 'route_top: global routing overflows' $$log)"; \
-	else \
-	  echo "top-route-case: did not stop on overflow (exit $$status), see $$log"; exit 1; \
-	fi

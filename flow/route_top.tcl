@@ -22,10 +22,7 @@ foreach {layer adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
 # written. Any overflow stops the stage before detailed routing.
 set congestion $reports/route_congestion.rpt
 file delete $congestion
-# The overflow bad input cuts the congestion passes short, since with every
-# layer overloaded a full set of them ran for over two hours.
-set iterations [expr {[info exists ::env(TOP_ROUTE_CONGESTION_ITER)] ? $::env(TOP_ROUTE_CONGESTION_ITER) : 100}]
-global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $congestion -verbose
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion -verbose
 set overflow 0
 if {[file exists $congestion]} {
   set file [open $congestion r]

@@ -57,6 +57,9 @@ module jarosite_cte (
   logic [7:0]   cfg_rsp_valid;
   logic [7:0]   cfg_rsp_error;
   logic [255:0] cfg_rsp_rdata;
+  logic [31:0]  slice_scan_in;
+  logic [31:0]  slice_scan_out;
+  logic [31:0]  scan_out_stage;
 
   // Spine
   cte_spine u_spine (
@@ -132,15 +135,25 @@ module jarosite_cte (
         .cfg_rsp_error(cfg_rsp_error[s]),
         .cfg_rsp_rdata(cfg_rsp_rdata[32*s +: 32]),
         .init_done    (init_done[s]),
-        .scan_in      (scan_in[4*s +: 4]),
-        .scan_out     (scan_out[4*s +: 4]),
+        .scan_in      (slice_scan_in[4*s +: 4]),
+        .scan_out     (slice_scan_out[4*s +: 4]),
         .scan_en      (scan_en),
         .test_mode    (test_mode)
       );
     end
   endgenerate
 
-  // Tie off the spine chains
-  assign scan_out[39:32] = 8'd0;
+  // Register the slice chains at the scan pins
+  // The flow places these flops beside the south pins and stitches each
+  // into its slice chain with its scan input on its data input. They carry
+  // only scan data, so they have no reset.
+  always_ff @(posedge clk) begin
+    slice_scan_in  <= scan_in[31:0];
+    scan_out_stage <= slice_scan_out;
+  end
+
+  // Drive the scan outputs
+  // The spine chains are tied off until scan insertion.
+  assign scan_out = {8'd0, scan_out_stage};
 
 endmodule

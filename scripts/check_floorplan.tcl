@@ -469,8 +469,10 @@ if {$level eq "slice"} {
     [expr {[llength $high] ? [lindex $high 0] : "signals up to $max_layer, supply on [setting TOP_POWER_LAYERS], slice pins up to M5 and supply on M6"}]
 
   # Check the scan chains
-  # The block has 40 chains, four of them through each slice, and each
-  # slice's chain inputs come from their own block pins.
+  # The block has 40 chains, four of them through each slice. Each slice
+  # chain is registered at the block pins, with one spine flop between
+  # scan_in[4s+c] and the slice and one between the slice and
+  # scan_out[4s+c], and only buffers and inverters around them.
   set missing {}
   foreach port {scan_en test_mode} {
     if {[$block findBTerm $port] eq "NULL"} { lappend missing $port }
@@ -484,27 +486,99 @@ if {$level eq "slice"} {
   foreach mterm [$slice getMTerms] {
     if {[string match {scan_in\[*\]} [$mterm getName]]} { incr slice_chains }
   }
-  set unreached {}
+
+  # Trace nets through buffers and inverters
+  proc is_repeater {inst} {
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+  }
+  proc is_register {object} {
+    if {![string match *dbITerm* $object]} { return 0 }
+    set master [[$object getInst] getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock]}]
+  }
+  proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  proc describe {object} {
+    if {$object eq "NULL"} { return nothing }
+    if {[string match *dbBTerm* $object]} { return "pin [$object getName]" }
+    return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+  }
+  proc trace_back {net} {
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} { return $driver }
+      set net [pin_net [$driver getInst] A]
+    }
+    return NULL
+  }
+  proc trace_forward {net {depth 0}} {
+    set ends {}
+    if {$net eq "NULL" || $depth >= 64} { return $ends }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ends $bterm }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_repeater [$iterm getInst]]} {
+        lappend ends {*}[trace_forward [pin_net [$iterm getInst] Y] [expr {$depth + 1}]]
+      } else {
+        lappend ends $iterm
+      }
+    }
+    return $ends
+  }
+
+  # Follow each slice chain to its block pins
+  set wrong {}
+  set registered 0
   foreach macro $macros {
     if {![regexp {g_slice\\?\[(\d+)\\?\]} [$macro getName] -> index]} continue
     for {set chain 0} {$chain < $slice_chains} {incr chain} {
-      set iterm [$macro findITerm "scan_in\[$chain\]"]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      set port "scan_in\[[expr {4 * $index + $chain}]\]"
-      # Step back through the port buffer
-      for {set step 0} {$step < 3 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr step} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set input [lindex [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
-        set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+      set pin_chain [expr {4 * $index + $chain}]
+
+      # Step back from the slice input to a flop and on to the pin
+      set before [trace_back [pin_net $macro "scan_in\[$chain\]"]]
+      set sources {}
+      if {[is_register $before]} {
+        foreach pin {D SI} {
+          lappend sources [describe [trace_back [pin_net [$before getInst] $pin]]]
+        }
       }
-      if {$net eq "NULL" || [lsearch -exact [lmap term [$net getBTerms] {$term getName}] $port] < 0} {
-        lappend unreached "slice $index scan_in\[$chain\] not from $port"
+      set ok [expr {"pin scan_in\[$pin_chain\]" in $sources}]
+      if {!$ok} {
+        lappend wrong "slice $index scan_in\[$chain\] driven by [describe $before], not by a flop from scan_in\[$pin_chain\]"
       }
+
+      # Step forward from the slice output to one flop and on to the pin
+      set flops {}
+      set strays {}
+      foreach end [trace_forward [pin_net $macro "scan_out\[$chain\]"]] {
+        if {[is_register $end]} {
+          lappend flops [$end getInst]
+        } else {
+          lappend strays [describe $end]
+        }
+      }
+      set flops [lsort -unique $flops]
+      set outputs {}
+      if {[llength $flops] == 1 && ![llength $strays] && [$flops getFirstOutput] ne "NULL"} {
+        set outputs [lmap end [trace_forward [[$flops getFirstOutput] getNet]] {describe $end}]
+      }
+      if {$outputs ne [list "pin scan_out\[$pin_chain\]"]} {
+        set ok 0
+        set reached [concat [lmap flop $flops {$flop getName}] $strays]
+        lappend wrong "slice $index scan_out\[$chain\] reaches [expr {[llength $reached] ? [join $reached {, }] : "nothing"}][expr {[llength $outputs] ? " and then [join $outputs {, }]" : ""}], not scan_out\[$pin_chain\] through one flop"
+      }
+      incr registered $ok
     }
   }
-  check scan [expr {$slice_chains == 4 && ![llength $missing] && ![llength $unreached]}] \
-    "$slice_chains chains a slice, [expr {[llength $missing] ? "missing $missing" : "40 chains at the pins"}][expr {[llength $unreached] ? ", [lindex $unreached 0]" : ""}]"
+  check scan [expr {$slice_chains == 4 && ![llength $missing] && $registered == 32 && ![llength $wrong]}] \
+    "$slice_chains chains a slice, [expr {[llength $missing] ? "missing $missing" : "40 chains at the pins"}], $registered of 32 slice chains registered at their pins[expr {[llength $wrong] ? ", first [lindex $wrong 0]" : ""}]"
 }
 
 # Report the verdict

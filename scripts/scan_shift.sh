@@ -41,7 +41,7 @@ fail() {
 }
 
 # Check the tools and inputs
-for tool in openroad yosys verilator timeout sed awk; do
+for tool in openroad yosys verilator timeout sed awk cmp; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 echo "scan_shift: $(verilator --version)"
@@ -121,7 +121,7 @@ set slice_chains {}
 if {$level eq "top"} {
   set handle [open $::env(TRACE_SLICE_TABLE)]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^chain (\d+) (\d+) ([01]) stitched$} $line -> chain length parity]} {
+    if {[regexp {^chain (\d+) (\d+) ([01]) \d+ stitched$} $line -> chain length parity]} {
       dict set slice_chains $chain [list $length $parity]
     }
   }
@@ -187,6 +187,8 @@ set table [open $::env(TRACE_TABLE) w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length 0
   set parity 0
+  set own 0
+  set before ""
   set status ""
   set path {}
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -209,15 +211,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set parity [expr {$parity ^ $inversions}]
     switch $type {
       port {
-        if {[$object getName] eq "scan_out\[$chain\]"} {
-          set status stitched
-        } else {
+        # Require one top stage on each side of a slice
+        if {[$object getName] ne "scan_out\[$chain\]"} {
           set status "broken, ends at [$object getName] after $length flops"
+        } elseif {$before ne "" && ($before != 1 || $own != 2)} {
+          set status "broken, $before flops before [lindex $path 0] and [expr {$own - $before}] after it, not one each"
+        } else {
+          set status stitched
         }
       }
       flop {
         # Count the stage and its inversion, since SDFH has only QN
         incr length
+        incr own
         set parity [expr {$parity ^ 1}]
         if {$length > 100000} {
           set status "broken, loops"
@@ -245,6 +251,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         lassign [dict get $slice_chains $slice_chain] slice_length slice_parity
         incr length $slice_length
+        set before $own
         set parity [expr {$parity ^ $slice_parity}]
         lappend path "slice $slice chain $slice_chain"
         set net [[$inst findITerm "scan_out\[$slice_chain\]"] getNet]
@@ -254,8 +261,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  puts $table "chain $chain $length $parity $status"
-  set through [expr {[llength $path] ? ", through [join $path {, }]" : ""}]
+  puts $table "chain $chain $length $parity $own $status"
+  set through [expr {[llength $path] ? ", through [join $path {, }] with $own top stages" : ""}]
   puts "scan_trace: chain $chain: $length flops, [expr {$parity ? "inverting" : "not inverting"}], $status$through"
 }
 close $table
@@ -282,19 +289,29 @@ trace() {
 
 # Hold the traced lengths to a stitch report
 # Every line of the report must read as a chain, its clock where the top
-# names one, and its flop count. Chains 32 to 37 are on clk and 38 and 39
-# on axi_clk.
+# names one, and the flop count of its own level. A top chain through a
+# slice names the slice chain it goes around. Chains 32 to 37 are on clk
+# and 38 and 39 on axi_clk, and every traced chain must be listed once.
 compare_report() {
-  local name=$1 report=$2 status=0 line chain clock flops traced
-  local pattern='^chain ([0-9]+): (([a-z_]+), )?scan_in\[([0-9]+)\] to scan_out\[([0-9]+)\], ([0-9]+) flops$'
+  local name=$1 report=$2 status=0 line chain clock flops traced listed=" "
+  local pattern='^chain ([0-9]+): (([a-z_]+), )?scan_in\[([0-9]+)\] to scan_out\[([0-9]+)\], ([0-9]+) flops( around slice ([0-9]+) chain ([0-9]+))?$'
   while IFS= read -r line; do
     if [[ $line =~ $pattern ]] && [ ${BASH_REMATCH[1]} = ${BASH_REMATCH[4]} ] && [ ${BASH_REMATCH[1]} = ${BASH_REMATCH[5]} ]; then
       chain=${BASH_REMATCH[1]}
       clock=${BASH_REMATCH[3]}
       flops=${BASH_REMATCH[6]}
-      traced=$(awk -v chain=$chain '$2 == chain && $5 == "stitched" {print $3}' "$build/${name}_trace.txt")
+      traced=$(awk -v chain=$chain '$2 == chain && $6 == "stitched" {print $5}' "$build/${name}_trace.txt")
+      if [[ $listed == *" $chain "* ]]; then
+        echo "scan_shift: $name: FAIL chain $chain: listed twice in the stitch report"
+        status=1
+      fi
+      listed="$listed$chain "
       if [ -n "$clock" ] && [ "$clock" != "$( [ $chain -ge 38 ] && echo axi_clk || echo clk)" ]; then
         echo "scan_shift: $name: FAIL chain $chain: the stitch report puts it on $clock"
+        status=1
+      fi
+      if [ -n "${BASH_REMATCH[7]}" ] && [ $((4 * BASH_REMATCH[8] + BASH_REMATCH[9])) -ne $chain ]; then
+        echo "scan_shift: $name: FAIL chain $chain: the stitch report puts it around slice ${BASH_REMATCH[8]} chain ${BASH_REMATCH[9]}"
         status=1
       fi
       if [ "$traced" != "$flops" ]; then
@@ -306,6 +323,12 @@ compare_report() {
       status=1
     fi
   done < "$report"
+  for chain in $(awk '{print $2}' "$build/${name}_trace.txt"); do
+    if [[ $listed != *" $chain "* ]]; then
+      echo "scan_shift: $name: FAIL chain $chain: not in the stitch report"
+      status=1
+    fi
+  done
   return $status
 }
 
@@ -318,7 +341,7 @@ simulate() {
   local top_level=$([ $name = top ] && echo 1 || echo 0)
 
   # List the stitched chains for the testbench
-  awk '$5 == "stitched" {print $2, $3, $4}' "$build/${name}_trace.txt" > "$table"
+  awk '$6 == "stitched" {print $2, $3, $4}' "$build/${name}_trace.txt" > "$table"
   echo "scan_shift: $name: $(wc -l < "$table") of $chains chains stitched"
   [ -s "$table" ] || fail "no $name chain is stitched"
 
@@ -337,7 +360,7 @@ simulate() {
   # the few thousand cycles down noticeably.
   timeout 1800 verilator --binary --timing -j $threads --build-jobs $threads -Wno-fatal -Wno-lint -Wno-style -fno-dfg \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    --top-module scan_shift_tb -GTOP_LEVEL=$top_level --Mdir "$build/${name}_obj" -o scan_shift_tb \
+    --top-module scan_shift_tb -GTOP_LEVEL=$top_level $([ $name = top ] && echo -DSCAN_SHIFT_TOP) --Mdir "$build/${name}_obj" -o scan_shift_tb \
     tb/scan_shift_tb.sv rtl/models/*.sv "$build/asap7_cells.v" $netlists \
     > "$build/logs/${name}_build.log" 2>&1 || fail "the $name build failed, see $build/logs/${name}_build.log"
   echo "scan_shift: $name: built in $(( $(date +%s) - build_start )) s"
@@ -360,9 +383,20 @@ simulate() {
 # Unstitched chains fail, but the others are still simulated
 unstitched() {
   local name=$1
-  awk -v name=$name '$5 != "stitched" {$1 = ""; $3 = ""; $4 = ""; print}' "$build/${name}_trace.txt" |
+  awk -v name=$name '$6 != "stitched" {$1 = ""; $3 = ""; $4 = ""; $5 = ""; print}' "$build/${name}_trace.txt" |
     sed "s/^ *\([0-9]*\) *\(.*\)$/scan_shift: $name: FAIL chain \1: \2/"
-  ! awk '$5 != "stitched" {found = 1} END {exit !found}' "$build/${name}_trace.txt"
+  ! awk '$6 != "stitched" {found = 1} END {exit !found}' "$build/${name}_trace.txt"
+}
+
+# Apply a sed case to its file
+# sed succeeds on a script that matches nothing, so an unchanged file stops
+# the run before it can pass as a case that was caught.
+apply_case() {
+  local file=$1
+  cp "$file" "$file.before"
+  sed -i -f "$case_file" "$file" || fail "$case_file does not apply"
+  ! cmp -s "$file" "$file.before" || fail "$case_file changes nothing in $file"
+  rm -f "$file.before"
 }
 
 failures=0
@@ -371,10 +405,10 @@ failures=0
 cp "$slice_report" "$build/slice_report.txt"
 trace slice "$slice_db" 4
 if [ "$case_level:$case_target" = slice:netlist ]; then
-  sed -i -f "$case_file" "$build/slice.v" || fail "$case_file does not apply"
+  apply_case "$build/slice.v"
 fi
 if [ "$case_level:$case_target" = slice:report ]; then
-  sed -i -f "$case_file" "$build/slice_report.txt" || fail "$case_file does not apply"
+  apply_case "$build/slice_report.txt"
 fi
 echo "scan_shift: slice: comparing with the stitch report $slice_report"
 compare_report slice "$build/slice_report.txt" || failures=$((failures + 1))
@@ -394,12 +428,11 @@ fi
 if [ $level != slice ]; then
   trace top "$top_db" 40
   if [ "$case_level:$case_target" = top:netlist ]; then
-    sed -i -f "$case_file" "$build/top.v" || fail "$case_file does not apply"
+    apply_case "$build/top.v"
   fi
   if [ -f "$top_report" ]; then
     cp "$top_report" "$build/top_report.txt"
-    [ "$case_level:$case_target" != top:report ] || sed -i -f "$case_file" "$build/top_report.txt" ||
-      fail "$case_file does not apply"
+    [ "$case_level:$case_target" != top:report ] || apply_case "$build/top_report.txt"
     echo "scan_shift: top: comparing with the stitch report $top_report"
     compare_report top "$build/top_report.txt" || failures=$((failures + 1))
   else

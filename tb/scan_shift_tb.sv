@@ -6,12 +6,18 @@ module scan_shift_tb #(
 );
 
   localparam int  CHAINS = TOP_LEVEL ? 40 : 4;
+  localparam int  SLICE_CHAINS = TOP_LEVEL ? 32 : 0;
   localparam int  MAX_CYCLES = 16384;
+  localparam int  FUNCTIONAL_CYCLES = 64;
   localparam real HALF_PERIOD_NS = 5.0;
 
   logic              clk = 1'b0;
+  logic              scan_en = 1'b1;
+  logic              test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
+  logic [31:0]       slice_scan_in;
+  logic [31:0]       slice_scan_out;
 
   int          length [CHAINS];
   bit          inverting [CHAINS];
@@ -20,6 +26,11 @@ module scan_shift_tb #(
   int          checked [CHAINS];
   int          wrong [CHAINS];
   int          first_wrong [CHAINS];
+  int          stage_checks [CHAINS];
+  int          stage_in_wrong [CHAINS];
+  int          stage_out_wrong [CHAINS];
+  bit          last_sent [CHAINS];
+  bit          last_slice_out [CHAINS];
   bit          sent [CHAINS][MAX_CYCLES];
   bit          seen [CHAINS][MAX_CYCLES];
 
@@ -72,9 +83,21 @@ module scan_shift_tb #(
         .s_axi_rresp   (),
         .scan_in       (scan_in),
         .scan_out      (scan_out),
-        .scan_en       (1'b1),
-        .test_mode     (1'b1)
+        .scan_en       (scan_en),
+        .test_mode     (test_mode)
       );
+
+      // Tap the slice pins
+      // The simulator resolves these names even in a generate branch that
+      // is off, so the script defines SCAN_SHIFT_TOP only for the top build.
+`ifdef SCAN_SHIFT_TOP
+      assign slice_scan_in = {dut.\g_slice[7].u_slice .scan_in, dut.\g_slice[6].u_slice .scan_in,
+        dut.\g_slice[5].u_slice .scan_in, dut.\g_slice[4].u_slice .scan_in, dut.\g_slice[3].u_slice .scan_in,
+        dut.\g_slice[2].u_slice .scan_in, dut.\g_slice[1].u_slice .scan_in, dut.\g_slice[0].u_slice .scan_in};
+      assign slice_scan_out = {dut.\g_slice[7].u_slice .scan_out, dut.\g_slice[6].u_slice .scan_out,
+        dut.\g_slice[5].u_slice .scan_out, dut.\g_slice[4].u_slice .scan_out, dut.\g_slice[3].u_slice .scan_out,
+        dut.\g_slice[2].u_slice .scan_out, dut.\g_slice[1].u_slice .scan_out, dut.\g_slice[0].u_slice .scan_out};
+`endif
     end else begin : g_slice
       cte_slice dut (
         .clk           (clk),
@@ -100,9 +123,11 @@ module scan_shift_tb #(
         .init_done     (),
         .scan_in       (scan_in),
         .scan_out      (scan_out),
-        .scan_en       (1'b1),
-        .test_mode     (1'b1)
+        .scan_en       (scan_en),
+        .test_mode     (test_mode)
       );
+      assign slice_scan_in = '0;
+      assign slice_scan_out = '0;
     end
   endgenerate
 
@@ -132,6 +157,24 @@ module scan_shift_tb #(
     return "the output follows the input at no delay";
   endfunction
 
+  // Check the top stages around a slice chain
+  // The slice's scan input must repeat the top pin one cycle later, and the
+  // top pin the slice's scan output one cycle later, both not inverted.
+  function automatic void check_stages(input int chain, input int cycle);
+    if (chain < SLICE_CHAINS && length[chain] > 0) begin
+      if (cycle > 0) begin
+        stage_checks[chain]++;
+        if (slice_scan_in[chain] !== last_sent[chain]) begin
+          stage_in_wrong[chain]++;
+        end
+        if (scan_out[chain] !== last_slice_out[chain]) begin
+          stage_out_wrong[chain]++;
+        end
+      end
+      last_slice_out[chain] = slice_scan_out[chain];
+    end
+  endfunction
+
   initial begin
     int handle;
     int count;
@@ -150,6 +193,9 @@ module scan_shift_tb #(
       checked[k] = 0;
       wrong[k] = 0;
       first_wrong[k] = -1;
+      stage_checks[k] = 0;
+      stage_in_wrong[k] = 0;
+      stage_out_wrong[k] = 0;
     end
     if (!$value$plusargs("chains=%s", table_file)) begin
       $display("scan_shift: FAIL no +chains=FILE given");
@@ -208,7 +254,9 @@ module scan_shift_tb #(
             checked[k]++;
             expect_state[k] = advance(expect_state[k]);
           end
+          check_stages(k, cycle);
           sent[k][cycle] = source_state[k][0];
+          last_sent[k] = source_state[k][0];
           scan_in[k] = source_state[k][0];
           source_state[k] = advance(source_state[k]);
         end
@@ -218,13 +266,41 @@ module scan_shift_tb #(
       end
     end
 
+    // Repeat the stage checks in functional mode
+    // The stages capture on their data inputs then, which carry the same
+    // nets as their scan inputs, so they must still pipe the chain.
+    if (SLICE_CHAINS > 0) begin
+      $display("scan_shift: functional mode for %0d cycles", FUNCTIONAL_CYCLES);
+      @(negedge clk);
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      for (int k = 0; k < SLICE_CHAINS; k++) begin
+        last_slice_out[k] = slice_scan_out[k];
+        last_sent[k] = scan_in[k];
+      end
+      for (int cycle = 1; cycle <= FUNCTIONAL_CYCLES; cycle++) begin
+        @(negedge clk);
+        for (int k = 0; k < SLICE_CHAINS; k++) begin
+          check_stages(k, cycle);
+          last_sent[k] = source_state[k][0];
+          scan_in[k] = source_state[k][0];
+          source_state[k] = advance(source_state[k]);
+        end
+      end
+    end
+
     // Report every chain
     for (int k = 0; k < CHAINS; k++) begin
       if (length[k] > 0) begin
-        if (wrong[k] == 0 && checked[k] == check_bits) begin
+        if (k < SLICE_CHAINS && (stage_in_wrong[k] != 0 || stage_out_wrong[k] != 0)) begin
+          failed++;
+          $display("scan_shift: FAIL chain %0d: the stage before the slice is wrong in %0d and the one after it in %0d of %0d cycles",
+            k, stage_in_wrong[k], stage_out_wrong[k], stage_checks[k]);
+        end else if (wrong[k] == 0 && checked[k] == check_bits) begin
           passed++;
-          $display("scan_shift: PASS chain %0d: %0d flops, %0s, %0d bits checked", k, length[k],
-            inverting[k] ? "inverting" : "not inverting", checked[k]);
+          $display("scan_shift: PASS chain %0d: %0d flops, %0s, %0d bits checked%0s", k, length[k],
+            inverting[k] ? "inverting" : "not inverting", checked[k],
+            k < SLICE_CHAINS ? $sformatf(", stages in %0d cycles", stage_checks[k]) : "");
         end else begin
           failed++;
           $display("scan_shift: FAIL chain %0d: %0d flops %0s expected, %0d of %0d bits wrong from bit %0d, %0s",
