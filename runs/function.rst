@@ -33,13 +33,15 @@ sweep       sweep under a congested uplink with urgent traffic (R14)
 regmap      every register kind, reset values, clamp, SLVERR cases
 =========== ==================================================================
 
-================== ======== ====================== ======
-figure             value    goal                   met
-================== ======== ====================== ======
-``credit_rate``    16.000   at least 16            yes
-``grant_rate``     1.000    at least 1             yes
-``grant_latency``  10       at most 12             yes
-================== ======== ====================== ======
+================== ============ ============ ============== ======
+figure             earlier runs third runs   goal           met
+================== ============ ============ ============== ======
+``credit_rate``    16.000       16.000       at least 16    yes
+``grant_rate``     1.000        1.000        at least 1     yes
+``grant_latency``  10           11           at most 12     yes
+================== ============ ============ ============== ======
+
+Both third runs (see Mutants) print the same figures.
 
 Mutants
 -------
@@ -54,29 +56,133 @@ before a core reset. The second runs are ``signoff run --only
 lock,design,bench,mutants`` at both levels (16:40 UTC, 3 cores each,
 ``build/signoff/tb2_top`` and ``build/signoff/tb2_slice``).
 
-============== ============ ============ ================ ================
-level          all, first   all, second  control, first   control, second
-============== ============ ============ ================ ================
-jarosite_cte   27 of 30     29 of 30     18 of 20         19 of 20
-cte_slice      29 of 30     30 of 30     16 of 20         16 of 20
-============== ============ ============ ================ ================
+The third runs repeat both on commit 5ca5b43 with the testbench
+unchanged, and with the top's scan-chain registers in place before they
+were committed: ``signoff run signoff/cte_slice.toml --only
+lock,design,bench,mutants -j 2`` (2026-12-22 07:41 UTC, 2 cores, 16 min
+37 s) and the same on ``signoff/jarosite_cte.toml`` (07:57 UTC, 2 cores,
+28 min 5 s). Every bench run passes at both levels.
 
-The bars are 26 of 30 and 14 of 20. The six survivors of the second runs
-change nothing that reaches a port:
+The top's run was repeated on the committed scan-chain registers with
+``signoff run signoff/jarosite_cte.toml --only
+lock,design,bench,mutants,coverage -j 3`` (2026-12-22, 3 cores, 23 min
+56 s): bench 12 of 12, coverage 3 of 3 (lines 99.443%, branches 98.241%),
+mutants 29 of 30 and 19 of 20 in control, with the same two survivors as
+the third run.
 
-- ``cte_bank``, the saturation flag stuck at 0: a kept entry is at most
-  ``0xEFFFFF`` and a coalesced increment is below 2^20, so no sum reaches
-  2^24. Only a proof can answer it.
-- ``cte_bank`` and ``cte_split``, the register files' read enables stuck at
-  1: the memories are also read in idle cycles, and nothing uses that data.
-- ``cte_bank``, bit 2 of the initialization word inverted: every word is
-  still written once in the 64 cycles, in another order. The
-  fill-before-reset case shows that no pre-reset count survives.
-- ``cte_bank``, the lost reset of ``write_valid``: the stage before it is
-  reset, so it clears on the second cycle of a reset that lasts at least
-  32.
-- ``cte_bank``, the write enable stuck at 1 during initialization: in idle
-  cycles the write mask is 0, so the extra writes change nothing.
+====== ============== ============ ============
+run    level          all          control
+====== ============== ============ ============
+first  jarosite_cte   27 of 30     18 of 20
+first  cte_slice      29 of 30     16 of 20
+second jarosite_cte   29 of 30     19 of 20
+second cte_slice      30 of 30     16 of 20
+third  jarosite_cte   29 of 30     19 of 20
+third  cte_slice      30 of 30     16 of 20
+====== ============== ============ ============
+
+The bars are 26 of 30 and 14 of 20. The third runs leave the six survivors
+of the second, and none of them changes a port. Numbers are those of the
+third runs.
+
+============ ====== ================================ =========================================
+level        number change                           reason it survives
+============ ====== ================================ =========================================
+jarosite_cte 30     ``cte_bank``, ``saturated``      A kept entry is at most ``0xEFFFFF`` and a
+                    stuck at 0                       coalesced increment is below 2^20, so no
+                                                     sum reaches 2^24. Only a proof can answer
+                                                     it.
+jarosite_cte 108    ``cte_bank``, the register       The memory is also read in idle cycles,
+                    file's ``read_enable`` stuck     and nothing uses that data.
+                    at 1
+cte_slice    100    ``cte_bank``, bit 2 of           Every word is still written once in the
+                    ``init_word`` inverted           64 cycles, in another order. The
+                                                     fill-before-reset case shows that no
+                                                     pre-reset count survives.
+cte_slice    107    ``cte_bank``, the lost reset of  Proved to reach no port (below).
+                    ``write_valid``
+cte_slice    108    ``cte_bank``, ``write_valid``    In idle cycles the write mask is 0, so
+                    stuck at 1 at the memory's       the extra writes change nothing.
+                    write enable
+cte_slice    109    ``cte_split``, the register      As for number 108 at the top.
+                    files' read enable stuck at 1
+============ ====== ================================ =========================================
+
+Lost reset of ``write_valid``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without its reset, ``write_valid`` of bank 1 loads ``add_op != OP_NONE`` at
+a reset edge, as it does at every other edge. It therefore differs from the
+design only after a reset edge at which the bank's accumulate stage holds
+an operation, and only for the next cycle, because the same edge empties
+``add_op``. The difference then passes to ``history_valid[0]``, the
+forwarding selects, ``write_data``, ``history_data`` and the idle value of
+``drain_count`` for a few more cycles.
+
+The same reset edge sets ``init_busy``, which falls only after 64 edges
+without reset, while the bank writes its 64 words to 0. While it is set the
+initialization drives the memory's write port and no operation issues, so
+none of the stale values is written, forwarded into a sum or pushed as a
+drain. The drain queue loads an entry only on ``drain_push``, which keeps
+its reset. The first access that could read the stale state is the first
+operation after initialization, and at the slice's ports that is the first
+credit taken after ``cr_ready`` rises with ``init_done``, 64 cycles or more
+after the reset edge. By then the mutant's state equals the design's. This
+holds for a reset of one cycle at the slice's own ``rst_n`` as well, so it
+does not depend on the spine's 32-cycle stretch or on test mode, in which
+the core reset comes straight from the pin.
+
+The claim is checked with Yosys's ``sat`` on ``cte_bank`` (``NUM_BANKS`` 4,
+``BANK`` 1) with its register file model, against a copy with the lost
+reset. The miter, the Yosys script and both patches are in
+``tests/proofs/bank_write_valid``, and the copies are patched and built in
+``build/proofs``. Both banks start from the same arbitrary state, every
+memory word included, ``rst_n`` is low at the first edge, and every input,
+``rst_n`` included, is free after it. Cycle 1 is the arbitrary state and
+cycle 2 the one after the reset edge. Before the first such edge both
+follow the same next state, and after the window they are equal again, so
+the window covers every later reset as well. The last holding row leaves
+out the memory words, because the memory starts equal and the second row
+shows equal write ports in cycles 1 to 10.
+
+You run the holding rows with ``make proof`` and the bad inputs with
+``make proof-cases``. Each row runs in a Yosys session of its own and
+prints one line with its verdict and the time of ``sat``. A row of
+``make proof`` must end in a proof, and a bad input must end in a
+counterexample that names the signal in the table. A time-out (10 minutes
+a row), a crash or a missing verdict fails either target.
+
+Run: ``make proof proof-cases`` on 2026-12-22 (Yosys 0.69 with minisat, one
+core, 18:38 to 18:43 UTC, 4 min 34 s for both). Every row ended well
+inside its 10 minutes, so none was cut down. The machine was shared with
+a place-and-route run, and three runs of the same rows differed by up to
+15 % in time.
+
+================ ========= ======== ================================================ ========
+row              expected  result   property                                         time
+================ ========= ======== ================================================ ========
+outputs          holds     proved   ``head_pop``, ``flush_busy``, ``drain_push``,    48.2 s
+                                    ``saturated`` and ``init_done`` equal, and each
+                                    drain entry equal when it is pushed, in cycles
+                                    1 to 10
+memory           holds     proved   memory write port, read enable and read          60.6 s
+                                    address equal in cycles 1 to 10
+registers        holds     proved   every register outside the memory equal in       103.3 s
+                                    cycle 11
+registers-cycle2 fails     fails    every register outside the memory equal in       8.7 s
+                                    cycle 2 (bad input), ``write_valid`` differs
+write_flush      fails     fails    the outputs row with the lost reset of           46.9 s
+                                    ``write_flush`` instead (bad input),
+                                    ``flush_busy`` differs in cycle 2
+================ ========= ======== ================================================ ========
+
+``make proof`` is not one of the CI steps. No bench test was added.
+A copy of the bank with a probe, simulated with the bench outside
+sign-off, found that the ``core_reset`` run never resets bank 1 of slice 0
+with an operation in its accumulate stage (it does so only for bank 2 of
+slices 2 and 4, in its 40-cycle reset), so the mutant is not even
+activated. A test that activated it could still not fail, by the check
+above.
 
 The testbench's own faults (``tests/cases/bench_faults.txt``, seven runs
 with ``+fault=``) each end in BENCH FAIL with the listed text.
