@@ -45,8 +45,14 @@ define stage
 	fi
 endef
 
-# CI steps in order; a level's settings may append its own.
-CI_TARGETS := ci-function-top ci-function-slice fourstate fourstate-case slice-ci slice-ci-cases slice-ci-early slice-ci-abstract top-ci
+# CI lanes
+# Each word is a lane: its targets joined by commas, run in order, then a
+# colon and the lane's cores at the default CI_CORES. Other counts are
+# scaled to add up to CI_CORES, with at least one core a lane. A target that
+# two lanes name runs in the first and is awaited in the second. A level's
+# settings may append a lane of its own, which counts as one core.
+CI_TARGETS := ci-function-top:6 ci-function-slice:4 slice-ci,slice-ci-cases,slice-ci-early:2 \
+  top-synth,fourstate,fourstate-case,slice-ci,slice-ci-abstract,top-ci:2
 CI_CORES   ?= 14
 
 include flow/cte_slice.mk
@@ -205,18 +211,83 @@ top-ci:
 	$(MAKE) --no-print-directory check-floorplan-cases CHECK_SLICE_DB=$(SLICE_CI_BUILD)/4_gp.odb CHECK_TOP_DB=build/jarosite_cte/3_pdn.odb
 
 ci:
-	@start=$$(date +%s); passed=0; \
-	for target in $(CI_TARGETS); do \
-	  echo "== ci: $$target"; \
-	  if ! $(MAKE) --no-print-directory $$target; then \
-	    echo "== ci: $$target failed after $$(( $$(date +%s) - start )) s"; \
-	    echo "ci: $$passed passed, 1 failed"; \
-	    exit 1; \
-	  fi; \
-	  passed=$$((passed + 1)); \
+	@logs=build/logs/ci; rm -rf $$logs; mkdir -p $$logs; start=$$(date +%s); \
+	lanes=($(CI_TARGETS)); total=$(CI_CORES); count=$${#lanes[@]}; \
+	declare -A owner; order=(); weights=(); cores=(); sum=0; \
+	for index in $${!lanes[@]}; do \
+	  weight=1; lane=$${lanes[$$index]}; \
+	  case $$lane in *:*) weight=$${lane##*:}; lanes[$$index]=$${lane%:*};; esac; \
+	  weights[$$index]=$$weight; sum=$$((sum + weight)); \
+	  for target in $${lanes[$$index]//,/ }; do \
+	    [ -n "$${owner[$$target]:-}" ] || { owner[$$target]=$$index; order+=($$target); }; \
+	  done; \
 	done; \
-	echo "== ci: done in $$(( $$(date +%s) - start )) s"; \
-	echo "ci: $$passed passed, 0 failed"
+	if [ $$count -gt $$total ]; then echo "ci: $$count lanes need CI_CORES of $$count or more, not $$total"; exit 1; fi; \
+	used=0; \
+	for index in $${!lanes[@]}; do \
+	  cores[$$index]=$$(( total * weights[index] / sum > 0 ? total * weights[index] / sum : 1 )); \
+	  used=$$((used + cores[index])); \
+	done; \
+	index=0; \
+	while [ $$used -lt $$total ]; do \
+	  cores[$$index]=$$((cores[index] + 1)); used=$$((used + 1)); index=$$(( (index + 1) % count )); \
+	done; \
+	while [ $$used -gt $$total ]; do \
+	  widest=0; \
+	  for index in $${!lanes[@]}; do [ $${cores[$$index]} -gt $${cores[$$widest]} ] && widest=$$index; done; \
+	  cores[$$widest]=$$((cores[widest] - 1)); used=$$((used - 1)); \
+	done; \
+	progress='^(== |[a-z][a-z0-9_-]*: |(PASS|FAIL|OPEN|ERROR|N/A) |SIGNOFF |signoff |ERROR|Error|\[ERROR|make(\[[0-9]+\])?: \*\*\*| +(fail|error) )'; \
+	record() { echo "$$2" > $$logs/$$1.tmp && mv $$logs/$$1.tmp $$logs/$$1.status; }; \
+	run_lane() { \
+	  local index=$$1 target result seconds began status; \
+	  for target in $${lanes[$$index]//,/ }; do \
+	    if [ "$${owner[$$target]}" != "$$index" ]; then \
+	      until [ -f $$logs/$$target.status ]; do sleep 5; done; \
+	      read result seconds < $$logs/$$target.status; \
+	      [ "$$result" = passed ] && continue; \
+	      echo "== ci: lane $$((index + 1)) stops, because $$target did not pass"; \
+	      return; \
+	    fi; \
+	    began=$$(date +%s); \
+	    echo "== ci: $$target started on $${cores[$$index]} cores, log in $$logs/$$target.log"; \
+	    $(MAKE) --no-print-directory $$target CI_CORES=$${cores[$$index]} THREADS=$${cores[$$index]} 2>&1 | \
+	      tee $$logs/$$target.log | grep --line-buffered -E "$$progress" | sed -u "s|^|[$$target] |"; \
+	    status=$${PIPESTATUS[0]}; seconds=$$(( $$(date +%s) - began )); \
+	    if [ $$status -ne 0 ]; then \
+	      record $$target "failed $$seconds $$((began - start)) $${cores[$$index]} $$((index + 1))"; \
+	      echo "== ci: $$target failed after $$seconds s, log in $$logs/$$target.log"; \
+	      tail -n 20 $$logs/$$target.log | sed "s|^|[$$target] |"; \
+	      return; \
+	    fi; \
+	    record $$target "passed $$seconds $$((began - start)) $${cores[$$index]} $$((index + 1))"; \
+	    echo "== ci: $$target passed in $$seconds s"; \
+	  done; \
+	}; \
+	for index in $${!lanes[@]}; do \
+	  echo "== ci: lane $$((index + 1)) on $${cores[$$index]} of $$total cores: $${lanes[$$index]//,/ }"; \
+	  { \
+	    run_lane $$index; \
+	    for target in $${lanes[$$index]//,/ }; do \
+	      if [ "$${owner[$$target]}" = "$$index" ] && [ ! -f $$logs/$$target.status ]; then \
+	        record $$target "skipped - - $${cores[$$index]} $$((index + 1))"; \
+	      fi; \
+	    done; \
+	  } & \
+	done; \
+	wait; \
+	passed=0; failed=(); skipped=0; \
+	echo "== ci: wall time of each target"; \
+	printf '%-20s %4s %5s %9s %8s  %s\n' target lane cores 'start (s)' 'wall (s)' result; \
+	for target in $${order[@]}; do \
+	  read result seconds offset lane_cores lane < $$logs/$$target.status; \
+	  printf '%-20s %4s %5s %9s %8s  %s\n' $$target $$lane $$lane_cores $$offset $$seconds $$result; \
+	  case $$result in passed) passed=$$((passed + 1));; failed) failed+=($$target);; *) skipped=$$((skipped + 1));; esac; \
+	done; \
+	echo "== ci: done in $$(( $$(date +%s) - start )) s on $$total cores"; \
+	echo "ci: $$passed passed, $${#failed[@]} failed, $$skipped not run"; \
+	for target in $${failed[@]}; do echo "ci: $$target failed, see $$logs/$$target.log"; done; \
+	[ $${#failed[@]} -eq 0 ] && [ $$skipped -eq 0 ]
 
 # Slice clock tree
 SLICE_CTS_SET = FLOW_CTS_BUFFER=$(SLICE_CTS_BUFFER) FLOW_CTS_ARGS="$(SLICE_CTS_ARGS)" FLOW_INSERTION_MAX=$(SLICE_INSERTION_MAX) \

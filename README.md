@@ -188,14 +188,18 @@ Verilog, rumur (only for `make model`), GNU make and Python 3, with the ASAP7 pl
 | `make flat-cases`, `make vt-mix-cases`, `make scan-shift-cases`, `make slice-finish-cases`, `make check-floorplan-cases` | each check on its bad inputs from `tests/cases/`, each of which must fail |
 | `signoff run signoff/cte_slice.toml` | the sign-off of a level |
 
-`make ci` runs, in order: `signoff run --only lock,design,bench,mutants,coverage` on
-both levels; the four-state reset simulation and its bad inputs; the slice through global placement with its checks for
-unconstrained endpoints, unmatched constraints, illegal macros and open
-supplies, each also shown to fail on a bad input from `tests/cases/`;
-`signoff run --early` on the slice's placement; the slice views from that
-placement; the top's synthesis, floorplan and power grid; `signoff run
---early` on the top's netlist; and the floorplan and scan checker on both
-levels with its own bad inputs.
+`make ci` runs four lanes side by side, with the cores shared out as
+`CI_TARGETS` gives them: `signoff run --only
+lock,design,bench,mutants,coverage` on the top, and the same on the slice;
+the slice through global placement with its checks for unconstrained
+endpoints, unmatched constraints, illegal macros and open supplies, each
+also shown to fail on a bad input from `tests/cases/`, then `signoff run
+--early` on that placement; and the top's synthesis, the four-state reset
+simulation and its bad inputs, the slice views from the CI placement, the
+top's floorplan and power grid, `signoff run --early` on the top's netlist,
+and the floorplan and scan checker on both levels with its own bad inputs.
+Each target's log is in `build/logs/ci/`, and the run ends with a table of
+their wall times.
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing) is part of its
