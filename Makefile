@@ -60,6 +60,7 @@ include flow/cte_slice.mk
 -include flow/flat.mk
 -include flow/checks.mk
 -include flow/proofs.mk
+-include flow/handoff.mk
 
 # Tool environment of the slice
 SLICE_ENV = FLOW_DESIGN=$(SLICE_DESIGN) FLOW_BUILD=$(SLICE_BUILD) FLOW_THREADS=$(SLICE_THREADS) \

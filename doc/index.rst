@@ -18,4 +18,6 @@ document                                             content
                                                      pipeline, what they leave out and what they found
 `Jarosite-CTE design review <design_review.rst>`_    the review findings, each with its failing case, fix
                                                      and covering test
+`Jarosite-CTE integration <integration.rst>`_        outline, pins, clocks, port budgets, resets, scan,
+                                                     supplies, slice placement and the hand-off views
 ==================================================== =====================================================

@@ -1,0 +1,326 @@
+Jarosite-CTE integration guide
+==============================
+
+Jarosite-CTE (``jarosite_cte``) is delivered as one merged layout of the
+block, in which a hardened slice (``cte_slice``) is placed eight times in
+mirrored pairs around a spine that is implemented flat. The slice is also
+delivered on its own, ready to be placed unmirrored or mirrored. The block
+runs at 850 MHz in ASAP7. *Jarosite-CTE interface* gives what you see at
+the ports and registers, and this guide gives what you need to place,
+clock, power and test the block.
+
+The block is not signed off. Unless a figure names another run, the
+figures below are those of the first full pass: the routed slice of commit
+897f911, the routed top of commit 34e6aa4 on that slice's views, the
+sign-off runs of those layouts, and flat timing of both levels at commit
+c45cb84. The slice is now being rebuilt on a smaller outline, so these
+figures will change.
+
+Outline and pins
+----------------
+
+In the first pass the block measured 370.17 x 480.00 um (``make
+top-place``, run record *Top placement*). On the slice outline of the
+locked goal (152.928 x 104.220 um) it measures 357.86 x 464.88 um (``make
+top-ci`` on the scripts of d7a6112), and it has not yet been placed or
+routed at that size.
+
+The spine is a vertical column in the middle of the die. Four rows of
+slices sit on each side of it, and slice ``s`` is in row ``s/2``, counted
+from the north, on the west side for even ``s``. The link lanes of each
+slice leave the die on the edge beside that slice, so the pins of one
+slice's lanes lie within the height of its row.
+
+========= =============================================================== ===== =============
+edge      ports                                                           pins  layer
+========= =============================================================== ===== =============
+north     ``upl_*``, ``grant_*``, ``s_axi_*``, ``clk``, ``axi_clk``,       244   M5 and M7
+          ``rst_n``, ``axi_aresetn``
+west      link lanes of slices 0, 2, 4 and 6                              1,072 M4
+east      link lanes of slices 1, 3, 5 and 7                              1,072 M4
+south     ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``            82    M5 and M7
+========= =============================================================== ===== =============
+
+The north and south pins lie within the width of the spine. ``clk`` is on
+M5 at the middle of the spine's width on the north edge. The link lanes of
+slice ``s`` are ``cr_valid`` and ``cr_ready`` bits ``2s`` and ``2s+1``,
+``cr_data`` bits ``64s`` to ``64s+63``, ``bnd_valid`` bits ``8s`` to
+``8s+7`` and ``bnd_data`` bits ``192s`` to ``192s+191``. The pins are at
+least two routing tracks apart. Take the exact shapes from the block's
+abstract LEF.
+
+Clocks
+------
+
+=========== ========= ======================================================
+clock       period    source
+=========== ========= ======================================================
+``clk``     1176.5 ps core clock, 850 MHz
+``axi_clk`` 2353 ps   ``clk`` divided by two outside the block, with its
+                      rising edges aligned with those of ``clk`` at the pins
+=========== ========= ======================================================
+
+You must make ``axi_clk`` by dividing ``clk`` by two, and you must align
+the rising edges of the two clocks at the block's pins. The paths between
+the configuration hub on ``clk`` and the AXI4-Lite slave on ``axi_clk`` are
+timed as synchronous within one ``clk`` period, so any offset between the
+two pins adds to their skew. In scan shift mode both clocks run at 10 ns
+and can come from one source.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own tree takes ``clk`` from its pin to the eight slice clock
+pins and the spine's registers, and ``axi_clk`` to the AXI4-Lite slave. The
+block is built to these limits, counted from the edge at the block's clock
+pin at the slow corner.
+
+==================================== =========== ================================
+clock point                          limit (ps)  first pass, slow corner (ps)
+==================================== =========== ================================
+slice clock pins                     225 to 245  284.8 to 290.1
+latest ``clk`` register              595         548.7
+latest ``axi_clk`` register          700         476.9
+skew over every ``clk`` register     100         112.0 (42,799 pins)
+spine ``clk`` registers, mean                    468.6
+slices' registers, mean                          501.8
+==================================== =========== ================================
+
+The figures come from ``make flat-insertion`` (run record *Flat timing of
+the slice ports*, section First run on the routed layouts). At the fast
+corner the same run gave 100.3 ps of skew. Balance your own tree to the
+block's ``clk`` pin, and count the insertion above into the latency of
+every path between your registers and the block's.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's own
+registers, which the constraints find with ``at_mean_arrival``. For
+``clk`` ports these are the spine's registers, and for ``axi_clk`` ports
+the AXI4-Lite slave's. The register outside the port is taken to be
+clocked at that same insertion. In the first pass the spine's mean arrival
+was 468.6 ps at the slow corner. If your register is clocked later than
+the reference, the difference comes off your input paths into the block
+and is added to your output paths from it, and the reverse holds for hold.
+
+=============================================== =========== ========= ========= =========
+ports                                           clock       max (ps)  min (ps)  direction
+=============================================== =========== ========= ========= =========
+``cr_valid``, ``cr_data``                       ``clk``     470       0         in
+``cr_ready``, ``bnd_valid``, ``bnd_data``       ``clk``     470       0         out
+``upl_ready``, ``grant_valid``, ``grant_data``  ``clk``     640       0         in
+``upl_valid``, ``upl_data``, ``grant_ready``    ``clk``     640       0         out
+``s_axi_*``                                     ``axi_clk`` 1,100     0         both
+``scan_in[0]`` to ``[37]``, ``scan_en``,        ``clk``     470       0         in
+``test_mode``
+``scan_out[0]`` to ``[37]``                     ``clk``     470       0         out
+``scan_in[38]``, ``scan_in[39]``                ``axi_clk`` 470       0         in
+``scan_out[38]``, ``scan_out[39]``              ``axi_clk`` 470       0         out
+=============================================== =========== ========= ========= =========
+
+These are the budgets of the functional mode. In shift mode every timed
+port has a maximum of 2,500 ps and a minimum of 0 on its own clock.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+If you place the slice yourself, its constraints give its ports these
+budgets. They count from the mean arrival at the slice's own registers,
+with the clock arriving at the slice pin within a source latency window of
+225 to 245 ps.
+
+============================================================== ======== ========
+ports                                                          max (ps) min (ps)
+============================================================== ======== ========
+``cr_valid``, ``cr_data``, ``cr_ready``, ``bnd_valid``,        550      -20
+``bnd_data``
+``up_*``, ``dn_*``, ``cfg_req_*``, ``cfg_rsp_*``,               450      -20
+``init_done``, ``rst_n``
+``scan_in``, ``scan_out``                                      450      0
+============================================================== ======== ========
+
+The flat figures of each port in each of the eight placements are in the
+budget table (*Slice port budgets, first round*).
+
+Resets
+------
+
+``rst_n`` and ``axi_aresetn`` are active low and asynchronous at the pins.
+Each enters a two-flop synchronizer on its own clock in the spine, so a
+pulse resets its domain when it holds the pin low over at least one rising
+edge of that clock, with the flip-flop's setup and hold. A shorter pulse
+may be missed. The constraints bound the wire from each pin to the first
+stage by one period of its clock and time no hold on it in functional
+mode.
+
+The synchronized core reset is stretched to at least 32 ``clk`` cycles and
+reaches the slices through the reset pipeline. After it, each slice
+initializes its memories and raises ``init_done``, which takes about 130
+cycles. The hub raises ``grant_ready`` and the AXI4-Lite ready signals only
+when all eight ``init_done`` are high. Either reset can be applied alone,
+and *Jarosite-CTE interface*, section Resets, gives what each one clears.
+In test mode the core reset is taken straight from ``rst_n``.
+
+Scan and test
+-------------
+
+Hold ``scan_en`` and ``test_mode`` at 0 in functional mode. To shift, set
+both to 1, keep both resets inactive and run both clocks at 10 ns. While
+``scan_en`` is 1, every clock gate passes the clock. A scan flop has only
+an inverted output, so a chain of an odd length inverts its data.
+
+============================ ============ ======= =========
+chains                       clock        flops   inverting
+============================ ============ ======= =========
+``4*s`` to ``4*s+3``, slice  ``clk``      1,234   no
+``s``
+32, 34, 36                   ``clk``      530     no
+33, 35, 37                   ``clk``      531     yes
+38, 39                       ``axi_clk``  51      yes
+============================ ============ ======= =========
+
+Chain ``c`` of slice ``s`` runs through the slice's ``scan_in[c]`` and
+``scan_out[c]``. The lengths are those that ``make scan-shift`` traced on
+the placed top and the routed slice (run record *Scan shift simulation*).
+The same check shifted all 44 chains, 4 of the slice and 40 of the block,
+on both levels' final databases at commit c45cb84.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply domain, ``VDD`` and ``VSS``. Its grid runs rails
+on M1 and M2 and straps on M5 in the spine, and a mesh on M8 and M9 over
+the whole die, whose straps are the block's supply pins. Each slice brings
+its supplies out as M6 straps over its whole area, which the top joins
+from above. Connect your grid to the block's pins over its whole area,
+because the slices draw most of the current and each is fed only through
+the straps above it.
+
+The specification allows 2.5% of the supply for the static drop from the
+block's supply pins to any cell, and the block takes all of it. The drop
+of the two levels adds on the way to a slice cell, so it is shared out as
+follows.
+
+=============================================== ========== ==========================
+path                                            share      first pass (sign-off)
+=============================================== ========== ==========================
+block pins to the slice pins and spine cells    1.5%       3.50% VDD, 4.81% VSS
+slice pins to the slice cells                   1.0%       1.35% VDD, 1.37% VSS
+=============================================== ========== ==========================
+
+The drop of your own grid up to the block's pins is not part of this
+share. Sign-off of the first pass gave the block 491.83 mW in the
+testbench's sustained workload, with each slice counted at the 60.83 mW of
+its own run at the typical corner.
+
+Placing the slice
+-----------------
+
+The slice is one layout for two orientations, R0 and MY. Place it in R0
+where its link lanes face west and mirrored (MY) where they face east.
+Other orientations are not checked. A mirrored slice keeps the vertical
+order of its pins, so lane ``i`` of every bus is at the same height in both
+orientations. Place each slice with its y on the M4 pitch, as
+``place_macro`` does, so that its pins stay on tracks.
+
+The slice's signal pins are on M4 on its two vertical edges. The outer
+(west) edge carries the link lanes, and the spine (east) edge carries the
+up and down lanes, the configuration port, the reset, ``init_done``, scan
+and ``clk``, which is at mid-height. The slice uses M1 to M6, and M7 and
+above are free over it except where you join its supply straps.
+
+The rows of slices in the block are separated by channels of at most
+10 um (9.98 um in the first pass, ``make signoff-floorplan``). Only taps,
+fill and power are placed in a channel, and no signal crosses one, because
+the slice's pins are on its vertical edges only.
+
+The slice's own tree, at its clock tree stage on the new outline
+(``make slice-cts``, run record *Slice closure on the 16,000 um2 outline*),
+reaches its registers 220.0 to 276.3 ps after its clock pin at the slow
+corner, a spread of 56.3 ps against its 60 ps share of the skew.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views into ``build/handoff`` from the built
+databases, and writes the views of the top that the flow does not write,
+each Liberty view in a session that loads its corner alone. A part is
+copied or written again only when the content of its inputs changes, and
+the target fails with the name of every input that is missing.
+
+=============================================== =====================================================
+file in ``build/handoff``                       content
+=============================================== =====================================================
+``cte_slice/cte_slice.gds``                     layout of the slice
+``cte_slice/cte_slice.lef``                     abstract of the slice
+``cte_slice/cte_slice.v``                       netlist of the slice
+``cte_slice/cte_slice_CORNER.lib``              timing view at the slow, typical and fast corner
+``cte_slice/cte_slice_CORNER.spef``             parasitics at each corner
+``cte_slice/cte_slice_MODE.sdc``                constraints of the ``func`` and ``shift`` modes, with
+                                                the source latency window
+``jarosite_cte/jarosite_cte.gds``               merged layout of the block
+``jarosite_cte/jarosite_cte.lef``               abstract of the block
+``jarosite_cte/jarosite_cte.v``                 netlist of the block, with each slice as a cell
+``jarosite_cte/jarosite_cte_CORNER.lib``        timing view at the slow, typical and fast corner
+``jarosite_cte/jarosite_cte_CORNER.spef``       parasitics of the block's own nets at each corner
+``jarosite_cte/jarosite_cte_MODE.sdc``          constraints of the ``func`` and ``shift`` modes
+``timing/MODE_CORNER/``                         flat timing summary, paths and port figures of each
+                                                mode at the slow and fast corner
+``timing/insertion_CORNER/insertion.txt``       clock insertion and skew at the slow and fast corner
+``timing/budgets/budget_table.rst``             the budget table
+=============================================== =====================================================
+
+The kit has one set of extraction rules, so each level's three SPEF files
+hold the same extraction under each corner's name. The netlists leave out
+fill, decap and tap cells. The Liberty views are written without a driving
+cell on the ports, because the timing model would otherwise add the clock
+driver's delay to every arc. The constraints source ``sdc.tcl`` of the
+sign-off tool (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so your
+timing session needs that file.
+
+``make handoff-check`` reads every view back once, each in a fresh session
+of the tool that consumes it, and writes the result to
+``build/handoff/readback.txt``. A check fails on a missing file, a crash or
+a result that it cannot read.
+
+============== ========= ===================================================================
+check          tool      passes when
+============== ========= ===================================================================
+``lef_lib``    OpenROAD  the LEF and the corner's Liberty link a netlist that instantiates
+                         the cell, with the same pins and directions as the level's netlist
+``sdc``        OpenSTA   the mode's constraints read against the linked netlist with no
+                         warning of an unmatched object, and give the clocks (and for the
+                         slice the source latency window) and port budgets back
+``spef``       OpenSTA   the corner's parasitics read with every name matched, and every
+                         driver with a load annotated
+``gds``        KLayout   one top cell of the level's name and no empty cell other than the
+                         register files, the slice inside its abstract's outline, and in the
+                         block the slice placed eight times, MY on the odd slices
+============== ========= ===================================================================
+
+``make handoff-check-cases`` runs each bad input in ``tests/cases/handoff``
+and requires the failure named on its Expect line.
+
+Open misses
+-----------
+
+The first pass leaves these misses, at the runs named above.
+
+- Skew across the block is 112.0 ps against 100 ps, the slice's own spread
+  in the block is 75.7 ps against 60 ps, and the spine's registers are
+  clocked 33.2 ps before the slices' mean instead of 0 to 20 ps after it.
+- Static IR drop is 3.50% (VDD) and 4.81% (VSS) at the top against 1.5%,
+  and 1.35% and 1.37% in the slice against 1.0%.
+- The slice misses setup by 45.0 ps and hold by 0.3 ps at sign-off. The
+  block misses output setup by 10.6 ps (``scan_out[3]``), hold by 7.2 ps
+  (FF) on scan inputs and by 86.0 ps in shift mode from ``rst_n``.
+- In the budget table 31 port and instance pairs miss in functional mode
+  at the slow corner, and 23 at the fast corner. The scan ports of the
+  north rows arrive up to 412 ps after their 450 ps budget.
+- ``test_mode`` is unbuffered, with 1,266 ps of slew at 18 pins.
+- Three DRC rules fail at the top (M4.W.3, M6.W.2 and M7.W.2), and 4,520
+  n-wells in the east (mirrored) slices reach no tap.
+- The hand-off of the routed views has not been built, so no view of
+  either level has been read back from it. The read-back scripts have run
+  on the slice's placement views only.
