@@ -305,3 +305,59 @@ These faults were found while the plan's sizes and budgets were derived.
        The integration notes and the interface give it.
      - None by simulation, since a missed sample needs metastability. The
        reset crossing check of sign-off covers the synchronizer.
+
+Findings of the first full pass
+-------------------------------
+
+The first layouts of both levels showed three faults that the plan could
+have caught on paper. They were reviewed in the same way, and each row
+names the run that covers it. A run that has not yet been made on the
+closure layouts is named as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - The slice's timing view sees its clock pin at the root of its tree.
+       The top's tree, built on that view, put the slice pins at 248 ps,
+       while flat timing of the same layouts put them at about 288 ps,
+       because the wire from the pin to the slice's root loaded the top's
+       last buffer. Every slice register was then 40 ps later than the
+       top's tree assumed, and the block's skew reached 112.0 ps.
+     - medium
+     - The slice's tree is driven from a buffer at its clock pin, so that
+       the view's pin sees one buffer input. The plan compares the top's
+       tree with flat timing at the slice pins before the budgets are
+       revised.
+     - ``make flat-insertion`` on the closure layouts (not yet run; the
+       first pass is in run record *Flat timing of the slice ports*).
+   * - R25
+     - In shift mode both levels gave the scan and link ports 2.5 ns of the
+       100 MHz period. The top's port buffer and wire to the slice pin come
+       on top of the slice's 2.5 ns, so every such port missed its budget
+       by that delay in the first budget table.
+     - medium
+     - The revised slice constraints derive the shift-mode budgets from the
+       top's 2.5 ns plus the top's own wire and buffer delay to each slice
+       pin.
+     - The second budget table, from ``make flat-timing`` and ``make
+       flat-table`` on the revised slice (not yet run).
+   * - R26
+     - The scan ports of the north slices run the full height of the spine
+       to the south pins. In the first budget table they arrived up to
+       412 ps past their 450 ps budget, and ``scan_out[3]`` missed setup by
+       10.6 ps in functional mode.
+     - medium
+     - Each slice chain passes one spine register at ``scan_in`` and one at
+       ``scan_out``, placed beside the south pins, so no scan path runs
+       from a pin to a slice in one cycle.
+     - The scan check of ``make check-floorplan`` with its two bypass bad
+       inputs, and ``make scan-shift`` (44 of 44 chains on the top's
+       placement with the CI slice views). Flat timing on the closure
+       layouts has not yet run.
