@@ -62,6 +62,7 @@ SLICE_SLVT_MAX     := 0.25
 # repair keeps 30 ps of setup and 10 ps of hold in hand.
 SLICE_CTS_BUFFER   := BUFx12f_ASAP7_75t_L
 SLICE_CTS_ARGS     := -balance_levels
+SLICE_CTS_SPLIT_MIN := 8
 SLICE_INSERTION_MAX := 350
 SLICE_SKEW_MAX     := 60
 SLICE_SETUP_MARGIN := 30
@@ -80,6 +81,11 @@ SLICE_RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 # Detailed routing takes most of the run time, so it gets more threads than
 # the other stages. It needs about 17 GB at 8 threads.
 SLICE_ROUTE_THREADS := $(or $(ROUTE_THREADS),12)
+
+# ECO
+# Hold inside a slice read 4 to 6 ps worse in flat timing than alone, so the
+# ECO keeps 5 ps in hand on the extracted route.
+SLICE_ECO_HOLD_MARGIN := 5
 
 # Finishing
 # The filler placer matches each gap to the Vt implant of its neighbours,
@@ -102,9 +108,10 @@ SLICE_ROUTE_SET = FLOW_GRT_ADJUST="$(SLICE_GRT_ADJUST)" FLOW_SETUP_MARGIN=$(SLIC
   FLOW_SLVT_MAX=$(SLICE_SLVT_MAX) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
 SLICE_FINISH_SET = FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_CELL_GDS="$(SLICE_CELL_GDS)" \
   FLOW_KLAYOUT_TECH=$(SLICE_KLAYOUT_TECH) FLOW_DEF2STREAM=$(SLICE_DEF2STREAM)
+SLICE_ECO_SET = FLOW_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
 SLICE_VIEWS_SET = FLOW_VIEWS=$(SLICE_VIEWS_NEW) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
 
-.PHONY: slice-grt slice-route slice-finish slice-views
+.PHONY: slice-grt slice-route slice-eco slice-finish slice-views
 slice-grt: slice-cts
 	$(call stage,$(SLICE_BUILD)/6_grt.odb,flow/open.tcl flow/route.tcl flow/vt_recover.tcl $(SLICE_BUILD)/5_cts.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV),\
 	  env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_ROUTE_STEP=global $(OPENROAD) -exit -no_init flow/route.tcl)
@@ -113,9 +120,15 @@ slice-route: slice-grt
 	$(call stage,$(SLICE_BUILD)/6_route.odb,flow/open.tcl flow/route.tcl $(SLICE_BUILD)/6_grt.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
 	  env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) FLOW_ROUTE_STEP=detailed $(OPENROAD) -exit -no_init flow/route.tcl)
 
-slice-finish: slice-route
-	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV),\
-	  env $(SLICE_ENV) $(SLICE_FINISH_SET) $(OPENROAD) -exit -no_init flow/finish.tcl)
+# The ECO repairs what the extracted route still misses, and passes a route
+# that meets the margins on unchanged.
+slice-eco: slice-route
+	$(call stage,$(SLICE_BUILD)/6_eco.odb,flow/open.tcl flow/eco.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
+	  env $(SLICE_ENV) $(SLICE_ECO_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) $(OPENROAD) -exit -no_init flow/eco.tcl)
+
+slice-finish: slice-eco
+	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_BUILD)/6_eco.odb $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_FINISH_SET) FLOW_CHECKPOINT=$(SLICE_BUILD)/6_eco.odb $(OPENROAD) -exit -no_init flow/finish.tcl)
 
 # The spef session comes first, because the Liberty sessions read its file.
 slice-views: slice-finish

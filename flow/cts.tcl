@@ -30,6 +30,62 @@ puts "cts: [llength $macro_pins] register file clock pins taken off, [llength $r
 clock_tree_synthesis -buf_list $::env(FLOW_CTS_BUFFER) -root_buf $::env(FLOW_CTS_BUFFER) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$::env(FLOW_CTS_ARGS)
 
+# Split the last level of the register tree
+# Each net of the builder's last level spans a quarter of the die's height
+# and drives 8 to 19 leaf buffers. Routed around the register files, such
+# nets had up to 35 ps more wire delay at global route than the placement
+# estimate gave, and the spread doubled. Each is cut in two at its loads'
+# median, with a buffer at either half's centre.
+set split_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] >= $::env(FLOW_CTS_SPLIT_MIN)} {
+    lappend split_nets [list $net $loads]
+  }
+}
+set count 0
+foreach entry $split_nets {
+  lassign $entry net loads
+  set points {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach point $group {
+      lassign $point x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set center [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    insert_buffer -buffer_cell $::env(FLOW_CTS_BUFFER) -net [$net getName] -load_pins $pins \
+      -location $center -buffer_name clkbuf_split_$count -net_name clknet_split
+    incr count
+  }
+}
+puts "cts: [llength $split_nets] last-level nets split by $count buffers"
+
 # Hang the register files on the register tree
 # Each register file gets a buffer of its own beside the nearest leaf
 # buffer, driven from the same net, because its two clock pins (25 fF

@@ -69,3 +69,60 @@ With global route parasitics and before repair the stage read setup -126.2
 ps (TNS -793.7 ps) and hold -39.8 ps. Hold repair then worked on the scan
 inputs (SI) of flops in the splitter and in bank 1, which the clock tree
 stage had left at +6.3 ps on placement estimates.
+That repair did not converge. Each ten of its iterations took about eight
+minutes on global route parasitics, and after 50 iterations hold was still
+-26.6 ps (TNS -3,917.6 ps), so the run was stopped.
+
+Clock tree at global route
+--------------------------
+
+The tree's arrivals were read twice in one session on the clock tree
+database, once on placement estimates and once on global route
+parasitics (an OpenROAD session outside make, at 4 threads). The spread of
+the register clock pins nearly doubled:
+
+=========== ================== ====================
+corner      placement estimate global route
+=========== ================== ====================
+fast        39.5 ps            74.8 ps
+slow        60.4 ps            102.6 ps
+=========== ================== ====================
+
+Nearly all of the growth was in the builder's last level, whose 16 nets
+(``clknet_4_*__leaf_clk_regs``) each drive 8 to 19 leaf buffers over a
+region of about 30 x 35 um. On global route the stage from such a net's
+driver to its leaf buffers took up to 35 ps more at the fast corner than on
+placement estimates (``clknet_4_13``, 17 leaves, 64 to 72 ps against 30 to
+39 ps). These nets run around the register file columns, which block M1 to
+M4, and their wire delay grows with the square of their length, so a
+Steiner estimate on M5 misses it. The latest leaves fell under nets that
+cross a column, and the earliest under short ones, which set the hold
+misses on the scan inputs of neighbouring flops.
+
+The clock tree stage now cuts each net of the last level in two at its
+loads' median, with a buffer at the centre of either half (``make
+slice-cts``, ``SLICE_CTS_SPLIT_MIN`` of 8). Every register leaf gains one
+buffer, so the levels stay balanced::
+
+  cts: 16 last-level nets split by 32 buffers
+  cts: slow     sinks 5397  insertion min 220.0  max 273.0  mean 240.6  spread 53.0 ps
+  cts: typical  sinks 5397  insertion min 165.8  max 205.2  mean 180.8  spread 39.3 ps
+  cts: fast     sinks 5397  insertion min 135.1  max 167.0  mean 147.3  spread 31.9 ps
+
+=============================== =============== ===============
+figure                          one last level  split last level
+=============================== =============== ===============
+spread at CTS, slow             56.3 ps         53.0 ps
+spread at CTS, fast             42.5 ps         31.9 ps
+setup WNS at CTS                +36.3 ps        +29.1 ps
+hold buffers at CTS             3,265           3,179
+global route overflow           0               0
+hold WNS before repair (FF)     -39.8 ps        -26.1 ps
+hold TNS before repair          -5,139.6 ps     -1,063.2 ps
+setup WNS before repair (SS)    -126.2 ps       -127.7 ps
+=============================== =============== ===============
+
+Hold TNS before repair fell by a factor of five. The setup miss before
+repair is unchanged, because it comes from long data nets in the splitter
+(slews up to 339 ps on ``u_share.in_count`` at the slow corner), which
+repair fixes by buffering: setup repair ended at +17.2 ps.

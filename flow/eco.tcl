@@ -1,0 +1,126 @@
+# Timing ECO on the routed database
+
+set checkpoint $::env(FLOW_BUILD)/6_route.odb
+source flow/open.tcl
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set reports $build/reports
+
+# Read the extracted parasitics of the route
+foreach corner $corners {
+  read_spef -corner $corner $build/6_route.spef
+}
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+proc slack {scene side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+}
+set setup_before [slack $slow max]
+set hold_before [slack $fast min]
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Keep a clean route as it is
+# The ECO aims at the flow's own margins, because sign-off reads its own
+# extraction, and a route that meets them needs no edit.
+if {$setup_before >= 0 && $hold_before >= $::env(FLOW_ECO_HOLD_MARGIN)} {
+  write_db $build/6_eco.odb
+  puts "eco: no edit needed, wrote $build/6_eco.odb"
+  exit
+}
+
+# Record the cells and their masters
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on the extracted wires
+global_route -start_incremental
+if {$hold_before < $::env(FLOW_ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+}
+
+# Buffer the hold endpoints that repair left
+# repair_timing leaves a few endpoints whose drivers it will not split. Each
+# gets buffers of its own in front of its pin, about 12 ps apiece at FF.
+set count 0
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
+    -slack_max $::env(FLOW_ECO_HOLD_MARGIN)] {
+  set pin [get_property $path endpoint]
+  set missing [expr {$::env(FLOW_ECO_HOLD_MARGIN) - [sta::time_sta_ui [get_property $path slack]]}]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < int(ceil($missing / 12.0))} {incr step} {
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net
+    incr count
+  }
+}
+puts "eco: $count hold buffers in front of endpoints that repair left"
+
+if {[slack $slow max] < 0} {
+  repair_timing -setup -skip_last_gasp -verbose
+}
+
+# Legalize only the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $changed] cells new or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && \
+      ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+# Reroute the nets of the changed cells
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $nets] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: detailed route left $violations violations"
+if {$violations > 0} {
+  write_db $build/6_eco_failed.odb
+  error "eco: detailed route left $violations violations, see $reports/eco_drc.rpt"
+}
+write_db $build/6_eco.odb
+puts "eco: wrote $build/6_eco.odb"
+
+# Time the extracted wires again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+write_spef $build/6_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_eco.spef
+}
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps, before %.1f ps and %.1f ps" \
+  [slack $slow max] [slack $fast min] $setup_before $hold_before]
