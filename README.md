@@ -42,7 +42,7 @@ run and the commit whose RTL and scripts made it; the run records in
 |---|---|---|---|---|
 | credit messages a cycle | at least 16 | 16.000 | bench `workload` (`runs/function.rst`) | bfb0399 |
 | downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
-| grant latency, north pin to bundle lanes | at most 12 edges | 10 | bench `workload` | bfb0399 |
+| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload`, third runs (`runs/function.rst`) | 5ca5b43 |
 | RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage` | 8fabbe6 |
 | slice setup WNS, routed | met | -45.0 ps, TNS -448.0 ps (sign-off, SS) | `signoff run signoff/cte_slice.toml` (`runs/slice_route.rst`) | layout 897f911, run 79a6c91 |
 | slice hold WNS, routed | met | -0.3 ps (one scan input path, FF) | `signoff run signoff/cte_slice.toml` | layout 897f911, run 79a6c91 |
@@ -102,14 +102,21 @@ Open, in the order of the next work:
 
 - The slice is being closed on the 16,000 um2 outline of the locked goal
   (152.928 x 104.220 um), with the splitter's products in carry-save
-  registers (19d271c). At its clock tree the spread is 56.3 ps (SS) against
-  60 ps, setup +36.3 ps and hold +6.3 ps, and its global route has no
-  overflow (`runs/slice_closure.rst`, runs of d7a6112). Detailed routing,
-  its views and its sign-off run have not yet been made on this outline, so
-  the slice figures in the table above are still those of the first pass.
+  registers (19d271c). Its tree's last level is now split in two, because
+  on global route parasitics the spread of the unsplit tree nearly doubled
+  and hold repair did not converge. At its clock tree the spread is 53.0 ps
+  (SS) against 60 ps, setup +29.1 ps and hold +6.2 ps; its global route has
+  no overflow and read hold -26.1 ps before repair (`runs/slice_closure.rst`,
+  cts-4 and route-4 of 70a0e8b). Detailed routing, the ECO stage, the views
+  and the sign-off run have not yet been made on this outline, so the slice
+  figures in the table above are still those of the first pass.
 - The top's outline on the new slice is 357.86 x 464.88 um (166,361 um2)
-  at `make top-ci` on d7a6112's scripts; the top has not been placed or
-  routed on it.
+  at `make top-ci` on d7a6112's scripts. A trial of the top's clock tree on
+  views of the slice's clock tree database (outside make, on 70a0e8b's
+  scripts) put the slice pins at 252.6 to 252.9 ps (SS) against the 225 to
+  245 ps window, the spine's registers 147.1 ps apart and its mean 5.2 ps
+  after the slices', and left hold at -92.7 ps when repair reached its
+  buffer limit. The top has not been routed on the new outline.
 - Both levels are to be synthesized again. Synthesis now maps memories
   before it runs and splits nets before it names the flops, which made
   sign-off's `rtl` check pass on the slice's netlist; the routed slice
@@ -123,9 +130,10 @@ Open, in the order of the next work:
   `TAPCELL_ASAP7_75t_R` (5ca5b43); the top's check has not been run again.
 - `test_mode` is held by case analysis in the flow, so repair never
   buffered it (1,266 ps of slew at 18 pins).
-- Flat timing: the slice scan ports of the north rows arrive up to 412 ps
-  after their 450 ps budget (a spine register on each slice chain near the
-  south pins is the fix). In functional mode the maximum budgets of four
+- Flat timing: the slice scan ports of the north rows arrived up to 412 ps
+  after their 450 ps budget. Each slice chain now passes a spine register
+  beside the south pins (52f4b40), and flat timing has not run since. In
+  functional mode the maximum budgets of four
   spine link ports of slices 4 and 5 miss by up to 44.5 ps
   (`cfg_req_wdata`), and minimum budgets by up to 9.9 ps (configuration
   requests at the fast corner), 8.3 ps (scan inputs of slices 6 and 7) and
@@ -140,16 +148,12 @@ Open, in the order of the next work:
   70.6 ps at six spine pins; the shift-mode hold of 86.0 ps from `rst_n`
   into the core reset synchronizer, which the flow times as asynchronous.
 - The slice's overflow check (`make slice-route-case`) fails on its bad
-  input in 272 s (7e13f4e), and stands in for the top's case, which is still
-  in the flow and is to be dropped.
-- The top's overflow check (`make top-route-case`) has still not been seen
-  to fail: global routing of its overloaded case ran for over two hours,
-  and with its congestion passes cut to 5 a round for half an hour, without
-  ending, because the router keeps dropping clock nets' non-default rules
-  and starting new rounds (`runs/top_route.rst`).
+  input in 272 s (7e13f4e) and stands in for the top's case, which ran for
+  hours without ending and has been dropped (52f4b40).
 - Six mutants survive at the slice level, and two at the top, none of
   which changes a port; each is listed with its reason in
-  `runs/function.rst` or in the run's notes.
+  `runs/function.rst`. The lost reset of `write_valid` is proved to reach
+  no port by `make proof` (936e666), which is not a CI step.
 - Static IR drop is judged by sign-off's own `ir` check, with the 1.0% and
   1.5% shares and the register files' power from the locked limits; the
   project writes no drop check of its own.
@@ -157,12 +161,18 @@ Open, in the order of the next work:
 ## RTL freeze
 
 RTL freeze is declared at commit 79a6c91. The design files under `rtl/`
-have stood since commit 33f3e6e (`rtl/models/` holds simulation models
-only). The first full pass called for no RTL change: its gate-level
+stood from commit 33f3e6e to the freeze (`rtl/models/` holds simulation
+models only). The first full pass called for no RTL change: its gate-level
 failures lay in the bench, which judged outputs before the reset had acted,
 and the netlist's mismatch against the RTL lay in the names that synthesis
 gave the flops (`runs/rtl_check.rst`). From here on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+Two changes have been made since, each with the bench, mutants, coverage
+and both models run again on it: the splitter's products in carry-save
+registers (19d271c), for the slice's setup miss of 45.0 ps at sign-off,
+which raises the grant latency from 10 to 11 edges, and the top's scan-chain
+registers at the scan pins (52f4b40), for the scan ports' misses in the
+first sign-off run and budget table.
 CI runs coverage at both levels against 90% of lines and branches.
 
 ## Tools
