@@ -33,6 +33,7 @@ route-2     cte_slice    global route                               14          
 route-3     cte_slice    global route  -126.2    -793.7   -39.8     0                  15,938         `Slice closure`_
 cts-4       cte_slice    clock tree    +29.1     0.0      +6.2                     15,938         `Slice closure`_
 route-4     cte_slice    global route  -127.7    -1,041.7 -26.1     0                  15,938         `Slice closure`_
+cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                    166,361        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -48,7 +49,8 @@ markers of the three rules that stock blocks do not break.
 The slice's route-2 stopped on its overflow, and route-3 and route-4 give
 the figures read after global routing and before the stage's repair.
 Route-3's hold repair did not converge and was stopped; cts-4 and route-4
-are the same with the tree's last level split.
+are the same with the tree's last level split. The top's cts-3 is a trial on
+views of the slice's clock tree database, whose figures are estimates.
 The netlist experiments behind the synthesis fix are recorded in `Slice
 netlist against the RTL <rtl_check.rst>`_, and the flat timing of both
 levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its
@@ -61,6 +63,7 @@ levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its
 .. _Top routing: top_route.rst
 .. _Slice routing: slice_route.rst
 .. _Slice closure: slice_closure.rst
+.. _Top closure: top_closure.rst
 
 The testbench, mutant and model runs are recorded in `Function runs
 <function.rst>`_.

@@ -1,0 +1,42 @@
+Top closure on the 16,000 um2 slice
+===================================
+
+The top is rebuilt on the slice of the locked outline. Its outline is
+357.86 x 464.88 um (166,361 um2), as ``make top-ci`` gives it on the scripts
+of d7a6112. Its grid (an M8 and M9 mesh over the slice columns, with legal
+via and clock trunk widths), its clock tree targets, the buffering of
+``test_mode``, the timing of ``rst_n`` in shift mode and the spine's scan
+registers at the scan pins came in with 52f4b40.
+
+Clock tree trial on the slice's tree
+------------------------------------
+
+The slice's routed views do not exist yet on this outline, so the top's
+clock tree was tried on timing views written from the slice's clock tree
+database (5_cts.odb of 70a0e8b) with ``flow/abstract.tcl``, one session a
+view, by a make file outside the repository. The top was then built with
+``make top-cts THREADS=3`` on those views, at 3 threads. Views of a
+placement without a tree (the CI views) are no use here: their clock pin
+loads the top with every flop of the slice, and the same trial on them put
+the slice pins at 2.5 ns.
+
+The stage's own lines::
+
+  cts_top: slow  slice  sinks    8  insertion min 252.6  max 252.9  mean 252.8  spread 0.3 ps
+  cts_top: slow  spine  sinks 3247  insertion min 441.0  max 588.1  mean 498.5  spread 147.1 ps
+  cts_top: slow  axi    sinks  102  insertion min 492.7  max 494.7  mean 493.9  spread 2.0 ps
+  cts_top: slow  latest slice register 525.9 ps (pin 252.9 + slice 273.0), latest spine register 588.1 ps
+  cts_top: slice pins outside 225 to 245 ps
+  cts_top: spine mean 5.2 ps after the slices' mean register arrival, band 0 to 20 ps
+  cts_top: setup_wns_ps   -79.1
+  cts_top: hold_wns_ps    -92.7
+  cts_top: hold_buffers   5049
+  [ERROR RSZ-0060] Max buffer count reached.
+
+The eight slice pins are balanced within 0.3 ps, but the trunk alone
+brings them to 252.8 ps, 7.8 ps after the window's end, so the trunk's
+root must move up or its repeaters shrink. The spine's registers spread
+over 147.1 ps at the slow corner, against 20 ps around the slices' mean, so
+the spine's own tree has to be built again before routing. Hold repair ran
+out of buffers on the spread. Nothing of this trial is routed, and its
+figures rest on views of an unrouted slice, so they are estimates.
