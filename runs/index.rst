@@ -32,7 +32,7 @@ cts-3       cte_slice    clock tree    +36.3     0.0      +6.3                  
 route-2     cte_slice    global route                               14                 15,938         `Slice closure`_
 route-3     cte_slice    global route  -126.2    -793.7   -39.8     0                  15,938         `Slice closure`_
 cts-4       cte_slice    clock tree    +29.1     0.0      +6.2                     15,938         `Slice closure`_
-route-4     cte_slice    global route  -127.7    -1,041.7 -26.1     0                  15,938         `Slice closure`_
+route-4     cte_slice    global route  +8.3      0.0      +4.8      0                  15,938         `Slice closure`_
 cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                    166,361        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
@@ -46,10 +46,10 @@ the flow's own timing with extracted parasitics, and its signoff-1 row
 gives sign-off's worst setup (an output port) and worst hold (shift mode,
 from ``rst_n``) over every mode and corner, and as its DRC count the 523
 markers of the three rules that stock blocks do not break.
-The slice's route-2 stopped on its overflow, and route-3 and route-4 give
-the figures read after global routing and before the stage's repair.
-Route-3's hold repair did not converge and was stopped; cts-4 and route-4
-are the same with the tree's last level split. The top's cts-3 is a trial on
+The slice's route-2 stopped on its overflow, and route-3 gives the
+figures read after global routing and before the stage's repair, which
+did not converge and was stopped. Cts-4 and route-4 are the same with the
+tree's last level split, and route-4 gives the figures after its repair. The top's cts-3 is a trial on
 views of the slice's clock tree database, whose figures are estimates.
 The netlist experiments behind the synthesis fix are recorded in `Slice
 netlist against the RTL <rtl_check.rst>`_, and the flat timing of both

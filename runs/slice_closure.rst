@@ -126,3 +126,36 @@ Hold TNS before repair fell by a factor of five. The setup miss before
 repair is unchanged, because it comes from long data nets in the splitter
 (slews up to 339 ps on ``u_share.in_count`` at the slow corner), which
 repair fixes by buffering: setup repair ended at +17.2 ps.
+
+Global route with the split tree
+--------------------------------
+
+``make slice-grt`` on 70a0e8b's tree routed without overflow in 6 minutes,
+and its repairs took 90 minutes, most of them in hold repair, whose
+iterations on global route parasitics took about 30 s each. It ended with
+setup and hold met at the flow's estimate::
+
+  20:25:54 global: global route overflow 0
+  21:56:33 global: global route after repair, overflow 0
+  21:57:10 global: setup_wns_ps       8.3
+  21:57:10 global: hold_wns_ps        4.8
+  21:57:10 global: cells              43753
+
+  M2              357888        161338           45.08%             0 /  0 /  0
+  M4              415940        125393           30.15%             0 /  0 /  0
+  Total          1654216        557613           33.71%             0 /  0 /  0
+
+.. image:: pictures/cte_slice_grt_split_tree.png
+
+For about 300 of its iterations hold repair stood at -10.1 ps on the scan
+input of ``u_share.added_carry[145]``, adding and removing buffers without
+gain, and the endpoint closed only in the legalization and incremental
+route that follow. Its capture clock runs through the slowest branch of
+the split tree (``clkbuf_4_0__f``, 40.0 ps at FF, and its split buffer,
+31.3 ps), while its launching flop sits under a short one, so 80 ps of
+clock separate two neighbouring flops of the splitter. Setup came in at
++8.3 ps against the 30 ps that repair aims at, because the repairs of hold
+took from it.
+
+Detailed routing started at 22:03 UTC at 12 threads, side by side with a
+CI run of 12 cores on the same machine.
