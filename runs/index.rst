@@ -49,8 +49,9 @@ markers of the three rules that stock blocks do not break.
 The slice's route-2 stopped on its overflow, and route-3 gives the
 figures read after global routing and before the stage's repair, which
 did not converge and was stopped. Cts-4 and route-4 are the same with the
-tree's last level split, and route-4 gives the figures after its repair. The top's cts-3 is a trial on
-views of the slice's clock tree database, whose figures are estimates.
+tree's last level split, and route-4 gives the figures after its repair.
+The top's cts-3 is a trial on views of the slice's clock tree database,
+whose figures are estimates.
 The netlist experiments behind the synthesis fix are recorded in `Slice
 netlist against the RTL <rtl_check.rst>`_, and the flat timing of both
 levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its
