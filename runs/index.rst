@@ -33,7 +33,7 @@ route-2     cte_slice    global route                               14          
 route-3     cte_slice    global route  -126.2    -793.7   -39.8     0                  15,938         `Slice closure`_
 cts-4       cte_slice    clock tree    +29.1     0.0      +6.2                     15,938         `Slice closure`_
 route-4     cte_slice    global route  +8.3      0.0      +4.8      0                  15,938         `Slice closure`_
-cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                    166,361        `Top closure`_
+cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                    151,617        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two

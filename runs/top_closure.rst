@@ -1,9 +1,16 @@
 Top closure on the 16,000 um2 slice
 ===================================
 
-The top is rebuilt on the slice of the locked outline. Its outline is
-357.86 x 464.88 um (166,361 um2), as ``make top-ci`` gives it on the scripts
-of d7a6112. Its grid (an M8 and M9 mesh over the slice columns, with legal
+The top is rebuilt on the slice of the locked outline. With the row
+channels of 2.16 um and the edge strips of 52f4b40 its outline is 354.50 x
+427.68 um (151,617 um2), against the goal of 167,000 um2. The floorplan
+check passes on it::
+
+  check_floorplan: PASS outline: die 354.50 x 427.68 um, derived 354.50 x 427.68 um from a 152.93 x 104.22 um slice
+  check_floorplan: PASS channels: widest row channel 2.15 um, farthest slice 2.00 um from the spine, 0 cells in the channels
+  check_floorplan: PASS scan: 4 chains a slice, 40 chains at the pins, 32 of 32 slice chains registered at their pins
+
+Its grid (an M8 and M9 mesh over the slice columns, with legal
 via and clock trunk widths), its clock tree targets, the buffering of
 ``test_mode``, the timing of ``rst_n`` in shift mode and the spine's scan
 registers at the scan pins came in with 52f4b40.

@@ -110,8 +110,10 @@ Open, in the order of the next work:
   cts-4 and route-4 of 70a0e8b). Detailed routing, the ECO stage, the views
   and the sign-off run have not yet been made on this outline, so the slice
   figures in the table above are still those of the first pass.
-- The top's outline on the new slice is 357.86 x 464.88 um (166,361 um2)
-  at `make top-ci` on d7a6112's scripts. A trial of the top's clock tree on
+- The top's outline on the new slice is 354.50 x 427.68 um (151,617 um2)
+  with the row channels and edge strips of 52f4b40, against the goal of
+  167,000 um2 (`make check-floorplan` on the top's clock tree trial below).
+  A trial of the top's clock tree on
   views of the slice's clock tree database (outside make, on 70a0e8b's
   scripts) put the slice pins at 252.6 to 252.9 ps (SS) against the 225 to
   245 ps window, the spine's registers 147.1 ps apart and its mean 5.2 ps
