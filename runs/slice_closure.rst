@@ -157,5 +157,10 @@ clock separate two neighbouring flops of the splitter. Setup came in at
 +8.3 ps against the 30 ps that repair aims at, because the repairs of hold
 took from it.
 
+The floorplan check reads 54.6% utilization on this database, within the
+51% to 55% band of 53% with the tree in::
+
+  check_floorplan: PASS utilization: 54.6% of the core with the clock tree, target 53% (51.0% to 55.0%), 0 filler and decap cells left out
+
 Detailed routing started at 22:03 UTC at 12 threads, side by side with a
 CI run of 12 cores on the same machine.
