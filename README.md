@@ -211,7 +211,10 @@ simulation and its bad inputs, the slice views from the CI placement, the
 top's floorplan and power grid, `signoff run --early` on the top's netlist,
 and the floorplan and scan checker on both levels with its own bad inputs.
 Each target's log is in `build/logs/ci/`, and the run ends with a table of
-their wall times.
+their wall times. A clean clone of 90f02e1 passed it at `CI_CORES=12` in
+1,151 s, beside the slice's detailed routing on the same machine; the
+longest lanes were the slice's function checks (890 s) and the top's
+(869 s).
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing) is part of its
