@@ -33,6 +33,7 @@ route-2     cte_slice    global route                               14          
 route-3     cte_slice    global route  -126.2    -793.7   -39.8     0                  15,938         `Slice closure`_
 cts-4       cte_slice    clock tree    +29.1     0.0      +6.2                     15,938         `Slice closure`_
 route-4     cte_slice    global route  +8.3      0.0      +4.8      0                  15,938         `Slice closure`_
+route-5     cte_slice    detailed      stopped                               4,177 15,938         `Slice closure`_
 cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                    151,617        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
@@ -50,6 +51,8 @@ The slice's route-2 stopped on its overflow, and route-3 gives the
 figures read after global routing and before the stage's repair, which
 did not converge and was stopped. Cts-4 and route-4 are the same with the
 tree's last level split, and route-4 gives the figures after its repair.
+Route-5 is the detailed route of route-4, stopped after its third
+iteration, with the router's violation count of its second.
 The top's cts-3 is a trial on views of the slice's clock tree database,
 whose figures are estimates.
 The netlist experiments behind the synthesis fix are recorded in `Slice

@@ -163,4 +163,17 @@ The floorplan check reads 54.6% utilization on this database, within the
   check_floorplan: PASS utilization: 54.6% of the core with the clock tree, target 53% (51.0% to 55.0%), 0 filler and decap cells left out
 
 Detailed routing started at 22:03 UTC at 12 threads, side by side with a
-CI run of 12 cores on the same machine.
+CI run of 12 cores on the same machine for its first 20 minutes. Its first
+iterations, as the router printed them:
+
+=========== ============ ========== ==========
+iteration   violations   wall time  peak memory
+=========== ============ ========== ==========
+0           19,814       22.7 min   16.6 GB
+1           4,916        24.4 min   19.0 GB
+2           4,177        17.6 min   19.0 GB
+=========== ============ ========== ==========
+
+The run was stopped in its third iteration at 23:20 UTC, at the end of the
+working session, so no routed slice exists yet on this outline, and the ECO
+stage, finishing, views and sign-off have not run on it.
