@@ -107,9 +107,10 @@ Open, in the order of the next work:
   and hold repair did not converge. At its clock tree the spread is 53.0 ps
   (SS) against 60 ps, setup +29.1 ps and hold +6.2 ps; its global route has
   no overflow and read hold -26.1 ps before repair (`runs/slice_closure.rst`,
-  cts-4 and route-4 of 70a0e8b). Detailed routing, the ECO stage, the views
-  and the sign-off run have not yet been made on this outline, so the slice
-  figures in the table above are still those of the first pass.
+  cts-4 and route-4 of 70a0e8b). Its detailed routing was stopped after three
+  iterations (4,177 violations after the second), and the ECO stage, the
+  views and the sign-off run have not yet been made on this outline, so the
+  slice figures in the table above are still those of the first pass.
 - The top's outline on the new slice is 354.50 x 427.68 um (151,617 um2)
   with the row channels and edge strips of 52f4b40, against the goal of
   167,000 um2 (`make check-floorplan` on the top's clock tree trial below).
