@@ -18,7 +18,10 @@ if {$view eq "lef"} {
 # Write the timing view
 # The ports' driving cell is left out, because the timing model would add
 # the clock driver's delay to every arc.
+# A view of the clock tree database times the slice's tree, so that its
+# arcs carry the slice's own insertion.
 set ::views_without_driver 1
+set ::clock_tree_built [expr {![string match *4_place.odb $checkpoint]}]
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib

@@ -148,7 +148,7 @@ slice-views: slice-finish
 	  cp $(SLICE_SDC_FUNC) $(SLICE_VIEWS_NEW)/cte_slice.sdc && \
 	  cp $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS_NEW)/cte_slice.gds && \
 	  for file in cte_slice.lef cte_slice.v cte_slice.spef cte_slice_slow.lib cte_slice_fast.lib cte_slice_typical.lib \
-	    cte_slice.sdc cte_slice.gds; do \
+	    cte_slice.sdc cte_slice.gds cte_slice_insertion_slow.txt; do \
 	    [ -s $(SLICE_VIEWS_NEW)/$$file ] || { echo "slice-views: $$file is missing"; exit 1; }; \
 	  done && \
 	  mkdir -p $(SLICE_VIEWS) && mv -f $(SLICE_VIEWS_NEW)/* $(SLICE_VIEWS)/ && rmdir $(SLICE_VIEWS_NEW) && \

@@ -108,24 +108,69 @@ dict for {index iterm} $slice_pins {
   $iterm disconnect
 }
 
-# Build the spine's register trees
+# Gather the spine's registers into clusters along the spine
+# The builder's own tree over the whole spine, 36 um wide and the die's
+# height, came out 17 to 24 levels deep with 147 ps of spread. Each cluster
+# instead gets a tap at its centroid and a tree of its own below it, and the
+# taps are fed from the spine's centre.
+set sinks {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $y]
+  }
+}
+set sinks [lsort -real -index 1 $sinks]
+set cluster_count $::env(TOP_SPINE_CLUSTERS)
+set per_cluster [expr {int(ceil([llength $sinks] / double($cluster_count)))}]
+set tap_nets {}
+set cluster_taps {}
+for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
+  set members [lrange $sinks [expr {$cluster * $per_cluster}] [expr {($cluster + 1) * $per_cluster - 1}]]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach member $members {
+    set iterm [lindex $member 0]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads $iterm
+    lappend xs [ord::dbu_to_microns $x]
+    lappend ys [ord::dbu_to_microns $y]
+  }
+  set tap_net [add_buffer $buffer clkbuf_spine_tap_$cluster $core_net $loads [mean $xs] [mean $ys]]
+  lappend tap_nets [$tap_net getName]
+  lappend cluster_taps [$block findInst clkbuf_spine_tap_$cluster]
+  puts [format "cts_top: spine cluster %d, %d sinks, y %.1f to %.1f um" $cluster [llength $loads] \
+    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Build the trees below the taps
+# The builder builds only the nets that it is given, so the gated clocks of
+# the spine's clock gates and the AXI4-Lite clock are listed too.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+set axi_net [[$block findBTerm axi_clk] getNet]
+puts "cts_top: [llength $tap_nets] spine taps, [llength $gated_nets] gated clocks"
+
 # Clock wires are estimated with M5's resistance, because the platform's
 # clock default is nearly three times higher. Dummy loads are left out,
 # because the builder's dummy cell stops it.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $buffer -root_buf $buffer -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load -clk_nets [join [concat $tap_nets $gated_nets [$axi_net getName]] " "]
 
 # Split the long clock wires
 # The builder chains registers that lie in a line along the narrow spine
 # into one leaf, and such a leaf of 10 registers stretched over 158 um and
 # broke the clock slew limit. Its own repair splits only wires over 173 um.
 repair_clock_nets -max_wire_length $::env(TOP_CLOCK_WIRE_MAX)
-set spine_roots [list]
-foreach iterm [$core_net getITerms] {
-  lappend spine_roots $iterm
-}
-set axi_net [[$block findBTerm axi_clk] getNet]
 set axi_roots [$axi_net getITerms]
 
 # Find the slice branch's points
@@ -154,8 +199,9 @@ puts [format "cts_top: slice branch axis x %.2f, centre y %.2f, rows at %.2f %.2
 # Build the slice branch
 # A root buffer below the clock pin drives a trunk down the spine's axis to
 # the centre, with repeaters at most TOP_TRUNK_STEP apart. From the centre
-# a symmetric H-tree reaches the four row taps, and each tap drives the
-# west and east slice of its row.
+# a north and a south branch buffer, each halfway between its two rows,
+# drive the four slice pins of those rows. A tap buffer for each row cost
+# the pins a level of delay that the window cannot take.
 set span [expr {$root_y - $centre_y}]
 set segments [expr {int(ceil($span / $::env(TOP_TRUNK_STEP)))}]
 set trunk_net [add_buffer $buffer clkbuf_slice_root $core_net {} $axis $root_y]
@@ -165,13 +211,26 @@ for {set step 1} {$step < $segments} {incr step} {
 }
 set centre_net [add_buffer $buffer clkbuf_slice_centre $net {} $axis $centre_y]
 foreach {name y rows} [list north $north_y {0 1} south $south_y {2 3}] {
-  set branch [add_buffer $buffer clkbuf_slice_$name $centre_net {} $axis $y]
+  set loads {}
   foreach row $rows {
-    set loads [list [dict get $slice_pins [expr {2 * $row}]] [dict get $slice_pins [expr {2 * $row + 1}]]]
-    add_buffer $buffer clkbuf_slice_tap_$row $branch $loads $axis $row_y($row)
+    lappend loads [dict get $slice_pins [expr {2 * $row}]] [dict get $slice_pins [expr {2 * $row + 1}]]
   }
+  add_buffer $buffer clkbuf_slice_$name $centre_net $loads $axis $y
 }
 puts "cts_top: slice trunk of $segments segments over [format %.1f $span] um"
+
+# Feed the spine's taps from the centre
+# The spine takes the trunk beside the slice branch, so both share the root's
+# delay. Each tap gets a feed buffer at the centre, which drives the wire to
+# the tap alone.
+set spine_centre_net [add_buffer $buffer clkbuf_spine_centre $net {} [expr {$axis - 3.0}] $centre_y]
+set feed_nets {}
+foreach tap $cluster_taps {
+  regexp {(\d+)$} [$tap getName] -> cluster
+  set feed_net [add_buffer $buffer clkbuf_spine_feed_$cluster $spine_centre_net [list [$tap findITerm A]] \
+    [expr {$axis - 3.0 + 1.5 * ($cluster % 4)}] [expr {$centre_y - 1.5 - 1.0 * ($cluster / 4)}]]
+  lappend feed_nets $feed_net
+}
 
 # Give the branch wide, widely spaced wires
 # The deck forbids an even multiple of the minimum width on M4 to M7, and
@@ -180,7 +239,7 @@ puts "cts_top: slice trunk of $segments segments over [format %.1f $span] um"
 # after the window's end.
 create_ndr -name clock_trunk -spacing {*2} -width $::env(TOP_TRUNK_WIDTH)
 foreach net [$block getNets] {
-  if {[string match clknet_slice_* [$net getName]]} {
+  if {[string match clknet_slice_* [$net getName]] || [string match clknet_spine_feed_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
@@ -211,37 +270,115 @@ foreach clock {clk axi_clk} {
 }
 puts "cts_top: [llength $spine_sinks] spine clk registers, [llength $axi_sinks] axi_clk registers"
 
-# Delay a clock group to a target mean
-# Each batch of delay cells covers four fifths of the distance left, at the
-# step that the last batch gave, starting with one cell. A cell goes between
-# the net and the loads it is given, beside the last one, so the chain grows
-# towards the loads. Each batch is legalized before it is timed, because
-# legalizing afterwards moved the slice pins by 6 ps.
-proc delay_to_target {name net loads sinks target x y} {
-  set count 0
-  set cells 1
+# Mean insertion of each group of sinks at the slow corner
+proc group_means {groups} {
+  set sinks {}
+  foreach group $groups {
+    lappend sinks {*}[lindex $group 3]
+  }
   set times [insertions $sinks slow]
-  set previous [mean $times]
-  while 1 {
-    set sink_mean [mean $times]
-    puts [format "cts_top: %s %.1f to %.1f ps, mean %.1f ps, after %d delay cells" $name \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sink_mean $count]
-    if {$sink_mean >= $target - $::env(TOP_DELAY_TOLERANCE) || $count >= 60} break
-    if {$count > 0} {
-      set step [expr {($sink_mean - $previous) / $cells}]
-      set cells [expr {$step > 1.0 ? max(1, int(0.8 * ($target - $sink_mean) / $step)) : 1}]
+  set means {}
+  set start 0
+  foreach group $groups {
+    set size [llength [lindex $group 3]]
+    lappend means [mean [lrange $times $start [expr {$start + $size - 1}]]]
+    incr start $size
+  }
+  return $means
+}
+
+# Delay groups of clock sinks to a target mean
+# A group is a list of name, net, loads, sinks and a place. Each round gives
+# every group still short of the target delay cells for four fifths of the
+# distance left, at the step that its last cells gave. The first cells of a
+# group cover three fifths at the first step given, because a cell that
+# drives the loads is slower than one in the chain. The first cell drives
+# the loads, a clock buffer where they are more than four, because a delay
+# cell driving a leaf of 50 registers left it 40 ps late. Each later cell
+# goes between the net and the chain's head, so the chain grows towards the
+# source. Each round is legalized before it is timed, because legalizing
+# afterwards moved the slice pins by 6 ps.
+proc delay_groups {kind groups target first_step} {
+  set block [ord::get_db_block]
+  set tolerance $::env(TOP_DELAY_TOLERANCE)
+  set means [group_means $groups]
+  set state {}
+  foreach group $groups mean $means {
+    lappend state [dict create head {} count 0 cells 0 previous $mean step $first_step]
+  }
+  set steps {}
+  for {set round 0} {$round < 10} {incr round} {
+    set added 0
+    set short 0
+    set next_state {}
+    foreach group $groups mean $means entry $state {
+      lassign $group name net loads sinks x y
+      if {[dict get $entry cells] > 0} {
+        dict set entry step [expr {($mean - [dict get $entry previous]) / [dict get $entry cells]}]
+        lappend steps [dict get $entry step]
+      }
+      dict set entry previous $mean
+      dict set entry cells 0
+      if {$mean < $target - $tolerance && [dict get $entry count] < 60} {
+        incr short
+        set step [dict get $entry step]
+        set share [expr {[dict get $entry count] > 0 ? 0.8 : 0.6}]
+        set cells [expr {$step > 1.0 ? max(1, int($share * ($target - $mean) / $step)) : 1}]
+        set count [dict get $entry count]
+        for {set cell 0} {$cell < $cells} {incr cell} {
+          set master $::env(TOP_CTS_DELAY_CELL)
+          if {$count > 0} {
+            set targets [list [dict get $entry head]]
+          } else {
+            set targets $loads
+            if {[llength $loads] > 4} {
+              set master $::env(TOP_CTS_BUFFER)
+            }
+          }
+          add_buffer $master clkbuf_${name}_delay_$count $net $targets \
+            [expr {$x + 1.0 * ($count % 10)}] [expr {$y - 1.0 * ($count / 10)}]
+          dict set entry head [[$block findInst clkbuf_${name}_delay_$count] findITerm A]
+          incr count
+        }
+        dict set entry count $count
+        dict set entry cells $cells
+        incr added $cells
+      }
+      lappend next_state $entry
     }
-    set previous $sink_mean
-    for {set cell 0} {$cell < $cells} {incr cell} {
-      set net [add_buffer $::env(TOP_CTS_DELAY_CELL) clkbuf_${name}_delay_$count $net $loads \
-        [expr {$x + 1.0 * ($count % 10)}] [expr {$y - 1.0 * ($count / 10)}]]
-      incr count
-    }
+    set state $next_state
+    puts [format "cts_top: %s round %d, means %.1f to %.1f ps, %d of %d groups short of %.1f ps, %d delay cells" \
+      $kind $round [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $short [llength $groups] \
+      $target $added]
+    if {$added == 0} break
     detailed_placement
     estimate_parasitics -placement
-    set times [insertions $sinks slow]
+    set means [group_means $groups]
   }
-  return $sink_mean
+  set step [expr {[llength $steps] > 0 ? [mean $steps] : $first_step}]
+  return [list $means $step]
+}
+
+# Find the spine tap above a clock net
+proc tap_of {net} {
+  for {set level 0} {$level < 80} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clkbuf_spine_tap_(\d+)$} [$inst getName] -> cluster]} {
+      return $cluster
+    }
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return -1
 }
 
 # Delay the slice branch into its window
@@ -250,8 +387,15 @@ proc delay_to_target {name net loads sinks target x y} {
 detailed_placement
 estimate_parasitics -placement
 set target [expr {($pin_min + $pin_max) / 2.0}]
-set pin_mean [delay_to_target slice_pins $trunk_net [$trunk_net getITerms] $slice_clock_pins $target \
-  [expr {$axis + 2.0}] [expr {$root_y - 1.0}]]
+set trunk_loads {}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend trunk_loads $iterm
+  }
+}
+lassign [delay_groups slice_pins [list [list slice_pins $trunk_net $trunk_loads $slice_clock_pins \
+  [expr {$axis + 2.0}] [expr {$root_y - 1.0}]]] $target 0] means step
+set pin_mean [lindex $means 0]
 if {$pin_mean > $pin_max} {
   puts [format "cts_top: slice pins at %.1f ps without delay, after the window's end" $pin_mean]
 }
@@ -260,17 +404,75 @@ if {$pin_mean > $pin_max} {
 # The band runs from the slices' mean register arrival, the pins' mean as
 # built plus the slice's own mean insertion, to TOP_SPINE_BAND after it.
 # Both clocks aim at its middle, because the hub and the AXI4-Lite slave
-# exchange data in one clk period. The delay goes between the clock pin and
-# the tree that the builder made.
+# exchange data in one clk period.
 set slice_register_mean [expr {$pin_mean + $slice_mean}]
 set target [expr {$slice_register_mean + $::env(TOP_SPINE_BAND) / 2.0}]
 puts [format "cts_top: slices' mean register arrival %.1f ps, spine target %.1f ps" $slice_register_mean $target]
-foreach {name net loads sinks} [list spine_registers $core_net $spine_roots $spine_sinks \
-    axi_registers $axi_net $axi_roots $axi_sinks] {
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  delay_to_target $name $net $loads $sinks $target [expr {[ord::dbu_to_microns $x] - 12.0}] \
-    [expr {[ord::dbu_to_microns $y] - 1.0}]
+
+# Group the spine's registers by the clock net that drives them
+set leaves [dict create]
+foreach pin $spine_sinks {
+  dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
+set leaf_groups {}
+dict for {leaf pins} $leaves {
+  lappend leaf_groups [list $leaf [$block findNet $leaf] {} $pins 0 0]
+}
+set leaf_means [group_means $leaf_groups]
+puts [format "cts_top: %d spine leaves, means %.1f to %.1f ps" [llength $leaf_groups] \
+  [tcl::mathfunc::min {*}$leaf_means] [tcl::mathfunc::max {*}$leaf_means]]
+
+# Delay each tap until its latest leaf reaches the target
+# The delay goes between the feed and the tap, beside the tap.
+set latest [dict create]
+foreach group $leaf_groups mean $leaf_means {
+  set cluster [tap_of [lindex $group 1]]
+  if {$cluster < 0} {
+    error "cts_top: leaf [lindex $group 0] hangs below no spine tap"
+  }
+  if {![dict exists $latest $cluster] || $mean > [lindex [dict get $latest $cluster] 1]} {
+    dict set latest $cluster [list [lindex $group 3] $mean]
+  }
+}
+set tap_groups {}
+foreach tap $cluster_taps feed_net $feed_nets {
+  regexp {(\d+)$} [$tap getName] -> cluster
+  lassign [$tap getLocation] x y
+  lappend tap_groups [list spine_tap_$cluster $feed_net [list [$tap findITerm A]] \
+    [lindex [dict get $latest $cluster] 0] [expr {[ord::dbu_to_microns $x] - 5.0}] [ord::dbu_to_microns $y]]
+}
+lassign [delay_groups spine_taps $tap_groups $target 0] means step
+
+# Delay every early leaf to the target
+# Only the registers of a leaf move behind its delay. A clock gate on the
+# same net stays, so that the leaves below it keep their arrival.
+set leaf_means [group_means $leaf_groups]
+set short_groups {}
+set index 0
+foreach group $leaf_groups mean $leaf_means {
+  if {$mean < $target - $::env(TOP_DELAY_TOLERANCE)} {
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach pin [lindex $group 3] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [ord::dbu_to_microns $x]
+      lappend ys [ord::dbu_to_microns $y]
+    }
+    lappend short_groups [list spine_leaf_$index [lindex $group 1] $loads [lindex $group 3] [mean $xs] [mean $ys]]
+  }
+  incr index
+}
+if {[llength $short_groups] > 0} {
+  delay_groups spine_leaves $short_groups $target $step
+}
+
+# Delay the AXI4-Lite registers to the same target
+lassign [[[lindex $axi_roots 0] getInst] getLocation] x y
+delay_groups axi_registers [list [list axi_registers $axi_net $axi_roots $axi_sinks \
+  [expr {[ord::dbu_to_microns $x] - 12.0}] [expr {[ord::dbu_to_microns $y] - 1.0}]]] $target 0
 
 # Legalize the clock buffers
 detailed_placement

@@ -105,7 +105,29 @@ foreach net $nets {
 }
 puts "eco: [llength $nets] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Route the changed nets
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch. That net's wires are destroyed too and the
+# route runs again, twice at most.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $message]
+  if {$attempt > 2 || $pins eq ""} {
+    write_db $build/6_eco_failed.odb
+    error "eco: detailed route stopped: $message"
+  }
+  foreach {match inst_name pin_name} $pins {
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: no access point on $inst_name/$pin_name, its net is routed again"
+  }
+}
 set violations [detailed_route_num_drvs]
 puts "eco: detailed route left $violations violations"
 if {$violations > 0} {

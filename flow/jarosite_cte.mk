@@ -161,20 +161,22 @@ fourstate-case:
 
 # Clock tree
 # The slice pins' window is the source latency of the slice's constraints,
-# and the slice's own insertion is read from its clock tree report. The
+# and the slice's own insertion is read beside its routed views. The
 # spine aims at the middle of its band above the slices' mean register
 # arrival, and stops at most TOP_DELAY_TOLERANCE short of it, which is less
-# than half the band, so it stops inside.
+# than half the band, so it stops inside. The spine's registers are cut along the spine into clusters
+# of about 400, each with a tap and a tree of its own.
 TOP_CTS_BUFFER      := BUFx12f_ASAP7_75t_L
 TOP_CTS_DELAY_CELL  := BUFx2_ASAP7_75t_L
 TOP_CLOCK_WIRE_MAX  := 60
 TOP_TRUNK_STEP      := 120
+TOP_SPINE_CLUSTERS  := 8
 TOP_TRUNK_WIDTH     := M2 0.018 M3 0.018 M4 0.12 M5 0.12 M6 0.16 M7 0.16
 TOP_SPINE_BAND      := 20
 TOP_INSERTION_MAX   := 595
 TOP_DELAY_TOLERANCE := 8
 TOP_SLICE_SDC       := constraints/cte_slice_func.sdc
-TOP_SLICE_INSERTION := build/cte_slice/reports/cts_insertion.txt
+TOP_SLICE_INSERTION ?= $(TOP_SLICE_VIEWS)/cte_slice_insertion_slow.txt
 TOP_SETUP_MARGIN    := 0
 
 # Hold margin
@@ -196,7 +198,7 @@ TOP_SLICE_GDS  := $(TOP_SLICE_VIEWS)/cte_slice.gds
 TOP_KIT_GDS    := $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
 TOP_CTS_SET = TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_CTS_DELAY_CELL=$(TOP_CTS_DELAY_CELL) \
-  TOP_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) TOP_TRUNK_STEP=$(TOP_TRUNK_STEP) TOP_TRUNK_WIDTH="$(TOP_TRUNK_WIDTH)" \
+  TOP_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) TOP_TRUNK_STEP=$(TOP_TRUNK_STEP) TOP_SPINE_CLUSTERS=$(TOP_SPINE_CLUSTERS) TOP_TRUNK_WIDTH="$(TOP_TRUNK_WIDTH)" \
   TOP_SPINE_BAND=$(TOP_SPINE_BAND) TOP_INSERTION_MAX=$(TOP_INSERTION_MAX) \
   TOP_DELAY_TOLERANCE=$(TOP_DELAY_TOLERANCE) TOP_SLICE_SDC=$(TOP_SLICE_SDC) TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) \
   TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \

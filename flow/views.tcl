@@ -55,3 +55,51 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 puts "views: wrote $views/${design}_$view.lib"
+
+# Measure the routed tree's insertion
+# The top's tree aims the spine at the slices' mean register arrival, so it
+# reads this figure beside the view. Each sink counts at the midpoint of its
+# early and late arrival, less that of the buffer at the clock pin.
+proc arrival_midpoint {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[string match "* ^ (clock prop)*" [$path tag]]} {
+        set time [sta::time_sta_ui [$path arrival]]
+        if {[dict exists $found $side]} {
+          set time [tcl::mathfunc::$side $time [dict get $found $side]]
+        }
+        dict set found $side $time
+      }
+    }
+    $paths finish
+  }
+  if {[dict size $found] != 2} {
+    error "views: no propagated clock at [get_full_name $pin]"
+  }
+  return [expr {([dict get $found min] + [dict get $found max]) / 2}]
+}
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks $pin
+  }
+}
+foreach pin [get_pins -hierarchical */wclk] {
+  lappend sinks $pin
+}
+set start [arrival_midpoint [lindex [get_pins -of_objects [get_nets clk] -filter "direction==input"] 0]]
+set times {}
+foreach pin $sinks {
+  lappend times [expr {[arrival_midpoint $pin] - $start}]
+}
+set low [tcl::mathfunc::min {*}$times]
+set high [tcl::mathfunc::max {*}$times]
+set file [open $views/${design}_insertion_$view.txt w]
+puts $file [format "%-8s sinks %d  insertion min %.1f  max %.1f  mean %.1f  spread %.1f ps" $view [llength $times] \
+  $low $high [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$high - $low}]]
+close $file
+puts "views: wrote $views/${design}_insertion_$view.txt"

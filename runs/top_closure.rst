@@ -47,3 +47,49 @@ over 147.1 ps at the slow corner, against 20 ps around the slices' mean, so
 the spine's own tree has to be built again before routing. Hold repair ran
 out of buffers on the spread. Nothing of this trial is routed, and its
 figures rest on views of an unrouted slice, so they are estimates.
+
+Spine clock tree rebuilt
+------------------------
+
+The builder's one tree over the whole spine, a column 36 um wide and the
+die's height, reached the spine's registers through 17 to 24 levels, and
+gated and free branches came out up to 150 ps apart. The tree is now built
+by ``flow/cts_top.tcl`` as follows:
+
+* the 839 sinks on ``clk`` itself (registers and the 63 clock gates) are cut
+  along the spine into eight clusters of equal count, each with a tap
+  buffer at its centroid and a tree of its own from the builder, gated
+  clocks listed;
+* each tap is fed from a feed buffer beside a spine centre buffer on the
+  trunk, so the spine and the slices share the root and the trunk;
+* each tap is delayed until its latest leaf reaches the target (the slices'
+  mean register arrival plus half the 20 ps band), then every earlier leaf
+  is delayed to it, behind a clock buffer that drives the leaf's registers;
+* the row tap buffers of the slice branch are gone, since the north and
+  south branch buffers drive their four slice pins directly.
+
+The trial ran on views written from the slice's clock tree database. The
+views of the same database used before were timed with an ideal clock, so
+the slice's outputs reached the spine 150 ps early at the fast corner and
+hold repair at the top ran out of buffers. ``flow/abstract.tcl`` now times a
+view of a clock tree database with its tree.
+
+======================== ================= ================= =========
+figure (clock tree stage) cts-3             cts-4
+======================== ================= ================= =========
+spine spread, slow       147.1 ps          30.2 ps
+spine spread, fast       97.8 ps           28.5 ps
+spine mean after slices' +5.2 ps           +8.3 ps
+setup WNS                -79.1 ps          +8.8 ps
+hold WNS (margin 15 ps)  -92.7 ps          +13.2 ps
+hold buffers             5,049 (limit)     1,754
+======================== ================= ================= =========
+
+The slice pins came out at 284.5 to 291.6 ps slow on placement estimates,
+after the window's end. The estimate times every clock wire at M5's
+minimum width, while the trunk and branch wires are routed five times as
+wide on M7, and on the same estimate the trunk segments take 70 to 100 ps
+each. So the figure is pessimistic, and the window is judged on the
+extracted route and in flat timing. The west pins are 6.5 ps later than
+the east ones in the estimate, because the branch buffer was legalized
+0.7 um east of the spine's axis.
