@@ -74,16 +74,19 @@ the slice's outputs reached the spine 150 ps early at the fast corner and
 hold repair at the top ran out of buffers. ``flow/abstract.tcl`` now times a
 view of a clock tree database with its tree.
 
-======================== ================= ================= =========
-figure (clock tree stage) cts-3             cts-4
-======================== ================= ================= =========
-spine spread, slow       147.1 ps          30.2 ps
-spine spread, fast       97.8 ps           28.5 ps
-spine mean after slices' +5.2 ps           +8.3 ps
-setup WNS                -79.1 ps          +8.8 ps
-hold WNS (margin 15 ps)  -92.7 ps          +13.2 ps
-hold buffers             5,049 (limit)     1,754
-======================== ================= ================= =========
+========================== ================= =================
+figure at the clock tree   cts-3             cts-4
+========================== ================= =================
+spine spread, slow         147.1 ps          30.2 ps
+spine spread, fast         97.8 ps           28.5 ps
+spine mean after slices'   +5.2 ps           +8.3 ps
+setup WNS                  -79.1 ps          +8.8 ps
+hold WNS (margin 15 ps)    -92.7 ps          +13.2 ps
+hold buffers               5,049 (limit)     1,754
+========================== ================= =================
+
+Cts-4 ran with 07f67ec's flow at 3 threads, on views of the slice's 5_cts.odb
+of 70a0e8b, so its figures are estimates.
 
 The slice pins came out at 284.5 to 291.6 ps slow on placement estimates,
 after the window's end. The estimate times every clock wire at M5's
