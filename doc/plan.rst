@@ -379,10 +379,27 @@ round trip stays fixed.
 Clock tree and skew
 -------------------
 
-``clk`` enters at the north edge above the spine. A trunk on M7 runs down the
-spine to its centre, and a balanced tree reaches the eight slice clock pins
-and the spine registers. ``axi_clk`` follows the same trunk to the AXI4-Lite
-slave at the centre.
+``clk`` enters at the north edge above the spine. A root buffer below the pin
+drives a trunk on M7 down the spine's axis to its centre, with a repeater
+every 120 um at most. At the centre the trunk splits into the slice branch
+and the spine branch, both on wires five times the minimum width.
+
+* The slice branch has a north and a south buffer, each halfway between its
+  two rows, and each drives the clock pins of those four slices. The pins
+  therefore see the same number of buffers and wires of the same length.
+* The spine's registers and clock gates are cut along the spine into eight
+  clusters of equal count. Each cluster has a tap at its centroid, fed by a
+  buffer of its own at the centre, and a tree below the tap. Each tap is
+  delayed until its latest leaf reaches the spine's target, and every
+  earlier leaf is then delayed to the target behind a buffer that drives its
+  registers.
+* ``axi_clk`` has its own tree at the AXI4-Lite slave, delayed at its root to
+  the same target.
+
+A single tree over the spine, which is 36 um wide and the die's height,
+came out 17 to 24 levels deep with 147 ps of spread (run record *Top closure
+on the 16,000 um2 slice*). The clusters keep each tree short, and the
+delays move every leaf to one arrival.
 
 ================================ =================== =================================
 clock point                      insertion (ps)      how it is set
