@@ -84,8 +84,14 @@ SLICE_ROUTE_THREADS := $(or $(ROUTE_THREADS),12)
 
 # ECO
 # Hold inside a slice read 4 to 6 ps worse in flat timing than alone, so the
-# ECO keeps 5 ps in hand on the extracted route.
+# ECO keeps 5 ps in hand on the extracted route. The router has no
+# incremental mode, so the ECO's route goes over the whole slice again, and
+# on 70a0e8b it took longer than the first route's last iterations.
+# SLICE_ECO=skip finishes the routed database as it is, for a run that must
+# reach its views first.
 SLICE_ECO_HOLD_MARGIN := 5
+SLICE_ECO ?= run
+SLICE_FINISH_FROM := $(if $(filter skip,$(SLICE_ECO)),route,eco)
 
 # Finishing
 # The filler placer matches each gap to the Vt implant of its neighbours,
@@ -126,9 +132,9 @@ slice-eco: slice-route
 	$(call stage,$(SLICE_BUILD)/6_eco.odb,flow/open.tcl flow/eco.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
 	  env $(SLICE_ENV) $(SLICE_ECO_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) $(OPENROAD) -exit -no_init flow/eco.tcl)
 
-slice-finish: slice-eco
-	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_BUILD)/6_eco.odb $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV),\
-	  env $(SLICE_ENV) $(SLICE_FINISH_SET) FLOW_CHECKPOINT=$(SLICE_BUILD)/6_eco.odb $(OPENROAD) -exit -no_init flow/finish.tcl)
+slice-finish: slice-$(SLICE_FINISH_FROM)
+	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_BUILD)/6_$(SLICE_FINISH_FROM).odb $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV),\
+	  env $(SLICE_ENV) $(SLICE_FINISH_SET) FLOW_CHECKPOINT=$(SLICE_BUILD)/6_$(SLICE_FINISH_FROM).odb $(OPENROAD) -exit -no_init flow/finish.tcl)
 
 # The spef session comes first, because the Liberty sessions read its file.
 slice-views: slice-finish

@@ -61,26 +61,12 @@ puts "views: wrote $views/${design}_$view.lib"
 # reads this figure beside the view. Each sink counts at the midpoint of its
 # early and late arrival, less that of the buffer at the clock pin.
 proc arrival_midpoint {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set found {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[string match "* ^ (clock prop)*" [$path tag]]} {
-        set time [sta::time_sta_ui [$path arrival]]
-        if {[dict exists $found $side]} {
-          set time [tcl::mathfunc::$side $time [dict get $found $side]]
-        }
-        dict set found $side $time
-      }
-    }
-    $paths finish
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "views: no clock arrival at [get_full_name $pin]"
   }
-  if {[dict size $found] != 2} {
-    error "views: no propagated clock at [get_full_name $pin]"
-  }
-  return [expr {([dict get $found min] + [dict get $found max]) / 2}]
+  return [expr {($early + $late) / 2}]
 }
 set sinks {}
 foreach pin [sta::all_registers -clock_pins] {

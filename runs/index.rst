@@ -34,6 +34,7 @@ route-3     cte_slice    global route  -126.2    -793.7   -39.8     0           
 cts-4       cte_slice    clock tree    +29.1     0.0      +6.2                     15,938         `Slice closure`_
 route-4     cte_slice    global route  +8.3      0.0      +4.8      0                  15,938         `Slice closure`_
 route-5     cte_slice    detailed      stopped                               4,177 15,938         `Slice closure`_
+route-6     cte_slice    detailed      -18.4     -36.0    +4.4      0        0     15,938         `Slice closure`_
 cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                    151,617        `Top closure`_
 cts-4       jarosite_cte clock tree    +8.8      0.0      +13.2                    151,617        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
@@ -53,7 +54,9 @@ figures read after global routing and before the stage's repair, which
 did not converge and was stopped. Cts-4 and route-4 are the same with the
 tree's last level split, and route-4 gives the figures after its repair.
 Route-5 is the detailed route of route-4, stopped after its third
-iteration, with the router's violation count of its second.
+iteration, with the router's violation count of its second. Route-6 is the
+same detailed route run to its end, timed by the flow on its extracted
+parasitics.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters.

@@ -174,6 +174,52 @@ iteration   violations   wall time  peak memory
 2           4,177        17.6 min   19.0 GB
 =========== ============ ========== ==========
 
-The run was stopped in its third iteration at 23:20 UTC, at the end of the
-working session, so no routed slice exists yet on this outline, and the ECO
-stage, finishing, views and sign-off have not run on it.
+That run was stopped in its third iteration at 23:20 UTC, at the end of a
+working session.
+
+Detailed route (route-6)
+------------------------
+
+``make slice-route`` of 70a0e8b then ran again from the same 6_grt.odb at 12
+threads, from 23:40 to 03:08 UTC (3 h 26 min, 19.2 GB peak). The router
+repeated the first run's counts exactly and went on to a clean route after
+22 iterations::
+
+  19814 4916 4177 791 328 241 188 127 134 95 78 64 61 61 3 3 1 1 1 1 1 0
+
+  03:08:14 detailed: detailed route left 0 violations
+  03:08:24 detailed: antenna violations 0
+  03:09:44 detailed: setup_wns_ps       -18.4
+  03:09:44 detailed: setup_tns_ps       -36.0
+  03:09:44 detailed: hold_wns_ps        4.4
+
+The late violations sat in the logic channel at x 45 to 95 um, where the
+steering queues, the splitter and bank 1 and 2 logic meet, and the last
+one for six iterations was a gated clock root (``clknet_0_u_steer/
+g_queue[2].g_entry[3].entry_clk``, on the tree's double-spacing rule)
+beside a VSS via on M4.
+
+On the extracted route, two endpoints miss setup, both from one register of
+the splitter's share count::
+
+  u_split/u_share.in_count[4]$_DFF_P_/QN (SDFHx1)   6 loads, 22.4 fF, slew 287.8 ps, 173.6 ps
+  u_split/place3134/Y (BUFx3)                       22 loads, slew 149.6 ps
+  ...
+  u_split/_22872_/Y (OR3x1)                         17.2 fF, slew 190.3 ps
+  u_split/lane_flags[1]$_DFF_P_/D                   -18.4 ps slack
+
+The scan flop drives six loads and a long net straight from QN, and the
+last OR3x1 drives a long wire to the lane flag register. Both are sizing
+and buffering repairs of the kind the ECO stage makes.
+
+The ECO stage (``make slice-eco``, its first run) read the extracted route,
+repaired it with four cells changed and eleven nets to reroute, and then
+ran the router again. The router has no incremental mode: its first
+iteration went over the whole slice again and left 331 violations after
+25 minutes. At that rate the ECO's route would have taken about as long as
+the first route's last iterations, so it was stopped, and the slice was
+finished from the route as it is (``make slice-views SLICE_ECO=skip``), so
+that its views and sign-off could be made in the same session. The setup
+miss of 18.4 ps therefore stands in this layout, and the ECO's route is
+open work: it has to keep the unchanged wires, for example by making them
+fixed before the router runs.
