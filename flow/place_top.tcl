@@ -28,6 +28,25 @@ source flow/scan_stitch_top.tcl
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Give each constant load a tie cell of its own
+# Synthesis maps each module's constants to one tie cell. In the slice one
+# such net reached unused inputs of all four weight memories across 100 um,
+# with 883 ps of slew at every corner.
+set tie_ports {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match TIE* [$master getName]]} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        lappend tie_ports [$master getName]/[$mterm getName]
+      }
+    }
+  }
+}
+foreach port [lsort -unique $tie_ports] {
+  repair_tie_fanout -separation 1 $port
+}
+
 # Buffer the ports and repair
 # A fanout limit makes repair build a tree on the scan enable, which slew
 # repair alone left unbuffered.
