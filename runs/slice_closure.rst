@@ -193,6 +193,12 @@ repeated the first run's counts exactly and went on to a clean route after
   03:09:44 detailed: setup_tns_ps       -36.0
   03:09:44 detailed: hold_wns_ps        4.4
 
+.. image:: pictures/cte_slice_route6.png
+
+The picture is of the finished database (6_final.odb), written by
+``scripts/layout_picture.py``: banks red, steering blue, splitter green,
+drain orange, configuration purple, register files black.
+
 The late violations sat in the logic channel at x 45 to 95 um, where the
 steering queues, the splitter and bank 1 and 2 logic meet, and the last
 one for six iterations was a gated clock root (``clknet_0_u_steer/
