@@ -35,6 +35,7 @@ cts-4       cte_slice    clock tree    +29.1     0.0      +6.2                  
 route-4     cte_slice    global route  +8.3      0.0      +4.8      0                  15,938         `Slice closure`_
 route-5     cte_slice    detailed      stopped                               4,177 15,938         `Slice closure`_
 route-6     cte_slice    detailed      -18.4     -36.0    +4.4      0        0     15,938         `Slice closure`_
+signoff-3   cte_slice    sign-off      -18.4     -36.0    +4.4      0        0     15,938         `Slice closure`_
 cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                    151,617        `Top closure`_
 cts-4       jarosite_cte clock tree    +8.8      0.0      +13.2                    151,617        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================

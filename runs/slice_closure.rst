@@ -229,3 +229,43 @@ that its views and sign-off could be made in the same session. The setup
 miss of 18.4 ps therefore stands in this layout, and the ECO's route is
 open work: it has to keep the unchanged wires, for example by making them
 fixed before the router runs.
+
+Sign-off of the routed slice (signoff-3)
+----------------------------------------
+
+``signoff run signoff/cte_slice.toml -j 6 --record`` ran on the finished
+route-6 database of ce91f00 (no ECO) from 03:44 to 04:20 UTC. It renewed
+the slice's figures in ``runs/signoff.csv``. Its verdict::
+
+  SIGNOFF FAIL cte_slice (not signed off): 23 passed; failed: rtl, ir, slack, electrical; open: clocks
+
+``rtl`` and ``ir`` failed only because their pending rows no longer had
+anything to cover, so the rows were removed: the netlist now matches the
+RTL (6 of 6 items, from the synthesis that maps memories first), and the
+static drop is 0.65% on VDD and 0.68% on VSS against the slice's 1.0%
+(was 1.35% and 1.37%). The hold rows went for the same reason (hold
++4.4 ps). What stays open:
+
+============================== ================================ ===========================
+check                          figure                           cause
+============================== ================================ ===========================
+setup, func, SS                -18.4 ps on 2 endpoints           splitter count register and
+                               (TNS -36.0 ps)                    lane flag wire, see above
+slew, every corner             883 ps at u_split/_23096_/A;      one tie cell for four
+                               42 to 59 pins over 320 ps          memories' unused inputs
+clock slew, TT                 101.7 ps at 23 of 5,381 pins      a leaf of eight drain queue
+                                                                 registers
+============================== ================================ ===========================
+
+Among the checks that passed: DRC, LVS, routing, equivalence, gate-level
+simulation (16 of 16), coverage (99.7% lines, 98.7% branches), mutants
+(100% and 80%), clocks' port skew (24.2 ps at SS against 58.8 ps), and the
+outline goal (15,938 um2 against 16,000 um2). Utilization is 54.6%, power
+on the workload 61.9 mW. ``signoff run --only slack,electrical,clocks`` with
+the new pending rows then gave OPEN on each of them.
+
+The routed tree's own insertion, as the views measure it, is 206.9 to
+283.1 ps at SS (spread 76.2 ps, mean 231.6 ps), 157.0 to 222.7 ps at TT
+and 127.6 to 188.7 ps at FF, against 53.0 ps of spread at the clock tree
+stage. The spread is over the 60 ps share and has still to be read at its
+leaves.
