@@ -21,7 +21,7 @@ if {$view eq "lef"} {
 # A view of the clock tree database times the slice's tree, so that its
 # arcs carry the slice's own insertion.
 set ::views_without_driver 1
-set ::clock_tree_built [expr {![string match *4_place.odb $checkpoint]}]
+set ::clock_tree_built [regexp {/(5_cts|6_[a-z]+)\.odb$} $checkpoint]
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib

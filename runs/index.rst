@@ -38,6 +38,7 @@ route-6     cte_slice    detailed      -18.4     -36.0    +4.4      0        0  
 signoff-3   cte_slice    sign-off      -18.4     -36.0    +4.4      0        0     15,938         `Slice closure`_
 cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                    151,617        `Top closure`_
 cts-4       jarosite_cte clock tree    +8.8      0.0      +13.2                    151,617        `Top closure`_
+cts-5       jarosite_cte clock tree    +3.7      0.0      +12.4                    151,617        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -60,7 +61,7 @@ same detailed route run to its end, timed by the flow on its extracted
 parasitics.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
-from clusters.
+from clusters. Cts-5 is the same flow on the routed slice's views.
 The netlist experiments behind the synthesis fix are recorded in `Slice
 netlist against the RTL <rtl_check.rst>`_, and the flat timing of both
 levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its

@@ -96,3 +96,27 @@ each. So the figure is pessimistic, and the window is judged on the
 extracted route and in flat timing. The west pins are 6.5 ps later than
 the east ones in the estimate, because the branch buffer was legalized
 0.7 um east of the spine's axis.
+
+Clock tree on the routed slice (cts-5)
+--------------------------------------
+
+``make top-finish`` of 4ff55d8's flow rebuilt the top from synthesis on the
+views of the routed slice (route-6), which carry the routed tree's
+insertion (mean 231.6 ps, latest 283.1 ps at SS). The clock tree stage::
+
+  cts_top: slow  slice  sinks    8  insertion min 275.2  max 281.6  mean 278.4  spread 6.4 ps
+  cts_top: slow  spine  sinks 3247  insertion min 497.7  max 534.1  mean 518.7  spread 36.5 ps
+  cts_top: slow  axi    sinks  102  insertion min 511.3  max 515.0  mean 513.3  spread 3.7 ps
+  cts_top: slow  latest slice register 564.7 ps (pin 281.6 + slice 283.1), latest spine register 534.1 ps
+  cts_top: spine mean 8.7 ps after the slices' mean register arrival, band 0 to 20 ps
+  cts_top: setup_wns_ps   3.7
+  cts_top: hold_wns_ps    12.4
+  cts_top: hold_buffers   1847
+
+The spine sits inside its band and the latest register of the block is
+564.7 ps from the clock pin, within 595 ps, on these estimates. The slice
+pins lie 30 to 37 ps after the window's end on the same estimates, whose
+M5 minimum-width wire is about five times as resistive as the trunk's; the
+window is judged on the routed top. The west pins are 6.2 ps later than
+the east ones. Global routing ended with no congested cell, and detailed
+routing began at 04:27 UTC (6,806 violations after its first iteration).

@@ -7,28 +7,23 @@ bundles of links by programmable weights. It is built in ASAP7 at 850 MHz
 as one hardened slice (`cte_slice`), placed eight times in mirrored pairs
 around a spine that is implemented flat in the top (`jarosite_cte`).
 
-![Routed slice: banks red, steering blue, splitter green, drain orange, configuration purple, register files black](runs/pictures/slice_route.png)
+![Routed slice on the 16,000 um2 outline: banks red, steering blue, splitter green, drain orange, configuration purple, register files black](runs/pictures/cte_slice_route6.png)
 
-The design is not signed off. Both levels are routed to GDS with no routing
-violation, and each has had a full `signoff run`, with every miss listed in
-`signoff/pending`.
+The design is not signed off.
 
-- The slice (layout of 897f911, run with the bench of 79a6c91) passes DRC,
-  LVS, equivalence, gate-level simulation, power, coverage and mutants, and
-  leaves setup (-45.0 ps), hold (-0.3 ps), IR drop, clock slew, slew and the
-  netlist against the RTL open: its third run ends in SIGNOFF OPEN with 22
-  checks passed and those five open under their pending rows.
-- The top (layout of 34e6aa4) ends in SIGNOFF FAIL with 18 checks passed,
-  gate-level simulation, power, routing and the bench among them. Four
-  failures were of its configuration, since mended, and those four checks
-  pass on the same layout; `levels`, which failed on the slice's earlier
-  verdict, is OPEN since the slice's third run. It misses IR drop (3.5% and 4.8% against 1.5%),
-  three DRC rules (wide M6 and M7 grid shapes, double-width M4), the n-well
-  tap rule in the east slices, slew on the unbuffered `test_mode`, clock
-  slew, one scan output by 10.6 ps and a few hold paths.
-- Flat timing over the eight slice instances has run on both levels'
-  sign-off netlists and parasitics, and its first budget table is
-  `runs/budget_table.rst`.
+- The slice is routed on the 16,000 um2 outline of the locked goal
+  (152.928 x 104.220 um, 15,938 um2) with no routing violation, and its
+  sign-off run (layout of ce91f00, finished without the ECO stage) passes
+  23 checks, DRC, LVS, the netlist against the RTL and IR drop among them.
+  It leaves setup (-18.4 ps on two endpoints), slew at one tie net and
+  clock slew at 23 pins open (`runs/slice_closure.rst`).
+- The top is being rebuilt on that slice's views with a new spine clock
+  tree (07f67ec); its clock tree stage gives setup +3.7 ps, hold +12.4 ps
+  and a spine spread of 36.5 ps on placement estimates. Its routing had not
+  ended when these figures were written, so the top's figures in the table
+  below are still those of the first pass on the old outline.
+- Flat timing over the eight slice instances, and so the rebudget, wait
+  for the top's routed layout.
 - RTL freeze is declared (below).
 
 ## Targets
@@ -44,15 +39,17 @@ run and the commit whose RTL and scripts made it; the run records in
 | downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
 | grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload`, third runs (`runs/function.rst`) | 5ca5b43 |
 | RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage` | 8fabbe6 |
-| slice setup WNS, routed | met | -45.0 ps, TNS -448.0 ps (sign-off, SS) | `signoff run signoff/cte_slice.toml` (`runs/slice_route.rst`) | layout 897f911, run 79a6c91 |
-| slice hold WNS, routed | met | -0.3 ps (one scan input path, FF) | `signoff run signoff/cte_slice.toml` | layout 897f911, run 79a6c91 |
-| slice routing violations, DRC | none | 0 routing violations; DRC, LVS and equivalence pass | `make slice-route`, `signoff run` | layout 897f911, run 79a6c91 |
-| slice clock insertion | at most 350 ps, 60 ps of spread | 194.1 to 258.9 ps, 64.8 ps (alone); 258.6 ps and 75.7 ps in the flat session | `make slice-cts`, `make flat-insertion` (`runs/flat_timing.rst`) | ad2b71f, c45cb84 |
-| slice clock slew | at most 60 ps (TT) | 106.0 ps at 49 of 4,936 pins | `signoff run signoff/cte_slice.toml` | layout 897f911 |
-| slice static IR drop | at most 1.0% a rail | 1.35% VDD, 1.37% VSS | `signoff run signoff/cte_slice.toml` | layout 897f911 |
-| slice gate-level simulation | every run passes | 16 of 16 | `signoff run signoff/cte_slice.toml` (`runs/rtl_check.rst`) | 79a6c91 |
-| slice netlist against the RTL | equal | differs on the routed slice; equal (6 of 6 items) on the netlist of the mended synthesis | `signoff run`, `signoff run --only rtl` (`runs/rtl_check.rst`) | 897f911, 79a6c91 |
-| slice power, workload at TT | | 60.83 mW | `signoff run signoff/cte_slice.toml` | layout 897f911 |
+| slice setup WNS, routed | met | -18.4 ps, TNS -36.0 ps (sign-off, SS) | `signoff run signoff/cte_slice.toml`, signoff-3 (`runs/slice_closure.rst`) | ce91f00 |
+| slice hold WNS, routed | met | +4.4 ps | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
+| slice routing violations, DRC | none | 0 after 22 iterations (3 h 26 min at 12 threads); DRC, LVS and equivalence pass | `make slice-route`, `signoff run`, route-6 and signoff-3 | ce91f00 |
+| slice clock insertion | at most 350 ps, 60 ps of spread | 206.9 to 283.1 ps, 76.2 ps (SS, routed, alone) | `make slice-views` (`runs/slice_closure.rst`) | ce91f00 |
+| slice clock slew | at most 60 ps (TT) | 101.7 ps at 23 of 5,381 pins | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
+| slice slew | at most 320 ps | 883 ps at one tie net, 42 to 59 pins over | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
+| slice static IR drop | at most 1.0% a rail | 0.65% VDD, 0.68% VSS | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
+| slice gate-level simulation | every run passes | 16 of 16 | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
+| slice netlist against the RTL | equal | equal (6 of 6 items) | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
+| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.6% | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
+| slice power, workload at TT | | 61.9 mW | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
 | top setup and hold, routed (flow extraction) | met | +3.0 ps, +6.0 ps | `make top-finish` (`runs/top_route.rst`) | 34e6aa4 |
 | top routing violations | none | 0 after 37 passes (98 min, 17.0 GB) | `make top-finish` | 34e6aa4 |
 | top setup and hold, sign-off | met | output setup -10.6 ps (`scan_out[3]`); hold -5.1 ps (SS), -7.2 ps (FF), -86.0 ps in shift mode (`rst_n`) | `signoff run signoff/jarosite_cte.toml` (`runs/top_route.rst`) | layout 34e6aa4 |
@@ -77,12 +74,14 @@ run and the commit whose RTL and scripts made it; the run records in
 | slice aspect | about 1.5:1 | 1.49:1 (159.08 x 108.00 um) | `make slice-floorplan` | 1c73554 |
 | channels between slices | at most 10 um | 9.98 um | `make signoff-floorplan` | c45cb84 |
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | `signoff run --only mutants` | bfb0399 |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
 
-The slice's layout figures come from the routed slice of 897f911 and the
-top's from the run of 34e6aa4 on that slice's views; the sign-off runs of
-2026-12-22 read them with the bench and configuration of the commit named.
+The slice's layout figures come from its route on the 16,000 um2 outline
+(route-6 and signoff-3, scripts of ce91f00, run on 2026-12-23). The top's
+layout figures and the flat figures are still those of the first pass (the
+top of 34e6aa4 on the slice of 897f911, on the old outlines), and the rows
+that name those commits are superseded once the top is routed again.
 
 ## What is closed and what is open
 
@@ -100,56 +99,33 @@ its bad inputs.
 
 Open, in the order of the next work:
 
-- The slice is being closed on the 16,000 um2 outline of the locked goal
-  (152.928 x 104.220 um), with the splitter's products in carry-save
-  registers (19d271c). Its tree's last level is now split in two, because
-  on global route parasitics the spread of the unsplit tree nearly doubled
-  and hold repair did not converge. At its clock tree the spread is 53.0 ps
-  (SS) against 60 ps, setup +29.1 ps and hold +6.2 ps; its global route has
-  no overflow and read hold -26.1 ps before repair (`runs/slice_closure.rst`,
-  cts-4 and route-4 of 70a0e8b). Its detailed routing was stopped after three
-  iterations (4,177 violations after the second), and the ECO stage, the
-  views and the sign-off run have not yet been made on this outline, so the
-  slice figures in the table above are still those of the first pass.
-- The top's outline on the new slice is 354.50 x 427.68 um (151,617 um2)
-  with the row channels and edge strips of 52f4b40, against the goal of
-  167,000 um2 (`make check-floorplan` on the top's clock tree trial below).
-  A trial of the top's clock tree on
-  views of the slice's clock tree database (outside make, on 70a0e8b's
-  scripts) put the slice pins at 252.6 to 252.9 ps (SS) against the 225 to
-  245 ps window, the spine's registers 147.1 ps apart and its mean 5.2 ps
-  after the slices', and left hold at -92.7 ps when repair reached its
-  buffer limit. The top has not been routed on the new outline.
-- Both levels are to be synthesized again. Synthesis now maps memories
-  before it runs and splits nets before it names the flops, which made
-  sign-off's `rtl` check pass on the slice's netlist; the routed slice
-  predates that and still fails it (`runs/rtl_check.rst`).
-- Power: the top drops 3.50% on VDD and 4.81% on VSS against 1.5%, fed
-  from 17 pin shapes a rail on M9, and the slice alone 1.35% and 1.37%
-  against 1.0%. The grids change the floorplan, so they come first.
-- The top's `lvs` check finds 4,520 n-wells with no tap inside the east
-  (mirrored) slices, which the slice alone does not show. The slice placed
-  its taps in a master that the top's check does not count, and now places
-  `TAPCELL_ASAP7_75t_R` (5ca5b43); the top's check has not been run again.
-- `test_mode` is held by case analysis in the flow, so repair never
-  buffered it (1,266 ps of slew at 18 pins).
-- Flat timing: the slice scan ports of the north rows arrived up to 412 ps
-  after their 450 ps budget. Each slice chain now passes a spine register
-  beside the south pins (52f4b40), and flat timing has not run since. In
-  functional mode the maximum budgets of four
-  spine link ports of slices 4 and 5 miss by up to 44.5 ps
-  (`cfg_req_wdata`), and minimum budgets by up to 9.9 ps (configuration
-  requests at the fast corner), 8.3 ps (scan inputs of slices 6 and 7) and
-  4.8 ps (`up_data`) and 1.8 ps (`cr_data`). In shift mode both levels give the link and scan
-  ports 2,500 ps, so the port buffer always pushes past the slice budget.
-- The slice's setup miss of 45.0 ps on the splitter's products, its hold
-  miss of 0.3 ps, its clock slew (106 ps at 49 pins against 60 ps), its
-  tree spread (64.8 ps alone, 75.7 ps in the flat session, against 60 ps)
-  and 45 slew misses in the splitter.
-- The top's clocks: skew 112.0 ps against 100 ps, the spine's mean 33.2 ps
-  before the slices' mean instead of 0 to 20 ps after, and clock slew of
-  70.6 ps at six spine pins; the shift-mode hold of 86.0 ps from `rst_n`
-  into the core reset synchronizer, which the flow times as asynchronous.
+- The slice on the 16,000 um2 outline (signoff-3, ce91f00): setup misses
+  by 18.4 ps on two splitter endpoints, which the ECO stage would repair,
+  but the ECO's router pass went over the whole slice again (331
+  violations after its first iteration) and was stopped, so the slice was
+  finished without it (`SLICE_ECO=skip`). The ECO's route must keep the
+  unchanged wires. One tie cell drives unused inputs of all four weight
+  memories (883 ps of slew); each constant load gets its own tie cell from
+  f792457, which has not been rebuilt. Clock slew is 101.7 ps at 23 pins of
+  a drain queue leaf, and the routed tree spreads 76.2 ps (SS) against the
+  60 ps share.
+- The top on that slice: its spine clock tree is rebuilt from eight
+  clusters with their own taps, each leaf delayed to one target (07f67ec).
+  At the clock tree stage on the routed slice views the spine's registers
+  spread 36.5 ps (SS) and their mean is 8.7 ps after the slices' (band 0 to
+  20 ps), setup +3.7 ps, hold +12.4 ps with 1,847 hold buffers (was 5,049 at
+  the buffer limit). The slice pins read 275.2 to 281.6 ps on placement
+  estimates, which time the five-times-wide trunk at M5's minimum width;
+  the window is to be judged on the routed top and in flat timing. Its
+  detailed routing had not ended when this was written; its IR drop, DRC,
+  LVS (the east slices' n-well taps) and the `test_mode` and `rst_n` repairs
+  of 52f4b40 have not been judged by sign-off since.
+- Flat timing on the closure layouts, the first-round budget table again,
+  the one rebudget (with shift-mode budgets from the top's 2.5 ns plus its
+  wire and buffer delay), the slice closed again against it and the second
+  flat run.
+- Hand-off views read back on the routed views of both levels, and
+  release 1.0 (`doc/integration.rst` still gives first-pass figures).
 - The slice's overflow check (`make slice-route-case`) fails on its bad
   input in 272 s (7e13f4e) and stands in for the top's case, which ran for
   hours without ending and has been dropped (52f4b40).
