@@ -119,4 +119,5 @@ pins lie 30 to 37 ps after the window's end on the same estimates, whose
 M5 minimum-width wire is about five times as resistive as the trunk's; the
 window is judged on the routed top. The west pins are 6.2 ps later than
 the east ones. Global routing ended with no congested cell, and detailed
-routing began at 04:27 UTC (6,806 violations after its first iteration).
+routing was in its second iteration at 04:35 UTC (6,806 violations after
+its first).
