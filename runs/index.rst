@@ -39,6 +39,7 @@ signoff-3   cte_slice    sign-off      -18.4     -36.0    +4.4      0        0  
 cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                    151,617        `Top closure`_
 cts-4       jarosite_cte clock tree    +8.8      0.0      +13.2                    151,617        `Top closure`_
 cts-5       jarosite_cte clock tree    +3.7      0.0      +12.4                    151,617        `Top closure`_
+route-7     jarosite_cte detailed      +1.1      0.0      +13.1     0        0     151,617        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -61,7 +62,7 @@ same detailed route run to its end, timed by the flow on its extracted
 parasitics.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
-from clusters. Cts-5 is the same flow on the routed slice's views.
+from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.
 The netlist experiments behind the synthesis fix are recorded in `Slice
 netlist against the RTL <rtl_check.rst>`_, and the flat timing of both
 levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its

@@ -121,3 +121,25 @@ window is judged on the routed top. The west pins are 6.2 ps later than
 the east ones. Global routing ended with no congested cell, and detailed
 routing was in its second iteration at 04:35 UTC (6,806 violations after
 its first).
+
+Route on the routed slice (route-7)
+-----------------------------------
+
+The same ``make top-finish`` routed the top on the cts-5 tree. Detailed
+routing ended clean after seven iterations (6,806, 887, 600, 39, 10, 10, 0
+violations), and the routing stage took 4,819 s at 8 threads, beside the
+slice's sign-off and a CI run for most of it. The flow's own timing on its
+extracted parasitics::
+
+  route_top: 0 detailed routing violations
+  route_top: setup_wns_ps   1.1
+  route_top: hold_wns_ps    13.1
+  route_top: overflow       0
+
+.. image:: pictures/jarosite_cte_route7.png
+
+The picture is of 6_final.odb: slices black, the spine's units in the
+colours of the slice picture. The GDS was merged with the routed slice's
+GDS. Sign-off, flat timing and the clock insertion check have not yet run
+on this layout, so its IR drop, DRC, LVS, the slice pins' window and the
+block's skew are not known.

@@ -19,9 +19,11 @@ The design is not signed off.
   clock slew at 23 pins open (`runs/slice_closure.rst`).
 - The top is being rebuilt on that slice's views with a new spine clock
   tree (07f67ec); its clock tree stage gives setup +3.7 ps, hold +12.4 ps
-  and a spine spread of 36.5 ps on placement estimates. Its routing had not
-  ended when these figures were written, so the top's figures in the table
-  below are still those of the first pass on the old outline.
+  and a spine spread of 36.5 ps on placement estimates. It is routed with
+  no violation (setup +1.1 ps, hold +13.1 ps on the flow's extraction,
+  route-7 of bc11bba's scripts) and merged to GDS, but sign-off has not run
+  on it, so the top's figures in the table below are still those of the
+  first pass on the old outline.
 - Flat timing over the eight slice instances, and so the rebudget, wait
   for the top's routed layout.
 - RTL freeze is declared (below).
@@ -116,8 +118,8 @@ Open, in the order of the next work:
   20 ps), setup +3.7 ps, hold +12.4 ps with 1,847 hold buffers (was 5,049 at
   the buffer limit). The slice pins read 275.2 to 281.6 ps on placement
   estimates, which time the five-times-wide trunk at M5's minimum width;
-  the window is to be judged on the routed top and in flat timing. Its
-  detailed routing had not ended when this was written; its IR drop, DRC,
+  the window is to be judged on the routed top and in flat timing. It is
+  routed clean (route-7, `runs/top_closure.rst`), and its IR drop, DRC,
   LVS (the east slices' n-well taps) and the `test_mode` and `rst_n` repairs
   of 52f4b40 have not been judged by sign-off since.
 - Flat timing on the closure layouts, the first-round budget table again,
