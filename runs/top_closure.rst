@@ -100,7 +100,8 @@ the east ones in the estimate, because the branch buffer was legalized
 Clock tree on the routed slice (cts-5)
 --------------------------------------
 
-``make top-finish`` of 4ff55d8's flow rebuilt the top from synthesis on the
+``make top-finish`` with ce91f00's flow (placement before the tie cell
+repair of f792457) rebuilt the top from synthesis on the
 views of the routed slice (route-6), which carry the routed tree's
 insertion (mean 231.6 ps, latest 283.1 ps at SS). The clock tree stage::
 

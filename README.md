@@ -21,7 +21,7 @@ The design is not signed off.
   tree (07f67ec); its clock tree stage gives setup +3.7 ps, hold +12.4 ps
   and a spine spread of 36.5 ps on placement estimates. It is routed with
   no violation (setup +1.1 ps, hold +13.1 ps on the flow's extraction,
-  route-7 of bc11bba's scripts) and merged to GDS, but sign-off has not run
+  route-7 of ce91f00's scripts) and merged to GDS, but sign-off has not run
   on it, so the top's figures in the table below are still those of the
   first pass on the old outline.
 - Flat timing over the eight slice instances, and so the rebudget, wait
