@@ -40,33 +40,52 @@ if {![info exists ::views_without_driver] || !$::views_without_driver} {
 set_load 8 [all_outputs]
 
 # Port budgets
-# The minimum of -20 ps on link and spine ports covers the earliest of the
-# eight placements, whose clock reference can lie 20 ps after the top's.
+# Each budget is the worst figure of the eight instances in the first flat
+# run plus 15 ps, and a group whose worst figure lies well inside its first
+# budget keeps that budget.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Link lanes, outer edge
-set link_inputs [get_ports {cr_valid[*] cr_data[*]}]
-set link_outputs [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
-set_input_delay {*}$outside -max 550 $link_inputs
-set_input_delay {*}$outside -min -20 $link_inputs
-set_output_delay {*}$outside -max 550 $link_outputs
-set_output_delay {*}$outside -min -20 $link_outputs
+set_input_delay {*}$outside -max 572 [get_ports {cr_valid[*] cr_data[*]}]
+set_input_delay {*}$outside -min -47 [get_ports {cr_valid[*] cr_data[*]}]
+set_output_delay {*}$outside -max 550 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
 
-# Spine lanes, configuration and reset, spine edge
-set spine_inputs [get_ports {up_ready dn_valid dn_group[*] dn_count[*] cfg_req_* rst_n}]
-set spine_outputs [get_ports {up_valid up_data[*] cfg_rsp_* init_done}]
-set_input_delay {*}$outside -max 450 $spine_inputs
-set_input_delay {*}$outside -min -20 $spine_inputs
-set_output_delay {*}$outside -max 450 $spine_outputs
-set_output_delay {*}$outside -min -20 $spine_outputs
+# Downward lane, spine edge
+set_input_delay {*}$outside -max 565 [get_ports dn_valid]
+set_input_delay {*}$outside -max 520 [get_ports {dn_group[*]}]
+set_input_delay {*}$outside -max 450 [get_ports {dn_count[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {dn_valid dn_group[*] dn_count[*]}]
+
+# Up lane, spine edge
+set_input_delay {*}$outside -max 450 [get_ports up_ready]
+set_input_delay {*}$outside -min -20 [get_ports up_ready]
+set_output_delay {*}$outside -max 450 [get_ports {up_valid up_data[*]}]
+set_output_delay {*}$outside -min -20 [get_ports up_valid]
+set_output_delay {*}$outside -min -82 [get_ports {up_data[*]}]
+
+# Configuration bus, spine edge
+set_input_delay {*}$outside -max 450 [get_ports cfg_req_valid]
+set_input_delay {*}$outside -max 458 [get_ports cfg_req_write]
+set_input_delay {*}$outside -max 502 [get_ports {cfg_req_addr[*]}]
+set_input_delay {*}$outside -max 605 [get_ports {cfg_req_wdata[*]}]
+set_input_delay {*}$outside -min -20 [get_ports cfg_req_*]
+set_output_delay {*}$outside -max 450 [get_ports cfg_rsp_*]
+set_output_delay {*}$outside -min -37 [get_ports cfg_rsp_valid]
+set_output_delay {*}$outside -min -80 [get_ports cfg_rsp_error]
+set_output_delay {*}$outside -min -82 [get_ports {cfg_rsp_rdata[*]}]
+
+# Reset and initialization, spine edge
+set_input_delay {*}$outside -max 616 [get_ports rst_n]
+set_input_delay {*}$outside -min -20 [get_ports rst_n]
+set_output_delay {*}$outside -max 450 [get_ports init_done]
+set_output_delay {*}$outside -min -37 [get_ports init_done]
 
 # Scan chains, spine edge
 # The chains only shift in shift mode, but their ends are ordinary paths
-# here and get the spine edge budget.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 450 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 450 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+# here.
+set_input_delay {*}$outside -max 511 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -68 [get_ports {scan_out[*]}]

@@ -32,13 +32,30 @@ if {![info exists ::views_without_driver] || !$::views_without_driver} {
 set_load 8 [all_outputs]
 
 # Port budgets
+# The top's link and scan pins have 2.5 ns at the shift rate. A link port
+# gets that plus the top's worst port buffer and wire in the first flat run,
+# and 15 ps. The slice's scan ports face the spine's scan registers, so they
+# keep 2.5 ns. A minimum budget is the worst flat figure less 15 ps where
+# that lies below 0.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every timed port, both edges
-set timed_inputs [get_ports {cr_valid[*] cr_data[*] up_ready dn_valid dn_group[*] dn_count[*] cfg_req_* rst_n scan_in[*]}]
-set timed_outputs [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*] up_valid up_data[*] cfg_rsp_* init_done scan_out[*]}]
-set_input_delay {*}$outside -max 2500 $timed_inputs
-set_input_delay {*}$outside -min 0 $timed_inputs
-set_output_delay {*}$outside -max 2500 $timed_outputs
-set_output_delay {*}$outside -min 0 $timed_outputs
+# Link lanes, outer edge
+set_input_delay {*}$outside -max 2602 [get_ports {cr_valid[*] cr_data[*]}]
+set_input_delay {*}$outside -min -47 [get_ports {cr_valid[*] cr_data[*]}]
+set_output_delay {*}$outside -max 2532 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
+
+# Spine edge inputs
+set spine_inputs [get_ports {up_ready dn_valid dn_group[*] dn_count[*] cfg_req_* rst_n scan_in[*]}]
+set_input_delay {*}$outside -max 2500 $spine_inputs
+set_input_delay {*}$outside -min 0 [get_ports {dn_valid cfg_req_* rst_n scan_in[*]}]
+set_input_delay {*}$outside -min -17 [get_ports {up_ready dn_group[*] dn_count[*]}]
+
+# Spine edge outputs
+set_output_delay {*}$outside -max 2500 [get_ports {up_valid up_data[*] cfg_rsp_* init_done scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports up_valid]
+set_output_delay {*}$outside -min -82 [get_ports {up_data[*] cfg_rsp_rdata[*]}]
+set_output_delay {*}$outside -min -80 [get_ports cfg_rsp_error]
+set_output_delay {*}$outside -min -37 [get_ports {cfg_rsp_valid init_done}]
+set_output_delay {*}$outside -min -68 [get_ports {scan_out[*]}]

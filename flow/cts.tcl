@@ -86,6 +86,45 @@ foreach entry $split_nets {
 }
 puts "cts: [llength $split_nets] last-level nets split by $count buffers"
 
+# Move each leaf buffer onto its registers
+# The builder places the buffers of a small gated tree on the points of its
+# own H-tree. One such leaf buffer stood 20 um from its eight drain queue
+# registers, whose M2 and M3 wire then gave them 100 ps of clock slew. A
+# leaf buffer whose registers' centroid lies further away than
+# FLOW_CTS_LEAF_PULL is moved onto it, and repair legalizes it below.
+set moved 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set count 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} continue
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+  lassign [$buffer getLocation] x y
+  set distance [ord::dbu_to_microns [expr {abs($x - $center_x) + abs($y - $center_y)}]]
+  if {$distance > $::env(FLOW_CTS_LEAF_PULL)} {
+    $buffer setLocation $center_x $center_y
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved onto their registers"
+
 # Hang the register files on the register tree
 # Each register file gets a buffer of its own beside the nearest leaf
 # buffer, driven from the same net, because its two clock pins (25 fF

@@ -66,8 +66,10 @@ FLAT_SESSION_THREADS = $(shell echo $$(( $(FLAT_THREADS) / $(FLAT_JOBS) > 0 ? $(
 .PHONY: flat-timing flat-table flat-insertion flat-dev flat-dev-netlists flat-cases
 
 # Port figures in every mode and corner
-# Each session keeps its exit status, so that the table is written even
-# when a budget is missed, and flat-timing fails after it.
+# FLAT_TABLE is kept out of the sessions' environment, because the script
+# writes only the table when it is set. Each session keeps its exit status,
+# so that the table is written even when a budget is missed, and
+# flat-timing fails after it.
 flat-timing:
 	@mkdir -p $(FLAT_RUN)
 	@$(MAKE) --no-print-directory -j$(FLAT_JOBS) $(FLAT_SESSIONS:%=flat-timing-%)
@@ -82,7 +84,7 @@ flat-timing-%: $(FLAT_LIB_COPIES)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); out=$(FLAT_RUN)/$*; mkdir -p $$out; \
 	echo "== flat-timing: $$mode at $$corner, log in $$out/session.log"; \
 	start=$$(date +%s); \
-	env $(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_RUN)/$*,) \
+	env -u FLAT_TABLE $(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_RUN)/$*,) \
 	  $(flat_sta) scripts/flat_timing.tcl > $$out/session.log 2>&1; \
 	echo $$? > $$out/status; \
 	grep -h "^block \|^NOTE\|^flat_timing: .*miss their budget\|^flat_timing: PASS\|^Error" $$out/session.log | awk '!seen[$$0]++' | sed "s/^/   $* /"; \
