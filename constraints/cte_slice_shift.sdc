@@ -2,8 +2,8 @@
 
 # Core clock at the shift rate
 create_clock -name clk -period 10000 [get_ports clk]
-set_clock_latency -source -min 225 [get_clocks clk]
-set_clock_latency -source -max 245 [get_clocks clk]
+set_clock_latency -source -min 250 [get_clocks clk]
+set_clock_latency -source -max 270 [get_clocks clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -335,8 +335,12 @@ closure layouts is named as such.
        the view's pin sees one buffer input. The plan compares the top's
        tree with flat timing at the slice pins before the budgets are
        revised.
-     - ``make flat-insertion`` on the closure layouts (not yet run; the
-       first pass is in run record *Flat timing of the slice ports*).
+     - ``make flat-insertion`` on the closure layouts (run record
+       *Rebudget from the closure layouts*): the pins read 247.8 to
+       269.1 ps, the north rows 17 to 21 ps after the south rows because
+       the top's trunk was routed on M3, and each slice's registers 15 to
+       20 ps later behind the pin than its view gives. Open until the
+       second flat run.
    * - R25
      - In shift mode both levels gave the scan and link ports 2.5 ns of the
        100 MHz period. The top's port buffer and wire to the slice pin come
@@ -346,8 +350,11 @@ closure layouts is named as such.
      - The revised slice constraints derive the shift-mode budgets from the
        top's 2.5 ns plus the top's own wire and buffer delay to each slice
        pin.
-     - The second budget table, from ``make flat-timing`` and ``make
-       flat-table`` on the revised slice (not yet run).
+     - First-round table on the closure layouts: the link inputs miss by up
+       to 86.3 ps in shift mode and the link outputs by 16.6 ps, and the
+       revised budgets are 2,602 and 2,532 ps (*Jarosite-CTE plan*, Revised
+       slice budgets). The second budget table, on the re-closed slice, is
+       not yet run.
    * - R26
      - The scan ports of the north slices run the full height of the spine
        to the south pins. In the first budget table they arrived up to
@@ -359,5 +366,7 @@ closure layouts is named as such.
        from a pin to a slice in one cycle.
      - The scan check of ``make check-floorplan`` with its two bypass bad
        inputs, and ``make scan-shift`` (44 of 44 chains on the top's
-       placement with the CI slice views). Flat timing on the closure
-       layouts has not yet run.
+       placement with the CI slice views). First-round table on the
+       closure layouts: ``scan_out`` meets its maximum (341.0 ps against
+       450 ps) and ``scan_in`` arrives at 495.8 ps, so the scan ports now
+       miss by tens of ps, not hundreds; both get revised budgets.

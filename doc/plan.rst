@@ -533,6 +533,106 @@ every slice port in every instance, the budgets are revised once from it, and
 the slice and top are closed again. The exit criterion is that every flat
 arrival falls within its revised budget in all eight instances.
 
+Revised slice budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The first flat run on the closure layouts (the slice of ce91f00 and the top
+on it, route-7) gives the first-round table, *Slice port budgets, first
+round*. Each revised maximum budget is the worst figure of its group over
+the eight instances and both corners plus a margin, and each revised minimum
+is the worst figure less the margin. A group whose worst figure plus the
+margin lies inside its first budget keeps the first budget, because the
+slice does not need the time and the top keeps the room.
+
+The margin is 15 ps. It covers the movement of a slice's reference against
+the spine's when the top is assembled again on the re-closed slice. The same
+flat run gives these figures at the slow corner:
+
+====================================================== ==============
+figure                                                 ps
+====================================================== ==============
+slice references, eight instances                      494.0 to 520.6
+slice clock pins, north rows and south rows            264.3 to 269.1,
+                                                       247.8 to 250.7
+pin to reference inside a slice, flat                  246.2 to 251.5
+pin to reference inside a slice, the slice's own view  231.6
+spine mean after the slices' mean (plan 0 to 20)       23.7
+====================================================== ==============
+
+The top's tree was balanced to estimates in which the trunk stood at M5's
+minimum width, so its spine came out 23.7 ps after the slices' mean instead
+of the 10 ps it aimed at. The top's next tree is balanced to the routed
+figures, which moves the spine's registers up to 13.7 ps earlier against
+every slice. That lowers the minimum figures of the slice inputs that the
+spine or the link pins launch by the same amount, and 15 ps covers it. The
+rows' spread of 26.6 ps comes from the north slice pins, which are 17 to 21 ps
+later than the south ones. Balancing them moves the north references earlier
+and the south ones later, which improves the worst figure of every group,
+because each group's worst instance lies on the side that moves its way. The
+difference of 15 to 20 ps between the slice's view and the flat session lies
+inside the slice, ahead of both the reference and its registers, so it moves
+no port figure.
+
+================================ ========== ========== ==================== ==========
+ports                            first      worst flat worst instance,      revised
+                                 max / min  max / min  corner (max; min)    max / min
+================================ ========== ========== ==================== ==========
+``cr_valid``, ``cr_data``        550 / -20  556.3 /    5 slow; 2 slow       572 / -47
+                                            -31.5
+``cr_ready``, ``bnd_*``          550 / -20  486.6 /    2 slow; 4 fast       550 / -20
+                                            33.3
+``dn_valid``                     450 / -20  550.0 /    5 slow; 0 fast       565 / -20
+                                            16.4
+``dn_group``                     450 / -20  504.7 /    4 slow; 0 fast       520 / -20
+                                            -1.3
+``dn_count``                     450 / -20  355.6 /    5 slow; 0 fast       450 / -20
+                                            -1.6
+``up_ready``                     450 / -20  222.0 /    6 slow; 3 fast       450 / -20
+                                            -1.0
+``up_valid``                     450 / -20  271.7 /    1 slow; 7 fast       450 / -20
+                                            10.9
+``up_data``                      450 / -20  144.3 /    6 slow; 4 slow       450 / -82
+                                            -66.4
+``cfg_req_valid``                450 / -20  314.1 /    5 slow; 3 fast       450 / -20
+                                            3.1
+``cfg_req_write``                450 / -20  442.2 /    4 slow; 0 fast       458 / -20
+                                            15.8
+``cfg_req_addr``                 450 / -20  486.6 /    4 slow; 0 fast       502 / -20
+                                            11.8
+``cfg_req_wdata``                450 / -20  589.7 /    4 slow; 0 fast       605 / -20
+                                            11.4
+``cfg_rsp_valid``                450 / -20  343.3 /    5 slow; 7 slow       450 / -37
+                                            -21.9
+``cfg_rsp_error``                450 / -20  220.2 /    4 slow; 6 slow       450 / -80
+                                            -64.9
+``cfg_rsp_rdata``                450 / -20  265.9 /    5 slow; 6 slow       450 / -82
+                                            -66.5
+``rst_n``                        450 / -20  601.0 /    5 slow; 6 fast       616 / -20
+                                            63.5
+``init_done``                    450 / -20  279.1 /    6 slow; 1 slow       450 / -37
+                                            -21.1
+``scan_in``                      450 / 0    495.8 /    1 slow; 6 fast       511 / 0
+                                            40.3
+``scan_out``                     450 / 0    341.0 /    0 slow; 6 slow       450 / -68
+                                            -52.4
+================================ ========== ========== ==================== ==========
+
+Every input group that moves is registered at the slice's edge, so the
+larger input delays cost the slice no logic depth. The negative minimums on
+the spine outputs (down to -82 ps) mean that the spine's capture registers
+are clocked up to 66 ps after the slice's reference in the south rows, so the
+slice holds those outputs that much longer with hold buffers of its own.
+
+In shift mode the top's link and scan pins have 2.5 ns. The link inputs get
+2,500 ps plus the top's worst port buffer and wire (86.3 ps) plus the margin,
+2,602 ps, and the link outputs 2,500 plus 16.6 plus the margin, 2,532 ps.
+The slice's scan ports face the spine's scan registers at the pins, whose
+paths are the functional ones, so they keep 2,500 ps. A shift-mode minimum
+is the worst figure less the margin where that lies below 0, and 0
+otherwise: -47 ps on the link inputs, -17 ps on ``up_ready``,
+``dn_group`` and ``dn_count`` (worst -1.6 ps), and the functional mode's
+values on the spine outputs.
+
 Reset stretch
 -------------
 

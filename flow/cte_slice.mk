@@ -59,12 +59,18 @@ SLICE_SLVT_MAX     := 0.25
 # Clock tree
 # Setup lost 48 ps from the tree to the routed slice in the first pass, and
 # hold inside a slice reads 4 to 6 ps worse in flat timing than alone, so
-# repair keeps 30 ps of setup and 10 ps of hold in hand.
+# repair keeps 30 ps of setup and 10 ps of hold in hand. The slice pins'
+# window ends at 270 ps, which leaves the tree inside 325 ps of the 595 ps.
+# A leaf more than the leaf window ahead of the latest registers gets delay
+# cells of about the step given.
 SLICE_CTS_BUFFER   := BUFx12f_ASAP7_75t_L
 SLICE_CTS_ARGS     := -balance_levels
 SLICE_CTS_SPLIT_MIN := 8
 SLICE_CTS_LEAF_PULL := 5
-SLICE_INSERTION_MAX := 350
+SLICE_CTS_LEAF_WINDOW := 25
+SLICE_CTS_DELAY_CELL := BUFx2_ASAP7_75t_L
+SLICE_CTS_DELAY_STEP := 20
+SLICE_INSERTION_MAX := 325
 SLICE_SKEW_MAX     := 60
 SLICE_SETUP_MARGIN := 30
 SLICE_HOLD_MARGIN  := 10

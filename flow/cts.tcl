@@ -186,10 +186,98 @@ insert_buffer -buffer_cell $::env(FLOW_CTS_BUFFER) -net clk -load_pins $clock_lo
   -location [list $pin_x $pin_y] -buffer_name clkbuf_pin -net_name clknet_pin
 puts [format "cts: clock pin buffer at %.2f %.2f drives %d loads" $pin_x $pin_y [llength $clock_loads]]
 
+# Early and late arrival of a rising clock at a pin, by corner
+proc clock_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+        set time [sta::time_sta_ui [$path arrival]]
+        if {[dict exists $found $corner $side]} {
+          set time [tcl::mathfunc::$side $time [dict get $found $corner $side]]
+        }
+        dict set found $corner $side $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
 # Time the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Delay the early leaves
+# The builder balances the queues' gated trees against the free tree only
+# coarsely. On the placement's estimate the leaves spread from 251 to 304 ps
+# at the slow corner, with the queues' gated leaves at both ends. A leaf
+# buffer whose registers' mean arrival lies more than FLOW_CTS_LEAF_WINDOW
+# before the 99th percentile of all registers gets delay cells ahead of its
+# input, so that it still drives its registers. Each round is legalized
+# before it is timed.
+proc add_delay {master name head} {
+  set block [ord::get_db_block]
+  set net [$head getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  $head disconnect
+  $head connect $output
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  lassign [[$head getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [$inst findITerm A]
+}
+
+set step $::env(FLOW_CTS_DELAY_STEP)
+set heads [dict create]
+set delay_cells 0
+for {set round 0} {$round < 6} {incr round} {
+  sta::find_timing
+  set leaves [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set arrivals [clock_arrivals $pin]
+    dict lappend leaves [[$driver getInst] getName] \
+      [expr {([dict get $arrivals slow min] + [dict get $arrivals slow max]) / 2}]
+  }
+  set times [lsort -real [concat {*}[dict values $leaves]]]
+  set late [lindex $times [expr {int(0.99 * [llength $times])}]]
+  set target [expr {$late - $::env(FLOW_CTS_LEAF_WINDOW)}]
+  set added 0
+  set short 0
+  dict for {name arrivals} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$mean >= $target - $step / 2 || ![string match clkbuf_* $name]} continue
+    incr short
+    if {![dict exists $heads $name]} {
+      dict set heads $name [[$block findInst $name] findITerm A]
+    }
+    set cells [expr {max(1, int(0.8 * ($target - $mean) / $step))}]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      dict set heads $name [add_delay $::env(FLOW_CTS_DELAY_CELL) clkbuf_leaf_delay_$delay_cells [dict get $heads $name]]
+      incr delay_cells
+      incr added
+    }
+  }
+  puts [format "cts: delay round %d, 99th percentile %.1f ps, target %.1f ps, %d leaves short, %d delay cells" \
+    $round $late $target $short $added]
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $delay_cells delay cells ahead of early leaves"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -218,27 +306,6 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clo
 report_clock_skew -setup -scenes slow -digits 1 > $reports/cts_skew.txt
 report_clock_skew -setup -scenes typical -digits 1 >> $reports/cts_skew.txt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/cts_skew.txt
-
-# Early and late arrival of a rising clock at a pin, by corner
-proc clock_arrivals {pin} {
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
-        set time [sta::time_sta_ui [$path arrival]]
-        if {[dict exists $found $corner $side]} {
-          set time [tcl::mathfunc::$side $time [dict get $found $corner $side]]
-        }
-        dict set found $corner $side $time
-      }
-    }
-    $paths finish
-  }
-  return $found
-}
 
 # Measure insertion from the clock pin
 # Each sink counts at the midpoint of its early and late arrival, less

@@ -1,0 +1,145 @@
+Rebudget from the closure layouts
+=================================
+
+The first budget table was made on the outlines of the first pass, so it was
+made again on the closure layouts before any budget was revised. The inputs
+are sign-off's layout and parasitics of the slice (signoff-3, scripts of
+ce91f00, on the 16,000 um2 outline) and of the top on that slice's routed
+views (route-7, scripts of ce91f00). Both were copied aside before the
+top's next sign-off run, which empties its folder, and timed from the
+copies:
+
+.. code-block:: text
+
+   make flat-timing FLAT_TOP_OUT=build/flat/closure1_inputs/top \
+     FLAT_SLICE_OUT=build/flat/closure1_inputs/slice FLAT_RUN=build/flat/closure1 \
+     FLAT_THREADS=8 FLAT_JOBS=4
+   make flat-insertion (same inputs) FLAT_THREADS=4 FLAT_JOBS=2
+
+Each of the four timing sessions took 487 to 535 s at two threads, and the
+slow insertion session had its timing updated after 416 s. The table is `Slice port budgets, first
+round <budget_table.rst>`_.
+
+Flat timing
+-----------
+
+The block's own paths close except the slice's internal setup miss, which
+reads the same as in the slice alone:
+
+.. code-block:: text
+
+   func_slow  block setup: WNS -18.4 ps, TNS -288.2 ps
+   func_slow  block hold: WNS 8.4 ps, TNS 0.0 ps
+   func_fast  block hold: WNS 3.4 ps, TNS 0.0 ps
+   func_slow  flat_timing: 50 port and slice pairs miss their budget
+   func_fast  flat_timing: 11 port and slice pairs miss their budget
+   shift_slow flat_timing: 68 port and slice pairs miss their budget
+   shift_fast flat_timing: 64 port and slice pairs miss their budget
+   flat_timing: wrote runs/budget_table.rst, 32 ports miss their budget
+
+The misses fall into five groups.
+
+========================================== ============================= ====================
+group                                      worst figure against budget   instances
+========================================== ============================= ====================
+link inputs, maximum                       556.3 against 550 ps          south rows (4 to 7)
+link inputs, minimum                       -31.5 against -20 ps          north rows (0 to 3)
+spine outputs, minimum (``up_data``,       -66.5 against -20 ps          every row
+``cfg_rsp_*``, ``init_done``, ``scan_out``)
+spine inputs, maximum (``dn_``,            601.0 against 450 ps          row 2 for the most
+``cfg_req_``, ``rst_n``, ``scan_in``)                                    part
+link ports in shift mode                   2,586.3 against 2,500 ps      every row
+========================================== ============================= ====================
+
+Clock arrival
+-------------
+
+``make flat-insertion`` at the slow corner:
+
+.. code-block:: text
+
+   group                    pins  clk pin      min     mean      max   spread   inside
+   spine clk                3247        -    499.5    530.3    549.4     49.9        -
+   g_slice[0].u_slice       5397    268.8    495.3    520.3    572.0     76.7    303.2
+   g_slice[4].u_slice       5397    247.8    469.1    494.0    545.5     76.5    297.7
+   block clk               46423        -    469.1    508.3    572.3    103.2        -
+   clock_insertion: PASS insertion: latest clk arrival 572.3 ps, limit 595 ps
+   clock_insertion: FAIL skew: 103.2 ps over 46423 clk pins, limit 100 ps
+   clock_insertion: FAIL slice_spread: 76.7 ps inside g_slice[2].u_slice, limit 60 ps
+   clock_insertion: FAIL slice_pins: 21.2 ps between the eight slice clock pins, limit 20 ps
+   clock_insertion: FAIL spine_offset: spine clk mean 530.3 ps is 23.7 ps after the slices' mean 506.6 ps, window 0 to 20 ps
+
+At the fast corner the skew is 86.0 ps, and the slice spread 61.3 ps.
+
+The top's clock path to the slice pins, read in OpenROAD on the top's routed
+database with the same parasitics (slow corner, late arrival), shows where
+the pins lose their balance:
+
+.. code-block:: text
+
+     2    9.2   76.8   31.8   31.8 ^ clk (in)
+     1   13.0   15.3   30.7   62.5 ^ clkbuf_slice_root/Y (BUFx12f_ASAP7_75t_L)
+     2   16.7   16.0   55.4  117.8 ^ clkbuf_slice_trunk_1/Y (BUFx12f_ASAP7_75t_L)
+     2   25.5   31.5   70.0  187.9 ^ clkbuf_slice_centre/Y (BUFx12f_ASAP7_75t_L)
+     4   31.5   38.8   60.4  248.2 ^ clkbuf_slice_north/Y (BUFx12f_ASAP7_75t_L)
+               126.9   40.9  289.1 ^ g_slice[0].u_slice/clk (cte_slice)
+     4   28.7   39.6   57.7  245.5 ^ clkbuf_slice_south/Y (BUFx12f_ASAP7_75t_L)
+                73.5   21.0  266.5 ^ g_slice[4].u_slice/clk (cte_slice)
+
+The routed wires of the slice branch, summed by layer from the top's DEF:
+
+===================== ======================================== =========
+net                   length by layer (um)                     total (um)
+===================== ======================================== =========
+``clknet_slice_root`` M2 1.1, M3 104.1                         105.2
+``clknet_slice_trunk_1`` M2 3.4, M3 105.7, M4 0.6              109.7
+``clknet_slice_centre`` M2 1.3, M3 212.4                       213.7
+``clknet_slice_north`` M2 10.5, M3 110.1, M4 73.9, M6 14.6,    210.3
+                      M7 1.2
+``clknet_slice_south`` M2 57.5, M3 107.5, M4 27.5              192.5
+===================== ======================================== =========
+
+The trunk that the plan puts on M7 was routed on M3, because the top gave
+its clocks the signal layers (M2 to M7). Each segment of 105 to 213 um
+therefore took 55 to 70 ps, and the north branch, on a longer route, gave
+its pins 126.9 ps of slew against the south's 73.5 ps. The clock tree
+stage's estimate, with M5's resistance, had put the pins at 275 to 282 ps
+with north and south equal. The flat session also puts each slice's
+registers 15 to 20 ps later behind its pin (246.2 to 251.5 ps) than the
+slice's view (231.6 ps), which is written without a driver on the clock
+pin. The slew at the pin is the likely cause, but no run has yet separated
+it from the other differences between the two sessions.
+
+Inside the slice, the routed tree spreads 76.7 ps against the 53.0 ps of its
+clock tree stage. Comparing each register's arrival in the routed slice
+with that of its clock tree stage, 24 leaves near the outer edge are 15 to
+51 ps later, because their upper nets were routed up to twice their
+placement length (``clknet_3_0_0_clk_regs``: 77 um routed, 9.2 fF estimated
+and 17.7 fF extracted). The 23 pins over the clock slew limit hang on one
+leaf buffer that the tree builder placed 20 um from its eight registers.
+
+Revision
+--------
+
+The revised slice constraints of both modes (7189d30 and the window after
+it) carry each port group's worst figure plus 15 ps, and a group that lies
+well inside its first budget keeps it. The plan derives the margin and
+gives every group's figures (*Jarosite-CTE plan*, Port budgets, Revised
+slice budgets). The slice's source latency window moves from 225 to 245 ps
+to 250 to 270 ps, around the flat pins' 247.8 to 269.1 ps, and the tree
+inside the slice is held to 325 ps so that the latest register stays within
+595 ps.
+
+What follows from this run:
+
+- The slice is closed again against the revised set, with each leaf buffer
+  moved onto its registers and the early leaves delayed to within 25 ps of
+  the latest (flow/cts.tcl).
+- The top's clocks that drive only buffers route on M5 to M7, and each row
+  gets its own tap, so that the branches leave the signal layers
+  (flow/route_top.tcl, flow/cts_top.tcl). The top is then assembled again on
+  the re-closed slice and timed flat a second time against the revised
+  table.
+
+Not run here: sign-off's DRC, LVS and IR drop of the top on these layouts
+ran separately (`Top closure on the 16,000 um2 slice <top_closure.rst>`_).
