@@ -50,7 +50,11 @@ FLAT_TOP_SDC_shift  := constraints/jarosite_cte_shift.sdc
 FLAT_SLICE_SDC_func  ?= $(SLICE_SDC_FUNC)
 FLAT_SLICE_SDC_shift ?= $(SLICE_SDC_SHIFT)
 
-FLAT_TABLE   ?= runs/budget_table.rst
+# The slice constraints carry the revised budgets, so every run from here
+# on writes the revised table. FLAT_ROUND=first names the first round's,
+# which is kept beside it.
+FLAT_ROUND   ?= revised
+FLAT_TABLE   ?= runs/budget_table$(if $(filter revised,$(FLAT_ROUND)),_revised).rst
 FLAT_COMMAND ?= make flat-timing
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 
@@ -92,7 +96,7 @@ flat-timing-%: $(FLAT_LIB_COPIES)
 	echo "== flat-timing: $* done in $$(( $$(date +%s) - start )) s"
 
 flat-table:
-	@env FLAT_TABLE=$(FLAT_TABLE) FLAT_COMMAND="$(FLAT_COMMAND)" FLAT_FIGURES="$(or $(FLAT_FIGURES),$(FLAT_SESSIONS:%=$(FLAT_RUN)/%/figures.tsv))" \
+	@env FLAT_TABLE=$(FLAT_TABLE) FLAT_ROUND=$(FLAT_ROUND) FLAT_COMMAND="$(FLAT_COMMAND)" FLAT_FIGURES="$(or $(FLAT_FIGURES),$(FLAT_SESSIONS:%=$(FLAT_RUN)/%/figures.tsv))" \
 	  tclsh scripts/flat_timing.tcl
 
 # Clock insertion and skew at both corners

@@ -47,7 +47,7 @@ HANDOFF_TOP_ENV = TOP_DESIGN=$(TOP_DESIGN) TOP_CHECKPOINT=$(HANDOFF_TOP_DB) TOP_
 HANDOFF_FLAT_RUN      ?= $(FLAT_RUN)
 HANDOFF_FLAT_REPORTS   = $(foreach session,$(FLAT_SESSIONS),$(foreach file,summary.txt paths.txt figures.tsv,\
   $(HANDOFF_FLAT_RUN)/$(session)/$(file))) $(foreach corner,slow fast,$(HANDOFF_FLAT_RUN)/insertion_$(corner)/insertion.txt)
-HANDOFF_BUDGET_TABLES ?= $(FLAT_TABLE)
+HANDOFF_BUDGET_TABLES ?= runs/budget_table.rst runs/budget_table_revised.rst
 
 HANDOFF_INPUTS = $(HANDOFF_SLICE_INPUTS) $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_SDCS) \
   $(HANDOFF_FLAT_REPORTS) $(HANDOFF_BUDGET_TABLES)
