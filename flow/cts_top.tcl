@@ -200,8 +200,11 @@ puts [format "cts_top: slice branch axis x %.2f, centre y %.2f, rows at %.2f %.2
 # A root buffer below the clock pin drives a trunk down the spine's axis to
 # the centre, with repeaters at most TOP_TRUNK_STEP apart. From the centre
 # a north and a south branch buffer, each halfway between its two rows,
-# drive the four slice pins of those rows. A tap buffer for each row cost
-# the pins a level of delay that the window cannot take.
+# drive a tap for each row on the axis level with its two slice pins. The
+# taps keep the branches on the clock layers, because the router lays a net
+# that reaches clock pins on the signal layers. A branch that drove its four
+# pins itself ran on M2 to M4 for the most part, and reached the north rows'
+# pins 17 to 21 ps after the south rows'.
 set span [expr {$root_y - $centre_y}]
 set segments [expr {int(ceil($span / $::env(TOP_TRUNK_STEP)))}]
 set trunk_net [add_buffer $buffer clkbuf_slice_root $core_net {} $axis $root_y]
@@ -211,11 +214,11 @@ for {set step 1} {$step < $segments} {incr step} {
 }
 set centre_net [add_buffer $buffer clkbuf_slice_centre $net {} $axis $centre_y]
 foreach {name y rows} [list north $north_y {0 1} south $south_y {2 3}] {
-  set loads {}
+  set branch_net [add_buffer $buffer clkbuf_slice_$name $centre_net {} $axis $y]
   foreach row $rows {
-    lappend loads [dict get $slice_pins [expr {2 * $row}]] [dict get $slice_pins [expr {2 * $row + 1}]]
+    set loads [list [dict get $slice_pins [expr {2 * $row}]] [dict get $slice_pins [expr {2 * $row + 1}]]]
+    add_buffer $buffer clkbuf_slice_row_$row $branch_net $loads $axis $row_y($row)
   }
-  add_buffer $buffer clkbuf_slice_$name $centre_net $loads $axis $y
 }
 puts "cts_top: slice trunk of $segments segments over [format %.1f $span] um"
 
@@ -296,8 +299,8 @@ proc group_means {groups} {
 # the loads, a clock buffer where they are more than four, because a delay
 # cell driving a leaf of 50 registers left it 40 ps late. Each later cell
 # goes between the net and the chain's head, so the chain grows towards the
-# source. Each round is legalized before it is timed, because legalizing
-# afterwards moved the slice pins by 6 ps.
+# source. Each round is legalized and routed again before it is timed,
+# because legalizing afterwards moved the slice pins by 6 ps.
 proc delay_groups {kind groups target first_step} {
   set block [ord::get_db_block]
   set tolerance $::env(TOP_DELAY_TOLERANCE)
@@ -308,6 +311,7 @@ proc delay_groups {kind groups target first_step} {
   }
   set steps {}
   for {set round 0} {$round < 10} {incr round} {
+    global_route -start_incremental -allow_congestion
     set added 0
     set short 0
     set next_state {}
@@ -350,9 +354,13 @@ proc delay_groups {kind groups target first_step} {
     puts [format "cts_top: %s round %d, means %.1f to %.1f ps, %d of %d groups short of %.1f ps, %d delay cells" \
       $kind $round [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $short [llength $groups] \
       $target $added]
-    if {$added == 0} break
+    if {$added == 0} {
+      global_route -end_incremental -allow_congestion
+      break
+    }
     detailed_placement
-    estimate_parasitics -placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
     set means [group_means $groups]
   }
   set step [expr {[llength $steps] > 0 ? [mean $steps] : $first_step}]
@@ -381,19 +389,26 @@ proc tap_of {net} {
   return -1
 }
 
-# Delay the slice branch into its window
-# Delay cells go between the root and the trunk, beside the root, until the
-# pins' mean reaches the middle of the slice's source latency window.
+# Time the clock on global routes
+# The placement estimate times every clock wire at M5's minimum width, and
+# put the slice pins 36 ps later than global routing of the same tree did,
+# because the trunk runs on five times that width. The delays below are
+# therefore set on global routes, with the layers of the routing stage.
 detailed_placement
-estimate_parasitics -placement
-set target [expr {($pin_min + $pin_max) / 2.0}]
-set trunk_loads {}
-foreach iterm [$trunk_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend trunk_loads $iterm
-  }
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-lassign [delay_groups slice_pins [list [list slice_pins $trunk_net $trunk_loads $slice_clock_pins \
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Delay the slice branch into its window
+# Delay cells go between the clock pin and the root, beside the root, until
+# the pins' mean reaches the middle of the slice's source latency window.
+# A delay cell that drove the trunk's first segment itself added 82 ps.
+set target [expr {($pin_min + $pin_max) / 2.0}]
+set root_input [[$block findInst clkbuf_slice_root] findITerm A]
+lassign [delay_groups slice_pins [list [list slice_pins $core_net [list $root_input] $slice_clock_pins \
   [expr {$axis + 2.0}] [expr {$root_y - 1.0}]]] $target 0] means step
 set pin_mean [lindex $means 0]
 if {$pin_mean > $pin_max} {
@@ -504,7 +519,9 @@ estimate_parasitics -placement
 write_db $build/5_cts.odb
 puts "cts_top: wrote $build/5_cts.odb"
 
-# Report slack
+# Report slack on global routes
+global_route -allow_congestion
+estimate_parasitics -global_routing
 set reports $build/reports
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/cts_setup_paths.txt

@@ -49,7 +49,9 @@ foreach port [lsort -unique $tie_ports] {
 
 # Buffer the ports and repair
 # A fanout limit makes repair build a tree on the scan enable, which slew
-# repair alone left unbuffered.
+# repair alone left unbuffered. The new tie cells need the parasitics
+# estimated again, or repair stops with EST-0104.
+estimate_parasitics -placement
 buffer_ports -inputs -outputs
 set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 repair_design

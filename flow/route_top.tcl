@@ -9,10 +9,12 @@ set_dont_use $::env(TOP_DONT_USE)
 set reports $build/reports
 
 # Set the routing layers
-# Signals and clocks use M2 to M7, and M1 is left to the cell pins. M8 and
-# M9 carry the supply mesh alone.
-set layers $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
-set_routing_layers -signal $layers -clock $layers
+# Signals use M2 to M7, and M1 is left to the cell pins. M8 and M9 carry
+# the supply mesh alone. Clock nets that drive only buffers take M4 to M7,
+# because on M2 to M7 the router laid the slice trunk on M3, which slowed
+# each of its 120 um segments to 55 to 70 ps. With M5 to M7, global routing
+# stopped with GRT-0228 (an edge usage of 65,245 against 3,300).
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
 foreach {layer adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
