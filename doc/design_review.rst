@@ -134,7 +134,10 @@ First review
      - Insertion and skew script on the assembled block and flat timing run.
        First run: slice clock pins within 5.4 ps of each other, but skew
        112.0 ps, a slice's spread 75.7 ps and the spine 33.2 ps before the
-       slices' mean (open).
+       slices' mean (open). First run on the closure layouts: pins 247.8 to
+       269.1 ps, so the revised window is 250 to 270 ps with at most 325 ps
+       inside a slice; skew 103.2 ps, slice spread 76.7 ps, spine 23.7 ps
+       after the slices' mean (open).
 
 Second review
 -------------

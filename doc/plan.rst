@@ -380,13 +380,18 @@ Clock tree and skew
 -------------------
 
 ``clk`` enters at the north edge above the spine. A root buffer below the pin
-drives a trunk on M7 down the spine's axis to its centre, with a repeater
-every 120 um at most. At the centre the trunk splits into the slice branch
-and the spine branch, both on wires five times the minimum width.
+drives a trunk down the spine's axis to its centre, with a repeater every
+120 um at most. At the centre the trunk splits into the slice branch and the
+spine branch, both on wires five times the minimum width. Clock nets that
+drive only buffers are routed on M4 to M7, and the tree's delays are set on
+global routes, because the placement estimate times every clock wire at
+M5's minimum width.
 
 * The slice branch has a north and a south buffer, each halfway between its
-  two rows, and each drives the clock pins of those four slices. The pins
-  therefore see the same number of buffers and wires of the same length.
+  two rows. Each drives a tap for each of its rows, on the axis level with
+  the row's two clock pins, which that tap drives. The pins therefore see
+  the same number of buffers and wires of the same length, and only the
+  taps' short wires to the pins run on the signal layers.
 * The spine's registers and clock gates are cut along the spine into eight
   clusters of equal count. Each cluster has a tap at its centroid, fed by a
   buffer of its own at the centre, and a tree below the tap. Each tap is
@@ -404,16 +409,21 @@ delays move every leaf to one arrival.
 ================================ =================== =================================
 clock point                      insertion (ps)      how it is set
 ================================ =================== =================================
-slice clock pins                 225 to 245          top tree, source latency window
+slice clock pins                 250 to 270          top tree, source latency window
                                                      of the slice constraints
-inside a slice                   290 to 350          slice tree, spread at most 60
-slice registers                  515 to 595          sum of the two rows above
-slices' mean register arrival    at most 555         235 + 320
-spine ``clk`` registers          mean to mean + 20   top tree, at most 575
+inside a slice                   at most 325         slice tree, spread at most 60
+slice registers                  at most 595         sum of the two rows above
+slices' mean register arrival    about 495           260 + 235 (flat, first round:
+                                                     506.6)
+spine ``clk`` registers          mean to mean + 20   top tree
 ``axi_clk`` registers            as the spine        top tree, within the 700 ps limit
 ================================ =================== =================================
 
-The latest register is at 245 + 350 = 595 ps, the specification's limit. The
+The first plan had the window at 225 to 245 ps and 350 ps inside a slice.
+The first flat run on the closure layouts put the pins at 247.8 to 269.1 ps,
+so the revised window is 250 to 270 ps, and the slice's own tree is held to
+325 ps. The latest register is then at 270 + 325 = 595 ps, the
+specification's limit. The
 100 ps of skew is shared as 60 ps inside a slice, 20 ps between slice clock
 pins and 20 ps between the spine registers and the slices' mean. The spine
 band lies above the slices' mean and never below it, which keeps the port
@@ -437,10 +447,10 @@ level's own registers (``at_mean_arrival`` in the constraints). The register
 outside the port is taken to be clocked at that same insertion.
 
 * At the top, the reference is the mean arrival at the spine's registers
-  (planned 555 to 575 ps from the ``clk`` pin) for ``clk`` ports and at the slave's
+  (planned at 495 to 515 ps from the ``clk`` pin) for ``clk`` ports and at the slave's
   registers for ``axi_clk`` ports.
 * In a slice, the reference is the mean arrival at the slice's own registers,
-  with the clock arriving at the slice pin inside its 225 to 245 ps window.
+  with the clock arriving at the slice pin inside its 250 to 270 ps window.
 
 In the assembled block, a slice's reference and the top's differ by the
 spine band and half the window. The top's reference lies from 10 ps before a
@@ -697,7 +707,7 @@ Drive ``clk`` at 850 MHz and ``axi_clk`` at half that rate, divided from
 ``clk`` with rising edges aligned at the pins. Any offset between the two
 pins adds to the skew of the paths between the hub and the AXI4-Lite slave.
 Insertion inside the block is at most 595 ps on ``clk`` and 700 ps on
-``axi_clk``. The spine and slave registers are planned at 555 to 575 ps, and
+``axi_clk``. The spine and slave registers are planned at 495 to 515 ps, and
 the flat timing report gives the final figure.
 
 Resets
@@ -714,13 +724,13 @@ Port timing
 ~~~~~~~~~~~
 
 The budgets of the block's ports count from the mean arrival at the spine's
-registers (planned 555 to 575 ps), and the outside register is taken to be
+registers (planned 495 to 515 ps), and the outside register is taken to be
 clocked at that same insertion. The link-layer neighbors closed at 595 ps, so
-their registers are 20 ps or more later than the reference. That difference
+their registers are about 80 ps later than the reference. That difference
 comes off the neighbors' input paths into the block and is added to their
 output paths from it, and you must account for it when you match the 470 ps
 link budgets with the neighbors'. For hold it works the other way, because a
-block output may change up to 20 ps before a neighbor's capture edge. All
+block output may change up to 80 ps before a neighbor's capture edge. All
 minimum budgets at the block pins are 0.
 
 Mirroring and views

@@ -38,11 +38,14 @@ if {$overflow > 0} {
 }
 
 # Repair with global routing parasitics
+# Sign-off read 330 and 353 ps of slew on two nets that repair had left
+# under 320 ps on these wires, so slew repair aims 15% below the limit, as
+# the slice's does.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
-repair_design
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
