@@ -239,10 +239,12 @@ foreach tap $cluster_taps {
 # The deck forbids an even multiple of the minimum width on M4 to M7, and
 # the technology's width tables allow five times it, so the branch takes
 # that width there. With the minimum width it reached the slice pins 30 ps
-# after the window's end.
+# after the window's end. The spine's feeds keep the minimum width: with
+# all eight wide as well, the ten nets leaving the centre on M5 and M7 took
+# 99 tracks of a gcell's 27, and the taps they feed are delayed anyway.
 create_ndr -name clock_trunk -spacing {*2} -width $::env(TOP_TRUNK_WIDTH)
 foreach net [$block getNets] {
-  if {[string match clknet_slice_* [$net getName]] || [string match clknet_spine_feed_* [$net getName]]} {
+  if {[string match clknet_slice_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

@@ -141,6 +141,78 @@ extracted parasitics::
 
 The picture is of 6_final.odb: slices black, the spine's units in the
 colours of the slice picture. The GDS was merged with the routed slice's
-GDS. Sign-off, flat timing and the clock insertion check have not yet run
-on this layout, so its IR drop, DRC, LVS, the slice pins' window and the
-block's skew are not known.
+GDS.
+
+Sign-off of route-7 (signoff-2)
+-------------------------------
+
+``signoff run signoff/jarosite_cte.toml -j 6`` on route-7 took 6,341 s, most
+of it in DRC. Every check of the top's own layout passes except slew:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   OPEN  electrical   7 of 13 items passed
+   FAIL  slack        30 of 37 items passed     (pending rows that no longer fail)
+   FAIL  clocks       16 of 18 items passed     (the same)
+   FAIL  lvs          7 of 8 items passed       (the same)
+   FAIL  ir           2 of 3 items passed       (the same)
+   PASS  gatesim      16 of 16 items passed
+   FAIL  drc          3 of 6 items passed       (the same)
+   FAIL  levels       0 of 1 items passed       (cte_slice fails)
+   FAIL  record       12 of 19 items passed     (figures of the first pass)
+
+========================== ============================= =============================
+item                       signoff-1 (layout 34e6aa4)    signoff-2 (route-7)
+========================== ============================= =============================
+setup, worst of all modes  -10.6 ps (``scan_out[3]``)    +16.6 ps (uplink skid, SS)
+hold, worst of all modes   -86.0 ps (shift, ``rst_n``)   +7.2 ps (FF)
+IR drop VDD / VSS          3.50% / 4.81%                 0.358% / 0.358%
+LVS n-wells without a tap  4,520 (east slices)           0
+DRC rule markers           523 (M4.W.3, M6.W.2, M7.W.2)  0
+clock slew at TT           70.6 ps at 6 pins             48.9 ps
+worst slew                 1,266 ps (``test_mode``)      698.7 ps (tie net)
+power, workload at TT                                    501.1 mW
+========================== ============================= =============================
+
+The remaining slew is one TIELOx1 that drives the output buffers of the
+reserved ``upl_data`` bits and the low bits of ``s_axi_bresp`` and
+``s_axi_rresp`` along the north edge (8 to 11 pins at 698.7 to 707.7 ps),
+then 353 ps at ``_17365_/Y`` and 330 ps at ``scan_out[23]``'s register. The
+tie fanout repair of f792457 gives each such load a tie cell of its own, but
+the top's placement has not run with it yet. The pending rows that no longer
+fail were removed (4716387), and the record check waits for a run of the
+rebuilt top with ``--record``.
+
+Clock routing of the slice branch
+---------------------------------
+
+The first flat run on these layouts (*Rebudget from the closure layouts*)
+found the slice trunk routed on M3 and the north branch on M2 to M4. The
+routing stage had given clocks the signal layers, and the trunk's
+non-default rule is five times the minimum width on M4 to M7 but the
+minimum on M2 and M3, so the router found M3 the cheapest. The fixes were
+tried on a copy of the top on the route-6 slice views (build folder of its
+own, 4 threads, no stage of record):
+
+=============================== =========================== =================================
+trial                           result                      what followed
+=============================== =========================== =================================
+clocks on M5 to M7 at global    ``GRT-0228`` (edge usage    M4 to M7
+route, row taps                 65,245 against 3,300)
+clocks on M4 to M7, row taps    pins 232.9 to 233.2 ps,     the tree's delays are set on
+(tree of the placement's        21 ps of slew (was 248 to   global routes, since the
+estimate)                       289 ps, up to 127 ps)       estimate put the pins at 269 ps
+tree balanced on global routes  one delay cell driving the  delay cells go ahead of the root
+                                trunk added 82 ps           instead
+delay ahead of the root         pins 260.5 to 260.9 ps,     routing stage: one gcell at the
+                                spine spread 37.5 ps, spine centre over by 72 tracks
+                                12.0 ps after the slices'
+                                mean, axi_clk spread 3.7 ps
+feeds at minimum width          (running)
+=============================== =========================== =================================
+
+At the centre the two branch nets and the eight spine feeds, all five times
+the minimum width, left on M5 and M7 and took 99 tracks of a gcell's 27. The
+feeds now keep the minimum width, because their taps are delayed by 200 ps
+or more in any case.
