@@ -7,25 +7,25 @@ bundles of links by programmable weights. It is built in ASAP7 at 850 MHz
 as one hardened slice (`cte_slice`), placed eight times in mirrored pairs
 around a spine that is implemented flat in the top (`jarosite_cte`).
 
-![Routed slice on the 16,000 um2 outline: banks red, steering blue, splitter green, drain orange, configuration purple, register files black](runs/pictures/cte_slice_route6.png)
+![The assembled block (route-7) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_route7_gds.png)
 
 The design is not signed off.
 
-- The slice is routed on the 16,000 um2 outline of the locked goal
-  (152.928 x 104.220 um, 15,938 um2) with no routing violation, and its
-  sign-off run (layout of ce91f00, finished without the ECO stage) passes
-  23 checks, DRC, LVS, the netlist against the RTL and IR drop among them.
-  It leaves setup (-18.4 ps on two endpoints), slew at one tie net and
-  clock slew at 23 pins open (`runs/slice_closure.rst`).
-- The top is being rebuilt on that slice's views with a new spine clock
-  tree (07f67ec); its clock tree stage gives setup +3.7 ps, hold +12.4 ps
-  and a spine spread of 36.5 ps on placement estimates. It is routed with
-  no violation (setup +1.1 ps, hold +13.1 ps on the flow's extraction,
-  route-7 of ce91f00's scripts) and merged to GDS, but sign-off has not run
-  on it, so the top's figures in the table below are still those of the
-  first pass on the old outline.
-- Flat timing over the eight slice instances, and so the rebudget, wait
-  for the top's routed layout.
+- The top on the routed slice (route-7, scripts of ce91f00) passes its
+  own sign-off checks except slew at one tie net: setup +16.6 ps and hold
+  +7.2 ps over every mode and corner, IR drop 0.358% a rail, LVS with the
+  mirrored slices, DRC and clock slew all pass (signoff-2,
+  `runs/top_closure.rst`). Sign-off fails at the top because the slice
+  fails (`levels`).
+- The slice (route-6 and signoff-3, ce91f00) misses setup by 18.4 ps, slew
+  at one tie net and clock slew at 23 pins.
+- The first-round budget table was made again on these closure layouts
+  (32 ports miss, `runs/budget_table.rst`), and the slice constraints carry
+  the revised budgets and a window of 250 to 270 ps (7189d30, 4f7ab92;
+  derivation in `doc/plan.rst`, Revised slice budgets). The slice is being
+  closed again against them, and the top is to be assembled on it with the
+  clock fixes found in flat timing (1127599, 818334f): trunk and branches
+  on M4 to M7, a tap for each row and the tree balanced on global routes.
 - RTL freeze is declared (below).
 
 ## Targets
@@ -33,7 +33,7 @@ The design is not signed off.
 Timing is at the slow corner with scan flops, clock gates, 5% OCV and
 35 ps of uncertainty; hold is at the fast corner. Each figure names the
 run and the commit whose RTL and scripts made it; the run records in
-`runs/` give the details.
+`runs/` give the details, and `runs/index.rst` lists the runs.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -41,49 +41,45 @@ run and the commit whose RTL and scripts made it; the run records in
 | downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
 | grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload`, third runs (`runs/function.rst`) | 5ca5b43 |
 | RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage` | 8fabbe6 |
-| slice setup WNS, routed | met | -18.4 ps, TNS -36.0 ps (sign-off, SS) | `signoff run signoff/cte_slice.toml`, signoff-3 (`runs/slice_closure.rst`) | ce91f00 |
-| slice hold WNS, routed | met | +4.4 ps | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
-| slice routing violations, DRC | none | 0 after 22 iterations (3 h 26 min at 12 threads); DRC, LVS and equivalence pass | `make slice-route`, `signoff run`, route-6 and signoff-3 | ce91f00 |
-| slice clock insertion | at most 350 ps, 60 ps of spread | 206.9 to 283.1 ps, 76.2 ps (SS, routed, alone) | `make slice-views` (`runs/slice_closure.rst`) | ce91f00 |
-| slice clock slew | at most 60 ps (TT) | 101.7 ps at 23 of 5,381 pins | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
-| slice slew | at most 320 ps | 883 ps at one tie net, 42 to 59 pins over | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
-| slice static IR drop | at most 1.0% a rail | 0.65% VDD, 0.68% VSS | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
-| slice gate-level simulation | every run passes | 16 of 16 | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
-| slice netlist against the RTL | equal | equal (6 of 6 items) | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
-| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.6% | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
-| slice power, workload at TT | | 61.9 mW | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
-| top setup and hold, routed (flow extraction) | met | +3.0 ps, +6.0 ps | `make top-finish` (`runs/top_route.rst`) | 34e6aa4 |
-| top routing violations | none | 0 after 37 passes (98 min, 17.0 GB) | `make top-finish` | 34e6aa4 |
-| top setup and hold, sign-off | met | output setup -10.6 ps (`scan_out[3]`); hold -5.1 ps (SS), -7.2 ps (FF), -86.0 ps in shift mode (`rst_n`) | `signoff run signoff/jarosite_cte.toml` (`runs/top_route.rst`) | layout 34e6aa4 |
-| top static IR drop | at most 1.5% a rail | 3.50% VDD, 4.81% VSS | `signoff run signoff/jarosite_cte.toml` | layout 34e6aa4 |
-| top LVS | clean | 6 of 7 items; 4,520 n-wells reach no tap | `signoff run signoff/jarosite_cte.toml` | layout 34e6aa4 |
-| top DRC | clean | 3 rules fail: M4.W.3 (8 markers), M6.W.2 (204), M7.W.2 (311) | `signoff run signoff/jarosite_cte.toml` | layout 34e6aa4 |
-| top gate-level simulation, equivalence, netlist against the RTL | pass | 16 of 16 runs; equiv and rtl 6 of 6 items each | `signoff run`, `signoff run --only structure,equiv,rtl,crossings` | layout 34e6aa4, c45cb84 |
-| top clock tree, slice pins | 225 to 245 ps | 248.1 to 248.6 ps | `make top-cts` (`runs/top_route.rst`) | 0d75788 |
-| top clock tree, spine registers | the slices' mean register arrival to 20 ps above | spine mean 33.2 ps before the slices' mean 501.8 ps (flat, slow) | `make flat-insertion` | c45cb84 |
-| latest register, block clock pin | at most 595 ps | 548.7 ps (flat, slow) | `make flat-insertion` | c45cb84 |
-| latest register, `axi_clk` | at most 700 ps | 476.9 ps (flat, slow) | `make flat-insertion` | c45cb84 |
-| skew across the block | at most 100 ps | 112.0 ps over 42,799 pins (flat, slow) | `make flat-insertion` | c45cb84 |
-| flat port budgets, eight instances | every port met | misses: 31 port and instance pairs (func, slow), 23 (func, fast), 78 (shift, slow), 100 (shift, fast) | `make flat-timing` (`runs/budget_table.rst`) | c45cb84 |
+| slice setup WNS, routed | met | -18.4 ps, TNS -36.0 ps (sign-off, SS) | signoff-3 (`runs/slice_closure.rst`) | ce91f00 |
+| slice hold WNS, routed | met | +4.4 ps | signoff-3 | ce91f00 |
+| slice routing violations, DRC | none | 0 after 22 iterations; DRC, LVS and equivalence pass | route-6, signoff-3 | ce91f00 |
+| slice clock spread | at most 60 ps | 76.2 ps alone, 76.7 ps flat (SS) | `make slice-views`, `make flat-insertion` (`runs/rebudget.rst`) | ce91f00 |
+| slice clock slew | at most 60 ps (TT) | 101.7 ps at 23 of 5,381 pins | signoff-3 | ce91f00 |
+| slice slew | at most 320 ps | 883 ps at one tie net | signoff-3 | ce91f00 |
+| slice static IR drop | at most 1.0% a rail | 0.65% VDD, 0.68% VSS | signoff-3 | ce91f00 |
+| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.6% | signoff-3 | ce91f00 |
+| slice power, workload at TT | | 61.9 mW | signoff-3 | ce91f00 |
+| top setup and hold, sign-off | met | +16.6 ps, +7.2 ps over every mode and corner | signoff-2 (`runs/top_closure.rst`) | ce91f00 |
+| top routing violations, DRC, LVS | none | 0; DRC and LVS pass (no n-well without a tap) | route-7, signoff-2 | ce91f00 |
+| top static IR drop | at most 1.5% a rail | 0.358% VDD, 0.358% VSS | signoff-2 | ce91f00 |
+| top clock slew | at most 60 ps (TT) | 48.9 ps | signoff-2 | ce91f00 |
+| top slew | at most 320 ps | 698.7 ps at one tie net, 8 to 11 pins over | signoff-2 | ce91f00 |
+| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT | signoff-2 | ce91f00 |
+| top gate-level simulation, equivalence, netlist against the RTL | pass | 16 of 16 runs; equiv and rtl 6 of 6 items each | signoff-2 | ce91f00 |
+| slice clock pins | within the window, 20 ps apart | 247.8 to 269.1 ps, 21.2 ps apart (flat, SS; window then 225 to 245) | `make flat-insertion` (`runs/rebudget.rst`) | ce91f00 |
+| spine registers against the slices' mean | 0 to 20 ps after | 23.7 ps after (flat, SS) | `make flat-insertion` | ce91f00 |
+| latest register, block clock pin | at most 595 ps | 572.3 ps (flat, SS) | `make flat-insertion` | ce91f00 |
+| latest register, `axi_clk` | at most 700 ps | 512.0 ps (flat, SS) | `make flat-insertion` | ce91f00 |
+| skew across the block | at most 100 ps | 103.2 ps SS, 86.0 ps FF (flat) | `make flat-insertion` | ce91f00 |
+| flat port budgets, eight instances | every port within its revised budget | first round: 32 ports miss their first budgets; the revised table waits for the re-closed slice | `make flat-timing` (`runs/budget_table.rst`) | ce91f00 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
 | SLVT share, slice | at most 25% | 21.8% (9,293 of 42,627 cells), routed | `make vt-mix` (`runs/scan_shift.rst`) | 0d75788 |
 | SLVT share, spine | at most 25% | 11.8% (2,999 of 25,415 cells), routed | `make vt-mix` | c45cb84 |
 | scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) on both levels' final databases | `make scan-shift` (`runs/scan_shift.rst`) | c45cb84 |
-| slice cells (planned 26,000) | at most 52,000 | 40,118 at synthesis, 42,627 routed | `make slice-synth`, `make slice-route` | 897f911 |
-| spine cells (planned 15,000) | at most 30,000 | 19,728 at synthesis, 25,415 routed | `make top-synth`, `make vt-mix` | 33f3e6e, c45cb84 |
+| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 43,753 routed | `make slice-synth`, signoff-3 | ce91f00 |
+| spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-2 | ce91f00 |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
-| slice utilization | 53% | 49.1% routed, fillers and decaps left out | `make signoff-floorplan` | c45cb84 |
-| slice aspect | about 1.5:1 | 1.49:1 (159.08 x 108.00 um) | `make slice-floorplan` | 1c73554 |
 | channels between slices | at most 10 um | 9.98 um | `make signoff-floorplan` | c45cb84 |
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | `signoff run signoff/cte_slice.toml`, signoff-3 | ce91f00 |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-3 | ce91f00 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
 
-The slice's layout figures come from its route on the 16,000 um2 outline
-(route-6 and signoff-3, scripts of ce91f00, run on 2026-12-23). The top's
-layout figures and the flat figures are still those of the first pass (the
-top of 34e6aa4 on the slice of 897f911, on the old outlines), and the rows
-that name those commits are superseded once the top is routed again.
+The layout figures come from the slice's route on the 16,000 um2 outline
+and the top on it (route-6, signoff-3, route-7 and signoff-2, all with the
+scripts of ce91f00, run on 2026-12-23), and the flat figures from those
+layouts. The Vt mix, scan shift and channel rows are still those of the
+first pass.
 
 ## What is closed and what is open
 
@@ -93,39 +89,26 @@ RTL at full size with `NUM_BANKS` 4 (frozen), the reference model and
 testbench, coverage and mutants at both levels, the four-state reset
 simulation, the constraints of both levels and modes, the flow of both
 levels from synthesis to GDS with the slice's hand-off views, scan
-stitching at both levels, a full `signoff run` of each level, the first
-budget table from flat timing over the eight instances, and the project's
-own checks (flat timing and budget table, clock insertion and skew, Vt mix,
-scan shift, floorplan and utilization, four-state), each seen to fail on
-its bad inputs.
+stitching at both levels, a full `signoff run` of each level, the
+first-round budget table on the closure layouts and the revised slice
+budgets, and the project's own checks (flat timing and budget table, clock
+insertion and skew, Vt mix, scan shift, floorplan and utilization,
+four-state), each seen to fail on its bad inputs.
 
 Open, in the order of the next work:
 
-- The slice on the 16,000 um2 outline (signoff-3, ce91f00): setup misses
-  by 18.4 ps on two splitter endpoints, which the ECO stage would repair,
-  but the ECO's router pass went over the whole slice again (331
-  violations after its first iteration) and was stopped, so the slice was
-  finished without it (`SLICE_ECO=skip`). The ECO's route must keep the
-  unchanged wires. One tie cell drives unused inputs of all four weight
-  memories (883 ps of slew); each constant load gets its own tie cell from
-  f792457, which has not been rebuilt. Clock slew is 101.7 ps at 23 pins of
-  a drain queue leaf, and the routed tree spreads 76.2 ps (SS) against the
-  60 ps share.
-- The top on that slice: its spine clock tree is rebuilt from eight
-  clusters with their own taps, each leaf delayed to one target (07f67ec).
-  At the clock tree stage on the routed slice views the spine's registers
-  spread 36.5 ps (SS) and their mean is 8.7 ps after the slices' (band 0 to
-  20 ps), setup +3.7 ps, hold +12.4 ps with 1,847 hold buffers (was 5,049 at
-  the buffer limit). The slice pins read 275.2 to 281.6 ps on placement
-  estimates, which time the five-times-wide trunk at M5's minimum width;
-  the window is to be judged on the routed top and in flat timing. It is
-  routed clean (route-7, `runs/top_closure.rst`), and its IR drop, DRC,
-  LVS (the east slices' n-well taps) and the `test_mode` and `rst_n` repairs
-  of 52f4b40 have not been judged by sign-off since.
-- Flat timing on the closure layouts, the first-round budget table again,
-  the one rebudget (with shift-mode budgets from the top's 2.5 ns plus its
-  wire and buffer delay), the slice closed again against it and the second
-  flat run.
+- The slice against the revised budgets: setup (-18.4 ps on two splitter
+  endpoints in signoff-3), the tie net's slew and the drain queue leaf's
+  clock slew, and the routed tree's spread of 76 ps against 60 ps. Its
+  re-closure moves each leaf buffer onto its registers, delays early
+  leaves, and builds each constant load its own tie cell. The ECO stage
+  re-routes the whole slice (no incremental mode), so it is skipped
+  (`SLICE_ECO=skip`) until its route keeps unchanged wires.
+- The top on the re-closed slice, with the clock fixes of 1127599 and
+  818334f and its own tie cells, then sign-off with `--record`.
+- The second flat run against the revised budgets (`make flat-timing`
+  writes `runs/budget_table_revised.rst`), the block's skew (103.2 ps) and
+  the spine band (23.7 ps).
 - Hand-off views read back on the routed views of both levels, and
   release 1.0 (`doc/integration.rst` still gives first-pass figures).
 - The slice's overflow check (`make slice-route-case`) fails on its bad
