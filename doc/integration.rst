@@ -10,20 +10,19 @@ the ports and registers, and this guide gives what you need to place,
 clock, power and test the block.
 
 The block is not signed off. Unless a figure names another run, the
-figures below are those of the first full pass: the routed slice of commit
-897f911, the routed top of commit 34e6aa4 on that slice's views, the
-sign-off runs of those layouts, and flat timing of both levels at commit
-c45cb84. The slice is now being rebuilt on a smaller outline, so these
+figures below are those of the closure layouts: the slice routed on its
+16,000 um2 outline (route-6) and the top routed on that slice's views
+(route-7), both with the scripts of commit ce91f00, their sign-off runs
+(signoff-3 and signoff-2), and flat timing of both levels on them (run
+record *Rebudget from the closure layouts*). The slice is being closed again
+against its revised budgets, and the block assembled again on it, so these
 figures will change.
 
 Outline and pins
 ----------------
 
-In the first pass the block measured 370.17 x 480.00 um (``make
-top-place``, run record *Top placement*). On the slice outline of the
-locked goal (152.928 x 104.220 um) it measures 357.86 x 464.88 um (``make
-top-ci`` on the scripts of d7a6112), and it has not yet been placed or
-routed at that size.
+The block measures 354.50 x 427.68 um (151,610 um2), and each slice
+152.928 x 104.220 um.
 
 The spine is a vertical column in the middle of the die. Four rows of
 slices sit on each side of it, and slice ``s`` is in row ``s/2``, counted
@@ -76,21 +75,22 @@ block is built to these limits, counted from the edge at the block's clock
 pin at the slow corner.
 
 ==================================== =========== ================================
-clock point                          limit (ps)  first pass, slow corner (ps)
+clock point                          limit (ps)  closure layouts, slow corner (ps)
 ==================================== =========== ================================
-slice clock pins                     225 to 245  284.8 to 290.1
-latest ``clk`` register              595         548.7
-latest ``axi_clk`` register          700         476.9
-skew over every ``clk`` register     100         112.0 (42,799 pins)
-spine ``clk`` registers, mean                    468.6
-slices' registers, mean                          501.8
+slice clock pins                     250 to 270  247.8 to 269.1
+latest ``clk`` register              595         572.3
+latest ``axi_clk`` register          700         512.0
+skew over every ``clk`` register     100         103.2 (46,423 pins)
+spine ``clk`` registers, mean                    530.3
+slices' registers, mean                          506.6
 ==================================== =========== ================================
 
-The figures come from ``make flat-insertion`` (run record *Flat timing of
-the slice ports*, section First run on the routed layouts). At the fast
-corner the same run gave 100.3 ps of skew. Balance your own tree to the
-block's ``clk`` pin, and count the insertion above into the latency of
-every path between your registers and the block's.
+The figures come from ``make flat-insertion`` on the closure layouts. At
+the fast corner the same run gave 86.0 ps of skew. The slice pins' window
+was 225 to 245 ps when these layouts were built, and is 250 to 270 ps in
+the revised slice constraints. Balance your own tree to the block's ``clk``
+pin, and count the insertion above into the latency of every path between
+your registers and the block's.
 
 Port timing
 -----------
@@ -99,8 +99,8 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, which the constraints find with ``at_mean_arrival``. For
 ``clk`` ports these are the spine's registers, and for ``axi_clk`` ports
 the AXI4-Lite slave's. The register outside the port is taken to be
-clocked at that same insertion. In the first pass the spine's mean arrival
-was 468.6 ps at the slow corner. If your register is clocked later than
+clocked at that same insertion. On the closure layouts the spine's mean
+arrival was 530.3 ps at the slow corner. If your register is clocked later than
 the reference, the difference comes off your input paths into the block
 and is added to your output paths from it, and the reverse holds for hold.
 
@@ -128,20 +128,37 @@ Slice budgets
 If you place the slice yourself, its constraints give its ports these
 budgets. They count from the mean arrival at the slice's own registers,
 with the clock arriving at the slice pin within a source latency window of
-225 to 245 ps.
+250 to 270 ps. They are the revised budgets: the worst figure of each
+group over the eight placements in the first flat run, plus 15 ps
+(*Jarosite-CTE plan*, Revised slice budgets).
 
-============================================================== ======== ========
-ports                                                          max (ps) min (ps)
-============================================================== ======== ========
-``cr_valid``, ``cr_data``, ``cr_ready``, ``bnd_valid``,        550      -20
-``bnd_data``
-``up_*``, ``dn_*``, ``cfg_req_*``, ``cfg_rsp_*``,               450      -20
-``init_done``, ``rst_n``
-``scan_in``, ``scan_out``                                      450      0
-============================================================== ======== ========
+============================================== ======== ======== =========== ===========
+ports                                          max (ps) min (ps) shift max   shift min
+============================================== ======== ======== =========== ===========
+``cr_valid``, ``cr_data``                      572      -47      2,602       -47
+``cr_ready``, ``bnd_valid``, ``bnd_data``      550      -20      2,532       0
+``dn_valid``                                   565      -20      2,500       0
+``dn_group``                                   520      -20      2,500       -17
+``dn_count``                                   450      -20      2,500       -17
+``up_ready``                                   450      -20      2,500       -17
+``up_valid``                                   450      -20      2,500       0
+``up_data``                                    450      -82      2,500       -82
+``cfg_req_valid``                              450      -20      2,500       0
+``cfg_req_write``                              458      -20      2,500       0
+``cfg_req_addr``                               502      -20      2,500       0
+``cfg_req_wdata``                              605      -20      2,500       0
+``cfg_rsp_valid``                              450      -37      2,500       -37
+``cfg_rsp_error``                              450      -80      2,500       -80
+``cfg_rsp_rdata``                              450      -82      2,500       -82
+``rst_n``                                      616      -20      2,500       0
+``init_done``                                  450      -37      2,500       -37
+``scan_in``                                    511      0        2,500       0
+``scan_out``                                   450      -68      2,500       -68
+============================================== ======== ======== =========== ===========
 
 The flat figures of each port in each of the eight placements are in the
-budget table (*Slice port budgets, first round*).
+budget tables (*Slice port budgets, first round*, and the revised one from
+the second flat run).
 
 Resets
 ------
@@ -203,16 +220,16 @@ of the two levels adds on the way to a slice cell, so it is shared out as
 follows.
 
 =============================================== ========== ==========================
-path                                            share      first pass (sign-off)
+path                                            share      closure layouts (sign-off)
 =============================================== ========== ==========================
-block pins to the slice pins and spine cells    1.5%       3.50% VDD, 4.81% VSS
-slice pins to the slice cells                   1.0%       1.35% VDD, 1.37% VSS
+block pins to the slice pins and spine cells    1.5%       0.358% VDD, 0.358% VSS
+slice pins to the slice cells                   1.0%       0.65% VDD, 0.68% VSS
 =============================================== ========== ==========================
 
 The drop of your own grid up to the block's pins is not part of this
-share. Sign-off of the first pass gave the block 491.83 mW in the
-testbench's sustained workload, with each slice counted at the 60.83 mW of
-its own run at the typical corner.
+share. Sign-off of the closure layouts gave the block 501.1 mW in the
+testbench's sustained workload at the typical corner, and the slice alone
+61.9 mW.
 
 Placing the slice
 -----------------
@@ -235,10 +252,10 @@ The rows of slices in the block are separated by channels of at most
 fill and power are placed in a channel, and no signal crosses one, because
 the slice's pins are on its vertical edges only.
 
-The slice's own tree, at its clock tree stage on the new outline
-(``make slice-cts``, run record *Slice closure on the 16,000 um2 outline*),
-reaches its registers 220.0 to 276.3 ps after its clock pin at the slow
-corner, a spread of 56.3 ps against its 60 ps share of the skew.
+The routed slice's own tree (route-6) reaches its registers 206.9 to
+283.1 ps after its clock pin at the slow corner, a spread of 76.2 ps against
+its 60 ps share of the skew, and in the block the same tree spreads 76.7 ps
+(``make flat-insertion``).
 
 Hand-off views
 --------------
@@ -305,22 +322,14 @@ and requires the failure named on its Expect line.
 Open misses
 -----------
 
-The first pass leaves these misses, at the runs named above.
+The closure layouts leave these misses, at the runs named above.
 
-- Skew across the block is 112.0 ps against 100 ps, the slice's own spread
-  in the block is 75.7 ps against 60 ps, and the spine's registers are
-  clocked 33.2 ps before the slices' mean instead of 0 to 20 ps after it.
-- Static IR drop is 3.50% (VDD) and 4.81% (VSS) at the top against 1.5%,
-  and 1.35% and 1.37% in the slice against 1.0%.
-- The slice misses setup by 45.0 ps and hold by 0.3 ps at sign-off. The
-  block misses output setup by 10.6 ps (``scan_out[3]``), hold by 7.2 ps
-  (FF) on scan inputs and by 86.0 ps in shift mode from ``rst_n``.
-- In the budget table 31 port and instance pairs miss in functional mode
-  at the slow corner, and 23 at the fast corner. The scan ports of the
-  north rows arrive up to 412 ps after their 450 ps budget.
-- ``test_mode`` is unbuffered, with 1,266 ps of slew at 18 pins.
-- Three DRC rules fail at the top (M4.W.3, M6.W.2 and M7.W.2), and 4,520
-  n-wells in the east (mirrored) slices reach no tap.
-- The hand-off of the routed views has not been built, so no view of
-  either level has been read back from it. The read-back scripts have run
-  on the slice's placement views only.
+- The slice misses setup by 18.4 ps on two splitter endpoints, slew at one
+  tie net (883 ps) and clock slew at 23 pins (101.7 ps against 60 ps). The
+  block misses slew at one tie net (698.7 ps).
+- Skew across the block is 103.2 ps against 100 ps, the slice's own spread
+  in the block is 76.7 ps against 60 ps, the slice pins lie 21.2 ps apart
+  against 20 ps, and the spine's registers are clocked 23.7 ps after the
+  slices' mean against 0 to 20 ps.
+- In the first-round budget table 32 ports miss their first budgets. The
+  revised budgets above are yet to be met in a second flat run.
