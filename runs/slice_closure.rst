@@ -269,3 +269,48 @@ The routed tree's own insertion, as the views measure it, is 206.9 to
 and 127.6 to 188.7 ps at FF, against 53.0 ps of spread at the clock tree
 stage. The spread is over the 60 ps share and has still to be read at its
 leaves.
+
+Re-closure against the revised budgets
+--------------------------------------
+
+The slice was placed again on the revised constraints (7189d30 and
+4f7ab92) with the tie fanout repair of f792457, which gave each constant
+load its own tie cell (16 TIEHIx1 and 31 TIELOx1 instead of one cell a
+module). The clock tree stage moved 57 leaf buffers onto their registers
+and delayed four early leaves:
+
+.. code-block:: text
+
+   cts: 57 leaf buffers moved onto their registers
+   cts: delay round 0, 99th percentile 521.5 ps, target 496.5 ps, 1 leaves short, 1 delay cells
+   cts: delay round 1, 99th percentile 523.5 ps, target 498.5 ps, 3 leaves short, 3 delay cells
+   cts: slow     sinks 5397  insertion min 222.3  max 273.7  mean 240.6  spread 51.4 ps
+
+With the leaf buffers on their registers, only four leaves lay more than
+25 ps ahead of the 99th percentile, so the delays did little. The tree
+stage's repair left setup at -9.6 ps on the link input ``cr_valid[0]``,
+whose path now carries six hold buffers for the -47 ps minimum budget
+ahead of the lane's handshake logic; the routing stage's repair met it.
+
+Global routing stopped on its first try with 27 overflows in nine gcells
+beside the register files' pin edges (M2 2, M3 6, M4 15, M5 4) after the
+router's 50 extra rounds. M4 and M5 carried 28% and 11% of their capacity,
+so their adjustments went from 0.10 and 0.15 to 0.05 and 0.10, and M3's
+from 0.20 to 0.15. The second try routed with no overflow in 6.5 minutes:
+
+.. code-block:: text
+
+   07:09:14 global: global route overflow 0
+   07:09:37 global: setup_wns_ps       -172.0
+   07:09:37 global: hold_wns_ps        -30.5
+   07:43:34 global: global route after repair, overflow 0
+   07:44:18 global: setup_wns_ps       17.9
+   07:44:18 global: hold_wns_ps        9.7
+   07:44:18 global: cells              44035
+
+Before repair, the worst path was the splitter's count register to the
+lane flags (``u_share.in_count[1]`` through a NOR2x1 of 195.9 ps slew and an
+AO32x1 driving 28.1 fF at 319.8 ps), the same endpoints that missed in
+signoff-3. Hold repair took 34 minutes for 426 endpoints, and stayed at
+-14.7 ps on one scan input of the splitter's carry-save registers for a
+hundred rounds before it cleared.
