@@ -627,8 +627,11 @@ ports                            first      worst flat worst instance,      revi
                                             -52.4
 ================================ ========== ========== ==================== ==========
 
-Every input group that moves is registered at the slice's edge, so the
-larger input delays cost the slice no logic depth. The negative minimums on
+Every input group that moves meets a register at the slice's edge, behind
+at most its lane's handshake logic. The link inputs' valid bits are the
+tightest: at the clock tree stage the -47 ps minimum put six hold buffers
+ahead of that logic, and ``cr_valid[0]`` missed setup by 9.6 ps until the
+routing stage's repair. The negative minimums on
 the spine outputs (down to -82 ps) mean that the spine's capture registers
 are clocked up to 66 ps after the slice's reference in the south rows, so the
 slice holds those outputs that much longer with hold buffers of its own.
