@@ -209,10 +209,19 @@ delay ahead of the root         pins 260.5 to 260.9 ps,     routing stage: one g
                                 spine spread 37.5 ps, spine centre over by 72 tracks
                                 12.0 ps after the slices'
                                 mean, axi_clk spread 3.7 ps
-feeds at minimum width          (running)
+feeds at minimum width          pins 260.7 to 261.1 ps,     routing stage to global route:
+                                spine spread 38.4 ps, spine no overflow, setup +2.4 ps and
+                                9.7 ps after the slices'    hold +15.0 ps after its repair
+                                mean; setup -34.5 ps and    (46 hold buffers); stopped before
+                                hold +10.9 ps on global     detailed routing
+                                routes before repair
 =============================== =========================== =================================
 
 At the centre the two branch nets and the eight spine feeds, all five times
 the minimum width, left on M5 and M7 and took 99 tracks of a gcell's 27. The
 feeds now keep the minimum width, because their taps are delayed by 200 ps
-or more in any case.
+or more in any case. With them, the trial's routing stage routed globally
+with no overflow (M7 1.21% and M6 0.09% used) and met setup and hold after
+its repair, so the clock structure is ready for the top's next assembly on
+the re-closed slice. The trial's figures rest on the route-6 slice views,
+not on the slice that the top will be built on.
