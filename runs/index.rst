@@ -40,6 +40,14 @@ cts-3       jarosite_cte clock tree    -79.1     -1,044.0 -92.7                 
 cts-4       jarosite_cte clock tree    +8.8      0.0      +13.2                    151,617        `Top closure`_
 cts-5       jarosite_cte clock tree    +3.7      0.0      +12.4                    151,617        `Top closure`_
 route-7     jarosite_cte detailed      +1.1      0.0      +13.1     0        0     151,617        `Top closure`_
+signoff-2   jarosite_cte sign-off      +16.6     0.0      +7.2      0        0     151,617        `Top closure`_
+rebudget-1  both         flat timing   -18.4     -288.2   +3.4                                    `Rebudget`_
+place-3     cte_slice    placement     +100.7    0.0                               15,938         `Slice closure`_
+cts-5       cte_slice    clock tree    -9.6      -20.1    +9.2                     15,938         `Slice closure`_
+route-7     cte_slice    global route                               27                 15,938         `Slice closure`_
+route-8     cte_slice    global route  +17.9     0.0      +9.7      0                  15,938         `Slice closure`_
+cts-6       jarosite_cte clock tree    -34.5     -659.0   +10.9                    151,617        `Top closure`_
+route-8     jarosite_cte global route  +2.4               +15.0     0                  151,617        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -60,6 +68,17 @@ Route-5 is the detailed route of route-4, stopped after its third
 iteration, with the router's violation count of its second. Route-6 is the
 same detailed route run to its end, timed by the flow on its extracted
 parasitics.
+The top's signoff-2 is sign-off of route-7, with its worst setup and hold
+over every mode and corner. Rebudget-1 is flat timing of both levels on
+the layouts of signoff-3 and signoff-2, with the block's own worst setup
+(slow) and hold (fast). The slice's place-3 to route-8 are its re-closure
+against the revised budgets: route-7 stopped with 27 overflows, and
+route-8 is the same stage with less capacity held back on M3 to M5, after
+its repair. The top's cts-6 and route-8 are trials on the route-6 slice
+views in a build folder of their own at 4 threads, with the clock on M4 to
+M7 and its delays set on global routes; cts-6 gives its figures on global
+routes before repair, and route-8 those after the routing stage's repair,
+where it was stopped ahead of detailed routing.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.
@@ -76,6 +95,7 @@ levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its
 .. _Slice routing: slice_route.rst
 .. _Slice closure: slice_closure.rst
 .. _Top closure: top_closure.rst
+.. _Rebudget: rebudget.rst
 
 The testbench, mutant and model runs are recorded in `Function runs
 <function.rst>`_.
