@@ -39,17 +39,20 @@ reads the same as in the slice alone:
 
 The misses fall into five groups.
 
-========================================== ============================= ====================
-group                                      worst figure against budget   instances
-========================================== ============================= ====================
-link inputs, maximum                       556.3 against 550 ps          south rows (4 to 7)
-link inputs, minimum                       -31.5 against -20 ps          north rows (0 to 3)
-spine outputs, minimum (``up_data``,       -66.5 against -20 ps          every row
-``cfg_rsp_*``, ``init_done``, ``scan_out``)
-spine inputs, maximum (``dn_``,            601.0 against 450 ps          row 2 for the most
-``cfg_req_``, ``rst_n``, ``scan_in``)                                    part
-link ports in shift mode                   2,586.3 against 2,500 ps      every row
-========================================== ============================= ====================
+====================== ============================= ====================
+group                  worst figure against budget   instances
+====================== ============================= ====================
+link inputs, maximum   556.3 against 550 ps          south rows (4 to 7)
+link inputs, minimum   -31.5 against -20 ps          north rows (0 to 3)
+spine outputs, minimum -66.5 against -20 ps          every row
+spine inputs, maximum  601.0 against 450 ps          row 2 for the most
+                                                     part
+link ports, shift mode 2,586.3 against 2,500 ps      every row
+====================== ============================= ====================
+
+The spine outputs are ``up_data``, ``cfg_rsp_*``, ``init_done`` and
+``scan_out``, and the spine inputs ``dn_*``, ``cfg_req_*``, ``rst_n`` and
+``scan_in``.
 
 Clock arrival
 -------------
@@ -88,16 +91,16 @@ the pins lose their balance:
 
 The routed wires of the slice branch, summed by layer from the top's DEF:
 
-===================== ======================================== =========
-net                   length by layer (um)                     total (um)
-===================== ======================================== =========
-``clknet_slice_root`` M2 1.1, M3 104.1                         105.2
-``clknet_slice_trunk_1`` M2 3.4, M3 105.7, M4 0.6              109.7
-``clknet_slice_centre`` M2 1.3, M3 212.4                       213.7
-``clknet_slice_north`` M2 10.5, M3 110.1, M4 73.9, M6 14.6,    210.3
-                      M7 1.2
-``clknet_slice_south`` M2 57.5, M3 107.5, M4 27.5              192.5
-===================== ======================================== =========
+======================== ========================================= =========
+net                      length by layer (um)                      total (um)
+======================== ========================================= =========
+``clknet_slice_root``    M2 1.1, M3 104.1                          105.2
+``clknet_slice_trunk_1`` M2 3.4, M3 105.7, M4 0.6                  109.7
+``clknet_slice_centre``  M2 1.3, M3 212.4                          213.7
+``clknet_slice_north``   M2 10.5, M3 110.1, M4 73.9, M6 14.6, M7   210.3
+                         1.2
+``clknet_slice_south``   M2 57.5, M3 107.5, M4 27.5                192.5
+======================== ========================================= =========
 
 The trunk that the plan puts on M7 was routed on M3, because the top gave
 its clocks the signal layers (M2 to M7). Each segment of 105 to 213 um
