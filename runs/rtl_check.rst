@@ -71,7 +71,7 @@ floorplan database. The copies and their outputs lay under
 ``/var/cache``; none is committed.
 
 ======= ======================================================= ======== =============================== ====== =====
-variant synthesis before ``dfflibmap``                          cells    registers that differ        result time
+variant synthesis before ``dfflibmap``                          cells    registers that differ           result time
 ======= ======================================================= ======== =============================== ====== =====
 v0      the flow of 897f911 (its ``1_synth.v`` as it is)        40,118   1,882                           FAIL   276 s
 v1      keep each register's output wire, ``splitnets``         39,868   1,195                           FAIL   232 s
