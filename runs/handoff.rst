@@ -1,0 +1,49 @@
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels into ``build/handoff``,
+and ``make handoff-check`` reads each one back in a fresh session of the tool
+that consumes it (*Jarosite-CTE integration guide*, Hand-off views).
+
+Closure layouts, before the rebudget's second round
+---------------------------------------------------
+
+The set was built once from the closure layouts, to exercise the hand-off
+on routed views of both levels before the final set:
+
+.. code-block:: text
+
+   make handoff handoff-check HANDOFF=build/handoff_trial \
+     HANDOFF_SLICE_VIEWS=<route-6 views> HANDOFF_FLAT_RUN=build/flat/closure1 \
+     HANDOFF_BUDGET_TABLES=runs/budget_table.rst
+
+The slice views are those of route-6 (ce91f00), the top's are written from
+route-7's final database, and the timing part is the first-round flat run on
+those layouts. The constraints are the revised ones of 4f7ab92, so the slice
+SDC in this set does not match the slice it was closed against, and only
+the first-round table exists. Every read-back passed:
+
+.. code-block:: text
+
+   PASS lef_lib/cte_slice/slow (0 s)
+     LEF 152.928 x 104.220 um with 436 pins (436 on M4) and supplies VSS (M6), VDD (M6), Liberty cte_slice_slow, both equal to the netlist's 436 port bits
+   PASS sdc/cte_slice/func (25 s)
+     clocks clk 1176.5 ps, source latency clk 250 to 270 ps, budgets on 151 inputs and 282 outputs from u_split/u_share.added_carry[111]$_DFF_P_/CLK, 43761 cells
+   PASS spef/cte_slice/slow (40 s)
+     parasitics of cte_slice read, 37 drivers without parasitics and without load, 0 partly annotated, 43761 cells
+   PASS gds/cte_slice (3 s)
+     top cell cte_slice, 205 cells, bounding box (0.000, 0.000) to (152.928, 104.220) um
+   PASS lef_lib/jarosite_cte/slow (1 s)
+     LEF 354.496 x 427.680 um with 2470 pins (272 on M7, 2144 on M4, 54 on M5) and supplies VSS (M9/M8), VDD (M9/M8), Liberty jarosite_cte_slow, both equal to the netlist's 2470 port bits
+   PASS sdc/jarosite_cte/func (15 s)
+     clocks clk 1176.5 ps, axi_clk 2353 ps, budgets on 686 inputs and 1780 outputs from u_spine.centre_rst_n$_DFF_P_/CLK, u_spine.req_addr[0]$_DFFE_PP_/CLK, 26433 cells
+   PASS gds/jarosite_cte (10 s)
+     top cell jarosite_cte, 227 cells, bounding box (0.000, 0.000) to (354.496, 427.680) um, cte_slice placed 8 times, MY on the odd ones
+   handoff-check: 18 passed, 0 failed
+
+The lines above are 7 of the 18; the others are the typical and fast
+corners and the shift mode of the same views, each also passed. Mirror
+readiness is shown by the same slice views in the top's sign-off of route-7
+(signoff-2): the MY instances pass DRC, LVS (no n-well without a tap) and
+timing. The final set is built from the re-closed slice and the top
+assembled on it.
