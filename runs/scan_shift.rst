@@ -163,3 +163,29 @@ change any chain's order or polarity. ``make vt-mix`` on the same two
 databases gave 21.8% SLVT in the slice (9,293 of 42,627 cells) and 11.8% in
 the spine (2,999 of 25,415 cells, with 11,577 taps, 684,856 fillers and the
 eight slices left out).
+
+Closure layouts
+---------------
+
+The Vt mix, the scan shift and the floorplan checks ran on the closure
+layouts (the slice's route-6 and the top's route-7, scripts of ce91f00),
+with the slice's saved database and stitch report because its build folder
+was already being rebuilt:
+
+.. code-block:: text
+
+   make vt-mix scan-shift CHECKS_SLICE_DB=<route-6>/6_final.odb \
+     CHECKS_SLICE_REPORT=<route-6>/reports/scan_chains.txt CHECKS_BUILD=build/checks_closure
+   make check-floorplan CHECK_SLICE_DB=<route-6>/6_final.odb CHECK_TOP_DB=build/jarosite_cte/6_final.odb
+
+   vt_mix: PASS slice: SLVT 7934 of 43753 cells (18.134%), limit 25.00% (10938 cells)
+   vt_mix: PASS spine: SLVT 3520 of 26425 cells (13.321%), limit 25.00% (6606 cells)
+   scan_shift: slice: PASS chain 0: 1345 flops, inverting, 512 bits checked
+   scan_shift: done in 642 s
+   scan_shift: PASSED
+   check_floorplan: PASS utilization: 54.6% of the core with the clock tree, target 53% (51.0% to 55.0%), 50540 filler and decap cells left out
+   check_floorplan: PASS channels: widest row channel 2.15 um, farthest slice 2.00 um from the spine, 0 cells in the channels
+   check_floorplan: PASS scan: 4 chains a slice, 40 chains at the pins, 32 of 32 slice chains registered at their pins
+
+All 4 slice chains and all 40 chains of the block shifted, and every
+floorplan item of both levels passed.

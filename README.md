@@ -64,13 +64,13 @@ run and the commit whose RTL and scripts made it; the run records in
 | skew across the block | at most 100 ps | 103.2 ps SS, 86.0 ps FF (flat) | `make flat-insertion` | ce91f00 |
 | flat port budgets, eight instances | every port within its revised budget | first round: 32 ports miss their first budgets; the revised table waits for the re-closed slice | `make flat-timing` (`runs/budget_table.rst`) | ce91f00 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
-| SLVT share, slice | at most 25% | 21.8% (9,293 of 42,627 cells), routed | `make vt-mix` (`runs/scan_shift.rst`) | 0d75788 |
-| SLVT share, spine | at most 25% | 11.8% (2,999 of 25,415 cells), routed | `make vt-mix` | c45cb84 |
-| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) on both levels' final databases | `make scan-shift` (`runs/scan_shift.rst`) | c45cb84 |
+| SLVT share, slice | at most 25% | 18.1% (7,934 of 43,753 cells), route-6 | `make vt-mix` (`runs/scan_shift.rst`) | ce91f00 |
+| SLVT share, spine | at most 25% | 13.3% (3,520 of 26,425 cells), route-7 | `make vt-mix` | ce91f00 |
+| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) on route-6 and route-7 | `make scan-shift` (`runs/scan_shift.rst`) | ce91f00 |
 | slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 43,753 routed | `make slice-synth`, signoff-3 | ce91f00 |
 | spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-2 | ce91f00 |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
-| channels between slices | at most 10 um | 9.98 um | `make signoff-floorplan` | c45cb84 |
+| channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; utilization 54.6% | `make check-floorplan` on route-6 and route-7 | ce91f00 |
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
 | mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-3 | ce91f00 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
@@ -78,8 +78,7 @@ run and the commit whose RTL and scripts made it; the run records in
 The layout figures come from the slice's route on the 16,000 um2 outline
 and the top on it (route-6, signoff-3, route-7 and signoff-2, all with the
 scripts of ce91f00, run on 2026-12-23), and the flat figures from those
-layouts. The Vt mix, scan shift and channel rows are still those of the
-first pass.
+layouts.
 
 ## What is closed and what is open
 
