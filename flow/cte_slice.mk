@@ -81,8 +81,11 @@ SLICE_HOLD_BUFFER_PCT := 10
 # Routing
 # Signals route on M2 to M5. M2 gives up the most capacity, because the
 # pin access of the cells lands on it beside the rails. With half of M2
-# held back, the router did not clear its overflow.
-SLICE_GRT_ADJUST := M2 0.25 M3 0.2 M4 0.10 M5 0.15
+# held back, the router did not clear its overflow. On the placement of
+# the revised constraints, 27 overflows stayed after 50 rounds beside the
+# register files' pin edges, 19 of them on M4 and M5, which carry 28% and
+# 11% of their capacity, so those two and M3 hold back less.
+SLICE_GRT_ADJUST := M2 0.25 M3 0.15 M4 0.05 M5 0.10
 SLICE_RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Detailed routing takes most of the run time, so it gets more threads than
@@ -115,6 +118,10 @@ SLICE_DEF2STREAM := $(FLOW_HOME)/util/def2stream.py
 SLICE_VIEWS     := $(SLICE_BUILD)/views
 SLICE_VIEWS_NEW := $(SLICE_BUILD)/views.new
 
+# The slew at the slice's clock pin, for the insertion written beside the
+# views: the top's row taps gave 21 ps at the slow corner at global route.
+SLICE_CLOCK_PIN_SLEW := 21
+
 # Slice routing and views
 SLICE_ROUTE_SET = FLOW_GRT_ADJUST="$(SLICE_GRT_ADJUST)" FLOW_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) \
   FLOW_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) FLOW_HOLD_BUFFER_PCT=$(SLICE_HOLD_BUFFER_PCT) \
@@ -122,7 +129,7 @@ SLICE_ROUTE_SET = FLOW_GRT_ADJUST="$(SLICE_GRT_ADJUST)" FLOW_SETUP_MARGIN=$(SLIC
 SLICE_FINISH_SET = FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_CELL_GDS="$(SLICE_CELL_GDS)" \
   FLOW_KLAYOUT_TECH=$(SLICE_KLAYOUT_TECH) FLOW_DEF2STREAM=$(SLICE_DEF2STREAM)
 SLICE_ECO_SET = FLOW_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
-SLICE_VIEWS_SET = FLOW_VIEWS=$(SLICE_VIEWS_NEW) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
+SLICE_VIEWS_SET = FLOW_VIEWS=$(SLICE_VIEWS_NEW) FLOW_RCX_RULES=$(SLICE_RCX_RULES) FLOW_CLOCK_PIN_SLEW=$(SLICE_CLOCK_PIN_SLEW)
 
 .PHONY: slice-grt slice-route slice-eco slice-finish slice-views
 slice-grt: slice-cts

@@ -59,7 +59,12 @@ puts "views: wrote $views/${design}_$view.lib"
 # Measure the routed tree's insertion
 # The top's tree aims the spine at the slices' mean register arrival, so it
 # reads this figure beside the view. Each sink counts at the midpoint of its
-# early and late arrival, less that of the buffer at the clock pin.
+# early and late arrival, less that of the buffer at the clock pin. The
+# clock pin gets the slew that the top's row taps give it, because the pin
+# buffer's delay follows it: on route-6 the registers' mean read 231.6 ps
+# with an ideal edge, 237.6 ps at 21 ps and 249.4 ps at 100 ps, near what
+# flat timing saw behind 74 to 127 ps of pin slew.
+set_input_transition $::env(FLOW_CLOCK_PIN_SLEW) [get_ports clk]
 proc arrival_midpoint {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
