@@ -581,7 +581,8 @@ and the south ones later, which improves the worst figure of every group,
 because each group's worst instance lies on the side that moves its way. The
 difference of 15 to 20 ps between the slice's view and the flat session lies
 inside the slice, ahead of both the reference and its registers, so it moves
-no port figure.
+no port figure. It comes from the slew at the slice pin, which the row taps
+bring from 74 to 127 ps down to about 21 ps.
 
 ================================ ========== ========== ==================== ==========
 ports                            first      worst flat worst instance,      revised

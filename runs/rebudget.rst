@@ -110,8 +110,12 @@ stage's estimate, with M5's resistance, had put the pins at 275 to 282 ps
 with north and south equal. The flat session also puts each slice's
 registers 15 to 20 ps later behind its pin (246.2 to 251.5 ps) than the
 slice's view (231.6 ps), which is written without a driver on the clock
-pin. The slew at the pin is the likely cause, but no run has yet separated
-it from the other differences between the two sessions.
+pin. The pin's slew accounts for it: the same routed slice, timed alone on
+the views' parasitics with a transition set on ``clk``, puts the mean at
+231.6 ps with an ideal edge, 237.6 ps at 21 ps and 249.4 ps at 100 ps
+(OpenROAD on route-6's database). The signoff extraction and the views'
+extraction give the same 231.6 ps. The views now measure the insertion at
+the 21 ps that the top's row taps give the pin (2d6d4da).
 
 Inside the slice, the routed tree spreads 76.7 ps against the 53.0 ps of its
 clock tree stage. Comparing each register's arrival in the routed slice
