@@ -314,3 +314,19 @@ AO32x1 driving 28.1 fF at 319.8 ps), the same endpoints that missed in
 signoff-3. Hold repair took 34 minutes for 426 endpoints, and stayed at
 -14.7 ps on one scan input of the splitter's carry-save registers for a
 hundred rounds before it cleared.
+
+Detailed routing (route-9) ran from 07:45 to 11:01 UTC at 12 threads
+(11,930 s for the stage) and ended with no violation (15,634 after the
+first iteration, 5,226, 4,516, then 394 and 194 by the sixth). The flow's
+timing on its extracted parasitics::
+
+  11:03:06 detailed: setup_wns_ps       -2.2
+  11:03:06 detailed: setup_tns_ps       -2.2
+  11:03:06 detailed: hold_wns_ps        4.1
+
+Setup misses by 2.2 ps on one endpoint, against -18.4 ps on two in
+route-6. The finishing stage wrote the GDS, and the views stage stopped
+because the running make had read the settings before
+``SLICE_CLOCK_PIN_SLEW`` was added (2d6d4da); ``make slice-views
+SLICE_ECO=skip`` writes them again from the kept stages. Sign-off, the ECO
+for the last 2.2 ps and the slice picture have not run on this route.

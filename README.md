@@ -18,7 +18,10 @@ The design is not signed off.
   `runs/top_closure.rst`). Sign-off fails at the top because the slice
   fails (`levels`).
 - The slice (route-6 and signoff-3, ce91f00) misses setup by 18.4 ps, slew
-  at one tie net and clock slew at 23 pins.
+  at one tie net and clock slew at 23 pins. Re-closed against the revised
+  budgets (route-9, scripts of 7898d3e), it routes clean with setup
+  -2.2 ps on one endpoint and hold +4.1 ps on the flow's extraction; its
+  views, sign-off and ECO have not run yet.
 - The first-round budget table was made again on these closure layouts
   (32 ports miss, `runs/budget_table.rst`), and the slice constraints carry
   the revised budgets and a window of 250 to 270 ps (7189d30, 4f7ab92;
