@@ -19,12 +19,20 @@ proc slack {scene side} {
 }
 set setup_before [slack $slow max]
 set hold_before [slack $fast min]
-puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set slew_before [sta::max_slew_violation_count]
+set clock_slew_before 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(FLOW_ECO_CLOCK_SLEW)} {
+    incr clock_slew_before
+  }
+}
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d clock pins over %s ps" \
+  $setup_before $hold_before $slew_before $clock_slew_before $::env(FLOW_ECO_CLOCK_SLEW)]
 
 # Keep a clean route as it is
 # The ECO aims at the flow's own margins, because sign-off reads its own
 # extraction, and a route that meets them needs no edit.
-if {$setup_before >= 0 && $hold_before >= $::env(FLOW_ECO_HOLD_MARGIN)} {
+if {$setup_before >= 0 && $hold_before >= $::env(FLOW_ECO_HOLD_MARGIN) && $slew_before == 0 && $clock_slew_before == 0} {
   write_db $build/6_eco.odb
   puts "eco: no edit needed, wrote $build/6_eco.odb"
   exit
@@ -37,7 +45,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted wires
+# Slew comes first, because the routed wires of a few long nets came out
+# longer than their estimate at global route and sign-off reads them so.
 global_route -start_incremental
+if {$slew_before > 0} {
+  repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN)
+}
+source flow/eco_clock.tcl
 if {$hold_before < $::env(FLOW_ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 }
@@ -97,6 +111,11 @@ foreach inst $changed {
     }
   }
 }
+foreach net $eco_clock_nets {
+  if {[lsearch -exact $nets $net] < 0} {
+    lappend nets $net
+  }
+}
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -144,5 +163,5 @@ write_spef $build/6_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $build/6_eco.spef
 }
-puts [format "eco: extracted setup %.1f ps, hold %.1f ps, before %.1f ps and %.1f ps" \
-  [slack $slow max] [slack $fast min] $setup_before $hold_before]
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d pins over the slew limit, before %.1f ps, %.1f ps and %d" \
+  [slack $slow max] [slack $fast min] [sta::max_slew_violation_count] $setup_before $hold_before $slew_before]
