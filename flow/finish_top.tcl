@@ -1,6 +1,6 @@
 # Top finishing
 
-set checkpoint $::env(TOP_BUILD)/6_route.odb
+set checkpoint $::env(TOP_CHECKPOINT)
 source flow/open_top.tcl
 
 # Fill the rows

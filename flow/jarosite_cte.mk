@@ -208,7 +208,18 @@ TOP_CTS_SET = TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_CTS_DELAY_CELL=$(TOP_CTS_DELA
 TOP_ROUTE_SET = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) \
   TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT)
-TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_CHECKPOINT=$(TOP_BUILD)/6_$(TOP_FINISH_FROM).odb
+
+# ECO
+# Sign-off's extraction of route-9 read one pin over the slew limit and
+# hold 0.6 ps short on two scan inputs, which the global routes had met.
+# TOP_ECO=skip finishes the routed database as it is.
+TOP_ECO_HOLD_MARGIN := 5
+TOP_ECO_SLEW_MARGIN := 15
+TOP_ECO ?= run
+TOP_FINISH_FROM := $(if $(filter skip,$(TOP_ECO)),route,eco)
+TOP_ECO_SET = TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER)
 
 # GDS merge
 # The KLayout technology names its LEFs relative to the DEF's folder. The
@@ -225,7 +236,7 @@ TOP_GDS_MERGE = mkdir -p $(TOP_BUILD)/gds && \
     -r $(FLOW_HOME)/util/def2stream.py
 
 # Top clock tree, routing and finishing
-.PHONY: top-cts top-route top-finish
+.PHONY: top-cts top-route top-eco top-finish
 
 top-cts: top-place
 	$(call stage,$(TOP_BUILD)/5_cts.odb,flow/cts_top.tcl flow/vt_recover.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_SLICE_SDC) $(TOP_SLICE_INSERTION) $(TOP_BUILD)/4_place.odb,$(TOP_CTS_SET) $(TOP_ENV) $(TOP_VIEWS),\
@@ -235,6 +246,10 @@ top-route: top-cts
 	$(call stage,$(TOP_BUILD)/6_route.odb,flow/route_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/5_cts.odb,$(TOP_ROUTE_SET) $(TOP_ENV) $(TOP_VIEWS),\
 	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_ROUTE_SET) $(OPENROAD) -exit -no_init flow/route_top.tcl)
 
-top-finish: top-route
-	$(call stage,$(TOP_BUILD)/6_final.gds,flow/finish_top.tcl $(TOP_OPEN) $(TOP_BUILD)/6_route.odb $(wildcard $(TOP_SLICE_GDS)),$(TOP_FINISH_SET) $(TOP_ENV) $(TOP_VIEWS) $(TOP_KIT_GDS),\
+top-eco: top-route
+	$(call stage,$(TOP_BUILD)/6_eco.odb,flow/eco_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/6_route.odb,$(TOP_ECO_SET) $(TOP_ENV) $(TOP_VIEWS),\
+	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_ECO_SET) $(OPENROAD) -exit -no_init flow/eco_top.tcl)
+
+top-finish: top-$(TOP_FINISH_FROM)
+	$(call stage,$(TOP_BUILD)/6_final.gds,flow/finish_top.tcl $(TOP_OPEN) $(TOP_BUILD)/6_$(TOP_FINISH_FROM).odb $(wildcard $(TOP_SLICE_GDS)),$(TOP_FINISH_SET) $(TOP_ENV) $(TOP_VIEWS) $(TOP_KIT_GDS),\
 	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_FINISH_SET) $(OPENROAD) -exit -no_init flow/finish_top.tcl && $(TOP_GDS_MERGE))

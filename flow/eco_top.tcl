@@ -1,0 +1,135 @@
+# Top timing ECO on the routed database
+
+set checkpoint $::env(TOP_BUILD)/6_route.odb
+source flow/open_top.tcl
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_dont_use $::env(TOP_DONT_USE)
+set block [ord::get_db_block]
+set reports $build/reports
+set rules $platform/rcx_patterns.rules
+
+# Extract the route
+# The extraction is written and read back for each corner, because in the
+# session it annotates the slow corner alone, and the fast corner's clock
+# wires then read 46 ps of hold that sign-off did not see.
+proc extract_corners {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+extract_corners $build/6_route.spef
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+proc slack {scene side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+}
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report r]
+  set matches [regexp -all -inline -line {net:(\S+)} [read $file]]
+  close $file
+  return [lsort -unique [lmap {match name} $matches {set name}]]
+}
+set setup_before [slack $slow max]
+set hold_before [slack $fast min]
+set slew_before [sta::max_slew_violation_count]
+set drc_nets [route_violations $reports/route_drc.rpt]
+puts [format "eco_top: extracted setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d nets with routing violations" \
+  $setup_before $hold_before $slew_before [llength $drc_nets]]
+
+# Keep a clean route as it is
+if {$setup_before >= 0 && $hold_before >= $::env(TOP_ECO_HOLD_MARGIN) && $slew_before == 0 && $drc_nets eq {}} {
+  write_db $build/6_eco.odb
+  puts "eco_top: no edit needed, wrote $build/6_eco.odb"
+  exit
+}
+
+# Record the cells and their masters
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on the extracted wires
+# Sign-off's extraction read a few pins over the slew limit and hold a
+# fraction of a picosecond short on scan inputs, where the global routes
+# had met both.
+global_route -start_incremental
+if {$slew_before > 0} {
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
+}
+if {[slack $fast min] < $::env(TOP_ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+}
+if {[slack $slow max] < 0} {
+  repair_timing -setup -skip_last_gasp -verbose
+}
+
+# Legalize only the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco_top: [llength $changed] cells new or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+# Reroute the changed nets and those with routing violations
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach name $drc_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+    lappend nets $net
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_top: [llength $nets] nets rerouted"
+global_route -end_incremental
+
+# Route the changed nets
+set drc $reports/eco_drc.rpt
+detailed_route -output_drc $drc -droute_end_iter $::env(TOP_ROUTE_END_ITER) -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco_top: detailed route left $violations violations"
+if {$violations > 0} {
+  write_db $build/6_eco_failed.odb
+  error "eco_top: detailed route left $violations violations, see $drc"
+}
+write_db $build/6_eco.odb
+puts "eco_top: wrote $build/6_eco.odb"
+
+# Time the extracted wires again
+extract_corners $build/6_eco.spef
+puts [format "eco_top: extracted setup %.1f ps, hold %.1f ps, %d pins over the slew limit, before %.1f ps, %.1f ps and %d" \
+  [slack $slow max] [slack $fast min] [sta::max_slew_violation_count] $setup_before $hold_before $slew_before]
