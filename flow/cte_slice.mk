@@ -102,6 +102,7 @@ SLICE_ROUTE_THREADS := $(or $(ROUTE_THREADS),12)
 SLICE_ECO_HOLD_MARGIN := 5
 SLICE_ECO_SLEW_MARGIN := 15
 SLICE_ECO_CLOCK_SLEW  := 55
+SLICE_ECO_BUFFER      := BUFx4_ASAP7_75t_R
 SLICE_ECO ?= run
 SLICE_FINISH_FROM := $(if $(filter skip,$(SLICE_ECO)),route,eco)
 
@@ -131,7 +132,7 @@ SLICE_ROUTE_SET = FLOW_GRT_ADJUST="$(SLICE_GRT_ADJUST)" FLOW_SETUP_MARGIN=$(SLIC
 SLICE_FINISH_SET = FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_CELL_GDS="$(SLICE_CELL_GDS)" \
   FLOW_KLAYOUT_TECH=$(SLICE_KLAYOUT_TECH) FLOW_DEF2STREAM=$(SLICE_DEF2STREAM)
 SLICE_ECO_SET = FLOW_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) FLOW_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
-  FLOW_ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
+  FLOW_ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) FLOW_ECO_BUFFER=$(SLICE_ECO_BUFFER) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
 SLICE_VIEWS_SET = FLOW_VIEWS=$(SLICE_VIEWS_NEW) FLOW_RCX_RULES=$(SLICE_RCX_RULES) FLOW_CLOCK_PIN_SLEW=$(SLICE_CLOCK_PIN_SLEW)
 
 .PHONY: slice-grt slice-route slice-eco slice-finish slice-views
@@ -146,7 +147,7 @@ slice-route: slice-grt
 # The ECO repairs what the extracted route still misses, and passes a route
 # that meets the margins on unchanged.
 slice-eco: slice-route
-	$(call stage,$(SLICE_BUILD)/6_eco.odb,flow/open.tcl flow/eco.tcl flow/eco_clock.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
+	$(call stage,$(SLICE_BUILD)/6_eco.odb,flow/open.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_far_loads.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
 	  env $(SLICE_ENV) $(SLICE_ECO_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) $(OPENROAD) -exit -no_init flow/eco.tcl)
 
 slice-finish: slice-$(SLICE_FINISH_FROM)

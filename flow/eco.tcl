@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {$slew_before > 0} {
   repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN)
+  source flow/eco_far_loads.tcl
 }
 source flow/eco_clock.tcl
 if {$hold_before < $::env(FLOW_ECO_HOLD_MARGIN)} {

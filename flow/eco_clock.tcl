@@ -36,15 +36,19 @@ dict for {net_name pins} $far_pins {
     set sum_y [expr {$sum_y + $y}]
   }
   set name eco_clock_split_$clones
-  make_instance $name [get_property $leaf ref_name]
-  make_net ${name}_net
-  connect_pin [get_full_name $branch] $name/[get_property $input lib_pin_name]
-  connect_pin ${name}_net $name/[get_property $driver lib_pin_name]
+  set copy [odb::dbInst_create $block [[sta::sta_to_db_inst $leaf] getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [get_property $input lib_pin_name]] connect [sta::sta_to_db_net $branch]
+  [$copy findITerm [get_property $driver lib_pin_name]] connect $copy_net
   foreach pin $pins {
-    disconnect_pin $net_name $pin
-    connect_pin ${name}_net $pin
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $copy_net
   }
-  set copy [$block findInst $name]
+  if {[$copy_net getITermCount] != [llength $pins] + 1} {
+    error "eco: $name drives [expr {[$copy_net getITermCount] - 1}] of its [llength $pins] registers"
+  }
   $copy setLocation [expr {int($sum_x / [llength $pins])}] [expr {int($sum_y / [llength $pins])}]
   $copy setPlacementStatus PLACED
   lappend eco_clock_nets [sta::sta_to_db_net $net]
