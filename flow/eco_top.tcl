@@ -10,6 +10,12 @@ set block [ord::get_db_block]
 set reports $build/reports
 set rules $platform/rcx_patterns.rules
 
+# Set the routing layers as the routing stage does
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Extract the route
 # The extraction is written and read back for each corner, because in the
 # session it annotates the slow corner alone, and the fast corner's clock
@@ -70,6 +76,26 @@ if {[slack $fast min] < $::env(TOP_ECO_HOLD_MARGIN)} {
 }
 if {[slack $slow max] < 0} {
   repair_timing -setup -skip_last_gasp -verbose
+}
+
+# Delay the slice outputs that flat timing found early
+# The second flat run found up_valid of g_slice[1] 4.3 ps under its minimum
+# budget at the fast corner in shift mode. The top times the slice by its
+# own Liberty view, whose clock-to-output is longer than that budget, so no
+# repair here sees it. Each listed pin's net gets buffers in front of its
+# loads, beside the pin, which delay the top's wire by about 8 ps each at
+# the fast corner.
+foreach {pin_name stages} $::env(TOP_ECO_SLICE_OUTPUTS) {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    insert_buffer -buffer_cell $::env(TOP_ECO_DELAY_CELL) -net [get_full_name $net] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slice_delay -net_name eco_slice_delay_net
+  }
+  puts "eco_top: $stages buffers behind $pin_name"
 }
 
 # Legalize only the new and resized cells

@@ -47,6 +47,7 @@ cts-5       cte_slice    clock tree    -9.6      -20.1    +9.2                  
 route-7     cte_slice    global route                               27                 15,938         `Slice closure`_
 route-8     cte_slice    global route  +17.9     0.0      +9.7      0                  15,938         `Slice closure`_
 route-9     cte_slice    detailed      -2.2      -2.2     +4.1      0        0     15,938         `Slice closure`_
+signoff-4   cte_slice    sign-off      -2.2      -2.2     +4.1      0        0     15,938         `Slice closure`_
 cts-6       jarosite_cte clock tree    -34.5     -659.0   +10.9                    151,617        `Top closure`_
 route-8     jarosite_cte global route  +2.4               +15.0     0                  151,617        `Top closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================

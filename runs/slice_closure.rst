@@ -328,5 +328,74 @@ Setup misses by 2.2 ps on one endpoint, against -18.4 ps on two in
 route-6. The finishing stage wrote the GDS, and the views stage stopped
 because the running make had read the settings before
 ``SLICE_CLOCK_PIN_SLEW`` was added (2d6d4da); ``make slice-views
-SLICE_ECO=skip`` writes them again from the kept stages. Sign-off, the ECO
-for the last 2.2 ps and the slice picture have not run on this route.
+SLICE_ECO=skip`` wrote them again from the kept stages (12:20 UTC,
+125 s).
+
+Sign-off of route-9 (signoff-4, ``signoff run signoff/cte_slice.toml -j 6
+--record``, 12:21 to 13:13 UTC on cf6a707) gave SIGNOFF OPEN with
+25 checks passed and three open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002166 ns (at least 0), u_steer/write_pointer[3][0]$_SDFF_PN0_/QN
+        to u_steer/g_queue[1].g_entry[0].u_gate.u_cell/ENA; 1 of 11940 endpoints miss
+   fail slew/func/SS: 19 pins over; worst u_split/place2398/A 0.4258 ns (at most 0.32)
+   fail slew/func/TT: 84.677 ps (at most 60), u_drain/g_queue[0].entry[191]$_DFF_P_/CLK;
+        6 of 5381 pins over
+
+DRC (0 violations beyond the stock block's markers), LVS, IR drop (0.68%
+against the slice's 1.0% share), power (61.9 mW), the bench, mutants and
+equivalence passed. Hold was +4.1 ps at FF and the clock skew 75.2 ps.
+
+The tie cell of f792457 cleared the 883 ps tie net. The 19 slew misses are
+placement and repair buffers in the splitter whose routed wires came out
+longer than their global routes. The six clock pins are on two leaves of the
+first drain queue's gated clock at the slice's north edge. Each leaf serves
+two groups of registers 20 to 30 um apart, and its wire was routed over 100
+um (70 um of it on M3) around the congestion there, for 89 ps of slew at SS
+on the far group. The ECO stage (ded5a37) now repairs slew on the extracted
+route with a 15% margin, and gives the far group of such a leaf a copy of
+its buffer, driven from the same branch and placed at the group's centre, so
+that the group's insertion stays near the leaf's.
+
+ECO on route-9
+--------------
+
+The first full run of the new ECO stage (ded5a37, 13:47 to 15:20 UTC at 12
+threads beside the top's route) read the route as sign-off had, and its
+repairs brought the flow's own figures to:
+
+.. code-block:: text
+
+   eco: extracted setup -2.2 ps, hold 4.1 ps, 19 pins over the slew limit, 9 clock pins over 55 ps
+   eco: 3 clock leaves split
+   eco: 43 cells new or resized
+   eco: 95 nets rerouted
+   eco: extracted setup 4.2 ps, hold 5.3 ps, 10 pins over the slew limit, before -2.2 ps, 4.1 ps and 19
+
+Its route took 93 minutes (5,581 s) and ended clean, but sign-off's
+``structure`` check of the finished database found the nine registers of
+the split leaves undriven:
+
+.. code-block:: text
+
+   fail undriven: 9 undriven nets and pins not listed under [[allow]] what = "undriven":
+        u_drain.g_queue[0].entry[146]$_DFF_P_.CLK, ...
+
+``make_net`` had created no net in the database, so each copy's output
+stayed open and the registers lost their clock. The flow's slack then read
+them as unclocked, which hid their paths. The run was discarded, and the
+sign-off run on it was stopped. The copies are now made and joined with
+``odb::dbInst_create``, ``odb::dbNet_create`` and ``dbITerm connect``, and
+the stage stops when a copy drives fewer registers than it should. On the
+route-9 database, before routing, each copy then drove its group and the
+registers read the copy's clock.
+
+The ten pins still over the limit were the far loads of a few long splitter
+nets. On ``u_split/net3101`` a BUFx5 at (77, 11) um drives 19 NOR2 inputs,
+and the eleven that lie 30 um to the west read 318 to 344 ps while the near
+ones read 104 ps. ``repair_design`` judges such a net by its own estimate of
+the wire, which stays under the limit, so it left them. The stage now gives
+the loads of such a net that lie over the margin a buffer of their own,
+halfway from the driver to their centre (dd53701). The third run of the
+stage started at 15:40 UTC.
