@@ -50,6 +50,9 @@ route-9     cte_slice    detailed      -2.2      -2.2     +4.1      0        0  
 signoff-4   cte_slice    sign-off      -2.2      -2.2     +4.1      0        0     15,938         `Slice closure`_
 cts-6       jarosite_cte clock tree    -34.5     -659.0   +10.9                    151,617        `Top closure`_
 route-8     jarosite_cte global route  +2.4               +15.0     0                  151,617        `Top closure`_
+route-9     jarosite_cte detailed      +7.0      0.0      -0.6      0        3     151,617        `Top closure`_
+signoff-3   jarosite_cte sign-off      stopped            -0.6      0        3     151,617        `Top closure`_
+rebudget-2  both         flat timing   -2.1      -17.0    -0.6                                    `Rebudget`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -81,6 +84,12 @@ views in a build folder of their own at 4 threads, with the clock on M4 to
 M7 and its delays set on global routes; cts-6 gives its figures on global
 routes before repair, and route-8 those after the routing stage's repair,
 where it was stopped ahead of detailed routing.
+The top's route-9 is built on the slice's route-9 views, with its figures
+read as sign-off reads them (extraction written and read back for each
+corner). Its signoff-3 was stopped in the DRC and mutant checks once the
+ECO stage had been written; the row gives the hold that its timing check
+found. Rebudget-2 is the second flat run, of the slice's signoff-4 inside
+the top's route-9.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.

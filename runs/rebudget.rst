@@ -150,3 +150,64 @@ What follows from this run:
 
 Not run here: sign-off's DRC, LVS and IR drop of the top on these layouts
 ran separately (`Top closure on the 16,000 um2 slice <top_closure.rst>`_).
+
+Second flat run
+---------------
+
+The second flat run times the re-closed slice (route-9, sign-off's layout
+and parasitics of signoff-4, scripts of cf6a707) inside the top assembled
+on that slice's views (route-9 of the top, scripts of cf6a707 with the
+clock fixes, sign-off's layout and parasitics of its run on 2026-12-23).
+Both were copied aside, and the run was made from the copies:
+
+.. code-block:: text
+
+   make flat-timing flat-insertion FLAT_RUN=build/flat/route9 \
+     FLAT_SLICE_OUT=build/signoff_saved/cte_slice_signoff4 \
+     FLAT_TOP_OUT=build/signoff_saved/jarosite_cte_signoff3 FLAT_THREADS=4
+
+It ran from 15:30 to 15:55 UTC, 537 to 539 s a session at two threads,
+and wrote the revised table (`budget_table_revised.rst`):
+
+.. code-block:: text
+
+   func_slow  block setup: WNS -2.1 ps, TNS -17.0 ps
+   func_slow  block hold: WNS 1.9 ps, TNS 0.0 ps
+   func_fast  block hold: WNS -0.6 ps, TNS -0.9 ps
+   flat_timing: wrote runs/budget_table_revised.rst, 1 ports miss their budget
+   flat-timing: shift_fast exit 1, flat_timing: 1 port and slice pairs miss their budget
+
+Every port of every instance meets its revised budget in both modes at both
+corners but one. The minimum of ``up_valid`` in shift mode reads -4.3 ps in
+``g_slice[1].u_slice`` at the fast corner against its budget of 0 (16.6 to
+40.8 ps in the other seven). The same figure meets the functional budget of
+-20 ps, and the first round read 14.9 ps there. The path at the top was
+not read in this run, so the cause of the 19 ps change is not known. The
+top's own hold repair cannot see the miss, because it times the
+slice by its Liberty view, whose clock-to-output is longer than the budget.
+By the rule of the rebudget the budget stays, and the top's ECO stage puts
+two buffers on the top's net behind this pin (ecef3af). The block's setup
+miss of 2.1 ps is the slice's internal endpoint of route-9 in each
+instance, and the hold miss of 0.6 ps is the top's own scan input that its
+sign-off also found.
+
+Clock insertion and skew on the same pair (``make flat-insertion``):
+
+============================== ========= ============== ===============
+figure                         limit     slow corner    fast corner
+============================== ========= ============== ===============
+latest ``clk`` register        595 ps    554.4 ps       365.2 ps
+latest ``axi_clk`` register    700 ps    483.2 ps       267.7 ps
+inside a slice                 350 ps    294.0 ps       197.3 ps
+skew over 46,423 clock pins    100 ps    88.9 ps        79.5 ps
+spread inside a slice          60 ps     **75.2 ps**    **66.7 ps**
+slice clock pins apart         20 ps     8.3 ps         6.4 ps
+spine mean after the slices'   0 to 20   5.6 ps         **-5.2 ps**
+============================== ========= ============== ===============
+
+The skew across the block is now within 100 ps (103.2 ps in the first run),
+and the slice pins and spine band within their shares at the slow corner.
+The slice's own spread stays over its 60 ps share, at the drain queue's
+late leaves near the slice's north edge, so the block meets its skew limit
+with the margin that the pins and the spine leave. The fast corner is
+reported only. Not run here: the flat run on the ECO'd slice and top.

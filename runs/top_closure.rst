@@ -225,3 +225,63 @@ with no overflow (M7 1.21% and M6 0.09% used) and met setup and hold after
 its repair, so the clock structure is ready for the top's next assembly on
 the re-closed slice. The trial's figures rest on the route-6 slice views,
 not on the slice that the top will be built on.
+
+Assembly on the re-closed slice (route-9)
+-----------------------------------------
+
+The top was built again from its floorplan on the views of the slice's
+route-9 (``make top-finish``, scripts of cf6a707, 8 threads, 12:19 to 14:34
+UTC beside the slice's sign-off and ECO). The clock tree stage, on global
+routes:
+
+.. code-block:: text
+
+   cts_top: slow  slice  sinks    8  insertion min 268.1  max 268.4  mean 268.2  spread 0.3 ps
+   cts_top: slow  spine  sinks 3247  insertion min 499.4  max 528.7  mean 511.9  spread 29.4 ps
+   cts_top: slow  axi    sinks  102  insertion min 512.0  max 518.6  mean 515.7  spread 6.6 ps
+   cts_top: slow  latest slice register 563.0 ps (pin 268.4 + slice 294.6), latest spine register 528.7 ps
+   cts_top: spine mean 6.4 ps after the slices' mean register arrival, band 0 to 20 ps
+
+Global routing had no overflow. After the routing stage's repair, setup was
++1.0 ps and hold +15.0 ps on global routes. Detailed routing (112 minutes
+for the stage, beside the slice's ECO) stopped at its 64th iteration with
+three Rect Only markers on M4 where the row clock net ``clknet_slice_row_1``
+enters the clock pin of ``g_slice[2]``.
+
+The stage's closing figures are those of global routing, because its
+extraction annotates the slow corner alone. Read the same way as sign-off
+(written to SPEF and read back for each corner), the route gave setup
++7.0 ps, hold -0.6 ps and one pin over the slew limit, the figures that
+sign-off then gave.
+
+Sign-off of this route (``signoff run signoff/jarosite_cte.toml -j 6
+--record -D slice_views=build/cte_slice/views_route9``, from 14:35 UTC, on
+a copy of the route-9 slice views) passed LVS with the mirrored slices, the
+clock checks, IR drop, the power grid, equivalence, the bench and the
+gate-level runs, and failed three checks:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst _33414_/B 0.3412 ns (at most 0.32)
+   fail hold/func/FF: -0.000641 ns (at least 0), dn_count[129]$_DFFE_PP_/QN to
+        u_spine.u_uplink_merge.g_input[5].u_input.g_skid.skid_data[27]$_DFF_P_/SI; 2 of 7871 endpoints miss
+   fail rules/Rect_Only/M4: 3 in .../routing/violations.txt: clknet_slice_row_1 at 157.336 266.988 um, ...
+
+The tie net's 698.7 ps of signoff-2 is gone (each constant load has its own
+tie cell), so the six pending rows of the top's slew at TT and FF no longer
+match anything. The run was stopped in its DRC and mutant checks once the
+ECO stage had been written, because the ECO replaces this layout.
+
+The top's new ECO stage (9045a82, ecef3af) repairs slew and hold on the
+extraction read back for each corner, destroys the wires of any net that
+the router left with a violation so that it is routed again, and delays
+``up_valid`` of ``g_slice[1]`` for the second flat run's one miss
+(`Rebudget from the closure layouts <rebudget.rst>`_, Second flat run).
+Its first run routed with the kit's default layers, because the session had
+not set the stage's own, and its first iteration ended with 734,932
+violations. It was stopped, and the stage now sets the routing stage's
+layers and adjustments. Its third run started at 15:56 UTC.
+
+.. figure:: pictures/jarosite_cte_route9_gds.png
+
+   The top's route-9 rendered from its GDS by ``scripts/gds_picture.py``.

@@ -7,28 +7,27 @@ bundles of links by programmable weights. It is built in ASAP7 at 850 MHz
 as one hardened slice (`cte_slice`), placed eight times in mirrored pairs
 around a spine that is implemented flat in the top (`jarosite_cte`).
 
-![The assembled block (route-7) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_route7_gds.png)
+![The assembled block (route-9) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_route9_gds.png)
 
 The design is not signed off.
 
-- The top on the routed slice (route-7, scripts of ce91f00) passes its
-  own sign-off checks except slew at one tie net: setup +16.6 ps and hold
-  +7.2 ps over every mode and corner, IR drop 0.358% a rail, LVS with the
-  mirrored slices, DRC and clock slew all pass (signoff-2,
-  `runs/top_closure.rst`). Sign-off fails at the top because the slice
-  fails (`levels`).
-- The slice (route-6 and signoff-3, ce91f00) misses setup by 18.4 ps, slew
-  at one tie net and clock slew at 23 pins. Re-closed against the revised
-  budgets (route-9, scripts of 7898d3e), it routes clean with setup
-  -2.2 ps on one endpoint and hold +4.1 ps on the flow's extraction; its
-  views, sign-off and ECO have not run yet.
-- The first-round budget table was made again on these closure layouts
-  (32 ports miss, `runs/budget_table.rst`), and the slice constraints carry
-  the revised budgets and a window of 250 to 270 ps (7189d30, 4f7ab92;
-  derivation in `doc/plan.rst`, Revised slice budgets). The slice is being
-  closed again against them, and the top is to be assembled on it with the
-  clock fixes found in flat timing (1127599, 818334f): trunk and branches
-  on M4 to M7, a tap for each row and the tree balanced on global routes.
+- The slice re-closed against the revised budgets (route-9, scripts of
+  cf6a707) routes clean and passes sign-off except three checks: setup
+  -2.2 ps at one endpoint, 19 pins over the slew limit, and clock slew of
+  84.7 ps at six drain-queue registers (signoff-4,
+  `runs/slice_closure.rst`). The ECO stage that repairs all three is
+  written (dd53701) and its run is recorded in `runs/slice_closure.rst`.
+- The top assembled on that slice (route-9, cf6a707) passes LVS with the
+  mirrored slices, IR drop, the clock checks and the bench, and misses hold
+  by 0.6 ps at two scan inputs, slew at one pin (341.2 ps) and three Rect
+  Only markers on a row clock net (signoff-3, stopped before its DRC,
+  `runs/top_closure.rst`). Its ECO stage is written (ecef3af).
+- The second flat run on this pair meets every revised budget in all eight
+  instances in both modes and at both corners but one: `up_valid` of
+  `g_slice[1]` in shift mode at the fast corner, 4.3 ps under its minimum
+  (`runs/budget_table_revised.rst`, `runs/rebudget.rst`). The skew across
+  the block is 88.9 ps, within 100 ps; the slice's own spread (75.2 ps) is
+  over its 60 ps share.
 - RTL freeze is declared (below).
 
 ## Targets
@@ -43,45 +42,46 @@ run and the commit whose RTL and scripts made it; the run records in
 | credit messages a cycle | at least 16 | 16.000 | bench `workload` (`runs/function.rst`) | bfb0399 |
 | downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
 | grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload`, third runs (`runs/function.rst`) | 5ca5b43 |
-| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage` | 8fabbe6 |
-| slice setup WNS, routed | met | -18.4 ps, TNS -36.0 ps (sign-off, SS) | signoff-3 (`runs/slice_closure.rst`) | ce91f00 |
-| slice hold WNS, routed | met | +4.4 ps | signoff-3 | ce91f00 |
-| slice routing violations, DRC | none | 0 after 22 iterations; DRC, LVS and equivalence pass | route-6, signoff-3 | ce91f00 |
-| slice clock spread | at most 60 ps | 76.2 ps alone, 76.7 ps flat (SS) | `make slice-views`, `make flat-insertion` (`runs/rebudget.rst`) | ce91f00 |
-| slice clock slew | at most 60 ps (TT) | 101.7 ps at 23 of 5,381 pins | signoff-3 | ce91f00 |
-| slice slew | at most 320 ps | 883 ps at one tie net | signoff-3 | ce91f00 |
-| slice static IR drop | at most 1.0% a rail | 0.65% VDD, 0.68% VSS | signoff-3 | ce91f00 |
-| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.6% | signoff-3 | ce91f00 |
-| slice power, workload at TT | | 61.9 mW | signoff-3 | ce91f00 |
-| top setup and hold, sign-off | met | +16.6 ps, +7.2 ps over every mode and corner | signoff-2 (`runs/top_closure.rst`) | ce91f00 |
-| top routing violations, DRC, LVS | none | 0; DRC and LVS pass (no n-well without a tap) | route-7, signoff-2 | ce91f00 |
-| top static IR drop | at most 1.5% a rail | 0.358% VDD, 0.358% VSS | signoff-2 | ce91f00 |
-| top clock slew | at most 60 ps (TT) | 48.9 ps | signoff-2 | ce91f00 |
-| top slew | at most 320 ps | 698.7 ps at one tie net, 8 to 11 pins over | signoff-2 | ce91f00 |
-| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT | signoff-2 | ce91f00 |
-| top gate-level simulation, equivalence, netlist against the RTL | pass | 16 of 16 runs; equiv and rtl 6 of 6 items each | signoff-2 | ce91f00 |
-| slice clock pins | within the window, 20 ps apart | 247.8 to 269.1 ps, 21.2 ps apart (flat, SS; window then 225 to 245) | `make flat-insertion` (`runs/rebudget.rst`) | ce91f00 |
-| spine registers against the slices' mean | 0 to 20 ps after | 23.7 ps after (flat, SS) | `make flat-insertion` | ce91f00 |
-| latest register, block clock pin | at most 595 ps | 572.3 ps (flat, SS) | `make flat-insertion` | ce91f00 |
-| latest register, `axi_clk` | at most 700 ps | 512.0 ps (flat, SS) | `make flat-insertion` | ce91f00 |
-| skew across the block | at most 100 ps | 103.2 ps SS, 86.0 ps FF (flat) | `make flat-insertion` | ce91f00 |
-| flat port budgets, eight instances | every port within its revised budget | first round: 32 ports miss their first budgets; the revised table waits for the re-closed slice | `make flat-timing` (`runs/budget_table.rst`) | ce91f00 |
+| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage`, signoff-4 | 8fabbe6, cf6a707 |
+| slice setup WNS, routed | met | -2.2 ps at one endpoint (sign-off, SS) | signoff-4 (`runs/slice_closure.rst`) | cf6a707 |
+| slice hold WNS, routed | met | +4.1 ps (FF) | signoff-4 | cf6a707 |
+| slice routing violations, DRC, LVS | none | 0; DRC, LVS and equivalence pass | route-9, signoff-4 | cf6a707 |
+| slice clock spread | at most 60 ps | 75.2 ps alone and in the flat run (SS) | `make slice-views`, `make flat-insertion` (`runs/rebudget.rst`) | cf6a707 |
+| slice clock slew | at most 60 ps (TT) | 84.7 ps at 6 of 5,381 pins | signoff-4 | cf6a707 |
+| slice slew | at most 320 ps | 425.8 ps, 19 pins over at SS, 7 at TT and FF | signoff-4 | cf6a707 |
+| slice static IR drop | at most 1.0% a rail | 0.68% | signoff-4 | cf6a707 |
+| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-4 | cf6a707 |
+| slice power, workload at TT | | 61.9 mW | signoff-4 | cf6a707 |
+| top setup and hold | met | setup met, hold -0.6 ps at two scan inputs (FF) | signoff-3 (`runs/top_closure.rst`) | cf6a707 |
+| top routing violations, DRC, LVS | none | 3 Rect Only markers on M4; LVS passes; DRC not run | route-9, signoff-3 | cf6a707 |
+| top static IR drop | at most 1.5% a rail | passes; 0.358% in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
+| top clock slew | at most 60 ps (TT) | passes; 48.9 ps in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
+| top slew | at most 320 ps | 341.2 ps at one pin (SS) | signoff-3 | cf6a707 |
+| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
+| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-3 | cf6a707 |
+| slice clock pins | within 250 to 270 ps, 20 ps apart | 8.3 ps apart (flat, SS); 268.1 to 268.4 ps on global routes | `make flat-insertion`, `make top-finish` | cf6a707 |
+| spine registers against the slices' mean | 0 to 20 ps after | 5.6 ps after (flat, SS) | `make flat-insertion` (`runs/rebudget.rst`) | cf6a707 |
+| latest register, block clock pin | at most 595 ps | 554.4 ps (flat, SS) | `make flat-insertion` | cf6a707 |
+| latest register, `axi_clk` | at most 700 ps | 483.2 ps (flat, SS) | `make flat-insertion` | cf6a707 |
+| skew across the block | at most 100 ps | 88.9 ps SS, 79.5 ps FF (flat) | `make flat-insertion` | cf6a707 |
+| flat port budgets, eight instances | every port within its revised budget | all but one: `up_valid` of `g_slice[1]`, shift mode, fast corner, -4.3 ps against 0 | rebudget-2, `make flat-timing` (`runs/budget_table_revised.rst`) | cf6a707 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
 | SLVT share, slice | at most 25% | 18.1% (7,934 of 43,753 cells), route-6 | `make vt-mix` (`runs/scan_shift.rst`) | ce91f00 |
 | SLVT share, spine | at most 25% | 13.3% (3,520 of 26,425 cells), route-7 | `make vt-mix` | ce91f00 |
 | scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) on route-6 and route-7 | `make scan-shift` (`runs/scan_shift.rst`) | ce91f00 |
-| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 43,753 routed | `make slice-synth`, signoff-3 | ce91f00 |
+| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 44,035 routed | `make slice-synth`, signoff-4 | cf6a707 |
 | spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-2 | ce91f00 |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
-| channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; utilization 54.6% | `make check-floorplan` on route-6 and route-7 | ce91f00 |
+| channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine | `make check-floorplan` on route-6 and route-7 | ce91f00 |
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-3 | ce91f00 |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-4 | cf6a707 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
 
-The layout figures come from the slice's route on the 16,000 um2 outline
-and the top on it (route-6, signoff-3, route-7 and signoff-2, all with the
-scripts of ce91f00, run on 2026-12-23), and the flat figures from those
-layouts.
+The layout figures come from the slice's route-9 and the top built on its
+views (route-9), both with the scripts of cf6a707, run on 2026-12-23, and
+the flat figures from sign-off's netlists and parasitics of those two.
+Rows that name ce91f00 are from the earlier closure layouts (route-6 and
+route-7) and were not run again on route-9.
 
 ## What is closed and what is open
 
@@ -90,29 +90,28 @@ table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
 RTL at full size with `NUM_BANKS` 4 (frozen), the reference model and
 testbench, coverage and mutants at both levels, the four-state reset
 simulation, the constraints of both levels and modes, the flow of both
-levels from synthesis to GDS with the slice's hand-off views, scan
-stitching at both levels, a full `signoff run` of each level, the
-first-round budget table on the closure layouts and the revised slice
-budgets, and the project's own checks (flat timing and budget table, clock
+levels from synthesis to GDS with ECO stages and the slice's hand-off
+views, scan stitching at both levels, the first-round budget table on the
+closure layouts, the revised slice budgets and the second flat run against
+them, and the project's own checks (flat timing and budget table, clock
 insertion and skew, Vt mix, scan shift, floorplan and utilization,
 four-state), each seen to fail on its bad inputs.
 
 Open, in the order of the next work:
 
-- The slice against the revised budgets: setup (-18.4 ps on two splitter
-  endpoints in signoff-3), the tie net's slew and the drain queue leaf's
-  clock slew, and the routed tree's spread of 76 ps against 60 ps. Its
-  re-closure moves each leaf buffer onto its registers, delays early
-  leaves, and builds each constant load its own tie cell. The ECO stage
-  re-routes the whole slice (no incremental mode), so it is skipped
-  (`SLICE_ECO=skip`) until its route keeps unchanged wires.
-- The top on the re-closed slice, with the clock fixes of 1127599 and
-  818334f and its own tie cells, then sign-off with `--record`.
-- The second flat run against the revised budgets (`make flat-timing`
-  writes `runs/budget_table_revised.rst`), the block's skew (103.2 ps) and
-  the spine band (23.7 ps).
-- Hand-off views read back on the routed views of both levels, and
-  release 1.0 (`doc/integration.rst` still gives first-pass figures).
+- The ECO stages of both levels and a sign-off of each with `--record`;
+  then the flat run on the ECO'd pair, which must show `up_valid` of
+  `g_slice[1]` within its budget.
+- The slice's clock spread of 75.2 ps against its 60 ps share. The block
+  meets its 100 ps skew limit with it, because the slice pins lie 8.3 ps
+  apart and the spine 5.6 ps after the slices.
+- The top built again on the ECO'd slice's views; Vt mix, scan shift and
+  the floorplan checks on the final databases.
+- Hand-off views read back on the final views of both levels, and release
+  1.0 (`doc/integration.rst` still gives the earlier closure figures). By the
+  stage times of these runs, a full `make signoff` from a clean checkout
+  would take about eight hours on this machine, of which the slice's
+  detailed route is 3.3 hours.
 - The slice's overflow check (`make slice-route-case`) fails on its bad
   input in 272 s (7e13f4e) and stands in for the top's case, which ran for
   hours without ending and has been dropped (52f4b40).
@@ -153,8 +152,9 @@ Verilog, rumur (only for `make model`), GNU make and Python 3, with the ASAP7 pl
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs (`.ci/run` calls it) |
-| `make slice-views` | the slice from synthesis through placement, clock tree, global and detailed routing and finishing to its GDS, then its hand-off views in `build/cte_slice/views` (abstract LEF, Liberty for the slow, typical and fast corners, each written in a session of its own, netlist, SPEF, SDC and GDS) |
-| `make top-finish` | the top from synthesis through placement with scan stitching, clock tree, routing and finishing to its GDS, on the slice's views |
+| `make slice-views` | the slice from synthesis through placement, clock tree, global and detailed routing, ECO and finishing to its GDS, then its hand-off views in `build/cte_slice/views` (abstract LEF, Liberty for the slow, typical and fast corners, each written in a session of its own, netlist, SPEF, SDC and GDS) |
+| `make top-finish` | the top from synthesis through placement with scan stitching, clock tree, routing, ECO and finishing to its GDS, on the slice's views |
+| `make slice-eco`, `make top-eco` | the ECO stage of a level on its routed database: slew, hold and setup repair on the extracted route, the slice's split clock leaves and far-load buffers, the top's delayed slice outputs, and a new detailed route (`SLICE_ECO=skip` or `TOP_ECO=skip` finishes the route as it is) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, clock insertion, Vt mix, scan shift, floorplan and four-state checks; it takes hours and runs outside CI |
 | `make flat-timing`, `make flat-insertion` | flat timing of both levels over the eight slice instances with the budget table, and the clock insertion and skew check |
 | `make vt-mix`, `make scan-shift` | the SLVT share of the slice and the spine, and a shift through every scan chain in Verilator |
