@@ -137,7 +137,11 @@ First review
        slices' mean (open). First run on the closure layouts: pins 247.8 to
        269.1 ps, so the revised window is 250 to 270 ps with at most 325 ps
        inside a slice; skew 103.2 ps, slice spread 76.7 ps, spine 23.7 ps
-       after the slices' mean (open).
+       after the slices' mean (open). Second flat run (rebudget-2, the
+       re-closed slice in the top built on its views): skew 88.9 ps, pins
+       8.3 ps apart, spine 5.6 ps after the slices' mean, all within their
+       limits; the slice's spread of 75.2 ps stays over its 60 ps share
+       (open).
 
 Second review
 -------------
@@ -342,8 +346,11 @@ closure layouts is named as such.
        *Rebudget from the closure layouts*): the pins read 247.8 to
        269.1 ps, the north rows 17 to 21 ps after the south rows because
        the top's trunk was routed on M3, and each slice's registers 15 to
-       20 ps later behind the pin than its view gives. Open until the
-       second flat run.
+       20 ps later behind the pin than its view gives. Second flat run
+       (rebudget-2): with the views' insertion measured at the slew of the
+       top's row taps, the top's tree put the pins at 268.1 to 268.4 ps on
+       global routes, and flat timing at the slow corner found them 8.3 ps
+       apart and the spine 5.6 ps after the slices' mean.
    * - R25
      - In shift mode both levels gave the scan and link ports 2.5 ns of the
        100 MHz period. The top's port buffer and wire to the slice pin come
@@ -356,8 +363,8 @@ closure layouts is named as such.
      - First-round table on the closure layouts: the link inputs miss by up
        to 86.3 ps in shift mode and the link outputs by 16.6 ps, and the
        revised budgets are 2,602 and 2,532 ps (*Jarosite-CTE plan*, Revised
-       slice budgets). The second budget table, on the re-closed slice, is
-       not yet run.
+       slice budgets). Second table (rebudget-2): every shift-mode link
+       and scan port meets its revised budget in all eight instances.
    * - R26
      - The scan ports of the north slices run the full height of the spine
        to the south pins. In the first budget table they arrived up to
