@@ -75,20 +75,19 @@ block is built to these limits, counted from the edge at the block's clock
 pin at the slow corner.
 
 ==================================== =========== ================================
-clock point                          limit (ps)  closure layouts, slow corner (ps)
+clock point                          limit (ps)  route-9, slow corner (ps)
 ==================================== =========== ================================
-slice clock pins                     250 to 270  247.8 to 269.1
-latest ``clk`` register              595         572.3
-latest ``axi_clk`` register          700         512.0
-skew over every ``clk`` register     100         103.2 (46,423 pins)
-spine ``clk`` registers, mean                    530.3
-slices' registers, mean                          506.6
+slice clock pins                     250 to 270  252.1 to 260.4
+latest ``clk`` register              595         554.4
+latest ``axi_clk`` register          700         483.2
+skew over every ``clk`` register     100         88.9 (46,423 pins)
+spine ``clk`` registers, mean                    498.5
+slices' registers, mean                          492.9
 ==================================== =========== ================================
 
-The figures come from ``make flat-insertion`` on the closure layouts. At
-the fast corner the same run gave 86.0 ps of skew. The slice pins' window
-was 225 to 245 ps when these layouts were built, and is 250 to 270 ps in
-the revised slice constraints. Balance your own tree to the block's ``clk``
+The figures come from ``make flat-insertion`` on the slice's route-9 inside
+the top built on its views (rebudget-2, scripts of cf6a707). At the fast
+corner the same run gave 79.5 ps of skew. Balance your own tree to the block's ``clk``
 pin, and count the insertion above into the latency of every path between
 your registers and the block's.
 
@@ -99,8 +98,8 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, which the constraints find with ``at_mean_arrival``. For
 ``clk`` ports these are the spine's registers, and for ``axi_clk`` ports
 the AXI4-Lite slave's. The register outside the port is taken to be
-clocked at that same insertion. On the closure layouts the spine's mean
-arrival was 530.3 ps at the slow corner. If your register is clocked later than
+clocked at that same insertion. On route-9 the spine's mean arrival was
+498.5 ps at the slow corner. If your register is clocked later than
 the reference, the difference comes off your input paths into the block
 and is added to your output paths from it, and the reverse holds for hold.
 
@@ -219,12 +218,13 @@ block's supply pins to any cell, and the block takes all of it. The drop
 of the two levels adds on the way to a slice cell, so it is shared out as
 follows.
 
-=============================================== ========== ==========================
-path                                            share      closure layouts (sign-off)
-=============================================== ========== ==========================
-block pins to the slice pins and spine cells    1.5%       0.358% VDD, 0.358% VSS
-slice pins to the slice cells                   1.0%       0.65% VDD, 0.68% VSS
-=============================================== ========== ==========================
+=============================================== ========== ===============================
+path                                            share      sign-off
+=============================================== ========== ===============================
+block pins to the slice pins and spine cells    1.5%       0.358% a rail (route-7); passes
+                                                           on route-9
+slice pins to the slice cells                   1.0%       0.68% (route-9, signoff-4)
+=============================================== ========== ===============================
 
 The drop of your own grid up to the block's pins is not part of this
 share. Sign-off of the closure layouts gave the block 501.1 mW in the
@@ -252,9 +252,9 @@ The rows of slices in the block are separated by channels of at most
 fill and power are placed in a channel, and no signal crosses one, because
 the slice's pins are on its vertical edges only.
 
-The routed slice's own tree (route-6) reaches its registers 206.9 to
-283.1 ps after its clock pin at the slow corner, a spread of 76.2 ps against
-its 60 ps share of the skew, and in the block the same tree spreads 76.7 ps
+The routed slice's own tree (route-9) reaches its registers 219.3 to
+294.6 ps after its clock pin at the slow corner, a spread of 75.2 ps against
+its 60 ps share of the skew, both alone (its views) and in the block
 (``make flat-insertion``).
 
 Hand-off views
@@ -322,14 +322,17 @@ and requires the failure named on its Expect line.
 Open misses
 -----------
 
-The closure layouts leave these misses, at the runs named above.
+The route-9 layouts of both levels leave these misses, at the runs named
+above.
 
-- The slice misses setup by 18.4 ps on two splitter endpoints, slew at one
-  tie net (883 ps) and clock slew at 23 pins (101.7 ps against 60 ps). The
-  block misses slew at one tie net (698.7 ps).
-- Skew across the block is 103.2 ps against 100 ps, the slice's own spread
-  in the block is 76.7 ps against 60 ps, the slice pins lie 21.2 ps apart
-  against 20 ps, and the spine's registers are clocked 23.7 ps after the
-  slices' mean against 0 to 20 ps.
-- In the first-round budget table 32 ports miss their first budgets. The
-  revised budgets above are yet to be met in a second flat run.
+- The slice misses setup by 2.2 ps at one endpoint, slew at 19 pins
+  (425.8 ps at the slow corner) and clock slew at six pins (84.7 ps against
+  60 ps). Its ECO stage repairs the three.
+- The block misses hold by 0.6 ps at two scan inputs, slew at one pin
+  (341.2 ps), and has three Rect Only markers on a row clock net. Its ECO
+  stage repairs the three.
+- The slice's own spread in the block is 75.2 ps against its 60 ps share.
+  The block's skew is 88.9 ps, within 100 ps.
+- In the second flat run every port meets its revised budget in all eight
+  instances but ``up_valid`` of ``g_slice[1]`` in shift mode at the fast
+  corner, 4.3 ps under its minimum of 0. The top's ECO delays that lane.

@@ -59,7 +59,7 @@ run and the commit whose RTL and scripts made it; the run records in
 | top slew | at most 320 ps | 341.2 ps at one pin (SS) | signoff-3 | cf6a707 |
 | top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
 | top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-3 | cf6a707 |
-| slice clock pins | within 250 to 270 ps, 20 ps apart | 8.3 ps apart (flat, SS); 268.1 to 268.4 ps on global routes | `make flat-insertion`, `make top-finish` | cf6a707 |
+| slice clock pins | within 250 to 270 ps, 20 ps apart | 252.1 to 260.4 ps, 8.3 ps apart (flat, SS) | `make flat-insertion`, `make top-finish` | cf6a707 |
 | spine registers against the slices' mean | 0 to 20 ps after | 5.6 ps after (flat, SS) | `make flat-insertion` (`runs/rebudget.rst`) | cf6a707 |
 | latest register, block clock pin | at most 595 ps | 554.4 ps (flat, SS) | `make flat-insertion` | cf6a707 |
 | latest register, `axi_clk` | at most 700 ps | 483.2 ps (flat, SS) | `make flat-insertion` | cf6a707 |
