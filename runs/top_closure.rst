@@ -280,7 +280,22 @@ the router left with a violation so that it is routed again, and delays
 Its first run routed with the kit's default layers, because the session had
 not set the stage's own, and its first iteration ended with 734,932
 violations. It was stopped, and the stage now sets the routing stage's
-layers and adjustments. Its third run started at 15:56 UTC.
+layers and adjustments. Its third run (15:56 UTC) repaired as intended:
+
+.. code-block:: text
+
+   eco_top: extracted setup 7.0 ps, hold -0.6 ps, 1 pins over the slew limit, 1 nets with routing violations
+   eco_top: 2 buffers behind g_slice[1].u_slice/up_valid
+   eco_top: 16 cells new or resized
+   eco_top: 29 nets rerouted
+
+Its detailed route, though, read the same 486,636 violations at 70% of its
+first iteration and 644,427 at 80% as the run without the layers, and was
+stopped at 17:15 UTC. The router read 195,523 guides, against 241,753 in
+the routing stage, so the incremental global route of the ECO session
+left part of the block without guides; the cause is not yet found. The
+stage is skipped by default (``TOP_ECO ?= skip``) until it routes, and the
+top's misses of route-9 stay open.
 
 .. figure:: pictures/jarosite_cte_route9_gds.png
 

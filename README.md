@@ -21,7 +21,9 @@ The design is not signed off.
   mirrored slices, IR drop, the clock checks and the bench, and misses hold
   by 0.6 ps at two scan inputs, slew at one pin (341.2 ps) and three Rect
   Only markers on a row clock net (signoff-3, stopped before its DRC,
-  `runs/top_closure.rst`). Its ECO stage is written (ecef3af).
+  `runs/top_closure.rst`). Its ECO stage is written (ecef3af), but its
+  detailed route does not yet converge (644,427 violations in its first
+  iteration), so it is skipped by default.
 - The second flat run on this pair meets every revised budget in all eight
   instances in both modes and at both corners but one: `up_valid` of
   `g_slice[1]` in shift mode at the fast corner, 4.3 ps under its minimum
@@ -99,7 +101,9 @@ four-state), each seen to fail on its bad inputs.
 
 Open, in the order of the next work:
 
-- The ECO stages of both levels and a sign-off of each with `--record`;
+- The top's ECO route, whose first iteration read 644,427 violations with
+  a fifth fewer guides than the routing stage; the ECO stages of both levels
+  and a sign-off of each with `--record`;
   then the flat run on the ECO'd pair, which must show `up_valid` of
   `g_slice[1]` within its budget.
 - The slice's clock spread of 75.2 ps against its 60 ps share. The block
