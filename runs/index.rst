@@ -48,6 +48,7 @@ route-7     cte_slice    global route                               27          
 route-8     cte_slice    global route  +17.9     0.0      +9.7      0                  15,938         `Slice closure`_
 route-9     cte_slice    detailed      -2.2      -2.2     +4.1      0        0     15,938         `Slice closure`_
 signoff-4   cte_slice    sign-off      -2.2      -2.2     +4.1      0        0     15,938         `Slice closure`_
+eco-3       cte_slice    ECO route     +4.9      0.0      -2.1      0        0     15,938         `Slice closure`_
 cts-6       jarosite_cte clock tree    -34.5     -659.0   +10.9                    151,617        `Top closure`_
 route-8     jarosite_cte global route  +2.4               +15.0     0                  151,617        `Top closure`_
 route-9     jarosite_cte detailed      +7.0      0.0      -0.6      0        3     151,617        `Top closure`_
@@ -84,7 +85,9 @@ views in a build folder of their own at 4 threads, with the clock on M4 to
 M7 and its delays set on global routes; cts-6 gives its figures on global
 routes before repair, and route-8 those after the routing stage's repair,
 where it was stopped ahead of detailed routing.
-The top's route-9 is built on the slice's route-9 views, with its figures
+The slice's eco-3 is the third run of its ECO stage on route-9, timed by
+the flow on its extracted parasitics (the first two were stopped or
+discarded). The top's route-9 is built on the slice's route-9 views, with its figures
 read as sign-off reads them (extraction written and read back for each
 corner). Its signoff-3 was stopped in the DRC and mutant checks once the
 ECO stage had been written; the row gives the hold that its timing check

@@ -397,5 +397,23 @@ and the eleven that lie 30 um to the west read 318 to 344 ps while the near
 ones read 104 ps. ``repair_design`` judges such a net by its own estimate of
 the wire, which stays under the limit, so it left them. The stage now gives
 the loads of such a net that lie over the margin a buffer of their own,
-halfway from the driver to their centre (dd53701). The third run of the
-stage started at 15:40 UTC.
+halfway from the driver to their centre (dd53701).
+
+The third run (15:40 to 17:26 UTC, 6,341 s, at 12 threads beside the top's
+ECO) made the same repairs, two far-load buffers and three leaf copies,
+and its route ended clean:
+
+.. code-block:: text
+
+   eco: 2 far loads of u_split/g_ram[0].u_ram.write_data[47] behind eco_far_0
+   eco: 11 far loads of u_split/net3101 behind eco_far_1
+   eco: 3 clock leaves split
+   eco: 46 cells new or resized
+   eco: 103 nets rerouted
+   eco: detailed route left 0 violations
+   eco: extracted setup 4.9 ps, hold -2.1 ps, 0 pins over the slew limit, before -2.2 ps, 4.1 ps and 19
+
+Setup and slew now meet on the flow's extraction, but hold reads -2.1 ps
+after the new route, against +5.3 ps before it in the session. The stage
+repairs hold before its route and times the new route only to report it,
+so a second round is needed for what the route moves.
