@@ -49,6 +49,7 @@ route-8     cte_slice    global route  +17.9     0.0      +9.7      0           
 route-9     cte_slice    detailed      -2.2      -2.2     +4.1      0        0     15,938         `Slice closure`_
 signoff-4   cte_slice    sign-off      -2.2      -2.2     +4.1      0        0     15,938         `Slice closure`_
 eco-3       cte_slice    ECO route     +4.9      0.0      -2.1      0        0     15,938         `Slice closure`_
+signoff-5   cte_slice    sign-off      +4.9      0.0      -2.1      0        0     15,938         `Slice closure`_
 cts-6       jarosite_cte clock tree    -34.5     -659.0   +10.9                    151,617        `Top closure`_
 route-8     jarosite_cte global route  +2.4               +15.0     0                  151,617        `Top closure`_
 route-9     jarosite_cte detailed      +7.0      0.0      -0.6      0        3     151,617        `Top closure`_

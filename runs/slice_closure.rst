@@ -417,3 +417,31 @@ Setup and slew now meet on the flow's extraction, but hold reads -2.1 ps
 after the new route, against +5.3 ps before it in the session. The stage
 repairs hold before its route and times the new route only to report it,
 so a second round is needed for what the route moves.
+
+Sign-off of the ECO's route (signoff-5, ``signoff run signoff/cte_slice.toml
+-j 12 --record``, 17:35 to 17:58 UTC on dd53701's stage) passed every check
+but hold, whose figure is the flow's own within 0.1 ps:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.002146 ns (at least 0), u_cfg/access_word[9]$_SDFF_PN0_/QN
+        to u_split/g_ram[2].u_ram.u_macro/wdata_in[9]; 1 of 11940 endpoints miss
+
+========================= ===================== =====================
+figure                    signoff-4 (route-9)   signoff-5 (eco-3)
+========================= ===================== =====================
+setup, SS                 -2.2 ps (1 endpoint)  +4.9 ps
+hold, FF                  +4.1 ps               -2.1 ps (1 endpoint)
+pins over 320 ps (SS)     19                    0
+clock slew (TT)           84.7 ps at 6 pins     29.8 ps
+clock skew                75.2 ps               75.5 ps
+IR drop                   0.68%                 0.68%
+cells                     44,035                44,077
+DRC, LVS, equivalence     pass                  pass
+========================= ===================== =====================
+
+Its other three failures were the pending rows of route-9, which no longer
+matched anything and were then replaced by one row for the hold miss. The
+miss is on a register file's write data input, the kind of pin that needs
+the most hold, and it appeared with the new route. The next round of the
+ECO stage must repair hold on the route that it has just made.

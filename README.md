@@ -12,11 +12,10 @@ around a spine that is implemented flat in the top (`jarosite_cte`).
 The design is not signed off.
 
 - The slice re-closed against the revised budgets (route-9, scripts of
-  cf6a707) routes clean and passes sign-off except three checks: setup
-  -2.2 ps at one endpoint, 19 pins over the slew limit, and clock slew of
-  84.7 ps at six drain-queue registers (signoff-4,
-  `runs/slice_closure.rst`). The ECO stage that repairs all three is
-  written (dd53701) and its run is recorded in `runs/slice_closure.rst`.
+  cf6a707) and repaired by its ECO stage (eco-3, dd53701) passes every
+  sign-off check but hold, which misses by 2.1 ps at one register file
+  input (signoff-5, `runs/slice_closure.rst`). The ECO cleared route-9's
+  setup miss, its 19 pins over the slew limit and its clock slew of 84.7 ps.
 - The top assembled on that slice (route-9, cf6a707) passes LVS with the
   mirrored slices, IR drop, the clock checks and the bench, and misses hold
   by 0.6 ps at two scan inputs, slew at one pin (341.2 ps) and three Rect
@@ -45,15 +44,15 @@ run and the commit whose RTL and scripts made it; the run records in
 | downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
 | grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload`, third runs (`runs/function.rst`) | 5ca5b43 |
 | RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage`, signoff-4 | 8fabbe6, cf6a707 |
-| slice setup WNS, routed | met | -2.2 ps at one endpoint (sign-off, SS) | signoff-4 (`runs/slice_closure.rst`) | cf6a707 |
-| slice hold WNS, routed | met | +4.1 ps (FF) | signoff-4 | cf6a707 |
-| slice routing violations, DRC, LVS | none | 0; DRC, LVS and equivalence pass | route-9, signoff-4 | cf6a707 |
+| slice setup WNS, routed | met | +4.9 ps (sign-off, SS); -2.2 ps before the ECO | signoff-5, signoff-4 (`runs/slice_closure.rst`) | dd53701, cf6a707 |
+| slice hold WNS, routed | met | -2.1 ps at one endpoint (FF); +4.1 ps before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
+| slice routing violations, DRC, LVS | none | 0; DRC, LVS and equivalence pass | eco-3, signoff-5 | dd53701 |
 | slice clock spread | at most 60 ps | 75.2 ps alone and in the flat run (SS) | `make slice-views`, `make flat-insertion` (`runs/rebudget.rst`) | cf6a707 |
-| slice clock slew | at most 60 ps (TT) | 84.7 ps at 6 of 5,381 pins | signoff-4 | cf6a707 |
-| slice slew | at most 320 ps | 425.8 ps, 19 pins over at SS, 7 at TT and FF | signoff-4 | cf6a707 |
-| slice static IR drop | at most 1.0% a rail | 0.68% | signoff-4 | cf6a707 |
-| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-4 | cf6a707 |
-| slice power, workload at TT | | 61.9 mW | signoff-4 | cf6a707 |
+| slice clock slew | at most 60 ps (TT) | 29.8 ps; 84.7 ps before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
+| slice slew | at most 320 ps | none over; 19 pins over (425.8 ps) before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
+| slice static IR drop | at most 1.0% a rail | 0.68% | signoff-5 | dd53701 |
+| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-5 | dd53701 |
+| slice power, workload at TT | | 61.9 mW | signoff-5 | dd53701 |
 | top setup and hold | met | setup met, hold -0.6 ps at two scan inputs (FF) | signoff-3 (`runs/top_closure.rst`) | cf6a707 |
 | top routing violations, DRC, LVS | none | 3 Rect Only markers on M4; LVS passes; DRC not run | route-9, signoff-3 | cf6a707 |
 | top static IR drop | at most 1.5% a rail | passes; 0.358% in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
@@ -76,12 +75,15 @@ run and the commit whose RTL and scripts made it; the run records in
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
 | channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine | `make check-floorplan` on route-6 and route-7 | ce91f00 |
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-4 | cf6a707 |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-5 | dd53701 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
 
 The layout figures come from the slice's route-9 and the top built on its
-views (route-9), both with the scripts of cf6a707, run on 2026-12-23, and
-the flat figures from sign-off's netlists and parasitics of those two.
+views (route-9), both with the scripts of cf6a707, and from the slice's
+ECO on route-9 (eco-3, dd53701), all run on 2026-12-23. The flat figures
+come from sign-off's netlists and parasitics of the two route-9 layouts,
+so they do not include the slice's ECO. The README's figures are those of
+commit b18eb6d and the sign-off runs recorded after it.
 Rows that name ce91f00 are from the earlier closure layouts (route-6 and
 route-7) and were not run again on route-9.
 
@@ -102,10 +104,11 @@ four-state), each seen to fail on its bad inputs.
 Open, in the order of the next work:
 
 - The top's ECO route, whose first iteration read 644,427 violations with
-  a fifth fewer guides than the routing stage; the ECO stages of both levels
-  and a sign-off of each with `--record`;
-  then the flat run on the ECO'd pair, which must show `up_valid` of
-  `g_slice[1]` within its budget.
+  a fifth fewer guides than the routing stage, and a second round in the
+  slice's ECO stage for the hold that its route moves (-2.1 ps); then the
+  top built again on the ECO'd slice's views, its sign-off with
+  `--record`, and the flat run on that pair, which must show `up_valid`
+  of `g_slice[1]` within its budget.
 - The slice's clock spread of 75.2 ps against its 60 ps share. The block
   meets its 100 ps skew limit with it, because the slice pins lie 8.3 ps
   apart and the spine 5.6 ps after the slices.
