@@ -445,3 +445,8 @@ matched anything and were then replaced by one row for the hold miss. The
 miss is on a register file's write data input, the kind of pin that needs
 the most hold, and it appeared with the new route. The next round of the
 ECO stage must repair hold on the route that it has just made.
+
+.. figure:: pictures/cte_slice_eco3_gds.png
+
+   The slice after its ECO (eco-3) rendered from its GDS by
+   ``scripts/gds_picture.py``: M4 yellow and M5 blue over the n-wells.
