@@ -93,13 +93,16 @@ SLICE_RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 SLICE_ROUTE_THREADS := $(or $(ROUTE_THREADS),12)
 
 # ECO
-# Hold inside a slice read 4 to 6 ps worse in flat timing than alone, so the
-# ECO keeps 5 ps in hand on the extracted route. The router has no
-# incremental mode, so the ECO's route goes over the whole slice again, and
-# on 70a0e8b it took longer than the first route's last iterations.
-# SLICE_ECO=skip finishes the routed database as it is, for a run that must
-# reach its views first.
-SLICE_ECO_HOLD_MARGIN := 5
+# The router has no incremental mode, so the ECO's route goes over the
+# whole slice again, and on 70a0e8b it took longer than the first route's
+# last iterations. SLICE_ECO=skip finishes the routed database as it is,
+# for a run that must reach its views first.
+# Hold margin: hold inside a slice read 4 to 6 ps worse in flat timing than
+# alone, and the ECO's own route moves hold by several ps more: eco-3
+# repaired every path to 5 ps on route-9's extraction, and its new route
+# left one register file input at -2.1 ps (signoff-5). The ECO aims at
+# 12 ps, so that a move of that size still leaves about 4 ps.
+SLICE_ECO_HOLD_MARGIN := 12
 SLICE_ECO_SLEW_MARGIN := 15
 SLICE_ECO_CLOCK_SLEW  := 55
 SLICE_ECO_BUFFER      := BUFx4_ASAP7_75t_R

@@ -213,14 +213,15 @@ TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_CHECKPOINT=$(TOP_BUILD)/
 # ECO
 # Sign-off's extraction of route-9 read one pin over the slew limit and
 # hold 0.6 ps short on two scan inputs, which the global routes had met.
-# The stage is skipped by default until its route converges: on route-9 its
-# first iteration read 644,427 violations, with 195,523 guides against the
-# routing stage's 241,753. TOP_ECO=run runs it.
+# On route-9 its route began with 644,427 violations, because the routing
+# stage had saved the detailed router's updated guides in the database; the
+# routing stage now keeps the global router's. TOP_ECO=skip finishes the
+# routed database as it is.
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_SLEW_MARGIN := 15
 TOP_ECO_DELAY_CELL  := BUFx2_ASAP7_75t_R
 TOP_ECO_SLICE_OUTPUTS := g_slice[1].u_slice/up_valid 2
-TOP_ECO ?= skip
+TOP_ECO ?= run
 TOP_FINISH_FROM := $(if $(filter skip,$(TOP_ECO)),route,eco)
 TOP_ECO_SET = TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_SLICE_OUTPUTS="$(TOP_ECO_SLICE_OUTPUTS)" \

@@ -75,8 +75,13 @@ if {$antennas > 0} {
 }
 
 # Route in detail
+# The database keeps the global router's guides, not the detailed router's
+# updates of them: the ECO stage starts its incremental global route from
+# the guides in the database, and from the updated ones (195,388 on
+# route-9, against the 241,753 that the routing stage read) its detailed
+# route began with 644,427 violations.
 set drc $reports/route_drc.rpt
-detailed_route -output_drc $drc -droute_end_iter $::env(TOP_ROUTE_END_ITER) -save_guide_updates -verbose 1
+detailed_route -output_drc $drc -droute_end_iter $::env(TOP_ROUTE_END_ITER) -verbose 1
 set violations 0
 if {[file exists $drc]} {
   set file [open $drc r]
