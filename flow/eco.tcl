@@ -17,6 +17,15 @@ set fast [sta::find_scene fast]
 proc slack {scene side} {
   return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
 }
+proc route_violation_nets {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report r]
+  set matches [regexp -all -inline -line {net:(\S+)} [read $file]]
+  close $file
+  return [lsort -unique [lmap {match name} $matches {set name}]]
+}
 set setup_before [slack $slow max]
 set hold_before [slack $fast min]
 set slew_before [sta::max_slew_violation_count]
@@ -128,31 +137,44 @@ global_route -end_incremental
 
 # Route the changed nets
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. That net's wires are destroyed too and the
-# route runs again, twice at most.
+# that the ECO did not touch, and it can end its passes with a violation
+# left: with a 12 ps hold margin, one metal spacing marker between a long
+# net and a register file's edge stood through all 64 passes. In either
+# case the nets named are routed again from their guides, with their wires
+# destroyed, twice at most.
+proc eco_destroy_wire {net reason} {
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $reason, so [expr {$net eq "NULL" ? "no net" : [$net getName]}] is routed again"
+}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+    set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $message]
+    if {$attempt > 2 || $pins eq ""} {
+      write_db $build/6_eco_failed.odb
+      error "eco: detailed route stopped: $message"
+    }
+    foreach {match inst_name pin_name} $pins {
+      eco_destroy_wire [[[$block findInst $inst_name] findITerm $pin_name] getNet] \
+        "no access point on $inst_name/$pin_name"
+    }
+    continue
+  }
+  set violations [detailed_route_num_drvs]
+  puts "eco: detailed route $attempt left $violations violations"
+  if {$violations == 0} {
     break
   }
-  set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $message]
-  if {$attempt > 2 || $pins eq ""} {
+  set names [route_violation_nets $reports/eco_drc.rpt]
+  if {$attempt > 2 || $names eq ""} {
     write_db $build/6_eco_failed.odb
-    error "eco: detailed route stopped: $message"
+    error "eco: detailed route left $violations violations, see $reports/eco_drc.rpt"
   }
-  foreach {match inst_name pin_name} $pins {
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: no access point on $inst_name/$pin_name, its net is routed again"
+  file copy -force $reports/eco_drc.rpt $reports/eco_drc_$attempt.rpt
+  foreach name $names {
+    eco_destroy_wire [$block findNet $name] "a routing violation names $name"
   }
-}
-set violations [detailed_route_num_drvs]
-puts "eco: detailed route left $violations violations"
-if {$violations > 0} {
-  write_db $build/6_eco_failed.odb
-  error "eco: detailed route left $violations violations, see $reports/eco_drc.rpt"
 }
 write_db $build/6_eco.odb
 puts "eco: wrote $build/6_eco.odb"

@@ -300,3 +300,22 @@ top's misses of route-9 stay open.
 .. figure:: pictures/jarosite_cte_route9_gds.png
 
    The top's route-9 rendered from its GDS by ``scripts/gds_picture.py``.
+
+Cause of the ECO's divergent route
+----------------------------------
+
+A session that read route-9's routed database and counted the guides of
+its nets found 195,388 guides on 28,680 nets; an empty incremental global
+route (``global_route -start_incremental`` then ``-end_incremental`` with
+the routing stage's layers) left the same 195,388. The routing stage had
+run ``detailed_route -save_guide_updates``, which writes the detailed
+router's own updates of the guides into the database in place of the
+global router's. The ECO's incremental global route starts from the guides
+in the database, so its detailed route read those updates (195,523 with
+the ECO's own nets) rather than the 241,753 global routing guides, and
+routed the block from them with some 644,000 violations. The slice's
+routing stage never saved its guide updates, and its ECO routes.
+
+The routing stage now keeps the global router's guides (711972f), and the
+top's ECO runs by default again (``TOP_ECO ?= run``). The top is built
+again on the ECO'd slice's views to show it (route-10, below).
