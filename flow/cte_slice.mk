@@ -98,11 +98,14 @@ SLICE_ROUTE_THREADS := $(or $(ROUTE_THREADS),12)
 # last iterations. SLICE_ECO=skip finishes the routed database as it is,
 # for a run that must reach its views first.
 # Hold margin: hold inside a slice read 4 to 6 ps worse in flat timing than
-# alone, and the ECO's own route moves hold by several ps more: eco-3
-# repaired every path to 5 ps on route-9's extraction, and its new route
-# left one register file input at -2.1 ps (signoff-5). The ECO aims at
-# 12 ps, so that a move of that size still leaves about 4 ps.
-SLICE_ECO_HOLD_MARGIN := 12
+# alone, so the ECO keeps 5 ps in hand on the extracted route. Its own
+# route moves hold further, because it routes the whole slice again and the
+# clock nets through the splitter take other detours: eco-3 left one path
+# at -2.1 ps, and a run at 12 ps that also moved nine late clock leaves to
+# copies of their split buffers (eco-5) left -14.1 ps with 380 more hold
+# buffers, its late leaves moved to other clock nets, so neither a larger
+# margin nor the copies are kept (Slice closure, Fourth and fifth ECO runs).
+SLICE_ECO_HOLD_MARGIN := 5
 SLICE_ECO_SLEW_MARGIN := 15
 SLICE_ECO_CLOCK_SLEW  := 55
 SLICE_ECO_BUFFER      := BUFx4_ASAP7_75t_R

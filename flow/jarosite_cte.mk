@@ -186,6 +186,16 @@ TOP_SETUP_MARGIN    := 0
 TOP_HOLD_MARGIN     := 15
 TOP_HOLD_BUFFER_PCT := 15
 
+# Margins of the routing stage's repair
+# The extracted route-9 read hold 15.6 ps under its global routing figure,
+# and route-10 22.1 ps; both read one slice output's net over the slew
+# limit (341.2 and 325.3 ps) that repair had left within 15%. The ECO that
+# would repair both on the extraction crashes in its detailed route, so
+# the routing stage aims 30 ps above the hold limit and 25% below the slew
+# limit.
+TOP_ROUTE_HOLD_MARGIN := 30
+TOP_ROUTE_SLEW_MARGIN := 25
+
 # Routing
 # The router's own limit of 64 passes stands unless a shorter run is asked
 # for on the command line.
@@ -207,7 +217,8 @@ TOP_CTS_SET = TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_CTS_DELAY_CELL=$(TOP_CTS_DELA
   TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)"
 TOP_ROUTE_SET = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) \
-  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT)
+  TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) TOP_ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) \
+  TOP_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT)
 TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_CHECKPOINT=$(TOP_BUILD)/6_$(TOP_FINISH_FROM).odb
 
 # ECO
@@ -215,13 +226,16 @@ TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_CHECKPOINT=$(TOP_BUILD)/
 # hold 0.6 ps short on two scan inputs, which the global routes had met.
 # On route-9 its route began with 644,427 violations, because the routing
 # stage had saved the detailed router's updated guides in the database; the
-# routing stage now keeps the global router's. TOP_ECO=skip finishes the
-# routed database as it is.
+# routing stage now keeps the global router's. On route-10, with the global
+# router's guides, the detailed route broke the connectivity of unchanged
+# nets in its first pass and then crashed (a segmentation fault), so the
+# stage is skipped by default and the routing stage repairs with margins.
+# TOP_ECO=run runs it.
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_SLEW_MARGIN := 15
 TOP_ECO_DELAY_CELL  := BUFx2_ASAP7_75t_R
 TOP_ECO_SLICE_OUTPUTS := g_slice[1].u_slice/up_valid 2
-TOP_ECO ?= run
+TOP_ECO ?= skip
 TOP_FINISH_FROM := $(if $(filter skip,$(TOP_ECO)),route,eco)
 TOP_ECO_SET = TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_SLICE_OUTPUTS="$(TOP_ECO_SLICE_OUTPUTS)" \

@@ -38,20 +38,23 @@ if {$overflow > 0} {
 }
 
 # Repair with global routing parasitics
-# Sign-off read 330 and 353 ps of slew on two nets that repair had left
-# under 320 ps on these wires, so slew repair aims 15% below the limit, as
-# the slice's does.
+# The extracted route reads more slew and less hold than these wires: on
+# route-10, 325.3 ps on init_done[7], a slice output that crosses 137 um of
+# the spine and that repair had left within 15% of the limit, and hold
+# 22.1 ps under its global routing figure. Slew repair aims
+# TOP_ROUTE_SLEW_MARGIN percent below the limit, and hold repair
+# TOP_ROUTE_HOLD_MARGIN ps above it.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
-repair_design -slew_margin 15
+repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -max_passes 4
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PCT)} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PCT)} message]} {
   puts "route_top: hold repair stopped: $message"
 }
 global_route -start_incremental
