@@ -109,6 +109,11 @@ SLICE_ECO_HOLD_MARGIN := 5
 SLICE_ECO_SLEW_MARGIN := 15
 SLICE_ECO_CLOCK_SLEW  := 55
 SLICE_ECO_BUFFER      := BUFx4_ASAP7_75t_R
+# Hold paths that the ECO's own route leaves short get slower-Vt cells on
+# the routed wires, up to 2 ps of hold at the fast corner: on eco-3's route
+# one swap took the register file input from -2.1 to +1.9 ps.
+SLICE_ECO_VT_HOLD_TARGET := 2
+SLICE_ECO_SWAPS := $(SLICE_BUILD)/6_eco_swaps.tcl
 SLICE_ECO ?= run
 SLICE_FINISH_FROM := $(if $(filter skip,$(SLICE_ECO)),route,eco)
 
@@ -138,7 +143,8 @@ SLICE_ROUTE_SET = FLOW_GRT_ADJUST="$(SLICE_GRT_ADJUST)" FLOW_SETUP_MARGIN=$(SLIC
 SLICE_FINISH_SET = FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_CELL_GDS="$(SLICE_CELL_GDS)" \
   FLOW_KLAYOUT_TECH=$(SLICE_KLAYOUT_TECH) FLOW_DEF2STREAM=$(SLICE_DEF2STREAM)
 SLICE_ECO_SET = FLOW_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) FLOW_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
-  FLOW_ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) FLOW_ECO_BUFFER=$(SLICE_ECO_BUFFER) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
+  FLOW_ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) FLOW_ECO_BUFFER=$(SLICE_ECO_BUFFER) FLOW_RCX_RULES=$(SLICE_RCX_RULES) \
+  FLOW_ECO_VT_HOLD_TARGET=$(SLICE_ECO_VT_HOLD_TARGET) FLOW_ECO_SWAPS=$(SLICE_ECO_SWAPS)
 SLICE_VIEWS_SET = FLOW_VIEWS=$(SLICE_VIEWS_NEW) FLOW_RCX_RULES=$(SLICE_RCX_RULES) FLOW_CLOCK_PIN_SLEW=$(SLICE_CLOCK_PIN_SLEW)
 
 .PHONY: slice-grt slice-route slice-eco slice-finish slice-views
@@ -153,12 +159,14 @@ slice-route: slice-grt
 # The ECO repairs what the extracted route still misses, and passes a route
 # that meets the margins on unchanged.
 slice-eco: slice-route
-	$(call stage,$(SLICE_BUILD)/6_eco.odb,flow/open.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_far_loads.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
+	$(call stage,$(SLICE_BUILD)/6_eco.odb,flow/open.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_far_loads.tcl flow/eco_vt.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
 	  env $(SLICE_ENV) $(SLICE_ECO_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) $(OPENROAD) -exit -no_init flow/eco.tcl)
 
+# From the ECO, the finishing stage applies the ECO's Vt swaps too.
+SLICE_FINISH_SWAPS = $(if $(filter eco,$(SLICE_FINISH_FROM)),$(SLICE_ECO_SWAPS))
 slice-finish: slice-$(SLICE_FINISH_FROM)
-	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_BUILD)/6_$(SLICE_FINISH_FROM).odb $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV),\
-	  env $(SLICE_ENV) $(SLICE_FINISH_SET) FLOW_CHECKPOINT=$(SLICE_BUILD)/6_$(SLICE_FINISH_FROM).odb $(OPENROAD) -exit -no_init flow/finish.tcl)
+	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_BUILD)/6_$(SLICE_FINISH_FROM).odb $(SLICE_FINISH_SWAPS) $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV) FLOW_ECO_SWAPS=$(SLICE_FINISH_SWAPS),\
+	  env $(SLICE_ENV) $(SLICE_FINISH_SET) FLOW_CHECKPOINT=$(SLICE_BUILD)/6_$(SLICE_FINISH_FROM).odb FLOW_ECO_SWAPS=$(SLICE_FINISH_SWAPS) $(OPENROAD) -exit -no_init flow/finish.tcl)
 
 # The spef session comes first, because the Liberty sessions read its file.
 slice-views: slice-finish

@@ -42,6 +42,9 @@ puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d pins over the slew 
 # The ECO aims at the flow's own margins, because sign-off reads its own
 # extraction, and a route that meets them needs no edit.
 if {$setup_before >= 0 && $hold_before >= $::env(FLOW_ECO_HOLD_MARGIN) && $slew_before == 0 && $clock_slew_before == 0} {
+  set file [open $::env(FLOW_ECO_SWAPS) w]
+  puts $file "# Vt swaps of the ECO stage, written by flow/eco.tcl: none, the route was kept"
+  close $file
   write_db $build/6_eco.odb
   puts "eco: no edit needed, wrote $build/6_eco.odb"
   exit
@@ -73,7 +76,7 @@ set count 0
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
     -slack_max $::env(FLOW_ECO_HOLD_MARGIN)] {
   set pin [get_property $path endpoint]
-  set missing [expr {$::env(FLOW_ECO_HOLD_MARGIN) - [sta::time_sta_ui [get_property $path slack]]}]
+  set missing [expr {$::env(FLOW_ECO_HOLD_MARGIN) - [get_property $path slack]}]
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
   lassign [$inst getLocation] x y
   for {set step 0} {$step < int(ceil($missing / 12.0))} {incr step} {
@@ -188,3 +191,9 @@ foreach corner $corners {
 }
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d pins over the slew limit, before %.1f ps, %.1f ps and %d" \
   [slack $slow max] [slack $fast min] [sta::max_slew_violation_count] $setup_before $hold_before $slew_before]
+
+# Swap cells on hold paths that the route left short
+set setup_vt_before [slack $slow max]
+source flow/eco_vt.tcl
+puts [format "eco: after the swaps setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  [slack $slow max] [slack $fast min] [sta::max_slew_violation_count]]

@@ -11,6 +11,23 @@ if {[info exists ::env(FLOW_FINISH_CASE)]} {
   source $::env(FLOW_FINISH_CASE)
 }
 
+# Apply the ECO's Vt swaps
+# The ECO stage lists the cells that it swapped to a slower Vt on its
+# extracted route (flow/eco_vt.tcl). They are swapped here, before the
+# rows are filled, so that the fillers take the new implants.
+proc eco_swap {name master_name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "finish: no instance $name or master $master_name to swap"
+  }
+  $inst swapMaster $master
+  puts "finish: $name swapped to $master_name"
+}
+if {[info exists ::env(FLOW_ECO_SWAPS)] && $::env(FLOW_ECO_SWAPS) ne ""} {
+  source $::env(FLOW_ECO_SWAPS)
+}
+
 # Fill the rows
 filler_placement $::env(FLOW_FILL_CELLS)
 check_placement -verbose
