@@ -450,3 +450,55 @@ ECO stage must repair hold on the route that it has just made.
 
    The slice after its ECO (eco-3) rendered from its GDS by
    ``scripts/gds_picture.py``: M4 yellow and M5 blue over the n-wells.
+
+Fourth and fifth ECO runs
+-------------------------
+
+Two changes to the ECO stage were tried on route-9 on 2026-12-23, each
+judged on the route that the stage made:
+
+- eco-4 (711972f): the hold margin from 5 to 12 ps, so that a move of
+  eco-3's size (7.1 ps) would still leave about 4 ps. Its repair found
+  380 endpoints under 12 ps and made 421 cells new or resized (46 in
+  eco-3). It was stopped in its route's first pass to make way for eco-5.
+- eco-5 (d7d200d): the same margin, and copies of a split buffer for its
+  late leaves, for the clock spread. On eco-3's route the registers spread
+  from 488.7 to 564.2 ps at the slow corner (source latency included):
+  the bulk within 493 to 532 ps, and the tail under nine leaf buffers of
+  four split nets whose inputs read 54 to 96 ps of slew, where the rest
+  read at most about 40 ps. Each such net's late leaves were moved to a
+  copy of its driver at their centre (455 cells new or resized, 906 nets
+  rerouted).
+
+eco-5's route (97 minutes at 12 threads) ended its 64 passes with one
+metal spacing marker between ``u_split/net8177``, a long net from a wire
+buffer to ten NOR2 inputs, and the edge of ``g_ram[1]``, so the stage
+stopped. Its database, extracted in a session of its own, read:
+
+.. code-block:: text
+
+   setup -4.5 ps, hold -14.1 ps (u_split/u_share.added_carry[174]/SI),
+   11 pins over the slew limit, register clock spread 488.6 to 560.8 ps (72.2 ps)
+
+The late tail had moved to other leaves (``added_carry[168]`` to ``[171]``
+at 560.8 ps), and hold and setup read worse than eco-3's. The ECO's route
+goes over the whole slice again, and the clock nets through the splitter
+take other detours in each route, which moves leaf arrivals by up to about
+25 ps; neither a larger margin before the route nor copies of late leaves
+survive that. Both changes were taken back (604627e, ba5d16f), and the
+stage now routes again the nets that a leftover marker names (255c3ba).
+
+The hold miss is repaired after the route instead, without new wires: the
+cells of a path still short of hold get the slower Vt of the same cell,
+whose footprint and pins are the same and whose implants alone differ, so
+the routed wires stand (96cbfbc). On eco-3's route and extraction, read in
+a session of its own, one swap took the miss away:
+
+.. code-block:: text
+
+   BEFORE setup 4.9 hold -2.1
+   eco: u_split/place2469 to BUFx2_ASAP7_75t_R for u_split/g_ram[2].u_ram.u_macro/wdata_in[9], hold 1.9 ps
+   AFTER setup 4.9 hold 1.9 slew 0
+
+The stage lists its swaps, and the finishing stage applies them before it
+fills the rows, so that the fillers take the new implants.

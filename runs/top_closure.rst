@@ -319,3 +319,49 @@ routing stage never saved its guide updates, and its ECO routes.
 The routing stage now keeps the global router's guides (711972f), and the
 top's ECO runs by default again (``TOP_ECO ?= run``). The top is built
 again on the ECO'd slice's views to show it (route-10, below).
+
+Route-10 and route-11: the top on eco-3's views
+-----------------------------------------------
+
+The top was built again from its floorplan on a copy of the views that
+eco-3's finished slice gave (``make top-finish
+TOP_SLICE_VIEWS=build/cte_slice/views_eco3``, 711972f, 8 threads, from
+18:57 UTC beside the slice's ECO runs). The clock tree stage gave the
+slice pins 268.0 to 268.3 ps at the slow corner and the spine's mean
+6.6 ps after the slices' mean register arrival. The routing stage (route-10)
+read no global overflow, inserted 19 buffers for slew and 50 for hold, and
+its detailed route ended with no violation. Read as sign-off reads it
+(extraction written to SPEF and read back for each corner):
+
+.. code-block:: text
+
+   eco_top: extracted setup 2.3 ps, hold -7.1 ps, 1 pins over the slew limit, 0 nets with routing violations
+
+The ECO stage, with the global router's guides in the database, read
+241,930 guides and repaired as intended (7 buffers for slew on 4 nets and
+68 hold buffers, 77 cells new or resized, 145 nets to route again), but
+its detailed route reported ``checkConnectivity break`` on nets that it
+had not touched in its first pass and then stopped with a segmentation
+fault. The stage is skipped by default again.
+
+The hold miss was 22.1 ps under the global routing figure (+15.0 ps), at
+scan inputs and spine registers between clock clusters, and the pin over
+the slew limit was again ``_33414_/B``, the load of ``init_done[7]``: an
+output of ``g_slice[7]`` that crosses 137 um of the spine to one AND2, at
+178.9 ps of slew at the slice's pin and 325.3 ps at the load. The routing
+stage now repairs hold to 30 ps and slew to 25% below the limit on global
+routes (ba5d16f). Route-11 (the routing stage again on the same clock
+tree, 99 minutes) inserted 64 buffers for slew on 32 nets and 3,108 hold
+buffers, ended at setup +0.7 ps and hold +29.6 ps on global routes, and
+its detailed route again ended with no violation. Its extraction, read in
+a session of its own the same way:
+
+.. code-block:: text
+
+   hold (FF, clk): worst u_spine.u_hub.request_addr[14]$_DFF_P_/D +12.9 ps
+   max slew (SS): _33414_/B 326.7 ps against 320 (one pin)
+
+Hold now meets, 16.7 ps under its global routing figure. The slew on
+``init_done[7]`` stays: repair left that net at the 25% margin as at 15%,
+so the net is not read as the extraction reads it, and its fix is a buffer
+beside the slice's output pin or a stronger driver inside the slice.
