@@ -55,6 +55,11 @@ route-8     jarosite_cte global route  +2.4               +15.0     0           
 route-9     jarosite_cte detailed      +7.0      0.0      -0.6      0        3     151,617        `Top closure`_
 signoff-3   jarosite_cte sign-off      stopped            -0.6      0        3     151,617        `Top closure`_
 rebudget-2  both         flat timing   -2.1      -17.0    -0.6                                    `Rebudget`_
+eco-5       cte_slice    ECO route     -4.5               -14.1     0        1     15,938         `Slice closure`_
+eco-6       cte_slice    ECO route     +4.9      0.0      +1.9      0        0     15,938         `Slice closure`_
+route-10    jarosite_cte detailed      +2.3               -7.1      0        0     151,610        `Top closure`_
+route-11    jarosite_cte detailed                         +12.9     0        0     151,610        `Top closure`_
+rebudget-3  both         flat timing   +5.0      0.0      +1.9                                    `Rebudget`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -94,6 +99,15 @@ corner). Its signoff-3 was stopped in the DRC and mutant checks once the
 ECO stage had been written; the row gives the hold that its timing check
 found. Rebudget-2 is the second flat run, of the slice's signoff-4 inside
 the top's route-9.
+The slice's eco-5 is its ECO stage with a 12 ps hold margin and copies
+of late clock leaves, stopped by one routing violation and timed on its
+extraction in a session of its own; eco-6 is the stage with the Vt swap
+after its route, which gives eco-3's route again. The top's route-10 and
+route-11 are built on eco-3's views (the same as eco-6's but for the
+GDS), read as sign-off reads them; route-10's ECO crashed, and route-11
+repairs to 30 ps of hold and 25% of slew on global routes, with its hold
+from its extraction in a session of its own. Rebudget-3 is the third flat
+run, of eco-6 inside route-11.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.

@@ -211,3 +211,53 @@ The slice's own spread stays over its 60 ps share, at the drain queue's
 late leaves near the slice's north edge, so the block meets its skew limit
 with the margin that the pins and the spine leave. The fast corner is
 reported only. Not run here: the flat run on the ECO'd slice and top.
+
+Third flat run: eco-6 inside route-11
+-------------------------------------
+
+The third flat run (rebudget-3, 2026-12-23 23:55 to 00:21 UTC) timed the
+slice's eco-6 inside the top's route-11, from sign-off's netlists and
+parasitics of each (the slice's first sign-off run of eco-6, saved before
+it was stopped and run again for a stale pending row, and the top's
+signoff-4):
+
+.. code-block:: text
+
+   make flat-timing flat-insertion FLAT_RUN=build/flat/route11 \
+     FLAT_SLICE_OUT=build/signoff_saved/cte_slice_signoff6 \
+     FLAT_TOP_OUT=build/signoff_saved/jarosite_cte_signoff4
+
+.. code-block:: text
+
+   func_slow  block setup: WNS 5.0 ps, TNS 0.0 ps
+   func_fast  block hold: WNS 1.9 ps, TNS 0.0 ps
+   shift_fast block hold: WNS 1.9 ps, TNS 0.0 ps
+   flat_timing: wrote runs/budget_table_revised.rst, 0 ports miss their budget
+   flat-timing: func_slow, func_fast, shift_slow and shift_fast exit 0,
+     PASS budget: every budgeted slice port is met in all eight slices
+
+Every port of every instance meets its revised budget in both modes and at
+both corners (``runs/budget_table_revised.rst``, now from this run). The
+minimum of ``up_valid`` in shift mode at the fast corner reads 4.3 ps in
+``g_slice[1].u_slice`` against its budget of 0, where the second flat run
+read -4.3 ps; the top's ECO, which would have delayed it, did not run, and
+route-11's hold repair to 30 ps on its global routes is the change on the
+top's side. The block meets setup and hold flat.
+
+Clock insertion and skew on the same pair:
+
+============================== ========= ============== ===============
+figure                         limit     slow corner    fast corner
+============================== ========= ============== ===============
+latest ``clk`` register        595 ps    570.0 ps       372.6 ps
+latest ``axi_clk`` register    700 ps    486.2 ps       269.2 ps
+inside a slice                 350 ps    294.9 ps       197.9 ps
+skew over 46,423 clock pins    100 ps    94.6 ps        83.8 ps
+spread inside a slice          60 ps     **75.5 ps**    **66.9 ps**
+slice clock pins apart         20 ps     10.3 ps        8.1 ps
+spine mean after the slices'   0 to 20   3.6 ps         **-7.2 ps**
+============================== ========= ============== ===============
+
+The slice's spread stays over its 60 ps share (``g_slice[2]``), and the
+block's skew is within 100 ps with 5.4 ps to spare. The fast corner is
+reported only.

@@ -8,7 +8,7 @@ cte_slice,core_area_um2,14845.9
 cte_slice,die_area_um2,15938.2
 cte_slice,excepted_endpoints,0
 cte_slice,exceptions,4
-cte_slice,hold_slack_ns,-0.002146
+cte_slice,hold_slack_ns,0.001934
 cte_slice,period_ns,1.1765
 cte_slice,power_mw,61.9013
 cte_slice,setup_slack_ns,0.004942

@@ -502,3 +502,31 @@ a session of its own, one swap took the miss away:
 
 The stage lists its swaps, and the finishing stage applies them before it
 fills the rows, so that the fillers take the new implants.
+
+Sixth ECO run: Vt swap after the route
+--------------------------------------
+
+The stage with the Vt swap (eco-6, 96cbfbc, 21:31 to 23:35 UTC at 12
+threads beside the top's route-11) made eco-3's repairs again and its
+route took the same course (1,674, 381, 383, 50, 28, 28 and 0 violations
+over its passes), so the route is eco-3's. After it:
+
+.. code-block:: text
+
+   eco: detailed route 1 left 0 violations
+   eco: extracted setup 4.9 ps, hold -2.1 ps, 0 pins over the slew limit, before -2.2 ps, 4.1 ps and 19
+   eco: u_split/place2469 to BUFx2_ASAP7_75t_R for u_split/g_ram[2].u_ram.u_macro/wdata_in[9], hold 1.9 ps
+   eco: after the swaps setup 4.9 ps, hold 1.9 ps, 0 pins over the slew limit
+   finish: u_split/place2469 swapped to BUFx2_ASAP7_75t_R
+
+The views written from it are eco-3's byte for byte (LEF, the three
+Liberty views, SDC and insertion; ``cmp``), and only the GDS differs, so
+the top built on eco-3's views is the top of eco-6 too, once its GDS
+merges eco-6's slice.
+
+Its sign-off (signoff-6, ``signoff run signoff/cte_slice.toml -j 6
+--record``) ran twice: the first run, started before the slice's pending
+hold row was removed, failed only on that row (``nothing fails under the
+pending row``) with every other check that had finished passing, and was
+stopped; its netlist and parasitics were kept for the third flat run. The
+second run is the recorded one.

@@ -11,24 +11,21 @@ around a spine that is implemented flat in the top (`jarosite_cte`).
 
 The design is not signed off.
 
-- The slice re-closed against the revised budgets (route-9, scripts of
-  cf6a707) and repaired by its ECO stage (eco-3, dd53701) passes every
-  sign-off check but hold, which misses by 2.1 ps at one register file
-  input (signoff-5, `runs/slice_closure.rst`). The ECO cleared route-9's
-  setup miss, its 19 pins over the slew limit and its clock slew of 84.7 ps.
-- The top assembled on that slice (route-9, cf6a707) passes LVS with the
-  mirrored slices, IR drop, the clock checks and the bench, and misses hold
-  by 0.6 ps at two scan inputs, slew at one pin (341.2 ps) and three Rect
-  Only markers on a row clock net (signoff-3, stopped before its DRC,
-  `runs/top_closure.rst`). Its ECO stage is written (ecef3af), but its
-  detailed route does not yet converge (644,427 violations in its first
-  iteration), so it is skipped by default.
-- The second flat run on this pair meets every revised budget in all eight
-  instances in both modes and at both corners but one: `up_valid` of
-  `g_slice[1]` in shift mode at the fast corner, 4.3 ps under its minimum
-  (`runs/budget_table_revised.rst`, `runs/rebudget.rst`). The skew across
-  the block is 88.9 ps, within 100 ps; the slice's own spread (75.2 ps) is
-  over its 60 ps share.
+- The slice's ECO stage now ends with a Vt swap on the routed wires for
+  what its own route leaves short of hold (eco-6, 96cbfbc): its route is
+  eco-3's again, and one cell to RVT takes the register file input from
+  -2.1 to +1.9 ps with setup at +4.9 ps. Its views are eco-3's byte for
+  byte but for the GDS. Sign-off of eco-6 (signoff-6) is recorded in
+  `runs/slice_closure.rst`.
+- The top built on those views (route-11, ba5d16f) meets hold on its
+  extraction (+12.9 ps) and routes with no violation; its sign-off
+  (signoff-4) misses only the slew at one pin, 326.7 ps against 320 at
+  the load of the slice output `init_done[7]` (`runs/top_closure.rst`).
+  Its GDS still merges eco-3's slice, so the levels check stays open until
+  it is merged again from eco-6's.
+- The slice's clock spread (75.5 ps alone) is over its 60 ps share of the
+  block's skew; the block's skew is within 100 ps. Two ECO changes aimed at
+  it were undone (`runs/slice_closure.rst`, Fourth and fifth ECO runs).
 - RTL freeze is declared (below).
 
 ## Targets
@@ -44,28 +41,28 @@ run and the commit whose RTL and scripts made it; the run records in
 | downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
 | grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload`, third runs (`runs/function.rst`) | 5ca5b43 |
 | RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage`, signoff-4 | 8fabbe6, cf6a707 |
-| slice setup WNS, routed | met | +4.9 ps (sign-off, SS); -2.2 ps before the ECO | signoff-5, signoff-4 (`runs/slice_closure.rst`) | dd53701, cf6a707 |
-| slice hold WNS, routed | met | -2.1 ps at one endpoint (FF); +4.1 ps before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
+| slice setup WNS, routed | met | +4.9 ps (SS); -2.2 ps before the ECO | eco-6 (flow's extraction), signoff-4 (`runs/slice_closure.rst`) | 96cbfbc, cf6a707 |
+| slice hold WNS, routed | met | +1.9 ps (FF) after one Vt swap on the routed wires; -2.1 ps in eco-3 (signoff-5) | eco-6 (flow's extraction), signoff-5 | 96cbfbc, dd53701 |
 | slice routing violations, DRC, LVS | none | 0; DRC, LVS and equivalence pass | eco-3, signoff-5 | dd53701 |
-| slice clock spread | at most 60 ps | 75.2 ps alone and in the flat run (SS) | `make slice-views`, `make flat-insertion` (`runs/rebudget.rst`) | cf6a707 |
+| slice clock spread | at most 60 ps | 75.5 ps in the flat run (SS), 75.5 ps alone | `make flat-insertion`, rebudget-3 (`runs/rebudget.rst`) | 96cbfbc, ba5d16f |
 | slice clock slew | at most 60 ps (TT) | 29.8 ps; 84.7 ps before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
 | slice slew | at most 320 ps | none over; 19 pins over (425.8 ps) before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
 | slice static IR drop | at most 1.0% a rail | 0.68% | signoff-5 | dd53701 |
 | slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-5 | dd53701 |
 | slice power, workload at TT | | 61.9 mW | signoff-5 | dd53701 |
-| top setup and hold | met | setup met, hold -0.6 ps at two scan inputs (FF) | signoff-3 (`runs/top_closure.rst`) | cf6a707 |
-| top routing violations, DRC, LVS | none | 3 Rect Only markers on M4; LVS passes; DRC not run | route-9, signoff-3 | cf6a707 |
+| top setup and hold | met | met; hold +12.9 ps (FF) on its extraction, -0.6 ps on route-9 | signoff-4, route-11 (`runs/top_closure.rst`) | ba5d16f |
+| top routing violations, DRC, LVS | none | 0 routing violations, LVS passes; DRC of signoff-4 not yet read | route-11, signoff-4 | ba5d16f |
 | top static IR drop | at most 1.5% a rail | passes; 0.358% in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
 | top clock slew | at most 60 ps (TT) | passes; 48.9 ps in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
-| top slew | at most 320 ps | 341.2 ps at one pin (SS) | signoff-3 | cf6a707 |
+| top slew | at most 320 ps | 326.7 ps at one pin (SS), the load of `init_done[7]` | signoff-4 | ba5d16f |
 | top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
 | top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-3 | cf6a707 |
-| slice clock pins | within 250 to 270 ps, 20 ps apart | 252.1 to 260.4 ps, 8.3 ps apart (flat, SS) | `make flat-insertion`, `make top-finish` | cf6a707 |
-| spine registers against the slices' mean | 0 to 20 ps after | 5.6 ps after (flat, SS) | `make flat-insertion` (`runs/rebudget.rst`) | cf6a707 |
-| latest register, block clock pin | at most 595 ps | 554.4 ps (flat, SS) | `make flat-insertion` | cf6a707 |
-| latest register, `axi_clk` | at most 700 ps | 483.2 ps (flat, SS) | `make flat-insertion` | cf6a707 |
-| skew across the block | at most 100 ps | 88.9 ps SS, 79.5 ps FF (flat) | `make flat-insertion` | cf6a707 |
-| flat port budgets, eight instances | every port within its revised budget | all but one: `up_valid` of `g_slice[1]`, shift mode, fast corner, -4.3 ps against 0 | rebudget-2, `make flat-timing` (`runs/budget_table_revised.rst`) | cf6a707 |
+| slice clock pins | within 250 to 270 ps, 20 ps apart | 10.3 ps apart (flat, SS); 268.0 to 268.3 ps in the top's tree | `make flat-insertion`, rebudget-3; `make top-finish` | ba5d16f |
+| spine registers against the slices' mean | 0 to 20 ps after | 3.6 ps after (flat, SS) | `make flat-insertion`, rebudget-3 (`runs/rebudget.rst`) | ba5d16f |
+| latest register, block clock pin | at most 595 ps | 570.0 ps (flat, SS) | `make flat-insertion`, rebudget-3 | ba5d16f |
+| latest register, `axi_clk` | at most 700 ps | 486.2 ps (flat, SS) | `make flat-insertion`, rebudget-3 | ba5d16f |
+| skew across the block | at most 100 ps | 94.6 ps SS, 83.8 ps FF (flat) | `make flat-insertion`, rebudget-3 | ba5d16f |
+| flat port budgets, eight instances | every port within its revised budget | every port met in both modes at both corners; block setup +5.0 ps, hold +1.9 ps flat | rebudget-3, `make flat-timing` (`runs/budget_table_revised.rst`) | ba5d16f |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
 | SLVT share, slice | at most 25% | 18.1% (7,934 of 43,753 cells), route-6 | `make vt-mix` (`runs/scan_shift.rst`) | ce91f00 |
 | SLVT share, spine | at most 25% | 13.3% (3,520 of 26,425 cells), route-7 | `make vt-mix` | ce91f00 |
@@ -78,12 +75,12 @@ run and the commit whose RTL and scripts made it; the run records in
 | mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-5 | dd53701 |
 | no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
 
-The layout figures come from the slice's route-9 and the top built on its
-views (route-9), both with the scripts of cf6a707, and from the slice's
-ECO on route-9 (eco-3, dd53701), all run on 2026-12-23. The flat figures
-come from sign-off's netlists and parasitics of the two route-9 layouts,
-so they do not include the slice's ECO. The README's figures are those of
-commit b18eb6d and the sign-off runs recorded after it.
+The layout figures come from the slice's eco-6 (the ECO stage of 96cbfbc
+on route-9) and the top's route-11 (scripts of ba5d16f) built on views
+that are eco-6's byte for byte but for the GDS, all run on 2026-12-23; the
+flat figures (rebudget-3) come from sign-off's netlists and parasitics of
+those two layouts. The README's figures are those of the commit that
+records these runs and of the sign-off runs recorded after it.
 Rows that name ce91f00 are from the earlier closure layouts (route-6 and
 route-7) and were not run again on route-9.
 
@@ -103,22 +100,30 @@ four-state), each seen to fail on its bad inputs.
 
 Open, in the order of the next work:
 
-- The top's ECO route, whose first iteration read 644,427 violations with
-  a fifth fewer guides than the routing stage, and a second round in the
-  slice's ECO stage for the hold that its route moves (-2.1 ps); then the
-  top built again on the ECO'd slice's views, its sign-off with
-  `--record`, and the flat run on that pair, which must show `up_valid`
-  of `g_slice[1]` within its budget.
-- The slice's clock spread of 75.2 ps against its 60 ps share. The block
-  meets its 100 ps skew limit with it, because the slice pins lie 8.3 ps
-  apart and the spine 5.6 ps after the slices.
-- The top built again on the ECO'd slice's views; Vt mix, scan shift and
-  the floorplan checks on the final databases.
+- The top's GDS merged again from eco-6's slice (`make top-finish
+  TOP_SLICE_VIEWS=build/cte_slice/views_eco3
+  TOP_SLICE_GDS=build/cte_slice/views/cte_slice.gds` reruns only the
+  finishing stage) and signed off with the slice's views, for the levels
+  check; the DRC and mutant checks of the top's signoff-4 were still
+  running when these figures were taken.
+- The top's one pin over the slew limit (326.7 ps at the load of
+  `init_done[7]`, a slice output crossing 137 um of the spine): a buffer
+  beside the slice's output pin, since repair on global routes leaves the
+  net at a 25% margin as at 15%. The top's ECO stage crashed in its
+  detailed route on route-10 and is skipped.
+- The slice's clock spread of 75.5 ps against its 60 ps share. The block
+  meets its 100 ps skew limit with it (94.6 ps), because the slice pins lie
+  10.3 ps apart and the spine 3.6 ps after the slices. An ECO aimed at it
+  was undone, since the ECO's route moves the splitter's clock leaves by up
+  to about 25 ps.
+- Vt mix, scan shift and the floorplan checks on the final databases (they
+  last ran on route-6 and route-7).
 - Hand-off views read back on the final views of both levels, and release
-  1.0 (`doc/integration.rst` still gives the earlier closure figures). By the
-  stage times of these runs, a full `make signoff` from a clean checkout
-  would take about eight hours on this machine, of which the slice's
-  detailed route is 3.3 hours.
+  1.0 (`doc/integration.rst` still gives the earlier closure figures). By
+  the stage times of these runs, a full `make signoff` from a clean
+  checkout takes about eleven hours on this machine (the slice's detailed
+  route 3.3 hours and its ECO 1.7, the top's route 1.5), so a release run
+  must resume from its stamps across sessions.
 - The slice's overflow check (`make slice-route-case`) fails on its bad
   input in 272 s (7e13f4e) and stands in for the top's case, which ran for
   hours without ending and has been dropped (52f4b40).
