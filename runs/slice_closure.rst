@@ -530,3 +530,11 @@ hold row was removed, failed only on that row (``nothing fails under the
 pending row``) with every other check that had finished passing, and was
 stopped; its netlist and parasitics were kept for the third flat run. The
 second run is the recorded one.
+The second run (23:55 to 00:33 UTC) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cte_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... die_area_um2=15938 power_mw=61.901 setup_slack_ns=0.004942 hold_slack_ns=0.001934 ...
+
+The slice is signed off at its targets on eco-6.

@@ -15,8 +15,9 @@ The design is not signed off.
   what its own route leaves short of hold (eco-6, 96cbfbc): its route is
   eco-3's again, and one cell to RVT takes the register file input from
   -2.1 to +1.9 ps with setup at +4.9 ps. Its views are eco-3's byte for
-  byte but for the GDS. Sign-off of eco-6 (signoff-6) is recorded in
-  `runs/slice_closure.rst`.
+  byte but for the GDS. Sign-off of eco-6 gives SIGNOFF PASS for
+  `cte_slice` (signoff-6, `--record`, 28 checks passed; hold +1.9 ps,
+  setup +4.9 ps; `runs/slice_closure.rst`).
 - The top built on those views (route-11, ba5d16f) meets hold on its
   extraction (+12.9 ps) and routes with no violation; its sign-off
   (signoff-4) misses only the slew at one pin, 326.7 ps against 320 at
@@ -41,8 +42,8 @@ run and the commit whose RTL and scripts made it; the run records in
 | downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
 | grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload`, third runs (`runs/function.rst`) | 5ca5b43 |
 | RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage`, signoff-4 | 8fabbe6, cf6a707 |
-| slice setup WNS, routed | met | +4.9 ps (SS); -2.2 ps before the ECO | eco-6 (flow's extraction), signoff-4 (`runs/slice_closure.rst`) | 96cbfbc, cf6a707 |
-| slice hold WNS, routed | met | +1.9 ps (FF) after one Vt swap on the routed wires; -2.1 ps in eco-3 (signoff-5) | eco-6 (flow's extraction), signoff-5 | 96cbfbc, dd53701 |
+| slice setup WNS, routed | met | +4.9 ps (SS); -2.2 ps before the ECO | signoff-6, signoff-4 (`runs/slice_closure.rst`) | 96cbfbc, cf6a707 |
+| slice hold WNS, routed | met | +1.9 ps (FF) after one Vt swap on the routed wires (SIGNOFF PASS); -2.1 ps in eco-3 | signoff-6, signoff-5 | 96cbfbc, dd53701 |
 | slice routing violations, DRC, LVS | none | 0; DRC, LVS and equivalence pass | eco-3, signoff-5 | dd53701 |
 | slice clock spread | at most 60 ps | 75.5 ps in the flat run (SS), 75.5 ps alone | `make flat-insertion`, rebudget-3 (`runs/rebudget.rst`) | 96cbfbc, ba5d16f |
 | slice clock slew | at most 60 ps (TT) | 29.8 ps; 84.7 ps before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
