@@ -17,18 +17,18 @@ cte_slice,timed_endpoints,24432
 cte_slice,wire_length_um,325473
 jarosite_cte,bench_credit_rate,16
 jarosite_cte,bench_cycles,7163
-jarosite_cte,bench_grant_latency,10
+jarosite_cte,bench_grant_latency,11
 jarosite_cte,bench_grant_rate,1
-jarosite_cte,cell_area_um2,3420.79
-jarosite_cte,core_area_um2,175747
-jarosite_cte,die_area_um2,177681
+jarosite_cte,cell_area_um2,3740.76
+jarosite_cte,core_area_um2,149909
+jarosite_cte,die_area_um2,151611
 jarosite_cte,excepted_endpoints,8
 jarosite_cte,exceptions,8
-jarosite_cte,hold_slack_ns,-0.086037
+jarosite_cte,hold_slack_ns,0.003235
 jarosite_cte,max_delays_ns,3.5295
 jarosite_cte,period_ns,1.1765
-jarosite_cte,power_mw,491.83
-jarosite_cte,setup_slack_ns,-0.010551
-jarosite_cte,synth_cells,19728
-jarosite_cte,timed_endpoints,19038
-jarosite_cte,wire_length_um,280588
+jarosite_cte,power_mw,501.393
+jarosite_cte,setup_slack_ns,0.006365
+jarosite_cte,synth_cells,19673
+jarosite_cte,timed_endpoints,19292
+jarosite_cte,wire_length_um,261715

@@ -365,3 +365,17 @@ Hold now meets, 16.7 ps under its global routing figure. The slew on
 ``init_done[7]`` stays: repair left that net at the 25% margin as at 15%,
 so the net is not read as the extraction reads it, and its fix is a buffer
 beside the slice's output pin or a stronger driver inside the slice.
+
+Sign-off of route-11 (signoff-4, ``signoff run signoff/jarosite_cte.toml -j 6
+--record -D slice_views=build/cte_slice/views_eco3``, 23:01 to 00:48 UTC)
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jarosite_cte (not signed off): 25 passed; failed: routing, slack; open: electrical, levels
+
+DRC, LVS, IR drop, clocks, mutants, the bench and the gate-level runs
+passed. ``routing`` and ``slack`` failed only on the pending rows of
+route-9's Rect Only markers and hold miss, which nothing matched any more
+(removed since). ``electrical`` is open on the one pin over the slew limit
+and ``levels`` on the slice GDS that the top merged (eco-3's, not eco-6's).

@@ -52,7 +52,7 @@ run and the commit whose RTL and scripts made it; the run records in
 | slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-5 | dd53701 |
 | slice power, workload at TT | | 61.9 mW | signoff-5 | dd53701 |
 | top setup and hold | met | met; hold +12.9 ps (FF) on its extraction, -0.6 ps on route-9 | signoff-4, route-11 (`runs/top_closure.rst`) | ba5d16f |
-| top routing violations, DRC, LVS | none | 0 routing violations, LVS passes; DRC of signoff-4 not yet read | route-11, signoff-4 | ba5d16f |
+| top routing violations, DRC, LVS | none | 0 routing violations; DRC and LVS pass | route-11, signoff-4 | ba5d16f |
 | top static IR drop | at most 1.5% a rail | passes; 0.358% in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
 | top clock slew | at most 60 ps (TT) | passes; 48.9 ps in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
 | top slew | at most 320 ps | 326.7 ps at one pin (SS), the load of `init_done[7]` | signoff-4 | ba5d16f |
