@@ -47,6 +47,60 @@ foreach port [lsort -unique $tie_ports] {
   repair_tie_fanout -separation 1 $port
 }
 
+# Buffer the slice outputs that reach far
+# Repair sizes and buffers the top's own drivers only, and reads a slice
+# output's slew from the timing view. On route-11 init_done[7] left its
+# slice at 178.9 ps and reached one AND2 137 um along the spine at
+# 326.7 ps in the extraction, over the 320 ps limit, while repair on
+# global routes read it within a 25% margin. A buffer beside the slice pin
+# gives such a net a driver of the top's own, which repair then sizes.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($::env(TOP_SLICE_OUT_REACH) * $dbu)}]
+set offset [expr {round(($::env(TOP_MACRO_HALO_X) + 0.5) * $dbu)}]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      error "place_top: no location for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [$load getAvgXY] found lx ly
+      if {$found} {
+        set far [expr {max($far, abs($lx - $px) + abs($ly - $py))}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set bbox [$bterm getBBox]
+      set far [expr {max($far, abs([$bbox xCenter] - $px) + abs([$bbox yCenter] - $py))}]
+    }
+    if {$far <= $reach} continue
+    # Place the buffer just outside the slice edge nearest to the pin.
+    set edges [list \
+      [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $offset}] $py] \
+      [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $offset}] $py] \
+      [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $offset}]] \
+      [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $offset}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] gap bx by
+    insert_buffer -buffer_cell $::env(TOP_SLICE_OUT_BUFFER) -net [$net getName] \
+      -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
+      -buffer_name slice_out_buf -net_name slice_out_net
+    puts [format "place_top: buffered %s/%s, loads up to %.1f um away" [$inst getName] \
+      [[$iterm getMTerm] getName] [expr {double($far) / $dbu}]]
+    incr buffered
+  }
+}
+puts "place_top: $buffered slice outputs buffered beside their pins"
+
 # Buffer the ports and repair
 # A fanout limit makes repair build a tree on the scan enable, which slew
 # repair alone left unbuffered. The new tie cells need the parasitics
