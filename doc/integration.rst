@@ -9,14 +9,13 @@ runs at 850 MHz in ASAP7. *Jarosite-CTE interface* gives what you see at
 the ports and registers, and this guide gives what you need to place,
 clock, power and test the block.
 
-The block is not signed off. Unless a figure names another run, the
-figures below are those of the closure layouts: the slice routed on its
-16,000 um2 outline (route-6) and the top routed on that slice's views
-(route-7), both with the scripts of commit ce91f00, their sign-off runs
-(signoff-3 and signoff-2), and flat timing of both levels on them (run
-record *Rebudget from the closure layouts*). The slice is being closed again
-against its revised budgets, and the block assembled again on it, so these
-figures will change.
+The block is not signed off. The slice is: its layout eco-6 (commit
+96cbfbc) gives SIGNOFF PASS (signoff-6). Unless a figure names another run,
+the figures below are those of eco-6, of the top routed on its views
+(route-11, commit ba5d16f, signoff-4), and of flat timing of both levels on
+that pair (rebudget-3, run record *Rebudget from the closure layouts*,
+Third flat run). The top is being built again with a buffer beside every
+slice output that reaches far, so its figures will change.
 
 Outline and pins
 ----------------
@@ -75,21 +74,21 @@ block is built to these limits, counted from the edge at the block's clock
 pin at the slow corner.
 
 ==================================== =========== ================================
-clock point                          limit (ps)  route-9, slow corner (ps)
+clock point                          limit (ps)  rebudget-3, slow corner (ps)
 ==================================== =========== ================================
-slice clock pins                     250 to 270  252.1 to 260.4
-latest ``clk`` register              595         554.4
-latest ``axi_clk`` register          700         483.2
-skew over every ``clk`` register     100         88.9 (46,423 pins)
-spine ``clk`` registers, mean                    498.5
-slices' registers, mean                          492.9
+slice clock pins                     250 to 270  10.3 apart; 268.0 to 268.3 in
+                                                 the top's tree
+latest ``clk`` register              595         570.0
+latest ``axi_clk`` register          700         486.2
+skew over every ``clk`` register     100         94.6 (46,423 pins)
+spine mean after the slices' mean    0 to 20     3.6
 ==================================== =========== ================================
 
-The figures come from ``make flat-insertion`` on the slice's route-9 inside
-the top built on its views (rebudget-2, scripts of cf6a707). At the fast
-corner the same run gave 79.5 ps of skew. Balance your own tree to the block's ``clk``
-pin, and count the insertion above into the latency of every path between
-your registers and the block's.
+The figures come from ``make flat-insertion`` on the slice's eco-6 inside
+the top's route-11 (rebudget-3). At the fast corner the same run gave
+83.8 ps of skew. Balance your own tree to the block's ``clk`` pin, and
+count the insertion above into the latency of every path between your
+registers and the block's.
 
 Port timing
 -----------
@@ -157,7 +156,8 @@ ports                                          max (ps) min (ps) shift max   shi
 
 The flat figures of each port in each of the eight placements are in the
 budget tables (*Slice port budgets, first round*, and the revised one from
-the second flat run).
+the third flat run, rebudget-3, in which every port of every instance meets
+its revised budget in both modes and at both corners).
 
 Resets
 ------
@@ -223,7 +223,7 @@ path                                            share      sign-off
 =============================================== ========== ===============================
 block pins to the slice pins and spine cells    1.5%       0.358% a rail (route-7); passes
                                                            on route-9
-slice pins to the slice cells                   1.0%       0.68% (route-9, signoff-4)
+slice pins to the slice cells                   1.0%       0.68% (eco-3, signoff-5)
 =============================================== ========== ===============================
 
 The drop of your own grid up to the block's pins is not part of this
@@ -252,10 +252,10 @@ The rows of slices in the block are separated by channels of at most
 fill and power are placed in a channel, and no signal crosses one, because
 the slice's pins are on its vertical edges only.
 
-The routed slice's own tree (route-9) reaches its registers 219.3 to
-294.6 ps after its clock pin at the slow corner, a spread of 75.2 ps against
-its 60 ps share of the skew, both alone (its views) and in the block
-(``make flat-insertion``).
+The routed slice's own tree (eco-6) reaches its registers up to 294.9 ps
+after its clock pin at the slow corner in the block, with a spread of
+75.5 ps against its 60 ps share of the skew, both alone (its views) and in
+the block (``make flat-insertion``, rebudget-3).
 
 Hand-off views
 --------------
@@ -322,17 +322,16 @@ and requires the failure named on its Expect line.
 Open misses
 -----------
 
-The route-9 layouts of both levels leave these misses, at the runs named
-above.
+These misses stand at the runs named above.
 
-- The slice misses setup by 2.2 ps at one endpoint, slew at 19 pins
-  (425.8 ps at the slow corner) and clock slew at six pins (84.7 ps against
-  60 ps). Its ECO stage repairs the three.
-- The block misses hold by 0.6 ps at two scan inputs, slew at one pin
-  (341.2 ps), and has three Rect Only markers on a row clock net. Its ECO
-  stage repairs the three.
-- The slice's own spread in the block is 75.2 ps against its 60 ps share.
-  The block's skew is 88.9 ps, within 100 ps.
-- In the second flat run every port meets its revised budget in all eight
-  instances but ``up_valid`` of ``g_slice[1]`` in shift mode at the fast
-  corner, 4.3 ps under its minimum of 0. The top's ECO delays that lane.
+- The block has one pin over the slew limit, 326.7 ps against 320 ps at the
+  slow corner, at the load of ``init_done[7]``, a slice output that crosses
+  137 um of the spine (signoff-4). The placement stage now gives every
+  slice output whose loads lie over 60 um away a buffer beside the slice
+  pin. The top built with it has not been routed yet.
+- The block's GDS of route-11 merges eco-3's slice layout, which differs
+  from eco-6's in the implants of one cell, so the check that both levels
+  were signed off on the same slice layout stays open until the block is
+  assembled again.
+- The slice's own spread in the block is 75.5 ps against its 60 ps share.
+  The block's skew is 94.6 ps, within 100 ps.

@@ -23,7 +23,9 @@ The design is not signed off.
   (signoff-4) misses only the slew at one pin, 326.7 ps against 320 at
   the load of the slice output `init_done[7]` (`runs/top_closure.rst`).
   Its GDS still merges eco-3's slice, so the levels check stays open until
-  it is merged again from eco-6's.
+  it is merged again from eco-6's. The top's placement now gives every
+  slice output whose loads lie over 60 um away a buffer beside the slice
+  pin (f3549bb); the top has not been routed with it yet.
 - The slice's clock spread (75.5 ps alone) is over its 60 ps share of the
   block's skew; the block's skew is within 100 ps. Two ECO changes aimed at
   it were undone (`runs/slice_closure.rst`, Fourth and fifth ECO runs).
@@ -101,17 +103,13 @@ four-state), each seen to fail on its bad inputs.
 
 Open, in the order of the next work:
 
-- The top's GDS merged again from eco-6's slice (`make top-finish
-  TOP_SLICE_VIEWS=build/cte_slice/views_eco3
-  TOP_SLICE_GDS=build/cte_slice/views/cte_slice.gds` reruns only the
-  finishing stage) and signed off with the slice's views, for the levels
-  check; the DRC and mutant checks of the top's signoff-4 were still
-  running when these figures were taken.
-- The top's one pin over the slew limit (326.7 ps at the load of
-  `init_done[7]`, a slice output crossing 137 um of the spine): a buffer
-  beside the slice's output pin, since repair on global routes leaves the
-  net at a 25% margin as at 15%. The top's ECO stage crashed in its
-  detailed route on route-10 and is skipped.
+- The top built again on eco-6's views with the buffers beside the far
+  slice outputs (f3549bb), which aim at its one pin over the slew limit
+  (326.7 ps at the load of `init_done[7]`, a slice output crossing 137 um
+  of the spine, where repair on global routes left the net at a 25% margin
+  as at 15%), then signed off with the slice's views, which also closes the
+  levels check. The top's ECO stage crashed in its detailed route on
+  route-10 and is skipped.
 - The slice's clock spread of 75.5 ps against its 60 ps share. The block
   meets its 100 ps skew limit with it (94.6 ps), because the slice pins lie
   10.3 ps apart and the spine 3.6 ps after the slices. An ECO aimed at it
@@ -120,7 +118,8 @@ Open, in the order of the next work:
 - Vt mix, scan shift and the floorplan checks on the final databases (they
   last ran on route-6 and route-7).
 - Hand-off views read back on the final views of both levels, and release
-  1.0 (`doc/integration.rst` still gives the earlier closure figures). By
+  1.0 (`doc/integration.rst` gives the figures of eco-6, route-11 and
+  rebudget-3). By
   the stage times of these runs, a full `make signoff` from a clean
   checkout takes about eleven hours on this machine (the slice's detailed
   route 3.3 hours and its ECO 1.7, the top's route 1.5), so a release run
