@@ -3,6 +3,9 @@
 TOP_DESIGN  := jarosite_cte
 TOP_BUILD   := build/jarosite_cte
 TOP_THREADS := $(or $(THREADS),8)
+# The routing stage runs alone on the machine once the slice is built, and
+# its detailed route takes most of the top's time, so it gets more threads.
+TOP_ROUTE_THREADS := $(or $(ROUTE_THREADS),12)
 
 # Synthesis
 # The spine is flattened into the top and each slice stays a black box.
@@ -269,8 +272,8 @@ top-cts: top-place
 	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_CTS_SET) $(OPENROAD) -exit -no_init flow/cts_top.tcl)
 
 top-route: top-cts
-	$(call stage,$(TOP_BUILD)/6_route.odb,flow/route_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/5_cts.odb,$(TOP_ROUTE_SET) $(TOP_ENV) $(TOP_VIEWS),\
-	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_ROUTE_SET) $(OPENROAD) -exit -no_init flow/route_top.tcl)
+	$(call stage,$(TOP_BUILD)/6_route.odb,flow/route_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/5_cts.odb,$(TOP_ROUTE_SET) $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS),\
+	  env $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS) $(TOP_ROUTE_SET) $(OPENROAD) -exit -no_init flow/route_top.tcl)
 
 top-eco: top-route
 	$(call stage,$(TOP_BUILD)/6_eco.odb,flow/eco_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/6_route.odb,$(TOP_ECO_SET) $(TOP_ENV) $(TOP_VIEWS),\

@@ -195,10 +195,11 @@ beside the top's detailed routing at 8 threads, and a clean clone of
 7954fa4 at `CI_CORES=14` in 1,070 s, alone on the machine.
 
 A stage is run again when the content of its inputs changes, and the thread
-count (8 at both levels, 12 for the slice's detailed routing) is part of its
-inputs, because results repeat only at a fixed count. `build/` may be a link
-to a folder elsewhere. The slice's detailed routing needs about 19 GB at 12
-threads and the top's 17 GB at 8; they must not run side by side. A change
+count (8 at both levels, 12 for the slice's detailed routing and ECO and
+for the top's routing stage) is part of its inputs, because results repeat
+only at a fixed count. `build/` may be a link to a folder elsewhere. The
+slice's detailed routing needs about 19 GB at 12 threads and the top's
+17 GB at 8 (not yet measured at 12); they must not run side by side. A change
 to `flow/synth.tcl` or `flow/synth_top.tcl` reruns every stage of its level
 after it.
 
