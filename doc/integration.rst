@@ -17,6 +17,13 @@ that pair (rebudget-3, run record *Rebudget from the closure layouts*,
 Third flat run). The top is being built again with a buffer beside every
 slice output that reaches far, so its figures will change.
 
+The register files have a typical-only timing view, which carries a 10%
+derate at every corner, and their power is the one that the specification
+assumes (1.5 and 2.0 mW a macro). Figures on paths through them, power and
+IR drop figures, and the top's own figures, which read the slice through
+its abstract and timing views, are estimates and are marked so. Flat
+timing reads both layouts.
+
 Outline and pins
 ----------------
 
@@ -77,7 +84,7 @@ pin at the slow corner.
 clock point                          limit (ps)  rebudget-3, slow corner (ps)
 ==================================== =========== ================================
 slice clock pins                     250 to 270  10.3 apart; 268.0 to 268.3 in
-                                                 the top's tree
+                                                 the top's tree (estimate)
 latest ``clk`` register              595         570.0
 latest ``axi_clk`` register          700         486.2
 skew over every ``clk`` register     100         94.6 (46,423 pins)
@@ -221,15 +228,17 @@ follows.
 =============================================== ========== ===============================
 path                                            share      sign-off
 =============================================== ========== ===============================
-block pins to the slice pins and spine cells    1.5%       0.358% a rail (route-7); passes
+block pins to the slice pins and spine cells    1.5%       0.358% a rail (route-7,
+                                                           estimate); passes
                                                            on route-9
-slice pins to the slice cells                   1.0%       0.68% (eco-3, signoff-5)
+slice pins to the slice cells                   1.0%       0.68% (eco-3, signoff-5,
+                                                           estimate)
 =============================================== ========== ===============================
 
 The drop of your own grid up to the block's pins is not part of this
 share. Sign-off of the closure layouts gave the block 501.1 mW in the
 testbench's sustained workload at the typical corner, and the slice alone
-61.9 mW.
+61.9 mW (both estimates).
 
 Placing the slice
 -----------------

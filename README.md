@@ -37,6 +37,10 @@ Timing is at the slow corner with scan flops, clock gates, 5% OCV and
 35 ps of uncertainty; hold is at the fast corner. Each figure names the
 run and the commit whose RTL and scripts made it; the run records in
 `runs/` give the details, and `runs/index.rst` lists the runs.
+Figures marked (estimate) rest on the register files' timing view, which
+is typical only and carries a 10% derate at every corner, on their power
+as the specification assumes it (1.5 and 2.0 mW a macro), or, at the top,
+on the slice's abstract and timing views instead of its layout.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -45,22 +49,22 @@ run and the commit whose RTL and scripts made it; the run records in
 | grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload`, third runs (`runs/function.rst`) | 5ca5b43 |
 | RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage`, signoff-4 | 8fabbe6, cf6a707 |
 | slice setup WNS, routed | met | +4.9 ps (SS); -2.2 ps before the ECO | signoff-6, signoff-4 (`runs/slice_closure.rst`) | 96cbfbc, cf6a707 |
-| slice hold WNS, routed | met | +1.9 ps (FF) after one Vt swap on the routed wires (SIGNOFF PASS); -2.1 ps in eco-3 | signoff-6, signoff-5 | 96cbfbc, dd53701 |
+| slice hold WNS, routed | met | +1.9 ps (FF, estimate: a register file input) after one Vt swap on the routed wires (SIGNOFF PASS); -2.1 ps in eco-3 | signoff-6, signoff-5 | 96cbfbc, dd53701 |
 | slice routing violations, DRC, LVS | none | 0; DRC, LVS and equivalence pass | eco-3, signoff-5 | dd53701 |
 | slice clock spread | at most 60 ps | 75.5 ps in the flat run (SS), 75.5 ps alone | `make flat-insertion`, rebudget-3 (`runs/rebudget.rst`) | 96cbfbc, ba5d16f |
 | slice clock slew | at most 60 ps (TT) | 29.8 ps; 84.7 ps before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
 | slice slew | at most 320 ps | none over; 19 pins over (425.8 ps) before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
-| slice static IR drop | at most 1.0% a rail | 0.68% | signoff-5 | dd53701 |
+| slice static IR drop | at most 1.0% a rail | 0.68% (estimate) | signoff-5 | dd53701 |
 | slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-5 | dd53701 |
-| slice power, workload at TT | | 61.9 mW | signoff-5 | dd53701 |
-| top setup and hold | met | met; hold +12.9 ps (FF) on its extraction, -0.6 ps on route-9 | signoff-4, route-11 (`runs/top_closure.rst`) | ba5d16f |
+| slice power, workload at TT | | 61.9 mW (estimate) | signoff-5 | dd53701 |
+| top setup and hold | met | met; hold +12.9 ps (FF) on its extraction, -0.6 ps on route-9 (estimates on the slice views; flat figures below) | signoff-4, route-11 (`runs/top_closure.rst`) | ba5d16f |
 | top routing violations, DRC, LVS | none | 0 routing violations; DRC and LVS pass | route-11, signoff-4 | ba5d16f |
-| top static IR drop | at most 1.5% a rail | passes; 0.358% in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
+| top static IR drop | at most 1.5% a rail | passes; 0.358% in signoff-2 (estimate) | signoff-3, signoff-2 | cf6a707, ce91f00 |
 | top clock slew | at most 60 ps (TT) | passes; 48.9 ps in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
 | top slew | at most 320 ps | 326.7 ps at one pin (SS), the load of `init_done[7]` | signoff-4 | ba5d16f |
-| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
+| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT in signoff-2 (estimate) | signoff-3, signoff-2 | cf6a707, ce91f00 |
 | top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-3 | cf6a707 |
-| slice clock pins | within 250 to 270 ps, 20 ps apart | 10.3 ps apart (flat, SS); 268.0 to 268.3 ps in the top's tree | `make flat-insertion`, rebudget-3; `make top-finish` | ba5d16f |
+| slice clock pins | within 250 to 270 ps, 20 ps apart | 10.3 ps apart (flat, SS); 268.0 to 268.3 ps in the top's tree (estimate) | `make flat-insertion`, rebudget-3; `make top-finish` | ba5d16f |
 | spine registers against the slices' mean | 0 to 20 ps after | 3.6 ps after (flat, SS) | `make flat-insertion`, rebudget-3 (`runs/rebudget.rst`) | ba5d16f |
 | latest register, block clock pin | at most 595 ps | 570.0 ps (flat, SS) | `make flat-insertion`, rebudget-3 | ba5d16f |
 | latest register, `axi_clk` | at most 700 ps | 486.2 ps (flat, SS) | `make flat-insertion`, rebudget-3 | ba5d16f |
