@@ -190,19 +190,22 @@ Each 10% of extra cell area raises utilization by about 3.3 points.
 
 Trial synthesis at four banks gave 41,776 cells and 5,203 um2 of logic, 49%
 more area than the estimate (run record *Trial synthesis and the bank
-count*). With scan (+360 um2), hold buffers on the 1,144 macro inputs
-(+417 um2) and tree and repair growth (+696 um2, 14% of logic), the cells
-come to 6,444 um2, and 53% needs a core of 16,046 um2. The slice outline is
-therefore 159.08 x 108.00 um, with a core of 154.76 x 103.68 um (1.49:1),
-and the logic channel between the macro rows is about 38 um.
+count*), and the outline is set from the routed slice instead. Its cells,
+taps and register files take 7,880 um2, so 53% needs a core of about
+14,900 um2. At 1.5:1 with the 2.16 um margin on each side, and on the grid
+of row pairs (0.54 um) and site pairs (0.108 um), the slice is
+152.928 x 104.220 um (15,938 um2), within the 16,000 um2 of the
+specification's outline goal, and its core is 148.608 x 99.900 um. The
+routed slice fills 54.7% of it.
 
-The eight macros sit in two rows of four. The accumulator macros are flush
-with the north edge of the core and the weight macros flush with its south
-edge, and each bank's pair shares one x position. This leaves a logic channel
-of about 18 um between the rows once the 2 um halos are taken off. The macro
-pins face west, in the slice's own orientation, into the bank's logic. The steering unit sits near the outer
-edge, the drain unit and the ``dn_`` and configuration inputs near the spine
-edge, and the bundle lane registers near the outer edge.
+The eight macros sit in four columns, one for each bank. The accumulator
+macro is flush with the north edge of the core and the weight macro flush
+with the south edge, and both face west. The columns cut the core width
+into five equal logic channels of (148.608 - 4 x 8.36) / 5 = 23.0 um, and
+the rows leave 99.9 - 28.0 - 33.6 = 38.3 um between them. Each bank's
+logic lies in the channel west of its column, where the macro pins are,
+and the east channel holds the drain and configuration logic next to the
+spine pins.
 
 Slices route signals on M1 to M5. Their pins are on M4.
 
@@ -214,10 +217,12 @@ spine      ``up_`` (42), ``dn_`` (34), ``cfg_req_`` (45), ``cfg_rsp_``  168
            (34), ``init_done``, ``rst_n``, ``clk``, scan (10)
 ========== =========================================================== ====
 
-The clock pin is at mid-height on the spine edge. The spine lanes are grouped
-within 20 um of it, so that the farthest lane of an outer row stays about
-170 um from the spine centre. The 268 outer pins take 77 um of the 88 um edge
-at one pin every six M4 tracks.
+Each group of pins faces the logic that it serves. On the outer edge the
+credit lanes take 55 to 95% of the height, beside the accumulators, and
+the bundle lanes 5 to 50%, beside the weights. On the spine edge the up
+lane takes 70 to 95%, the configuration port 53 to 68%, reset,
+``init_done`` and scan 32 to 47%, and the share input 5 to 30%. The clock
+pin is at mid-height on the spine edge, on an M4 track.
 
 Top
 ~~~
@@ -229,23 +234,24 @@ die edge and its spine lanes on the spine. Slice ``s`` is in row ``s/2``,
 counted from the north, on the west side for even ``s``.
 
 ============================== ============================================= =========
-dimension                      parts                                         um
+dimension                      parts (um)                                    um
 ============================== ============================================= =========
-width                          two edge strips (6), two slices (129.3), two   310.6
-                               gaps to the spine (2), spine (36)
-height                         two end strips (9), four slices (88.3), three  401.3
-                               channels (10)
+width                          two edge strips (4.32), two slices            354.496
+                               (152.928), two gaps to the spine (2), spine
+                               (36)
+height                         two end strips (2.16), four slices            427.680
+                               (104.220), three channels (2.16)
 ============================== ============================================= =========
 
-With the slice outline from trial synthesis the die is 370.17 x 480.00 um.
-The row channels come to 9.98 um, because each row's y is rounded to the M4
-pitch.
+The die is 151,610 um2, within the specification's outline goal of
+167,000 um2. Each row's y is rounded to the M4 pitch, so the row channels
+come to 2.15 um.
 
-The edge strips hold the port buffers of the link lanes, one beside each slice
-pin. The north end strip holds the north port buffers and the south one the
-scan port buffers. The channels between rows are 10 um, the widest that the
-specification allows. No signal crosses them, and they carry only taps, fill
-and power.
+The edge strips hold the port buffers of the link lanes, one beside each
+slice pin, and the core margin of 1.08 um. The channels between rows are
+only as wide as the halo above and below each slice (1.08 um), which is
+the width of four rows, so they hold no rows and no cells. No signal
+crosses them, because the slice pins are on its vertical edges only.
 
 The spine width is set by the wires that run along it. The busiest place is
 the cut between rows 0 and 1, because the north pins and the lanes of the two
@@ -285,24 +291,88 @@ south     ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``      82
 
 The top routes signals on M1 to M7 and carries power on M8 and M9. Slices are
 placed with ``place_macro``, which puts a mirrored copy on the same tracks as
-an unmirrored one.
+an unmirrored one. A slice output whose loads lie more than 60 um away gets
+a buffer of the top's own beside the slice pin, because repair cannot size
+the slice's driver and reads its slew from the timing view.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The slice grid has M1 and M2 rails, M5 straps that also reach the macros' M4
-supply stripes, and M6 straps as supply pins. The top has rails and M5 straps
-in the spine and a mesh on M8 and M9, and joins the slices' M6 pins to M9.
+The static drops of the two levels add on the way from the block's supply
+pins to a slice cell, so the 2.5% of the specification is shared out as
+1.0% in the slice and 1.5% at the top. The top gets the larger share because
+it carries the current of all eight slices and the spine, while a slice
+carries only its own current from its M6 pins down to its rails. The
+macros alone draw 14 mW a slice (four at 1.5 mW and four at 2.0 mW) and
+112 mW in the block. Logic power comes from the testbench's sustained
+workload, and the top's drop is computed with each slice's power from its
+own sign-off run.
 
-The static drops of the two levels add on the way from a bump to a slice cell,
-so the 2.5% of the specification is shared out as 1.0% in the slice and 1.5%
-at the top. The top gets the larger share because it carries the current of
-all eight slices and the spine across up to half the die, while a slice
-carries only its own current from its M6 pins down to its rails. The macros
-alone draw 14 mW a slice (four at 1.5 mW and four at 2.0 mW) and 112 mW in
-the block, which is 160 mA at the 0.7 V of the typical corner. Logic power
-comes from the sustained workload of the testbench. The top's drop is computed
-with each slice's power from its own sign-off run.
+The grid is sized from the block's current. Sign-off's power check of the
+workload gave 491.8 mW at the typical corner, which is 0.70 A on each rail
+at 0.7 V, or 4.6 uA/um2 over the die's 151,610 um2. The kit's extraction
+gives M7 about 0.4 ohm a square (12.5 ohm/um at its 32 nm minimum width),
+and M8 and M9 are taken the same. A strap of width ``w`` that collects a band of
+height ``b`` and is fed at both ends of a span ``L`` drops
+``J x b x (0.4 / w) x L^2 / 8`` at its middle.
+
+The block's supply pins are the M9 straps over the whole die, so the chip's
+grid feeds the block from above at every strap and not only at its edges.
+
+============ ============================ ========= ============ ============
+layer        straps                       width     pitch        drop at the
+                                          (um)      (um)         middle
+============ ============================ ========= ============ ============
+M9           vertical pairs on the slice  1.6       24.12        fed along
+             columns' centre lines, one                          their length
+             pair every 24.12 um
+M8           horizontal, one VDD and one  0.544     3.2          0.8 mV
+             VSS strap every 3.2 um                              (0.11%)
+M7           vertical pairs over each     0.544     12.06        under 0.1 mV
+             slice, 10 um clear of its
+             edges, joining M8 to the
+             slice's M6 pins
+M5 (spine)   vertical, VDD and VSS        0.12      5.4          0.1 mV
+             every 5.4 um, carrying the
+             rails up to M8
+============ ============================ ========= ============ ============
+
+The M9 pitch is the distance between the two slice columns' centre lines
+(192.93 um) over eight, so that a pair runs over the middle of every slice,
+where sign-off feeds a block's current into its M6 pins. The M8 straps span
+24.12 um between M9 feeds and each collects a band of 3.2 um: with
+``L`` = 24.12 and ``w`` = 0.544, they drop
+4.6 uA/um2 x 3.2 x 0.735 x 24.12^2 / 8 = 0.8 mV at the worst point,
+under a tenth of the 10.5 mV of the top's share. The M8 straps also form
+the M6 pads of the spine's via stacks, so their width is one that M6
+allows, and the first grid's wider M6 and M7 shapes broke the deck's
+M6.W.2 and M7.W.2 rules. Via arrays between M5 and M8 and
+between M8 and M9 use cut pitches of 78 and 114 nm, which the deck's via
+spacing rules need.
+
+Inside a slice, M1 and M2 rails follow the rows, M5 straps (0.12 um every
+5.4 um) cross them and the register files, and M6 straps (0.288 um every
+2.7 um) are the slice's supply pins. The top reaches each M6 pin only where
+its M7 straps cross it, every 12.06 um, so the M6 pins carry the current
+sideways and stand at half the M5 pitch, which halves each pin's current.
+The register files' supply pins are M4 bars across their width. The core's
+M5 straps crossed each macro once a net, which left 1.35% at bank 1's
+accumulator macro, so each macro gets M5 straps of its own every 1.08 um.
+
+================ ===================== ====================================
+level            share                 sign-off
+================ ===================== ====================================
+slice            1.0%                  0.65% VDD, 0.68% VSS (eco-3,
+                                       signoff-5, estimate)
+top              1.5%                  0.358% on both rails (route-7,
+                                       signoff-2, estimate); passes in
+                                       signoff-4
+================ ===================== ====================================
+
+The first grid of the top (signoff-1) was fed only from 17 M9 pin shapes a
+rail at the die's edge and dropped 3.50% on VDD and 4.81% on VSS. It was
+replaced by the mesh above before the cause of the difference between the
+rails was found, and the mesh gives both rails the same drop.
 
 Downward latency
 ----------------
@@ -430,6 +500,13 @@ band lies above the slices' mean and never below it, which keeps the port
 budgets below balanced and brings the top's reference closer to the 595 ps of
 the link-layer neighbors. Any two ``clk`` registers are then within 80 ps of
 each other.
+
+On the routed layouts of the third flat run (rebudget-3) the slice pins lie
+10.3 ps apart, the spine's mean is 3.6 ps after the slices' mean, the
+latest register is at 570.0 ps and the skew over all 46,423 clock pins is
+94.6 ps at the slow corner. The slice's own spread is 75.5 ps, over its
+60 ps share, and the block stays within its 100 ps because the other two
+shares are mostly unused.
 
 The ``axi_clk`` registers are balanced to the spine registers and not to
 their own short tree. The crossings between the hub and the slave are timed in
