@@ -294,7 +294,9 @@ file in ``build/handoff``                       content
 ``timing/MODE_CORNER/``                         flat timing summary, paths and port figures of each
                                                 mode at the slow and fast corner
 ``timing/insertion_CORNER/insertion.txt``       clock insertion and skew at the slow and fast corner
-``timing/budgets/budget_table.rst``             the budget table
+``timing/budgets/budget_table.rst``             the first-round budget table
+``timing/budgets/budget_table_revised.rst``     the revised budget table, each with the worst
+                                                flat figure of every port in every instance
 =============================================== =====================================================
 
 The kit has one set of extraction rules, so each level's three SPEF files
