@@ -308,29 +308,42 @@ model:
 	$(MAKE) -C model model
 
 # Full sign-off
-# Both levels are built to GDS and signed off, the slice first, because the
-# top's run reads the slice's sign-off outputs. The project's own checks then
-# run on the final databases and on sign-off's netlists and parasitics. Every
-# step runs even when an earlier one fails, and the target fails at the end.
-SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-insertion vt-mix scan-shift \
-  signoff-floorplan fourstate
+# Both levels are built to GDS and signed off. The slice's sign-off runs
+# beside the top's build, which needs only the slice's views, and the top's
+# sign-off follows both, because its levels check reads the slice's result.
+# The project's own checks then run on the final databases and on
+# sign-off's netlists and parasitics. Every step runs even when an earlier
+# one fails, and the target fails at the end. Each sign-off run records its
+# figures in runs/signoff.csv, which its record check compares on the next.
+SIGNOFF_JOBS       ?= 6
+SIGNOFF_SLICE_JOBS ?= 4
+SIGNOFF_ARGS       ?= --record
+SIGNOFF_CHECKS := flat-timing flat-insertion vt-mix scan-shift signoff-floorplan fourstate
 .PHONY: signoff signoff-slice signoff-top signoff-floorplan
 
 signoff-slice: slice-views
-	$(SIGNOFF) run signoff/cte_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cte_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: top-finish
-	$(SIGNOFF) run signoff/jarosite_cte.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/jarosite_cte.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_SLICE_DB=$(SLICE_BUILD)/6_final.odb CHECK_TOP_DB=$(TOP_BUILD)/6_final.odb
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@failed=""; start=$$(date +%s); \
+	step() { echo "== signoff: $$1 ($$(( $$(date +%s) - start )) s)"; }; \
+	step slice-views; \
+	$(MAKE) --no-print-directory slice-views || failed="$$failed slice-views"; \
+	step "signoff-slice beside top-finish"; \
+	$(MAKE) --no-print-directory signoff-slice > $(SLICE_BUILD)/logs/signoff.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory top-finish || failed="$$failed top-finish"; \
+	wait $$slice || failed="$$failed signoff-slice"; \
+	tail -n 3 $(SLICE_BUILD)/logs/signoff.log; \
+	for target in signoff-top $(SIGNOFF_CHECKS); do \
+	  step $$target; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	step done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
