@@ -60,6 +60,8 @@ eco-6       cte_slice    ECO route     +4.9      0.0      +1.9      0        0  
 route-10    jarosite_cte detailed      +2.3               -7.1      0        0     151,610        `Top closure`_
 route-11    jarosite_cte detailed                         +12.9     0        0     151,610        `Top closure`_
 rebudget-3  both         flat timing   +5.0      0.0      +1.9                                    `Rebudget`_
+route-10    cte_slice    detailed      -2.2      -2.2     +4.1      0        0     15,938         `Slice closure`_
+eco-7       cte_slice    ECO route     +4.9      0.0      +1.9      0        0     15,938         `Slice closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -107,7 +109,9 @@ route-11 are built on eco-3's views (the same as eco-6's but for the
 GDS), read as sign-off reads them; route-10's ECO crashed, and route-11
 repairs to 30 ps of hold and 25% of slew on global routes, with its hold
 from its extraction in a session of its own. Rebudget-3 is the third flat
-run, of eco-6 inside route-11.
+run, of eco-6 inside route-11. The slice's route-10 and eco-7 are
+route-9 and eco-6 built again from an empty build folder on 2026-12-24,
+with the same figures.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.

@@ -538,3 +538,49 @@ The second run (23:55 to 00:33 UTC) passed:
    figures: ... die_area_um2=15938 power_mw=61.901 setup_slack_ns=0.004942 hold_slack_ns=0.001934 ...
 
 The slice is signed off at its targets on eco-6.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The slice was built again from an empty build folder on 2026-12-24
+(``make slice-views`` at the scripts of c660299, which the slice's stages
+share with every later commit, 8 threads and 12 for detailed routing and
+the ECO). Every figure that the stages print came out as in route-9 and
+eco-6: the tree's 51.4 ps of spread at the slow corner, 17.9 ps of setup
+and 9.7 ps of hold on global routes with 44,035 cells, setup -2.2 ps and
+hold +4.1 ps after detailed routing, the ECO route's 1,674, 381, 383, 50,
+28, 28 and 0 violations, and the same swap:
+
+.. code-block:: text
+
+   route: detailed route left 0 violations
+   route: setup_wns_ps       -2.2
+   route: hold_wns_ps        4.1
+   eco: u_split/place2469 to BUFx2_ASAP7_75t_R for u_split/g_ram[2].u_ram.u_macro/wdata_in[9], hold 1.9 ps
+   eco: after the swaps setup 4.9 ps, hold 1.9 ps, 0 pins over the slew limit
+   slow     sinks 5397  insertion min 219.8  max 295.4  mean 237.7  spread 75.5 ps
+
+This run is route-10 and eco-7. Its detailed route took 19,848, 5,425,
+4,719, 768, 394 and 194 violations over its first six passes. Route-9's
+record gives 15,634, 5,226 and 4,516 for its first three, which this run
+does not repeat, while its end figures are the same; route-9's log is no
+longer there to compare.
+
+========================= ========== ==========
+stage                     time (s)   threads
+========================= ========== ==========
+synthesis                 59
+floorplan and grid        44         8
+placement                 201        8
+clock tree                424        8
+global route and repair   1,328      8
+detailed route            5,535      12
+ECO                       2,831      12
+finishing and views       104        8
+total                     10,526
+========================= ========== ==========
+
+The first 30 minutes shared the machine with a CI run at 6 cores. The
+detailed route peaked at 18.5 GB. On the earlier machine route-9's
+detailed route took 11,930 s, and eco-6's stage about two hours beside the
+top's route-11.
