@@ -584,3 +584,13 @@ The first 30 minutes shared the machine with a CI run at 6 cores. The
 detailed route peaked at 18.5 GB. On the earlier machine route-9's
 detailed route took 11,930 s, and eco-6's stage about two hours beside the
 top's route-11.
+
+The slice's sign-off ran inside that ``make signoff`` (signoff-7,
+``signoff run signoff/cte_slice.toml -j 4 --record``, beside the top's
+build) and gave eco-6's figures again, so ``runs/signoff.csv`` did not
+change for the slice:
+
+.. code-block:: text
+
+   SIGNOFF PASS cte_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... die_area_um2=15938 power_mw=61.901 setup_slack_ns=0.004942 hold_slack_ns=0.001934 ...

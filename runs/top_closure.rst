@@ -379,3 +379,65 @@ passed. ``routing`` and ``slack`` failed only on the pending rows of
 route-9's Rect Only markers and hold miss, which nothing matched any more
 (removed since). ``electrical`` is open on the one pin over the slew limit
 and ``levels`` on the slice GDS that the top merged (eco-3's, not eco-6's).
+
+Route-12: buffers beside the far slice outputs
+----------------------------------------------
+
+The placement stage now gives every slice output whose loads lie over
+60 um away a buffer of the top's own beside the slice pin (f3549bb), and
+the routing stage runs at 12 threads (c9504e1). The top was built from an
+empty build folder by ``make signoff SIGNOFF_JOBS=10`` at 3b04eaa on
+2026-12-24, on the views of the slice's eco-7 (the same as eco-6's), with
+the slice's sign-off beside it. Stage times and lines:
+
+.. code-block:: text
+
+   floorplan 18 s, grid 62 s, placement 209 s, clock tree 170 s, routing 2,323 s, finishing 43 s
+   place_top: buffered g_slice\[7\].u_slice/init_done, loads up to 139.7 um away
+   place_top: 51 slice outputs buffered beside their pins
+   cts_top: slow  slice  sinks    8  insertion min 268.0  max 268.3  mean 268.1  spread 0.3 ps
+   cts_top: spine mean 6.6 ps after the slices' mean register arrival, band 0 to 20 ps
+   route_top: setup_wns_ps   2.5
+   route_top: hold_wns_ps    29.4
+   route_top: drc            3
+
+The buffered outputs are the scan outputs of every slice (their loads are
+the scan registers at the south pins), ``init_done`` of the south slices
+and part of ``cfg_rsp_rdata`` of slices 4 and 5. Repair on global routes
+added 58 buffers for slew on 32 nets and 3,105 hold buffers. The detailed
+route ended its 64 passes with three Rect Only markers on M4, where the row
+clock net ``clknet_slice_row_1`` meets the clock pin of ``g_slice[2]``, as
+in route-9: the row nets carry the trunk's non-default rule, 0.12 um wide
+on M4, and the slice's clock pin is an M4 shape 0.024 um tall.
+
+Sign-off of route-12 (signoff-5, ``signoff run signoff/jarosite_cte.toml
+-j 10 --record``, from 04:54 UTC, 2,827 s from the start of ``make
+signoff``):
+
+.. code-block:: text
+
+   fail rules/Rect_Only/M4: 3 in .../routing/violations.txt: clknet_slice_row_1 at 157.336 266.988 um, ...
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed, 2359 s
+   PASS  levels       1 of 1 items passed
+   SIGNOFF FAIL jarosite_cte (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================== ===================== =====================
+figure                         route-11 (signoff-4)  route-12 (signoff-5)
+============================== ===================== =====================
+setup, worst of all modes      +6.4 ps               +0.1 ps
+hold, worst of all modes       +3.2 ps               +4.4 ps
+pins over the slew limit       1 (326.7 ps)          0
+routing markers                0                     3 (Rect Only, M4)
+levels                         open (eco-3 GDS)      pass (eco-7 GDS)
+power, workload at TT          501.4 mW              501.4 mW
+wire length                    261,715 um            261,910 um
+============================== ===================== =====================
+
+The buffers took the slew miss away, and the levels check passes with the
+slice's GDS of the same run, which the slice's own sign-off of the same
+run passed (signoff-7). The one failure is the three markers. Setup is met
+by 0.14 ps at the slow corner, on the spine's grant splitter
+(``u_grant_split.s1_count[4]`` to ``u_share.product_shares[191]``), so a
+later route of the top can move it either way.
