@@ -9,13 +9,13 @@ runs at 850 MHz in ASAP7. *Jarosite-CTE interface* gives what you see at
 the ports and registers, and this guide gives what you need to place,
 clock, power and test the block.
 
-The block is not signed off. The slice is: its layout eco-6 (commit
-96cbfbc) gives SIGNOFF PASS (signoff-6). Unless a figure names another run,
-the figures below are those of eco-6, of the top routed on its views
-(route-11, commit ba5d16f, signoff-4), and of flat timing of both levels on
-that pair (rebudget-3, run record *Rebudget from the closure layouts*,
-Third flat run). The top is being built again with a buffer beside every
-slice output that reaches far, so its figures will change.
+The block is not signed off. The slice is: its layout gives SIGNOFF PASS.
+Unless a figure names another run, the figures below come from the first
+``make signoff`` from an empty build folder, at commit 3b04eaa (run record
+*Full sign-off runs*): the slice's eco-7 (signoff-7), the top routed on its
+views (route-12, signoff-5), and flat timing of both levels on that pair
+(rebudget-4, run record *Rebudget from the closure layouts*, Fourth flat
+run).
 
 The register files have a typical-only timing view, which carries a 10%
 derate at every corner, and their power is the one that the specification
@@ -81,19 +81,19 @@ block is built to these limits, counted from the edge at the block's clock
 pin at the slow corner.
 
 ==================================== =========== ================================
-clock point                          limit (ps)  rebudget-3, slow corner (ps)
+clock point                          limit (ps)  rebudget-4, slow corner (ps)
 ==================================== =========== ================================
 slice clock pins                     250 to 270  10.3 apart; 268.0 to 268.3 in
                                                  the top's tree (estimate)
-latest ``clk`` register              595         570.0
-latest ``axi_clk`` register          700         486.2
-skew over every ``clk`` register     100         94.6 (46,423 pins)
-spine mean after the slices' mean    0 to 20     3.6
+latest ``clk`` register              595         561.2
+latest ``axi_clk`` register          700         484.3
+skew over every ``clk`` register     100         94.7 (46,423 pins)
+spine mean after the slices' mean    0 to 20     6.2
 ==================================== =========== ================================
 
-The figures come from ``make flat-insertion`` on the slice's eco-6 inside
-the top's route-11 (rebudget-3). At the fast corner the same run gave
-83.8 ps of skew. Balance your own tree to the block's ``clk`` pin, and
+The figures come from ``make flat-insertion`` on the slice's eco-7 inside
+the top's route-12 (rebudget-4). At the fast corner the same run gave
+82.3 ps of skew. Balance your own tree to the block's ``clk`` pin, and
 count the insertion above into the latency of every path between your
 registers and the block's.
 
@@ -104,8 +104,8 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, which the constraints find with ``at_mean_arrival``. For
 ``clk`` ports these are the spine's registers, and for ``axi_clk`` ports
 the AXI4-Lite slave's. The register outside the port is taken to be
-clocked at that same insertion. On route-9 the spine's mean arrival was
-498.5 ps at the slow corner. If your register is clocked later than
+clocked at that same insertion. In rebudget-4 the spine's mean arrival was
+504.4 ps at the slow corner. If your register is clocked later than
 the reference, the difference comes off your input paths into the block
 and is added to your output paths from it, and the reverse holds for hold.
 
@@ -163,8 +163,8 @@ ports                                          max (ps) min (ps) shift max   shi
 
 The flat figures of each port in each of the eight placements are in the
 budget tables (*Slice port budgets, first round*, and the revised one from
-the third flat run, rebudget-3, in which every port of every instance meets
-its revised budget in both modes and at both corners).
+the fourth flat run, rebudget-4, in which two port and instance pairs miss,
+as listed under Open misses).
 
 Resets
 ------
@@ -196,18 +196,18 @@ an inverted output, so a chain of an odd length inverts its data.
 ============================ ============ ======= =========
 chains                       clock        flops   inverting
 ============================ ============ ======= =========
-``4*s`` to ``4*s+3``, slice  ``clk``      1,234   no
+``4*s`` to ``4*s+2``, slice  ``clk``      1,345   yes
 ``s``
+``4*s+3``, slice ``s``       ``clk``      1,346   no
 32, 34, 36                   ``clk``      530     no
 33, 35, 37                   ``clk``      531     yes
 38, 39                       ``axi_clk``  51      yes
 ============================ ============ ======= =========
 
 Chain ``c`` of slice ``s`` runs through the slice's ``scan_in[c]`` and
-``scan_out[c]``. The lengths are those that ``make scan-shift`` traced on
-the placed top and the routed slice (run record *Scan shift simulation*).
-The same check shifted all 44 chains, 4 of the slice and 40 of the block,
-on both levels' final databases at commit c45cb84.
+``scan_out[c]``. The lengths are those that ``make scan-shift`` traced and
+shifted on both levels' final databases in the first ``make signoff``
+(commit 3b04eaa), all 44 chains, 4 of the slice and 40 of the block.
 
 Supplies and IR drop
 --------------------
@@ -228,15 +228,14 @@ follows.
 =============================================== ========== ===============================
 path                                            share      sign-off
 =============================================== ========== ===============================
-block pins to the slice pins and spine cells    1.5%       0.358% a rail (route-7,
-                                                           estimate); passes
-                                                           on route-9
-slice pins to the slice cells                   1.0%       0.68% (eco-3, signoff-5,
+block pins to the slice pins and spine cells    1.5%       0.358% a rail (route-12,
+                                                           signoff-5, estimate)
+slice pins to the slice cells                   1.0%       0.68% (eco-7, signoff-7,
                                                            estimate)
 =============================================== ========== ===============================
 
 The drop of your own grid up to the block's pins is not part of this
-share. Sign-off of the closure layouts gave the block 501.1 mW in the
+share. Sign-off of route-12 and eco-7 gave the block 501.4 mW in the
 testbench's sustained workload at the typical corner, and the slice alone
 61.9 mW (both estimates).
 
@@ -261,10 +260,10 @@ The rows of slices in the block are separated by channels of at most
 fill and power are placed in a channel, and no signal crosses one, because
 the slice's pins are on its vertical edges only.
 
-The routed slice's own tree (eco-6) reaches its registers up to 294.9 ps
+The routed slice's own tree (eco-7) reaches its registers up to 294.8 ps
 after its clock pin at the slow corner in the block, with a spread of
 75.5 ps against its 60 ps share of the skew, both alone (its views) and in
-the block (``make flat-insertion``, rebudget-3).
+the block (``make flat-insertion``, rebudget-4).
 
 Hand-off views
 --------------
@@ -335,14 +334,12 @@ Open misses
 
 These misses stand at the runs named above.
 
-- The block has one pin over the slew limit, 326.7 ps against 320 ps at the
-  slow corner, at the load of ``init_done[7]``, a slice output that crosses
-  137 um of the spine (signoff-4). The placement stage now gives every
-  slice output whose loads lie over 60 um away a buffer beside the slice
-  pin. The top built with it has not been routed yet.
-- The block's GDS of route-11 merges eco-3's slice layout, which differs
-  from eco-6's in the implants of one cell, so the check that both levels
-  were signed off on the same slice layout stays open until the block is
-  assembled again.
+- The block's routing leaves three Rect Only markers on M4 where the row
+  clock net ``clknet_slice_row_1`` meets the clock pin of ``g_slice[2]``
+  (signoff-5). Every other check of the block's sign-off passes.
+- In flat timing, ``cfg_req_addr[9]`` reaches ``g_slice[4]`` at 504.1 ps
+  against its budget of 502 ps at the slow corner, and ``up_valid`` of
+  ``g_slice[1]`` reads -4.9 ps against its minimum of 0 in shift mode at
+  the fast corner (rebudget-4). Both paths lie in the block's own layout.
 - The slice's own spread in the block is 75.5 ps against its 60 ps share.
-  The block's skew is 94.6 ps, within 100 ps.
+  The block's skew is 94.7 ps, within 100 ps.

@@ -62,6 +62,10 @@ route-11    jarosite_cte detailed                         +12.9     0        0  
 rebudget-3  both         flat timing   +5.0      0.0      +1.9                                    `Rebudget`_
 route-10    cte_slice    detailed      -2.2      -2.2     +4.1      0        0     15,938         `Slice closure`_
 eco-7       cte_slice    ECO route     +4.9      0.0      +1.9      0        0     15,938         `Slice closure`_
+signoff-7   cte_slice    sign-off      +4.9      0.0      +1.9      0        0     15,938         `Slice closure`_
+route-12    jarosite_cte detailed      +2.5      0.0      +29.4     0        3     151,610        `Top closure`_
+signoff-5   jarosite_cte sign-off      +0.1      0.0      +4.4      0        3     151,610        `Top closure`_
+rebudget-4  both         flat timing   +0.1      0.0      +1.9                                    `Rebudget`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -111,7 +115,9 @@ repairs to 30 ps of hold and 25% of slew on global routes, with its hold
 from its extraction in a session of its own. Rebudget-3 is the third flat
 run, of eco-6 inside route-11. The slice's route-10 and eco-7 are
 route-9 and eco-6 built again from an empty build folder on 2026-12-24,
-with the same figures.
+with the same figures. The top's route-12 gives the flow's global
+routing figures and the router's count, and signoff-5 and signoff-7 are
+sign-off runs of ``make signoff`` (`Full sign-off runs <full_signoff.rst>`_).
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.

@@ -261,3 +261,44 @@ spine mean after the slices'   0 to 20   3.6 ps         **-7.2 ps**
 The slice's spread stays over its 60 ps share (``g_slice[2]``), and the
 block's skew is within 100 ps with 5.4 ps to spare. The fast corner is
 reported only.
+
+Fourth flat run: eco-7 inside route-12
+--------------------------------------
+
+``make signoff`` at 3b04eaa ran flat timing and the clock insertion check
+on its own sign-off outputs of both levels (rebudget-4, 05:06 to 05:53 UTC
+on 2026-12-24, ``build/flat/final``), so ``runs/budget_table_revised.rst``
+now comes from this run.
+
+.. code-block:: text
+
+   func_slow  block setup: WNS 0.1 ps, TNS 0.0 ps
+   func_fast  block hold: WNS 1.9 ps, TNS 0.0 ps
+   shift_fast block hold: WNS 1.9 ps, TNS 0.0 ps
+   flat_timing: FAIL budget: g_slice[4].u_slice cfg_req_addr max: 504.1 ps against 502 ps (cfg_req_addr[9])
+   flat_timing: FAIL budget: g_slice[1].u_slice up_valid min: -4.9 ps against 0 ps (up_valid)
+   flat_timing: wrote runs/budget_table_revised.rst, 2 ports miss their budget
+
+Two port and instance pairs miss, both on the top's
+side of the boundary, which route-12 laid out again with the buffers beside
+the far slice outputs: ``cfg_req_addr[9]`` reaches ``g_slice[4]`` 2.1 ps
+late at the slow corner, and ``up_valid`` of ``g_slice[1]`` in shift mode
+at the fast corner is 4.9 ps short of its minimum, the same port that
+missed by 4.3 ps in the second flat run and met by 4.3 ps in the third.
+The requirements allow one rebudget, so both are to be mended in the top's
+layout: the top's ECO stage already holds a delay for ``up_valid`` of
+``g_slice[1]`` (``TOP_ECO_SLICE_OUTPUTS``), which no default run uses.
+
+============================== ========= ============== ===============
+figure                         limit     slow corner    fast corner
+============================== ========= ============== ===============
+latest ``clk`` register        595 ps    561.2 ps       370.7 ps
+latest ``axi_clk`` register    700 ps    484.3 ps       267.9 ps
+inside a slice                 350 ps    294.8 ps       197.9 ps
+skew over 46,423 clock pins    100 ps    94.7 ps        82.3 ps
+spread inside a slice          60 ps     **75.5 ps**    **66.9 ps**
+slice clock pins apart         20 ps     10.3 ps        8.1 ps
+spine mean after the slices'   0 to 20   6.2 ps         **-5.1 ps**
+============================== ========= ============== ===============
+
+The fast corner is reported only, as before.

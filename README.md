@@ -7,29 +7,24 @@ bundles of links by programmable weights. It is built in ASAP7 at 850 MHz
 as one hardened slice (`cte_slice`), placed eight times in mirrored pairs
 around a spine that is implemented flat in the top (`jarosite_cte`).
 
-![The assembled block (route-9) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_route9_gds.png)
+![The assembled block (route-12) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_route12_gds.png)
 
-The design is not signed off.
+The design is not signed off. The figures below come from the first `make
+signoff` from an empty build folder, at 3b04eaa on 2026-12-24
+(`runs/full_signoff.rst`), unless a row names another run.
 
-- The slice's ECO stage now ends with a Vt swap on the routed wires for
-  what its own route leaves short of hold (eco-6, 96cbfbc): its route is
-  eco-3's again, and one cell to RVT takes the register file input from
-  -2.1 to +1.9 ps with setup at +4.9 ps. Its views are eco-3's byte for
-  byte but for the GDS. Sign-off of eco-6 gives SIGNOFF PASS for
-  `cte_slice` (signoff-6, `--record`, 28 checks passed; hold +1.9 ps,
-  setup +4.9 ps; `runs/slice_closure.rst`).
-- The top built on those views (route-11, ba5d16f) meets hold on its
-  extraction (+12.9 ps) and routes with no violation; its sign-off
-  (signoff-4) misses only the slew at one pin, 326.7 ps against 320 at
-  the load of the slice output `init_done[7]` (`runs/top_closure.rst`).
-  Its GDS still merges eco-3's slice, so the levels check stays open until
-  it is merged again from eco-6's. The top's placement now gives every
-  slice output whose loads lie over 60 um away a buffer beside the slice
-  pin (f3549bb); the top has not been routed with it yet.
-- The slice's clock spread (75.5 ps alone) is over its 60 ps share of the
-  block's skew; the block's skew is within 100 ps. Two ECO changes aimed at
-  it were undone (`runs/slice_closure.rst`, Fourth and fifth ECO runs).
-- RTL freeze is declared (below).
+- `cte_slice` gives SIGNOFF PASS (signoff-7): setup +4.9 ps, hold +1.9 ps,
+  no DRC or LVS error. Its layout (eco-7) repeats eco-6 exactly.
+- `jarosite_cte` (route-12) fails sign-off on routing alone (signoff-5):
+  three Rect Only markers on M4 where the row clock net meets the clock pin
+  of `g_slice[2]`. Every other check passes, the slew at the slice outputs
+  and the levels check among them. A reroute stage for those nets is
+  written and has not yet finished a run.
+- Flat timing of both layouts (rebudget-4) misses two slice port budgets:
+  `cfg_req_addr[9]` of `g_slice[4]` by 2.1 ps and `up_valid` of
+  `g_slice[1]` in shift mode by 4.9 ps, both in the top's layout.
+- The slice's clock spread is 75.5 ps against its 60 ps share of the
+  block's skew, which is 94.7 ps against 100 ps.
 
 ## Targets
 
@@ -44,52 +39,50 @@ on the slice's abstract and timing views instead of its layout.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| credit messages a cycle | at least 16 | 16.000 | bench `workload` (`runs/function.rst`) | bfb0399 |
-| downward grants a cycle | at least 1 | 1.000 | bench `workload` | bfb0399 |
-| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload`, third runs (`runs/function.rst`) | 5ca5b43 |
-| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | `signoff run --only coverage`, signoff-4 | 8fabbe6, cf6a707 |
-| slice setup WNS, routed | met | +4.9 ps (SS); -2.2 ps before the ECO | signoff-6, signoff-4 (`runs/slice_closure.rst`) | 96cbfbc, cf6a707 |
-| slice hold WNS, routed | met | +1.9 ps (FF, estimate: a register file input) after one Vt swap on the routed wires (SIGNOFF PASS); -2.1 ps in eco-3 | signoff-6, signoff-5 | 96cbfbc, dd53701 |
-| slice routing violations, DRC, LVS | none | 0; DRC, LVS and equivalence pass | eco-3, signoff-5 | dd53701 |
-| slice clock spread | at most 60 ps | 75.5 ps in the flat run (SS), 75.5 ps alone | `make flat-insertion`, rebudget-3 (`runs/rebudget.rst`) | 96cbfbc, ba5d16f |
-| slice clock slew | at most 60 ps (TT) | 29.8 ps; 84.7 ps before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
-| slice slew | at most 320 ps | none over; 19 pins over (425.8 ps) before the ECO | signoff-5, signoff-4 | dd53701, cf6a707 |
-| slice static IR drop | at most 1.0% a rail | 0.68% (estimate) | signoff-5 | dd53701 |
-| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-5 | dd53701 |
-| slice power, workload at TT | | 61.9 mW (estimate) | signoff-5 | dd53701 |
-| top setup and hold | met | met; hold +12.9 ps (FF) on its extraction, -0.6 ps on route-9 (estimates on the slice views; flat figures below) | signoff-4, route-11 (`runs/top_closure.rst`) | ba5d16f |
-| top routing violations, DRC, LVS | none | 0 routing violations; DRC and LVS pass | route-11, signoff-4 | ba5d16f |
-| top static IR drop | at most 1.5% a rail | passes; 0.358% in signoff-2 (estimate) | signoff-3, signoff-2 | cf6a707, ce91f00 |
-| top clock slew | at most 60 ps (TT) | passes; 48.9 ps in signoff-2 | signoff-3, signoff-2 | cf6a707, ce91f00 |
-| top slew | at most 320 ps | 326.7 ps at one pin (SS), the load of `init_done[7]` | signoff-4 | ba5d16f |
-| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT in signoff-2 (estimate) | signoff-3, signoff-2 | cf6a707, ce91f00 |
-| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-3 | cf6a707 |
-| slice clock pins | within 250 to 270 ps, 20 ps apart | 10.3 ps apart (flat, SS); 268.0 to 268.3 ps in the top's tree (estimate) | `make flat-insertion`, rebudget-3; `make top-finish` | ba5d16f |
-| spine registers against the slices' mean | 0 to 20 ps after | 3.6 ps after (flat, SS) | `make flat-insertion`, rebudget-3 (`runs/rebudget.rst`) | ba5d16f |
-| latest register, block clock pin | at most 595 ps | 570.0 ps (flat, SS) | `make flat-insertion`, rebudget-3 | ba5d16f |
-| latest register, `axi_clk` | at most 700 ps | 486.2 ps (flat, SS) | `make flat-insertion`, rebudget-3 | ba5d16f |
-| skew across the block | at most 100 ps | 94.6 ps SS, 83.8 ps FF (flat) | `make flat-insertion`, rebudget-3 | ba5d16f |
-| flat port budgets, eight instances | every port within its revised budget | every port met in both modes at both corners; block setup +5.0 ps, hold +1.9 ps flat | rebudget-3, `make flat-timing` (`runs/budget_table_revised.rst`) | ba5d16f |
+| credit messages a cycle | at least 16 | 16.000 | bench `workload` in signoff-5 and signoff-7 | 3b04eaa |
+| downward grants a cycle | at least 1 | 1.000 | bench `workload` in signoff-5 | 3b04eaa |
+| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in signoff-5 | 3b04eaa |
+| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | signoff-5, signoff-7 | 3b04eaa |
+| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | signoff-5 | 3b04eaa |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-7 | 3b04eaa |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-7 (`runs/full_signoff.rst`) | 3b04eaa |
+| slice setup and hold, routed | met | setup +4.9 ps (SS), hold +1.9 ps (FF, estimate: a register file input) | signoff-7 | 3b04eaa |
+| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-7 | 3b04eaa |
+| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 316.9 ps (SS), 29.8 ps | signoff-7 | 3b04eaa |
+| slice static IR drop | at most 1.0% a rail | 0.65% VDD, 0.68% VSS (estimate) | signoff-7 | 3b04eaa |
+| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-7, `make signoff-floorplan` | 3b04eaa |
+| slice power, workload at TT | | 61.9 mW (estimate) | signoff-7 | 3b04eaa |
+| top sign-off | SIGNOFF PASS | FAIL on routing alone: 3 Rect Only markers on M4 | signoff-5 (`runs/top_closure.rst`) | 3b04eaa |
+| top setup and hold | met | setup +0.1 ps (SS), hold +4.4 ps (estimates on the slice views; flat figures below) | signoff-5 | 3b04eaa |
+| top DRC, LVS | pass | pass, with the mirrored slices | signoff-5 | 3b04eaa |
+| top slew, clock slew | at most 320 ps, 60 ps (TT) | 263.5 ps (SS), 42.8 ps | signoff-5 | 3b04eaa |
+| top static IR drop | at most 1.5% a rail | 0.358% on each rail (estimate) | signoff-5 | 3b04eaa |
+| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.4 mW at TT (estimate) | signoff-5 | 3b04eaa |
+| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-5 | 3b04eaa |
+| flat port budgets, eight instances | every port within its revised budget | 2 misses: `cfg_req_addr[9]` of `g_slice[4]` 504.1 ps against 502 (SS), `up_valid` of `g_slice[1]` -4.9 ps against 0 (shift, FF); block setup +0.1 ps, hold +1.9 ps flat | rebudget-4 (`runs/budget_table_revised.rst`) | 3b04eaa |
+| latest register, block clock pin | at most 595 ps | 561.2 ps (flat, SS) | rebudget-4 (`runs/rebudget.rst`) | 3b04eaa |
+| latest register, `axi_clk` | at most 700 ps | 484.3 ps (flat, SS) | rebudget-4 | 3b04eaa |
+| insertion inside a slice | at most 350 ps | 294.8 ps (flat, SS) | rebudget-4 | 3b04eaa |
+| skew across the block | at most 100 ps | 94.7 ps SS, 82.3 ps FF (flat) | rebudget-4 | 3b04eaa |
+| slice clock spread (plan share) | at most 60 ps | 75.5 ps SS, 66.9 ps FF (flat) | rebudget-4 | 3b04eaa |
+| slice clock pins (plan) | within 250 to 270 ps, 20 ps apart | 10.3 ps apart (flat, SS); 268.0 to 268.3 ps in the top's tree (estimate) | rebudget-4, route-12 | 3b04eaa |
+| spine registers against the slices' mean (plan) | 0 to 20 ps after | 6.2 ps after (flat, SS) | rebudget-4 | 3b04eaa |
+| SLVT share, slice | at most 25% | 18.1% (7,992 of 44,077 cells) | `make vt-mix` in `make signoff` | 3b04eaa |
+| SLVT share, spine | at most 25% | 12.1% (3,489 of 28,916 cells) | `make vt-mix` in `make signoff` | 3b04eaa |
+| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` in `make signoff` | 3b04eaa |
+| floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` in `make signoff` | 3b04eaa |
+| no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` in `make signoff` | 3b04eaa |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
-| SLVT share, slice | at most 25% | 18.1% (7,934 of 43,753 cells), route-6 | `make vt-mix` (`runs/scan_shift.rst`) | ce91f00 |
-| SLVT share, spine | at most 25% | 13.3% (3,520 of 26,425 cells), route-7 | `make vt-mix` | ce91f00 |
-| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) on route-6 and route-7 | `make scan-shift` (`runs/scan_shift.rst`) | ce91f00 |
-| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 44,035 routed | `make slice-synth`, signoff-4 | cf6a707 |
-| spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-2 | ce91f00 |
+| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 44,035 routed | signoff-7 | 3b04eaa |
+| spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-5 | 3b04eaa |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
-| channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine | `make check-floorplan` on route-6 and route-7 | ce91f00 |
-| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `signoff run --only mutants` (`runs/function.rst`) | bfb0399 |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-5 | dd53701 |
-| no control output unknown after reset (Icarus, four-state) | none | none in 4,001 samples | `make fourstate` (`runs/function.rst`) | b4a67bd |
 
-The layout figures come from the slice's eco-6 (the ECO stage of 96cbfbc
-on route-9) and the top's route-11 (scripts of ba5d16f) built on views
-that are eco-6's byte for byte but for the GDS, all run on 2026-12-23; the
-flat figures (rebudget-3) come from sign-off's netlists and parasitics of
-those two layouts. The README's figures are those of the commit that
-records these runs and of the sign-off runs recorded after it.
-Rows that name ce91f00 are from the earlier closure layouts (route-6 and
-route-7) and were not run again on route-9.
+All rows that name 3b04eaa come from the first `make signoff` from an empty
+build folder (`runs/full_signoff.rst`): the slice's eco-7 (the same
+layout as eco-6), the top's route-12 on its views, the sign-off runs
+signoff-7 and signoff-5 with `--record`, and the project's checks on their
+outputs (rebudget-4 for flat timing and clock insertion). The record
+commits that follow 3b04eaa change no script, constraint or RTL file.
 
 ## What is closed and what is open
 
@@ -100,34 +93,30 @@ testbench, coverage and mutants at both levels, the four-state reset
 simulation, the constraints of both levels and modes, the flow of both
 levels from synthesis to GDS with ECO stages and the slice's hand-off
 views, scan stitching at both levels, the first-round budget table on the
-closure layouts, the revised slice budgets and the second flat run against
-them, and the project's own checks (flat timing and budget table, clock
+closure layouts, the revised slice budgets and the flat runs against
+them, the slice's sign-off (SIGNOFF PASS), and the project's own checks (flat timing and budget table, clock
 insertion and skew, Vt mix, scan shift, floorplan and utilization,
 four-state), each seen to fail on its bad inputs.
 
 Open, in the order of the next work:
 
-- The top built again on eco-6's views with the buffers beside the far
-  slice outputs (f3549bb), which aim at its one pin over the slew limit
-  (326.7 ps at the load of `init_done[7]`, a slice output crossing 137 um
-  of the spine, where repair on global routes left the net at a 25% margin
-  as at 15%), then signed off with the slice's views, which also closes the
-  levels check. The top's ECO stage crashed in its detailed route on
-  route-10 and is skipped.
+- The top's three Rect Only markers (route-12, signoff-5), where the row
+  clock net `clknet_slice_row_1`, 0.12 um wide on M4 under the trunk's
+  non-default rule, meets the slice clock pin of `g_slice[2]`. Route-9 had
+  the same markers and route-10 and route-11 none. `flow/reroute_top.tcl`
+  routes the named nets again on the routed database; its first trial had
+  not finished when these figures were taken.
+- The two flat port misses of rebudget-4 (`cfg_req_addr[9]` of
+  `g_slice[4]` by 2.1 ps at SS, `up_valid` of `g_slice[1]` by 4.9 ps in
+  shift mode at FF), to be mended in the top's layout, since the one
+  rebudget is spent. The top's setup margin is 0.1 ps.
 - The slice's clock spread of 75.5 ps against its 60 ps share. The block
-  meets its 100 ps skew limit with it (94.6 ps), because the slice pins lie
-  10.3 ps apart and the spine 3.6 ps after the slices. An ECO aimed at it
-  was undone, since the ECO's route moves the splitter's clock leaves by up
-  to about 25 ps.
-- Vt mix, scan shift and the floorplan checks on the final databases (they
-  last ran on route-6 and route-7).
-- Hand-off views read back on the final views of both levels, and release
-  1.0 (`doc/integration.rst` gives the figures of eco-6, route-11 and
-  rebudget-3). By
-  the stage times of these runs, a full `make signoff` from a clean
-  checkout takes about eleven hours on this machine (the slice's detailed
-  route 3.3 hours and its ECO 1.7, the top's route 1.5), so a release run
-  must resume from its stamps across sessions.
+  meets its 100 ps skew limit with it (94.7 ps). Three attempts missed it
+  (`signoff/pending`), since each route moves the splitter's clock leaves
+  by up to about 25 ps.
+- Hand-off views built and read back from the final databases, and release
+  1.0. On this machine a `make signoff` from an empty build folder takes
+  about 4.7 hours (`runs/full_signoff.rst`).
 - The slice's overflow check (`make slice-route-case`) fails on its bad
   input in 272 s (7e13f4e) and stands in for the top's case, which ran for
   hours without ending and has been dropped (52f4b40).
