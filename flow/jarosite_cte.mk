@@ -238,13 +238,17 @@ TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_CHECKPOINT=$(TOP_BUILD)/
 # routing stage now keeps the global router's. On route-10, with the global
 # router's guides, the detailed route broke the connectivity of unchanged
 # nets in its first pass and then crashed (a segmentation fault), so the
-# stage is skipped by default and the routing stage repairs with margins.
-# TOP_ECO=run runs it.
+# timing ECO is not run by default and the routing stage repairs with
+# margins. TOP_ECO=run runs it. TOP_ECO=reroute only routes again the nets
+# that the routing stage's passes left with violations (route-12: three
+# Rect Only markers where the row clock net meets a slice pin). The default
+# TOP_ECO=skip finishes the route as it is.
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_SLEW_MARGIN := 15
 TOP_ECO_DELAY_CELL  := BUFx2_ASAP7_75t_R
 TOP_ECO_SLICE_OUTPUTS := g_slice[1].u_slice/up_valid 2
 TOP_ECO ?= skip
+TOP_ECO_SCRIPT := $(if $(filter reroute,$(TOP_ECO)),flow/reroute_top.tcl,flow/eco_top.tcl)
 TOP_FINISH_FROM := $(if $(filter skip,$(TOP_ECO)),route,eco)
 TOP_ECO_SET = TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_SLICE_OUTPUTS="$(TOP_ECO_SLICE_OUTPUTS)" \
@@ -276,8 +280,8 @@ top-route: top-cts
 	  env $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS) $(TOP_ROUTE_SET) $(OPENROAD) -exit -no_init flow/route_top.tcl)
 
 top-eco: top-route
-	$(call stage,$(TOP_BUILD)/6_eco.odb,flow/eco_top.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/6_route.odb,$(TOP_ECO_SET) $(TOP_ENV) $(TOP_VIEWS),\
-	  env $(TOP_ENV) $(TOP_VIEWS) $(TOP_ECO_SET) $(OPENROAD) -exit -no_init flow/eco_top.tcl)
+	$(call stage,$(TOP_BUILD)/6_eco.odb,$(TOP_ECO_SCRIPT) $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/6_route.odb,$(TOP_ECO_SET) $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS),\
+	  env $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS) $(TOP_ECO_SET) $(OPENROAD) -exit -no_init $(TOP_ECO_SCRIPT))
 
 top-finish: top-$(TOP_FINISH_FROM)
 	$(call stage,$(TOP_BUILD)/6_final.gds,flow/finish_top.tcl $(TOP_OPEN) $(TOP_BUILD)/6_$(TOP_FINISH_FROM).odb $(wildcard $(TOP_SLICE_GDS)),$(TOP_FINISH_SET) $(TOP_ENV) $(TOP_VIEWS) $(TOP_KIT_GDS),\

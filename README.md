@@ -20,6 +20,9 @@ signoff` from an empty build folder, at 3b04eaa on 2026-12-24
   of `g_slice[2]`. Every other check passes, the slew at the slice outputs
   and the levels check among them. A reroute stage for those nets is
   written and has not yet finished a run.
+- The hand-off set built from these databases reads back in every view
+  (`runs/handoff.rst`), but it holds the top's misses and is not the
+  release set.
 - Flat timing of both layouts (rebudget-4) misses two slice port budgets:
   `cfg_req_addr[9]` of `g_slice[4]` by 2.1 ps and `up_valid` of
   `g_slice[1]` in shift mode by 4.9 ps, both in the top's layout.
@@ -81,8 +84,10 @@ All rows that name 3b04eaa come from the first `make signoff` from an empty
 build folder (`runs/full_signoff.rst`): the slice's eco-7 (the same
 layout as eco-6), the top's route-12 on its views, the sign-off runs
 signoff-7 and signoff-5 with `--record`, and the project's checks on their
-outputs (rebudget-4 for flat timing and clock insertion). The record
-commits that follow 3b04eaa change no script, constraint or RTL file.
+outputs (rebudget-4 for flat timing and clock insertion). The commits
+after 3b04eaa record it and add the top's reroute stage as an option
+(`TOP_ECO=reroute`), which this run did not use; they change no other
+script, constraint or RTL file.
 
 ## What is closed and what is open
 
@@ -104,8 +109,10 @@ Open, in the order of the next work:
   clock net `clknet_slice_row_1`, 0.12 um wide on M4 under the trunk's
   non-default rule, meets the slice clock pin of `g_slice[2]`. Route-9 had
   the same markers and route-10 and route-11 none. `flow/reroute_top.tcl`
-  routes the named nets again on the routed database; its first trial had
-  not finished when these figures were taken.
+  (`make top-finish TOP_ECO=reroute`) routes the named nets again on the
+  routed database; its first trial on a copy of route-12 stopped on a pin
+  without an access point, and its second had not finished when these
+  figures were taken.
 - The two flat port misses of rebudget-4 (`cfg_req_addr[9]` of
   `g_slice[4]` by 2.1 ps at SS, `up_valid` of `g_slice[1]` by 4.9 ps in
   shift mode at FF), to be mended in the top's layout, since the one
