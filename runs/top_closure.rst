@@ -441,3 +441,27 @@ run passed (signoff-7). The one failure is the three markers. Setup is met
 by 0.14 ps at the slow corner, on the spine's grant splitter
 (``u_grant_split.s1_count[4]`` to ``u_share.product_shares[191]``), so a
 later route of the top can move it either way.
+
+Reroute of the marked net, first trials
+---------------------------------------
+
+``flow/reroute_top.tcl`` destroys the wires of the nets that the routing
+stage's report names and runs the detailed router again on the routed
+database, whose other wires it keeps. It was tried outside make on a copy
+of route-12 (6 threads, beside the sign-off runs). The first trial ended in
+the router's second pass:
+
+.. code-block:: text
+
+   reroute_top: round 1 routes clknet_slice_row_1 again
+   [INFO DRT-0199]   Number of violations = 279.
+   [INFO DRT-0199]   Number of violations = 259.
+   [ERROR DRT-1231] Pin u_spine.g_port\[1\].g_outer.u_up.out_data\[7\]$_DFF_P_/SI does not have access point
+
+The script now reads the router's log of each round, destroys the wires of
+the net on such a pin as well, and starts a new round (four at most). Its
+second trial did so (``net7371``) and its next round began with 538
+violations; it had not ended when this was written. Rerouting one net
+makes the router's first passes report a few hundred violations over the
+block, so each round costs most of a detailed route. The stage is
+``TOP_ECO=reroute``, not the default.
