@@ -192,7 +192,9 @@ their wall times. A clean clone of 90f02e1 passed it at `CI_CORES=12` in
 longest lanes were the slice's function checks (890 s) and the top's
 (869 s). A clean clone of 6f321e2 passed it at `CI_CORES=6` in 1,951 s,
 beside the top's detailed routing at 8 threads, and a clean clone of
-7954fa4 at `CI_CORES=14` in 1,070 s, alone on the machine.
+7954fa4 at `CI_CORES=14` in 1,070 s, alone on the machine. On the
+present machine a clean clone of a028a36 passed at `CI_CORES=8` in 867 s,
+beside a detailed route at 6 threads.
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing and ECO and
