@@ -724,6 +724,40 @@ otherwise: -47 ps on the link inputs, -17 ps on ``up_ready``,
 ``dn_group`` and ``dn_count`` (worst -1.6 ps), and the functional mode's
 values on the spine outputs.
 
+The top's repair closes each slice port to its revised budget. The top times
+a slice by its Liberty view, whose checks and clock-to-output arcs stand for
+the slice's own paths behind its pins, and those leave the top far more room
+than the budgets do: ``cfg_req_addr[9]`` has a setup check of 5.3 ps in the
+view, where its 502 ps budget implies about 437 ps. So the top's repair did
+not see the two port and instance pairs that the fourth flat run found
+outside their budgets (rebudget-4). The clock tree, routing and ECO stages
+therefore give every budgeted port bit of every instance the check or arc
+delay that its budget implies, where that is stricter than the view's
+(``flow/budgets_top.tcl``). With *P* the period, *U* the clock uncertainty
+and *I* the slice's mean register insertion in its routed view at the
+corner (237.7 ps slow, 149.1 ps fast), so that the slice pin's arrival plus
+*I* stands for the slice reference:
+
+================== ================================================
+budget             check or arc in the top's repair sessions
+================== ================================================
+input maximum B    setup check P - U(setup) - I - B + 5 ps
+input minimum B    hold check I + B - U(hold)
+output maximum O   clock-to-output (I + P - U(setup) - O + 5 ps) / 1.05
+output minimum O   clock-to-output (I + U(hold) - O) / 0.95
+================== ================================================
+
+The divisions undo the constraints' late and early derates, which the
+session applies to the arcs (measured there on the first output). The
+maximum budgets are the functional mode's, because the shift clock's 10 ns
+leaves that side wide. The minimum budgets are the stricter of the two
+modes', because hold does not depend on the period. Setup takes 5 ps for
+the difference between the flow's estimate and the extraction
+(``cfg_req_addr[9]`` of ``g_slice[4]`` read 2.5 ps worse in flat timing on
+route-12's extraction than in the top's session on its estimated wires), and
+hold the repair's own margin. Sign-off, the top's views and flat timing
+still time the slice by its view alone.
+
 Reset stretch
 -------------
 

@@ -242,11 +242,25 @@ foreach tap $cluster_taps {
 # after the window's end. The spine's feeds keep the minimum width: with
 # all eight wide as well, the ten nets leaving the centre on M5 and M7 took
 # 99 tracks of a gcell's 27, and the taps they feed are delayed anyway.
+#
+# The row nets, from each row's tap to its two slice pins, keep the minimum
+# width on M4, the layer of the slice's clock pin (0.096 x 0.024 um): where
+# the router reached the pin on M4 at the trunk's 0.12 um, the wire and the
+# pin made a shape that is not a rectangle, against M4's rectangles-only
+# rule (route-9 and route-12, three Rect Only markers at g_slice[2]).
 create_ndr -name clock_trunk -spacing {*2} -width $::env(TOP_TRUNK_WIDTH)
+create_ndr -name clock_row -spacing {*2} -width $::env(TOP_ROW_WIDTH)
+set row_nets 0
 foreach net [$block getNets] {
-  if {[string match clknet_slice_* [$net getName]]} {
+  if {[string match clknet_slice_row_* [$net getName]]} {
+    assign_ndr -ndr clock_row -net [$net getName]
+    incr row_nets
+  } elseif {[string match clknet_slice_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
+}
+if {$row_nets != 4} {
+  error "cts_top: $row_nets row clock nets found, where the branch has four"
 }
 
 # Time the built tree
@@ -498,6 +512,8 @@ estimate_parasitics -placement
 # Repair setup, then hold
 # Hold is repaired at both corners with the tree built, which includes the
 # slice inputs' hold needs from the slice's Liberty and the shift paths.
+# Each slice port is also timed against its revised budget.
+source flow/budgets_top.tcl
 set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -max_passes 4

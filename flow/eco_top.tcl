@@ -29,6 +29,7 @@ proc extract_corners {spef} {
   }
 }
 extract_corners $build/6_route.spef
+source flow/budgets_top.tcl
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 proc slack {scene side} {

@@ -45,6 +45,7 @@ if {$overflow > 0} {
 # TOP_ROUTE_SLEW_MARGIN percent below the limit, and hold repair
 # TOP_ROUTE_HOLD_MARGIN ps above it.
 estimate_parasitics -global_routing
+source flow/budgets_top.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]

@@ -161,75 +161,21 @@ foreach name {FLAT_SLICE_SDC FLAT_OUT} {
 }
 set slice_sdc $::env(FLAT_SLICE_SDC)
 set case [expr {[info exists ::env(FLAT_CASE)] ? $::env(FLAT_CASE) : ""}]
-set reader [interp create]
-$reader eval {
-  set records {}
-  set clock {}
-  proc get_ports {patterns} { return [list ports $patterns] }
-  proc get_clocks {names} { return [list clocks $names] }
-  proc get_lib_cells {names} { return [list lib_cells $names] }
-  proc all_inputs {} { return {ports *} }
-  proc all_outputs {} { return {ports *} }
-  proc at_mean_arrival {name} { return [list -clock $name] }
-  proc create_clock {args} {
-    dict set ::clock period [lindex $args [expr {[lsearch $args -period] + 1}]]
-  }
-  proc set_clock_uncertainty {args} {
-    set value [lindex $args end-1]
-    foreach side {setup hold} {
-      if {"-$side" in $args || !("-setup" in $args || "-hold" in $args)} {
-        dict set ::clock $side $value
-      }
-    }
-  }
-  foreach command {set_clock_latency set_propagated_clock set_case_analysis set_timing_derate set_driving_cell set_load} {
-    proc $command {args} {}
-  }
-  proc source {file} {
-    if {$file ne "/opt/signoff/sdc.tcl"} {
-      error "sources $file, which this reader does not follow"
-    }
-  }
-  proc record {direction words} {
-    set sides {}
-    set values {}
-    for {set index 0} {$index < [llength $words]} {incr index} {
-      set word [lindex $words $index]
-      switch -- $word {
-        -clock - -reference_pin { incr index }
-        -max - -min { lappend sides [string range $word 1 end] }
-        -add_delay - -rise - -fall - -clock_fall - -network_latency_included - -source_latency_included {}
-        default { lappend values $word }
-      }
-    }
-    if {[llength $values] != 2 || [lindex $values 1 0] ne "ports"} {
-      error "a $direction delay reads '$words', which names no delay and ports"
-    }
-    if {![llength $sides]} {
-      set sides {max min}
-    }
-    foreach side $sides {
-      lappend ::records [list $direction $side [lindex $values 0] [lindex $values 1 1]]
-    }
-  }
-  proc set_input_delay {args} { record input $args }
-  proc set_output_delay {args} { record output $args }
-}
-foreach file [concat $slice_sdc [expr {[file extension $case] eq ".sdc" ? $case : ""}]] {
+source [file join [file dirname [info script]] slice_budgets.tcl]
+set budget_files [concat $slice_sdc [expr {[file extension $case] eq ".sdc" ? $case : ""}]]
+foreach file $budget_files {
   if {![file readable $file]} {
     fail input "no slice constraints $file"
   }
-  set handle [open $file]
-  set script [read $handle]
-  close $handle
-  if {[catch {$reader eval $script} message]} {
-    fail budget "$file cannot be read: $message"
-  }
+}
+if {[catch {read_slice_budgets $budget_files} read]} {
+  fail budget $read
+}
+foreach file $budget_files {
   puts "flat_timing: budgets read from $file"
 }
-set records [$reader eval {set records}]
-set slice_clock [$reader eval {set clock}]
-interp delete $reader
+set records [dict get $read records]
+set slice_clock [dict get $read clock]
 foreach key {period setup hold} {
   if {![dict exists $slice_clock $key]} {
     fail budget "$slice_sdc gives the clock no $key"
