@@ -465,3 +465,49 @@ violations; it had not ended when this was written. Rerouting one net
 makes the router's first passes report a few hundred violations over the
 block, so each round costs most of a detailed route. The stage is
 ``TOP_ECO=reroute``, not the default.
+
+The second trial was stopped with the session that ran it, and the stage
+was not tried again: route-13 below took the markers away at their cause.
+
+Route-13: slice budgets in the repair, minimum M4 width at the slice pins
+-------------------------------------------------------------------------
+
+Two changes of 05c3f1e, each at a cause that route-12 showed:
+
+- The row clock nets (tap to the two slice clock pins of a row) take a rule
+  of their own, ``clock_row``, with M4 at its minimum width of 0.024 um and
+  the trunk's widths above, so that no 0.12 um M4 wire meets the slice's
+  M4 clock pin (``TOP_ROW_WIDTH``).
+- The clock tree, routing and ECO stages time every slice port bit of the
+  eight instances against its revised budget as well as against the view
+  (``flow/budgets_top.tcl``, derived in *Jarosite-CTE plan*, Revised slice
+  budgets), because rebudget-4's two port misses were invisible to a
+  repair that timed the slices by their views alone.
+
+``make top-finish`` at 05c3f1e on 2026-12-24 kept synthesis, floorplan,
+grid and placement of route-12 (their inputs did not change) and built the
+rest from 07:36 to 08:20 UTC on the views of the slice's eco-7:
+
+.. code-block:: text
+
+   clock tree 190 s, routing 2,227 s (12 threads, peak 17.7 GB), finishing 36 s
+   budgets_top: 433 of 436 port bits have budgets, in 8 slices; 26560 arcs take their budget, 0 keep the view's stricter value
+   budgets_top: mean insertion 237.7 ps (slow) and 149.1 ps (fast), setup margin 5 ps
+   cts_top: slow  slice  sinks    8  insertion min 268.9  max 269.3  mean 269.1  spread 0.5 ps
+   cts_top: spine mean 7.5 ps after the slices' mean register arrival, band 0 to 20 ps
+   cts_top: hold_buffers   2032
+   route_top: 0 congested global routing cells
+   route_top: setup_wns_ps   -1.3
+   route_top: hold_wns_ps    29.0
+   route_top: drc            0
+
+The three ports without a budget are ``clk``, ``scan_en`` and
+``test_mode``. Repair on global routes added 58 buffers for slew on 32
+nets, as in route-12, and 4,856 hold buffers, against 3,105: the routing
+stage repairs hold to 30 ps above each check, and that now includes the
+budgets' minimums, such as the link inputs' -47 ps that the flat figures
+met by 27 ps. The detailed route ended with no violation. The route stage's
+figures now include the budget checks: its worst 20 setup paths all run
+from a ``cr_data`` block input to a slice (-1.3 to -0.4 ps), which is
+within the budget's 5 ps setup margin, so such a port's flat figure lies
+up to 3.7 ps inside its budget by the flow's own estimate.
