@@ -486,7 +486,7 @@ Two changes of 05c3f1e, each at a cause that route-12 showed:
 
 ``make top-finish`` at 05c3f1e on 2026-12-24 kept synthesis, floorplan,
 grid and placement of route-12 (their inputs did not change) and built the
-rest from 07:36 to 08:20 UTC on the views of the slice's eco-7:
+rest from 06:52 to 07:33 UTC on the views of the slice's eco-7:
 
 .. code-block:: text
 
