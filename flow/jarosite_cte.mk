@@ -258,17 +258,21 @@ TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_CHECKPOINT=$(TOP_BUILD)/
 # timing ECO is not run by default and the routing stage repairs with
 # margins. TOP_ECO=run runs it. TOP_ECO=reroute only routes again the nets
 # that the routing stage's passes left with violations (route-12: three
-# Rect Only markers where the row clock net meets a slice pin). The default
-# TOP_ECO=skip finishes the route as it is.
+# Rect Only markers where the row clock net meets a slice pin). TOP_ECO=vt
+# mends setup on the extraction by Vt swaps alone, which change no wire
+# (flow/eco_top_vt.tcl). The default TOP_ECO=skip finishes the route as it
+# is.
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_SLEW_MARGIN := 15
 TOP_ECO_DELAY_CELL  := BUFx2_ASAP7_75t_R
 TOP_ECO_SLICE_OUTPUTS := g_slice[1].u_slice/up_valid 2
 TOP_ECO ?= skip
-TOP_ECO_SCRIPT := $(if $(filter reroute,$(TOP_ECO)),flow/reroute_top.tcl,flow/eco_top.tcl)
+TOP_ECO_SCRIPT := $(if $(filter reroute,$(TOP_ECO)),flow/reroute_top.tcl,$(if $(filter vt,$(TOP_ECO)),flow/eco_top_vt.tcl,flow/eco_top.tcl))
+TOP_ECO_VT_SETUP_TARGET := 3
 TOP_FINISH_FROM := $(if $(filter skip,$(TOP_ECO)),route,eco)
 TOP_ECO_SET = TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_SLICE_OUTPUTS="$(TOP_ECO_SLICE_OUTPUTS)" \
+  TOP_ECO_VT_SETUP_TARGET=$(TOP_ECO_VT_SETUP_TARGET) TOP_SLVT_MAX=$(TOP_SLVT_MAX) \
   TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" \
   $(TOP_BUDGET_SET)
 
