@@ -20,10 +20,20 @@
 # beside its routed views, so that the slice pin's clock arrival plus I
 # stands for the reference of the slice constraints (the slice registers'
 # mean clock arrival). The check then requires exactly what flat timing
-# compares with the budget. The maximum budgets come from the functional
-# constraints, since shift mode's 10 ns clock leaves that side wide; the
-# minimum budgets are the stricter of the functional and shift constraints,
-# since hold does not depend on the period. The derates are those that the
+# compares with the budget. The minimum budgets are the stricter of the
+# functional and shift constraints, since hold does not depend on the
+# period. A maximum budget in shift mode is a time in the 10 ns period, and
+# where the top's path from the slice pin ends at a register, the same
+# register times it in both modes, so the functional budget, far the
+# smaller, binds. Where it ends at a block port (the link lanes), the
+# block's own port budget differs between the modes as well, by
+# TOP_PORT_BUDGET_SHIFT - TOP_PORT_BUDGET_FUNC, and the shift-mode budget
+# less that difference binds where it is the smaller: the link outputs'
+# 2,532 ps stand for 502 ps here, against 550 ps in functional mode. Route-13
+# timed only the functional maximums, put a hold buffer ahead of every link
+# output's port buffer for the shift-mode minimum of 0, and missed the
+# shift-mode maximum by up to 7.5 ps in 12 port and slice pairs
+# (rebudget-5). The derates are those that the
 # session applies to the arcs, measured on the first output. Setup takes
 # TOP_BUDGET_MARGIN, the difference between the flow's estimate and the
 # extracted figure; hold takes the repair's own hold margin.
@@ -32,6 +42,37 @@
 # flat timing time the slice by its views as they are.
 
 source scripts/slice_budgets.tcl
+
+# Whether a slice pin's path in the top runs to a block port through
+# buffers and inverters alone
+proc budgets_top_port_path {pin direction} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set next "NULL"
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      set wanted [expr {$direction eq "output" ? [$other isInputSignal] : [$other isOutputSignal]}]
+      if {!$wanted} continue
+      if {![regexp {^(BUF|INV|HB)} [[[$other getInst] getMaster] getName]]} {
+        return 0
+      }
+      foreach far [[$other getInst] getITerms] {
+        set ahead [expr {$direction eq "output" ? [$far isOutputSignal] : [$far isInputSignal]}]
+        if {$ahead && [$far getNet] ne "NULL"} {
+          set next [$far getNet]
+          set iterm $far
+        }
+      }
+      break
+    }
+    set net $next
+  }
+  return 0
+}
 
 proc budgets_top_apply {} {
   set margin $::env(TOP_BUDGET_MARGIN)
@@ -91,7 +132,6 @@ proc budgets_top_apply {} {
   foreach mode {func shift} read [list $func $shift] {
     foreach record [dict get $read records] {
       lassign $record direction side value patterns
-      if {$mode eq "shift" && $side eq "max"} continue
       set matched 0
       foreach pattern $patterns {
         set glob [string map {\[ \\\[ \] \\\] \\ \\\\} $pattern]
@@ -107,10 +147,30 @@ proc budgets_top_apply {} {
       }
     }
   }
+  # The port bits whose top path ends at a block port, through buffers alone
+  # (the link lanes), in every slice
+  set port_bits {}
+  foreach slice $slices {
+    set found {}
+    dict for {bit direction} $bits {
+      if {$bit ne "clk" && [budgets_top_port_path [dict get $slice_pins($slice) $bit] $direction]} {
+        lappend found $bit
+      }
+    }
+    if {$slice eq $first} {
+      set port_bits $found
+    } elseif {[lsort $found] ne [lsort $port_bits]} {
+      error "budgets_top: $slice has other port bits on block ports than $first"
+    }
+  }
+  set offset [expr {$::env(TOP_PORT_BUDGET_SHIFT) - $::env(TOP_PORT_BUDGET_FUNC)}]
   dict for {bit sides} $mode_budget(func) {
     dict for {side value} $sides {
       if {$side eq "min" && [dict exists $mode_budget(shift) $bit min]} {
         set value [expr {max($value, [dict get $mode_budget(shift) $bit min])}]
+      }
+      if {$side eq "max" && $bit in $port_bits && [dict exists $mode_budget(shift) $bit max]} {
+        set value [expr {min($value, [dict get $mode_budget(shift) $bit max] - $offset)}]
       }
       dict set budget $bit $side $value
     }
@@ -217,6 +277,15 @@ proc budgets_top_apply {} {
   puts "budgets_top: [dict size $budget] of $bits_found port bits have budgets, in [llength $slices] slices; $assigned arcs take their budget, $kept keep the view's stricter value"
   puts [format "budgets_top: mean insertion %.1f ps (slow) and %.1f ps (fast), setup margin %s ps" \
     $insertion(slow) $insertion(fast) $margin]
+  puts "budgets_top: [llength $port_bits] port bits of each slice reach a block port, whose shift-mode maximum counts [format %.0f $offset] ps less"
+  set port_max {}
+  foreach bit $port_bits {
+    if {[dict exists $budget $bit max]} {
+      regsub {\[\d+\]$} $bit "" port
+      dict set port_max $port [dict get $budget $bit max]
+    }
+  }
+  puts "budgets_top: maximum budgets of those ports as timed here: $port_max"
   if {!$assigned} {
     error "budgets_top: no arc took a budget"
   }

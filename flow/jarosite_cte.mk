@@ -200,10 +200,16 @@ TOP_SETUP_MARGIN    := 0
 TOP_SLICE_SDC_SHIFT := constraints/cte_slice_shift.sdc
 TOP_SLICE_INSERTION_FAST ?= $(TOP_SLICE_VIEWS)/cte_slice_insertion_fast.txt
 TOP_BUDGET_MARGIN   := 5
+# The block's own budget on its link ports, in functional and shift mode
+# (the constraints of both modes), which the shift-mode budgets of the
+# slice's link ports count on top of.
+TOP_PORT_BUDGET_FUNC  := 470
+TOP_PORT_BUDGET_SHIFT := 2500
 TOP_BUDGET_INPUTS    = flow/budgets_top.tcl scripts/slice_budgets.tcl $(TOP_SLICE_SDC) $(TOP_SLICE_SDC_SHIFT) \
   $(TOP_SLICE_INSERTION) $(TOP_SLICE_INSERTION_FAST)
 TOP_BUDGET_SET       = TOP_SLICE_SDC=$(TOP_SLICE_SDC) TOP_SLICE_SDC_SHIFT=$(TOP_SLICE_SDC_SHIFT) \
-  TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) TOP_SLICE_INSERTION_FAST=$(TOP_SLICE_INSERTION_FAST) TOP_BUDGET_MARGIN=$(TOP_BUDGET_MARGIN)
+  TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) TOP_SLICE_INSERTION_FAST=$(TOP_SLICE_INSERTION_FAST) TOP_BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) \
+  TOP_PORT_BUDGET_FUNC=$(TOP_PORT_BUDGET_FUNC) TOP_PORT_BUDGET_SHIFT=$(TOP_PORT_BUDGET_SHIFT)
 
 # Hold margin
 # Sign-off missed hold by up to 7.2 ps (FF) on paths that the flow had left
