@@ -40,3 +40,43 @@ measured.
 The design is not signed off by this run. Its misses are in
 ``signoff/pending`` and in the run records *Top closure*, Route-12, and
 *Rebudget from the closure layouts*, Fourth flat run.
+
+Release candidate run at bc0ba3c
+--------------------------------
+
+A clean checkout of bc0ba3c (``git clone`` into a fresh folder beside the
+project, its ``build`` a link to the build folder of the runs above) ran
+``make signoff SIGNOFF_JOBS=10 SIGNOFF_SLICE_JOBS=10`` from 07:51 to
+08:51 UTC on 2026-12-24. The content of every stage's inputs matched the
+stamps of the slice's eco-7 and of the top's route-13 (built at 05c3f1e
+by ``make top-finish``, *Top closure*, Route-13), so no stage ran again,
+and the slice's sign-off ran alone before the top's.
+
+================== =========== ===================================================
+step               wall (s)    result
+================== =========== ===================================================
+signoff-slice      810         SIGNOFF PASS (signoff-8), 28 checks
+signoff-top        1,788       SIGNOFF PASS (signoff-6), 29 checks
+flat-timing        442         12 port and slice pairs miss in shift mode at SS
+flat-insertion     197         slice spread 75.5 ps against 60 ps; the rest pass
+vt-mix             6           SLVT 18.1% in the slice and 12.7% in the spine
+scan-shift         344         every chain: 4 in the slice and 40 in the top
+signoff-floorplan  21          every item at both levels
+fourstate          3           no control output unknown after reset
+================== =========== ===================================================
+
+The run took 3,611 s. Its largest process peaked at 9.7 GB resident
+(``/usr/bin/time -v``).
+
+.. code-block:: text
+
+   SIGNOFF PASS cte_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jarosite_cte: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: failed: flat-timing flat-insertion
+
+Both levels are signed off by the tool: the top has no routing marker, setup
++11.3 ps and hold +11.9 ps over every mode and corner (*Top closure*,
+Route-13). The project's flat timing misses the shift-mode budgets of the
+north slices' link outputs (*Rebudget from the closure layouts*, Fifth flat
+run), so this run is not the release; the top is built again with those
+budgets in its repair (af665b6).

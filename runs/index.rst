@@ -66,6 +66,10 @@ signoff-7   cte_slice    sign-off      +4.9      0.0      +1.9      0        0  
 route-12    jarosite_cte detailed      +2.5      0.0      +29.4     0        3     151,610        `Top closure`_
 signoff-5   jarosite_cte sign-off      +0.1      0.0      +4.4      0        3     151,610        `Top closure`_
 rebudget-4  both         flat timing   +0.1      0.0      +1.9                                    `Rebudget`_
+route-13    jarosite_cte detailed      -1.3      -20.0    +29.0     0        0     151,610        `Top closure`_
+signoff-8   cte_slice    sign-off      +4.9      0.0      +1.9      0        0     15,938         `Slice closure`_
+signoff-6   jarosite_cte sign-off      +11.3     0.0      +11.9     0        0     151,610        `Top closure`_
+rebudget-5  both         flat timing   +5.0      0.0      +1.9                                    `Rebudget`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -118,6 +122,11 @@ route-9 and eco-6 built again from an empty build folder on 2026-12-24,
 with the same figures. The top's route-12 gives the flow's global
 routing figures and the router's count, and signoff-5 and signoff-7 are
 sign-off runs of ``make signoff`` (`Full sign-off runs <full_signoff.rst>`_).
+The top's route-13 gives the routing stage's figures on its extraction,
+with every slice port also timed against its budget (its worst paths are
+those budgets, within their 5 ps setup margin); signoff-8 and signoff-6 are
+the sign-off runs of the release candidate run at bc0ba3c, and rebudget-5
+its flat run.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.

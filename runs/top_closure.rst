@@ -511,3 +511,40 @@ figures now include the budget checks: its worst 20 setup paths all run
 from a ``cr_data`` block input to a slice (-1.3 to -0.4 ps), which is
 within the budget's 5 ps setup margin, so such a port's flat figure lies
 up to 3.7 ps inside its budget by the flow's own estimate.
+
+Sign-off of route-13 (signoff-6, in the release candidate run at bc0ba3c,
+*Full sign-off runs*):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 521 s
+   PASS  slack        30 of 30 items passed, 75 s
+   PASS  drc          3 of 3 items passed, 1781 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS jarosite_cte: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================== ===================== =====================
+figure                         route-12 (signoff-5)  route-13 (signoff-6)
+============================== ===================== =====================
+setup, worst of all modes      +0.1 ps               +11.3 ps
+hold, worst of all modes       +4.4 ps               +11.9 ps
+pins over the slew limit       0 (263.5 ps)          0 (260.3 ps)
+clock slew at TT               42.8 ps               39.2 ps
+routing markers                3 (Rect Only, M4)     0
+static IR drop                 0.358%                0.359% (estimate)
+power, workload at TT          501.4 mW              501.5 mW
+wire length                    261,910 um            262,795 um
+============================== ===================== =====================
+
+The worst setup path is again the spine's grant splitter
+(``u_grant_split.s1_count[23]`` to ``u_share.product_shares[189]``), and
+the worst hold path runs from ``upl_ready[0]`` into the uplink merge, at
+the fast corner. The budgets in the repair cost no sign-off slack. The
+flat run of the same databases (rebudget-5) meets both of route-12's
+port misses and misses the link outputs' shift-mode maximum in the north
+slices (*Rebudget from the closure layouts*, Fifth flat run), which
+route-14 addresses.
+
+.. figure:: pictures/jarosite_cte_route13_gds.png
+
+   The top's route-13 rendered from its GDS by ``scripts/gds_picture.py``.
