@@ -594,3 +594,9 @@ change for the slice:
 
    SIGNOFF PASS cte_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: ... die_area_um2=15938 power_mw=61.901 setup_slack_ns=0.004942 hold_slack_ns=0.001934 ...
+
+The release candidate run at bc0ba3c (*Full sign-off runs*) signed off
+the same eco-7 databases again (signoff-8, ``signoff run
+signoff/cte_slice.toml -j 10 --record``, from a clean checkout): SIGNOFF
+PASS, 28 checks, with the same figures (setup +4.9 ps, hold +1.9 ps, slew
+316.9 ps, clock slew 29.8 ps, IR drop 0.65% and 0.68%, 61.9 mW).
