@@ -380,3 +380,34 @@ closure layouts is named as such.
        closure layouts: ``scan_out`` meets its maximum (341.0 ps against
        450 ps) and ``scan_in`` arrives at 495.8 ps, so the scan ports now
        miss by tens of ps, not hundreds; both get revised budgets.
+
+Findings of the closure runs
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R27
+     - The top timed each slice by its Liberty view, whose checks and
+       clock-to-output arcs give the slice's own paths and leave the top
+       far more room than the revised budgets do. The top's repair
+       therefore could not see a slice port outside its budget: the
+       fourth flat run found ``cfg_req_addr[9]`` of ``g_slice[4]`` 2.1 ps
+       late and ``up_valid`` of ``g_slice[1]`` 4.9 ps early in shift mode,
+       with the top's own timing met.
+     - medium
+     - The top's clock tree, routing and ECO stages time every budgeted
+       slice port bit of every instance against its budget as well
+       (``flow/budgets_top.tcl``, *Jarosite-CTE plan*, Revised slice
+       budgets), including the shift-mode maximum of the link lanes,
+       whose block ports have a budget of their own in each mode.
+     - Fifth flat run (rebudget-5, route-13): both misses met, and twelve
+       new shift-mode misses on the north link outputs, which showed that
+       the shift-mode maximums must be timed too. The sixth flat run, on
+       route-14, is recorded in *Rebudget from the closure layouts*.

@@ -749,9 +749,19 @@ output minimum O   clock-to-output (I + U(hold) - O) / 0.95
 
 The divisions undo the constraints' late and early derates, which the
 session applies to the arcs (measured there on the first output). The
-maximum budgets are the functional mode's, because the shift clock's 10 ns
-leaves that side wide. The minimum budgets are the stricter of the two
-modes', because hold does not depend on the period. Setup takes 5 ps for
+minimum budgets are the stricter of the two modes', because hold does not
+depend on the period. A shift-mode maximum counts in the 10 ns period:
+where the top's path from the slice pin ends at a register, the same
+register times it in both modes and the functional budget binds; where it
+ends at a block port (the link lanes), the block's own port budget is
+470 ps in functional mode and 2,500 ps in shift mode, so the slice's
+shift-mode budget less 2,030 ps binds where it is the smaller. That gives
+the link outputs 502 ps (from 2,532 ps) against their functional 550 ps.
+Route-13 timed only the functional maximums, and its hold repair, aiming
+30 ps above the link outputs' shift-mode minimum of 0, put a buffer ahead
+of every link output's port buffer; the fifth flat run (rebudget-5) then
+found the north slices' link outputs up to 7.5 ps over their shift-mode
+maximum. Setup takes 5 ps for
 the difference between the flow's estimate and the extraction
 (``cfg_req_addr[9]`` of ``g_slice[4]`` read 2.5 ps worse in flat timing on
 route-12's extraction than in the top's session on its estimated wires), and
