@@ -548,3 +548,36 @@ route-14 addresses.
 .. figure:: pictures/jarosite_cte_route13_gds.png
 
    The top's route-13 rendered from its GDS by ``scripts/gds_picture.py``.
+
+Route-14: the link lanes' shift-mode maximums in the repair
+-----------------------------------------------------------
+
+``flow/budgets_top.tcl`` now also times, on every slice port whose top
+path ends at a block port, the slice's shift-mode maximum less the
+difference of the block's own port budgets between the modes (af665b6):
+
+.. code-block:: text
+
+   budgets_top: 270 port bits of each slice reach a block port, whose shift-mode maximum counts 2030 ps less
+   budgets_top: maximum budgets of those ports as timed here: bnd_data 502 bnd_valid 502 cr_data 572 cr_ready 502 cr_valid 572
+
+``make top-finish`` at af665b6 kept the stages up to placement and built
+the rest from 08:58 to 09:37 UTC:
+
+.. code-block:: text
+
+   clock tree 205 s, routing 2,102 s (12 threads, peak 17.6 GB), finishing 41 s
+   cts_top: slow  slice  sinks    8  insertion min 268.9  max 269.3  mean 269.1  spread 0.5 ps
+   cts_top: spine mean 7.5 ps after the slices' mean register arrival, band 0 to 20 ps
+   route_top: setup_wns_ps   -1.3
+   route_top: hold_wns_ps    19.8
+   route_top: drc            0
+
+The clock tree stage is route-13's to the buffer (2,032 hold buffers),
+since the link outputs' paths had room at that stage either way. The
+routing stage's hold repair put 3,241 buffers in, against route-13's
+4,856, and none ahead of a link output: the chain from each slice's
+``cr_ready`` and ``bnd_valid`` pins to the block port is the port buffer
+alone, as in route-12. The worst setup paths are again ``cr_data`` block
+inputs to the slices against their budget less its 5 ps margin (-1.3 to
+-0.8 ps), and the detailed route ended with no violation.
