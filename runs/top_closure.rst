@@ -576,8 +576,8 @@ the rest from 08:58 to 09:37 UTC:
 The clock tree stage is route-13's to the buffer (2,032 hold buffers),
 since the link outputs' paths had room at that stage either way. The
 routing stage's hold repair put 3,241 buffers in, against route-13's
-4,856, and none ahead of a link output: the chain from each slice's
-``cr_ready`` and ``bnd_valid`` pins to the block port is the port buffer
-alone, as in route-12. The worst setup paths are again ``cr_data`` block
+4,856, and none ahead of a link output: in the final database, the path
+from each of the 1,616 link output pins of the eight slices to its block
+port is the port buffer alone, as in route-12. The worst setup paths are again ``cr_data`` block
 inputs to the slices against their budget less its 5 ps margin (-1.3 to
 -0.8 ps), and the detailed route ended with no violation.
