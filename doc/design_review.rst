@@ -409,5 +409,7 @@ Findings of the closure runs
        whose block ports have a budget of their own in each mode.
      - Fifth flat run (rebudget-5, route-13): both misses met, and twelve
        new shift-mode misses on the north link outputs, which showed that
-       the shift-mode maximums must be timed too. The sixth flat run, on
-       route-14, is recorded in *Rebudget from the closure layouts*.
+       the shift-mode maximums must be timed too. Sixth flat run
+       (rebudget-6, route-14, the release 1.0 run): every slice port meets
+       its budget in all eight instances, in both modes and at both
+       corners (*Rebudget from the closure layouts*).

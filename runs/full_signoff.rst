@@ -80,3 +80,57 @@ Route-13). The project's flat timing misses the shift-mode budgets of the
 north slices' link outputs (*Rebudget from the closure layouts*, Fifth flat
 run), so this run is not the release; the top is built again with those
 budgets in its repair (af665b6).
+
+Release 1.0 run
+---------------
+
+A clean checkout of 4213929, release 1.0 (``git clone`` into a fresh
+folder beside the project, its ``build`` a link to the build folder of the
+runs above), ran ``make signoff SIGNOFF_JOBS=10 SIGNOFF_SLICE_JOBS=10``
+from 09:43 to 10:52 UTC on 2026-12-24. The content of every stage's inputs
+matched the stamps of the slice's eco-7 and of the top's route-14 (built
+at af665b6 by ``make top-finish``, *Top closure*, Route-14), so no stage
+ran again, and the slice's sign-off ran alone before the top's.
+
+================== =========== ===================================================
+step               wall (s)    result
+================== =========== ===================================================
+signoff-slice      982         SIGNOFF PASS (signoff-9), 28 checks
+signoff-top        2,053       SIGNOFF PASS (signoff-7), 29 checks
+flat-timing        506         every slice port within its revised budget
+flat-insertion     205         slice spread 75.5 ps against 60 ps; the rest pass
+vt-mix             5           SLVT 18.1% in the slice and 18.9% in the spine
+scan-shift         361         every chain: 4 in the slice and 40 in the top
+signoff-floorplan  17          every item at both levels
+fourstate          3           no control output unknown after reset
+================== =========== ===================================================
+
+The run took 4,134 s. Its largest process peaked at 9.7 GB resident
+(``/usr/bin/time -v``).
+
+.. code-block:: text
+
+   SIGNOFF PASS cte_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jarosite_cte: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat-timing: func_slow exit 0, flat_timing: PASS budget: every budgeted slice port is met in all eight slices
+   flat-timing: func_fast exit 0, flat_timing: PASS budget: every budgeted slice port is met in all eight slices
+   flat-timing: shift_slow exit 0, flat_timing: PASS budget: every budgeted slice port is met in all eight slices
+   flat-timing: shift_fast exit 0, flat_timing: PASS budget: every budgeted slice port is met in all eight slices
+   slow clock_insertion: FAIL slice_spread: 75.5 ps inside g_slice[2].u_slice, limit 60 ps
+   signoff: failed: flat-insertion
+
+Both levels are signed off by the tool. The top's worst setup path runs
+from the spine's grant splitter to a ``dn_count`` register (+12.6 ps), and
+its worst hold path from ``upl_ready[0]`` into the uplink merge (+14.6 ps,
+fast corner); slew peaks at 283.2 ps, clock slew at 39.7 ps, IR drop at
+0.359%. Flat timing meets every budget (*Rebudget from the closure
+layouts*, Sixth flat run). The one failing step is the slice's clock
+spread in the clock insertion check, the open item in ``signoff/pending``,
+after three attempts (*Slice closure*). Every other item of that check
+passes: latest ``clk`` register 558.2 ps, ``axi_clk`` 485.7 ps, 294.7 ps
+inside a slice, skew 88.7 ps, slice pins 9.6 ps apart, spine 7.0 ps after
+the slices' mean.
+
+The slice's sign-off gave signoff-7's and signoff-8's figures again. The
+top's sign-off figures (``runs/signoff.csv``, written by ``--record``) are
+those of route-14.

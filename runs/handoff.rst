@@ -5,6 +5,35 @@ Hand-off views
 and ``make handoff-check`` reads each one back in a fresh session of the tool
 that consumes it (*Jarosite-CTE integration guide*, Hand-off views).
 
+Release 1.0
+-----------
+
+The release set was built from the databases of the release 1.0 run
+(4213929, *Full sign-off runs*) by ``make handoff handoff-check`` in the
+same clean checkout, on 2026-12-24 at 10:52 UTC, in 156 s: the slice's
+eco-7 views (kept, their inputs unchanged), the top's views written again
+from route-14, the flat run rebudget-6 and both budget tables. It holds 38
+files, and every read-back passed:
+
+.. code-block:: text
+
+   handoff-check: PASS lef_lib/cte_slice/slow in 0 s: LEF 152.928 x 104.220 um with 436 pins (436 on M4) and supplies VSS (M6), VDD (M6), Liberty cte_slice_slow, both equal to the netlist's 436 port bits
+   handoff-check: PASS sdc/cte_slice/func in 13 s: clocks clk 1176.5 ps, source latency clk 250 to 270 ps, budgets on 151 inputs and 282 outputs from u_cfg/access_group[3]$_DFF_P_/CLK, 44085 cells
+   handoff-check: PASS spef/cte_slice/slow in 21 s: parasitics of cte_slice read, 37 drivers without parasitics and without load, 0 partly annotated, 44085 cells
+   handoff-check: PASS gds/cte_slice in 2 s: top cell cte_slice, 207 cells, bounding box (0.000, 0.000) to (152.928, 104.220) um
+   handoff-check: PASS lef_lib/jarosite_cte/slow in 1 s: LEF 354.496 x 427.680 um with 2470 pins (272 on M7, 2144 on M4, 54 on M5) and supplies VSS (M9/M8), VDD (M9/M8), Liberty jarosite_cte_slow, both equal to the netlist's 2470 port bits
+   handoff-check: PASS sdc/jarosite_cte/func in 10 s: clocks clk 1176.5 ps, axi_clk 2353 ps, budgets on 686 inputs and 1780 outputs from u_spine.u_uplink_merge.g_input[7].u_input.g_skid.skid_valid$_SDFFE_PP0P_/CLK, s_axi_rdata[10]$_SDFFE_PN0P_/CLK, 29307 cells
+   handoff-check: PASS spef/jarosite_cte/slow in 10 s: parasitics of jarosite_cte read, 61 drivers without parasitics and without load, 0 partly annotated, 29307 cells
+   handoff-check: PASS gds/jarosite_cte in 4 s: top cell jarosite_cte, 229 cells, bounding box (0.000, 0.000) to (354.496, 427.680) um, cte_slice placed 8 times, MY on the odd ones
+   handoff-check: 18 passed, 0 failed, record in build/handoff/readback.txt
+
+The lines above are 8 of the 18; the others are the typical and fast
+corners and the shift mode of the same views, each also passed. Mirror
+readiness: the east (MY) slices pass the top's DRC and LVS in signoff-7
+with these views, and the flat run rebudget-6 times all eight instances,
+mirrored or not, within their budgets. The set is not committed; it is
+built again from committed files by the same command.
+
 First full sign-off run
 -----------------------
 

@@ -70,6 +70,10 @@ route-13    jarosite_cte detailed      -1.3      -20.0    +29.0     0        0  
 signoff-8   cte_slice    sign-off      +4.9      0.0      +1.9      0        0     15,938         `Slice closure`_
 signoff-6   jarosite_cte sign-off      +11.3     0.0      +11.9     0        0     151,610        `Top closure`_
 rebudget-5  both         flat timing   +5.0      0.0      +1.9                                    `Rebudget`_
+route-14    jarosite_cte detailed      -1.3      -21.8    +19.8     0        0     151,610        `Top closure`_
+signoff-9   cte_slice    sign-off      +4.9      0.0      +1.9      0        0     15,938         `Slice closure`_
+signoff-7   jarosite_cte sign-off      +12.6     0.0      +14.6     0        0     151,610        `Top closure`_
+rebudget-6  both         flat timing   +5.0      0.0      +1.9                                    `Rebudget`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -126,7 +130,9 @@ The top's route-13 gives the routing stage's figures on its extraction,
 with every slice port also timed against its budget (its worst paths are
 those budgets, within their 5 ps setup margin); signoff-8 and signoff-6 are
 the sign-off runs of the release candidate run at bc0ba3c, and rebudget-5
-its flat run.
+its flat run. Route-14 is the same with the link lanes' shift-mode
+maximums in the repair, and signoff-9, signoff-7 and rebudget-6 are the
+release 1.0 run at 4213929.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.

@@ -356,3 +356,46 @@ spine mean after the slices'   0 to 20   6.7 ps         **-5.5 ps**
 ============================== ========= ============== ===============
 
 The fast corner is reported only, as before.
+
+Sixth flat run: eco-7 inside route-14
+-------------------------------------
+
+The release 1.0 run (``make signoff`` from a clean checkout of 4213929,
+*Full sign-off runs*) ran flat timing and the clock insertion check on its
+sign-off outputs (rebudget-6, 2026-12-24 from 10:34 UTC,
+``build/flat/final``), with the top's route-14, whose repair times every
+slice port against its budget, the link lanes' shift-mode maximums
+included:
+
+.. code-block:: text
+
+   func_slow  block setup: WNS 5.0 ps, block hold: WNS 17.9 ps   PASS budget
+   func_fast  block hold: WNS 1.9 ps                             PASS budget
+   shift_slow block hold: WNS 17.9 ps                            PASS budget
+   shift_fast block hold: WNS 1.9 ps                             PASS budget
+   flat_timing: wrote runs/budget_table_revised.rst, 0 ports miss their budget
+
+Every slice port meets its revised budget in all eight instances, in both
+modes and at both corners, which is the exit criterion of the rebudget.
+The tightest pair is ``cfg_req_wdata`` of ``g_slice[6]`` at 21.3 ps
+against its shift-mode minimum of 0 (fast corner). The figures of
+rebudget-4's two misses are 450.1 ps against 502 ps (``cfg_req_addr`` of
+``g_slice[4]``) and 45.4 ps against 0 (``up_valid`` of ``g_slice[1]``, shift
+mode), and the link outputs that rebudget-5 found late read at most
+2,497.5 ps against 2,532 ps. The budget table in
+``runs/budget_table_revised.rst`` comes from this run.
+
+============================== ========= ============== ===============
+figure                         limit     slow corner    fast corner
+============================== ========= ============== ===============
+latest ``clk`` register        595 ps    558.2 ps       368.0 ps
+latest ``axi_clk`` register    700 ps    485.7 ps       268.7 ps
+inside a slice                 350 ps    294.7 ps       197.8 ps
+skew over 46,423 clock pins    100 ps    88.7 ps        77.3 ps
+spread inside a slice          60 ps     **75.5 ps**    **66.9 ps**
+slice clock pins apart         20 ps     9.6 ps         7.6 ps
+spine mean after the slices'   0 to 20   7.0 ps         **-5.1 ps**
+============================== ========= ============== ===============
+
+The fast corner is reported only, as before. The slice's spread stays the
+one open clock target (``signoff/pending``).

@@ -19,16 +19,16 @@ jarosite_cte,bench_credit_rate,16
 jarosite_cte,bench_cycles,7163
 jarosite_cte,bench_grant_latency,11
 jarosite_cte,bench_grant_rate,1
-jarosite_cte,cell_area_um2,3896.48
+jarosite_cte,cell_area_um2,3809.81
 jarosite_cte,core_area_um2,149909
 jarosite_cte,die_area_um2,151611
 jarosite_cte,excepted_endpoints,8
 jarosite_cte,exceptions,8
-jarosite_cte,hold_slack_ns,0.011928
+jarosite_cte,hold_slack_ns,0.014557
 jarosite_cte,max_delays_ns,3.5295
 jarosite_cte,period_ns,1.1765
-jarosite_cte,power_mw,501.515
-jarosite_cte,setup_slack_ns,0.011321
+jarosite_cte,power_mw,501.514
+jarosite_cte,setup_slack_ns,0.012603
 jarosite_cte,synth_cells,19673
 jarosite_cte,timed_endpoints,19292
-jarosite_cte,wire_length_um,262795
+jarosite_cte,wire_length_um,263188

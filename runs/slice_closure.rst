@@ -600,3 +600,6 @@ the same eco-7 databases again (signoff-8, ``signoff run
 signoff/cte_slice.toml -j 10 --record``, from a clean checkout): SIGNOFF
 PASS, 28 checks, with the same figures (setup +4.9 ps, hold +1.9 ps, slew
 316.9 ps, clock slew 29.8 ps, IR drop 0.65% and 0.68%, 61.9 mW).
+
+The release 1.0 run at 4213929 signed off the same databases once more
+(signoff-9, ``-j 10``): SIGNOFF PASS, 28 checks, the same figures.

@@ -581,3 +581,34 @@ from each of the 1,616 link output pins of the eight slices to its block
 port is the port buffer alone, as in route-12. The worst setup paths are again ``cr_data`` block
 inputs to the slices against their budget less its 5 ps margin (-1.3 to
 -0.8 ps), and the detailed route ended with no violation.
+
+Sign-off of route-14 (signoff-7, in the release 1.0 run at 4213929,
+*Full sign-off runs*):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS jarosite_cte: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================== ===================== =====================
+figure                         route-13 (signoff-6)  route-14 (signoff-7)
+============================== ===================== =====================
+setup, worst of all modes      +11.3 ps              +12.6 ps
+hold, worst of all modes       +11.9 ps              +14.6 ps
+pins over the slew limit       0 (260.3 ps)          0 (283.2 ps)
+clock slew at TT               39.2 ps               39.7 ps
+routing markers                0                     0
+static IR drop                 0.359%                0.359% (estimate)
+power, workload at TT          501.5 mW              501.5 mW
+wire length                    262,795 um            263,188 um
+============================== ===================== =====================
+
+The worst setup path runs from the grant splitter's
+``u_share.product_target[0]`` to the ``dn_count[131]`` register, and the
+worst hold path again from ``upl_ready[0]`` into the uplink merge. The flat
+run of the same databases (rebudget-6) meets every slice port budget.
+
+.. figure:: pictures/jarosite_cte_route14_gds.png
+
+   The top's route-14 rendered from its GDS by ``scripts/gds_picture.py``.

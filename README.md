@@ -7,27 +7,34 @@ bundles of links by programmable weights. It is built in ASAP7 at 850 MHz
 as one hardened slice (`cte_slice`), placed eight times in mirrored pairs
 around a spine that is implemented flat in the top (`jarosite_cte`).
 
-![The assembled block (route-12) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_route12_gds.png)
+![The assembled block (route-14) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_route14_gds.png)
 
-The design is not signed off. The figures below come from the first `make
-signoff` from an empty build folder, at 3b04eaa on 2026-12-24
-(`runs/full_signoff.rst`), unless a row names another run.
+Release 1.0 is commit 4213929. `make signoff` from a clean checkout of it, on
+2026-12-24 (`runs/full_signoff.rst`, Release 1.0 run), gives SIGNOFF PASS
+at both levels:
 
-- `cte_slice` gives SIGNOFF PASS (signoff-7): setup +4.9 ps, hold +1.9 ps,
-  no DRC or LVS error. Its layout (eco-7) repeats eco-6 exactly.
-- `jarosite_cte` (route-12) fails sign-off on routing alone (signoff-5):
-  three Rect Only markers on M4 where the row clock net meets the clock pin
-  of `g_slice[2]`. Every other check passes, the slew at the slice outputs
-  and the levels check among them. A reroute stage for those nets is
-  written and has not yet finished a run.
-- The hand-off set built from these databases reads back in every view
-  (`runs/handoff.rst`), but it holds the top's misses and is not the
-  release set.
-- Flat timing of both layouts (rebudget-4) misses two slice port budgets:
-  `cfg_req_addr[9]` of `g_slice[4]` by 2.1 ps and `up_valid` of
-  `g_slice[1]` in shift mode by 4.9 ps, both in the top's layout.
-- The slice's clock spread is 75.5 ps against its 60 ps share of the
-  block's skew, which is 94.7 ps against 100 ps.
+- `cte_slice` (eco-7, signoff-9): SIGNOFF PASS, setup +4.9 ps, hold
+  +1.9 ps, no DRC or LVS error.
+- `jarosite_cte` (route-14, signoff-7): SIGNOFF PASS, setup +12.6 ps,
+  hold +14.6 ps, no routing marker, DRC or LVS error, the mirrored slices
+  included.
+- Flat timing of both layouts (rebudget-6): every slice port meets its
+  revised budget in all eight instances, in both modes and at both
+  corners; Vt mix, scan shift of all 44 chains, floorplan and four-state
+  pass.
+- One target of the plan stays open: the slice's clock spread is 75.5 ps
+  against its 60 ps share of the block's skew, which is 88.7 ps against
+  the specification's 100 ps. Three attempts missed it and it stands in
+  `signoff/pending`. The design is therefore signed off by `signoff run`
+  at both levels, but not against every target of its plan.
+
+The clean checkout's build folder was a link to the one that had built the
+same stages: the content of every stage's inputs matched, so the run
+built nothing again and signed off, checked and recorded (4,134 s). The
+slice's databases were last built from an empty folder at c660299, whose
+slice inputs equal 4213929's, and the top's at af665b6
+(`runs/top_closure.rst`, Route-14). The commits after 4213929 add only the run
+records, documents and README.
 
 ## Targets
 
@@ -42,52 +49,48 @@ on the slice's abstract and timing views instead of its layout.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| credit messages a cycle | at least 16 | 16.000 | bench `workload` in signoff-5 and signoff-7 | 3b04eaa |
-| downward grants a cycle | at least 1 | 1.000 | bench `workload` in signoff-5 | 3b04eaa |
-| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in signoff-5 | 3b04eaa |
-| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | signoff-5, signoff-7 | 3b04eaa |
-| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | signoff-5 | 3b04eaa |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-7 | 3b04eaa |
-| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-7 (`runs/full_signoff.rst`) | 3b04eaa |
-| slice setup and hold, routed | met | setup +4.9 ps (SS), hold +1.9 ps (FF, estimate: a register file input) | signoff-7 | 3b04eaa |
-| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-7 | 3b04eaa |
-| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 316.9 ps (SS), 29.8 ps | signoff-7 | 3b04eaa |
-| slice static IR drop | at most 1.0% a rail | 0.65% VDD, 0.68% VSS (estimate) | signoff-7 | 3b04eaa |
-| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-7, `make signoff-floorplan` | 3b04eaa |
-| slice power, workload at TT | | 61.9 mW (estimate) | signoff-7 | 3b04eaa |
-| top sign-off | SIGNOFF PASS | FAIL on routing alone: 3 Rect Only markers on M4 | signoff-5 (`runs/top_closure.rst`) | 3b04eaa |
-| top setup and hold | met | setup +0.1 ps (SS), hold +4.4 ps (estimates on the slice views; flat figures below) | signoff-5 | 3b04eaa |
-| top DRC, LVS | pass | pass, with the mirrored slices | signoff-5 | 3b04eaa |
-| top slew, clock slew | at most 320 ps, 60 ps (TT) | 263.5 ps (SS), 42.8 ps | signoff-5 | 3b04eaa |
-| top static IR drop | at most 1.5% a rail | 0.358% on each rail (estimate) | signoff-5 | 3b04eaa |
-| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.4 mW at TT (estimate) | signoff-5 | 3b04eaa |
-| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-5 | 3b04eaa |
-| flat port budgets, eight instances | every port within its revised budget | 2 misses: `cfg_req_addr[9]` of `g_slice[4]` 504.1 ps against 502 (SS), `up_valid` of `g_slice[1]` -4.9 ps against 0 (shift, FF); block setup +0.1 ps, hold +1.9 ps flat | rebudget-4 (`runs/budget_table_revised.rst`) | 3b04eaa |
-| latest register, block clock pin | at most 595 ps | 561.2 ps (flat, SS) | rebudget-4 (`runs/rebudget.rst`) | 3b04eaa |
-| latest register, `axi_clk` | at most 700 ps | 484.3 ps (flat, SS) | rebudget-4 | 3b04eaa |
-| insertion inside a slice | at most 350 ps | 294.8 ps (flat, SS) | rebudget-4 | 3b04eaa |
-| skew across the block | at most 100 ps | 94.7 ps SS, 82.3 ps FF (flat) | rebudget-4 | 3b04eaa |
-| slice clock spread (plan share) | at most 60 ps | 75.5 ps SS, 66.9 ps FF (flat) | rebudget-4 | 3b04eaa |
-| slice clock pins (plan) | within 250 to 270 ps, 20 ps apart | 10.3 ps apart (flat, SS); 268.0 to 268.3 ps in the top's tree (estimate) | rebudget-4, route-12 | 3b04eaa |
-| spine registers against the slices' mean (plan) | 0 to 20 ps after | 6.2 ps after (flat, SS) | rebudget-4 | 3b04eaa |
-| SLVT share, slice | at most 25% | 18.1% (7,992 of 44,077 cells) | `make vt-mix` in `make signoff` | 3b04eaa |
-| SLVT share, spine | at most 25% | 12.1% (3,489 of 28,916 cells) | `make vt-mix` in `make signoff` | 3b04eaa |
-| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` in `make signoff` | 3b04eaa |
-| floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` in `make signoff` | 3b04eaa |
-| no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` in `make signoff` | 3b04eaa |
+| credit messages a cycle | at least 16 | 16.000 | bench `workload` in signoff-7 and signoff-9 | 4213929 |
+| downward grants a cycle | at least 1 | 1.000 | bench `workload` in signoff-7 | 4213929 |
+| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in signoff-7 | 4213929 |
+| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | signoff-7, signoff-9 | 4213929 |
+| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | signoff-7 | 4213929 |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-9 | 4213929 |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-9 (`runs/full_signoff.rst`) | 4213929 |
+| slice setup and hold, routed | met | setup +4.9 ps (SS), hold +1.9 ps (FF, estimate: a register file input) | signoff-9 | 4213929 |
+| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-9 | 4213929 |
+| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 316.9 ps (SS), 29.8 ps | signoff-9 | 4213929 |
+| slice static IR drop | at most 1.0% a rail | 0.65% VDD, 0.68% VSS (estimate) | signoff-9 | 4213929 |
+| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-9, `make signoff-floorplan` | 4213929 |
+| slice power, workload at TT | | 61.9 mW (estimate) | signoff-9 | 4213929 |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | signoff-7 (`runs/top_closure.rst`) | 4213929 |
+| top setup and hold | met | setup +12.6 ps (SS), hold +14.6 ps (FF) (estimates on the slice views; flat figures below) | signoff-7 | 4213929 |
+| top routing violations, DRC, LVS | none; pass | none; pass, with the mirrored slices | signoff-7 | 4213929 |
+| top slew, clock slew | at most 320 ps, 60 ps (TT) | 283.2 ps (SS), 39.7 ps | signoff-7 | 4213929 |
+| top static IR drop | at most 1.5% a rail | 0.358% VDD, 0.359% VSS (estimate) | signoff-7 | 4213929 |
+| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.5 mW at TT (estimate) | signoff-7 | 4213929 |
+| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-7 | 4213929 |
+| flat port budgets, eight instances | every port within its revised budget | every port met, both modes and corners; tightest 21.3 ps (`cfg_req_wdata` of `g_slice[6]`, shift minimum, FF); block setup +5.0 ps, hold +1.9 ps flat | rebudget-6 (`runs/budget_table_revised.rst`) | 4213929 |
+| latest register, block clock pin | at most 595 ps | 558.2 ps (flat, SS) | rebudget-6 (`runs/rebudget.rst`) | 4213929 |
+| latest register, `axi_clk` | at most 700 ps | 485.7 ps (flat, SS) | rebudget-6 | 4213929 |
+| insertion inside a slice | at most 350 ps | 294.7 ps (flat, SS) | rebudget-6 | 4213929 |
+| skew across the block | at most 100 ps | 88.7 ps SS, 77.3 ps FF (flat) | rebudget-6 | 4213929 |
+| slice clock spread (plan share) | at most 60 ps | **75.5 ps** SS, 66.9 ps FF (flat); open | rebudget-6 | 4213929 |
+| slice clock pins (plan) | within 250 to 270 ps, 20 ps apart | 9.6 ps apart (flat, SS); 268.9 to 269.3 ps in the top's tree (estimate) | rebudget-6, route-14 | 4213929 |
+| spine registers against the slices' mean (plan) | 0 to 20 ps after | 7.0 ps after (flat, SS) | rebudget-6 | 4213929 |
+| SLVT share, slice | at most 25% | 18.1% (7,992 of 44,077 cells) | `make vt-mix` in `make signoff` | 4213929 |
+| SLVT share, spine | at most 25% | 18.9% (5,537 of 29,299 cells) | `make vt-mix` in `make signoff` | 4213929 |
+| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` in `make signoff` | 4213929 |
+| floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` in `make signoff` | 4213929 |
+| no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` in `make signoff` | 4213929 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
-| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 44,035 routed | signoff-7 | 3b04eaa |
-| spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-5 | 3b04eaa |
+| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 44,035 routed | signoff-9 | 4213929 |
+| spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-7 | 4213929 |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
 
-All rows that name 3b04eaa come from the first `make signoff` from an empty
-build folder (`runs/full_signoff.rst`): the slice's eco-7 (the same
-layout as eco-6), the top's route-12 on its views, the sign-off runs
-signoff-7 and signoff-5 with `--record`, and the project's checks on their
-outputs (rebudget-4 for flat timing and clock insertion). The commits
-after 3b04eaa record it and add the top's reroute stage as an option
-(`TOP_ECO=reroute`), which this run did not use; they change no other
-script, constraint or RTL file.
+All rows that name 4213929 come from the release 1.0 run: the slice's eco-7,
+the top's route-14 on its views, the sign-off runs signoff-9 and signoff-7
+with `--record`, and the project's checks on their outputs (rebudget-6
+for flat timing and clock insertion).
 
 ## What is closed and what is open
 
@@ -96,34 +99,25 @@ table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
 RTL at full size with `NUM_BANKS` 4 (frozen), the reference model and
 testbench, coverage and mutants at both levels, the four-state reset
 simulation, the constraints of both levels and modes, the flow of both
-levels from synthesis to GDS with ECO stages and the slice's hand-off
-views, scan stitching at both levels, the first-round budget table on the
-closure layouts, the revised slice budgets and the flat runs against
-them, the slice's sign-off (SIGNOFF PASS), and the project's own checks (flat timing and budget table, clock
-insertion and skew, Vt mix, scan shift, floorplan and utilization,
-four-state), each seen to fail on its bad inputs.
+levels from synthesis to GDS with ECO stages, scan stitching at both
+levels, the first-round budget table on the closure layouts, the one
+rebudget and the revised table, met in all eight instances, the top's
+repair against the slice budgets, SIGNOFF PASS at both levels, the
+hand-off views of release 1.0 with their read-back (`runs/handoff.rst`),
+the integration guide (`doc/integration.rst`), and the project's own
+checks (flat timing and budget table, clock insertion and skew, Vt mix,
+scan shift, floorplan and utilization, four-state), each seen to fail on
+its bad inputs.
 
-Open, in the order of the next work:
+Open:
 
-- The top's three Rect Only markers (route-12, signoff-5), where the row
-  clock net `clknet_slice_row_1`, 0.12 um wide on M4 under the trunk's
-  non-default rule, meets the slice clock pin of `g_slice[2]`. Route-9 had
-  the same markers and route-10 and route-11 none. `flow/reroute_top.tcl`
-  (`make top-finish TOP_ECO=reroute`) routes the named nets again on the
-  routed database; its first trial on a copy of route-12 stopped on a pin
-  without an access point, and its second had not finished when these
-  figures were taken.
-- The two flat port misses of rebudget-4 (`cfg_req_addr[9]` of
-  `g_slice[4]` by 2.1 ps at SS, `up_valid` of `g_slice[1]` by 4.9 ps in
-  shift mode at FF), to be mended in the top's layout, since the one
-  rebudget is spent. The top's setup margin is 0.1 ps.
-- The slice's clock spread of 75.5 ps against its 60 ps share. The block
-  meets its 100 ps skew limit with it (94.7 ps). Three attempts missed it
-  (`signoff/pending`), since each route moves the splitter's clock leaves
-  by up to about 25 ps.
-- Hand-off views built and read back from the final databases, and release
-  1.0. On this machine a `make signoff` from an empty build folder takes
-  about 4.7 hours (`runs/full_signoff.rst`).
+- The slice's clock spread of 75.5 ps against its 60 ps share of the
+  skew. The block meets its 100 ps skew limit with it (88.7 ps). Three
+  attempts missed it (`signoff/pending`), since each route moves the
+  splitter's clock leaves by up to about 25 ps.
+- At the fast corner, which the clock check reports only, the spine's
+  registers are clocked 5.1 ps before the slices' mean, against the
+  plan's 0 to 20 ps after; flat hold at that corner is met (+1.9 ps).
 - The slice's overflow check (`make slice-route-case`) fails on its bad
   input in 272 s (7e13f4e) and stands in for the top's case, which ran for
   hours without ending and has been dropped (52f4b40).
@@ -134,6 +128,9 @@ Open, in the order of the next work:
 - Static IR drop is judged by sign-off's own `ir` check, with the 1.0% and
   1.5% shares and the register files' power from the locked limits; the
   project writes no drop check of its own.
+- A `make signoff` from an empty build folder takes about 4.7 hours on this
+  machine (`runs/full_signoff.rst`, first run, at 3b04eaa); the release
+  run did not rebuild from empty.
 
 ## RTL freeze
 
@@ -166,8 +163,9 @@ Verilog, rumur (only for `make model`), GNU make and Python 3, with the ASAP7 pl
 | `make ci` | the test command: what CI runs (`.ci/run` calls it) |
 | `make slice-views` | the slice from synthesis through placement, clock tree, global and detailed routing, ECO and finishing to its GDS, then its hand-off views in `build/cte_slice/views` (abstract LEF, Liberty for the slow, typical and fast corners, each written in a session of its own, netlist, SPEF, SDC and GDS) |
 | `make top-finish` | the top from synthesis through placement with scan stitching, clock tree, routing, ECO and finishing to its GDS, on the slice's views |
-| `make slice-eco`, `make top-eco` | the ECO stage of a level on its routed database: slew, hold and setup repair on the extracted route, the slice's split clock leaves and far-load buffers, the top's delayed slice outputs, and a new detailed route (`SLICE_ECO=skip` or `TOP_ECO=skip` finishes the route as it is) |
+| `make slice-eco`, `make top-eco` | the ECO stage of a level on its routed database. The slice's (the default) repairs slew, hold and setup on the extracted route, splits late clock leaves, buffers far loads and routes again (`SLICE_ECO=skip` finishes the route as it is). The top's default is `TOP_ECO=skip`; `TOP_ECO=vt` mends setup by Vt swaps alone, `TOP_ECO=reroute` routes the nets with violations again, and `TOP_ECO=run` repairs and routes again |
 | `make signoff` | both levels to GDS, `signoff run --record` on each (the slice's beside the top's build), then flat timing, clock insertion, Vt mix, scan shift, floorplan and four-state checks; it takes hours and runs outside CI |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff` from the built databases and the flat run, and each view read back in the tool that consumes it (`doc/integration.rst`, Hand-off views) |
 | `make flat-timing`, `make flat-insertion` | flat timing of both levels over the eight slice instances with the budget table, and the clock insertion and skew check |
 | `make vt-mix`, `make scan-shift` | the SLVT share of the slice and the spine, and a shift through every scan chain in Verilator |
 | `make check-floorplan`, `make signoff-floorplan` | both placed levels, or both final databases, against the floorplan, utilization and scan targets |
@@ -194,14 +192,15 @@ longest lanes were the slice's function checks (890 s) and the top's
 beside the top's detailed routing at 8 threads, and a clean clone of
 7954fa4 at `CI_CORES=14` in 1,070 s, alone on the machine. On the
 present machine a clean clone of a028a36 passed at `CI_CORES=8` in 867 s,
-beside a detailed route at 6 threads.
+beside a detailed route at 6 threads, and a clean clone of bc0ba3c at
+`CI_CORES=5` in 1,275 s, beside the top's sign-off at 10 jobs.
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing and ECO and
 for the top's routing stage) is part of its inputs, because results repeat
 only at a fixed count. `build/` may be a link to a folder elsewhere. The
 slice's detailed routing needs about 19 GB at 12 threads and the top's
-17 GB at 8 (not yet measured at 12); they must not run side by side. A change
+about 18 GB at 12 (17.6 GB on route-14); they must not run side by side. A change
 to `flow/synth.tcl` or `flow/synth_top.tcl` reruns every stage of its level
 after it.
 
