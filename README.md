@@ -34,7 +34,8 @@ built nothing again and signed off, checked and recorded (4,134 s). The
 slice's databases were last built from an empty folder at c660299, whose
 slice inputs equal 4213929's, and the top's at af665b6
 (`runs/top_closure.rst`, Route-14). The commits after 4213929 add only the run
-records, documents and README.
+records, documents, README and the pending list (its flat-timing row,
+which the run closed, taken out).
 
 ## Targets
 
