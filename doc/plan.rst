@@ -362,11 +362,10 @@ accumulator macro, so each macro gets M5 straps of its own every 1.08 um.
 ================ ===================== ====================================
 level            share                 sign-off
 ================ ===================== ====================================
-slice            1.0%                  0.65% VDD, 0.68% VSS (eco-3,
-                                       signoff-5, estimate)
-top              1.5%                  0.358% on both rails (route-7,
-                                       signoff-2, estimate); passes in
-                                       signoff-4
+slice            1.0%                  0.65% VDD, 0.68% VSS (eco-7,
+                                       signoff-9, release 1.0, estimate)
+top              1.5%                  0.358% VDD, 0.359% VSS (route-14,
+                                       signoff-7, release 1.0, estimate)
 ================ ===================== ====================================
 
 The first grid of the top (signoff-1) was fed only from 17 M9 pin shapes a
