@@ -25,8 +25,8 @@ at both levels:
 - One target of the plan stays open: the slice's clock spread is 75.5 ps
   against its 60 ps share of the block's skew, which is 88.7 ps against
   the specification's 100 ps. Three attempts missed it and it stands in
-  `signoff/pending`. The design is therefore signed off by `signoff run`
-  at both levels, but not against every target of its plan.
+  `signoff/pending`. So both levels give SIGNOFF PASS, but the design is
+  not signed off against every target of its plan.
 
 The clean checkout's build folder was a link to the one that had built the
 same stages: the content of every stage's inputs matched, so the run
