@@ -194,7 +194,9 @@ beside the top's detailed routing at 8 threads, and a clean clone of
 7954fa4 at `CI_CORES=14` in 1,070 s, alone on the machine. On the
 present machine a clean clone of a028a36 passed at `CI_CORES=8` in 867 s,
 beside a detailed route at 6 threads, and a clean clone of bc0ba3c at
-`CI_CORES=5` in 1,275 s, beside the top's sign-off at 10 jobs.
+`CI_CORES=5` in 1,275 s, beside the top's sign-off at 10 jobs, and a
+clean clone of aacb073 (after release 1.0) at `CI_CORES=14` in 665 s,
+alone on the machine.
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing and ECO and
