@@ -75,6 +75,17 @@ SLICE_SKEW_MAX     := 60
 SLICE_SETUP_MARGIN := 30
 SLICE_HOLD_MARGIN  := 10
 
+# Clock wires
+# The tree is estimated on the layers that the router gives the clock nets
+# (M4 across, M5 along). Leaf nets keep the minimum width at twice the
+# spacing on M4 and M5; every net above them takes five times the minimum
+# width on M4 and M5 at twice the spacing (flow/cts.tcl). Routing added
+# about 22 ps to the latest leaves of route-10 through the parent nets'
+# minimum-width detours (Slice closure, Fifth ECO run).
+SLICE_CLOCK_WIRE_LAYERS  := M4 M5
+SLICE_CLOCK_LEAF_SPACING := M2 0.018 M3 0.018 M4 0.048 M5 0.048
+SLICE_CLOCK_UPPER_WIDTH  := M2 0.018 M3 0.018 M4 0.12 M5 0.12
+
 # Hold repair stops once its buffers reach this share of the cells.
 SLICE_HOLD_BUFFER_PCT := 10
 
@@ -139,27 +150,28 @@ SLICE_CLOCK_PIN_SLEW := 21
 # Slice routing and views
 SLICE_ROUTE_SET = FLOW_GRT_ADJUST="$(SLICE_GRT_ADJUST)" FLOW_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) \
   FLOW_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) FLOW_HOLD_BUFFER_PCT=$(SLICE_HOLD_BUFFER_PCT) \
-  FLOW_SLVT_MAX=$(SLICE_SLVT_MAX) FLOW_RCX_RULES=$(SLICE_RCX_RULES)
+  FLOW_SLVT_MAX=$(SLICE_SLVT_MAX) FLOW_RCX_RULES=$(SLICE_RCX_RULES) FLOW_CLOCK_WIRE_LAYERS="$(SLICE_CLOCK_WIRE_LAYERS)"
 SLICE_FINISH_SET = FLOW_FILL_CELLS="$(SLICE_FILL_CELLS)" FLOW_CELL_GDS="$(SLICE_CELL_GDS)" \
   FLOW_KLAYOUT_TECH=$(SLICE_KLAYOUT_TECH) FLOW_DEF2STREAM=$(SLICE_DEF2STREAM)
 SLICE_ECO_SET = FLOW_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) FLOW_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
   FLOW_ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) FLOW_ECO_BUFFER=$(SLICE_ECO_BUFFER) FLOW_RCX_RULES=$(SLICE_RCX_RULES) \
-  FLOW_ECO_VT_HOLD_TARGET=$(SLICE_ECO_VT_HOLD_TARGET) FLOW_ECO_SWAPS=$(SLICE_ECO_SWAPS)
+  FLOW_ECO_VT_HOLD_TARGET=$(SLICE_ECO_VT_HOLD_TARGET) FLOW_ECO_SWAPS=$(SLICE_ECO_SWAPS) \
+  FLOW_CLOCK_WIRE_LAYERS="$(SLICE_CLOCK_WIRE_LAYERS)"
 SLICE_VIEWS_SET = FLOW_VIEWS=$(SLICE_VIEWS_NEW) FLOW_RCX_RULES=$(SLICE_RCX_RULES) FLOW_CLOCK_PIN_SLEW=$(SLICE_CLOCK_PIN_SLEW)
 
 .PHONY: slice-grt slice-route slice-eco slice-finish slice-views
 slice-grt: slice-cts
-	$(call stage,$(SLICE_BUILD)/6_grt.odb,flow/open.tcl flow/route.tcl flow/vt_recover.tcl $(SLICE_BUILD)/5_cts.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV),\
+	$(call stage,$(SLICE_BUILD)/6_grt.odb,flow/open.tcl flow/route.tcl flow/clock_report.tcl flow/vt_recover.tcl $(SLICE_BUILD)/5_cts.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV),\
 	  env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_ROUTE_STEP=global $(OPENROAD) -exit -no_init flow/route.tcl)
 
 slice-route: slice-grt
-	$(call stage,$(SLICE_BUILD)/6_route.odb,flow/open.tcl flow/route.tcl $(SLICE_BUILD)/6_grt.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
+	$(call stage,$(SLICE_BUILD)/6_route.odb,flow/open.tcl flow/route.tcl flow/clock_report.tcl $(SLICE_BUILD)/6_grt.odb $(SLICE_SDC_FUNC),$(SLICE_ROUTE_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
 	  env $(SLICE_ENV) $(SLICE_ROUTE_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) FLOW_ROUTE_STEP=detailed $(OPENROAD) -exit -no_init flow/route.tcl)
 
 # The ECO repairs what the extracted route still misses, and passes a route
 # that meets the margins on unchanged.
 slice-eco: slice-route
-	$(call stage,$(SLICE_BUILD)/6_eco.odb,flow/open.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_far_loads.tcl flow/eco_vt.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
+	$(call stage,$(SLICE_BUILD)/6_eco.odb,flow/open.tcl flow/eco.tcl flow/clock_report.tcl flow/eco_clock.tcl flow/eco_far_loads.tcl flow/eco_vt.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
 	  env $(SLICE_ENV) $(SLICE_ECO_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) $(OPENROAD) -exit -no_init flow/eco.tcl)
 
 # From the ECO, the finishing stage applies the ECO's Vt swaps too.
@@ -192,6 +204,15 @@ slice-views: slice-finish
 	  mkdir -p $(SLICE_VIEWS) && mv -f $(SLICE_VIEWS_NEW)/* $(SLICE_VIEWS)/ && rmdir $(SLICE_VIEWS_NEW) && \
 	  echo "views complete $$(date -u +%H:%M)" > $(SLICE_BUILD)/views.done && \
 	  echo "slice-views: moved into $(SLICE_VIEWS)")
+
+# Clock report of a slice checkpoint, as the stages write it
+# (flow/clock_report.tcl): make slice-clock-report CLOCK_REPORT_DB=FILE
+# CLOCK_REPORT_TAG=NAME [CLOCK_REPORT_SPEF=FILE], into $(SLICE_BUILD)/reports.
+.PHONY: slice-clock-report
+slice-clock-report:
+	env $(SLICE_ENV) FLOW_CLOCK_WIRE_LAYERS="$(SLICE_CLOCK_WIRE_LAYERS)" CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) \
+	  CLOCK_REPORT_TAG=$(CLOCK_REPORT_TAG) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
+	  $(OPENROAD) -exit -no_init scripts/clock_report_db.tcl
 
 # Each bad input must stop the stream of the GDS.
 SLICE_FINISH_CASES := cell_gds_without_slvt.tcl missing_technology_lef.tcl

@@ -3,9 +3,15 @@
 set checkpoint $::env(FLOW_BUILD)/4_place.odb
 set corners {slow fast typical}
 source flow/open.tcl
+source flow/clock_report.tcl
 set ::flow_scan_free 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
+
+# Estimate the clock wires on the layers that the router gives them
+# Clock nets route on M4 (horizontal) and M5 (vertical), so the tree is
+# built on M4's values across and M5's along the die, not M5's alone.
+set_wire_rc -clock -layers $::env(FLOW_CLOCK_WIRE_LAYERS)
 
 # Take the register files off the clock
 # The tree builder would put them on a macro tree of their own and clock
@@ -126,9 +132,14 @@ foreach net [$block getNets] {
 puts "cts: $moved leaf buffers moved onto their registers"
 
 # Hang the register files on the register tree
-# Each register file gets a buffer of its own beside the nearest leaf
-# buffer, driven from the same net, because its two clock pins (25 fF
-# each) would slow a shared leaf by about 40 ps.
+# Each register file gets a buffer of its own at its clock pins, because
+# its two clock pins (25 fF each) would slow a shared leaf by about 40 ps.
+# The buffer is driven one level above the nearest leaf buffer, from the
+# input of the split buffer that drives that leaf: hung beside the leaf,
+# its 50 fF load gave it 42 ps from input to output against a leaf's 25,
+# and the eight register files' write clock pins were the tree's latest
+# sinks, 4 to 14 ps behind the latest register (clock report of the tree
+# stage, cts_db, at the first build of this session's rules).
 set leaf_buffers {}
 foreach iterm $register_pins {
   set driver [[[$iterm getNet] getFirstOutput] getInst]
@@ -157,6 +168,10 @@ foreach macro $macros {
     }
   }
   set parent [[$nearest findITerm A] getNet]
+  set parent_driver [[$parent getFirstOutput] getInst]
+  if {[string match clkbuf_split_* [$parent_driver getName]]} {
+    set parent [[$parent_driver findITerm A] getNet]
+  }
   set name [$macro getName]
   foreach pin {rclk wclk} {
     [$macro findITerm $pin] connect $parent
@@ -185,6 +200,33 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 insert_buffer -buffer_cell $::env(FLOW_CTS_BUFFER) -net clk -load_pins $clock_loads \
   -location [list $pin_x $pin_y] -buffer_name clkbuf_pin -net_name clknet_pin
 puts [format "cts: clock pin buffer at %.2f %.2f drives %d loads" $pin_x $pin_y [llength $clock_loads]]
+
+# Give the clock nets their routing rules
+# A leaf net, which drives registers or register files, keeps the minimum
+# width and gets twice the spacing on M4 and M5. Every net above it gets
+# the wide rule: M4 to M7 take five times the minimum width, since the
+# deck forbids even multiples (the top's branch has the same rule), at
+# twice the spacing. Routed at the minimum width through the splitter, the
+# parent nets of the latest leaves read 54 to 96 ps of slew at the leaves'
+# inputs (Slice closure, Fifth ECO run).
+create_ndr -name clock_leaf -spacing $::env(FLOW_CLOCK_LEAF_SPACING)
+create_ndr -name clock_upper -spacing {*2} -width $::env(FLOW_CLOCK_UPPER_WIDTH)
+proc assign_clock_rules {} {
+  set counts [dict create clock_leaf 0 clock_upper 0]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set rule clock_upper
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [clock_report_is_sink $iterm]} {
+        set rule clock_leaf
+        break
+      }
+    }
+    assign_ndr -ndr $rule -net [$net getName]
+    dict incr counts $rule
+  }
+  return $counts
+}
 
 # Early and late arrival of a rising clock at a pin, by corner
 proc clock_arrivals {pin} {
@@ -278,6 +320,8 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $delay_cells delay cells ahead of early leaves"
+set rule_counts [assign_clock_rules]
+puts "cts: clock rules: [dict get $rule_counts clock_leaf] leaf nets, [dict get $rule_counts clock_upper] nets above them"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -306,6 +350,8 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clo
 report_clock_skew -setup -scenes slow -digits 1 > $reports/cts_skew.txt
 report_clock_skew -setup -scenes typical -digits 1 >> $reports/cts_skew.txt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/cts_skew.txt
+
+clock_report_guarded cts
 
 # Measure insertion from the clock pin
 # Each sink counts at the midpoint of its early and late arrival, less

@@ -2,6 +2,7 @@
 
 set checkpoint $::env(FLOW_BUILD)/6_route.odb
 source flow/open.tcl
+source flow/clock_report.tcl
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -197,3 +198,4 @@ set setup_vt_before [slack $slow max]
 source flow/eco_vt.tcl
 puts [format "eco: after the swaps setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
   [slack $slow max] [slack $fast min] [sta::max_slew_violation_count]]
+clock_report_guarded eco

@@ -5,6 +5,7 @@
 set step $::env(FLOW_ROUTE_STEP)
 set checkpoint $::env(FLOW_BUILD)/[expr {$step eq "global" ? "5_cts.odb" : "6_grt.odb"}]
 source flow/open.tcl
+source flow/clock_report.tcl
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -81,6 +82,7 @@ if {$step eq "global"} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   worst_paths $reports/grt_before_repair
+  clock_report_guarded grt_before_repair
   summary $reports/grt_before_repair_summary.txt
 
   # Repair slew, setup, then hold
@@ -116,6 +118,7 @@ if {$step eq "global"} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   worst_paths $reports/grt
+  clock_report_guarded grt
   report_checks -path_delay max -scenes slow -group_path_count 50 -format end -digits 1 \
     > $reports/grt_setup_endpoints.txt
   summary $reports/grt_summary.txt
@@ -154,4 +157,5 @@ foreach corner $corners {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 worst_paths $reports/route
+clock_report_guarded route
 summary $reports/route_summary.txt
