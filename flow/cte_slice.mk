@@ -78,13 +78,10 @@ SLICE_HOLD_MARGIN  := 10
 # Clock wires
 # The tree is estimated on the layers that the router gives the clock nets
 # (M4 across, M5 along). Leaf nets keep the minimum width at twice the
-# spacing on M4 and M5; every net above them takes five times the minimum
-# width on M4 and M5 at twice the spacing (flow/cts.tcl). Routing added
-# about 22 ps to the latest leaves of route-10 through the parent nets'
-# minimum-width detours (Slice closure, Fifth ECO run).
+# spacing on M4 and M5 (flow/cts.tcl, which says why the nets above them
+# keep the default rule).
 SLICE_CLOCK_WIRE_LAYERS  := M4 M5
 SLICE_CLOCK_LEAF_SPACING := M2 0.018 M3 0.018 M4 0.048 M5 0.048
-SLICE_CLOCK_UPPER_WIDTH  := M2 0.018 M3 0.018 M4 0.12 M5 0.12
 
 # Hold repair stops once its buffers reach this share of the cells.
 SLICE_HOLD_BUFFER_PCT := 10

@@ -201,31 +201,30 @@ insert_buffer -buffer_cell $::env(FLOW_CTS_BUFFER) -net clk -load_pins $clock_lo
   -location [list $pin_x $pin_y] -buffer_name clkbuf_pin -net_name clknet_pin
 puts [format "cts: clock pin buffer at %.2f %.2f drives %d loads" $pin_x $pin_y [llength $clock_loads]]
 
-# Give the clock nets their routing rules
+# Give the leaf clock nets their routing rule
 # A leaf net, which drives registers or register files, keeps the minimum
-# width and gets twice the spacing on M4 and M5. Every net above it gets
-# the wide rule: M4 to M7 take five times the minimum width, since the
-# deck forbids even multiples (the top's branch has the same rule), at
-# twice the spacing. Routed at the minimum width through the splitter, the
-# parent nets of the latest leaves read 54 to 96 ps of slew at the leaves'
-# inputs (Slice closure, Fifth ECO run).
+# width and gets twice the spacing on M4 and M5. The nets above the leaves
+# keep the default rule: with five times the minimum width on M4 and M5
+# (the width that the deck allows there, as on the top's branch), at twice
+# the spacing or at the leaves' spacing, global routing stopped at once on
+# a tile's usage beyond its limit (GRT-0228), and without the leaves' rule
+# it kept overflow after its 50 rounds; with twice the spacing alone it was
+# still at 25 extra rounds where the default needs about 10 (tests on the
+# tree stage of 1bc7f5e, Slice closure, Clock spread at routing).
 create_ndr -name clock_leaf -spacing $::env(FLOW_CLOCK_LEAF_SPACING)
-create_ndr -name clock_upper -spacing {*2} -width $::env(FLOW_CLOCK_UPPER_WIDTH)
 proc assign_clock_rules {} {
-  set counts [dict create clock_leaf 0 clock_upper 0]
+  set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-    set rule clock_upper
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [clock_report_is_sink $iterm]} {
-        set rule clock_leaf
+        assign_ndr -ndr clock_leaf -net [$net getName]
+        incr count
         break
       }
     }
-    assign_ndr -ndr $rule -net [$net getName]
-    dict incr counts $rule
   }
-  return $counts
+  return $count
 }
 
 # Early and late arrival of a rising clock at a pin, by corner
@@ -320,8 +319,7 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $delay_cells delay cells ahead of early leaves"
-set rule_counts [assign_clock_rules]
-puts "cts: clock rules: [dict get $rule_counts clock_leaf] leaf nets, [dict get $rule_counts clock_upper] nets above them"
+puts "cts: the leaf rule on [assign_clock_rules] leaf clock nets"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
