@@ -70,6 +70,9 @@ SLICE_CTS_LEAF_PULL := 5
 SLICE_CTS_LEAF_WINDOW := 25
 SLICE_CTS_DELAY_CELL := BUFx2_ASAP7_75t_L
 SLICE_CTS_DELAY_STEP := 20
+# A leaf whose split buffer lies across a register file column moves to
+# the nearest split buffer on its own side within this reach (um).
+SLICE_CTS_SIDE_REACH := 40
 SLICE_INSERTION_MAX := 325
 SLICE_SKEW_MAX     := 60
 SLICE_SETUP_MARGIN := 30
@@ -77,11 +80,8 @@ SLICE_HOLD_MARGIN  := 10
 
 # Clock wires
 # The tree is estimated on the layers that the router gives the clock nets
-# (M4 across, M5 along). Leaf nets keep the minimum width at twice the
-# spacing on M4 and M5 (flow/cts.tcl, which says why the nets above them
-# keep the default rule).
+# (M4 across, M5 along); flow/cts.tcl says why they keep the default rule.
 SLICE_CLOCK_WIRE_LAYERS  := M4 M5
-SLICE_CLOCK_LEAF_SPACING := M2 0.018 M3 0.018 M4 0.048 M5 0.048
 
 # Hold repair stops once its buffers reach this share of the cells.
 SLICE_HOLD_BUFFER_PCT := 10

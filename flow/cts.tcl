@@ -131,6 +131,72 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved leaf buffers moved onto their registers"
 
+# Keep each leaf on its own side of the register file columns
+# The register files block M1 to M4, so over them a clock net has no
+# horizontal layer, and a parent net whose driver and leaf lie on either
+# side of a column, both within its height, goes round the column's end:
+# on the global routes of the released tree such nets ran two to three
+# times their estimate, and their leaves were the slice's latest (Slice
+# closure, Clock spread at routing). Such a leaf moves to the nearest split
+# buffer that it reaches without crossing a column, if one lies within
+# FLOW_CTS_SIDE_REACH um.
+# The split buffers and moved leaves are legalized first, because a split
+# buffer placed at its loads' centre may stand over a register file.
+detailed_placement
+proc crosses_column {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    lassign $box left right bottom top
+    if {$left > min($x0, $x1) && $right < max($x0, $x1) && $bottom <= min($y0, $y1) && $top >= max($y0, $y1)} {
+      return 1
+    }
+  }
+  return 0
+}
+set column_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend column_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set split_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_split_* [$inst getName]]} {
+    lappend split_buffers $inst
+  }
+}
+set reach [ord::microns_to_dbu $::env(FLOW_CTS_SIDE_REACH)]
+set moved_sides 0
+set left_across 0
+foreach driver $split_buffers {
+  lassign [$driver getLocation] driver_x driver_y
+  set net [[$driver findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {![crosses_column $driver_x $driver_y $x $y $column_boxes]} continue
+    set best ""
+    set best_distance $reach
+    foreach other $split_buffers {
+      if {$other eq $driver} continue
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $best_distance && ![crosses_column $other_x $other_y $x $y $column_boxes]} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      incr left_across
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr moved_sides
+  }
+}
+puts "cts: $moved_sides leaves moved to a split buffer on their side of the register files, $left_across left across"
+
 # Hang the register files on the register tree
 # Each register file gets a buffer of its own at its clock pins, because
 # its two clock pins (25 fF each) would slow a shared leaf by about 40 ps.
@@ -201,31 +267,15 @@ insert_buffer -buffer_cell $::env(FLOW_CTS_BUFFER) -net clk -load_pins $clock_lo
   -location [list $pin_x $pin_y] -buffer_name clkbuf_pin -net_name clknet_pin
 puts [format "cts: clock pin buffer at %.2f %.2f drives %d loads" $pin_x $pin_y [llength $clock_loads]]
 
-# Give the leaf clock nets their routing rule
-# A leaf net, which drives registers or register files, keeps the minimum
-# width and gets twice the spacing on M4 and M5. The nets above the leaves
-# keep the default rule: with five times the minimum width on M4 and M5
-# (the width that the deck allows there, as on the top's branch), at twice
-# the spacing or at the leaves' spacing, global routing stopped at once on
-# a tile's usage beyond its limit (GRT-0228), and without the leaves' rule
-# it kept overflow after its 50 rounds; with twice the spacing alone it was
-# still at 25 extra rounds where the default needs about 10 (tests on the
-# tree stage of 1bc7f5e, Slice closure, Clock spread at routing).
-create_ndr -name clock_leaf -spacing $::env(FLOW_CLOCK_LEAF_SPACING)
-proc assign_clock_rules {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [clock_report_is_sink $iterm]} {
-        assign_ndr -ndr clock_leaf -net [$net getName]
-        incr count
-        break
-      }
-    }
-  }
-  return $count
-}
+# Clock routing rules
+# The clock nets keep the default rule. Five times the minimum width on M4
+# and M5 above the leaves (the width that the deck allows there, as on the
+# top's branch) stopped global routing at once on a tile's usage beyond its
+# limit (GRT-0228), with or without twice the spacing. Twice the spacing on
+# M4 and M5 at the leaves alone took about 40 extra global routing rounds
+# and 6% more wire, and left the spread on the global routes at 76.5 ps,
+# where the default rule gave 60.9 ps on the same tree (Slice closure,
+# Clock spread at routing).
 
 # Early and late arrival of a rising clock at a pin, by corner
 proc clock_arrivals {pin} {
@@ -319,7 +369,6 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $delay_cells delay cells ahead of early leaves"
-puts "cts: the leaf rule on [assign_clock_rules] leaf clock nets"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -39,12 +39,6 @@ dict for {net_name pins} $far_pins {
   set copy [odb::dbInst_create $block [[sta::sta_to_db_inst $leaf] getMaster] $name]
   set copy_net [odb::dbNet_create $block ${name}_net]
   $copy_net setSigType CLOCK
-  # The copy's net takes the leaf rule of the tree stage, where the block
-  # has it.
-  set leaf_rule [$block findNonDefaultRule clock_leaf]
-  if {$leaf_rule ne "NULL"} {
-    $copy_net setNonDefaultRule $leaf_rule
-  }
   [$copy findITerm [get_property $input lib_pin_name]] connect [sta::sta_to_db_net $branch]
   [$copy findITerm [get_property $driver lib_pin_name]] connect $copy_net
   foreach pin $pins {
