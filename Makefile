@@ -52,7 +52,7 @@ endef
 # two lanes name runs in the first and is awaited in the second. A level's
 # settings may append a lane of its own, which counts as one core.
 CI_TARGETS := ci-function-top:6 ci-function-slice:4 slice-ci,slice-ci-cases,slice-ci-early:2 \
-  top-synth,fourstate,fourstate-case,slice-ci,slice-ci-abstract,top-ci:2
+  top-synth,fourstate,fourstate-case,clock-compare-cases,slice-ci,slice-ci-abstract,top-ci:2
 CI_CORES   ?= 14
 
 include flow/cte_slice.mk

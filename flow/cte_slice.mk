@@ -211,6 +211,19 @@ slice-clock-report:
 	  CLOCK_REPORT_TAG=$(CLOCK_REPORT_TAG) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
 	  $(OPENROAD) -exit -no_init scripts/clock_report_db.tcl
 
+# The clock report comparison must read two stages of a small tree and
+# stop on a net row with fields missing and on a report without insertion.
+CLOCK_COMPARE_CASES := tests/cases/clock_compare
+.PHONY: clock-compare-cases
+clock-compare-cases:
+	@python3 scripts/clock_compare.py cts=$(CLOCK_COMPARE_CASES)/tree.txt route=$(CLOCK_COMPARE_CASES)/route.txt \
+	  > /dev/null || { echo "clock-compare-cases: the good pair did not compare"; exit 1; }
+	@failed=0; for case in bad_row no_insertion; do \
+	  output=$$(python3 scripts/clock_compare.py a=$(CLOCK_COMPARE_CASES)/tree.txt b=$(CLOCK_COMPARE_CASES)/$$case.txt 2>&1); \
+	  if [[ "$$output" == *"clock_compare: FAIL input"* ]]; then echo "   $$case: failed as it must"; \
+	  else echo "   $$case: did not fail"; failed=$$((failed + 1)); fi; \
+	done; echo "clock-compare-cases: $$(( 2 - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # Each bad input must stop the stream of the GDS.
 SLICE_FINISH_CASES := cell_gds_without_slvt.tcl missing_technology_lef.tcl
 SLICE_CASE_BUILD   := $(SLICE_BUILD)/cases
