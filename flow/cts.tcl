@@ -272,8 +272,8 @@ puts [format "cts: clock pin buffer at %.2f %.2f drives %d loads" $pin_x $pin_y 
 # and M5 above the leaves (the width that the deck allows there, as on the
 # top's branch) stopped global routing at once on a tile's usage beyond its
 # limit (GRT-0228), with or without twice the spacing. Twice the spacing on
-# M4 and M5 at the leaves alone took about 40 extra global routing rounds
-# and 6% more wire, and left the spread on the global routes at 76.5 ps,
+# M4 and M5 at the leaves alone took 85 extra global routing rounds and 6%
+# more wire, and left the spread on the global routes at 76.5 ps,
 # where the default rule gave 60.9 ps on the same tree (Slice closure,
 # Clock spread at routing).
 

@@ -603,3 +603,142 @@ PASS, 28 checks, with the same figures (setup +4.9 ps, hold +1.9 ps, slew
 
 The release 1.0 run at 4213929 signed off the same databases once more
 (signoff-9, ``-j 10``): SIGNOFF PASS, 28 checks, the same figures.
+
+Clock spread at routing
+-----------------------
+
+The slice's clock spread stood at 51.4 ps at the tree stage and 75.5 ps
+on the routed slice (eco-7, flat timing at SS), against its 60 ps share
+of the block's 100 ps skew. Three attempts acted before the route or in
+the ECO (the sections above). This fourth attempt reads where routing
+adds to the leaves and acts on that cause.
+
+The build folder of this session began empty (the machine was replaced),
+so eco-7's detailed route was not there to read; rebuilding it costs
+about 2.6 hours of the machine and was not run. The reading below is of
+the released tree (the scripts of 2e10456, whose slice stages are those
+of release 1.0) at the tree stage and on its global routes, built again
+from the same placement: the tree stage gave 51.4 ps and 3,495 hold
+buffers, and global routing with repair gave setup +17.9 ps, hold +9.7 ps
+and 44,035 cells, the figures of route-10. On route-10 the global routes
+gave 76.1 ps and the extracted route 75.5 ps, so the global routes carry
+the spread that sign-off reads.
+
+Every stage of the slice now writes ``reports/clock_TAG.txt``
+(``flow/clock_report.tcl``): the insertion of the 5,389 sinks (the
+registers outside the clock gates and the eight register files' write
+clock pins, from the tree's first buffer) at each corner, one row for
+each net of the tree's last two levels (its estimated length, its guide
+or routed length with layers and vias, the slew at its driver's input and
+output, the earliest and latest arrival at its loads), and the 20 latest
+and 20 earliest leaves with their place. ``scripts/clock_compare.py``
+joins two stages' reports; ``make slice-clock-report`` writes one for
+any checkpoint.
+
+Reading of the released tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the tree stage the eight latest sinks are the register files' write
+clock pins (261.4 to 273.7 ps), ahead of the latest register leaf at
+255.7 ps: each register file's buffer, hung beside a leaf on the same
+parent net, drives 50 fF of clock pins and takes 42 ps from input to
+output where a leaf takes 25 ps. The earliest leaves are the gated
+trees of the steering queues (222 to 229 ps).
+
+On the global routes the late side grows by 35 ps and the early side by
+11 ps. The parent nets that grow most, from the tree's estimate to the
+global route (SS, ``clock_compare.py --top 12``; ``grt_um`` is the length
+of the route's guide boxes, pin via stacks included; ``in`` is the slew at
+the net's driver input, ``hi`` the latest arrival at its loads):
+
+.. code-block:: text
+
+   net                 fan est_um grt_um grt_layers                   tree_hi grt_hi grown
+   clknet_split3824      6   53.4  138.5 M1:7,M2:7,M3:7,M4:22,M5:7      219.0  270.6  51.6
+   clknet_split3830      5   37.2  105.4 M4:20,M5:9,M3:6,M2:6,M1:6      217.2  257.5  40.3
+   clknet_split3816     10   58.3  132.2 M1:11,M2:11,M3:11,M4:29,M5:11  225.0  261.4  36.4
+   clknet_split3807      7   52.5  148.2 M4:34,M5:11,M3:8,M2:8,M1:8     220.0  247.7  27.7
+   clknet_split3815      9   42.3   70.1 M4:20,M3:10,M2:10,M1:10,M5:9   222.0  248.4  26.4
+
+Of the 20 latest leaves on the global routes, 18 hang on four of these
+split nets (3824, 3816, 3830, 3807) and two are register files' buffers
+(on 3816 and 3819); they read 41 to 87 ps of slew at their inputs. Of
+all 465 leaf buffers, 53 read more than 40 ps at their inputs, up to
+87.4 ps.
+
+The guides show why. The register files block M1 to M4, and the clock
+nets above the leaves route on M4 (across) and M5 (along) only, so over a
+register file a clock net has no horizontal layer. ``clknet_split3824``
+has its split buffer at (67.1, 17.3) um, right of the column of weight
+register files at x 56.6 to 65.0 um, y 2.2 to 35.8 um, and two of its six
+leaves at (50.1, 18.1) and (52.1, 8.4) um on its left: its guides go up
+M5 to y = 49 um, across the column's end on M4 and back down, about 60 um
+for a 17 um gap. ``clknet_split3816`` reaches a leaf at (101.5, 81.5) um
+across the column of accumulator register files at x 87.9 to 96.3 um, y
+74.0 to 102.0 um, the same way. The tree's estimate, a Steiner tree over
+the die, sees no such blockage.
+
+What was tried on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every test below ran global routing alone, as the routing stage runs it
+(the same layer adjustments, ``pin_access``, ``global_route``), on a tree
+stage of this session, and read the spread with ``estimate_parasitics
+-global_routing``. The rows marked "no constraints" ran without the SDC,
+so the router saw no clock nets and routed them as signals; they show
+only whether the rules route.
+
+========================================================== ============================================================
+test                                                        result
+========================================================== ============================================================
+register files hung one level up (tree stage, 1bc7f5e)      tree stage 51.4 to 36.2 ps; hold buffers 3,495 to 3,417
+rule above the leaves: 5x width on M4 and M5 (0.12 um),     stopped at once: GRT-0228, a tile's usage beyond its limit
+2x spacing; leaves 2x spacing on M4 and M5 (flow, 1bc7f5e)
+the same, register files' clock nets without a rule         GRT-0228 (no constraints)
+5x width above the leaves with the leaves' spacing          GRT-0228 (no constraints)
+5x width above the leaves, no rule on the leaves            49 of 50 extra rounds without clearing the overflow when
+                                                            stopped (no constraints)
+2x spacing above the leaves and on the leaves               25 extra rounds when stopped (no constraints)
+5x width above the leaves at 1x spacing, leaves 2x spacing  26 extra rounds when stopped (no constraints)
+leaves' 2x spacing only (no constraints)                    routed in 10 extra rounds, as without rules
+leaves' 2x spacing only (4cc55f3, the flow, constraints)    routed after 85 extra rounds logged (the released tree:
+                                                            10), 428,672 um of wire against 404,145 um; spread
+                                                            76.5 ps SS, 63.9 ps FF; setup -259.3 ps before repair
+                                                            (the released tree: -172.0 ps)
+no rule, register files hung one level up (4cc55f3's tree)  spread 60.9 ps SS, 56.9 ps FF
+driver copies for the far half of every parent net whose    66.3 ps before, 75.8 ps after: the copies' own nets went
+leaves read over 40 ps (session script on 1bc7f5e's tree,   round the same columns (clknet_split3814's copy left a
+leaves' rule in)                                            leaf at 55.2 ps of slew and 304.0 ps)
+leaves kept on their side of the columns, leaves' rule in   spread 62.1 ps SS, 57.2 ps FF
+leaves kept on their side of the columns, no rule           spread 44.0 ps SS, 41.5 ps FF
+========================================================== ============================================================
+
+A wide rule on M4 and M5 does not route in this slice: M4 carries 26% of
+its capacity and the register files' pin edges leave it no room for wires
+of 4.5 tracks. A spacing rule at the leaves cost the router 85 extra
+rounds and 6% more wire for no gain in spread. The copies at global
+routing moved the problem rather than removing it. What removed it was
+the cause in the guides: no parent net may reach across a register file
+column inside the column's height.
+
+Changes (8ce836e)
+~~~~~~~~~~~~~~~~~
+
+- Each register file's clock buffer is driven from the input of the split
+  buffer that drives its nearest leaf, one level above the leaves, so that
+  its 50 fF load no longer makes the register files the tree's latest
+  sinks.
+- After the split and the leaf moves, the tree stage legalizes the
+  buffers and then moves each leaf whose split buffer lies across a
+  register file column, both within the column's height, to the nearest
+  split buffer that it reaches without such a crossing, within 40 um
+  (``SLICE_CTS_SIDE_REACH``). On this placement nine leaves moved and none
+  was left across.
+- The tree is estimated on M4's resistance and capacitance across and
+  M5's along (``SLICE_CLOCK_WIRE_LAYERS``), the layers that the router
+  gives the clock nets, where it used M5's alone.
+- The clock nets keep the default routing rule, for the reasons in the
+  table above (``flow/cts.tcl`` says so where the rule would be set).
+- Every slice stage writes its clock report (``clock_cts``,
+  ``clock_grt_before_repair``, ``clock_grt``, ``clock_route``,
+  ``clock_eco``).
