@@ -31,7 +31,7 @@ First review
      - Threshold 100, stored count 90, updates of 20 and 5 back to back. The
        first makes 110, drains it and writes 0, but the second starts from
        the forwarded 110 and stores 115. 225 credits leave for 115 received.
-     - high
+     - medium
      - The drain is decided in the accumulate cycle, and the value forwarded
        is the value written, which is 0 after a drain.
      - Testbench run ``drains`` (threshold 100, 90, then +20 and +5 back to
@@ -41,7 +41,7 @@ First review
      - Weights (64, 64, 0, 0, 0, 0, 0, 0) and shares of 1. The pointer
        rotates over all eight bundles, so six credits in eight go to bundles
        of weight 0. The spine did the same across slices.
-     - high
+     - medium
      - The remainder, and the whole share when the weights sum over 128, go
        to the first bundle with a weight other than 0 at or after the
        pointer, and the pointer moves past it. Only all-zero weights fall
@@ -52,7 +52,7 @@ First review
        each slice writes its weight memory until about R + 130. The grant
        reads stale weights, and its pointer write-back collides with the
        initialization.
-     - high
+     - medium
      - Each slice drives ``init_done``. The hub raises ``grant_ready`` and
        the AXI4-Lite ready signals, and sends requests, only when all eight
        are high.
@@ -63,7 +63,7 @@ First review
        never gets ``s_axi_bvalid``. An AXI4-Lite reset during a request lets
        a new read in, and the old write's response comes back as the read's
        data.
-     - high
+     - medium
      - The hub keeps ``cfg_busy``. After its reset the slave waits for it to
        clear and drops a response with no open transaction. A core reset
        ends the open transaction with SLVERR.
@@ -74,7 +74,7 @@ First review
      - ``upl_ready`` low, drain queues full, and the banks still retire
        updates of 131,070 a cycle to one group. After 129 cycles the entry
        saturates and credits are dropped.
-     - high
+     - medium
      - A bank issues only while its drain queue has room for every drain of
        the operations in flight, so a stall backs up into ``cr_ready``.
        Thresholds are clamped to 0xF00000.
@@ -177,7 +177,7 @@ These cases were found by reading the revised plan and the requirements.
        reset had reached the slices and their ``init_done`` had fallen, so
        it saw the old high values, raised ``grant_ready`` and accepted grants
        that the resetting slices then lost.
-     - high
+     - medium
      - The synchronized core reset is stretched to at least 32 cycles, so
        every slice is in reset and its low ``init_done`` has reached the hub
        before the hub's reset ends.
@@ -199,7 +199,7 @@ These cases were found by reading the revised plan and the requirements.
      - A configuration write to a group weight word is performed while an
        earlier share of that group is still in flight. The share's pointer
        write-back lands after the write and overwrites the new word.
-     - high
+     - medium
      - Weight accesses ride in the empty slot of the downward pipeline that
        the hub makes by holding ``grant_ready`` low for one cycle. A write is
        performed at the write-back stage and forwarded to later shares.
@@ -413,3 +413,21 @@ Findings of the closure runs
        (rebudget-6, route-14, the release 1.0 run): every slice port meets
        its budget in all eight instances, in both modes and at both
        corners (*Rebudget from the closure layouts*).
+   * - R28
+     - The plan shared the block's 100 ps of skew as 60 ps inside a slice
+       and held the slice's tree to it at the tree stage, on the
+       placement's estimate, with nothing for what routing adds to the
+       leaves. The register files block every horizontal layer that the
+       slice's clock nets may use, so a clock net that reaches across a
+       register file column inside the column's height goes round its end,
+       which the estimate does not see; on the released tree routing added
+       about 35 ps to the latest leaves (51.4 ps at the tree stage, 76.1 ps
+       on the global routes, 75.5 ps routed).
+     - medium
+     - Every slice stage writes a clock report on the same rows
+       (``flow/clock_report.tcl``), so that the spread is read at the tree
+       stage, on the global routes, routed and after the ECO. The tree
+       stage drives the register files' clock buffers one level above the
+       leaves and keeps each leaf on its split buffer's side of the
+       register file columns (*Slice closure*, Clock spread at routing).
+     - RELEASE11_COVER

@@ -666,6 +666,32 @@ split nets (3824, 3816, 3830, 3807) and two are register files' buffers
 all 465 leaf buffers, 53 read more than 40 ps at their inputs, up to
 87.4 ps.
 
+The latest and earliest leaves on the global routes (mean arrival of
+their registers at SS; ``macro_um`` is the distance to the nearest
+register file, ``in`` the slew at the leaf's input):
+
+.. code-block:: text
+
+   leaf                                 mean_ps sinks  x_um   y_um region       macro_um  in parent
+   clkbuf_leaf_180_clk_regs               307.2  15   52.06   8.37 u_split           4.5 87.3 clknet_split3824
+   g_bank[2].u_bank/clkbuf_macro_53844    306.7   1   84.78  99.63 g_bank[2]         3.1 59.2 clknet_split3816
+   clkbuf_leaf_183_clk_regs               303.4  15   50.11  18.09 u_split           6.5 85.7 clknet_split3824
+   clkbuf_leaf_85_clk_regs                295.1  21  101.52  81.54 g_bank[2]         5.2 70.9 clknet_split3816
+   clkbuf_leaf_2_clk_regs                 288.1  22   21.33  19.98 u_split           3.9 56.8 clknet_split3830
+   ...
+   clkbuf_2_3__f_u_steer/g_queue[0]...    233.4   5   43.47  68.04 u_steer          15.8 23.9 (gated tree root)
+   clkbuf_2_2__f_u_steer/g_queue[0]...    233.6   7   42.39  66.42 u_steer          16.4 23.9 (gated tree root)
+
+The late leaves sit in the splitter and the banks within 2 to 10 um of a
+register file, in the bands of the register file columns (y below 36 um
+and above 74 um); the early ones are the steering queues' gated trees in
+the middle band, away from the columns. The picture
+``runs/pictures/cte_slice_clock_released_grt.png`` draws the clock nets
+from their guides over the usage of M2 to M5 per 2 um tile (the highest
+of the four layers, from the guides: white 0%, yellow 50%, red 100% and
+over), the register files as grey outlines, the 20 latest leaves as red
+squares and the 20 earliest as green ones.
+
 The guides show why. The register files block M1 to M4, and the clock
 nets above the leaves route on M4 (across) and M5 (along) only, so over a
 register file a clock net has no horizontal layer. ``clknet_split3824``
@@ -710,7 +736,8 @@ driver copies for the far half of every parent net whose    66.3 ps before, 75.8
 leaves read over 40 ps (session script on 1bc7f5e's tree,   round the same columns (clknet_split3814's copy left a
 leaves' rule in)                                            leaf at 55.2 ps of slew and 304.0 ps)
 leaves kept on their side of the columns, leaves' rule in   spread 62.1 ps SS, 57.2 ps FF
-leaves kept on their side of the columns, no rule           spread 44.0 ps SS, 41.5 ps FF
+leaves kept on their side of the columns, no rule           spread 44.0 ps SS, 41.5 ps FF; the same again on 8f2f810's
+                                                            tree stage, which the release 1.1 run built
 ========================================================== ============================================================
 
 A wide rule on M4 and M5 does not route in this slice: M4 carries 26% of
@@ -742,3 +769,34 @@ Changes (8ce836e)
 - Every slice stage writes its clock report (``clock_cts``,
   ``clock_grt_before_repair``, ``clock_grt``, ``clock_route``,
   ``clock_eco``).
+
+Release 1.1 build of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 run (``make signoff SIGNOFF_JOBS=10
+SIGNOFF_SLICE_JOBS=10`` on a clean checkout of 8f2f810, its build folder
+empty at 23:22 UTC) built the slice with these changes. Its tree stage
+moved nine leaves and gave 36.2 ps of spread at SS (22.3 ps at FF),
+setup -9.6 ps, hold +9.7 ps and 3,082 hold buffers (the released tree:
+51.4 ps, 32.9 ps, -9.6 ps, +9.2 ps, 3,495).
+
+Its global route, the flow's own, gave 69.0 ps at SS and 67.7 ps at FF
+before repair, where the test session had given 44.0 ps and 41.5 ps on
+the same tree stage. The flow's global route runs at 8 threads, with the
+constraints' scan enable free and with ``-verbose``; the test ran at 6
+threads with the scan enable under case analysis and without
+``-verbose``. Which of these moved the routes was not isolated. The
+latest leaf of the flow's route is a gated tree of the drain's first
+queue (``clkbuf_2_2__f_u_drain/g_queue[0].g_entry[0]``, 288.8 ps mean,
+95.2 ps of slew at its input), whose root buffer stands left of the
+accumulator column at x 56.6 to 65.0 um and whose leaves stand right of
+it, both within its height: the tree stage keeps only the leaves of
+split buffers on their side, and a gated tree's leaves cannot move to
+another tree's root. On this tree stage 22 clock nets still reach across
+a column within its height: six nets of the tree's upper levels (to
+split buffers and register files' buffers), the six root nets of the
+drain's first queue's gated trees and four of their leaf nets, five
+leaf nets of the register tree with one to three of their registers
+across, and one net to the clock gates of the drain's second queue. Routing repair then gave setup +27.8 ps, hold
++6.5 ps, 43,500 cells and 319 hold buffers (the released tree: +17.9 ps,
++9.7 ps, 44,035 cells, 554 hold buffers), with the spread unchanged.
