@@ -123,7 +123,15 @@ SLICE_ECO_BUFFER      := BUFx4_ASAP7_75t_R
 SLICE_ECO_VT_HOLD_TARGET := 2
 SLICE_ECO_SWAPS := $(SLICE_BUILD)/6_eco_swaps.tcl
 SLICE_ECO ?= run
-SLICE_FINISH_FROM := $(if $(filter skip,$(SLICE_ECO)),route,eco)
+# A second ECO round repairs what the first round's own route left: on
+# 8f2f810 the first round's route left 48 pins of four u_split nets over
+# the 320 ps slew limit, where its input had 38 (Slice closure, Release 1.1
+# build of the slice). The round runs flow/eco.tcl again in a folder of its
+# own, and passes a clean route on unchanged.
+SLICE_ECO2_BUILD := $(SLICE_BUILD)/eco2
+SLICE_ECO2_SWAPS := $(SLICE_ECO2_BUILD)/6_eco_swaps.tcl
+SLICE_FINISH_FROM := $(if $(filter skip,$(SLICE_ECO)),route,eco2)
+SLICE_FINISH_DB := $(if $(filter skip,$(SLICE_ECO)),$(SLICE_BUILD)/6_route.odb,$(SLICE_ECO2_BUILD)/6_eco.odb)
 
 # Finishing
 # The filler placer matches each gap to the Vt implant of its neighbours,
@@ -171,11 +179,20 @@ slice-eco: slice-route
 	$(call stage,$(SLICE_BUILD)/6_eco.odb,flow/open.tcl flow/eco.tcl flow/clock_report.tcl flow/eco_clock.tcl flow/eco_far_loads.tcl flow/eco_vt.tcl $(SLICE_BUILD)/6_route.odb $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS),\
 	  env $(SLICE_ENV) $(SLICE_ECO_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) $(OPENROAD) -exit -no_init flow/eco.tcl)
 
-# From the ECO, the finishing stage applies the ECO's Vt swaps too.
-SLICE_FINISH_SWAPS = $(if $(filter eco,$(SLICE_FINISH_FROM)),$(SLICE_ECO_SWAPS))
+.PHONY: slice-eco2
+slice-eco2: slice-eco
+	$(call stage,$(SLICE_ECO2_BUILD)/6_eco.odb,flow/open.tcl flow/eco_round.tcl flow/eco.tcl flow/clock_report.tcl flow/eco_clock.tcl flow/eco_far_loads.tcl flow/eco_vt.tcl $(SLICE_BUILD)/6_eco.odb $(SLICE_BUILD)/6_eco.spef $(SLICE_ECO_SWAPS) $(SLICE_SDC_FUNC),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS) round 2,\
+	  env FLOW_ECO_PREV_DB=$(SLICE_BUILD)/6_eco.odb FLOW_ECO_PREV_SPEF=$(SLICE_BUILD)/6_eco.spef FLOW_ECO_PREV_SWAPS=$(SLICE_ECO_SWAPS) \
+	    FLOW_ECO_ROUND_BUILD=$(SLICE_ECO2_BUILD) $(OPENROAD) -exit -no_init flow/eco_round.tcl && \
+	  env $(SLICE_ENV) $(SLICE_ECO_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) FLOW_BUILD=$(SLICE_ECO2_BUILD) \
+	    FLOW_ECO_SWAPS=$(SLICE_ECO2_SWAPS) $(OPENROAD) -exit -no_init flow/eco.tcl)
+
+# From the ECO, the finishing stage applies the last round's Vt swaps (the
+# first round's are in the second round's database).
+SLICE_FINISH_SWAPS = $(if $(filter eco2,$(SLICE_FINISH_FROM)),$(SLICE_ECO2_SWAPS))
 slice-finish: slice-$(SLICE_FINISH_FROM)
-	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_BUILD)/6_$(SLICE_FINISH_FROM).odb $(SLICE_FINISH_SWAPS) $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV) FLOW_ECO_SWAPS=$(SLICE_FINISH_SWAPS),\
-	  env $(SLICE_ENV) $(SLICE_FINISH_SET) FLOW_CHECKPOINT=$(SLICE_BUILD)/6_$(SLICE_FINISH_FROM).odb FLOW_ECO_SWAPS=$(SLICE_FINISH_SWAPS) $(OPENROAD) -exit -no_init flow/finish.tcl)
+	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_FINISH_DB) $(SLICE_FINISH_SWAPS) $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV) FLOW_ECO_SWAPS=$(SLICE_FINISH_SWAPS),\
+	  env $(SLICE_ENV) $(SLICE_FINISH_SET) FLOW_CHECKPOINT=$(SLICE_FINISH_DB) FLOW_ECO_SWAPS=$(SLICE_FINISH_SWAPS) $(OPENROAD) -exit -no_init flow/finish.tcl)
 
 # The spef session comes first, because the Liberty sessions read its file.
 slice-views: slice-finish
