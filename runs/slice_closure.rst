@@ -800,3 +800,75 @@ leaf nets of the register tree with one to three of their registers
 across, and one net to the clock gates of the drain's second queue. Routing repair then gave setup +27.8 ps, hold
 +6.5 ps, 43,500 cells and 319 hold buffers (the released tree: +17.9 ps,
 +9.7 ps, 44,035 cells, 554 hold buffers), with the spread unchanged.
+
+The detailed route (route-11, 3,499 s at 12 threads) ended with no
+violation after 20,229, 5,139, 4,412, 880, 408 and 186 over its first six
+passes, and on its extracted wires gave setup -14.2 ps, hold +1.8 ps and
+a spread of 58.9 ps at SS (57.4 ps at FF). Of its 466 leaf buffers, 20
+read more than 40 ps of slew at their inputs (53 of 465 on the released
+tree's global routes), up to 98.6 ps; the latest is still the drain's
+gated tree ``g_queue[0].g_entry[0]`` (265.0 ps mean, 75.6 ps of slew).
+
+The ECO (eco-8) found 38 pins over the slew limit and two clock pins over
+55 ps. It put six buffers in front of far loads, moved two of that gated
+leaf's six registers to a copy of its buffer, and added 37 repair buffers
+and 7 hold buffers. Its own route then gave setup +2.3 ps, hold +5.4 ps
+and a spread of 43.8 ps at SS (34.5 ps at FF), but 48 pins over the
+320 ps slew limit, on four ``u_split`` nets that the round's repair had
+made (``u_split/net7620``, 26 loads behind ``u_split/wire7626``, worst
+455.0 ps at ``u_split/_19020_/B``). The slice's sign-off in the run
+(signoff-10) failed on that alone:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 55 s
+   slew/func/SS: 48 pins over; worst u_split/_19020_/B 0.455 ns (at most 0.32)
+   SIGNOFF FAIL cte_slice (not signed off): 27 passed; failed: electrical
+
+A second ECO round (bc4fe66, ``slice-eco2``) runs ``flow/eco.tcl`` again
+on the first round's route, with its swaps applied. In the same build
+folder (``make slice-eco2``, 1,490 s) it put the four nets' far loads
+behind four buffers, routed the eight changed nets and the slice again,
+and gave setup +3.6 ps, hold +5.8 ps, no pin over the slew limit and a
+spread of 43.8 ps at SS (34.5 ps at FF).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Spread of the slice's clock sinks (ps, from the tree's first buffer;
+flat: inside the slice instance with the widest spread, from the clock
+insertion check) and hold buffers added at each stage. Before: the
+released tree (tree stage and global routes rebuilt in this session at
+2e10456's scripts; route-10, eco-7 and rebudget-6 from their records).
+After: the release 1.1 run.
+
+====================== ============ ============ =================== ===================
+point                  before SS    before FF    after SS            after FF
+====================== ============ ============ =================== ===================
+tree stage             51.4         32.9         36.2                22.3
+global routes          76.1         64.8         69.0                67.7
+routed (extracted)     not read     not read     58.9                57.4
+after the ECO          75.5 (eco-7)              43.8 (two rounds)   34.5
+flat, inside a slice   75.5         66.9         FLAT_SS             FLAT_FF
+====================== ============ ============ =================== ===================
+
+====================== ================= =================
+hold buffers           before            after
+====================== ================= =================
+tree stage             3,495             3,082
+global route repair    554               319
+ECO                    not recorded      7, then 0
+====================== ================= =================
+
+The picture ``runs/pictures/cte_slice_clock_release11_eco.png`` draws the
+routed clock nets of the second ECO round over the usage of M2 to M5 per
+2 um tile from the routed wires, with the 20 latest leaves in red and the
+20 earliest in green, as the released tree's picture does from its
+guides.
+
+In the new picture the latest leaves gather in the second bank between
+the accumulator columns at x 56.6 to 65.0 um and 87.9 to 96.3 um, under
+one split net (``clknet_split3827``, 40 ps at its leaves' inputs), and
+the earliest are the configuration block's gated trees at the right edge
+and three leaves of the middle band; no tile of the routed slice reaches
+100% (highest 95%).
