@@ -869,6 +869,6 @@ guides.
 In the new picture the latest leaves gather in the second bank between
 the accumulator columns at x 56.6 to 65.0 um and 87.9 to 96.3 um, under
 three split nets (3827, 3828 and, in the splitter, 3814); the earliest
-are 15 gated trees of the drain's queues near the top right, three of
+are 15 gated trees of the drain's queues in the upper half, three of
 the steering queues' and two others. No tile of the routed slice reaches
 100% (highest 95%).
