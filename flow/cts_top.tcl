@@ -436,8 +436,11 @@ if {$pin_mean > $pin_max} {
 # built plus the slice's own mean insertion, to TOP_SPINE_BAND after it.
 # Both clocks aim at its middle, because the hub and the AXI4-Lite slave
 # exchange data in one clk period.
+# The tree's estimate and flat timing on the routed layouts read the
+# spine's offset differently, so the target adds TOP_SPINE_FLAT_OFFSET,
+# the difference that the last release run measured (flow/jarosite_cte.mk).
 set slice_register_mean [expr {$pin_mean + $slice_mean}]
-set target [expr {$slice_register_mean + $::env(TOP_SPINE_BAND) / 2.0}]
+set target [expr {$slice_register_mean + $::env(TOP_SPINE_BAND) / 2.0 + $::env(TOP_SPINE_FLAT_OFFSET)}]
 puts [format "cts_top: slices' mean register arrival %.1f ps, spine target %.1f ps" $slice_register_mean $target]
 
 # Group the spine's registers by the clock net that drives them

@@ -183,6 +183,12 @@ TOP_SPINE_CLUSTERS  := 8
 TOP_TRUNK_WIDTH     := M2 0.018 M3 0.018 M4 0.12 M5 0.12 M6 0.16 M7 0.16
 TOP_ROW_WIDTH       := M2 0.018 M3 0.018 M4 0.024 M5 0.12 M6 0.16 M7 0.16
 TOP_SPINE_BAND      := 20
+# The spine aims this much beyond the band's middle on the tree's estimate:
+# on the release 1.1 layouts (8f2f810 and bc4fe66) the tree stage put the
+# spine's mean 9.8 ps after the slices' mean and flat timing -1.7 ps, since
+# the routed spine tree came out 19.8 ps earlier than its estimate and the
+# slices' registers 8.3 ps earlier (release 1.0: 3 ps less after flat).
+TOP_SPINE_FLAT_OFFSET := 11.5
 TOP_INSERTION_MAX   := 595
 TOP_DELAY_TOLERANCE := 8
 TOP_SLICE_SDC       := constraints/cte_slice_func.sdc
@@ -242,7 +248,7 @@ TOP_KIT_GDS    := $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(pa
 
 TOP_CTS_SET = TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_CTS_DELAY_CELL=$(TOP_CTS_DELAY_CELL) \
   TOP_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) TOP_TRUNK_STEP=$(TOP_TRUNK_STEP) TOP_SPINE_CLUSTERS=$(TOP_SPINE_CLUSTERS) TOP_TRUNK_WIDTH="$(TOP_TRUNK_WIDTH)" TOP_ROW_WIDTH="$(TOP_ROW_WIDTH)" \
-  TOP_SPINE_BAND=$(TOP_SPINE_BAND) TOP_INSERTION_MAX=$(TOP_INSERTION_MAX) \
+  TOP_SPINE_BAND=$(TOP_SPINE_BAND) TOP_SPINE_FLAT_OFFSET=$(TOP_SPINE_FLAT_OFFSET) TOP_INSERTION_MAX=$(TOP_INSERTION_MAX) \
   TOP_DELAY_TOLERANCE=$(TOP_DELAY_TOLERANCE) \
   TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   TOP_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) TOP_SLVT_MAX=$(TOP_SLVT_MAX) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) \

@@ -74,6 +74,13 @@ route-14    jarosite_cte detailed      -1.3      -21.8    +19.8     0        0  
 signoff-9   cte_slice    sign-off      +4.9      0.0      +1.9      0        0     15,938         `Slice closure`_
 signoff-7   jarosite_cte sign-off      +12.6     0.0      +14.6     0        0     151,610        `Top closure`_
 rebudget-6  both         flat timing   +5.0      0.0      +1.9                                    `Rebudget`_
+cts-6       cte_slice    clock tree    -9.6      -18.7    +9.7                     15,938         `Slice closure`_
+route-11    cte_slice    global route  +27.8     0.0      +6.5      0                  15,938         `Slice closure`_
+route-11    cte_slice    detailed      -14.2     -22.1    +1.8      0        0     15,938         `Slice closure`_
+eco-8       cte_slice    ECO route     +2.3               +5.4      0        0     15,938         `Slice closure`_
+signoff-10  cte_slice    sign-off      +2.3               +3.9      0        0     15,938         `Slice closure`_
+eco-9       cte_slice    ECO route     +3.6               +5.8      0        0     15,938         `Slice closure`_
+signoff-11  cte_slice    sign-off      +3.6      0.0      +4.7      0        0     15,938         `Slice closure`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
