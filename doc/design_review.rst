@@ -430,4 +430,8 @@ Findings of the closure runs
        stage drives the register files' clock buffers one level above the
        leaves and keeps each leaf on its split buffer's side of the
        register file columns (*Slice closure*, Clock spread at routing).
-     - RELEASE11_COVER
+     - Seventh flat run (rebudget-7, eco-9 inside route-15): the slice's
+       spread is 43.8 ps at SS and 34.5 ps at FF inside every instance,
+       within its 60 ps share; tree stage 36.2 ps, global routes 69.0 ps,
+       routed 58.9 ps, after the two ECO rounds 43.8 ps (*Slice closure*,
+       Clock spread at routing).

@@ -507,6 +507,18 @@ latest register is at 570.0 ps and the skew over all 46,423 clock pins is
 60 ps share, and the block stays within its 100 ps because the other two
 shares are mostly unused.
 
+The 60 ps share was first held at the slice's tree stage only, on the
+placement's estimate, which does not see that the register files block
+every horizontal layer of the slice's clock nets; routing then added
+about 35 ps to the latest leaves. The slice's tree therefore hangs each
+register file's clock buffer one level above the leaves and drives no
+leaf across a register file column, and every slice stage reports the
+spread on the same rows (*Jarosite-CTE design review*, R28). On the
+release 1.1 layouts the slice's spread is 43.8 ps at SS and 34.5 ps at FF (rebudget-7).
+The top's spine tree aims TOP_SPINE_FLAT_OFFSET (11.5 ps) beyond its
+band's middle on its estimate, the difference between the tree stage
+and flat timing on the layouts before it.
+
 The ``axi_clk`` registers are balanced to the spine registers and not to
 their own short tree. The crossings between the hub and the slave are timed in
 one ``clk`` period, and a slave clocked 450 ps ahead of the hub would need

@@ -134,3 +134,64 @@ the slices' mean.
 The slice's sign-off gave signoff-7's and signoff-8's figures again. The
 top's sign-off figures (``runs/signoff.csv``, written by ``--record``) are
 those of route-14.
+
+Release 1.1 runs
+----------------
+
+Release 1.1 carries the slice's fourth attempt at its clock spread
+(*Slice closure*, Clock spread at routing). Its build began in an empty
+folder: a clean checkout of 8f2f810 beside the project, its ``build`` a
+link to ``/var/cache/jarosite/release_build``, emptied at 23:22 UTC on
+2026-12-24, ran ``make signoff SIGNOFF_JOBS=10 SIGNOFF_SLICE_JOBS=10``.
+The machine has 15 cores and 47 GB; the session's other runs beside it
+were global routing tests of up to 6 threads in its first hour and CI at
+4 cores.
+
+================== =========== ===================================================
+step               wall (s)    result
+================== =========== ===================================================
+slice stages       5,610       cts-6, route-11 (detailed route 3,499 s), eco-8
+signoff-slice      beside      SIGNOFF FAIL (signoff-10) on slew alone: 48 pins of
+                               four ``u_split`` nets over 320 ps after eco-8
+top stages         1,432       route-15 on eco-8's views
+================== =========== ===================================================
+
+The run was stopped in the top's sign-off. bc4fe66 added the second ECO
+round; ``make slice-eco2`` (1,490 s, eco-9) and then ``make signoff`` at
+bc4fe66 ran in the same folder, keeping every stage whose inputs it had
+not changed (the slice through eco-8) and building the rest: the slice's
+finishing and views, the whole top again on the new views, both sign-offs
+and the checks.
+
+================== =========== ===================================================
+step               wall (s)    result
+================== =========== ===================================================
+slice finish/views 60          eco-9's GDS and views
+signoff-slice      beside      SIGNOFF PASS (signoff-11), 28 checks: setup +3.6 ps,
+                               hold +4.7 ps, slew 318.4 ps, clock slew 38.9 ps,
+                               IR drop 0.654% and 0.68%, 61.87 mW
+top stages         1,574       route-15 again from the floorplan, on eco-9's views
+signoff-top        1,325       SIGNOFF PASS (signoff-8), 29 checks: setup +8.6 ps,
+                               hold +7.6 ps, slew 274.2 ps, clock slew 39.1 ps
+flat-timing        306         every slice port within its revised budget
+                               (rebudget-7); tightest ``dn_valid`` of
+                               ``g_slice[6]``, 9.6 ps over its shift minimum (FF)
+flat-insertion     158         slice spread 43.8 ps (SS), 34.5 ps (FF); skew
+                               67.2 ps; spine **-1.7 ps** after the slices' mean
+vt-mix             3           SLVT 18.2% in the slice, 18.9% in the spine
+================== =========== ===================================================
+
+The spine's mean sat 9.8 ps after the slices' mean on the top's tree
+stage and 1.7 ps before it in flat timing: the routed spine tree came out
+19.8 ps earlier than its estimate and the slices' registers 8.3 ps
+earlier. That run was stopped in its scan-shift step. 59b0a04 aims the
+spine's tree 11.5 ps beyond its band's middle (``TOP_SPINE_FLAT_OFFSET``),
+and ``make signoff`` at 59b0a04 in the same folder kept the slice and the
+top up to its placement and built the rest. The slice's sign-off of the
+kept database gave SIGNOFF PASS again (signoff-12); the top's tree put
+the spine 20.6 ps after the slices' mean at its tree stage, and its route
+(route-16) ended with setup -5.7 ps in the route stage's own summary,
+which includes the slice ports' budgets, hold +25.2 ps and no routing
+violation. The machine was stopped during the top's sign-off, at about
+03:30 UTC on 2026-12-25, and that build folder and its logs were lost
+with it, so this run has no result beyond these lines.

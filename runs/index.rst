@@ -81,6 +81,10 @@ eco-8       cte_slice    ECO route     +2.3               +5.4      0        0  
 signoff-10  cte_slice    sign-off      +2.3               +3.9      0        0     15,938         `Slice closure`_
 eco-9       cte_slice    ECO route     +3.6               +5.8      0        0     15,938         `Slice closure`_
 signoff-11  cte_slice    sign-off      +3.6      0.0      +4.7      0        0     15,938         `Slice closure`_
+signoff-8   jarosite_cte sign-off      +8.6      0.0      +7.6      0        0     151,610        `Full sign-off`_
+rebudget-7  both         flat timing   +3.7      0.0      +5.8                                    `Rebudget`_
+signoff-12  cte_slice    sign-off      pass                                 0     15,938         `Full sign-off`_
+route-16    jarosite_cte detailed      -5.7               +25.2     0        0     151,610        `Full sign-off`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -157,6 +161,7 @@ levels in `Flat timing of the slice ports <flat_timing.rst>`_ with its
 .. _Slice closure: slice_closure.rst
 .. _Top closure: top_closure.rst
 .. _Rebudget: rebudget.rst
+.. _Full sign-off: full_signoff.rst
 
 The testbench, mutant and model runs are recorded in `Function runs
 <function.rst>`_.

@@ -399,3 +399,36 @@ spine mean after the slices'   0 to 20   7.0 ps         **-5.1 ps**
 
 The fast corner is reported only, as before. The slice's spread stays the
 one open clock target (``signoff/pending``).
+
+Seventh flat run: eco-9 inside route-15
+---------------------------------------
+
+The release 1.1 build (*Full sign-off runs*, Release 1.1 runs) ran flat
+timing and the clock insertion check on eco-9, the slice's fourth attempt
+at its clock spread (*Slice closure*, Clock spread at routing), inside the
+top's route-15 (rebudget-7, 2026-12-25). Every slice port meets its
+revised budget in all eight instances, in both modes and at both corners.
+The block's setup is +3.7 ps (``func_slow``) and its hold +5.8 ps
+(fast corner); the tightest pair is ``dn_valid`` of ``g_slice[6]`` at
+9.6 ps over its shift-mode minimum (fast corner).
+
+============================== ========= ============== ===============
+figure                         limit     slow corner    fast corner
+============================== ========= ============== ===============
+latest ``clk`` register        595 ps    521.1 ps       not kept
+latest ``axi_clk`` register    700 ps    486.3 ps       not kept
+inside a slice                 350 ps    263.9 ps       not kept
+skew over the clock pins       100 ps    67.2 ps        not kept
+spread inside a slice          60 ps     43.8 ps        34.5 ps
+slice clock pins apart         20 ps     3.0 ps         not kept
+spine mean after the slices'   0 to 20   **-1.7 ps**    -10.5 ps
+============================== ========= ============== ===============
+
+The slice's spread is within its share at both corners. The spine's
+registers sat 1.7 ps before the slices' mean at the slow corner, where
+the top's tree stage had put them 9.8 ps after it: the routed spine tree
+came out 19.8 ps earlier than its estimate and the slices' registers
+8.3 ps earlier. 59b0a04 moves the spine's target by that offset
+(``TOP_SPINE_FLAT_OFFSET``, *Jarosite-CTE plan*, clock section). The fast
+corner figures marked 'not kept' were printed by the check but lost with
+the machine before they were copied here.

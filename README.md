@@ -164,15 +164,16 @@ Verilog, rumur (only for `make model`), GNU make and Python 3, with the ASAP7 pl
 | `make ci` | the test command: what CI runs (`.ci/run` calls it) |
 | `make slice-views` | the slice from synthesis through placement, clock tree, global and detailed routing, ECO and finishing to its GDS, then its hand-off views in `build/cte_slice/views` (abstract LEF, Liberty for the slow, typical and fast corners, each written in a session of its own, netlist, SPEF, SDC and GDS) |
 | `make top-finish` | the top from synthesis through placement with scan stitching, clock tree, routing, ECO and finishing to its GDS, on the slice's views |
-| `make slice-eco`, `make top-eco` | the ECO stage of a level on its routed database. The slice's (the default) repairs slew, hold and setup on the extracted route, splits late clock leaves, buffers far loads and routes again (`SLICE_ECO=skip` finishes the route as it is). The top's default is `TOP_ECO=skip`; `TOP_ECO=vt` mends setup by Vt swaps alone, `TOP_ECO=reroute` routes the nets with violations again, and `TOP_ECO=run` repairs and routes again |
+| `make slice-eco`, `make slice-eco2`, `make top-eco` | the ECO stage of a level on its routed database. The slice's (the default) repairs slew, hold and setup on the extracted route, splits late clock leaves, buffers far loads and routes again, and a second round does the same on the first round's route and passes a clean route on unchanged (`SLICE_ECO=skip` finishes the route as it is). The top's default is `TOP_ECO=skip`; `TOP_ECO=vt` mends setup by Vt swaps alone, `TOP_ECO=reroute` routes the nets with violations again, and `TOP_ECO=run` repairs and routes again |
 | `make signoff` | both levels to GDS, `signoff run --record` on each (the slice's beside the top's build), then flat timing, clock insertion, Vt mix, scan shift, floorplan and four-state checks; it takes hours and runs outside CI |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff` from the built databases and the flat run, and each view read back in the tool that consumes it (`doc/integration.rst`, Hand-off views) |
 | `make flat-timing`, `make flat-insertion` | flat timing of both levels over the eight slice instances with the budget table, and the clock insertion and skew check |
 | `make vt-mix`, `make scan-shift` | the SLVT share of the slice and the spine, and a shift through every scan chain in Verilator |
 | `make check-floorplan`, `make signoff-floorplan` | both placed levels, or both final databases, against the floorplan, utilization and scan targets |
 | `make fourstate` | the four-state reset simulation in Icarus |
+| `make slice-clock-report CLOCK_REPORT_DB=... CLOCK_REPORT_TAG=...` | the slice's clock report (`flow/clock_report.tcl`: insertion and spread by corner, the tree's last two levels net by net, the 20 latest and earliest leaves) on any checkpoint; every slice stage writes one in `build/cte_slice/reports/clock_*.txt`, and `scripts/clock_compare.py` joins two or more, `scripts/clock_picture.py` draws one over the routing usage |
 | `make model` | both Murphi models and their broken variants (about 5 minutes, outside CI) |
-| `make flat-cases`, `make vt-mix-cases`, `make scan-shift-cases`, `make slice-finish-cases`, `make check-floorplan-cases` | each check on its bad inputs from `tests/cases/`, each of which must fail |
+| `make flat-cases`, `make vt-mix-cases`, `make scan-shift-cases`, `make slice-finish-cases`, `make check-floorplan-cases`, `make clock-compare-cases` | each check on its bad inputs from `tests/cases/`, each of which must fail |
 | `signoff run signoff/cte_slice.toml` | the sign-off of a level |
 
 `make ci` runs four lanes side by side, with the cores shared out as
