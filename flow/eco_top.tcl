@@ -52,7 +52,7 @@ puts [format "eco_top: extracted setup %.1f ps, hold %.1f ps, %d pins over the s
   $setup_before $hold_before $slew_before [llength $drc_nets]]
 
 # Keep a clean route as it is
-if {$setup_before >= 0 && $hold_before >= $::env(TOP_ECO_HOLD_MARGIN) && $slew_before == 0 && $drc_nets eq {}} {
+if {($setup_before >= 0 || !$::env(TOP_ECO_REPAIR_SETUP)) && $hold_before >= $::env(TOP_ECO_HOLD_MARGIN) && $slew_before == 0 && $drc_nets eq {}} {
   write_db $build/6_eco.odb
   puts "eco_top: no edit needed, wrote $build/6_eco.odb"
   exit
@@ -75,7 +75,12 @@ if {$slew_before > 0} {
 if {[slack $fast min] < $::env(TOP_ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
 }
-if {[slack $slow max] < 0} {
+# Setup is repaired only with TOP_ECO_REPAIR_SETUP = 1. The routing stage's
+# setup misses are slice port budgets within their 5 ps margin, which flat
+# timing of the same route met in every instance (route-17), and sign-off's
+# own setup there was +11.2 ps, so by default the ECO edits for hold and
+# slew alone.
+if {$::env(TOP_ECO_REPAIR_SETUP) && [slack $slow max] < 0} {
   repair_timing -setup -skip_last_gasp -verbose
 }
 
