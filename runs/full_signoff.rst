@@ -195,3 +195,69 @@ which includes the slice ports' budgets, hold +25.2 ps and no routing
 violation. The machine was stopped during the top's sign-off, at about
 03:30 UTC on 2026-12-25, and that build folder and its logs were lost
 with it, so this run has no result beyond these lines.
+
+Release 1.1 run from an empty build folder
+------------------------------------------
+
+The machine was replaced before the next session, so the build began
+again from nothing. On 2026-12-25 at 03:30 UTC a clean checkout of
+59b0a04 beside the project, its ``build`` a link to an empty
+``/var/cache/jarosite/release_build``, ran ``make signoff
+SIGNOFF_JOBS=10 SIGNOFF_SLICE_JOBS=10`` under ``/usr/bin/time -v``. The
+machine has 15 cores and 47 GB; CI of 59b0a04 ran beside it at 4 cores
+for its first 2,524 s, and passed (11 lanes).
+
+================== =========== ===================================================
+step (from start)  at (s)      result
+================== =========== ===================================================
+slice stages       0           cts-7: spread 36.2 ps SS, 22.3 ps FF, as cts-6;
+                               route-12: global routes hold +6.5 ps, 43,500 cells,
+                               detailed route 5,450 s, setup -14.2 ps, hold
+                               +1.8 ps; eco-10: setup +2.3 ps, hold +5.4 ps, 48
+                               pins over the slew limit; eco-11 (second round):
+                               setup +3.6 ps, hold +5.8 ps, 0 pins over
+signoff-slice      11,401      SIGNOFF PASS (signoff-13), 28 checks: setup +3.6 ps,
+                               hold +4.7 ps, slew 318.4 ps, clock slew 38.9 ps,
+                               IR drop 0.654% and 0.68%, 61.87 mW
+top stages         11,401      route-17: spine 20.6 ps after the slices' mean at
+                               the tree stage; routing stage summary setup
+                               -5.7 ps, hold +25.2 ps, no violation
+signoff-top        13,633      **SIGNOFF FAIL** (signoff-10): hold -3.6 ps at FF
+                               on five spine endpoints (``u_spine.u_hub.state[3]``
+                               to the scan input of ``u_spine.u_hub.slice_answer``,
+                               8.2 ps in all), in both modes; every other check
+                               passes: setup +11.2 ps, slew 257.2 ps, clock slew
+                               51.0 ps, IR drop 0.358%, 501.10 mW, DRC and LVS
+flat-timing        15,592      every slice port within its revised budget in all
+                               eight instances, both modes and corners
+                               (rebudget-8); block setup +3.7 ps, block hold
+                               **-3.6 ps** (FF), the same five endpoints
+flat-insertion     16,033      slice spread 43.8 ps SS, 34.5 ps FF; skew 69.5 ps;
+                               latest ``clk`` 542.5 ps, ``axi_clk`` 504.0 ps;
+                               inside a slice 263.9 ps; slice pins 6.9 ps apart;
+                               spine 16.7 ps after the slices' mean (SS; -0.8 ps
+                               at FF, reported only)
+vt-mix             16,222      SLVT 18.2% in the slice (7,938 of 43,555), 13.4%
+                               in the spine (3,925 of 29,330)
+scan-shift         16,227      44 of 44 chains
+signoff-floorplan  16,528      every item passes
+fourstate          16,545      pass
+================== =========== ===================================================
+
+The run took 16,547 s (4 h 36 min) and its peak resident memory was
+20.8 GB (``/usr/bin/time -v``). The slice's stages gave the figures of
+the earlier build of the same scripts again, the detailed route taking
+5,450 s against 3,499 s there.
+
+The top's hold miss is real: sign-off and flat timing agree on it, and
+a session that loads the fast corner alone, or both corners, on
+sign-off's parasitics reads the same -3.6 ps. The routing stage had
+reported +25.2 ps after extraction, which is its global routing figure
+unchanged: its extraction did not reach the fast corner's timing, so the
+stage's summary after detailed routing repeats the global routing hold
+and setup. The capture register's clock arrives 69 ps after the launch
+register's at FF, through taps of the spine tree with different delay
+chains. 023f59b turns the top's ECO stage on (``TOP_ECO=run``), which
+reads its extraction per corner as sign-off does and repairs hold and
+slew, with setup repair off and without the old delay buffers behind one
+slice output (reasons in ``flow/jarosite_cte.mk``).
