@@ -85,6 +85,15 @@ signoff-8   jarosite_cte sign-off      +8.6      0.0      +7.6      0        0  
 rebudget-7  both         flat timing   +3.7      0.0      +5.8                                    `Rebudget`_
 signoff-12  cte_slice    sign-off      pass                                 0     15,938         `Full sign-off`_
 route-16    jarosite_cte detailed      -5.7               +25.2     0        0     151,610        `Full sign-off`_
+cts-7       cte_slice    clock tree    -9.6      -18.7    +9.7                     15,938         `Full sign-off`_
+route-12    cte_slice    global route  +27.8     0.0      +6.5      0                  15,938         `Full sign-off`_
+route-12    cte_slice    detailed      -14.2     -22.1    +1.8      0        0     15,938         `Full sign-off`_
+eco-10      cte_slice    ECO route     +2.3               +5.4      0        0     15,938         `Full sign-off`_
+eco-11      cte_slice    ECO route     +3.6               +5.8      0        0     15,938         `Full sign-off`_
+signoff-13  cte_slice    sign-off      +3.6      0.0      +4.7      0        0     15,938         `Full sign-off`_
+route-17    jarosite_cte detailed      -5.7      -334.8   +25.2     0        0     151,610        `Full sign-off`_
+signoff-10  jarosite_cte sign-off      +11.2     0.0      -3.6      0        0     151,610        `Full sign-off`_
+rebudget-8  both         flat timing   +3.7      0.0      -3.6                                    `Rebudget`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -144,6 +153,13 @@ the sign-off runs of the release candidate run at bc0ba3c, and rebudget-5
 its flat run. Route-14 is the same with the link lanes' shift-mode
 maximums in the repair, and signoff-9, signoff-7 and rebudget-6 are the
 release 1.0 run at 4213929.
+Signoff-12, route-16 and the rows after them are the release 1.1 runs
+(`Full sign-off runs <full_signoff.rst>`_): route-16 was cut off with the
+machine in its sign-off, and cts-7 to signoff-13 of the slice and
+route-17, signoff-10 and rebudget-8 of the top are the run from an empty
+build folder. The routing stage's figures of route-16 and route-17 are
+its global routing figures, which its summary repeated after extraction
+(the hold of route-17 was -3.6 ps in sign-off).
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.
