@@ -149,6 +149,24 @@ foreach net $nets {
 puts "eco_top: [llength $nets] nets rerouted"
 global_route -end_incremental
 
+# With TOP_ECO_REROUTE_ALL = 1 the other signal nets' wires go too, once
+# the global router has given the changed nets their guides, and the
+# detailed router routes the whole top again on the guides in the
+# database, as the routing stage does. With the old wires kept, its first
+# pass on route-17 rerouted every net over them and ended with 793,880
+# violations.
+if {$::env(TOP_ECO_REROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco_top: wires of $cleared more nets cleared for a full detailed route"
+}
+
 # Route the changed nets
 set drc $reports/eco_drc.rpt
 detailed_route -output_drc $drc -droute_end_iter $::env(TOP_ROUTE_END_ITER) -verbose 1

@@ -279,7 +279,8 @@ TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_CHECKPOINT=$(TOP_BUILD)/
 # while sign-off and flat timing of the same route read hold -3.6 ps on
 # five spine endpoints. The ECO reads its extraction per corner, as
 # sign-off does, and repairs hold and slew on it; setup repair is off
-# (TOP_ECO_REPAIR_SETUP, reason in flow/eco_top.tcl). The delay buffers
+# (TOP_ECO_REPAIR_SETUP, reason in flow/eco_top.tcl), and the whole top is
+# routed again on its guides (TOP_ECO_REROUTE_ALL). The delay buffers
 # behind up_valid of g_slice[1] are no longer listed
 # (TOP_ECO_SLICE_OUTPUTS), since the routing stage's repair against the
 # slice budgets met that port's shift-mode minimum in flat timing from
@@ -289,12 +290,13 @@ TOP_ECO_SLEW_MARGIN := 15
 TOP_ECO_DELAY_CELL  := BUFx2_ASAP7_75t_R
 TOP_ECO_SLICE_OUTPUTS :=
 TOP_ECO_REPAIR_SETUP := 0
+TOP_ECO_REROUTE_ALL := 1
 TOP_ECO ?= run
 TOP_ECO_SCRIPT := $(if $(filter reroute,$(TOP_ECO)),flow/reroute_top.tcl,$(if $(filter vt,$(TOP_ECO)),flow/eco_top_vt.tcl,flow/eco_top.tcl))
 TOP_ECO_VT_SETUP_TARGET := 3
 TOP_FINISH_FROM := $(if $(filter skip,$(TOP_ECO)),route,eco)
 TOP_ECO_SET = TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-  TOP_ECO_REPAIR_SETUP=$(TOP_ECO_REPAIR_SETUP) \
+  TOP_ECO_REPAIR_SETUP=$(TOP_ECO_REPAIR_SETUP) TOP_ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
   TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_SLICE_OUTPUTS="$(TOP_ECO_SLICE_OUTPUTS)" \
   TOP_ECO_VT_SETUP_TARGET=$(TOP_ECO_VT_SETUP_TARGET) TOP_SLVT_MAX=$(TOP_SLVT_MAX) \
   TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" \
