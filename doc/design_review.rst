@@ -434,4 +434,6 @@ Findings of the closure runs
        spread is 43.8 ps at SS and 34.5 ps at FF inside every instance,
        within its 60 ps share; tree stage 36.2 ps, global routes 69.0 ps,
        routed 58.9 ps, after the two ECO rounds 43.8 ps (*Slice closure*,
-       Clock spread at routing).
+       Clock spread at routing). The release 1.1 run from an empty build
+       folder gives the same figures (cts-7 to eco-11) and 43.8 ps and
+       34.5 ps again in flat timing (rebudget-9).

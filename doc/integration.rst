@@ -9,15 +9,15 @@ runs at 850 MHz in ASAP7. *Jarosite-CTE interface* gives what you see at
 the ports and registers, and this guide gives what you need to place,
 clock, power and test the block.
 
-This guide describes release 1.0, commit 4213929. Both levels give SIGNOFF
-PASS, and every slice port meets its budget in all eight placements; one
-target of the plan, the slice's own clock spread, stays open (see Open
-misses). Unless a figure names another run, the figures below come from
-the release 1.0 run, ``make signoff`` from a clean checkout of 4213929 (run
-record *Full sign-off runs*): the slice's eco-7 (signoff-9), the top routed
-on its views (route-14, signoff-7), and flat timing of both levels on that
-pair (rebudget-6, run record *Rebudget from the closure layouts*, Sixth
-flat run).
+This guide describes release 1.1, commit 5b2fab9. Both levels give SIGNOFF
+PASS, every slice port meets its budget in all eight placements, and every
+clock target of the plan is met. Unless a figure names another run, the
+figures below come from the release 1.1 run, ``make signoff`` at 5b2fab9
+(run record *Full sign-off runs*, Release 1.1 run): the slice's eco-11
+(signoff-14), the top routed on its views with its ECO (route-17, eco-1,
+signoff-11), and flat timing of both levels on that pair (rebudget-9, run
+record *Rebudget from the closure layouts*, Eighth and ninth flat runs).
+Release 1.0 (4213929) is the previous release.
 
 The register files have a typical-only timing view, which carries a 10%
 derate at every corner, and their power is the one that the specification
@@ -83,19 +83,19 @@ block is built to these limits, counted from the edge at the block's clock
 pin at the slow corner.
 
 ==================================== =========== ================================
-clock point                          limit (ps)  rebudget-6, slow corner (ps)
+clock point                          limit (ps)  rebudget-9, slow corner (ps)
 ==================================== =========== ================================
-slice clock pins                     250 to 270  9.6 apart; 268.9 to 269.3 in
+slice clock pins                     250 to 270  3.0 apart; 262.1 to 262.4 in
                                                  the top's tree (estimate)
-latest ``clk`` register              595         558.2
-latest ``axi_clk`` register          700         485.7
-skew over every ``clk`` register     100         88.7 (46,423 pins)
-spine mean after the slices' mean    0 to 20     7.0
+latest ``clk`` register              595         541.3
+latest ``axi_clk`` register          700         503.8
+skew over every ``clk`` register     100         70.4 (46,423 pins)
+spine mean after the slices' mean    0 to 20     19.2
 ==================================== =========== ================================
 
-The figures come from ``make flat-insertion`` on the slice's eco-7 inside
-the top's route-14 (rebudget-6). At the fast corner the same run gave
-77.3 ps of skew. Balance your own tree to the block's ``clk`` pin, and
+The figures come from ``make flat-insertion`` on the slice's eco-11 inside
+the top's eco-1 (rebudget-9). At the fast corner the same run gave
+46.4 ps of skew. Balance your own tree to the block's ``clk`` pin, and
 count the insertion above into the latency of every path between your
 registers and the block's.
 
@@ -106,8 +106,8 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, which the constraints find with ``at_mean_arrival``. For
 ``clk`` ports these are the spine's registers, and for ``axi_clk`` ports
 the AXI4-Lite slave's. The register outside the port is taken to be
-clocked at that same insertion. In rebudget-6 the spine's mean arrival was
-502.6 ps at the slow corner. If your register is clocked later than
+clocked at that same insertion. In rebudget-9 the spine's mean arrival was
+508.7 ps at the slow corner. If your register is clocked later than
 the reference, the difference comes off your input paths into the block
 and is added to your output paths from it, and the reverse holds for hold.
 
@@ -165,9 +165,8 @@ ports                                          max (ps) min (ps) shift max   shi
 
 The flat figures of each port in each of the eight placements are in the
 budget tables (*Slice port budgets, first round*, and the revised one from
-the sixth flat run, rebudget-6, in which every port meets its budget in
-every placement; the tightest is ``cfg_req_wdata`` of ``g_slice[6]``,
-21.3 ps above its shift-mode minimum of 0 at the fast corner). The block's
+the ninth flat run, rebudget-9, in which every port meets its budget in
+every placement). The block's
 flow times every slice port against these budgets in its repair, the link
 lanes' shift-mode maximums included (*Jarosite-CTE plan*, Revised slice
 budgets); a block of your own that places the slice needs the same.
@@ -212,8 +211,8 @@ chains                       clock        flops   inverting
 
 Chain ``c`` of slice ``s`` runs through the slice's ``scan_in[c]`` and
 ``scan_out[c]``. The lengths are those that ``make scan-shift`` traced and
-shifted on both levels' final databases in the release 1.0 run (commit
-4213929), all 44 chains, 4 of the slice and 40 of the block.
+shifted on both levels' final databases in the release 1.1 run (commit
+5b2fab9), all 44 chains, 4 of the slice and 40 of the block.
 
 Supplies and IR drop
 --------------------
@@ -234,14 +233,14 @@ follows.
 =============================================== ========== ===============================
 path                                            share      sign-off
 =============================================== ========== ===============================
-block pins to the slice pins and spine cells    1.5%       0.359% a rail (route-14,
-                                                           signoff-7, estimate)
-slice pins to the slice cells                   1.0%       0.68% (eco-7, signoff-9,
+block pins to the slice pins and spine cells    1.5%       0.358% a rail (eco-1,
+                                                           signoff-11, estimate)
+slice pins to the slice cells                   1.0%       0.68% (eco-11, signoff-14,
                                                            estimate)
 =============================================== ========== ===============================
 
 The drop of your own grid up to the block's pins is not part of this
-share. Sign-off of route-14 and eco-7 gave the block 501.5 mW in the
+share. Sign-off of the top's eco-1 and the slice's eco-11 gave the block 501.1 mW in the
 testbench's sustained workload at the typical corner, and the slice alone
 61.9 mW (both estimates).
 
@@ -266,10 +265,10 @@ The rows of slices in the block are separated by channels of at most
 fill and power are placed in a channel, and no signal crosses one, because
 the slice's pins are on its vertical edges only.
 
-The routed slice's own tree (eco-7) reaches its registers up to 294.7 ps
+The routed slice's own tree (eco-11) reaches its registers up to 263.8 ps
 after its clock pin at the slow corner in the block, with a spread of
-75.5 ps against its 60 ps share of the skew, both alone (its views) and in
-the block (``make flat-insertion``, rebudget-6).
+43.8 ps (34.5 ps at the fast corner) within its 60 ps share of the skew
+(``make flat-insertion``, rebudget-9).
 
 Hand-off views
 --------------
@@ -340,11 +339,6 @@ Open misses
 
 These misses stand at the runs named above.
 
-- The slice's own clock spread in the block is 75.5 ps at the slow corner
-  (66.9 ps at the fast one) against its 60 ps share of the skew budget
-  (rebudget-6). The block's skew is 88.7 ps, within 100 ps, and flat
-  timing meets every budget with it. Three attempts to narrow the spread
-  missed (``signoff/pending``).
-- At the fast corner, which the clock check reports only, the spine's
-  registers are clocked 5.1 ps before the slices' mean, against the plan's
-  0 to 20 ps after; flat hold at that corner is met by 1.9 ps.
+- None of the plan's targets is missed in release 1.1. The spine's
+  registers sit 19.2 ps after the slices' mean at the slow corner,
+  0.8 ps inside the plan's 0 to 20 ps band (rebudget-9).

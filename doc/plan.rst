@@ -514,7 +514,8 @@ about 35 ps to the latest leaves. The slice's tree therefore hangs each
 register file's clock buffer one level above the leaves and drives no
 leaf across a register file column, and every slice stage reports the
 spread on the same rows (*Jarosite-CTE design review*, R28). On the
-release 1.1 layouts the slice's spread is 43.8 ps at SS and 34.5 ps at FF (rebudget-7).
+release 1.1 layouts the slice's spread is 43.8 ps at SS and 34.5 ps at FF (rebudget-7, and rebudget-9
+of the release 1.1 run), and the block's skew 70.4 ps (rebudget-9).
 The top's spine tree aims TOP_SPINE_FLAT_OFFSET (11.5 ps) beyond its
 band's middle on its estimate, the difference between the tree stage
 and flat timing on the layouts before it.

@@ -261,3 +261,50 @@ chains. 023f59b turns the top's ECO stage on (``TOP_ECO=run``), which
 reads its extraction per corner as sign-off does and repairs hold and
 slew, with setup repair off and without the old delay buffers behind one
 slice output (reasons in ``flow/jarosite_cte.mk``).
+
+Release 1.1 run
+~~~~~~~~~~~~~~~
+
+At 08:27 UTC the same checkout, moved to 5b2fab9, ran ``make signoff
+SIGNOFF_JOBS=10 SIGNOFF_SLICE_JOBS=10`` again in the same folder
+(023f59b's first try of the ECO was stopped after the first pass of its
+incremental detailed route, which ended with 793,880 violations; 5b2fab9
+routes the whole top again on its guides). Every stage whose inputs had
+not changed was kept: the slice from synthesis through eco-11, its views
+and GDS, and the top through route-17. The rest was built again.
+
+================== =========== ===================================================
+step (from start)  at (s)      result
+================== =========== ===================================================
+signoff-slice      1           SIGNOFF PASS (signoff-14), 28 checks, the figures of
+                               signoff-13
+top ECO            1           eco-1: extraction read per corner, setup -24.5 ps
+                               with the slice port budgets (-22.5 ps before), hold
+                               -3.6 ps before and +4.8 ps after, 15 cells new or
+                               resized, 32,230 nets routed again, 0 violations
+signoff-top        1,274       SIGNOFF PASS (signoff-11), 29 checks: setup
+                               +13.0 ps, hold +4.8 ps, slew 250.6 ps, clock slew
+                               51.3 ps, IR drop 0.358%, 501.10 mW, DRC and LVS
+                               with the mirrored slices
+flat-timing        3,014       every slice port within its revised budget in all
+                               eight instances, both modes and corners
+                               (rebudget-9); block setup +3.7 ps, hold +4.8 ps
+flat-insertion     3,430       slice spread 43.8 ps SS, 34.5 ps FF; skew 70.4 ps
+                               SS, 46.4 ps FF; latest ``clk`` 541.3 ps,
+                               ``axi_clk`` 503.8 ps; inside a slice 263.8 ps;
+                               slice pins 3.0 ps apart; spine 19.2 ps after the
+                               slices' mean (1.3 ps at FF); every item passes
+vt-mix             3,602       SLVT 18.2% in the slice (7,938 of 43,555), 13.4%
+                               in the spine (3,925 of 29,345)
+scan-shift         3,607       44 of 44 chains
+signoff-floorplan  3,916       every item passes
+fourstate          3,934      pass
+================== =========== ===================================================
+
+The run took 3,937 s, with a peak resident memory of 18.9 GB. With
+the 16,547 s of the first run from the empty folder, the release's
+stages took about 5.7 hours on this machine. Both levels give SIGNOFF
+PASS and every project script passes, so release 1.1 is signed off.
+
+``make handoff handoff-check`` then ran in the same checkout (123 s): 18
+read-backs passed (*Hand-off views*, Release 1.1).

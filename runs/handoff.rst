@@ -5,6 +5,33 @@ Hand-off views
 and ``make handoff-check`` reads each one back in a fresh session of the tool
 that consumes it (*Jarosite-CTE integration guide*, Hand-off views).
 
+Release 1.1
+-----------
+
+The release set was built from the databases of the release 1.1 run
+(5b2fab9, *Full sign-off runs*, Release 1.1 run) by ``make handoff
+handoff-check`` in the same checkout, on 2026-12-25 at 09:30 UTC, in
+123 s: the slice's eco-11 views, the top's views written from eco-1, the
+flat run rebudget-9 and both budget tables. Every read-back passed:
+
+.. code-block:: text
+
+   handoff-check: PASS lef_lib/cte_slice/slow in 0 s: LEF 152.928 x 104.220 um with 436 pins (436 on M4) and supplies VSS (M6), VDD (M6), Liberty cte_slice_slow, both equal to the netlist's 436 port bits
+   handoff-check: PASS sdc/cte_slice/func in 9 s: clocks clk 1176.5 ps, source latency clk 250 to 270 ps, budgets on 151 inputs and 282 outputs from u_split/u_share.added_count[18]$_DFF_P_/CLK, 43563 cells
+   handoff-check: PASS spef/cte_slice/slow in 15 s: parasitics of cte_slice read, 37 drivers without parasitics and without load, 0 partly annotated, 43563 cells
+   handoff-check: PASS gds/cte_slice in 1 s: top cell cte_slice, 207 cells, bounding box (0.000, 0.000) to (152.928, 104.220) um
+   handoff-check: PASS lef_lib/jarosite_cte/slow in 0 s: LEF 354.496 x 427.680 um with 2470 pins (272 on M7, 2144 on M4, 54 on M5) and supplies VSS (M9/M8), VDD (M9/M8), Liberty jarosite_cte_slow, both equal to the netlist's 2470 port bits
+   handoff-check: PASS sdc/jarosite_cte/func in 8 s: clocks clk 1176.5 ps, axi_clk 2353 ps, budgets on 686 inputs and 1780 outputs from u_spine.u_uplink_merge.g_lane[0].u_merged.out_valid$_SDFFE_PN0P_/CLK, s_axi_arready$_SDFFE_PN0P_/CLK, 29353 cells
+   handoff-check: PASS spef/jarosite_cte/slow in 10 s: parasitics of jarosite_cte read, 61 drivers without parasitics and without load, 0 partly annotated, 29353 cells
+   handoff-check: PASS gds/jarosite_cte in 4 s: top cell jarosite_cte, 231 cells, bounding box (0.000, 0.000) to (354.496, 427.680) um, cte_slice placed 8 times, MY on the odd ones
+   handoff-check: 18 passed, 0 failed, record in build/handoff/readback.txt
+
+The lines above are 8 of the 18; the others are the other corners and
+modes of the same views, each also passed. The east (MY) slices pass the
+top's DRC and LVS in signoff-11 with these views, and rebudget-9 times
+all eight instances within their budgets. The set is not committed; it
+is built again from committed files by the same command.
+
 Release 1.0
 -----------
 

@@ -94,6 +94,10 @@ signoff-13  cte_slice    sign-off      +3.6      0.0      +4.7      0        0  
 route-17    jarosite_cte detailed      -5.7      -334.8   +25.2     0        0     151,610        `Full sign-off`_
 signoff-10  jarosite_cte sign-off      +11.2     0.0      -3.6      0        0     151,610        `Full sign-off`_
 rebudget-8  both         flat timing   +3.7      0.0      -3.6                                    `Rebudget`_
+signoff-14  cte_slice    sign-off      +3.6      0.0      +4.7      0        0     15,938         `Full sign-off`_
+eco-1       jarosite_cte ECO route     -24.5              +4.8      0        0     151,610        `Full sign-off`_
+signoff-11  jarosite_cte sign-off      +13.0     0.0      +4.8      0        0     151,610        `Full sign-off`_
+rebudget-9  both         flat timing   +3.7      0.0      +4.8                                    `Rebudget`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -159,7 +163,9 @@ machine in its sign-off, and cts-7 to signoff-13 of the slice and
 route-17, signoff-10 and rebudget-8 of the top are the run from an empty
 build folder. The routing stage's figures of route-16 and route-17 are
 its global routing figures, which its summary repeated after extraction
-(the hold of route-17 was -3.6 ps in sign-off).
+(the hold of route-17 was -3.6 ps in sign-off). Signoff-14, the top's
+eco-1 (its setup includes the slice port budgets), signoff-11 and
+rebudget-9 are the release 1.1 run at 5b2fab9.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.

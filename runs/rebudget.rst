@@ -432,3 +432,38 @@ came out 19.8 ps earlier than its estimate and the slices' registers
 (``TOP_SPINE_FLAT_OFFSET``, *Jarosite-CTE plan*, clock section). The fast
 corner figures marked 'not kept' were printed by the check but lost with
 the machine before they were copied here.
+
+Eighth and ninth flat runs: eco-11 inside route-17 and inside its ECO
+---------------------------------------------------------------------
+
+The release 1.1 run from an empty build folder (*Full sign-off runs*)
+ran flat timing on eco-11 inside route-17 (rebudget-8): every slice port
+met its revised budget in all eight instances, in both modes and at both
+corners, with block setup +3.7 ps, but block hold at the fast corner read
+-3.6 ps on five spine endpoints, as the top's sign-off did. After the
+top's ECO (eco-1), the ninth flat run (rebudget-9, 2026-12-25) gives:
+
+.. code-block:: text
+
+   func_slow  block setup: WNS 3.7 ps, block hold: WNS 16.0 ps   PASS budget
+   func_fast  block hold: WNS 4.8 ps                             PASS budget
+   shift_slow block hold: WNS 16.0 ps                            PASS budget
+   shift_fast block hold: WNS 4.8 ps                             PASS budget
+   flat_timing: wrote runs/budget_table_revised.rst, 0 ports miss their budget
+
+============================== ========= ============== ===============
+figure                         limit     slow corner    fast corner
+============================== ========= ============== ===============
+latest ``clk`` register        595 ps    541.3 ps       337.2 ps
+latest ``axi_clk`` register    700 ps    503.8 ps       278.3 ps
+inside a slice                 350 ps    263.8 ps       170.1 ps
+skew over 46,423 clock pins    100 ps    70.4 ps        46.4 ps
+spread inside a slice          60 ps     43.8 ps        34.5 ps
+slice clock pins apart         20 ps     3.0 ps         2.3 ps
+spine mean after the slices'   0 to 20   19.2 ps        1.3 ps
+============================== ========= ============== ===============
+
+Every item passes at both corners. The spine sits 19.2 ps after the
+slices' mean at SS, 0.8 ps inside the band's edge, where rebudget-8 of
+the same tree before the ECO read 16.7 ps. The budget table in
+``runs/budget_table_revised.rst`` comes from this run.

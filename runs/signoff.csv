@@ -3,32 +3,32 @@ cte_slice,bench_credit_rate,16
 cte_slice,bench_cycles,7163
 cte_slice,bench_grant_latency,11
 cte_slice,bench_grant_rate,1
-cte_slice,cell_area_um2,5973.63
+cte_slice,cell_area_um2,5945.97
 cte_slice,core_area_um2,14845.9
 cte_slice,die_area_um2,15938.2
 cte_slice,excepted_endpoints,0
 cte_slice,exceptions,4
-cte_slice,hold_slack_ns,0.001934
+cte_slice,hold_slack_ns,0.004667
 cte_slice,period_ns,1.1765
-cte_slice,power_mw,61.9013
-cte_slice,setup_slack_ns,0.004942
+cte_slice,power_mw,61.8656
+cte_slice,setup_slack_ns,0.003647
 cte_slice,synth_cells,40017
 cte_slice,timed_endpoints,24432
-cte_slice,wire_length_um,325473
+cte_slice,wire_length_um,328754
 jarosite_cte,bench_credit_rate,16
 jarosite_cte,bench_cycles,7163
 jarosite_cte,bench_grant_latency,11
 jarosite_cte,bench_grant_rate,1
-jarosite_cte,cell_area_um2,3809.81
+jarosite_cte,cell_area_um2,3796.21
 jarosite_cte,core_area_um2,149909
 jarosite_cte,die_area_um2,151611
 jarosite_cte,excepted_endpoints,8
 jarosite_cte,exceptions,8
-jarosite_cte,hold_slack_ns,0.014557
+jarosite_cte,hold_slack_ns,0.004823
 jarosite_cte,max_delays_ns,3.5295
 jarosite_cte,period_ns,1.1765
-jarosite_cte,power_mw,501.514
-jarosite_cte,setup_slack_ns,0.012603
+jarosite_cte,power_mw,501.105
+jarosite_cte,setup_slack_ns,0.013041
 jarosite_cte,synth_cells,19673
 jarosite_cte,timed_endpoints,19292
-jarosite_cte,wire_length_um,263188
+jarosite_cte,wire_length_um,263587

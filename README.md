@@ -7,35 +7,37 @@ bundles of links by programmable weights. It is built in ASAP7 at 850 MHz
 as one hardened slice (`cte_slice`), placed eight times in mirrored pairs
 around a spine that is implemented flat in the top (`jarosite_cte`).
 
-![The assembled block (route-14) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_route14_gds.png)
+![The assembled block (eco-1 of route-17, release 1.1) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_eco1_gds.png)
 
-Release 1.0 is commit 4213929. `make signoff` from a clean checkout of it, on
-2026-12-24 (`runs/full_signoff.rst`, Release 1.0 run), gives SIGNOFF PASS
-at both levels:
+Release 1.1 is commit 5b2fab9. Its `make signoff` run, on 2026-12-25
+(`runs/full_signoff.rst`, Release 1.1 run from an empty build folder),
+gives SIGNOFF PASS at both levels, and every project script passes:
 
-- `cte_slice` (eco-7, signoff-9): SIGNOFF PASS, setup +4.9 ps, hold
-  +1.9 ps, no DRC or LVS error.
-- `jarosite_cte` (route-14, signoff-7): SIGNOFF PASS, setup +12.6 ps,
-  hold +14.6 ps, no routing marker, DRC or LVS error, the mirrored slices
-  included.
-- Flat timing of both layouts (rebudget-6): every slice port meets its
+- `cte_slice` (eco-11, signoff-14): SIGNOFF PASS, 28 checks, setup
+  +3.6 ps, hold +4.7 ps, slew 318.4 ps, no DRC or LVS error.
+- `jarosite_cte` (route-17 with its ECO, eco-1, signoff-11): SIGNOFF PASS,
+  29 checks, setup +13.0 ps, hold +4.8 ps, no routing marker, DRC or LVS
+  error, the mirrored slices included.
+- Flat timing of both layouts (rebudget-9): every slice port meets its
   revised budget in all eight instances, in both modes and at both
-  corners; Vt mix, scan shift of all 44 chains, floorplan and four-state
-  pass.
-- One target of the plan stays open: the slice's clock spread is 75.5 ps
-  against its 60 ps share of the block's skew, which is 88.7 ps against
-  the specification's 100 ps. Three attempts missed it and it stands in
-  `signoff/pending`. So both levels give SIGNOFF PASS, but the design is
-  not signed off against every target of its plan.
+  corners; block setup +3.7 ps, hold +4.8 ps; Vt mix, scan shift of all
+  44 chains, floorplan and four-state pass.
+- The slice's clock spread, open in release 1.0 at 75.5 ps, is 43.8 ps at
+  SS and 34.5 ps at FF in flat timing, within its 60 ps share, and the
+  block's skew is 70.4 ps against 100 ps (rebudget-9, `runs/rebudget.rst`).
 
-The clean checkout's build folder was a link to the one that had built the
-same stages: the content of every stage's inputs matched, so the run
-built nothing again and signed off, checked and recorded (4,134 s). The
-slice's databases were last built from an empty folder at c660299, whose
-slice inputs equal 4213929's, and the top's at af665b6
-(`runs/top_closure.rst`, Route-14). The commits after 4213929 add only the run
-records, documents, README and the pending list (its flat-timing row,
-which the run closed, taken out).
+So the design is signed off against every target of its plan. The build
+began in an empty folder at 59b0a04 and signed the slice off there; the
+top's sign-off failed on hold (-3.6 ps on five spine endpoints), and
+023f59b and 5b2fab9 turned the top's ECO stage on. `make signoff` at
+5b2fab9 in the same folder kept every stage whose inputs it had not
+changed (the slice, and the top up to its route) and built the rest. The
+commits after 5b2fab9 add only the run records, documents, README and the
+pending list.
+
+Release 1.0 (4213929) is the previous release: both levels gave SIGNOFF
+PASS, and the slice's clock spread of 75.5 ps against its 60 ps share
+stayed open.
 
 ## Targets
 
@@ -50,48 +52,48 @@ on the slice's abstract and timing views instead of its layout.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| credit messages a cycle | at least 16 | 16.000 | bench `workload` in signoff-7 and signoff-9 | 4213929 |
-| downward grants a cycle | at least 1 | 1.000 | bench `workload` in signoff-7 | 4213929 |
-| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in signoff-7 | 4213929 |
-| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | signoff-7, signoff-9 | 4213929 |
-| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | signoff-7 | 4213929 |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-9 | 4213929 |
-| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-9 (`runs/full_signoff.rst`) | 4213929 |
-| slice setup and hold, routed | met | setup +4.9 ps (SS), hold +1.9 ps (FF, estimate: a register file input) | signoff-9 | 4213929 |
-| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-9 | 4213929 |
-| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 316.9 ps (SS), 29.8 ps | signoff-9 | 4213929 |
-| slice static IR drop | at most 1.0% a rail | 0.65% VDD, 0.68% VSS (estimate) | signoff-9 | 4213929 |
-| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.7% | signoff-9, `make signoff-floorplan` | 4213929 |
-| slice power, workload at TT | | 61.9 mW (estimate) | signoff-9 | 4213929 |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks | signoff-7 (`runs/top_closure.rst`) | 4213929 |
-| top setup and hold | met | setup +12.6 ps (SS), hold +14.6 ps (FF) (estimates on the slice views; flat figures below) | signoff-7 | 4213929 |
-| top routing violations, DRC, LVS | none; pass | none; pass, with the mirrored slices | signoff-7 | 4213929 |
-| top slew, clock slew | at most 320 ps, 60 ps (TT) | 283.2 ps (SS), 39.7 ps | signoff-7 | 4213929 |
-| top static IR drop | at most 1.5% a rail | 0.358% VDD, 0.359% VSS (estimate) | signoff-7 | 4213929 |
-| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.5 mW at TT (estimate) | signoff-7 | 4213929 |
-| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-7 | 4213929 |
-| flat port budgets, eight instances | every port within its revised budget | every port met, both modes and corners; tightest 21.3 ps (`cfg_req_wdata` of `g_slice[6]`, shift minimum, FF); block setup +5.0 ps, hold +1.9 ps flat | rebudget-6 (`runs/budget_table_revised.rst`) | 4213929 |
-| latest register, block clock pin | at most 595 ps | 558.2 ps (flat, SS) | rebudget-6 (`runs/rebudget.rst`) | 4213929 |
-| latest register, `axi_clk` | at most 700 ps | 485.7 ps (flat, SS) | rebudget-6 | 4213929 |
-| insertion inside a slice | at most 350 ps | 294.7 ps (flat, SS) | rebudget-6 | 4213929 |
-| skew across the block | at most 100 ps | 88.7 ps SS, 77.3 ps FF (flat) | rebudget-6 | 4213929 |
-| slice clock spread (plan share) | at most 60 ps | **75.5 ps** SS, 66.9 ps FF (flat); open | rebudget-6 | 4213929 |
-| slice clock pins (plan) | within 250 to 270 ps, 20 ps apart | 9.6 ps apart (flat, SS); 268.9 to 269.3 ps in the top's tree (estimate) | rebudget-6, route-14 | 4213929 |
-| spine registers against the slices' mean (plan) | 0 to 20 ps after | 7.0 ps after (flat, SS) | rebudget-6 | 4213929 |
-| SLVT share, slice | at most 25% | 18.1% (7,992 of 44,077 cells) | `make vt-mix` in `make signoff` | 4213929 |
-| SLVT share, spine | at most 25% | 18.9% (5,537 of 29,299 cells) | `make vt-mix` in `make signoff` | 4213929 |
-| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` in `make signoff` | 4213929 |
-| floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` in `make signoff` | 4213929 |
-| no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` in `make signoff` | 4213929 |
+| credit messages a cycle | at least 16 | 16.000 | bench `workload` in signoff-11 and signoff-14 | 5b2fab9 |
+| downward grants a cycle | at least 1 | 1.000 | bench `workload` in signoff-11 | 5b2fab9 |
+| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in signoff-11 | 5b2fab9 |
+| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | signoff-11, signoff-14 | 5b2fab9 |
+| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | signoff-11 | 5b2fab9 |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-14 | 5b2fab9 |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-14 (`runs/full_signoff.rst`) | 5b2fab9 |
+| slice setup and hold, routed | met | setup +3.6 ps (SS), hold +4.7 ps (FF) | signoff-14 | 5b2fab9 |
+| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-14 | 5b2fab9 |
+| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 318.4 ps (SS), 38.9 ps | signoff-14 | 5b2fab9 |
+| slice static IR drop | at most 1.0% a rail | 0.654% VDD, 0.68% VSS (estimate) | signoff-14 | 5b2fab9 |
+| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.5% | signoff-14, `make signoff-floorplan` | 5b2fab9 |
+| slice power, workload at TT | | 61.9 mW (estimate) | signoff-14 | 5b2fab9 |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | signoff-11 (`runs/full_signoff.rst`) | 5b2fab9 |
+| top setup and hold | met | setup +13.0 ps (SS), hold +4.8 ps (FF) (estimates on the slice views; flat figures below) | signoff-11 | 5b2fab9 |
+| top routing violations, DRC, LVS | none; pass | none; pass, with the mirrored slices | signoff-11 | 5b2fab9 |
+| top slew, clock slew | at most 320 ps, 60 ps (TT) | 250.6 ps (SS), 51.3 ps | signoff-11 | 5b2fab9 |
+| top static IR drop | at most 1.5% a rail | 0.358% VDD, 0.358% VSS (estimate) | signoff-11 | 5b2fab9 |
+| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT (estimate) | signoff-11 | 5b2fab9 |
+| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-11 | 5b2fab9 |
+| flat port budgets, eight instances | every port within its revised budget | every port met, both modes and corners; block setup +3.7 ps, hold +4.8 ps flat | rebudget-9 (`runs/budget_table_revised.rst`) | 5b2fab9 |
+| latest register, block clock pin | at most 595 ps | 541.3 ps (flat, SS) | rebudget-9 (`runs/rebudget.rst`) | 5b2fab9 |
+| latest register, `axi_clk` | at most 700 ps | 503.8 ps (flat, SS) | rebudget-9 | 5b2fab9 |
+| insertion inside a slice | at most 350 ps | 263.8 ps (flat, SS) | rebudget-9 | 5b2fab9 |
+| skew across the block | at most 100 ps | 70.4 ps SS, 46.4 ps FF (flat) | rebudget-9 | 5b2fab9 |
+| slice clock spread (plan share) | at most 60 ps | 43.8 ps SS, 34.5 ps FF (flat) | rebudget-9 | 5b2fab9 |
+| slice clock pins (plan) | within 250 to 270 ps, 20 ps apart | 3.0 ps apart (flat, SS); 262.1 to 262.4 ps in the top's tree (estimate) | rebudget-9, route-17 | 5b2fab9 |
+| spine registers against the slices' mean (plan) | 0 to 20 ps after | 19.2 ps after (flat, SS); 1.3 ps at FF | rebudget-9 | 5b2fab9 |
+| SLVT share, slice | at most 25% | 18.2% (7,938 of 43,555 cells) | `make vt-mix` in `make signoff` | 5b2fab9 |
+| SLVT share, spine | at most 25% | 13.4% (3,925 of 29,345 cells) | `make vt-mix` in `make signoff` | 5b2fab9 |
+| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` in `make signoff` | 5b2fab9 |
+| floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` in `make signoff` | 5b2fab9 |
+| no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` in `make signoff` | 5b2fab9 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
-| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 44,035 routed | signoff-9 | 4213929 |
-| spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-7 | 4213929 |
+| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 43,555 routed | signoff-14 | 5b2fab9 |
+| spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-11 | 5b2fab9 |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
 
-All rows that name 4213929 come from the release 1.0 run: the slice's eco-7,
-the top's route-14 on its views, the sign-off runs signoff-9 and signoff-7
-with `--record`, and the project's checks on their outputs (rebudget-6
-for flat timing and clock insertion).
+All rows that name 5b2fab9 come from the release 1.1 run: the slice's
+eco-11, the top's route-17 and its ECO eco-1 on the slice's views, the
+sign-off runs signoff-14 and signoff-11 with `--record`, and the project's
+checks on their outputs (rebudget-9 for flat timing and clock insertion).
 
 ## What is closed and what is open
 
@@ -104,7 +106,8 @@ levels from synthesis to GDS with ECO stages, scan stitching at both
 levels, the first-round budget table on the closure layouts, the one
 rebudget and the revised table, met in all eight instances, the top's
 repair against the slice budgets, SIGNOFF PASS at both levels, the
-hand-off views of release 1.0 with their read-back (`runs/handoff.rst`),
+hand-off views with their read-back (`runs/handoff.rst`), the slice's
+clock spread within its share (fourth attempt, `runs/slice_closure.rst`),
 the integration guide (`doc/integration.rst`), and the project's own
 checks (flat timing and budget table, clock insertion and skew, Vt mix,
 scan shift, floorplan and utilization, four-state), each seen to fail on
@@ -112,13 +115,18 @@ its bad inputs.
 
 Open:
 
-- The slice's clock spread of 75.5 ps against its 60 ps share of the
-  skew. The block meets its 100 ps skew limit with it (88.7 ps). Three
-  attempts missed it (`signoff/pending`), since each route moves the
-  splitter's clock leaves by up to about 25 ps.
-- At the fast corner, which the clock check reports only, the spine's
-  registers are clocked 5.1 ps before the slices' mean, against the
-  plan's 0 to 20 ps after; flat hold at that corner is met (+1.9 ps).
+- The spine's registers sit 19.2 ps after the slices' mean at SS in flat
+  timing, within the plan's 0 to 20 ps but 0.8 ps from its edge; the
+  top's tree aims 11.5 ps beyond the band's middle on its estimate
+  (`TOP_SPINE_FLAT_OFFSET`), a figure read off one pair of layouts.
+- The top's routing stage summary after extraction repeats its global
+  routing figures (route-17: hold +25.2 ps there, -3.6 ps in sign-off),
+  so the ECO stage, which reads its extraction per corner, is what judges
+  the routed top. `flow/route_top.tcl` is not yet changed, since that
+  would build the released top again.
+- 22 of the slice's clock nets still cross a register file column, and
+  global routing figures of the same tree have differed between machines
+  (`runs/slice_closure.rst`).
 - The slice's overflow check (`make slice-route-case`) fails on its bad
   input in 272 s (7e13f4e) and stands in for the top's case, which ran for
   hours without ending and has been dropped (52f4b40).
@@ -129,9 +137,10 @@ Open:
 - Static IR drop is judged by sign-off's own `ir` check, with the 1.0% and
   1.5% shares and the register files' power from the locked limits; the
   project writes no drop check of its own.
-- A `make signoff` from an empty build folder takes about 4.7 hours on this
-  machine (`runs/full_signoff.rst`, first run, at 3b04eaa); the release
-  run did not rebuild from empty.
+- A `make signoff` from an empty build folder takes about 4.6 hours on this
+  machine (16,547 s at 59b0a04, `runs/full_signoff.rst`); the release
+  run at 5b2fab9 continued that folder after the top's ECO was turned on,
+  rebuilding the top from its ECO stage on (3,937 s).
 
 ## RTL freeze
 
@@ -164,7 +173,7 @@ Verilog, rumur (only for `make model`), GNU make and Python 3, with the ASAP7 pl
 | `make ci` | the test command: what CI runs (`.ci/run` calls it) |
 | `make slice-views` | the slice from synthesis through placement, clock tree, global and detailed routing, ECO and finishing to its GDS, then its hand-off views in `build/cte_slice/views` (abstract LEF, Liberty for the slow, typical and fast corners, each written in a session of its own, netlist, SPEF, SDC and GDS) |
 | `make top-finish` | the top from synthesis through placement with scan stitching, clock tree, routing, ECO and finishing to its GDS, on the slice's views |
-| `make slice-eco`, `make slice-eco2`, `make top-eco` | the ECO stage of a level on its routed database. The slice's (the default) repairs slew, hold and setup on the extracted route, splits late clock leaves, buffers far loads and routes again, and a second round does the same on the first round's route and passes a clean route on unchanged (`SLICE_ECO=skip` finishes the route as it is). The top's default is `TOP_ECO=skip`; `TOP_ECO=vt` mends setup by Vt swaps alone, `TOP_ECO=reroute` routes the nets with violations again, and `TOP_ECO=run` repairs and routes again |
+| `make slice-eco`, `make slice-eco2`, `make top-eco` | the ECO stage of a level on its routed database. The slice's (the default) repairs slew, hold and setup on the extracted route, splits late clock leaves, buffers far loads and routes again, and a second round does the same on the first round's route and passes a clean route on unchanged (`SLICE_ECO=skip` finishes the route as it is). The top's default, `TOP_ECO=run`, repairs hold and slew on its extraction read per corner and routes the whole top again on its guides; `TOP_ECO=skip` finishes the route as it is, `TOP_ECO=vt` mends setup by Vt swaps alone, and `TOP_ECO=reroute` routes the nets with violations again |
 | `make signoff` | both levels to GDS, `signoff run --record` on each (the slice's beside the top's build), then flat timing, clock insertion, Vt mix, scan shift, floorplan and four-state checks; it takes hours and runs outside CI |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff` from the built databases and the flat run, and each view read back in the tool that consumes it (`doc/integration.rst`, Hand-off views) |
 | `make flat-timing`, `make flat-insertion` | flat timing of both levels over the eight slice instances with the budget table, and the clock insertion and skew check |
