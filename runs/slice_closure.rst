@@ -849,7 +849,7 @@ tree stage             51.4         32.9         36.2                22.3
 global routes          76.1         64.8         69.0                67.7
 routed (extracted)     not read     not read     58.9                57.4
 after the ECO          75.5 (eco-7)              43.8 (two rounds)   34.5
-flat, inside a slice   75.5         66.9         43.8 (rebudget-7)   34.5
+flat, inside a slice   75.5         66.9         43.8 (rebudget-9)   34.5
 ====================== ============ ============ =================== ===================
 
 ====================== ================= =================

@@ -206,7 +206,10 @@ present machine a clean clone of a028a36 passed at `CI_CORES=8` in 867 s,
 beside a detailed route at 6 threads, and a clean clone of bc0ba3c at
 `CI_CORES=5` in 1,275 s, beside the top's sign-off at 10 jobs, and a
 clean clone of aacb073 (after release 1.0) at `CI_CORES=14` in 665 s,
-alone on the machine.
+alone on the machine. A clean clone of 59b0a04 passed at `CI_CORES=4` in
+2,524 s, beside the release 1.1 run's slice stages, and a clean clone of
+c39977b (the release 1.1 records) at `CI_CORES=14` in 559 s, alone on the
+machine.
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing and ECO and
