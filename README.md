@@ -10,8 +10,8 @@ around a spine that is implemented flat in the top (`jarosite_cte`).
 ![The assembled block (eco-1 of route-17, release 1.1) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_eco1_gds.png)
 
 Release 1.1 is commit 5b2fab9. Its `make signoff` run, on 2026-12-25
-(`runs/full_signoff.rst`, Release 1.1 run from an empty build folder),
-gives SIGNOFF PASS at both levels, and every project script passes:
+(`runs/full_signoff.rst`, Release 1.1 run from an empty build folder and
+Release 1.1 run), gives SIGNOFF PASS at both levels, and every project script passes:
 
 - `cte_slice` (eco-11, signoff-14): SIGNOFF PASS, 28 checks, setup
   +3.6 ps, hold +4.7 ps, slew 318.4 ps, no DRC or LVS error.
@@ -31,7 +31,8 @@ began in an empty folder at 59b0a04 and signed the slice off there; the
 top's sign-off failed on hold (-3.6 ps on five spine endpoints), and
 023f59b and 5b2fab9 turned the top's ECO stage on. `make signoff` at
 5b2fab9 in the same folder kept every stage whose inputs it had not
-changed (the slice, and the top up to its route) and built the rest. The
+changed (the slice, and the top up to its route) and built the rest, so
+release 1.1's own commit was not built once through from an empty folder. The
 commits after 5b2fab9 add only the run records, documents, README and the
 pending list.
 
