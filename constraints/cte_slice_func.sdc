@@ -47,10 +47,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Link lanes, outer edge
-set_input_delay {*}$outside -max 572 [get_ports {cr_valid[*] cr_data[*]}]
+# The block times these lanes against the link-layer neighbours' registers,
+# 86.3 ps after the block's mean arrival at the slow corner in rebudget-9.
+# The input maximum and the output minimum therefore take the worst flat
+# figures of that run moved by 86.3 ps, and 15 ps.
+set_input_delay {*}$outside -max 639 [get_ports {cr_valid[*] cr_data[*]}]
 set_input_delay {*}$outside -min -47 [get_ports {cr_valid[*] cr_data[*]}]
 set_output_delay {*}$outside -max 550 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
-set_output_delay {*}$outside -min -20 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
+set_output_delay {*}$outside -min -62 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
 
 # Downward lane, spine edge
 set_input_delay {*}$outside -max 565 [get_ports dn_valid]

@@ -11,8 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Scan enable and test mode are held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is held high while the chains shift. Scan enable is left free
+# rather than held at 1, so that its paths to every scan flop's SE pin and
+# every clock gate's test enable are timed at the shift rate. The functional
+# D paths are then timed at the same rate as well, which asks nothing that
+# functional mode does not.
 set_case_analysis 1 [get_ports test_mode]
 
 # Derates
@@ -36,7 +39,8 @@ set_load 8 [all_outputs]
 # gets that plus the top's worst port buffer and wire in the first flat run,
 # and 15 ps. The slice's scan ports face the spine's scan registers, so they
 # keep 2.5 ns. A minimum budget is the worst flat figure less 15 ps where
-# that lies below 0.
+# that lies below 0. The link outputs keep their functional minimum, because
+# the same paths hold them in both modes.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -44,12 +48,12 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 2602 [get_ports {cr_valid[*] cr_data[*]}]
 set_input_delay {*}$outside -min -47 [get_ports {cr_valid[*] cr_data[*]}]
 set_output_delay {*}$outside -max 2532 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
+set_output_delay {*}$outside -min -62 [get_ports {cr_ready[*] bnd_valid[*] bnd_data[*]}]
 
 # Spine edge inputs
-set spine_inputs [get_ports {up_ready dn_valid dn_group[*] dn_count[*] cfg_req_* rst_n scan_in[*]}]
+set spine_inputs [get_ports {up_ready dn_valid dn_group[*] dn_count[*] cfg_req_* rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 2500 $spine_inputs
-set_input_delay {*}$outside -min 0 [get_ports {dn_valid cfg_req_* rst_n scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {dn_valid cfg_req_* rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -min -17 [get_ports {up_ready dn_group[*] dn_count[*]}]
 
 # Spine edge outputs

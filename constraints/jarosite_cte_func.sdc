@@ -22,7 +22,7 @@ if {!$flow_free} {
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # Scan enable is freed in the flow only to buffer it and to repair hold on
-  # the shift paths. Its setup belongs to shift mode and its 10 ns clock.
+  # the shift paths. Its setup is timed in shift mode at 10 ns.
   set_false_path -setup -from [get_ports scan_en]
   # Test mode is freed in the flow only to buffer it. It is constant in each
   # mode (0 here and 1 in shift mode), so no path from it is ever timed.
@@ -45,12 +45,38 @@ set outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
 # Credit and bundle lanes
+# The link-layer neighbours' registers are clocked 595 ps after the block's
+# clock pin at the slow corner, the insertion at which they closed. At the
+# fast corner they are taken at 371 ps, which is 595 ps scaled by this
+# block's own latest register insertion at the fast and slow corners (337.2
+# and 541.3 ps in rebudget-9), since both trees are built from the same
+# cells and wires. The typical corner, used for power, takes the slow
+# figure. The neighbours' offset after this block's mean arrival is
+# added to the input maximum and taken from the output minimum. The output
+# maximum and the input minimum stay against the mean arrival, which is the
+# stricter reference for both. A session with both corners loaded takes the
+# larger offset of the two. The offset is kept global for the flow's slice
+# budget script.
 set link_in [get_ports {cr_valid* cr_data*}]
 set link_out [get_ports {cr_ready* bnd_valid* bnd_data*}]
-set_input_delay {*}$outside -max 470 $link_in
+set neighbour_insertion {slow 595 typical 595 fast 371}
+set ::link_offset 0.0
+if {[info exists ::SIGNOFF_ROLE]} {
+  set link_corners [list $::SIGNOFF_ROLE]
+} else {
+  set link_corners [sta::scenes]
+}
+foreach corner $link_corners {
+  set mean [mean_clock_arrival clk $corner]
+  if {$mean > 0} {
+    set offset [expr {[dict get $neighbour_insertion $corner] - $mean}]
+    set ::link_offset [expr {max($::link_offset, $offset)}]
+  }
+}
+set_input_delay {*}$outside -max [expr {470 + $::link_offset}] $link_in
 set_input_delay {*}$outside -min 0 $link_in
 set_output_delay {*}$outside -max 470 $link_out
-set_output_delay {*}$outside -min 0 $link_out
+set_output_delay {*}$outside -min [expr {-$::link_offset}] $link_out
 
 # Uplink and downward grant
 set north_in [get_ports {upl_ready* grant_valid grant_data*}]

@@ -12,9 +12,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Select the scan inputs and open every clock gate. Test mode also takes
-# both resets straight from their pins, so here they are timed test inputs.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode takes both resets straight from their pins, so here they are
+# timed test inputs. Scan enable is left free rather than held at 1, so that
+# its paths to every scan flop's SE pin and every clock gate's test enable
+# are timed at the shift rate. The functional D paths are then timed at the
+# same rate as well, which asks nothing that functional mode does not.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

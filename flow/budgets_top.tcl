@@ -29,7 +29,10 @@
 # block's own port budget differs between the modes as well, by
 # TOP_PORT_BUDGET_SHIFT - TOP_PORT_BUDGET_FUNC, and the shift-mode budget
 # less that difference binds where it is the smaller: the link outputs'
-# 2,532 ps stand for 502 ps here, against 550 ps in functional mode. Route-13
+# 2,532 ps stand for 502 ps here, against 550 ps in functional mode. A link
+# input's functional budget also carries the neighbours' offset that the
+# block constraints set (link_offset), so its difference is smaller by that
+# offset. Route-13
 # timed only the functional maximums, put a hold buffer ahead of every link
 # output's port buffer for the shift-mode minimum of 0, and missed the
 # shift-mode maximum by up to 7.5 ps in 12 port and slice pairs
@@ -163,6 +166,9 @@ proc budgets_top_apply {} {
       error "budgets_top: $slice has other port bits on block ports than $first"
     }
   }
+  if {![info exists ::link_offset]} {
+    error "budgets_top: the block constraints set no link_offset"
+  }
   set offset [expr {$::env(TOP_PORT_BUDGET_SHIFT) - $::env(TOP_PORT_BUDGET_FUNC)}]
   dict for {bit sides} $mode_budget(func) {
     dict for {side value} $sides {
@@ -170,7 +176,8 @@ proc budgets_top_apply {} {
         set value [expr {max($value, [dict get $mode_budget(shift) $bit min])}]
       }
       if {$side eq "max" && $bit in $port_bits && [dict exists $mode_budget(shift) $bit max]} {
-        set value [expr {min($value, [dict get $mode_budget(shift) $bit max] - $offset)}]
+        set mode_offset [expr {[dict get $bits $bit] eq "input" ? $offset - $::link_offset : $offset}]
+        set value [expr {min($value, [dict get $mode_budget(shift) $bit max] - $mode_offset)}]
       }
       dict set budget $bit $side $value
     }
