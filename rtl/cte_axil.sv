@@ -3,6 +3,7 @@
 module cte_axil (
   input  logic        axi_clk,
   input  logic        rst_n,
+  input  logic        axi_aresetn,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -48,14 +49,24 @@ module cte_axil (
   logic [2:0] state;
   logic       can_accept;
   logic       full_strobe;
+  logic       write_transfer;
+  logic       read_transfer;
   logic       core_lost;
   logic       finish_error;
+  logic       write_response_valid;
+  logic       read_response_valid;
 
   // Accept only with the core idle and ready
   // The core signals are levels from clk flops, held for at least one axi_clk cycle.
   // Because axi_clk is clk divided by two with aligned edges, they are sampled here without a synchronizer.
   assign can_accept = core_ready && !cfg_busy && !rsp_valid;
   assign full_strobe = s_axi_wstrb == 4'b1111;
+
+  // Transfer only while the valids are still high
+  // A master drops its valids at its own reset, which can fall after the
+  // ready edge and before the transfer edge. The request is then dropped.
+  assign write_transfer = state == WRITE_ACCEPT && s_axi_awvalid && s_axi_wvalid;
+  assign read_transfer = state == READ_ACCEPT && s_axi_arvalid;
 
   // End an open request on a core reset
   assign core_lost = !rsp_valid && !core_ready;
@@ -68,8 +79,8 @@ module cte_axil (
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      write_response_valid <= 1'b0;
+      read_response_valid <= 1'b0;
       req_valid <= 1'b0;
     end else begin
       case (state)
@@ -86,40 +97,46 @@ module cte_axil (
         WRITE_ACCEPT: begin
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          if (full_strobe) begin
+          if (!write_transfer) begin
+            state <= IDLE;
+          end else if (full_strobe) begin
             req_valid <= 1'b1;
             state <= WAIT;
           end else begin
-            s_axi_bvalid <= 1'b1;
+            write_response_valid <= 1'b1;
             state <= WRITE_RESPONSE;
           end
         end
         READ_ACCEPT: begin
           s_axi_arready <= 1'b0;
-          req_valid <= 1'b1;
-          state <= WAIT;
+          if (!read_transfer) begin
+            state <= IDLE;
+          end else begin
+            req_valid <= 1'b1;
+            state <= WAIT;
+          end
         end
         WAIT: begin
           if (rsp_valid || core_lost) begin
             req_valid <= 1'b0;
             if (req_write) begin
-              s_axi_bvalid <= 1'b1;
+              write_response_valid <= 1'b1;
               state <= WRITE_RESPONSE;
             end else begin
-              s_axi_rvalid <= 1'b1;
+              read_response_valid <= 1'b1;
               state <= READ_RESPONSE;
             end
           end
         end
         WRITE_RESPONSE: begin
           if (s_axi_bready) begin
-            s_axi_bvalid <= 1'b0;
+            write_response_valid <= 1'b0;
             state <= IDLE;
           end
         end
         READ_RESPONSE: begin
           if (s_axi_rready) begin
-            s_axi_rvalid <= 1'b0;
+            read_response_valid <= 1'b0;
             state <= IDLE;
           end
         end
@@ -132,11 +149,11 @@ module cte_axil (
 
   // Capture the request
   always_ff @(posedge axi_clk) begin
-    if (state == WRITE_ACCEPT) begin
+    if (write_transfer) begin
       req_write <= 1'b1;
       req_addr <= s_axi_awaddr;
       req_wdata <= s_axi_wdata;
-    end else if (state == READ_ACCEPT) begin
+    end else if (read_transfer) begin
       req_write <= 1'b0;
       req_addr <= s_axi_araddr;
     end
@@ -147,7 +164,7 @@ module cte_axil (
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       s_axi_bresp <= OKAY;
-    end else if (state == WRITE_ACCEPT && !full_strobe) begin
+    end else if (write_transfer && !full_strobe) begin
       s_axi_bresp <= SLVERR;
     end else if (state == WAIT && req_write && (rsp_valid || core_lost)) begin
       s_axi_bresp <= finish_error ? SLVERR : OKAY;
@@ -164,5 +181,12 @@ module cte_axil (
       s_axi_rdata <= finish_error ? 32'd0 : rsp_rdata;
     end
   end
+
+  // Gate the response valids with the reset pin
+  // The synchronized reset clears the valid flops only on the third axi_clk
+  // edge after the pin falls, and the valids must be low for the whole reset.
+  // The pin drives only this gate and the synchronizer, never a flop.
+  assign s_axi_bvalid = write_response_valid && axi_aresetn;
+  assign s_axi_rvalid = read_response_valid && axi_aresetn;
 
 endmodule

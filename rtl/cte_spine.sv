@@ -119,6 +119,7 @@ module cte_spine (
   cte_axil u_axil (
     .axi_clk      (axi_clk),
     .rst_n        (axi_rst_n),
+    .axi_aresetn  (axi_aresetn),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr (s_axi_awaddr),

@@ -171,6 +171,7 @@ module jarosite_cte_tb;
   longint    result_accept_edge[4096];
   longint    result_edge[4096];
   bit        axi_random_ready = 0;
+  bit        axi_response_held = 0;
 
   // AXI4-Lite master state
   int        open_state = 0;
@@ -644,6 +645,9 @@ module jarosite_cte_tb;
     if (axi_random_ready) begin
       s_axi_bready <= ($urandom_range(3) == 0);
       s_axi_rready <= ($urandom_range(3) == 0);
+    end else if (axi_response_held) begin
+      s_axi_bready <= 1'b0;
+      s_axi_rready <= 1'b0;
     end else begin
       s_axi_bready <= 1'b1;
       s_axi_rready <= 1'b1;
@@ -1445,10 +1449,101 @@ module jarosite_cte_tb;
     axi_wait(id);
     axi_start(0, slice_addr(2, 8'h24), 0, 4'hF, 0, first);
     axi_wait(first);
+    axi_reset_untransferred();
+    axi_reset_response_held();
     traffic_off();
     upl_mode = 0;
     note("core traffic ran through every AXI4-Lite reset");
     conservation("AXI4-Lite reset");
+  endtask
+
+  // Reset the master after the slave raises its ready, before any transfer
+  // The pin and the valids fall together half an axi_clk period after the
+  // ready edge, as a master does when its own reset arrives.
+  task automatic axi_reset_before_transfer(bit write, bit [15:0] addr, bit [31:0] data);
+    int id;
+    int waited = 0;
+    axi_start(write, addr, data, 4'hF, 0, id);
+
+    // Wait for the ready edge
+    do begin
+      @(negedge axi_clk);
+      waited++;
+      if (waited > 2000) fail("the offered request never sees its ready");
+    end while (!(write ? s_axi_awready && s_axi_wready : s_axi_arready));
+    if (!grant_ready) fail("grant_ready low at the ready edge");
+
+    // Drop the valids and hold the pin low over three edges
+    axi_aresetn <= 1'b0;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    repeat (3) @(posedge axi_clk);
+    axi_aresetn <= 1'b1;
+    axi_wait(id);
+    if (!result_abandoned[id % 4096] || result_accepted[id % 4096]) fail("the offered request is taken during the reset");
+  endtask
+
+  task automatic axi_reset_untransferred();
+    bit [15:0] addr = group_addr(1, 301, 1);
+    bit [31:0] data;
+    note("AXI4-Lite reset after the ready edge of a weight write, the valids dropped before the transfer");
+    write_reg(addr, 32'h42A6_F6FB);
+    axi_reset_before_transfer(1, addr, 32'h4D59_0904);
+    read_reg(addr, data);
+    if (data[27:0] != 28'h2A6_F6FB)
+      fail($sformatf("weight word reads %h after a write that never transferred, expected weights of 42a6f6fb", data));
+    note($sformatf("write not transferred and not performed, word reads %h", data));
+
+    note("AXI4-Lite reset after the ready edge of a weight read, the valid dropped before the transfer");
+    axi_reset_before_transfer(0, addr, 32'h0);
+    cycles(100);
+    read_check(addr);
+    note("read not transferred took no grant slot");
+  endtask
+
+  // Hold a response through AXI4-Lite resets
+  // The pin falls a quarter axi_clk period before an edge and stays low over
+  // eight edges. A response valid seen high at any of those edges counts.
+  task automatic axi_reset_response_held();
+    int id;
+    int edges = 0;
+    int high_edges = 0;
+    int waited;
+    bit write;
+    note("responses held with their ready low through 16 AXI4-Lite resets");
+    for (int i = 0; i < 16; i++) begin
+      write = i % 2;
+      axi_response_held = 1;
+      if (write) axi_start(1, 16'h0004, 32'h0, 4'hF, 0, id);
+      else axi_start(0, 16'h0000, 0, 4'hF, 0, id);
+
+      // Wait for the response to be presented
+      waited = 0;
+      while (!(write ? s_axi_bvalid : s_axi_rvalid)) begin
+        @(posedge axi_clk);
+        waited++;
+        if (waited > 2000) fail("no response presented before the reset");
+      end
+      repeat (i % 3) @(posedge axi_clk);
+
+      // Reset with the response held
+      @(negedge axi_clk);
+      @(negedge clk);
+      axi_aresetn <= 1'b0;
+      repeat (8) begin
+        @(posedge axi_clk);
+        edges++;
+        if (s_axi_bvalid || s_axi_rvalid) high_edges++;
+      end
+      axi_aresetn <= 1'b1;
+      axi_response_held = 0;
+      axi_wait(id);
+    end
+    if (high_edges != 0)
+      fail($sformatf("s_axi_bvalid or s_axi_rvalid high at %0d of %0d axi_clk edges with axi_aresetn low", high_edges, edges));
+    note($sformatf("s_axi_bvalid and s_axi_rvalid low at all %0d axi_clk edges with axi_aresetn low", edges));
+    read_check(16'h0000);
   endtask
 
   // Configuration racing traffic
