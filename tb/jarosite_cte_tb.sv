@@ -1459,7 +1459,8 @@ module jarosite_cte_tb;
 
   // Reset the master after the slave raises its ready, before any transfer
   // The pin and the valids fall together half an axi_clk period after the
-  // ready edge, as a master does when its own reset arrives.
+  // ready edge, as a master does when its own reset arrives. Pin changes are
+  // kept off the axi_clk edges, so the design and the monitor see one level.
   task automatic axi_reset_before_transfer(bit write, bit [15:0] addr, bit [31:0] data);
     int id;
     int waited = 0;
@@ -1479,6 +1480,7 @@ module jarosite_cte_tb;
     s_axi_wvalid <= 1'b0;
     s_axi_arvalid <= 1'b0;
     repeat (3) @(posedge axi_clk);
+    @(negedge axi_clk);
     axi_aresetn <= 1'b1;
     axi_wait(id);
     if (!result_abandoned[id % 4096] || result_accepted[id % 4096]) fail("the offered request is taken during the reset");
@@ -1503,8 +1505,9 @@ module jarosite_cte_tb;
   endtask
 
   // Hold a response through AXI4-Lite resets
-  // The pin falls a quarter axi_clk period before an edge and stays low over
-  // eight edges. A response valid seen high at any of those edges counts.
+  // The pin falls a quarter axi_clk period before an edge and rises half a
+  // period after the eighth. A response valid seen high at any of those
+  // edges counts.
   task automatic axi_reset_response_held();
     int id;
     int edges = 0;
@@ -1536,6 +1539,7 @@ module jarosite_cte_tb;
         edges++;
         if (s_axi_bvalid || s_axi_rvalid) high_edges++;
       end
+      @(negedge axi_clk);
       axi_aresetn <= 1'b1;
       axi_response_held = 0;
       axi_wait(id);
