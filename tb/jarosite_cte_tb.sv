@@ -1816,6 +1816,101 @@ module jarosite_cte_tb;
     conservation("register map");
   endtask
 
+  // Uplink merge shares and order
+  longint merge_served[8];
+  longint merge_short = 0;
+  bit     merge_counting = 0;
+
+  // Watch both uplink lanes
+  always @(posedge clk) begin
+    if (!failed && init_seen) begin
+      if (upl_valid == 2'b11 && upl_data[6:4] == upl_data[46:44])
+        fail($sformatf("both uplink lanes hold a drain of slice %0d", upl_data[6:4]));
+      if (merge_counting) begin
+        for (int l = 0; l < 2; l++)
+          if (upl_valid[l] && upl_ready[l]) merge_served[upl_data[40*l+4 +: 3]]++;
+        if ((upl_valid & upl_ready) != 2'b11) merge_short++;
+      end
+    end
+  end
+
+  // Count transfers per slice over a window
+  task automatic merge_window(int length);
+    for (int s = 0; s < 8; s++) merge_served[s] = 0;
+    merge_short = 0;
+    merge_counting = 1;
+    cycles(length);
+    merge_counting = 0;
+  endtask
+
+  task automatic run_merge();
+    bit [7:0] masks[3] = '{8'hFF, 8'b1001_0010, 8'b0100_0001};
+    int windows[3] = '{3000, 1200, 1200};
+    bit [7:0] order_masks[4] = '{8'hFF, 8'b0010_0100, 8'b1000_0000, 8'b0000_1001};
+    int percents[4] = '{50, 15, 50, 85};
+    note("THRESHOLD 0 in every slice, so every credit drains");
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 8; t++) write_reg(slice_addr(s, 4 * t), 32'h0);
+    credit_mode = 0;
+    credit_count_min = 1;
+    credit_count_max = 511;
+    credit_urgent = 0;
+    upl_mode = 0;
+
+    // Share the uplink among the waiting slices
+    // Each waiting slice must get 2/k of the entries. The round robin serves the k slices
+    // in a fixed cycle of k entries, so a window cut at any point leaves each count within
+    // one of its share, and one more is allowed for the edge at which counting starts.
+    foreach (masks[i]) begin
+      int k = $countones(masks[i]);
+      longint share = 2 * windows[i] / k;
+      string counts = "";
+      note($sformatf("slices %b take credits on both lanes every cycle, both upl_ready high", masks[i]));
+      slices_on(masks[i], 100);
+      cycles(i == 0 ? 1000 : 300);
+      merge_window(windows[i]);
+      traffic_off();
+      for (int s = 0; s < 8; s++) counts = {counts, $sformatf(" %0d", merge_served[s])};
+      note($sformatf("entries per slice over %0d cycles:%s, %0d cycles with fewer than two",
+                     windows[i], counts, merge_short));
+      for (int s = 0; s < 8; s++) begin
+        longint want = masks[i][s] ? share : 0;
+        if (merge_served[s] < want - 2 || merge_served[s] > want + 2)
+          fail($sformatf("slice %0d gets %0d uplink entries in %0d cycles with %0d slices waiting, expected %0d",
+                         s, merge_served[s], windows[i], k, want));
+      end
+      if (merge_short != 0)
+        fail($sformatf("uplink carries fewer than two entries in %0d of %0d cycles with %0d slices waiting",
+                       merge_short, windows[i], k));
+      settle(40, 20000);
+    end
+    check(model.check_settled(cycle, 0, 0));
+
+    // Keep the order of each slice
+    // With one group a slice every drain of a slice is a run of that group, so the model
+    // sees any drain that leaves ahead of an older one of its slice. One or two slices
+    // alone bring a slice back to the head of the merge while its last drain still waits.
+    note("one group a slice, each upl_ready bit drawn on its own every cycle");
+    for (int s = 0; s < 8; s++) credit_fixed[s] = 64 * s + 5 * s;
+    credit_mode = 1;
+    credit_count_min = 1;
+    credit_count_max = 65535;
+    upl_mode = 3;
+    foreach (percents[i]) begin
+      longint carried = drains_seen;
+      upl_percent = percents[i];
+      slices_on(order_masks[i], 100);
+      cycles(600);
+      traffic_off();
+      settle(40, 20000);
+      note($sformatf("slices %b, lanes ready %0d%% of cycles, %0d drains matched in order",
+                     order_masks[i], percents[i], drains_seen - carried));
+    end
+    upl_mode = 0;
+    check(model.check_settled(cycle, 0, 0));
+    conservation("merge");
+  endtask
+
   // Test selection
   initial begin
     for (int i = 0; i < 16; i++) credit_on[i] = 0;
@@ -1848,6 +1943,7 @@ module jarosite_cte_tb;
       "race": run_race();
       "sweep": run_sweep();
       "regmap": run_regmap();
+      "merge": run_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
