@@ -479,6 +479,17 @@ begin
   end;
 end;
 
+-- The merge serves the waiting slices in round-robin order, one stream for
+-- both lanes, and never passes over the slice whose turn it is.
+function next_slice(): slice_t;
+begin
+  if offers(merge_pointer) then
+    return merge_pointer;
+  else
+    return 1 - merge_pointer;
+  end;
+end;
+
 -- A slice is taken only while no uplink lane holds one of its drains,
 -- because a drain on the other lane could otherwise leave first.
 function eligible(s: slice_t): boolean;
@@ -490,19 +501,15 @@ ruleset l: lane_t do
   rule "merge takes an up lane"
     scenario = Credits & !hub_in_reset & isundefined(uplink[l].slice)
     & (l = 0 | !isundefined(uplink[0].slice))
-    & (eligible(0) | eligible(1))
+    & eligible(next_slice())
   ==>
   var
     s: slice_t;
   begin
-    if eligible(merge_pointer) then
-      s := merge_pointer;
-    else
-      s := 1 - merge_pointer;
-    end;
+    s := next_slice();
     merge_pointer := 1 - s;
-    uplink[l].slice := s;
     uplink[l].behind := holds_slice(s);
+    uplink[l].slice := s;
     if s = 0 then
       uplink[l].group := drain_queue[0].group;
       uplink[l].count := drain_queue[0].count;
