@@ -1861,13 +1861,18 @@ module jarosite_cte_tb;
     // Each waiting slice must get 2/k of the entries. The round robin serves the k slices
     // in a fixed cycle of k entries, so a window cut at any point leaves each count within
     // one of its share, and one more is allowed for the edge at which counting starts.
+    // The uplink is stalled for the first 100 cycles, so the lanes must also keep two a
+    // cycle while the north queue is full.
     foreach (masks[i]) begin
       int k = $countones(masks[i]);
       longint share = 2 * windows[i] / k;
       string counts = "";
       note($sformatf("slices %b take credits on both lanes every cycle, both upl_ready high", masks[i]));
       slices_on(masks[i], 100);
-      cycles(i == 0 ? 1000 : 300);
+      upl_mode = 1;
+      cycles(100);
+      upl_mode = 0;
+      cycles(i == 0 ? 900 : 200);
       merge_window(windows[i]);
       traffic_off();
       for (int s = 0; s < 8; s++) counts = {counts, $sformatf(" %0d", merge_served[s])};
