@@ -36,7 +36,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.g_slice[0].u_slice",
-    "plusargs": ["+test=workload", "+test=drains", "+test=split", "+test=core_reset", "+test=axi_reset", "+test=race", "+test=sweep", "+test=regmap"]
+    "plusargs": ["+test=workload", "+test=drains", "+test=split", "+test=core_reset", "+test=axi_reset", "+test=race", "+test=sweep", "+test=regmap", "+test=flush"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/cte_ref_model.sv",

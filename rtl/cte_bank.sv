@@ -15,6 +15,7 @@ module cte_bank #(
   input  logic [7:0]   max_age,
   input  logic         sweep_tick,
   input  logic         flush_start,
+  input  logic         flush_hold,
   output logic         flush_busy,
   input  logic [3:0]   drain_free,
   output logic [1:0]   drain_push,
@@ -150,8 +151,10 @@ module cte_bank #(
 
   // Issue one operation
   // A due visit holds back the updates of its bank until it has issued, so
-  // a stalled up lane cannot starve the sweep.
-  assign visit_due = sweep_due || flush_active;
+  // a stalled up lane cannot starve the sweep. Flush visits wait until the
+  // credits that the steering unit held at the flush start have issued, so
+  // the flush drains them. They fill at most a queue and the two slots.
+  assign visit_due = sweep_due || (flush_active && !flush_hold);
   assign issue_visit = !init_busy && visit_due && room_visit;
   assign issue_update = !init_busy && !visit_due && head_valid && room_update;
   assign head_pop = issue_update;

@@ -52,6 +52,7 @@ module cte_slice #(
   logic                 sweep_tick;
   logic                 flush_start;
   logic [NUM_BANKS-1:0] flush_busy;
+  logic [NUM_BANKS-1:0] flush_hold;
   logic [NUM_BANKS-1:0] saturated;
   logic                 over;
   logic                 zero;
@@ -104,7 +105,9 @@ module cte_slice #(
     .head_group  (head_group),
     .head_count  (head_count),
     .head_urgent (head_urgent),
-    .head_pop    (head_pop)
+    .head_pop    (head_pop),
+    .flush_start (flush_start),
+    .flush_hold  (flush_hold)
   );
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
@@ -123,6 +126,7 @@ module cte_slice #(
       .max_age     (max_age),
       .sweep_tick  (sweep_tick),
       .flush_start (flush_start),
+      .flush_hold  (flush_hold[b]),
       .flush_busy  (flush_busy[b]),
       .drain_free  (drain_free[4*b +: 4]),
       .drain_push  (drain_push[2*b +: 2]),

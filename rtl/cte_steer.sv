@@ -17,7 +17,9 @@ module cte_steer #(
   output logic [9*NUM_BANKS-1:0]  head_group,
   output logic [20*NUM_BANKS-1:0] head_count,
   output logic [NUM_BANKS-1:0]    head_urgent,
-  input  logic [NUM_BANKS-1:0]    head_pop
+  input  logic [NUM_BANKS-1:0]    head_pop,
+  input  logic                    flush_start,
+  output logic [NUM_BANKS-1:0]    flush_hold
 );
 
   localparam int BANK_BITS = $clog2(NUM_BANKS);
@@ -166,13 +168,45 @@ module cte_steer #(
     end
   end
 
+  // Mark the slot contents at a flush start
+  // A flush must drain every credit accepted before its write, so the banks
+  // hold their flush visits until these credits have issued. The mark moves
+  // with slot 1 into slot 0, and a mark left on an empty slot is ignored.
+  logic slot0_marked;
+  logic slot1_marked;
+  logic slots_marked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot0_marked <= 1'b0;
+      slot1_marked <= 1'b0;
+    end else begin
+      if (slot0_load) begin
+        slot0_marked <= flush_start || (!slot0_from_port && slot1_marked);
+      end else begin
+        slot0_marked <= flush_start || slot0_marked;
+      end
+      if (slot1_load) begin
+        slot1_marked <= flush_start;
+      end else begin
+        slot1_marked <= flush_start || slot1_marked;
+      end
+    end
+  end
+
+  assign slots_marked = (slot0_marked && slot0_busy) || (slot1_marked && slot1_busy);
+
   // Queue pointers and storage
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_queue
     logic [1:0] appends;
+    logic [3:0] count_next;
+    logic [3:0] marked_count;
+    logic       hold;
     logic [DEPTH-1:0] entry_write;
     logic [ENTRY_WIDTH-1:0] entry_next [DEPTH];
 
     assign appends = lane_append[b] & {2{slot0_moves}};
+    assign count_next = queue_count[b] + 4'(appends[0]) + 4'(appends[1]) - 4'(head_pop[b]);
 
     // Select what each entry takes
     // Entries are clock gated, so an entry that is not written needs no
@@ -222,9 +256,30 @@ module cte_steer #(
       end else begin
         write_pointer[b] <= write_pointer[b] + 3'(appends[0]) + 3'(appends[1]);
         read_pointer[b] <= read_pointer[b] + 3'(head_pop[b]);
-        queue_count[b] <= queue_count[b] + 4'(appends[0]) + 4'(appends[1]) - 4'(head_pop[b]);
+        queue_count[b] <= count_next;
       end
     end
+
+    // Count the queue entries that hold marked credits
+    // Every entry is older than a marked slot 0, so the count is taken again
+    // whenever one moves in. Pops leave from the head, where the marked
+    // entries are. The hold follows marks and count a cycle late, so
+    // flush_start sets it directly.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        marked_count <= 4'd0;
+        hold <= 1'b0;
+      end else begin
+        if (flush_start || (slot0_marked && slot0_moves)) begin
+          marked_count <= count_next;
+        end else if (head_pop[b] && marked_count != 4'd0) begin
+          marked_count <= marked_count - 4'd1;
+        end
+        hold <= flush_start || slots_marked || (marked_count != 4'd0);
+      end
+    end
+
+    assign flush_hold[b] = hold;
 
     // Present the queue head
     assign head_valid[b] = queue_count[b] != 4'd0;

@@ -1683,6 +1683,134 @@ module jarosite_cte_tb;
     conservation("sweep stopped");
   endtask
 
+  // Fail on a credit of slice 0 accepted before its flush write and still held
+  task automatic flush_left(string label);
+    for (int g = 0; g < 512; g++) begin
+      foreach (model.message_edge[g][i]) begin
+        if (model.message_edge[g][i] < model.flush_start[0] && model.message_count[g][i] != 0)
+          fail($sformatf("%s: slice 0 group %0d keeps a count of %0d accepted %0d cycles before the flush write",
+                         label, g, model.message_count[g][i], model.flush_start[0] - model.message_edge[g][i]));
+      end
+    end
+  endtask
+
+  task automatic flush_wait(string label, int limit, output int reads);
+    bit [31:0] data = 1;
+    reads = 0;
+    while (data != 0) begin
+      read_reg(slice_addr(0, 8'h28), data);
+      reads++;
+      if (reads > limit) fail($sformatf("%s: flush of slice 0 does not finish", label));
+    end
+  endtask
+
+  // Flush with credits still in the steering unit
+  task automatic run_flush();
+    int bank_groups[$];
+    int id;
+    int reads;
+    int stalled;
+    longint start;
+    longint base;
+    longint taken;
+    longint sent;
+
+    // Take the groups that fall in bank 0 at two, four and eight banks
+    for (int g = 0; g < 512; g++) begin
+      bit [8:0] v = 9'(g);
+      if (bank_of(g) == 0 && (v[2:0] ^ v[5:3] ^ v[8:6]) == 3'd0) bank_groups.push_back(g);
+    end
+    note("THRESHOLD 0xF00000 in slice 0");
+    for (int i = 0; i < 8; i++) write_reg(slice_addr(0, 4 * i), 32'h00F0_0000);
+
+    // Queue X behind k urgent credits of its bank, then flush
+    // Six more urgent credits follow X, so X waits in the bank queue with the
+    // slots empty at k 16 and in a slot at k 24.
+    for (int k = 8; k <= 24; k += 2) begin
+      string label = $sformatf("k %0d", k);
+      int x = (k % 4 == 0) ? bank_groups[0] : bank_groups[bank_groups.size() - 1];
+      int drains_before = model.drain_total[x];
+      upl_mode = 1;
+      cycles(2);
+      start = cycle;
+      base = slice_accepted[0];
+      foreach (bank_groups[i])
+        if (bank_groups[i] != x && lane_queue[0].size() < k + 6) lane_queue[0].push_back(credit_message(bank_groups[i], 1, 1));
+      while (slice_accepted[0] - base < k) begin
+        @(posedge clk);
+        if (cycle > start + 80) fail($sformatf("%s: lane 0 of slice 0 takes fewer than %0d urgent credits", label, k));
+      end
+      lane_queue[1].push_back(credit_message(x, 5, 0));
+      while (cycle < start + 90) @(posedge clk);
+      axi_start(1, slice_addr(0, 8'h28), 32'h1, 4'hF, 0, id);
+      axi_wait(id);
+      if (model.message_edge[x].size() == 0 || model.message_edge[x][0] >= model.flush_start[0])
+        fail($sformatf("%s: X (group %0d) is not accepted before the flush write", label, x));
+      taken = model.message_edge[x][0] - start;
+      upl_mode = 0;
+      flush_wait(label, 100, reads);
+      settle(40, 4000);
+      flush_left(label);
+      if (model.drain_total[x] != drains_before + 1 || model.last_drain[x] != 5 || !model.last_drain_aged[x])
+        fail($sformatf("%s: X (group %0d) drains %0d times, last %0d aged %0d; expected one aged drain of 5",
+                       label, x, model.drain_total[x] - drains_before, model.last_drain[x], model.last_drain_aged[x]));
+      note($sformatf("%s: X in group %0d accepted at cycle %0d, flush written at %0d, X drained aged before the flush ended",
+                     label, x, taken, model.flush_start[0] - start));
+    end
+
+    // Hold credits in the lane input slots for 500 cycles under traffic
+    // Urgent credits fill banks 0 and 1, and every other credit on lane 1
+    // goes to group 1, so the slots hold one. Group 1 lies in word 0 of
+    // bank 1 at every bank count, so its flush visit comes first.
+    note("urgent credits to banks 0 and 1 and credits to group 1 in slice 0, uplink stalled");
+    upl_mode = 1;
+    cycles(2);
+    start = cycle;
+    for (int i = 0; i < 40; i++) begin
+      if (i % 2 == 0) begin
+        lane_queue[0].push_back(credit_message(bank_groups[i % 32], 1, 1));
+        lane_queue[1].push_back(credit_message(1, 3, 0));
+      end else begin
+        lane_queue[0].push_back(credit_message(bank_groups[i % 32] ^ 1, 1, 1));
+        lane_queue[1].push_back(credit_message(bank_groups[(i + 16) % 32] ^ 1, 1, 1));
+      end
+    end
+    stalled = 0;
+    while (stalled < 8) begin
+      @(posedge clk);
+      stalled = (cr_ready[1:0] == 2'b00) ? stalled + 1 : 0;
+      if (cycle > start + 200) fail("cr_ready of slice 0 does not fall with the uplink stalled");
+    end
+    lane_queue[0].delete();
+    lane_queue[1].delete();
+    sent = model.pending_sum[1];
+    note($sformatf("slice 0 stalled with %0d credits of group 1 pending, traffic in the other slices", sent / 3));
+    credit_mode = 2;
+    credit_count_min = 1;
+    credit_count_max = 511;
+    credit_urgent = 300;
+    credit_avoid[1] = 1;
+    slices_on(8'hFE, 100);
+    cycles(500);
+    axi_start(1, slice_addr(0, 8'h28), 32'h1, 4'hF, 0, id);
+    axi_wait(id);
+    note("flush written, traffic in every slice, uplink ready one cycle in eight");
+    slices_on(8'hFF, 100);
+    upl_mode = 2;
+    upl_period = 8;
+    flush_wait("slots", 400, reads);
+    traffic_off();
+    upl_mode = 0;
+    settle(40, 20000);
+    flush_left("slots");
+    if (model.drain_total[1] == 0 || !model.last_drain_aged[1])
+      fail($sformatf("slots: group 1 drains %0d times, the last aged %0d; expected an aged drain by the flush",
+                     model.drain_total[1], model.last_drain_aged[1]));
+    note($sformatf("slots: every credit accepted before the write drained by the flush, %0d reads of CONTROL.flush", reads));
+    credit_avoid[1] = 0;
+    conservation("slots");
+  endtask
+
   // Register map
   task automatic run_regmap();
     bit [15:0] unmapped[12] = '{16'h0008, 16'h00FC, 16'h0140, 16'h1000, 16'h3FFC, 16'h4034, 16'h40FC,
@@ -1847,6 +1975,7 @@ module jarosite_cte_tb;
       "axi_reset": run_axi_reset();
       "race": run_race();
       "sweep": run_sweep();
+      "flush": run_flush();
       "regmap": run_regmap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
