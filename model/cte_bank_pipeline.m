@@ -104,6 +104,8 @@ var
   sweep_due: boolean;
   sweep_word: word_index_t;
   flushing: boolean;
+  flush_held: boolean;
+  early_update: boolean;
   flush_word: word_index_t;
   visit_wait: bound_t;
   stall_run: stall_t;
@@ -324,6 +326,7 @@ begin
     if flushing then
       issued.word := flush_word;
       if flush_word = WORDS - 1 then
+        assert !early_update "flush ends with an earlier update queued";
         flushing := false;
         flush_word := 0;
       else
@@ -369,6 +372,15 @@ begin
   accumulate_stage := read_stage;
   read_stage := issued;
 
+  -- Start the held flush visits once the queued update has issued
+  if !isundefined(issued.kind) & issued.kind = Update then
+    early_update := false;
+    if flush_held then
+      flush_held := false;
+      flushing := true;
+    end;
+  end;
+
   -- Take inputs for the next cycle
   if update != 0 & isundefined(head.kind) then
     head.kind := Update;
@@ -380,7 +392,9 @@ begin
     sweep_due := true;
   end;
   if start_flush then
-    flushing := true;
+    early_update := !isundefined(head.kind);
+    flush_held := !isundefined(head.kind);
+    flushing := isundefined(head.kind);
   end;
 end;
 
@@ -547,6 +561,8 @@ begin
   sweep_due := false;
   sweep_word := 0;
   flushing := false;
+  flush_held := false;
+  early_update := false;
   flush_word := 0;
   visit_wait := 0;
   stall_run := 0;
@@ -593,7 +609,7 @@ ruleset update: 0..GROUPS*INC_MAX*2; ready: boolean; raise_due: boolean; start_f
     & (update = 0 | isundefined(head.kind) | update_issues())
     & (ready | (stall_run < STALL_LIMIT & drain_count != 0))
     & (!raise_due | !sweep_due)
-    & (!start_flush | !flushing)
+    & (!start_flush | !(flushing | flush_held))
   ==>
   begin
     credit_cycle(update, ready, raise_due, start_flush);
