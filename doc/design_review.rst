@@ -167,8 +167,8 @@ These cases were found by reading the revised plan and the requirements.
      - Every budget at both levels counts from the mean clock arrival at the
        level's own registers (``at_mean_arrival``), and the outside register
        is taken to be clocked at that same insertion. At the top that is the
-       spine registers, near 575 ps. The link neighbors closed at 595 ps,
-       which the integration notes give.
+       spine registers, near 575 ps. The link ports are the exception of
+       R34.
      - ``at_mean_arrival`` in the constraints of both levels. Flat timing run
        in all eight instances (first run on the routed layouts: 31 port and
        instance pairs miss in functional mode at the slow corner).
@@ -189,12 +189,13 @@ These cases were found by reading the revised plan and the requirements.
        visit needs two and never issues. Ageing stops and a flush never
        ends.
      - medium
-     - A due sweep or flush visit blocks further updates in its bank until
-       it has issued.
+     - A due sweep visit, or a flush visit once the updates held at the
+       flush start have issued (R29), blocks further updates in its bank
+       until it has issued.
      - Bank pipeline model with sustained urgent traffic and its variant
-       without the priority. Testbench run ``sweep`` (uplink ready one cycle
+       without the priority. Testbench runs ``sweep`` (uplink ready one cycle
        in eight, urgent traffic, age-out within the derived bound, flush
-       ends).
+       ends) and ``flush``.
    * - R15
      - A configuration write to a group weight word is performed while an
        earlier share of that group is still in flight. The share's pointer
@@ -267,10 +268,12 @@ These faults were found while the plan's sizes and budgets were derived.
        takes lane 0 and waits, its next drain B takes lane 1 and leaves
        first, against the per-slice order that the interface gives.
      - medium
-     - The merge gives an entry of a slice to a lane only when no earlier
-       entry of that slice is waiting in the merge or the north stations.
+     - The merge queues the slices' entries in one stream and loads the
+       lanes in its order, never onto one lane while the other lane holds
+       an entry of the same slice (R31).
      - Message model and its variant without the merge rule. Testbench
-       run ``race`` (each uplink lane stalled in turn, order per slice).
+       runs ``race`` (each uplink lane stalled in turn, order per slice)
+       and ``merge`` (lanes drawn apart, order per slice).
    * - R20
      - ``NUM_BANKS`` = 8 gives 16 macros a slice (4,120 um2). In the planned
        core that is (3,500 + 4,120) / 10,500 = 73% utilization against 53%,
@@ -307,9 +310,9 @@ These faults were found while the plan's sizes and budgets were derived.
        resets the domain. A pulse of one cycle whose edges fall inside the
        flip-flop's setup and hold window can be lost the same way.
      - medium
-     - The minimum pulse is one rising edge of the domain's clock with setup
-       and hold met, or two cycles where the source cannot guarantee that.
-       The integration notes and the interface give it.
+     - The minimum pulse is 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk``
+       cycles for ``axi_aresetn``, the edges that each reset takes to act
+       inside the block. The integration notes and the interface give it.
      - None by simulation, since a missed sample needs metastability. The
        reset crossing check of sign-off covers the synchronizer.
 
@@ -437,3 +440,77 @@ Findings of the closure runs
        Clock spread at routing). The release 1.1 run from an empty build
        folder gives the same figures (cts-7 to eco-11) and 43.8 ps and
        34.5 ps again in flat timing (rebudget-9).
+
+Findings on release 1.1
+-----------------------
+
+These cases were found in the released design by running it against the
+interface and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29
+     - THRESHOLD 0xF00000, uplink stalled, urgent credits fill a bank's
+       drain queue and queue, and a credit X of 5 waits behind them. A
+       flush written then visits X's word before X issues, and X stays in
+       its entry after ``CONTROL.flush`` reads 0. A credit held in a lane
+       input slot is left the same way.
+     - high
+     - At the flush start the steering unit marks its lane input slots and
+       counts the queued entries of each bank. A bank's flush visits wait
+       until those have issued, and then take priority as before.
+     - Testbench run ``flush``. Bank pipeline model and its variant
+       ``model_bank_flush_hold``.
+   * - R30
+     - The AXI4-Lite slave raises its ready signals, and ``axi_aresetn``
+       falls before the next edge, on which the master's valid signals are
+       low. The slave still performed the write, and a group weight read
+       took a grant slot.
+     - medium
+     - The slave acts on the edge of its ready signals only if the valid
+       signals are still high, and otherwise returns to idle.
+     - Testbench run ``axi_reset``.
+   * - R31
+     - Every slice drains at two entries a cycle and both uplink lanes are
+       ready. The merge bound five slices to one lane and three to the
+       other for as long as the load lasted, so three slices got 1,000
+       entries in 3,000 cycles and five got 600.
+     - medium
+     - One round robin takes up to two waiting slices a cycle for both
+       lanes, and a queue at the north end loads the lanes in its order.
+     - Testbench run ``merge`` (750 entries a slice, two a cycle). Message
+       model.
+   * - R32
+     - A response is held with its ready low and ``axi_aresetn`` falls.
+       ``s_axi_bvalid`` or ``s_axi_rvalid`` stayed high for three
+       ``axi_clk`` edges, until the synchronized reset reached the slave.
+     - medium
+     - Both valid signals are the slave's flop gated with the pin, so they
+       fall when the pin falls.
+     - Testbench run ``axi_reset`` (16 resets, both valids sampled at every
+       edge with the pin low). Four-state case ``axil_bvalid_reset``.
+   * - R33
+     - ``scan_en`` was held at 1 in shift mode and at 0 in functional mode,
+       so no path from it to a scan enable or a clock gate's test enable
+       was timed in either mode, at either level.
+     - medium
+     - Shift mode leaves ``scan_en`` free, so its paths are timed at 10 ns.
+     - Sign-off of both levels in shift mode.
+   * - R34
+     - The link lanes were timed against the spine's mean arrival (508.7 ps
+       at SS in rebudget-9), 86.3 ps before the neighbours' registers at
+       595 ps. ``cr_data`` of slice 3 then reaches its pin 51.7 ps after its
+       budget, and the outputs may change 80 ps before the neighbours'
+       capture edge.
+     - medium
+     - The link inputs' maximum and the outputs' minimum count from the
+       neighbours' registers, 595 ps at SS and 371 ps at FF. The slice's
+       link budgets move by the same offset.
+     - Sign-off of both levels and flat timing with the budget table.

@@ -111,11 +111,21 @@ clocked at that same insertion. In rebudget-9 the spine's mean arrival was
 the reference, the difference comes off your input paths into the block
 and is added to your output paths from it, and the reverse holds for hold.
 
+The link lanes are timed against the link-layer neighbours' registers
+instead, at 595 ps after the block's clock pin at the slow corner and at
+371 ps at the fast corner (595 ps scaled by the block's own latest register
+insertion at the two corners, 337.2 and 541.3 ps in rebudget-9). Their
+offset after the block's mean arrival is added to the maximum of
+``cr_valid`` and ``cr_data`` and taken from the minimum of ``cr_ready``,
+``bnd_valid`` and ``bnd_data``, at each corner. The maximum of the outputs
+and the minimum of the inputs keep the mean arrival, which is the stricter
+reference for both.
+
 =============================================== =========== ========= ========= =========
 ports                                           clock       max (ps)  min (ps)  direction
 =============================================== =========== ========= ========= =========
-``cr_valid``, ``cr_data``                       ``clk``     470       0         in
-``cr_ready``, ``bnd_valid``, ``bnd_data``       ``clk``     470       0         out
+``cr_valid``, ``cr_data``                       ``clk``     470 + N   0         in
+``cr_ready``, ``bnd_valid``, ``bnd_data``       ``clk``     470       -N        out
 ``upl_ready``, ``grant_valid``, ``grant_data``  ``clk``     640       0         in
 ``upl_valid``, ``upl_data``, ``grant_ready``    ``clk``     640       0         out
 ``s_axi_*``                                     ``axi_clk`` 1,100     0         both
@@ -126,8 +136,10 @@ ports                                           clock       max (ps)  min (ps)  
 ``scan_out[38]``, ``scan_out[39]``              ``axi_clk`` 470       0         out
 =============================================== =========== ========= ========= =========
 
-These are the budgets of the functional mode. In shift mode every timed
-port has a maximum of 2,500 ps and a minimum of 0 on its own clock.
+These are the budgets of the functional mode, with N the neighbours'
+offset after the mean arrival (86.3 ps at the slow corner in rebudget-9).
+In shift mode every timed port, ``scan_en`` included, has a maximum of
+2,500 ps and a minimum of 0 on its own clock.
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -136,14 +148,15 @@ If you place the slice yourself, its constraints give its ports these
 budgets. They count from the mean arrival at the slice's own registers,
 with the clock arriving at the slice pin within a source latency window of
 250 to 270 ps. They are the revised budgets: the worst figure of each
-group over the eight placements in the first flat run, plus 15 ps
-(*Jarosite-CTE plan*, Revised slice budgets).
+group over the eight placements in the first flat run, plus 15 ps, and on
+the link lanes the neighbours' offset as well (*Jarosite-CTE plan*, Revised
+slice budgets).
 
 ============================================== ======== ======== =========== ===========
 ports                                          max (ps) min (ps) shift max   shift min
 ============================================== ======== ======== =========== ===========
-``cr_valid``, ``cr_data``                      572      -47      2,602       -47
-``cr_ready``, ``bnd_valid``, ``bnd_data``      550      -20      2,532       0
+``cr_valid``, ``cr_data``                      639      -47      2,602       -47
+``cr_ready``, ``bnd_valid``, ``bnd_data``      550      -62      2,532       -62
 ``dn_valid``                                   565      -20      2,500       0
 ``dn_group``                                   520      -20      2,500       -17
 ``dn_count``                                   450      -20      2,500       -17
@@ -161,6 +174,7 @@ ports                                          max (ps) min (ps) shift max   shi
 ``init_done``                                  450      -37      2,500       -37
 ``scan_in``                                    511      0        2,500       0
 ``scan_out``                                   450      -68      2,500       -68
+``scan_en``                                    (held 0) (held 0) 2,500       0
 ============================================== ======== ======== =========== ===========
 
 The flat figures of each port in each of the eight placements are in the
@@ -175,18 +189,22 @@ Resets
 ------
 
 ``rst_n`` and ``axi_aresetn`` are active low and asynchronous at the pins.
-Each enters a two-flop synchronizer on its own clock in the spine, so a
-pulse resets its domain when it holds the pin low over at least one rising
-edge of that clock, with the flip-flop's setup and hold. A shorter pulse
-may be missed. The constraints bound the wire from each pin to the first
+Each enters a two-flop synchronizer on its own clock in the spine and a
+stretch register, and the core reset also passes the reset stations to the
+slices. Hold ``rst_n`` low for at least 8 ``clk`` cycles and
+``axi_aresetn`` for at least 4 ``axi_clk`` cycles: a reset acts inside the
+block only from the 8th ``clk`` edge, or the 4th ``axi_clk`` edge, at which
+its pin is low, and with a shorter pulse credits or a transaction taken in
+the first cycles after the pin rises can be lost. The constraints bound the wire from each pin to the first
 stage by one period of its clock and time no hold on it in functional
 mode.
 
 The synchronized core reset is stretched to at least 32 ``clk`` cycles and
 reaches the slices through the reset pipeline. After it, each slice
 initializes its memories and raises ``init_done``, which takes about 130
-cycles. The hub raises ``grant_ready`` and the AXI4-Lite ready signals only
-when all eight ``init_done`` are high. Either reset can be applied alone,
+cycles. The hub raises ``grant_ready`` and lets the AXI4-Lite slave accept
+transactions only when all eight ``init_done`` are high, at most 173
+``clk`` cycles after ``rst_n`` rises. Either reset can be applied alone,
 and *Jarosite-CTE interface*, section Resets, gives what each one clears.
 In test mode the core reset is taken straight from ``rst_n``.
 

@@ -171,16 +171,18 @@ age. A saturating add increments ``SAT_COUNT``.
 Two messages of one group accepted in the same cycle on the two lanes of a
 slice, and a message that the steering unit coalesces into a queued update
 of the same group, form one update whose count is the sum and which is
-urgent if either part is urgent. Coalescing is invisible at the ports
-except through where a drain cuts the sequence of messages.
+urgent if either part is urgent. A message is merged only into the last
+update of its bank queue, and only while another update waits ahead of
+that one. Coalescing is invisible at the ports except through where a
+drain cuts the sequence of messages.
 
 Age sweep and flush
 ~~~~~~~~~~~~~~~~~~~
 
 With ``AGE_INTERVAL`` not 0, each bank visits one accumulator word every
-``AGE_INTERVAL`` cycles, going through its words in turn. Note that an
-``AGE_INTERVAL`` of 1 gives every cycle of a bank to the sweep, so that no
-credit update issues. Use 2 or more. For each entry of
+``AGE_INTERVAL`` cycles, going through its words in turn.
+``AGE_INTERVAL`` must not be 1: the sweep then takes every cycle of a bank,
+so that neither credit updates nor flush visits issue. For each entry of
 the word with a count that is not 0, the age is incremented, saturating at
 255. An entry whose new age is at least ``MAX_AGE`` is drained with
 ``aged = 1``. A bank has ``W`` accumulator words (64, or 128 at two banks),
@@ -189,13 +191,20 @@ after its first credit, plus the queueing time, provided that the uplink
 takes entries.
 
 Writing 1 to ``CONTROL.flush`` starts a flush of the slice. Each bank
-visits all of its words once, one word a cycle as its drain queue allows,
-and drains every entry with a count that is not 0, with ``aged = 1``.
+first issues the credit updates that the slice holds in its lane input
+slots and its bank queue when the write takes effect. It then visits all of
+its words once, one word a cycle as its drain queue allows, and drains
+every entry with a count that is not 0, with ``aged = 1``.
 ``CONTROL.flush`` reads 1 until every word of every bank has been visited.
-Credits accepted after the write may or may not be drained by the flush.
+Every credit accepted before the write is therefore drained before
+``CONTROL.flush`` reads 0, by the flush or by its own drain. Credits
+accepted after the write may or may not be drained by the flush. Writing 1
+while a flush runs starts it again from the first word, and the updates
+held at that write issue first.
 
-A sweep or flush visit that is due has priority over credit updates of its
-bank: the bank issues no update until the visit has issued. A visit issues
+A sweep visit that is due, or a flush visit once the held updates have
+issued, has priority over credit updates of its bank: the bank issues no
+update until the visit has issued. A visit issues
 only when the bank's drain queue can take both of its entries. A credit
 update issues only when the drain queue can take its drain. A drain is
 never refused, so an uplink stall reaches ``cr_ready`` and no credit is
@@ -206,14 +215,20 @@ Up lane and uplink
 
 Each slice sends its drains on ``up_`` in the order of their drain
 decisions within a bank, and takes the banks in round-robin order. The
-spine merges the eight up lanes onto the two uplink lanes, takes slices in
-round-robin order, and writes the slice index into ``upl_data[6:4]``. Drains
-of one slice leave the block in the order in which the slice sent them,
-whichever uplink lane each takes, because the merge takes an entry of a
-slice only while neither uplink lane holds an entry of that slice. With
-both lanes ready and entries waiting in four or more slices, the uplink
-carries two entries a cycle. Drains of different slices are in no
-defined order.
+spine merges the eight up lanes onto the two uplink lanes and writes the
+slice index into ``upl_data[6:4]``. It takes up to two waiting slices a
+cycle in round-robin order over both lanes, so that with every slice
+waiting and both lanes ready each slice is served once before any slice is
+served again, and queues their entries in that order. The queue loads the
+two lanes in its order and never loads an entry onto one lane while the
+other lane holds an entry of the same slice. Drains of one slice therefore
+leave the block in the order in which the slice sent them, whichever
+uplink lane each takes, and two drains of one slice are never offered on
+both lanes at once. While one lane is stalled, the other lane goes on
+until the next entry of the queue belongs to the slice whose entry waits on
+the stalled lane. With both lanes ready and entries waiting in four or
+more slices, the uplink carries two entries a cycle. Drains of different
+slices are in no defined order.
 
 Ready
 ~~~~~
@@ -277,8 +292,11 @@ Configuration
 The AXI4-Lite slave takes one transaction at a time. It accepts a write
 when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising
 ``s_axi_awready`` and ``s_axi_wready`` together for one ``axi_clk`` cycle,
-and a read when ``s_axi_arvalid`` is high. When a write and a read are
-offered together, the write is taken first. No further address is accepted
+and a read when ``s_axi_arvalid`` is high. A transaction is taken only if
+its valid signals are still high on the edge on which the ready signals are
+high. Otherwise the ready signals fall and nothing reaches the core, so no
+grant slot is taken. When a write and a read are offered together, the
+write is taken first. No further address is accepted
 until the response of the open transaction has been taken.
 
 =========== =====================================================================
@@ -315,7 +333,12 @@ byte address                name       mode content
 Every other address is unmapped, and so is every address that is not a
 multiple of 4. ``k`` is 0 to 7, ``s`` 0 to 7 and ``g`` 0 to 511. A write to
 a read-only register or bit is answered with OKAY and changes nothing. A
-sticky bit that is set in the cycle in which it is cleared stays set.
+sticky bit that is set in the cycle in which it is cleared stays set. The
+class ``over`` or ``zero`` bit that a grant sets reads 1 in every ``STATUS``
+read that the AXI4-Lite slave accepts 3 or more ``clk`` edges after the edge
+that accepts the grant, and the group bit that it sets reads 1 in every read
+of the slice's ``STATUS`` accepted 6 or more edges after it. An earlier read
+may return either value.
 
 Weight words
 ~~~~~~~~~~~~
@@ -366,7 +389,8 @@ offset           name               mode reset    content
                                                   any write clears it
 ================ ================== ==== ======== ================================================
 
-Unlisted bits read 0. Offsets from ``0x34`` to ``0xFC`` are unmapped.
+Unlisted bits read 0. Word addresses 13 to 1023 with ``cfg_req_addr[10]``
+at 0 are unmapped, so offsets from ``0x34`` to ``0xFC`` are unmapped.
 
 Configuration bus timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,10 +413,28 @@ Resets
 ``rst_n`` and ``axi_aresetn`` are asynchronous at the pins and synchronized
 in the spine, each to its own clock, by two flip-flops. Every control
 register has a synchronous reset. Data registers, whose content is
-undefined until their first load, have none. A reset pulse that holds the pin low
-over at least one rising edge of its clock, one cycle included, resets the
-whole domain. A shorter pulse may be missed. In test mode the core reset is
-taken straight from ``rst_n``.
+undefined until their first load, have none. A reset acts inside the block
+only some edges after its pin falls, because it passes the synchronizer, a
+stretch register and, for the core, the reset stations on the way to the
+slices. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``axi_aresetn``
+for at least 4 ``axi_clk`` cycles. A shorter pulse that is sampled still
+resets its domain, but credits accepted, or an AXI4-Lite transaction
+offered, in the first cycles after the pin rises can then be lost, and a
+held AXI4-Lite response can be presented again. In test mode the core reset
+is taken straight from ``rst_n``.
+
+Counting the first rising edge of its clock at which a pin is low as edge 1,
+these outputs are low:
+
+=================================================== ========================================
+outputs                                             low
+=================================================== ========================================
+``cr_ready``, ``grant_ready``, ``bnd_valid``,       after ``clk`` edge 8 of ``rst_n`` low
+``upl_valid``
+``s_axi_awready``, ``s_axi_wready``,                after ``axi_clk`` edge 4 of
+``s_axi_arready``                                   ``axi_aresetn`` low
+``s_axi_bvalid``, ``s_axi_rvalid``                  while ``axi_aresetn`` is low
+=================================================== ========================================
 
 Core reset
 ~~~~~~~~~~
@@ -403,15 +445,22 @@ pipeline, and drops the credits and grants that they held. The synchronized
 core reset is stretched to at least 32 ``clk`` cycles, so that every slice
 is in reset, and the hub has seen every ``init_done`` low, before the
 spine's own reset ends. After the reset, each slice writes every word of its
-memories to its reset value and then raises ``init_done``, which takes about
-130 cycles. Until then its ``cr_ready`` is low. The hub raises
-``grant_ready``, the AXI4-Lite ready signals and configuration requests
-only when its own reset is over and all eight ``init_done`` are high. No
-lane drives valid during a reset. An AXI4-Lite transaction that is still
-waiting for the core when the core reset arrives ends with SLVERR. One
-whose response is already presented (``s_axi_bvalid`` or ``s_axi_rvalid``
-high) completes with that response, as AXI4-Lite requires a presented
-response to be held. The AXI4-Lite domain runs on.
+memories to its reset value and then raises ``init_done``, 131 cycles after
+its own ``rst_n`` rises. Until then its ``cr_ready`` is low. The hub raises
+``grant_ready``, lets the AXI4-Lite slave accept transactions and sends
+configuration requests only when its own reset is over and all eight
+``init_done`` are high. The AXI4-Lite ready signals can rise one ``clk``
+edge before ``grant_ready``. ``cr_ready``, ``grant_ready`` and the AXI4-Lite
+ready signals rise at most 173 ``clk`` cycles after ``rst_n`` rises.
+
+An AXI4-Lite transaction that is still waiting for the core when the core
+reset arrives ends with SLVERR. A transaction that the slave accepts up to
+8 ``clk`` edges after ``rst_n`` falls ends with SLVERR and is not performed,
+unless the hub completed it before its own reset began, and from then on
+transactions wait for ``init_done``. One whose response is already
+presented (``s_axi_bvalid`` or ``s_axi_rvalid`` high) completes with that
+response, as AXI4-Lite requires a presented response to be held. The
+AXI4-Lite domain runs on.
 
 AXI4-Lite reset
 ~~~~~~~~~~~~~~~
@@ -458,13 +507,16 @@ a class weight commit and grants of that     as for a group weight word, at the 
 class
 a threshold, age or control write and        takes effect for updates that issue after the
 credit updates                               response; order free before it
-a core reset and AXI4-Lite traffic           the open transaction ends with SLVERR; later ones
-                                             wait for ``init_done``
+a core reset and AXI4-Lite traffic           the open transaction, and one accepted up to 8
+                                             ``clk`` edges after ``rst_n`` falls, ends with
+                                             SLVERR unless the hub completed it before its own
+                                             reset; later ones wait for ``init_done``
 an AXI4-Lite reset and core traffic          credits and grants are unaffected; a request in
                                              flight completes and its response is dropped
 a read of a weight word and grants of its    the read returns the word as some share at that
 group                                        point of the slot order left it
 a read of a class weight word and grants of  class reads take no slot, so the pointer read is
-that class                                   the one left by some grant of the class accepted
-                                             from 16 cycles before the read to its response
+that class                                   the one that the grants of the class had left at
+                                             some edge from 16 cycles before the read to its
+                                             response
 ============================================ ====================================================

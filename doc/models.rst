@@ -180,6 +180,8 @@ count, age and drain decision equal the sequential result    ``count differs fro
 a value forwarded from a drained entry is 0                  ``update behind a drain sees a count``
 a drain always finds room                                    ``drain refused``
 a due sweep or flush visit issues within 5 cycles            ``due visit waits too long``
+no update queued at a flush start waits past the last visit  ``flush ends with an earlier update
+                                                             queued``
 the count never saturates                                    ``saturating add reached``
 a share starts from the sequential pointer                   ``share split from a stale pointer``
 every share is delivered whole                               ``share not delivered whole``
@@ -194,14 +196,14 @@ Results
 -------
 
 Both runs below were made by one ``make model`` from a clean ``build/model``
-with 4 threads, which took 5 min 10 s in all, compiling and the broken
+with 4 threads, which took 5 min 15 s in all, compiling and the broken
 variants included. The times are those printed by each verifier.
 
 ====================== ============ ============= ========= ==========
 model                  states       rules fired   time (s)  result
 ====================== ============ ============= ========= ==========
-``cte_messages``       25,921,676   91,648,736    124       no error
-``cte_bank_pipeline``  5,231,595    34,074,307    85        no error
+``cte_messages``       25,921,676   90,990,176    127       no error
+``cte_bank_pipeline``  7,106,664    42,606,172    97        no error
 ====================== ============ ============= ========= ==========
 
 The visit bound is tight. A copy of the bank model with ``VISIT_BOUND``
@@ -217,11 +219,15 @@ Decisions
 The models settled the following points. Each is a rule of the design that
 the RTL must keep and the testbench must cover.
 
-* The uplink merge takes a drain from a slice only while neither uplink
-  lane holds a drain of that slice. Otherwise a drain taken onto a moving
-  lane overtakes an older one of the same slice on a stalled lane. A slice
-  therefore waits while its drain sits on a stalled lane, and the other
-  slices go on through the other lane.
+* The uplink merge serves the waiting slices in round-robin order as one
+  stream for both lanes, never passes over the slice whose turn it is, and
+  never places a drain on one lane while the other lane holds a drain of
+  the same slice. Otherwise a drain taken onto a moving lane overtakes an
+  older one of the same slice on a stalled lane. The stream therefore
+  waits while its next drain belongs to the slice held on a stalled lane.
+* A flush holds its visits until the update that was queued when it
+  started has issued. Otherwise the visit of that update's word goes first
+  and the flush ends with the credit still in the entry.
 * A transaction whose response is already on the B or R channel when a
   core reset arrives ends with that response, because AXI4-Lite requires
   valid and data to be held. Only a transaction that is still waiting for
@@ -243,35 +249,40 @@ Counterexamples
 
 Each broken variant in ``tests/cases`` removes one rule of the plan or one
 of the decisions above, and ``make -C model faults`` shows that the models
-catch it. The state counts are from the run given under `Results`_. Each
-trace calls for the testbench case in the last column.
+catch it. The state counts are from the run given under `Results`_, and
+each trace is the one first recorded for its variant. Each trace calls for
+the testbench case in the last column.
 
 ==================================== ========================================== ========= ==========================================
 variant                              trace                                      states    testbench case
 ==================================== ========================================== ========= ==========================================
-``model_messages_cfg_busy``          a LO write reaches the hub, an AXI4-Lite   43,024    AXI4-Lite reset with a write in the hub,
+``model_messages_cfg_busy``          a LO write reaches the hub, an AXI4-Lite   47,487    AXI4-Lite reset with a write in the hub,
                                      reset follows, the slave accepts a new                then a transaction in the first cycle
                                      write and returns the old response                    after the reset, checked for its own
                                                                                            response
-``model_messages_busy_after_reset``  a core reset ends an open write with       459,585   core reset with a request in the hub,
+``model_messages_busy_after_reset``  a core reset ends an open write with       457,133   core reset with a request in the hub,
                                      SLVERR but leaves ``cfg_busy`` set, and               then a transaction in the first cycle
                                      the quiet model deadlocks                             ``s_axi_awready`` is high
-``model_messages_merge_order``       slice 1 sends two drains, they go onto     6,966     ``upl_ready`` low on one lane while one
+``model_messages_merge_order``       slice 1 sends two drains, they go onto     4,100     ``upl_ready`` low on one lane while one
                                      both lanes, and the later one leaves                  slice keeps draining, order checked per
                                      first                                                 slice
-``model_messages_reset_stretch``     the spine leaves reset before the slices   1,264     one-cycle ``rst_n`` pulse, then a grant
+``model_messages_reset_stretch``     the spine leaves reset before the slices   2,691     one-cycle ``rst_n`` pulse, then a grant
                                      enter it and accepts a grant                          in the first cycle ``grant_ready`` is
                                                                                            high, checked against ``init_done``
-``model_bank_predrain_forward``      an update of group 0 reaches the           85,582    back-to-back updates of one group across
+``model_bank_predrain_forward``      an update of group 0 reaches the           82,060    back-to-back updates of one group across
                                      threshold and writes 0, and the update                the threshold, exact conservation
                                      right behind it is forwarded the sum
-``model_bank_short_forward``         two updates of word 0 are followed three   164,208   an update followed three cycles later by
+``model_bank_short_forward``         two updates of word 0 are followed three   488       an update followed three cycles later by
                                      cycles later by a flush visit of word 0,              a flush or sweep visit of its word
                                      which misses the earlier write                        (``AGE_INTERVAL`` 1), then a flush
-``model_bank_visit_priority``        a flush is due while updates take every    903,355   continuous updates to one bank with a
+``model_bank_flush_hold``            an update of 2 enters the queue head as a  277       urgent credits fill the bank queue behind
+                                     flush starts, both words are visited                  a stalled uplink, then a credit behind
+                                     first, and the flush ends with the update             them and a flush write (run ``flush``)
+                                     still queued
+``model_bank_visit_priority``        a flush is due while updates take every    140,258   continuous updates to one bank with a
                                      free drain slot, and the visit starves                stalling uplink, flush completion time
                                                                                            checked
-``model_bank_config_write_early``    a share of group 0 and a HI write right    36,336    a HI write in the slot right behind a
+``model_bank_config_write_early``    a share of group 0 and a HI write right    37,658    a HI write in the slot right behind a
                                      behind it, and the share's pointer                    share of the same group, and a share
                                      write-back overwrites the new word                    right behind a HI write, both read back
 ==================================== ========================================== ========= ==========================================
@@ -300,13 +311,16 @@ the following. What neither model covers is left to the testbench.
   one class and one group per slice. Remainder pointers, which the bank
   pipeline model covers. Threshold, age and control registers, and the
   status bits.
-* Message model: the stations on the spine wires and the exact cycle
-  counts of the stretch and of memory initialization, so the 12-edge grant
-  latency is not checked.
+* Message model: the stations on the spine wires, including the pair
+  stations and the queue between the uplink merge and the lanes, whose
+  rule the model keeps at the lanes alone, and the exact cycle counts of
+  the stretch and of memory initialization, so the 12-edge grant latency
+  is not checked.
 * Bank pipeline model: the contents of the drain queue, of which only the
   occupancy is kept because every drain is checked when it is pushed. The
   bank queue, which is reduced to its head register, and coalescing, which
-  the message model covers. The sweep period, replaced by a visit that can
+  the message model covers. The lane input slots, so a flush holds its
+  visits only for the update in the head register. The sweep period, replaced by a visit that can
   fall due in any cycle.
 * Bank pipeline model: the two pipelines together, resets, the LO staging
   register and the eight-bundle split arithmetic.

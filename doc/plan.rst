@@ -51,8 +51,10 @@ are timed like any other. The slice has ``clk`` only, and its configuration
 port runs on ``clk``.
 
 The modes are functional (``func``) and scan shift (``shift``). In shift mode
-both clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are held at 1 by
-case analysis. In functional mode both are 0. Registers are reset
+both clocks run at 10 ns and ``test_mode`` is held at 1 by case analysis.
+``scan_en`` is left free there, so that its paths to the scan enables and
+the clock gates' test enables are timed at 10 ns. In functional mode both
+are held at 0. Registers are reset
 synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 
 Units
@@ -82,7 +84,9 @@ spine unit           content
                      at a time to a slice
 ``cte_grant_split``  class weights and pointers in flip-flops, eight
                      products, remainder
-``cte_uplink_merge`` eight up lanes onto two uplink lanes
+``cte_uplink_merge`` eight up lanes onto two uplink lanes, one round robin
+                     for both, and a queue at the north end that loads
+                     the lanes in order
 ``cte_station``      pipeline registers on long spine wires, with skid
                      buffering on valid/ready lanes
 ``cte_reset``        reset synchronizers, core reset stretch, reset
@@ -677,9 +681,9 @@ bring from 74 to 127 ps down to about 21 ps.
 ports                            first      worst flat worst instance,      revised
                                  max / min  max / min  corner (max; min)    max / min
 ================================ ========== ========== ==================== ==========
-``cr_valid``, ``cr_data``        550 / -20  556.3 /    5 slow; 2 slow       572 / -47
+``cr_valid``, ``cr_data``        550 / -20  556.3 /    5 slow; 2 slow       639 / -47
                                             -31.5
-``cr_ready``, ``bnd_*``          550 / -20  486.6 /    2 slow; 4 fast       550 / -20
+``cr_ready``, ``bnd_*``          550 / -20  486.6 /    2 slow; 4 fast       550 / -62
                                             33.3
 ``dn_valid``                     450 / -20  550.0 /    5 slow; 0 fast       565 / -20
                                             16.4
@@ -726,6 +730,15 @@ the spine outputs (down to -82 ps) mean that the spine's capture registers
 are clocked up to 66 ps after the slice's reference in the south rows, so the
 slice holds those outputs that much longer with hold buffers of its own.
 
+The link lanes carry one more term. The block times them against the
+link-layer neighbours' registers (`Port timing`_), which sat 86.3 ps after
+the block's mean arrival at the slow corner in the ninth flat run
+(rebudget-9). The link inputs' maximum is that run's worst figure, 537.4 ps,
+plus the offset and the margin, 639 ps, and the link outputs' minimum is
+its worst figure, 39.3 ps, less the offset and the margin, -62 ps. The
+output minimum holds in shift mode too, because the same paths hold the
+outputs in both modes.
+
 In shift mode the top's link and scan pins have 2.5 ns. The link inputs get
 2,500 ps plus the top's worst port buffer and wire (86.3 ps) plus the margin,
 2,602 ps, and the link outputs 2,500 plus 16.6 plus the margin, 2,532 ps.
@@ -768,7 +781,9 @@ register times it in both modes and the functional budget binds; where it
 ends at a block port (the link lanes), the block's own port budget is
 470 ps in functional mode and 2,500 ps in shift mode, so the slice's
 shift-mode budget less 2,030 ps binds where it is the smaller. That gives
-the link outputs 502 ps (from 2,532 ps) against their functional 550 ps.
+the link outputs 502 ps (from 2,532 ps) against their functional 550 ps. A
+link input's functional block budget also carries the neighbours' offset,
+so its difference is smaller by that offset.
 Route-13 timed only the functional maximums, and its hold repair, aiming
 30 ps above the link outputs' shift-mode minimum of 0, put a buffer ahead
 of every link output's port buffer; the fifth flat run (rebudget-5) then
@@ -851,9 +866,11 @@ Resets
 ~~~~~~
 
 ``rst_n`` and ``axi_aresetn`` are active low and asynchronous at the pins.
-Each is sampled by a two-flop synchronizer, so a pulse must cover one rising
-edge of its clock with the flip-flop's setup and hold. Hold each reset for at
-least two cycles of its own clock if your source cannot guarantee that.
+Each passes a two-flop synchronizer and a stretch register, and the core
+reset also the reset stations to the slices, so it acts inside the block
+only from the 8th ``clk`` edge (``rst_n``) or the 4th ``axi_clk`` edge
+(``axi_aresetn``) at which its pin is low. Hold ``rst_n`` low for at least
+8 ``clk`` cycles and ``axi_aresetn`` for at least 4 ``axi_clk`` cycles.
 Either reset may be applied alone, and *Jarosite-CTE interface*, section
 Resets, gives what each one does.
 
@@ -862,13 +879,14 @@ Port timing
 
 The budgets of the block's ports count from the mean arrival at the spine's
 registers (planned 495 to 515 ps), and the outside register is taken to be
-clocked at that same insertion. The link-layer neighbors closed at 595 ps, so
-their registers are about 80 ps later than the reference. That difference
-comes off the neighbors' input paths into the block and is added to their
-output paths from it, and you must account for it when you match the 470 ps
-link budgets with the neighbors'. For hold it works the other way, because a
-block output may change up to 80 ps before a neighbor's capture edge. All
-minimum budgets at the block pins are 0.
+clocked at that same insertion, except on the link lanes. The link-layer
+neighbors closed at 595 ps, so the link inputs' maximum and the link
+outputs' minimum count from their registers instead: 595 ps after the
+block's clock pin at the slow corner, and 371 ps at the fast corner, which
+is 595 ps scaled by the block's own latest register insertion at the two
+corners (337.2 and 541.3 ps in rebudget-9). The link outputs' maximum and
+the link inputs' minimum keep the mean arrival, which is the stricter
+reference for both. All other minimum budgets at the block pins are 0.
 
 Mirroring and views
 ~~~~~~~~~~~~~~~~~~~
