@@ -9,6 +9,20 @@ around a spine that is implemented flat in the top (`jarosite_cte`).
 
 ![The assembled block (eco-1 of route-17, release 1.1) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_eco1_gds.png)
 
+The RTL and constraints at c118d8a and after mend four faults found in
+release 1.1 (review rows R29 to R34 in `doc/design_review.rst`): a flush
+now drains the credits queued before its write, the AXI4-Lite slave acts
+only on a transfer that took place and holds `s_axi_bvalid` and
+`s_axi_rvalid` low while `axi_aresetn` is low, and the uplink merge takes
+slices in one round robin over both lanes. The link lanes are timed against
+the link-layer neighbours' registers (595 ps at SS, 371 ps at FF), and
+`scan_en` is timed in shift mode at both levels. The bench, mutants,
+coverage and both models pass on this RTL (figures below). Its layout, a
+`make signoff` of c118d8a from an empty build folder started at 17:21 UTC
+on 2026-12-25, has not yet been recorded here, so every layout, timing and
+power figure below is still release 1.1's, made at 5b2fab9 from the earlier
+RTL and constraints.
+
 Release 1.1 is commit 5b2fab9. Its `make signoff` run, on 2026-12-25
 (`runs/full_signoff.rst`, Release 1.1 run from an empty build folder and
 Release 1.1 run), gives SIGNOFF PASS at both levels, and every project script passes:
@@ -53,12 +67,12 @@ on the slice's abstract and timing views instead of its layout.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| credit messages a cycle | at least 16 | 16.000 | bench `workload` in signoff-11 and signoff-14 | 5b2fab9 |
-| downward grants a cycle | at least 1 | 1.000 | bench `workload` in signoff-11 | 5b2fab9 |
-| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in signoff-11 | 5b2fab9 |
-| RTL coverage, lines and branches | at least 90% | top 99.4%, 98.2%; slice 99.7%, 98.7% | signoff-11, signoff-14 | 5b2fab9 |
-| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | signoff-11 | 5b2fab9 |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 80% | signoff-14 | 5b2fab9 |
+| credit messages a cycle | at least 16 | 16.000 | bench `workload` in `make ci` (both levels) | c118d8a |
+| downward grants a cycle | at least 1 | 1.000 | bench `workload` in `make ci` | c118d8a |
+| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in `make ci` | c118d8a |
+| RTL coverage, lines and branches | at least 90% | top 99.5%, 98.3%; slice 99.7%, 98.8% | `make ci` | c118d8a |
+| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `make ci` | c118d8a |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 90% | `make ci` | c118d8a |
 | slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-14 (`runs/full_signoff.rst`) | 5b2fab9 |
 | slice setup and hold, routed | met | setup +3.6 ps (SS), hold +4.7 ps (FF) | signoff-14 | 5b2fab9 |
 | slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-14 | 5b2fab9 |
@@ -91,7 +105,9 @@ on the slice's abstract and timing views instead of its layout.
 | spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-11 | 5b2fab9 |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
 
-All rows that name 5b2fab9 come from the release 1.1 run: the slice's
+The rows that name c118d8a come from `make ci` on the mended RTL (bench of
+ten runs, mutants and coverage at both levels, CI_CORES=4, 3,080 s). All
+rows that name 5b2fab9 come from the release 1.1 run: the slice's
 eco-11, the top's route-17 and its ECO eco-1 on the slice's views, the
 sign-off runs signoff-14 and signoff-11 with `--record`, and the project's
 checks on their outputs (rebudget-9 for flat timing and clock insertion).
@@ -116,6 +132,24 @@ its bad inputs.
 
 Open:
 
+- The layout of the mended RTL and constraints (c118d8a) at both levels,
+  their sign-off, flat timing with its budget table, and the project's
+  checks on them: the run has not been recorded here, so release 1.1's
+  figures stand for the earlier RTL only.
+- The slice's link budgets (input maximum 639 ps, output minimum -62 ps)
+  are the revised table's figures moved by the neighbours' offset of
+  rebudget-9, not figures of a flat run with the new reference.
+- A reset pulse shorter than 8 `clk` or 4 `axi_clk` cycles still resets
+  its domain, but can lose credits or a transaction taken just after the
+  pin rises, and can present a held AXI4-Lite response again; the interface
+  gives the minimum pulses as a rule for the integrator.
+- With one uplink lane stalled, the other lane stops once the next queued
+  entry belongs to the slice whose entry waits on the stalled lane, since
+  the merge keeps each slice's order with one queue.
+- The message model keeps the merge's rule at the lanes only; the pair
+  stations and the north queue are left out, since a model with them ran
+  past five minutes.
+
 - The spine's registers sit 19.2 ps after the slices' mean at SS in flat
   timing, within the plan's 0 to 20 ps but 0.8 ps from its edge; the
   top's tree aims 11.5 ps beyond the band's middle on its estimate
@@ -131,9 +165,11 @@ Open:
 - The slice's overflow check (`make slice-route-case`) fails on its bad
   input in 272 s (7e13f4e) and stands in for the top's case, which ran for
   hours without ending and has been dropped (52f4b40).
-- Six mutants survive at the slice level, and two at the top, none of
-  which changes a port; each is listed with its reason in
-  `runs/function.rst`. The lost reset of `write_valid` is proved to reach
+- Two mutants survive at the slice level (`init_word[2]` inverted, the
+  lost reset of `write_valid`) and two at the top (`saturated` stuck at 0,
+  a register file's `read_enable` stuck at 1) in `make ci` at c118d8a,
+  none of which changes a port; each kind is listed with its reason in
+  `runs/function.rst`, from the release 1.1 draws. The lost reset of `write_valid` is proved to reach
   no port by `make proof` (936e666), which is not a CI step.
 - Static IR drop is judged by sign-off's own `ir` check, with the 1.0% and
   1.5% shares and the register files' power from the locked limits; the
@@ -157,7 +193,11 @@ and both models run again on it: the splitter's products in carry-save
 registers (19d271c), for the slice's setup miss of 45.0 ps at sign-off,
 which raises the grant latency from 10 to 11 edges, and the top's scan-chain
 registers at the scan pins (52f4b40), for the scan ports' misses in the
-first sign-off run and budget table.
+first sign-off run and budget table. After release 1.1, three defects found
+by tests against the interface were mended, each with a testbench run that
+fails on the earlier RTL: the flush (314bbd0, run `flush`), the AXI4-Lite
+slave (e803f00, run `axi_reset`) and the uplink merge (d9330dd, run
+`merge`).
 CI runs coverage at both levels against 90% of lines and branches.
 
 ## Tools
