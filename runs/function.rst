@@ -224,3 +224,78 @@ With idle inputs no valid rises, so the check that data is defined while
 its valid is high ran only in the bad input that sets a valid. Icarus
 treats an X condition of an ``if`` as false, so an X inside a control path
 that no output shows is not ruled out.
+
+Findings on release 1.1
+-----------------------
+
+Review rows R29 to R32 (*Jarosite-CTE design review*, Findings on release
+1.1) each got a testbench case before their RTL was mended. Each case was
+run on the release 1.1 RTL, where it fails, and on the mended RTL, where it
+passes. The bench now has ten runs.
+
+=========== ============================================ ==============================
+run         content                                      RTL mended
+=========== ============================================ ==============================
+flush       a credit queued behind urgent credits with   ``cte_steer``, ``cte_bank``
+            the uplink stalled, then a flush write, at   (314bbd0)
+            k = 8 to 24, and a credit held in a lane
+            input slot for 500 cycles (R29)
+axi_reset   added: a GW_HI write and a GW_HI read whose  ``cte_axil`` (e803f00)
+            valids fall with ``axi_aresetn`` after the
+            readies rose (R30), and 16 resets with a
+            response held (R32)
+merge       every slice draining at THRESHOLD 0 with     ``cte_uplink_merge``
+            both lanes ready, entries a slice over       (d9330dd)
+            3,000 cycles, and order per slice with the
+            two ``upl_ready`` drawn apart (R31)
+=========== ============================================ ==============================
+
+On the release 1.1 RTL:
+
+.. code-block:: text
+
+   [1611] flush: k 16: slice 0 group 0 keeps a count of 5 accepted 77 cycles before the flush write
+   [3705] flush: slots: LEFT slice 0 group 1 keeps a count of 3 accepted 521 cycles before the flush write
+   [1291] axi_reset: grant_ready low with no weight access to make a slot for
+   [2723] axi_reset: s_axi_bvalid or s_axi_rvalid high at 64 of 128 axi_clk edges with axi_aresetn low
+   [5283] merge: entries per slice over 3000 cycles: 1000 1000 600 600 1000 600 600 600, 0 cycles with fewer than two
+
+The k = 16 to 24 cases of ``flush`` fail (5 of 9), as do the slot case and
+each ``axi_reset`` case, the later ones reached in copies of the bench in
+which the earlier failures were made notes. On the mended RTL:
+
+.. code-block:: text
+
+   [2643] flush: k 24: X in group 0 accepted at cycle 26, flush written at 95, X drained aged before the flush ended
+   [3981] flush: slots: every credit accepted before the write drained by the flush, 35 reads of CONTROL.flush
+   [1383] axi_reset: write not transferred and not performed, word reads 42a6f6fb
+   [1519] axi_reset: read not transferred took no grant slot
+   [2987] axi_reset: s_axi_bvalid and s_axi_rvalid low at all 128 axi_clk edges with axi_aresetn low
+   [5283] merge: entries per slice over 3000 cycles: 750 750 750 750 750 750 750 750, 0 cycles with fewer than two
+   [9402] merge: slices 11111111, lanes ready 50% of cycles, 683 drains matched in order
+
+``make ci`` on the merged RTL (c118d8a, CI_CORES=4, 3,080 s) passes the
+bench, mutants and coverage at both levels:
+
+======================== ================= =================
+figure                   ``jarosite_cte``  ``cte_slice``
+======================== ================= =================
+mutants, all draws       29 of 30          30 of 30
+mutants, control logic   19 of 20          18 of 20
+lines covered            99.45%            99.71%
+branches covered         98.30%            98.77%
+credits, grants, latency 16.000, 1.000, 11 the same
+======================== ================= =================
+
+The survivors are of the kinds in the table under Mutants: ``saturated``
+stuck at 0 and a register file's ``read_enable`` stuck at 1 at the top,
+``init_word[2]`` inverted and the lost reset of ``write_valid`` at the
+slice. ``make model`` on the same RTL (4 threads, 5 min 15 s) finds no
+error in either model (``cte_messages`` 25,921,676 states,
+``cte_bank_pipeline`` 7,106,664) and catches all nine broken variants,
+``model_bank_flush_hold`` among them. The flush run was also run at two
+and eight banks, in a copy of the top with ``NUM_BANKS`` changed that is
+not committed, and passed, with ``sweep`` and ``drains``. Not covered, by
+reading and not by a run: a mutant that forces only one of the two valid
+terms of the slave's write transfer would survive, because a master in
+reset drops both valids and the test drops both.
