@@ -250,7 +250,9 @@ clean clone of aacb073 (after release 1.0) at `CI_CORES=14` in 665 s,
 alone on the machine. A clean clone of 59b0a04 passed at `CI_CORES=4` in
 2,524 s, beside the release 1.1 run's slice stages, and a clean clone of
 c39977b (the release 1.1 records) at `CI_CORES=14` in 559 s, alone on the
-machine.
+machine. A clean clone of bbb8053 (the mended RTL and its documents)
+passed at `CI_CORES=4` in 2,537 s with an empty `HOME`, beside the slice's
+detailed routing of the c118d8a layout run.
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing and ECO and
