@@ -360,3 +360,7 @@ These misses stand at the runs named above.
 - None of the plan's targets is missed in release 1.1. The spine's
   registers sit 19.2 ps after the slices' mean at the slow corner,
   0.8 ps inside the plan's 0 to 20 ps band (rebudget-9).
+- The layout, timing and power figures in this guide are release 1.1's
+  (5b2fab9). The mended RTL and constraints of c118d8a, which the
+  interface describes, have not yet been laid out through sign-off, and
+  their figures are not yet recorded.

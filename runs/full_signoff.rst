@@ -308,3 +308,37 @@ PASS and every project script passes, so release 1.1 is signed off.
 
 ``make handoff handoff-check`` then ran in the same checkout (123 s): 18
 read-backs passed (*Hand-off views*, Release 1.1).
+
+Run of the mended RTL from an empty build folder
+------------------------------------------------
+
+The mended RTL and constraints (c118d8a: the flush, the AXI4-Lite slave and
+the uplink merge mended, the link lanes timed against the link-layer
+neighbours' registers, ``scan_en`` timed in shift mode) are laid out again
+at both levels. On 2026-12-25 at 17:21 UTC a clean clone of c118d8a beside
+the project, its ``build`` a link to an empty
+``/var/cache/jarosite/release_build``, started ``make signoff
+SIGNOFF_JOBS=10 SIGNOFF_SLICE_JOBS=10`` under ``/usr/bin/time -v``. CI of
+later commits ran beside it at 4 cores for its first two hours.
+
+================== =========== ===================================================
+stage              wall (s)    result
+================== =========== ===================================================
+synthesis to       563         synthesis 95 s, floorplan 21 s, grid 51 s, placement
+placement                      396 s; placement setup +63.1 ps (clock ideal)
+cts-8              536         setup +3.3 ps, hold +9.9 ps, 3,447 hold buffers, SLVT
+                               17.0%; spread 37.4 ps SS, 28.8 ps FF (36.2 and
+                               22.3 ps in cts-7)
+route-13, global   612         no overflow; setup +24.2 ps and hold +9.7 ps after
+                               repair, 43,948 cells; spread 61.1 ps SS on the
+                               global routes (69.0 ps in route-12)
+route-13, detailed             RUN_STATUS
+================== =========== ===================================================
+
+The link outputs' new minimum of -62 ps asked for little: the tree stage
+placed 3,447 hold buffers, against 3,417 on the same tree in release 1.1.
+The detailed route converged more slowly than route-12's, whose 5,450 s it
+passed with about 53 violations left after 17 iterations, most of them
+shorts and end-of-line spacing on M2 and M3 in one cluster of the steering
+unit (near x 89 to 96 um, y 42 to 48 um), where the flush's marking logic
+now sits beside the bank queues.
