@@ -298,7 +298,7 @@ vt-mix             3,602       SLVT 18.2% in the slice (7,938 of 43,555), 13.4%
                                in the spine (3,925 of 29,345)
 scan-shift         3,607       44 of 44 chains
 signoff-floorplan  3,916       every item passes
-fourstate          3,934      pass
+fourstate          3,934       pass
 ================== =========== ===================================================
 
 The run took 3,937 s, with a peak resident memory of 18.9 GB. With
@@ -332,7 +332,7 @@ cts-8              536         setup +3.3 ps, hold +9.9 ps, 3,447 hold buffers, 
 route-13, global   612         no overflow; setup +24.2 ps and hold +9.7 ps after
                                repair, 43,948 cells; spread 61.1 ps SS on the
                                global routes (69.0 ps in route-12)
-route-13, detailed             RUN_STATUS
+route-13, detailed running     17 violations after 21 iterations at 20:57 UTC
 ================== =========== ===================================================
 
 The link outputs' new minimum of -62 ps asked for little: the tree stage
