@@ -98,6 +98,8 @@ signoff-14  cte_slice    sign-off      +3.6      0.0      +4.7      0        0  
 eco-1       jarosite_cte ECO route     -24.5              +4.8      0        0     151,610        `Full sign-off`_
 signoff-11  jarosite_cte sign-off      +13.0     0.0      +4.8      0        0     151,610        `Full sign-off`_
 rebudget-9  both         flat timing   +3.7      0.0      +4.8                                    `Rebudget`_
+cts-8       cte_slice    clock tree    +3.3      0.0      +9.9                     15,938         `Full sign-off`_
+route-13    cte_slice    global route  +24.2     0.0      +9.7      0                  15,938         `Full sign-off`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
