@@ -83,7 +83,7 @@ eco-9       cte_slice    ECO route     +3.6               +5.8      0        0  
 signoff-11  cte_slice    sign-off      +3.6      0.0      +4.7      0        0     15,938         `Slice closure`_
 signoff-8   jarosite_cte sign-off      +8.6      0.0      +7.6      0        0     151,610        `Full sign-off`_
 rebudget-7  both         flat timing   +3.7      0.0      +5.8                                    `Rebudget`_
-signoff-12  cte_slice    sign-off      pass                                 0     15,938         `Full sign-off`_
+signoff-12  cte_slice    sign-off      pass                                  0     15,938         `Full sign-off`_
 route-16    jarosite_cte detailed      -5.7               +25.2     0        0     151,610        `Full sign-off`_
 cts-7       cte_slice    clock tree    -9.6      -18.7    +9.7                     15,938         `Full sign-off`_
 route-12    cte_slice    global route  +27.8     0.0      +6.5      0                  15,938         `Full sign-off`_
