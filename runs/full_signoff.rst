@@ -333,7 +333,9 @@ route-13, global   612         no overflow; setup +24.2 ps and hold +9.7 ps afte
                                repair, 43,948 cells; spread 61.1 ps SS on the
                                global routes (69.0 ps in route-12)
 route-13, detailed running     17 violations after 21 iterations at 20:57 UTC,
-                               13 after 26 at 21:22 UTC
+                               13 after 26 at 21:22 UTC, 1 from 21:47 UTC on,
+                               still 1 with the 43rd iteration running at
+                               22:29 UTC
 ================== =========== ===================================================
 
 The link outputs' new minimum of -62 ps asked for little: the tree stage
@@ -344,8 +346,8 @@ shorts and end-of-line spacing on M2 and M3 in one cluster of the steering
 unit (near x 89 to 96 um, y 42 to 48 um), where the flush's marking logic
 now sits beside the bank queues.
 
-At 21:22 UTC, four hours into the run, the slice's detailed route was
-still running, so the slice's ECO rounds, views and sign-off, the top's
+At 22:29 UTC, five hours into the run, the slice's detailed route was
+still running with one violation left, so the slice's ECO rounds, views and sign-off, the top's
 stages and sign-off, flat timing and the project's checks on this RTL have
 not run. Their figures stay those of release 1.1, on the earlier RTL. The
 build folder keeps every finished stage, so a later ``make signoff`` in it

@@ -19,8 +19,8 @@ the link-layer neighbours' registers (595 ps at SS, 371 ps at FF), and
 `scan_en` is timed in shift mode at both levels. The bench, mutants,
 coverage and both models pass on this RTL (figures below). Its layout, a
 `make signoff` of c118d8a from an empty build folder started at 17:21 UTC
-on 2026-12-25, had reached the slice's detailed route at 21:22 UTC (13
-violations left after 26 iterations; `runs/full_signoff.rst`, Run of the
+on 2026-12-25, was still in the slice's detailed route at 22:29 UTC (one
+violation left after 42 iterations; `runs/full_signoff.rst`, Run of the
 mended RTL from an empty build folder), so every layout, timing and power
 figure below is still release 1.1's, made at 5b2fab9 from the earlier RTL
 and constraints, and the mended design is not signed off.
