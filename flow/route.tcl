@@ -60,6 +60,18 @@ if {$step eq "global"} {
   foreach {layer adjustment} $::env(FLOW_GRT_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  # A region of denser wiring holds back more of its lower layers, so that
+  # the global routes leave the detailed router room there. Each entry is a
+  # box in um and its layers' adjustments.
+  if {[info exists ::env(FLOW_GRT_REGION_ADJUST)]} {
+    foreach region $::env(FLOW_GRT_REGION_ADJUST) {
+      set box [lrange $region 0 3]
+      foreach {layer adjustment} [lrange $region 4 end] {
+        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+        puts "route: region $box holds back $adjustment of $layer"
+      }
+    }
+  }
 
   # Route globally
   # The router stops with an error while any edge is over capacity.
@@ -129,10 +141,42 @@ if {$step eq "global"} {
 }
 
 # Route in detail
+# The router's passes end at FLOW_DROUTE_END_ITER. Where violations are
+# left, the nets that they name are routed again from their guides with
+# their wires destroyed, twice at most, as the ECO stage does: on the
+# c118d8a placement the router's own passes kept one violation from the
+# 31st pass to past the 43rd, 4.7 hours into the stage.
+proc route_violation_nets {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report r]
+  set matches [regexp -all -inline -line {net:(\S+)} [read $file]]
+  close $file
+  return [lsort -unique [lmap {match name} $matches {set name}]]
+}
 milestone "detailed route started"
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(FLOW_DROUTE_END_ITER)
 set violations [detailed_route_num_drvs]
-milestone "detailed route left $violations violations"
+milestone "detailed route left $violations violations after its passes"
+for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
+  set names [lsearch -all -inline -not -regexp [route_violation_nets $reports/route_drc.rpt] {^(VDD|VSS)$}]
+  if {$names eq ""} {
+    break
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  milestone "routing [llength $names] nets again: [join $names { }]"
+  file copy -force $reports/route_drc.rpt $reports/route_drc_before_$attempt.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  milestone "detailed route $attempt of the named nets left $violations violations"
+}
 if {$violations > 0} {
   write_db $build/6_route_failed.odb
   error "route: detailed route left $violations violations, see $reports/route_drc.rpt"
