@@ -53,6 +53,16 @@ SLICE_PDN := flow/slice_pdn_grid.tcl
 SLICE_SCAN_CHAINS := 4
 
 # Placement
+# Global placement is routability driven (flow/place.tcl). On the c118d8a
+# netlist, timing-driven placement alone left the global routes of the
+# steering unit's fourth bank queue, x 88 to 100 um and y 40 to 52 um,
+# using more of M2, M3 and M4 than any other place in the slice (1.7, 1.9
+# and 5 times the median 4 um square), and the detailed router's
+# violations gathered there alone: 375 of 595 in one 8 um square after 5
+# passes, and one left from the 31st pass past the 43rd, 4.7 hours into the
+# stage. Holding back more of those layers in that box at global route
+# (M2 0.35, M3 0.25, M4 0.15) did not clear the global router's overflow
+# in eight extra rounds, where the slice without it needed nine in all.
 SLICE_DENSITY      := 0.62
 SLICE_SLVT_MAX     := 0.25
 
@@ -94,14 +104,6 @@ SLICE_HOLD_BUFFER_PCT := 10
 # register files' pin edges, 19 of them on M4 and M5, which carry 28% and
 # 11% of their capacity, so those two and M3 hold back less.
 SLICE_GRT_ADJUST := M2 0.25 M3 0.15 M4 0.05 M5 0.10
-# On the c118d8a placement the global routes of the steering unit's fourth
-# bank queue, x 88 to 100 um and y 40 to 52 um, used more of M2, M3 and M4
-# than any other place in the slice (1.7, 1.9 and 5 times the median gcell
-# on those layers, with M5 there at half its peak). The detailed router's
-# violations gathered there and nowhere else: 375 of 595 in one 8 um
-# square after 5 passes, the last 13 after 23. That box and its margin
-# hold back more of M2 to M4, so that through routes climb to M5.
-SLICE_GRT_REGION_ADJUST := 86 38 102 54 M2 0.45 M3 0.35 M4 0.30
 # The detailed router's passes end here; violations left are routed again
 # net by net (flow/route.tcl).
 SLICE_DROUTE_END_ITER := 30
@@ -164,7 +166,7 @@ SLICE_VIEWS_NEW := $(SLICE_BUILD)/views.new
 SLICE_CLOCK_PIN_SLEW := 21
 
 # Slice routing and views
-SLICE_ROUTE_SET = FLOW_GRT_ADJUST="$(SLICE_GRT_ADJUST)" FLOW_GRT_REGION_ADJUST="{$(SLICE_GRT_REGION_ADJUST)}" \
+SLICE_ROUTE_SET = FLOW_GRT_ADJUST="$(SLICE_GRT_ADJUST)" \
   FLOW_DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER) FLOW_SETUP_MARGIN=$(SLICE_SETUP_MARGIN) \
   FLOW_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) FLOW_HOLD_BUFFER_PCT=$(SLICE_HOLD_BUFFER_PCT) \
   FLOW_SLVT_MAX=$(SLICE_SLVT_MAX) FLOW_RCX_RULES=$(SLICE_RCX_RULES) FLOW_CLOCK_WIRE_LAYERS="$(SLICE_CLOCK_WIRE_LAYERS)"

@@ -6,7 +6,7 @@ set ::flow_scan_free 1
 read_sdc $::env(FLOW_SDC)
 
 # Place globally with timing
-global_placement -timing_driven -density $::env(FLOW_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(FLOW_DENSITY)
 
 # Stitch the scan chains by location
 if {$::env(FLOW_SCAN_CHAINS) > 0} {

@@ -60,18 +60,6 @@ if {$step eq "global"} {
   foreach {layer adjustment} $::env(FLOW_GRT_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  # A region of denser wiring holds back more of its lower layers, so that
-  # the global routes leave the detailed router room there. Each entry is a
-  # box in um and its layers' adjustments.
-  if {[info exists ::env(FLOW_GRT_REGION_ADJUST)]} {
-    foreach region $::env(FLOW_GRT_REGION_ADJUST) {
-      set box [lrange $region 0 3]
-      foreach {layer adjustment} [lrange $region 4 end] {
-        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
-        puts "route: region $box holds back $adjustment of $layer"
-      }
-    }
-  }
 
   # Route globally
   # The router stops with an error while any edge is over capacity.
