@@ -53,17 +53,22 @@ SLICE_PDN := flow/slice_pdn_grid.tcl
 SLICE_SCAN_CHAINS := 4
 
 # Placement
-# Global placement is routability driven (flow/place.tcl). On the c118d8a
-# netlist, timing-driven placement alone left the global routes of the
-# steering unit's fourth bank queue, x 88 to 100 um and y 40 to 52 um,
-# using more of M2, M3 and M4 than any other place in the slice (1.7, 1.9
-# and 5 times the median 4 um square), and the detailed router's
+# The steering unit's fourth bank queue lands north of the splitter's third
+# weight memory, where the splitter's long nets and the memory's pins pass.
+# On the c118d8a netlist the global routes there, x 88 to 100 um and y 40
+# to 52 um, used more of M2, M3 and M4 than anywhere else in the slice (1.8,
+# 2.0 and 5.5 times the median 4 um square), and the detailed router's
 # violations gathered there alone: 375 of 595 in one 8 um square after 5
 # passes, and one left from the 31st pass past the 43rd, 4.7 hours into the
-# stage. Holding back more of those layers in that box at global route
-# (M2 0.35, M3 0.25, M4 0.15) did not clear the global router's overflow
-# in eight extra rounds, where the slice without it needed nine in all.
+# stage. Holding back more of those layers there at global route left the
+# global router in overflow, and routability-driven placement raised the
+# same square further. A soft blockage keeps cells out of the box x 86 to
+# 100 um, y 36 to 48 um, so that its wiring is through routes alone: the
+# square then read 552, 246 and 421 on M2, M3 and M4, under the median on
+# M2 and M3 (*Full sign-off runs*, Run of the mended RTL from an empty build
+# folder).
 SLICE_DENSITY      := 0.62
+SLICE_PLACE_BLOCKAGES := {86 36 100 48}
 SLICE_SLVT_MAX     := 0.25
 
 # Clock tree

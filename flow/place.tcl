@@ -5,8 +5,22 @@ source flow/open.tcl
 set ::flow_scan_free 1
 read_sdc $::env(FLOW_SDC)
 
+# Keep cells out of crowded wiring
+# Each box (x0 y0 x1 y1 in um) is a soft placement blockage: global
+# placement keeps cells out of it, and legalization may still put repair
+# buffers there.
+if {[info exists ::env(FLOW_PLACE_BLOCKAGES)]} {
+  foreach box $::env(FLOW_PLACE_BLOCKAGES) {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    $blockage setSoft
+    puts "place: soft blockage $box"
+  }
+}
+
 # Place globally with timing
-global_placement -timing_driven -routability_driven -density $::env(FLOW_DENSITY)
+global_placement -timing_driven -density $::env(FLOW_DENSITY)
 
 # Stitch the scan chains by location
 if {$::env(FLOW_SCAN_CHAINS) > 0} {

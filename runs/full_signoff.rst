@@ -332,10 +332,10 @@ cts-8              536         setup +3.3 ps, hold +9.9 ps, 3,447 hold buffers, 
 route-13, global   612         no overflow; setup +24.2 ps and hold +9.7 ps after
                                repair, 43,948 cells; spread 61.1 ps SS on the
                                global routes (69.0 ps in route-12)
-route-13, detailed running     17 violations after 21 iterations at 20:57 UTC,
+route-13, detailed stopped     17 violations after 21 iterations at 20:57 UTC,
                                13 after 26 at 21:22 UTC, 1 from 21:47 UTC on,
-                               still 1 with the 43rd iteration running at
-                               22:29 UTC
+                               still 1 in the 43rd iteration at 22:29 UTC,
+                               when the session's end stopped it
 ================== =========== ===================================================
 
 The link outputs' new minimum of -62 ps asked for little: the tree stage
@@ -346,10 +346,81 @@ shorts and end-of-line spacing on M2 and M3 in one cluster of the steering
 unit (near x 89 to 96 um, y 42 to 48 um), where the flush's marking logic
 now sits beside the bank queues.
 
-At 22:29 UTC, five hours into the run, the slice's detailed route was
-still running with one violation left, so the slice's ECO rounds, views and sign-off, the top's
-stages and sign-off, flat timing and the project's checks on this RTL have
-not run. Their figures stay those of release 1.1, on the earlier RTL. The
-build folder keeps every finished stage, so a later ``make signoff`` in it
-starts again from the detailed route of the slice, whose inputs have not
-changed.
+The session ended during the 43rd iteration, which stopped the run. Its
+slice stages up to the global route stay in
+``/var/cache/jarosite/route13_db`` for comparison; the rest of this run did
+not run, and its route-13 has no detailed result.
+
+Guide demand of route-13's global routes, counted in 4 um squares of the
+slice from ``6_grt.odb`` by a scratch script (guides overlapping a 1 um
+cell, summed over the square), put the steering unit's fourth bank queue
+at the top of M2, M3 and M4:
+
+======= ============ ============ ============ ====================
+layer   median       99th pct     slice peak   hotspot square
+======= ============ ============ ============ ====================
+M2      855          1,363        1,626        1,561 (x 92, y 40)
+M3      545          1,011        1,177        1,107 (x 92, y 40)
+M4      129          583          705          705 (x 92, y 40)
+M5      39           342          400          212
+======= ============ ============ ============ ====================
+
+The square at the slice's west edge that reads higher on M2 and M3 lies at
+the register file pins and routed clean. Cell utilization (0.5 to 0.8 in
+2 um squares) and pin density (14 to 19 signal pins per um2) in the
+hotspot were no higher than elsewhere, so the crowding is in the wiring of
+the bank queue's entries, which stays local.
+
+Three remedies were tried, and the third was kept:
+
+- Holding back more of M2, M3 and M4 in the box x 86 to 102 um, y 38 to
+  54 um at global route (715d622: 0.45, 0.35, 0.30) kept the global router
+  in overflow through its 50 extra rounds, after which it began dropping
+  the clock nets' non-default rules; the run was stopped at 22:59 UTC.
+  Scratch global routes of ``5_cts.odb`` at 3 threads with milder values
+  (0.35, 0.25, 0.15 in the same box; 0.30, 0.30, 0.25 in x 88 to 100, y
+  40 to 52) had not cleared the overflow after eight and nine extra
+  rounds, where the same route without a region needed nine in all, and
+  were stopped.
+- Routability-driven global placement (a56fce6) ended at +5.65% inflation,
+  and placement gave setup +80.7 ps against +63.1 ps (place-4). Its clock
+  tree (cts-9, 421 s) gave setup +1.9 ps, hold +9.8 ps, 3,411 hold
+  buffers, SLVT 17.1%, 43,274 cells, spread 35.4 ps SS and 26.9 ps FF
+  (37.4 and 28.8 ps in cts-8). Its global route (route-14, 23:14 to 23:23
+  UTC) had no overflow and gave setup +7.0 ps and hold +10.0 ps after
+  repair, but the same square read higher still: 1,632, 1,299 and 799 on
+  M2, M3 and M4. Its detailed route had 19,900 violations after the first
+  pass and 5,413 after the second, and was stopped at 23:52 UTC.
+- The wiring in the square comes from the splitter and the steering unit
+  together: of the 308 nets with guides in x 92 to 96 um, y 40 to 44 um
+  on route-14, 168 only pass through, among them splitter nets 50 to 62 um
+  wide and the third weight memory's read data, whose pins face the
+  channel west of the memory just below. The 140 others have a pin in the
+  square, most of them the fourth bank queue's entries and clocks. A soft
+  placement blockage over x 86 to 100 um, y 36 to 48 um (place-5) keeps
+  the queue's cells out, so only through routes use the square. In a
+  scratch worktree of the blockage (8 threads) placement gave setup
+  +92.8 ps; the clock tree (cts-10, 491 s) setup -20.3 ps, hold +9.8 ps,
+  3,528 hold buffers, 43,139 cells, spread 36.6 ps SS and 25.7 ps FF; and
+  the global route (route-15, 577 s) no overflow, setup -217.1 ps before
+  repair and +17.5 ps after, hold +8.9 ps, 43,785 cells. The square then
+  read 552, 246 and 421 on M2, M3 and M4, under the slice's median on M2
+  (877) and M3 (561), and the slice's peaks moved to its west edge, where
+  route-13 routed clean:
+
+======= ============ ============ ============ ====================
+layer   median       99th pct     slice peak   hotspot square
+======= ============ ============ ============ ====================
+M2      877          1,304        1,627        552
+M3      561          971          1,239        246
+M4      121          565          693          421
+M5      31           344          416          14
+======= ============ ============ ============ ====================
+
+a56fce6 also ends the detailed router's passes at 30 and routes the nets
+still named in its report again, wires destroyed, twice at most, as the
+ECO stage does, so that one stubborn violation cannot hold the stage for
+hours. The blockage commit goes back to timing-driven placement. Its
+placement, tree and global route, made in the scratch worktree with the
+same flow files, were moved into the release build folder, whose ``make
+signoff`` kept them by their inputs' hashes.

@@ -100,6 +100,14 @@ signoff-11  jarosite_cte sign-off      +13.0     0.0      +4.8      0        0  
 rebudget-9  both         flat timing   +3.7      0.0      +4.8                                    `Rebudget`_
 cts-8       cte_slice    clock tree    +3.3      0.0      +9.9                     15,938         `Full sign-off`_
 route-13    cte_slice    global route  +24.2     0.0      +9.7      0                  15,938         `Full sign-off`_
+route-13    cte_slice    detailed      stopped                               1     15,938         `Full sign-off`_
+place-4     cte_slice    placement     +80.7     0.0                               15,938         `Full sign-off`_
+cts-9       cte_slice    clock tree    +1.9      0.0      +9.8                     15,938         `Full sign-off`_
+route-14    cte_slice    global route  +7.0      0.0      +10.0     0              15,938         `Full sign-off`_
+route-14    cte_slice    detailed      stopped                               5,413 15,938         `Full sign-off`_
+place-5     cte_slice    placement     +92.8     0.0                               15,938         `Full sign-off`_
+cts-10      cte_slice    clock tree    -20.3     -355.0   +9.8                     15,938         `Full sign-off`_
+route-15    cte_slice    global route  +17.5     0.0      +8.9      0              15,938         `Full sign-off`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
