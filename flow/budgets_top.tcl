@@ -44,6 +44,18 @@
 # Only the flow's repair sessions read this. Sign-off, the top's views and
 # flat timing time the slice by its views as they are.
 
+# Read the block constraints again
+# They measure the neighbours' offset (link_offset) and pick the register
+# that stands for the clock's mean arrival when they are read. Each stage
+# sources this script with its tree and its parasitics in place, so that
+# the repair gets the figures that sign-off measures. Read on the tree
+# stage before the spine's delay chains and the parasitics were in, the
+# offset of the c118d8a run came out 337.7 ps, where its finished tree
+# gave 233.3 ps without parasitics and about 80 ps with them, and the tree
+# stage's repair then chased a setup miss of -273.4 ps on the link inputs
+# and put hold buffers on the link outputs.
+read_sdc $::env(TOP_SDC)
+
 source scripts/slice_budgets.tcl
 
 # Whether a slice pin's path in the top runs to a block port through

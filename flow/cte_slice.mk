@@ -148,8 +148,16 @@ SLICE_ECO ?= run
 # own, and passes a clean route on unchanged.
 SLICE_ECO2_BUILD := $(SLICE_BUILD)/eco2
 SLICE_ECO2_SWAPS := $(SLICE_ECO2_BUILD)/6_eco_swaps.tcl
-SLICE_FINISH_FROM := $(if $(filter skip,$(SLICE_ECO)),route,eco2)
-SLICE_FINISH_DB := $(if $(filter skip,$(SLICE_ECO)),$(SLICE_BUILD)/6_route.odb,$(SLICE_ECO2_BUILD)/6_eco.odb)
+# A third round repairs hold in shift mode. The functional constraints
+# leave scan_en free in the flow, with no input delay, so its paths to the
+# scan flops' SE pins and the clock gates' test enables got no hold repair
+# in the rounds before, and the slice's sign-off of the c118d8a layout found
+# 18 of them short in shift mode, by up to 16.7 ps (TT). The round runs
+# flow/eco.tcl again with the shift-mode constraints.
+SLICE_ECO3_BUILD := $(SLICE_BUILD)/eco3
+SLICE_ECO3_SWAPS := $(SLICE_ECO3_BUILD)/6_eco_swaps.tcl
+SLICE_FINISH_FROM := $(if $(filter skip,$(SLICE_ECO)),route,eco3)
+SLICE_FINISH_DB := $(if $(filter skip,$(SLICE_ECO)),$(SLICE_BUILD)/6_route.odb,$(SLICE_ECO3_BUILD)/6_eco.odb)
 
 # Finishing
 # The filler placer matches each gap to the Vt implant of its neighbours,
@@ -206,9 +214,17 @@ slice-eco2: slice-eco
 	  env $(SLICE_ENV) $(SLICE_ECO_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) FLOW_BUILD=$(SLICE_ECO2_BUILD) \
 	    FLOW_ECO_SWAPS=$(SLICE_ECO2_SWAPS) $(OPENROAD) -exit -no_init flow/eco.tcl)
 
+.PHONY: slice-eco3
+slice-eco3: slice-eco2
+	$(call stage,$(SLICE_ECO3_BUILD)/6_eco.odb,flow/open.tcl flow/eco_round.tcl flow/eco.tcl flow/clock_report.tcl flow/eco_clock.tcl flow/eco_far_loads.tcl flow/eco_vt.tcl $(SLICE_ECO2_BUILD)/6_eco.odb $(SLICE_ECO2_BUILD)/6_eco.spef $(SLICE_ECO2_SWAPS) $(SLICE_SDC_SHIFT),$(SLICE_ECO_SET) $(SLICE_ENV) FLOW_THREADS=$(SLICE_ROUTE_THREADS) round 3 shift,\
+	  env FLOW_ECO_PREV_DB=$(SLICE_ECO2_BUILD)/6_eco.odb FLOW_ECO_PREV_SPEF=$(SLICE_ECO2_BUILD)/6_eco.spef FLOW_ECO_PREV_SWAPS=$(SLICE_ECO2_SWAPS) \
+	    FLOW_ECO_ROUND_BUILD=$(SLICE_ECO3_BUILD) $(OPENROAD) -exit -no_init flow/eco_round.tcl && \
+	  env $(SLICE_ENV) $(SLICE_ECO_SET) FLOW_THREADS=$(SLICE_ROUTE_THREADS) FLOW_BUILD=$(SLICE_ECO3_BUILD) \
+	    FLOW_ECO_SWAPS=$(SLICE_ECO3_SWAPS) FLOW_SDC=$(SLICE_SDC_SHIFT) $(OPENROAD) -exit -no_init flow/eco.tcl)
+
 # From the ECO, the finishing stage applies the last round's Vt swaps (the
-# first round's are in the second round's database).
-SLICE_FINISH_SWAPS = $(if $(filter eco2,$(SLICE_FINISH_FROM)),$(SLICE_ECO2_SWAPS))
+# earlier rounds' are in the last round's database).
+SLICE_FINISH_SWAPS = $(if $(filter eco3,$(SLICE_FINISH_FROM)),$(SLICE_ECO3_SWAPS))
 slice-finish: slice-$(SLICE_FINISH_FROM)
 	$(call stage,$(SLICE_BUILD)/6_final.gds,flow/open.tcl flow/finish.tcl $(SLICE_FINISH_DB) $(SLICE_FINISH_SWAPS) $(SLICE_DEF2STREAM) $(SLICE_KLAYOUT_TECH),$(SLICE_FINISH_SET) $(SLICE_ENV) FLOW_ECO_SWAPS=$(SLICE_FINISH_SWAPS),\
 	  env $(SLICE_ENV) $(SLICE_FINISH_SET) FLOW_CHECKPOINT=$(SLICE_FINISH_DB) FLOW_ECO_SWAPS=$(SLICE_FINISH_SWAPS) $(OPENROAD) -exit -no_init flow/finish.tcl)

@@ -57,6 +57,10 @@ if {$view eq "spef"} {
   exit
 }
 
+# Read the parasitics ahead of the constraints, which measure the clock's
+# mean arrival when they are read
+read_spef $views/$design.spef
+
 # Read the constraints without the driving cells
 # The top constraints drive every input through a BUFx2, and the timing
 # model would add the clock driver's delay to every arc, so the command is
@@ -70,7 +74,6 @@ rename set_driving_cell {}
 rename views_top_set_driving_cell set_driving_cell
 
 # Write the timing view
-read_spef $views/$design.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
