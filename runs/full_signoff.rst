@@ -424,3 +424,76 @@ hours. The blockage commit goes back to timing-driven placement. Its
 placement, tree and global route, made in the scratch worktree with the
 same flow files, were moved into the release build folder, whose ``make
 signoff`` kept them by their inputs' hashes.
+
+The slice's detailed route on route-15's global routes (``make signoff``
+from 23:53 UTC, 12 threads) took 3,040 s: 18,900 violations after the
+first pass, 3,436, 385 and 101 after the next three, 19 after the sixth
+and seventh, scattered over the slice (12 of them near x 24 to 32 um, y 40
+to 48 um), and none after the eighth. Extracted, it read setup -5.4 ps
+(TNS -8.1 ps) and hold +4.8 ps.
+
+================== =========== ===================================================
+stage              wall (s)    result
+================== =========== ===================================================
+route-15, detailed 3,040       no violation after 8 passes, no antenna violation;
+                               extracted setup -5.4 ps, hold +4.8 ps, 43,785
+                               cells
+eco-12             1,920       extracted input: 12 pins over the slew limit, 21
+                               clock pins over 55 ps; 7 clock leaves split, 52
+                               cells new or resized, 109 nets routed again; its
+                               route kept 40 violations for three passes and
+                               ended clean; setup +0.3 ps, hold +6.4 ps, 10 pins
+                               over the slew limit
+eco-13 (round 2)   1,474       2 buffers in front of far loads, 4 cells, 8 nets;
+                               setup +0.7 ps, hold +6.4 ps, no pin over the slew
+                               limit
+finish, views      98          insertion beside the views (pin slew 21 ps):
+                               mean 236.2 ps, spread 48.5 ps SS; 147.4 ps and
+                               42.4 ps FF
+signoff-15         beside      SIGNOFF FAIL on slack alone: hold in shift mode,
+                               -16.7 ps at TT, -16.5 ps at FF and -13.1 ps at
+                               SS, ``scan_en`` to ``u_cfg/access_word[58]``'s
+                               SE pin, 18 of 17,453 endpoints; setup +0.7 ps;
+                               the other 27 checks passed
+================== =========== ===================================================
+
+The shift-mode miss is new with 822f0f1, which times ``scan_en`` in shift
+mode with an input minimum of 0. The functional constraints leave
+``scan_en`` free in the flow so that its net is buffered, but give it no
+input delay, so no repair saw its hold. 117199c adds a third ECO round
+that runs the ECO stage once more with the shift-mode constraints (eco-14).
+
+The top's tree stage on these views (cts-7 of the top, 242 s) ended with
+setup -273.4 ps and hold -246.3 ps and 2,276 hold buffers, its worst paths
+on the link lanes: ``cr_data[83]`` into slice 1 with an input delay of
+807.7 ps, that is an offset of 337.7 ps after the reference register,
+against about 80 ps that the finished tree gives. The block constraints
+measure the offset when they are read, and the stage had read them before
+the spine's delay chains were in and without parasitics. A session on the
+finished tree without parasitics measured means of 361.7 ps (SS) and
+206.1 ps (FF) and an offset of 233.3 ps; the tree stage's own measure,
+with parasitics, gave the spine a mean of 516.9 ps (SS) and 300.0 ps
+(FF). The route stage that followed was stopped, and 117199c makes every
+repair session of the top read the constraints again once its tree and
+parasitics are in.
+
+``make signoff`` at 117199c in the same folder (from 02:00 UTC) kept the
+slice through eco-13 and went on:
+
+================== =========== ===================================================
+stage              wall (s)    result
+================== =========== ===================================================
+eco-14 (round 3,   1,195       extracted in shift mode: hold -18.8 ps at FF; 3
+shift mode)                    cells new or resized, 5 nets routed again, route
+                               clean after 4 passes; hold +6.4 ps in shift mode
+signoff-16         beside      SIGNOFF PASS, 28 checks: setup +0.5 ps (SS,
+                               ``u_steer`` write pointer to a bank queue's clock
+                               gate enable), hold +6.4 ps (FF, both modes),
+                               slew 312.2 ps (SS), clock slew 44.1 ps, skew
+                               48.8 ps, IR drop 0.653% VDD and 0.678% VSS, 61.96
+                               mW at TT on the workload
+cts-8 of the top   247         setup -24.7 ps (a spine path from the grant
+                               splitter to a downward lane), hold -1.6 ps, 2,210
+                               hold buffers; spine 18.4 ps after the slices'
+                               mean
+================== =========== ===================================================

@@ -108,6 +108,14 @@ route-14    cte_slice    detailed      stopped                               5,4
 place-5     cte_slice    placement     +92.8     0.0                               15,938         `Full sign-off`_
 cts-10      cte_slice    clock tree    -20.3     -355.0   +9.8                     15,938         `Full sign-off`_
 route-15    cte_slice    global route  +17.5     0.0      +8.9      0              15,938         `Full sign-off`_
+route-15    cte_slice    detailed      -5.4      -8.1     +4.8      0        0     15,938         `Full sign-off`_
+eco-12      cte_slice    ECO route     +0.3               +6.4      0        0     15,938         `Full sign-off`_
+eco-13      cte_slice    ECO route     +0.7               +6.4      0        0     15,938         `Full sign-off`_
+signoff-15  cte_slice    sign-off      +0.7               -16.7     0        0     15,938         `Full sign-off`_
+cts-7       jarosite_cte clock tree    -273.4    -117,300 -246.3                   151,610        `Full sign-off`_
+eco-14      cte_slice    ECO route     +0.5               +6.4      0        0     15,938         `Full sign-off`_
+signoff-16  cte_slice    sign-off      +0.5      0.0      +6.4      0        0     15,938         `Full sign-off`_
+cts-8       jarosite_cte clock tree    -24.7     -3,751.2 -1.6                     151,610        `Full sign-off`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
