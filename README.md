@@ -17,13 +17,18 @@ only on a transfer that took place and holds `s_axi_bvalid` and
 slices in one round robin over both lanes. The link lanes are timed against
 the link-layer neighbours' registers (595 ps at SS, 371 ps at FF), and
 `scan_en` is timed in shift mode at both levels. The bench, mutants,
-coverage and both models pass on this RTL (figures below). Its layout, a
-`make signoff` of c118d8a from an empty build folder started at 17:21 UTC
-on 2026-12-25, was still in the slice's detailed route at 22:29 UTC (one
-violation left after 42 iterations; `runs/full_signoff.rst`, Run of the
-mended RTL from an empty build folder), so every layout, timing and power
-figure below is still release 1.1's, made at 5b2fab9 from the earlier RTL
-and constraints, and the mended design is not signed off.
+coverage and both models pass on this RTL (figures below).
+
+Its layout is the run of 2026-12-25/26 in `/var/cache/jarosite/release_build`
+(`runs/full_signoff.rst`, Run of the mended RTL from an empty build folder),
+on the flow at 117199c: the slice's placement keeps cells out of a routing
+hotspot north of the splitter's third weight memory (86b6334), and a third
+slice ECO round repairs hold in shift mode (117199c). The slice gives
+SIGNOFF PASS (signoff-16: setup +0.5 ps, hold +6.4 ps). The top's stages on
+the new slice views were still running when these lines were written, so
+the top's sign-off and flat timing of the mended design have not given a
+result, and the top and flat figures below are still release 1.1's, made at
+5b2fab9 from the earlier RTL and constraints.
 
 Release 1.1 is commit 5b2fab9. Its `make signoff` run, on 2026-12-25
 (`runs/full_signoff.rst`, Release 1.1 run from an empty build folder and
@@ -75,13 +80,13 @@ on the slice's abstract and timing views instead of its layout.
 | RTL coverage, lines and branches | at least 90% | top 99.5%, 98.3%; slice 99.7%, 98.8% | `make ci` | c118d8a |
 | mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `make ci` | c118d8a |
 | mutants caught, slice | 85% of 30, 70% of 20 | 100%, 90% | `make ci` | c118d8a |
-| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-14 (`runs/full_signoff.rst`) | 5b2fab9 |
-| slice setup and hold, routed | met | setup +3.6 ps (SS), hold +4.7 ps (FF) | signoff-14 | 5b2fab9 |
-| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-14 | 5b2fab9 |
-| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 318.4 ps (SS), 38.9 ps | signoff-14 | 5b2fab9 |
-| slice static IR drop | at most 1.0% a rail | 0.654% VDD, 0.68% VSS (estimate) | signoff-14 | 5b2fab9 |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-16 (`runs/full_signoff.rst`) | 117199c |
+| slice setup and hold, routed | met | setup +0.5 ps (SS), hold +6.4 ps (FF), both modes | signoff-16 | 117199c |
+| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-16 | 117199c |
+| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 312.2 ps (SS), 44.1 ps | signoff-16 | 117199c |
+| slice static IR drop | at most 1.0% a rail | 0.653% VDD, 0.678% VSS (estimate) | signoff-16 | 117199c |
 | slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.5% | signoff-14, `make signoff-floorplan` | 5b2fab9 |
-| slice power, workload at TT | | 61.9 mW (estimate) | signoff-14 | 5b2fab9 |
+| slice power, workload at TT | | 62.0 mW (estimate) | signoff-16 | 117199c |
 | top sign-off | SIGNOFF PASS | PASS, 29 checks | signoff-11 (`runs/full_signoff.rst`) | 5b2fab9 |
 | top setup and hold | met | setup +13.0 ps (SS), hold +4.8 ps (FF) (estimates on the slice views; flat figures below) | signoff-11 | 5b2fab9 |
 | top routing violations, DRC, LVS | none; pass | none; pass, with the mirrored slices | signoff-11 | 5b2fab9 |
@@ -108,8 +113,11 @@ on the slice's abstract and timing views instead of its layout.
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
 
 The rows that name c118d8a come from `make ci` on the mended RTL (bench of
-ten runs, mutants and coverage at both levels, CI_CORES=4, 3,080 s). All
-rows that name 5b2fab9 come from the release 1.1 run: the slice's
+ten runs, mutants and coverage at both levels, CI_CORES=4, 3,080 s). The rows
+that name 117199c come from the slice of the mended design's layout run
+(route-15 with its ECO rounds eco-12 to eco-14, and its sign-off
+signoff-16 with `--record`). All rows that name 5b2fab9 come from the
+release 1.1 run: the slice's
 eco-11, the top's route-17 and its ECO eco-1 on the slice's views, the
 sign-off runs signoff-14 and signoff-11 with `--record`, and the project's
 checks on their outputs (rebudget-9 for flat timing and clock insertion).
@@ -134,10 +142,13 @@ its bad inputs.
 
 Open:
 
-- The layout of the mended RTL and constraints (c118d8a) at both levels,
-  their sign-off, flat timing with its budget table, and the project's
-  checks on them: the run has not been recorded here, so release 1.1's
-  figures stand for the earlier RTL only.
+- The top's layout of the mended RTL and constraints on the signed-off
+  slice, its sign-off, flat timing with its budget table, and the
+  project's checks on both levels: no result is recorded here yet, so
+  release 1.1's top and flat figures stand for the earlier RTL only.
+- The slice's setup slack at sign-off is +0.5 ps (signoff-16), little
+  room for what flat timing may read inside a slice; flat timing of this
+  layout has not run.
 - The slice's link budgets (input maximum 639 ps, output minimum -62 ps)
   are the revised table's figures moved by the neighbours' offset of
   rebudget-9, not figures of a flat run with the new reference.
