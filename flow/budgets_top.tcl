@@ -60,10 +60,14 @@ source scripts/slice_budgets.tcl
 
 # Whether a slice pin's path in the top runs to a block port through
 # buffers and inverters alone
+# The walk follows up to 256 cells. With 16, the ECO stage of the c118d8a
+# layout found scan_en and one bnd_data bit on a block port in slice 0 and
+# not in slice 1, whose paths ran through longer chains of repair and hold
+# buffers, and stopped.
 proc budgets_top_port_path {pin direction} {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
-  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+  for {set step 0} {$step < 256 && $net ne "NULL"} {incr step} {
     if {[llength [$net getBTerms]]} {
       return 1
     }
