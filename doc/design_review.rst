@@ -502,7 +502,12 @@ interface and the requirements.
        was timed in either mode, at either level.
      - medium
      - Shift mode leaves ``scan_en`` free, so its paths are timed at 10 ns.
-     - Sign-off of both levels in shift mode.
+       A third ECO round of the slice repairs their hold with the shift-mode
+       constraints.
+     - The slice's sign-off in shift mode (signoff-16: setup +5.3 ns from
+       ``scan_en``, hold +6.4 ps at FF; signoff-15 had failed hold on 18 of
+       these paths before the third round). The top's sign-off in shift
+       mode has not run on the mended layout.
    * - R34
      - The link lanes were timed against the spine's mean arrival (508.7 ps
        at SS in rebudget-9), 86.3 ps before the neighbours' registers at
@@ -513,4 +518,6 @@ interface and the requirements.
      - The link inputs' maximum and the outputs' minimum count from the
        neighbours' registers, 595 ps at SS and 371 ps at FF. The slice's
        link budgets move by the same offset.
-     - Sign-off of both levels and flat timing with the budget table.
+     - The slice's sign-off with the moved budgets (signoff-16). The top's
+       sign-off and flat timing with the budget table have not run on the
+       mended layout.

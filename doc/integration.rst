@@ -219,18 +219,21 @@ an inverted output, so a chain of an odd length inverts its data.
 ============================ ============ ======= =========
 chains                       clock        flops   inverting
 ============================ ============ ======= =========
-``4*s`` to ``4*s+2``, slice  ``clk``      1,345   yes
-``s``
-``4*s+3``, slice ``s``       ``clk``      1,346   no
-32, 34, 36                   ``clk``      530     no
-33, 35, 37                   ``clk``      531     yes
+``4*s``, slice ``s``         ``clk``      1,352   no
+``4*s+1`` to ``4*s+3``,      ``clk``      1,353   yes
+slice ``s``
+32                           ``clk``      530     no
+33 to 37                     ``clk``      531     yes
 38, 39                       ``axi_clk``  51      yes
 ============================ ============ ======= =========
 
 Chain ``c`` of slice ``s`` runs through the slice's ``scan_in[c]`` and
-``scan_out[c]``. The lengths are those that ``make scan-shift`` traced and
-shifted on both levels' final databases in the release 1.1 run (commit
-5b2fab9), all 44 chains, 4 of the slice and 40 of the block.
+``scan_out[c]``, with two top registers around the slice's chain. The
+lengths are those that the scan stitching of both levels reported on the
+placements of the c118d8a layout run (slice chains of 1,350 and 1,351
+flops, top chains 32 to 39 as above). ``make scan-shift`` has not yet
+traced and shifted them on that run's final databases; on the release 1.1
+run (commit 5b2fab9) it shifted all 44 chains.
 
 Supplies and IR drop
 --------------------

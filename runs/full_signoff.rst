@@ -497,3 +497,23 @@ cts-8 of the top   247         setup -24.7 ps (a spine path from the grant
                                hold buffers; spine 18.4 ps after the slices'
                                mean
 ================== =========== ===================================================
+
+The top's route on cts-8 (route-18, 2,414 s at 12 threads) read no global
+overflow and no antenna violation, and its detailed route ended with no
+violation after 7 passes; the stage's own summary read setup -31.2 ps (TNS
+-11,447.2 ps) and hold +2.3 ps. Its ECO stage then stopped in
+``flow/budgets_top.tcl``: "g_slice[1].u_slice has other port bits on block
+ports than g_slice[0].u_slice". The script walks from each slice pin
+through buffers and inverters to a block port, over at most 16 cells. On
+the routed database read with its extraction, ``scan_en`` and one
+``bnd_data`` bit reached a block port within 16 cells in slice 0 and not in
+slice 1, whose paths ran through longer chains of repair and hold buffers;
+a walk over 200 cells found the same 270 port bits in all eight slices.
+The checks after it failed for want of the top's database, except the
+slice's Vt mix (SLVT 16.988%, 7,448 of 43,843 cells), its floorplan items
+and the four-state simulation, which passed.
+
+2a94e71 lets the walk follow up to 256 cells. Since the script is an input
+of the top's tree and route stages, the top was built again from its tree
+stage, from 03:24 UTC (``make signoff-top`` and then the project's checks,
+in the same folder).
