@@ -24,11 +24,13 @@ Its layout is the run of 2026-12-25/26 in `/var/cache/jarosite/release_build`
 on the flow at 117199c: the slice's placement keeps cells out of a routing
 hotspot north of the splitter's third weight memory (86b6334), and a third
 slice ECO round repairs hold in shift mode (117199c). The slice gives
-SIGNOFF PASS (signoff-16: setup +0.5 ps, hold +6.4 ps). The top's stages on
-the new slice views were still running when these lines were written, so
-the top's sign-off and flat timing of the mended design have not given a
-result, and the top and flat figures below are still release 1.1's, made at
-5b2fab9 from the earlier RTL and constraints.
+SIGNOFF PASS (signoff-16: setup +0.5 ps, hold +6.4 ps). The top's first
+build on its views stopped in its ECO stage, in the flow's walk along the
+slices' port paths (route-18), and the top was being built again from its
+tree stage at 2a94e71 when these lines were written. So the top's sign-off
+and flat timing of the mended design have not given a result, and the top
+and flat figures below are still release 1.1's, made at 5b2fab9 from the
+earlier RTL and constraints.
 
 Release 1.1 is commit 5b2fab9. Its `make signoff` run, on 2026-12-25
 (`runs/full_signoff.rst`, Release 1.1 run from an empty build folder and
