@@ -1,20 +1,20 @@
 name,figure,value
 cte_slice,bench_credit_rate,16
-cte_slice,bench_cycles,7163
+cte_slice,bench_cycles,7169
 cte_slice,bench_grant_latency,11
 cte_slice,bench_grant_rate,1
-cte_slice,cell_area_um2,5945.97
+cte_slice,cell_area_um2,5904.26
 cte_slice,core_area_um2,14845.9
 cte_slice,die_area_um2,15938.2
 cte_slice,excepted_endpoints,0
-cte_slice,exceptions,4
-cte_slice,hold_slack_ns,0.004667
+cte_slice,exceptions,3
+cte_slice,hold_slack_ns,0.006398
 cte_slice,period_ns,1.1765
-cte_slice,power_mw,61.8656
-cte_slice,setup_slack_ns,0.003647
-cte_slice,synth_cells,40017
-cte_slice,timed_endpoints,24432
-cte_slice,wire_length_um,328754
+cte_slice,power_mw,61.9599
+cte_slice,setup_slack_ns,0.000455
+cte_slice,synth_cells,40120
+cte_slice,timed_endpoints,29989
+cte_slice,wire_length_um,325334
 jarosite_cte,bench_credit_rate,16
 jarosite_cte,bench_cycles,7163
 jarosite_cte,bench_grant_latency,11
