@@ -457,6 +457,11 @@ signoff-15         beside      SIGNOFF FAIL on slack alone: hold in shift mode,
                                the other 27 checks passed
 ================== =========== ===================================================
 
+.. figure:: pictures/cte_slice_eco14_gds.png
+
+   The slice of the c118d8a layout after eco-14, rendered from its GDS by
+   ``scripts/gds_picture.py``: M4 yellow and M5 blue over the n-wells.
+
 The shift-mode miss is new with 822f0f1, which times ``scan_en`` in shift
 mode with an input minimum of 0. The functional constraints leave
 ``scan_en`` free in the flow so that its net is buffered, but give it no
