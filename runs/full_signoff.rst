@@ -457,11 +457,6 @@ signoff-15         beside      SIGNOFF FAIL on slack alone: hold in shift mode,
                                the other 27 checks passed
 ================== =========== ===================================================
 
-.. figure:: pictures/cte_slice_eco14_gds.png
-
-   The slice of the c118d8a layout after eco-14, rendered from its GDS by
-   ``scripts/gds_picture.py``: M4 yellow and M5 blue over the n-wells.
-
 The shift-mode miss is new with 822f0f1, which times ``scan_en`` in shift
 mode with an input minimum of 0. The functional constraints leave
 ``scan_en`` free in the flow so that its net is buffered, but give it no
@@ -502,6 +497,11 @@ cts-8 of the top   247         setup -24.7 ps (a spine path from the grant
                                hold buffers; spine 18.4 ps after the slices'
                                mean
 ================== =========== ===================================================
+
+.. figure:: pictures/cte_slice_eco14_gds.png
+
+   The slice of the c118d8a layout after eco-14, rendered from its GDS by
+   ``scripts/gds_picture.py``: M4 yellow and M5 blue over the n-wells.
 
 The top's route on cts-8 (route-18, 2,414 s at 12 threads) read no global
 overflow and no antenna violation, and its detailed route ended with no
