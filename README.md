@@ -229,7 +229,7 @@ Verilog, rumur (only for `make model`), GNU make and Python 3, with the ASAP7 pl
 | `make ci` | the test command: what CI runs (`.ci/run` calls it) |
 | `make slice-views` | the slice from synthesis through placement, clock tree, global and detailed routing, ECO and finishing to its GDS, then its hand-off views in `build/cte_slice/views` (abstract LEF, Liberty for the slow, typical and fast corners, each written in a session of its own, netlist, SPEF, SDC and GDS) |
 | `make top-finish` | the top from synthesis through placement with scan stitching, clock tree, routing, ECO and finishing to its GDS, on the slice's views |
-| `make slice-eco`, `make slice-eco2`, `make top-eco` | the ECO stage of a level on its routed database. The slice's (the default) repairs slew, hold and setup on the extracted route, splits late clock leaves, buffers far loads and routes again, and a second round does the same on the first round's route and passes a clean route on unchanged (`SLICE_ECO=skip` finishes the route as it is). The top's default, `TOP_ECO=run`, repairs hold and slew on its extraction read per corner and routes the whole top again on its guides; `TOP_ECO=skip` finishes the route as it is, `TOP_ECO=vt` mends setup by Vt swaps alone, and `TOP_ECO=reroute` routes the nets with violations again |
+| `make slice-eco`, `make slice-eco2`, `make slice-eco3`, `make top-eco` | the ECO stage of a level on its routed database. The slice's (the default) repairs slew, hold and setup on the extracted route, splits late clock leaves, buffers far loads and routes again, a second round does the same on the first round's route and passes a clean route on unchanged, and a third round does the same with the shift-mode constraints, for the hold of `scan_en`'s paths (`SLICE_ECO=skip` finishes the route as it is). The top's default, `TOP_ECO=run`, repairs hold and slew on its extraction read per corner and routes the whole top again on its guides; `TOP_ECO=skip` finishes the route as it is, `TOP_ECO=vt` mends setup by Vt swaps alone, and `TOP_ECO=reroute` routes the nets with violations again |
 | `make signoff` | both levels to GDS, `signoff run --record` on each (the slice's beside the top's build), then flat timing, clock insertion, Vt mix, scan shift, floorplan and four-state checks; it takes hours and runs outside CI |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff` from the built databases and the flat run, and each view read back in the tool that consumes it (`doc/integration.rst`, Hand-off views) |
 | `make flat-timing`, `make flat-insertion` | flat timing of both levels over the eight slice instances with the budget table, and the clock insertion and skew check |
