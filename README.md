@@ -267,7 +267,10 @@ alone on the machine. A clean clone of 59b0a04 passed at `CI_CORES=4` in
 c39977b (the release 1.1 records) at `CI_CORES=14` in 559 s, alone on the
 machine. A clean clone of bbb8053 (the mended RTL and its documents)
 passed at `CI_CORES=4` in 2,537 s with an empty `HOME`, beside the slice's
-detailed routing of the c118d8a layout run.
+detailed routing of the c118d8a layout run. Clean clones of 86b6334 (the
+slice's placement blockage) and 3a02d09 (the third slice ECO round and the
+top's constraint reading) passed at `CI_CORES=4` in 2,524 s and 2,768 s,
+beside that run's slice and top stages.
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing and ECO and
