@@ -146,8 +146,14 @@ Open:
 
 - The top's layout of the mended RTL and constraints on the signed-off
   slice, its sign-off, flat timing with its budget table, and the
-  project's checks on both levels: no result is recorded here yet, so
-  release 1.1's top and flat figures stand for the earlier RTL only.
+  project's checks on both levels: the top's second build (route-19, from
+  its tree stage at 2a94e71) was in its detailed route when these lines
+  were written, so release 1.1's top and flat figures stand for the
+  earlier RTL only, and `runs/signoff.csv` holds the slice's figures of
+  signoff-16 beside the top's of release 1.1.
+- The slice's soft placement blockage (x 86 to 100 um, y 36 to 48 um) is a
+  fixed box, placed where the c118d8a netlist's placement crowded its
+  wiring; another netlist may crowd another place.
 - The slice's setup slack at sign-off is +0.5 ps (signoff-16), little
   room for what flat timing may read inside a slice; flat timing of this
   layout has not run.
