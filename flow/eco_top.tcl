@@ -53,8 +53,12 @@ puts [format "eco_top: extracted setup %.1f ps, hold %.1f ps, %d pins over the s
 
 # Keep a clean route as it is
 if {($setup_before >= 0 || !$::env(TOP_ECO_REPAIR_SETUP)) && $hold_before >= $::env(TOP_ECO_HOLD_MARGIN) && $slew_before == 0 && $drc_nets eq {}} {
-  write_db $build/6_eco.odb
-  puts "eco_top: no edit needed, wrote $build/6_eco.odb"
+  # The routing stage's own database is passed on. The routing stage
+  # writes it before extraction, which drops the router's patches; written
+  # from this session after extraction, the database of the c118d8a
+  # layout's eco-2 read 15,732 minimum-area markers on M2 in sign-off.
+  file copy -force $build/6_route.odb $build/6_eco.odb
+  puts "eco_top: no edit needed, copied $build/6_route.odb to $build/6_eco.odb"
   exit
 }
 

@@ -522,3 +522,33 @@ and the four-state simulation, which passed.
 of the top's tree and route stages, the top was built again from its tree
 stage, from 03:24 UTC (``make signoff-top`` and then the project's checks,
 in the same folder).
+
+The second build of the top (from 03:24 UTC) repeated the tree stage's
+figures (cts-9, 234 s) and route-18's (route-19, 2,481 s: no overflow, no
+detailed routing violation after 7 passes, setup -31.2 ps and hold +2.3 ps
+in the stage's summary, which includes the slice ports' budgets). Its ECO
+stage read the extraction per corner as setup -25.0 ps with the budgets,
+hold +7.4 ps and no pin over the slew limit, and passed the route on
+unchanged (80 s), since its default repairs hold and slew only. The top's
+sign-off of that database (signoff-12 of the top, from about 04:16 UTC)
+was still running when this record was written; its log had by then shown
+three failures, each a finding of this run:
+
+- ``slack``: output hold in functional mode at TT, -57.2 ps,
+  ``g_slice[7].u_slice/bnd_data[140]`` to ``bnd_data[1484]``, 1,616 of
+  1,772 output endpoints. The block constraints take the neighbours'
+  registers at 595 ps at the typical corner as at the slow one, so the
+  link outputs' minimum at TT carries an offset of 595 ps less the
+  block's own typical mean arrival, far above the slow corner's. The
+  neighbours' figure at TT needs the same scaling as at FF. The flow
+  repairs the slow and the fast corner only, so it did not see this.
+- ``crossings``: in shift mode, ``axi_aresetn`` reaches
+  ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_bresp[1]`` and 54 more as if each were the first stage of a
+  synchronizer that feeds more than one flip-flop. This is new with the
+  mended AXI4-Lite slave; its cause has not been traced.
+- ``lvs``: one wire, via or pin of the database missing from the GDS, on
+  M2 at x 176.694 um, y 3.195 um. Its cause has not been traced.
+
+The checks after the top's sign-off (flat timing with the budget table,
+flat insertion, Vt mix, scan shift, floorplan, four-state) had not run.

@@ -117,6 +117,9 @@ eco-14      cte_slice    ECO route     +0.5               +6.4      0        0  
 signoff-16  cte_slice    sign-off      +0.5      0.0      +6.4      0        0     15,938         `Full sign-off`_
 cts-8       jarosite_cte clock tree    -24.7     -3,751.2 -1.6                     151,610        `Full sign-off`_
 route-18    jarosite_cte detailed      -31.2     -11,447  +2.3      0        0     151,610        `Full sign-off`_
+cts-9       jarosite_cte clock tree    -24.7     -3,751.2 -1.6                     151,610        `Full sign-off`_
+route-19    jarosite_cte detailed      -31.2     -11,447  +2.3      0        0     151,610        `Full sign-off`_
+eco-2       jarosite_cte ECO route     -25.0              +7.4      0        0     151,610        `Full sign-off`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
