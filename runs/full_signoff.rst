@@ -532,7 +532,7 @@ hold +7.4 ps and no pin over the slew limit, and passed the route on
 unchanged (80 s), since its default repairs hold and slew only. The top's
 sign-off of that database (signoff-12 of the top, from about 04:16 UTC)
 was still running when this record was written; its log had by then shown
-three failures, each a finding of this run:
+four failures, each a finding of this run:
 
 - ``slack``: output hold in functional mode at TT, -57.2 ps,
   ``g_slice[7].u_slice/bnd_data[140]`` to ``bnd_data[1484]``, 1,616 of
@@ -547,8 +547,15 @@ three failures, each a finding of this run:
   ``s_axi_bresp[1]`` and 54 more as if each were the first stage of a
   synchronizer that feeds more than one flip-flop. This is new with the
   mended AXI4-Lite slave; its cause has not been traced.
+- ``routing``: 12 of 17 items, among them 15,732 minimum-area markers on
+  M2, 777 on M3 and 1,396 corner-spacing markers on M3. The ECO stage,
+  with no edit needed, had written its database after extracting the
+  route, which drops the router's patches, where the routing stage writes
+  its own before extraction. f594ad8 passes the routing stage's database
+  on in that case; it has not run yet.
 - ``lvs``: one wire, via or pin of the database missing from the GDS, on
-  M2 at x 176.694 um, y 3.195 um. Its cause has not been traced.
+  M2 at x 176.694 um, y 3.195 um, which may have the same cause; it has not
+  been traced.
 
 The checks after the top's sign-off (flat timing with the budget table,
 flat insertion, Vt mix, scan shift, floorplan, four-state) had not run.

@@ -26,11 +26,11 @@ hotspot north of the splitter's third weight memory (86b6334), and a third
 slice ECO round repairs hold in shift mode (117199c). The slice gives
 SIGNOFF PASS (signoff-16: setup +0.5 ps, hold +6.4 ps). The top's first
 build on its views stopped in its ECO stage, in the flow's walk along the
-slices' port paths (route-18), and the top was being built again from its
-tree stage at 2a94e71 when these lines were written. So the top's sign-off
-and flat timing of the mended design have not given a result, and the top
-and flat figures below are still release 1.1's, made at 5b2fab9 from the
-earlier RTL and constraints.
+slices' port paths (route-18); its second build, at 2a94e71, failed four
+checks in its sign-off (listed under What is closed and what is open). So
+the top of the mended design is not signed off, flat timing has not run on
+it, and the top and flat figures below are still release 1.1's, made at
+5b2fab9 from the earlier RTL and constraints.
 
 Release 1.1 is commit 5b2fab9. Its `make signoff` run, on 2026-12-25
 (`runs/full_signoff.rst`, Release 1.1 run from an empty build folder and
@@ -144,13 +144,20 @@ its bad inputs.
 
 Open:
 
-- The top's layout of the mended RTL and constraints on the signed-off
-  slice, its sign-off, flat timing with its budget table, and the
-  project's checks on both levels: the top's second build (route-19, from
-  its tree stage at 2a94e71) was in its detailed route when these lines
-  were written, so release 1.1's top and flat figures stand for the
-  earlier RTL only, and `runs/signoff.csv` holds the slice's figures of
-  signoff-16 beside the top's of release 1.1.
+- The top of the mended design is not signed off. Its second build
+  (route-19 and eco-2, at 2a94e71) was in sign-off when these lines were
+  written, and that run had already failed four checks
+  (`runs/full_signoff.rst`, Run of the mended RTL from an empty build
+  folder): output hold at TT on the link outputs (-57.2 ps, 1,616 of
+  1,772 outputs), because the block constraints take the neighbours'
+  registers at 595 ps at TT as at SS; the reset crossing check in shift
+  mode, on the AXI4-Lite slave's outputs; the routing check, with
+  thousands of minimum-area markers, because the ECO stage wrote a
+  database without the router's patches (f594ad8, not yet run); and one
+  shape missing from the GDS. Flat timing with its budget table and the
+  project's checks have not run on this layout, so release 1.1's top and
+  flat figures stand for the earlier RTL only, and `runs/signoff.csv`
+  holds the slice's figures of signoff-16 beside the top's of release 1.1.
 - The slice's soft placement blockage (x 86 to 100 um, y 36 to 48 um) is a
   fixed box, placed where the c118d8a netlist's placement crowded its
   wiring; another netlist may crowd another place.
