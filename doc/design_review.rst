@@ -506,8 +506,9 @@ interface and the requirements.
        constraints.
      - The slice's sign-off in shift mode (signoff-16: setup +5.3 ns from
        ``scan_en``, hold +6.4 ps at FF; signoff-15 had failed hold on 18 of
-       these paths before the third round). The top's sign-off in shift
-       mode has not run on the mended layout.
+       these paths before the third round). The top's sign-off of the
+       mended layout met setup and hold in shift mode, in a run that failed
+       other checks (``runs/full_signoff.rst``).
    * - R34
      - The link lanes were timed against the spine's mean arrival (508.7 ps
        at SS in rebudget-9), 86.3 ps before the neighbours' registers at
@@ -519,5 +520,7 @@ interface and the requirements.
        neighbours' registers, 595 ps at SS and 371 ps at FF. The slice's
        link budgets move by the same offset.
      - The slice's sign-off with the moved budgets (signoff-16). The top's
-       sign-off and flat timing with the budget table have not run on the
-       mended layout.
+       sign-off of the mended layout failed output hold at TT on the link
+       outputs (-57.2 ps), since the constraints take the neighbours'
+       registers at 595 ps at TT as at SS; this is open. Flat timing with
+       the budget table has not run on the mended layout.
