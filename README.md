@@ -130,11 +130,13 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
 RTL at full size with `NUM_BANKS` 4 (frozen), the reference model and
 testbench, coverage and mutants at both levels, the four-state reset
-simulation, the constraints of both levels and modes, the flow of both
+simulation, the constraints of both levels and modes (apart from the
+top's link-output minimum at TT, below), the flow of both
 levels from synthesis to GDS with ECO stages, scan stitching at both
 levels, the first-round budget table on the closure layouts, the one
 rebudget and the revised table, met in all eight instances, the top's
-repair against the slice budgets, SIGNOFF PASS at both levels, the
+repair against the slice budgets, SIGNOFF PASS at both levels for
+release 1.1 and at the slice for the mended design, the
 hand-off views with their read-back (`runs/handoff.rst`), the slice's
 clock spread within its share (fourth attempt, `runs/slice_closure.rst`),
 the integration guide (`doc/integration.rst`), and the project's own
