@@ -34,7 +34,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=drains", "+test=split", "+test=core_reset", "+test=axi_reset", "+test=race", "+test=sweep", "+test=regmap", "+test=merge", "+test=flush"]
+    "plusargs": ["+test=workload", "+test=drains", "+test=split", "+test=core_reset", "+test=axi_reset", "+test=race", "+test=sweep", "+test=regmap", "+test=merge", "+test=stall", "+test=flush"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/cte_ref_model.sv",

@@ -22,6 +22,13 @@ module cte_uplink_merge (
   localparam int ENTRY = 37;
   localparam int PAIR = 2 * ENTRY + 1;
 
+  // North queue depth and the entries of one slice allowed between the picker and the lanes
+  // The limit leaves two places of the queue to the other slices while a lane holds one slice,
+  // and lies above the entries that one of two slices keeps in flight at two a cycle.
+  localparam int DEPTH = 10;
+  localparam int LIMIT = DEPTH - 2;
+  localparam int LIST = DEPTH + 2;
+
   logic [7:0]             entry_valid;
   logic [7:0][39:0]       entry_data;
   logic [7:0]             entry_take;
@@ -48,24 +55,36 @@ module cte_uplink_merge (
   logic                   mid_ready;
   logic [PAIR-1:0]        mid_data;
 
-  logic [3:0][ENTRY-1:0]  queue_data;
-  logic [2:0]             write_pointer;
-  logic [2:0]             read_pointer;
-  logic [2:0]             stored;
+  logic [DEPTH-1:0][ENTRY-1:0] queue_data;
+  logic [DEPTH-1:0][ENTRY-1:0] queue_next;
+  logic                   queue_clk;
+  logic [3:0]             stored;
   logic                   arrive;
   logic                   arrive_second;
-  logic [1:0]             write_slot;
-  logic [1:0]             next_slot;
-  logic [1:0]             read_slot;
-  logic [ENTRY-1:0]       older;
-  logic [ENTRY-1:0]       newer;
-  logic                   older_valid;
-  logic                   newer_valid;
-  logic                   same_slice;
-  logic [1:0]             older_held;
+  logic [LIST-1:0][ENTRY-1:0] list_data;
+  logic [LIST-1:0]        list_valid;
+  logic [LIST-1:0]        list_head;
+  logic [1:0][LIST-1:0]   held_on;
+  logic [3:0][LIST-1:0]   case_first;
+  logic [3:0][LIST-1:0]   case_second;
+  logic [LIST-1:0]        pick_first;
+  logic [LIST-1:0]        pick_second;
+  logic [ENTRY-1:0]       first_out;
+  logic [ENTRY-1:0]       second_out;
+  logic                   take_first;
+  logic                   take_second;
+  logic [LIST-1:0]        before_first;
+  logic [LIST-1:0]        before_second;
   logic [1:0]             lane_free;
   logic [1:0]             lane_load;
   logic [1:0][ENTRY-1:0]  lane_next;
+
+  logic [7:0][3:0]        flight;
+  logic [7:0]             below_limit;
+  logic [1:0]             retire_north;
+  logic [1:0][2:0]        retire_north_slice;
+  logic [1:0]             retire;
+  logic [1:0][2:0]        retire_slice;
 
   // Lowest set bit
   function automatic logic [15:0] lowest(input logic [15:0] request);
@@ -98,6 +117,19 @@ module cte_uplink_merge (
     return entry;
   endfunction
 
+  // Entry of a one-hot pick
+  function automatic logic [ENTRY-1:0] entry_at(input logic [LIST-1:0] pick, input logic [LIST-1:0][ENTRY-1:0] data);
+    logic [ENTRY-1:0] entry;
+
+    entry = '0;
+    for (int j = 0; j < LIST; j++) begin
+      if (pick[j]) begin
+        entry = entry | data[j];
+      end
+    end
+    return entry;
+  endfunction
+
   // Register the eight up lanes
   genvar s;
   generate
@@ -123,7 +155,7 @@ module cte_uplink_merge (
   // Pick two slices in round-robin order
   // The low half of order holds the waiting slices at or after the pointer and the high half those
   // before it, so the two lowest set bits are the next two slices in turn, the older one first.
-  assign order = {entry_valid & ((8'd1 << pointer) - 8'd1), entry_valid & ~((8'd1 << pointer) - 8'd1)};
+  assign order = {entry_valid & below_limit & ((8'd1 << pointer) - 8'd1), entry_valid & below_limit & ~((8'd1 << pointer) - 8'd1)};
   assign first_pick = lowest(order);
   assign second_pick = lowest(order & ~first_pick);
   assign first_grant = first_pick[7:0] | first_pick[15:8];
@@ -133,7 +165,7 @@ module cte_uplink_merge (
   assign first_entry = entry_of(first_grant, entry_data);
   assign second_entry = entry_of(second_grant, entry_data);
 
-  assign pair_valid = entry_valid != 8'd0;
+  assign pair_valid = order != 16'd0;
   assign pair_second = second_grant != 8'd0;
   assign pair_data = {pair_second,
                       second_entry[39:7], second_slice, second_entry[6],
@@ -146,6 +178,26 @@ module cte_uplink_merge (
       pointer <= '0;
     end else if (pair_valid && pair_ready) begin
       pointer <= (pair_second ? second_slice : first_slice) + 3'd1;
+    end
+  end
+
+  // Count each slice's entries from the pick to the lane load
+  // A slice at the limit is passed over until its loads come back from the north end.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        flight[i] <= flight[i] + {3'b000, entry_take[i]}
+                   - {3'b000, retire[0] && retire_slice[0] == 3'(i)}
+                   - {3'b000, retire[1] && retire_slice[1] == 3'(i)};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      below_limit[i] = flight[i] < 4'(LIMIT);
     end
   end
 
@@ -184,88 +236,126 @@ module cte_uplink_merge (
 
   // Take a pair while the queue has room for it
   // The room is judged before this cycle's loads, so upl_ready never reaches the mid station.
-  assign stored = write_pointer - read_pointer;
-  assign mid_ready = stored <= 3'd2;
+  assign mid_ready = stored <= 4'(DEPTH - 2);
   assign arrive = mid_valid && mid_ready;
   assign arrive_second = arrive && mid_data[PAIR-1];
-  assign write_slot = write_pointer[1:0];
-  assign next_slot = write_slot + 2'd1;
-  assign read_slot = read_pointer[1:0];
 
-  // Write arriving entries
-  genvar q;
-  generate
-    for (q = 0; q < 4; q++) begin : g_queue
-      logic             queue_load;
-      logic             queue_clk;
-      logic [ENTRY-1:0] queue_entry;
-
-      assign queue_load = arrive && (write_slot == 2'(q) || (mid_data[PAIR-1] && next_slot == 2'(q)));
-
-      cte_clock_gate u_queue_gate (
-        .clk        (clk),
-        .enable     (queue_load),
-        .test_enable(scan_en),
-        .gated_clk  (queue_clk)
-      );
-
-      always_ff @(posedge queue_clk) begin
-        queue_entry <= (write_slot == 2'(q)) ? mid_data[ENTRY-1:0] : mid_data[2*ENTRY-1:ENTRY];
+  // List the queue and the arriving pair in age order
+  // An arriving pair is offered in the cycle it is written, so an empty queue adds no cycle.
+  always_comb begin
+    for (int j = 0; j < LIST; j++) begin
+      if (j < DEPTH && 4'(j) < stored) begin
+        list_data[j] = queue_data[j < DEPTH ? j : 0];
+        list_valid[j] = 1'b1;
+      end else if (5'(j) == {1'b0, stored}) begin
+        list_data[j] = mid_data[ENTRY-1:0];
+        list_valid[j] = arrive;
+      end else if (5'(j) == {1'b0, stored} + 5'd1) begin
+        list_data[j] = mid_data[2*ENTRY-1:ENTRY];
+        list_valid[j] = arrive_second;
+      end else begin
+        list_data[j] = '0;
+        list_valid[j] = 1'b0;
       end
+    end
+  end
 
-      assign queue_data[q] = queue_entry;
+  // Find the oldest entry of each slice and the slices held on the lanes
+  always_comb begin
+    for (int j = 0; j < LIST; j++) begin
+      list_head[j] = list_valid[j];
+      for (int k = 0; k < j; k++) begin
+        if (list_valid[k] && list_data[k][3:1] == list_data[j][3:1]) begin
+          list_head[j] = 1'b0;
+        end
+      end
+      held_on[0][j] = upl_valid[0] && list_data[j][3:1] == upl_data[6:4];
+      held_on[1][j] = upl_valid[1] && list_data[j][3:1] == upl_data[46:44];
+    end
+  end
+
+  // Pick for each state of the two lanes
+  // An entry waits while an entry of its slice stays on a stalled lane, and
+  // every other slice's oldest entry may pass it. The oldest eligible entry
+  // goes to lane 0 when it is free, else to lane 1, and the next one to lane 1.
+  genvar c;
+  generate
+    for (c = 0; c < 4; c++) begin : g_case
+      logic [LIST-1:0] eligible;
+
+      assign eligible = list_head & ~(c[0] ? '0 : held_on[0]) & ~(c[1] ? '0 : held_on[1]);
+      assign case_first[c] = eligible & (~eligible + LIST'(1));
+      assign case_second[c] = (eligible & ~case_first[c]) & (~(eligible & ~case_first[c]) + LIST'(1));
     end
   endgenerate
 
-  always_ff @(posedge clk) begin
-    if (!north_rst_n) begin
-      write_pointer <= '0;
-    end else begin
-      write_pointer <= write_pointer + {2'b00, arrive} + {2'b00, arrive_second};
-    end
-  end
-
-  // Offer the two oldest entries
-  // An arriving pair is offered in the cycle it is written, so an empty queue adds no cycle.
-  always_comb begin
-    if (stored >= 3'd2) begin
-      older = queue_data[read_slot];
-      newer = queue_data[read_slot + 2'd1];
-      older_valid = 1'b1;
-      newer_valid = 1'b1;
-    end else if (stored == 3'd1) begin
-      older = queue_data[read_slot];
-      newer = mid_data[ENTRY-1:0];
-      older_valid = 1'b1;
-      newer_valid = arrive;
-    end else begin
-      older = mid_data[ENTRY-1:0];
-      newer = mid_data[2*ENTRY-1:ENTRY];
-      older_valid = arrive;
-      newer_valid = arrive_second;
-    end
-  end
-
-  // Compare slices ahead of upl_ready
-  assign same_slice = older[3:1] == newer[3:1];
-  assign older_held[0] = upl_valid[0] && older[3:1] == upl_data[6:4];
-  assign older_held[1] = upl_valid[1] && older[3:1] == upl_data[46:44];
-
-  // Load the lanes in queue order
-  // The older entry goes to lane 0 when it is free, else to lane 1. An entry never joins an entry
-  // of its own slice that stays on the other lane, so no entry leaves ahead of an older one.
   assign lane_free = ~upl_valid | upl_ready;
-  assign lane_load[0] = lane_free[0] && older_valid && (lane_free[1] || !older_held[1]);
-  assign lane_load[1] = lane_free[1] && (lane_free[0] ? newer_valid && !same_slice : older_valid && !older_held[0]);
-  assign lane_next[0] = older;
-  assign lane_next[1] = lane_free[0] ? newer : older;
+  assign pick_first = case_first[lane_free];
+  assign pick_second = case_second[lane_free];
+  assign take_first = lane_free != 2'b00 && pick_first != '0;
+  assign take_second = lane_free == 2'b11 && pick_second != '0;
+  assign lane_load[0] = lane_free[0] && take_first;
+  assign lane_load[1] = lane_free[1] && (lane_free[0] ? take_second : take_first);
+  assign first_out = entry_at(pick_first, list_data);
+  assign second_out = entry_at(pick_second, list_data);
+  assign lane_next[0] = first_out;
+  assign lane_next[1] = lane_free[0] ? second_out : first_out;
+
+  // Close the gaps that the loads leave
+  assign before_first = take_first ? pick_first - LIST'(1) : '1;
+  assign before_second = take_second ? pick_second - LIST'(1) : '1;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      if (before_first[j]) begin
+        queue_next[j] = list_data[j];
+      end else if (before_second[j+1]) begin
+        queue_next[j] = list_data[j+1];
+      end else begin
+        queue_next[j] = list_data[j+2];
+      end
+    end
+  end
+
+  cte_clock_gate u_queue_gate (
+    .clk        (clk),
+    .enable     (arrive || stored != 4'd0),
+    .test_enable(scan_en),
+    .gated_clk  (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_data <= queue_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!north_rst_n) begin
-      read_pointer <= '0;
+      stored <= '0;
     end else begin
-      read_pointer <= read_pointer + {2'b00, lane_load[0]} + {2'b00, lane_load[1]};
+      stored <= stored + {3'b000, arrive} + {3'b000, arrive_second} - {3'b000, take_first} - {3'b000, take_second};
     end
+  end
+
+  // Return the lane loads to the counters
+  always_ff @(posedge clk) begin
+    if (!north_rst_n) begin
+      retire_north <= '0;
+    end else begin
+      retire_north <= lane_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!mid_rst_n) begin
+      retire <= '0;
+    end else begin
+      retire <= retire_north;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_north_slice <= {lane_next[1][3:1], lane_next[0][3:1]};
+    retire_slice <= retire_north_slice;
   end
 
   // Drive the north pins

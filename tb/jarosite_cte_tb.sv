@@ -2143,6 +2143,57 @@ module jarosite_cte_tb;
     conservation("merge");
   endtask
 
+  // Uplink with one lane stalled
+  // The stalled lane keeps its entry, and only that entry's slice may wait
+  // behind it. The ready lane must go on at about one entry a cycle with the
+  // drains of the other seven slices, each getting a seventh of them.
+  task automatic run_stall();
+    int modes[2] = '{5, 4};
+    note("THRESHOLD 0 in every slice, so every credit drains");
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 8; t++) write_reg(slice_addr(s, 4 * t), 32'h0);
+    credit_mode = 0;
+    credit_count_min = 1;
+    credit_count_max = 511;
+    credit_urgent = 0;
+    upl_mode = 0;
+    foreach (modes[i]) begin
+      int stalled = modes[i] == 5 ? 0 : 1;
+      int held;
+      longint total = 0;
+      longint share;
+      string counts = "";
+      note($sformatf("every slice takes credits on both lanes every cycle, uplink lane %0d stalled", stalled));
+      slices_on(8'hFF, 100);
+      cycles(200);
+      upl_mode = modes[i];
+      cycles(500);
+      if (!upl_valid[stalled]) fail($sformatf("stalled uplink lane %0d holds no entry", stalled));
+      held = upl_data[40*stalled+4 +: 3];
+      merge_window(3000);
+      for (int s = 0; s < 8; s++) begin
+        total += merge_served[s];
+        counts = {counts, $sformatf(" %0d", merge_served[s])};
+      end
+      note($sformatf("lane %0d stalled with a drain of slice %0d, entries per slice over 3000 cycles:%s",
+                     stalled, held, counts));
+      if (merge_served[held] != 0)
+        fail($sformatf("slice %0d gets %0d entries past its drain on stalled lane %0d", held, merge_served[held], stalled));
+      if (total < 2900)
+        fail($sformatf("lane %0d carries %0d entries in 3000 cycles with lane %0d stalled, expected about 3000",
+                       1 - stalled, total, stalled));
+      share = total / 7;
+      for (int s = 0; s < 8; s++)
+        if (s != held && (merge_served[s] < share - 3 || merge_served[s] > share + 3))
+          fail($sformatf("slice %0d gets %0d entries with lane %0d stalled, expected %0d", s, merge_served[s], stalled, share));
+      traffic_off();
+      upl_mode = 0;
+      settle(40, 20000);
+    end
+    check(model.check_settled(cycle, 0, 0));
+    conservation("stall");
+  endtask
+
   // Test selection
   initial begin
     for (int i = 0; i < 16; i++) credit_on[i] = 0;
@@ -2177,6 +2228,7 @@ module jarosite_cte_tb;
       "flush": run_flush();
       "regmap": run_regmap();
       "merge": run_merge();
+      "stall": run_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
