@@ -45,21 +45,23 @@ set outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
 # Credit and bundle lanes
-# The link-layer neighbours' registers are clocked 595 ps after the block's
-# clock pin at the slow corner, the insertion at which they closed. At the
-# fast corner they are taken at 371 ps, which is 595 ps scaled by this
-# block's own latest register insertion at the fast and slow corners (337.2
-# and 541.3 ps in rebudget-9), since both trees are built from the same
-# cells and wires. The typical corner, used for power, takes the slow
-# figure. The neighbours' offset after this block's mean arrival is
-# added to the input maximum and taken from the output minimum. The output
-# maximum and the input minimum stay against the mean arrival, which is the
-# stricter reference for both. A session with both corners loaded takes the
-# larger offset of the two. The offset is kept global for the flow's slice
-# budget script.
+# The link-layer neighbours' registers are clocked 595 ps after the
+# block's clock pin at the slow corner, the insertion at which they
+# closed. The other corners scale 595 ps by this block's own tree, since
+# both trees are built from the same cells and wires. At the fast corner
+# that gives 371 ps, from the block's latest register insertion at the
+# fast and slow corners (337.2 and 541.3 ps in rebudget-9). At the typical
+# corner it gives 452 ps, from the slice's mean register insertion at the
+# typical and slow corners (179.8 and 236.5 ps in its views at 117199c),
+# whose fast figure (147.5 ps) gives the same 371 ps. The neighbours'
+# offset after this block's mean arrival is added to the input maximum and
+# taken from the output minimum. The output maximum and the input minimum
+# stay against the mean arrival, which is the stricter reference for both.
+# A session with both corners loaded takes the larger offset of the two.
+# The offset is kept global for the flow's slice budget script.
 set link_in [get_ports {cr_valid* cr_data*}]
 set link_out [get_ports {cr_ready* bnd_valid* bnd_data*}]
-set neighbour_insertion {slow 595 typical 595 fast 371}
+set neighbour_insertion {slow 595 typical 452 fast 371}
 set ::link_offset 0.0
 if {[info exists ::SIGNOFF_ROLE]} {
   set link_corners [list $::SIGNOFF_ROLE]
