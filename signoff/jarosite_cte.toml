@@ -24,7 +24,8 @@ sdc = ["constraints/jarosite_cte_shift.sdc"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]
-reason = "asynchronous reset pins, each sampled by a two-flop synchronizer on its own clock"
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer on its own clock; in shift mode test_mode takes both resets straight from their pins, where the shift SDC times them as inputs of their own clocks"
 
 [[inserted]]
 hold = { scan_en = 0 }
