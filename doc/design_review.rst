@@ -524,3 +524,16 @@ interface and the requirements.
        outputs (-57.2 ps), since the constraints take the neighbours'
        registers at 595 ps at TT as at SS; this is open. Flat timing with
        the budget table has not run on the mended layout.
+   * - R35
+     - Every slice drains at THRESHOLD 0 and ``upl_ready`` is 2'b10. The
+       entry on lane 0 stays, lane 1 carries one entry of each other slice,
+       and then no entry leaves in 3,000 cycles, because the north queue
+       loaded the lanes strictly in its order.
+     - medium
+     - Each lane takes the oldest queued entry of a slice that no stalled
+       lane holds, from a ten-entry queue. The centre passes over a slice
+       with eight entries between its pick and the lanes, so a held slice
+       never fills the queue.
+     - Testbench run ``stall`` (each lane stalled in turn: 2,998 entries in
+       3,000 cycles on the other lane, none for the held slice). Message
+       model.

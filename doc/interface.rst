@@ -219,16 +219,17 @@ spine merges the eight up lanes onto the two uplink lanes and writes the
 slice index into ``upl_data[6:4]``. It takes up to two waiting slices a
 cycle in round-robin order over both lanes, so that with every slice
 waiting and both lanes ready each slice is served once before any slice is
-served again, and queues their entries in that order. The queue loads the
-two lanes in its order and never loads an entry onto one lane while the
-other lane holds an entry of the same slice. Drains of one slice therefore
-leave the block in the order in which the slice sent them, whichever
-uplink lane each takes, and two drains of one slice are never offered on
-both lanes at once. While one lane is stalled, the other lane goes on
-until the next entry of the queue belongs to the slice whose entry waits on
-the stalled lane. With both lanes ready and entries waiting in four or
-more slices, the uplink carries two entries a cycle. Drains of different
-slices are in no defined order.
+served again, and queues their entries in that order. Each lane is loaded
+with the oldest queued entry of a slice that has no older entry queued and
+no entry kept on the other lane, and the oldest such entry goes first.
+Drains of one slice therefore leave the block in the order in which the
+slice sent them, whichever uplink lane each takes, and two drains of one
+slice are never offered on both lanes at once. While one lane is stalled,
+the slice whose entry waits on it waits as well, and the other lane goes
+on at up to one entry a cycle with the drains of every other slice. With
+both lanes ready and entries waiting in four or more slices, the uplink
+carries two entries a cycle. Drains of different slices are in no defined
+order.
 
 Ready
 ~~~~~

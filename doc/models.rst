@@ -195,15 +195,16 @@ an idle pipeline leaves the sequential memory                ``memory differs fr
 Results
 -------
 
-Both runs below were made by one ``make model`` from a clean ``build/model``
-with 4 threads, which took 5 min 15 s in all, compiling and the broken
-variants included. The times are those printed by each verifier.
+Both runs below were made by one ``make model`` with 4 threads, on the
+message model in which the merge passes over a slice held on a stalled
+lane, and the broken variants of the same run were all caught. The times
+are those printed by each verifier.
 
 ====================== ============ ============= ========= ==========
 model                  states       rules fired   time (s)  result
 ====================== ============ ============= ========= ==========
-``cte_messages``       25,921,676   90,990,176    127       no error
-``cte_bank_pipeline``  7,106,664    42,606,172    97        no error
+``cte_messages``       25,921,676   91,648,736    125       no error
+``cte_bank_pipeline``  7,106,664    42,606,172    95        no error
 ====================== ============ ============= ========= ==========
 
 The visit bound is tight. A copy of the bank model with ``VISIT_BOUND``
@@ -220,11 +221,11 @@ The models settled the following points. Each is a rule of the design that
 the RTL must keep and the testbench must cover.
 
 * The uplink merge serves the waiting slices in round-robin order as one
-  stream for both lanes, never passes over the slice whose turn it is, and
-  never places a drain on one lane while the other lane holds a drain of
-  the same slice. Otherwise a drain taken onto a moving lane overtakes an
-  older one of the same slice on a stalled lane. The stream therefore
-  waits while its next drain belongs to the slice held on a stalled lane.
+  stream for both lanes, and never places a drain on one lane while the
+  other lane holds a drain of the same slice. Otherwise a drain taken onto
+  a moving lane overtakes an older one of the same slice on a stalled
+  lane. A slice held on a stalled lane is passed over, so the stream goes
+  on with the other slices on the lane that moves.
 * A flush holds its visits until the update that was queued when it
   started has issued. Otherwise the visit of that update's word goes first
   and the flush ends with the credit still in the entry.
@@ -256,33 +257,33 @@ the testbench case in the last column.
 ==================================== ========================================== ========= ==========================================
 variant                              trace                                      states    testbench case
 ==================================== ========================================== ========= ==========================================
-``model_messages_cfg_busy``          a LO write reaches the hub, an AXI4-Lite   47,487    AXI4-Lite reset with a write in the hub,
+``model_messages_cfg_busy``          a LO write reaches the hub, an AXI4-Lite   38,525    AXI4-Lite reset with a write in the hub,
                                      reset follows, the slave accepts a new                then a transaction in the first cycle
                                      write and returns the old response                    after the reset, checked for its own
                                                                                            response
-``model_messages_busy_after_reset``  a core reset ends an open write with       457,133   core reset with a request in the hub,
+``model_messages_busy_after_reset``  a core reset ends an open write with       461,609   core reset with a request in the hub,
                                      SLVERR but leaves ``cfg_busy`` set, and               then a transaction in the first cycle
                                      the quiet model deadlocks                             ``s_axi_awready`` is high
-``model_messages_merge_order``       slice 1 sends two drains, they go onto     4,100     ``upl_ready`` low on one lane while one
+``model_messages_merge_order``       slice 1 sends two drains, they go onto     5,307     ``upl_ready`` low on one lane while one
                                      both lanes, and the later one leaves                  slice keeps draining, order checked per
                                      first                                                 slice
-``model_messages_reset_stretch``     the spine leaves reset before the slices   2,691     one-cycle ``rst_n`` pulse, then a grant
+``model_messages_reset_stretch``     the spine leaves reset before the slices   281       one-cycle ``rst_n`` pulse, then a grant
                                      enter it and accepts a grant                          in the first cycle ``grant_ready`` is
                                                                                            high, checked against ``init_done``
-``model_bank_predrain_forward``      an update of group 0 reaches the           82,060    back-to-back updates of one group across
+``model_bank_predrain_forward``      an update of group 0 reaches the           35,100    back-to-back updates of one group across
                                      threshold and writes 0, and the update                the threshold, exact conservation
                                      right behind it is forwarded the sum
-``model_bank_short_forward``         two updates of word 0 are followed three   488       an update followed three cycles later by
+``model_bank_short_forward``         two updates of word 0 are followed three   128,348   an update followed three cycles later by
                                      cycles later by a flush visit of word 0,              a flush or sweep visit of its word
                                      which misses the earlier write                        (``AGE_INTERVAL`` 1), then a flush
-``model_bank_flush_hold``            an update of 2 enters the queue head as a  277       urgent credits fill the bank queue behind
+``model_bank_flush_hold``            an update of 2 enters the queue head as a  147       urgent credits fill the bank queue behind
                                      flush starts, both words are visited                  a stalled uplink, then a credit behind
                                      first, and the flush ends with the update             them and a flush write (run ``flush``)
                                      still queued
-``model_bank_visit_priority``        a flush is due while updates take every    140,258   continuous updates to one bank with a
+``model_bank_visit_priority``        a flush is due while updates take every    283,880   continuous updates to one bank with a
                                      free drain slot, and the visit starves                stalling uplink, flush completion time
                                                                                            checked
-``model_bank_config_write_early``    a share of group 0 and a HI write right    37,658    a HI write in the slot right behind a
+``model_bank_config_write_early``    a share of group 0 and a HI write right    39,008    a HI write in the slot right behind a
                                      behind it, and the share's pointer                    share of the same group, and a share
                                      write-back overwrites the new word                    right behind a HI write, both read back
 ==================================== ========================================== ========= ==========================================

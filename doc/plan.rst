@@ -85,8 +85,9 @@ spine unit           content
 ``cte_grant_split``  class weights and pointers in flip-flops, eight
                      products, remainder
 ``cte_uplink_merge`` eight up lanes onto two uplink lanes, one round robin
-                     for both, and a queue at the north end that loads
-                     the lanes in order
+                     for both, and a ten-entry queue at the north end that
+                     loads each lane with the oldest entry of a slice that
+                     no stalled lane holds
 ``cte_station``      pipeline registers on long spine wires, with skid
                      buffering on valid/ready lanes
 ``cte_reset``        reset synchronizers, core reset stretch, reset

@@ -479,22 +479,22 @@ begin
   end;
 end;
 
--- The merge serves the waiting slices in round-robin order, one stream for
--- both lanes, and never passes over the slice whose turn it is.
-function next_slice(): slice_t;
-begin
-  if offers(merge_pointer) then
-    return merge_pointer;
-  else
-    return 1 - merge_pointer;
-  end;
-end;
-
 -- A slice is taken only while no uplink lane holds one of its drains,
 -- because a drain on the other lane could otherwise leave first.
 function eligible(s: slice_t): boolean;
 begin
   return offers(s) & !holds_slice(s);
+end;
+
+-- The merge serves the eligible slices in round-robin order, one stream for
+-- both lanes, so a slice held on a stalled lane is passed over.
+function next_slice(): slice_t;
+begin
+  if eligible(merge_pointer) then
+    return merge_pointer;
+  else
+    return 1 - merge_pointer;
+  end;
 end;
 
 ruleset l: lane_t do

@@ -173,9 +173,6 @@ Open:
   its domain, but can lose credits or a transaction taken just after the
   pin rises, and can present a held AXI4-Lite response again; the interface
   gives the minimum pulses as a rule for the integrator.
-- With one uplink lane stalled, the other lane stops once the next queued
-  entry belongs to the slice whose entry waits on the stalled lane, since
-  the merge keeps each slice's order with one queue.
 - The message model keeps the merge's rule at the lanes only; the pair
   stations and the north queue are left out, since a model with them ran
   past five minutes.
