@@ -65,16 +65,25 @@ module cte_uplink_merge (
   logic [LIST-1:0]        list_valid;
   logic [LIST-1:0]        list_head;
   logic [1:0][LIST-1:0]   held_on;
+  logic [LIST-1:0]        both_free;
+  logic [LIST-1:0]        lane0_alone;
+  logic [LIST-1:0]        lane1_alone;
+  logic [LIST-1:0]        first_both;
+  logic [LIST-1:0]        second_both;
+  logic [LIST-1:0]        first_lane0;
+  logic [LIST-1:0]        first_lane1;
+  logic [ENTRY-1:0]       entry_first_both;
+  logic [ENTRY-1:0]       entry_second_both;
+  logic [ENTRY-1:0]       entry_lane0;
+  logic [ENTRY-1:0]       entry_lane1;
   logic [3:0][LIST-1:0]   case_first;
   logic [3:0][LIST-1:0]   case_second;
-  logic [LIST-1:0]        pick_first;
-  logic [LIST-1:0]        pick_second;
-  logic [ENTRY-1:0]       first_out;
-  logic [ENTRY-1:0]       second_out;
-  logic                   take_first;
-  logic                   take_second;
+  logic [3:0][LIST-1:0]   case_before_first;
+  logic [3:0][LIST-1:0]   case_before_second;
+  logic [3:0][1:0]        case_taken;
   logic [LIST-1:0]        before_first;
   logic [LIST-1:0]        before_second;
+  logic [1:0]             taken;
   logic [1:0]             lane_free;
   logic [1:0]             lane_load;
   logic [1:0][ENTRY-1:0]  lane_next;
@@ -276,35 +285,53 @@ module cte_uplink_merge (
 
   // Pick for each state of the two lanes
   // An entry waits while an entry of its slice stays on a stalled lane, and
-  // every other slice's oldest entry may pass it. The oldest eligible entry
-  // goes to lane 0 when it is free, else to lane 1, and the next one to lane 1.
+  // every other slice's oldest entry may pass it. With both lanes free the
+  // two oldest go to lanes 0 and 1, else the oldest that the kept lane does
+  // not hold goes to the free lane. The picks are made ahead of upl_ready,
+  // which selects among them, because it arrives 640 ps into the cycle.
+  assign both_free = list_head;
+  assign lane0_alone = list_head & ~held_on[1];
+  assign lane1_alone = list_head & ~held_on[0];
+  assign first_both = both_free & (~both_free + LIST'(1));
+  assign second_both = (both_free & ~first_both) & (~(both_free & ~first_both) + LIST'(1));
+  assign first_lane0 = lane0_alone & (~lane0_alone + LIST'(1));
+  assign first_lane1 = lane1_alone & (~lane1_alone + LIST'(1));
+
+  assign entry_first_both = entry_at(first_both, list_data);
+  assign entry_second_both = entry_at(second_both, list_data);
+  assign entry_lane0 = entry_at(first_lane0, list_data);
+  assign entry_lane1 = entry_at(first_lane1, list_data);
+
+  // Mark the places that each state of the lanes frees
+  assign case_first[0] = '0;
+  assign case_second[0] = '0;
+  assign case_first[1] = first_lane0;
+  assign case_second[1] = '0;
+  assign case_first[2] = first_lane1;
+  assign case_second[2] = '0;
+  assign case_first[3] = first_both;
+  assign case_second[3] = second_both;
+
   genvar c;
   generate
     for (c = 0; c < 4; c++) begin : g_case
-      logic [LIST-1:0] eligible;
-
-      assign eligible = list_head & ~(c[0] ? '0 : held_on[0]) & ~(c[1] ? '0 : held_on[1]);
-      assign case_first[c] = eligible & (~eligible + LIST'(1));
-      assign case_second[c] = (eligible & ~case_first[c]) & (~(eligible & ~case_first[c]) + LIST'(1));
+      assign case_before_first[c] = case_first[c] != '0 ? case_first[c] - LIST'(1) : '1;
+      assign case_before_second[c] = case_second[c] != '0 ? case_second[c] - LIST'(1) : '1;
+      assign case_taken[c] = {1'b0, case_first[c] != '0} + {1'b0, case_second[c] != '0};
     end
   endgenerate
 
+  // Select with the lanes' state
   assign lane_free = ~upl_valid | upl_ready;
-  assign pick_first = case_first[lane_free];
-  assign pick_second = case_second[lane_free];
-  assign take_first = lane_free != 2'b00 && pick_first != '0;
-  assign take_second = lane_free == 2'b11 && pick_second != '0;
-  assign lane_load[0] = lane_free[0] && take_first;
-  assign lane_load[1] = lane_free[1] && (lane_free[0] ? take_second : take_first);
-  assign first_out = entry_at(pick_first, list_data);
-  assign second_out = entry_at(pick_second, list_data);
-  assign lane_next[0] = first_out;
-  assign lane_next[1] = lane_free[0] ? second_out : first_out;
+  assign before_first = case_before_first[lane_free];
+  assign before_second = case_before_second[lane_free];
+  assign taken = case_taken[lane_free];
+  assign lane_load[0] = lane_free[0] && (lane_free[1] ? first_both != '0 : first_lane0 != '0);
+  assign lane_load[1] = lane_free[1] && (lane_free[0] ? second_both != '0 : first_lane1 != '0);
+  assign lane_next[0] = lane_free[1] ? entry_first_both : entry_lane0;
+  assign lane_next[1] = lane_free[0] ? entry_second_both : entry_lane1;
 
   // Close the gaps that the loads leave
-  assign before_first = take_first ? pick_first - LIST'(1) : '1;
-  assign before_second = take_second ? pick_second - LIST'(1) : '1;
-
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       if (before_first[j]) begin
@@ -332,7 +359,7 @@ module cte_uplink_merge (
     if (!north_rst_n) begin
       stored <= '0;
     end else begin
-      stored <= stored + {3'b000, arrive} + {3'b000, arrive_second} - {3'b000, take_first} - {3'b000, take_second};
+      stored <= stored + {3'b000, arrive} + {3'b000, arrive_second} - {2'b00, taken};
     end
   end
 
