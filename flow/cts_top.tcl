@@ -248,6 +248,19 @@ foreach tap $cluster_taps {
 # the router reached the pin on M4 at the trunk's 0.12 um, the wire and the
 # pin made a shape that is not a rectangle, against M4's rectangles-only
 # rule (route-9 and route-12, three Rect Only markers at g_slice[2]).
+#
+# The tree builder's own double-spacing rule is taken off its nets, so that
+# only the branch keeps a non-default rule. On the placement of 06d5ed4 the
+# builder's rules on the spine's taps and gated clocks, beside the branch's
+# three wide nets on the axis, drove the global router's count of one
+# vertical edge on the axis below zero (GRT-0229, usage 65460 against 3400
+# at 177.3, 272.5 um), and the route passed with either set taken off.
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
 create_ndr -name clock_trunk -spacing {*2} -width $::env(TOP_TRUNK_WIDTH)
 create_ndr -name clock_row -spacing {*2} -width $::env(TOP_ROW_WIDTH)
 set row_nets 0
