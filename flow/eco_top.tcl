@@ -79,13 +79,18 @@ if {$slew_before > 0} {
 if {[slack $fast min] < $::env(TOP_ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
 }
-# Setup is repaired only with TOP_ECO_REPAIR_SETUP = 1. The routing stage's
-# setup misses are slice port budgets within their 5 ps margin, which flat
-# timing of the same route met in every instance (route-17), and sign-off's
-# own setup there was +11.2 ps, so by default the ECO edits for hold and
-# slew alone.
+# Setup is repaired with TOP_ECO_REPAIR_SETUP = 1, the default since the
+# layout of 06d5ed4: its route read the slice ports' budgets 50.1 ps short
+# (cfg_req_addr[5] of g_slice[4], behind long buffered wires and two hold
+# buffers) and a downward lane's station 4.5 ps short without budgets. On
+# route-17 the misses had been within the budgets' margin, flat timing met
+# them, and the ECO edited for hold and slew alone.
 if {$::env(TOP_ECO_REPAIR_SETUP) && [slack $slow max] < 0} {
   repair_timing -setup -skip_last_gasp -verbose
+  if {[slack $fast min] < $::env(TOP_ECO_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+  }
+  puts [format "eco_top: after setup repair, setup %.1f ps, hold %.1f ps" [slack $slow max] [slack $fast min]]
 }
 
 # Delay the slice outputs that flat timing found early

@@ -278,8 +278,8 @@ TOP_FINISH_SET = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_CHECKPOINT=$(TOP_BUILD)/
 # (hold +25.2 ps at the fast corner, the same as before detailed routing),
 # while sign-off and flat timing of the same route read hold -3.6 ps on
 # five spine endpoints. The ECO reads its extraction per corner, as
-# sign-off does, and repairs hold and slew on it; setup repair is off
-# (TOP_ECO_REPAIR_SETUP, reason in flow/eco_top.tcl), and the whole top is
+# sign-off does, and repairs hold, slew and setup on it (setup since
+# 06d5ed4, reason in flow/eco_top.tcl), and the whole top is
 # routed again on its guides (TOP_ECO_REROUTE_ALL). The delay buffers
 # behind up_valid of g_slice[1] are no longer listed
 # (TOP_ECO_SLICE_OUTPUTS), since the routing stage's repair against the
@@ -289,7 +289,7 @@ TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_SLEW_MARGIN := 15
 TOP_ECO_DELAY_CELL  := BUFx2_ASAP7_75t_R
 TOP_ECO_SLICE_OUTPUTS :=
-TOP_ECO_REPAIR_SETUP := 0
+TOP_ECO_REPAIR_SETUP := 1
 TOP_ECO_REROUTE_ALL := 1
 TOP_ECO ?= run
 TOP_ECO_SCRIPT := $(if $(filter reroute,$(TOP_ECO)),flow/reroute_top.tcl,$(if $(filter vt,$(TOP_ECO)),flow/eco_top_vt.tcl,flow/eco_top.tcl))
