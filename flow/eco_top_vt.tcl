@@ -18,10 +18,20 @@
 # so the swaps are written to a list, and a second session of this script
 # applies them to the routed database and writes it as 6_eco.odb, which the
 # finishing stage fills.
+#
+# The same script also runs after the ECO stage, on 6_eco.odb, and writes
+# 6_eco_vt.odb (TOP_ECO_VT_FROM, TOP_ECO_VT_OUT). There it times without
+# the slice budgets (TOP_ECO_VT_BUDGETS = 0), as sign-off does, because the
+# budgets' misses on the link inputs lie between a block port and a slice
+# pin, where no swap helps. On the 06d5ed4 layout the ECO's setup repair
+# left one spine path of the grant splitter 6.1 ps short, behind the
+# budgets' misses of 21.2 ps.
 
-set checkpoint $::env(TOP_BUILD)/6_route.odb
+set checkpoint [expr {[info exists ::env(TOP_ECO_VT_FROM)] ? $::env(TOP_ECO_VT_FROM) : "$::env(TOP_BUILD)/6_route.odb"}]
 source flow/open_top.tcl
-set swap_list $build/reports/eco_vt_swaps.txt
+set output [expr {[info exists ::env(TOP_ECO_VT_OUT)] ? $::env(TOP_ECO_VT_OUT) : "$build/6_eco.odb"}]
+set stem [file rootname [file tail $output]]
+set swap_list $build/reports/${stem}_vt_swaps.txt
 if {[info exists ::env(TOP_ECO_VT_APPLY)]} {
   set file [open $swap_list r]
   set applied 0
@@ -37,8 +47,8 @@ if {[info exists ::env(TOP_ECO_VT_APPLY)]} {
     incr applied
   }
   close $file
-  write_db $build/6_eco.odb
-  puts "eco_top_vt: $applied swaps applied to the routed database, wrote $build/6_eco.odb"
+  write_db $output
+  puts "eco_top_vt: $applied swaps applied to $checkpoint, wrote $output"
   exit
 }
 set ::flow_scan_free 1
@@ -47,14 +57,16 @@ read_sdc $::env(TOP_SDC)
 set block [ord::get_db_block]
 
 # Extract the route for both corners
-set spef $build/6_route_vt.spef
+set spef $build/${stem}_vt.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-source flow/budgets_top.tcl
+if {![info exists ::env(TOP_ECO_VT_BUDGETS)] || $::env(TOP_ECO_VT_BUDGETS)} {
+  source flow/budgets_top.tcl
+}
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 proc slack {scene side} {
