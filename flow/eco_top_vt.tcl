@@ -20,12 +20,12 @@
 # finishing stage fills.
 #
 # The same script also runs after the ECO stage, on 6_eco.odb, and writes
-# 6_eco_vt.odb (TOP_ECO_VT_FROM, TOP_ECO_VT_OUT). There it times without
-# the slice budgets (TOP_ECO_VT_BUDGETS = 0), as sign-off does, because the
-# budgets' misses on the link inputs lie between a block port and a slice
-# pin, where no swap helps. On the 06d5ed4 layout the ECO's setup repair
-# left one spine path of the grant splitter 6.1 ps short, behind the
-# budgets' misses of 21.2 ps.
+# 6_eco_vt.odb (TOP_ECO_VT_FROM, TOP_ECO_VT_OUT). There it takes only
+# endpoints inside the top (TOP_ECO_VT_INSIDE = 1), because the budgets'
+# misses on the link inputs lie between a block port and a slice pin,
+# where no swap helps. On the 06d5ed4 layout the ECO's setup repair left
+# one spine path of the grant splitter 6.1 ps short, behind 432 of those
+# misses of up to 21.2 ps.
 
 set checkpoint [expr {[info exists ::env(TOP_ECO_VT_FROM)] ? $::env(TOP_ECO_VT_FROM) : "$::env(TOP_BUILD)/6_route.odb"}]
 source flow/open_top.tcl
@@ -64,9 +64,7 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-if {![info exists ::env(TOP_ECO_VT_BUDGETS)] || $::env(TOP_ECO_VT_BUDGETS)} {
-  source flow/budgets_top.tcl
-}
+source flow/budgets_top.tcl
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 proc slack {scene side} {
@@ -102,9 +100,15 @@ puts [format "eco_top_vt: extracted setup %.1f ps, hold %.1f ps, SLVT %d of %d c
   $setup_before $hold_before $slvt $cells $slvt_limit]
 
 # Read the failing paths first, since a swap makes path objects stale
+set inside [expr {[info exists ::env(TOP_ECO_VT_INSIDE)] && $::env(TOP_ECO_VT_INSIDE)}]
 set paths {}
-foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count [expr {$inside ? 5000 : 200}] \
     -endpoint_path_count 1 -slack_max $target] {
+  set end_name [get_full_name [lindex [[$path_end path] pins] end]]
+  if {$inside && ([string first / $end_name] < 0 ||
+      [get_property [get_cells [string range $end_name 0 [expr {[string last / $end_name] - 1}]]] ref_name] eq "cte_slice")} {
+    continue
+  }
   set stages {}
   set arrival_before ""
   foreach pin [[$path_end path] pins] {
@@ -117,7 +121,7 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
     }
     set arrival_before $arrival
   }
-  lappend paths [list [get_full_name [get_property $path_end endpoint]] $stages]
+  lappend paths [list $end_name $stages]
 }
 puts "eco_top_vt: [llength $paths] endpoints under $target ps"
 

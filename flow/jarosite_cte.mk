@@ -294,11 +294,10 @@ TOP_ECO_REROUTE_ALL := 1
 TOP_ECO ?= run
 TOP_ECO_SCRIPT := $(if $(filter reroute,$(TOP_ECO)),flow/reroute_top.tcl,$(if $(filter vt,$(TOP_ECO)),flow/eco_top_vt.tcl,flow/eco_top.tcl))
 TOP_ECO_VT_SETUP_TARGET := 3
-# A Vt swap on the ECO stage's database follows it (top-eco_vt), timed
-# without the slice budgets as sign-off times the top (reason in
-# flow/eco_top_vt.tcl).
+# A Vt swap on the ECO stage's database follows it (top-eco_vt), for
+# endpoints inside the top alone (reason in flow/eco_top_vt.tcl).
 TOP_FINISH_FROM := $(if $(filter skip,$(TOP_ECO)),route,$(if $(filter run,$(TOP_ECO)),eco_vt,eco))
-TOP_ECO_VT_SET = TOP_ECO_VT_FROM=$(TOP_BUILD)/6_eco.odb TOP_ECO_VT_OUT=$(TOP_BUILD)/6_eco_vt.odb TOP_ECO_VT_BUDGETS=0 \
+TOP_ECO_VT_SET = TOP_ECO_VT_FROM=$(TOP_BUILD)/6_eco.odb TOP_ECO_VT_OUT=$(TOP_BUILD)/6_eco_vt.odb TOP_ECO_VT_INSIDE=1 \
   TOP_ECO_VT_SETUP_TARGET=$(TOP_ECO_VT_SETUP_TARGET) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_SLVT_MAX=$(TOP_SLVT_MAX)
 TOP_ECO_SET = TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   TOP_ECO_REPAIR_SETUP=$(TOP_ECO_REPAIR_SETUP) TOP_ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
@@ -337,8 +336,8 @@ top-eco: top-route
 	  env $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS) $(TOP_ECO_SET) $(OPENROAD) -exit -no_init $(TOP_ECO_SCRIPT))
 
 top-eco_vt: top-eco
-	$(call stage,$(TOP_BUILD)/6_eco_vt.odb,flow/eco_top_vt.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUILD)/6_eco.odb,$(TOP_ECO_VT_SET) $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS),\
-	  env $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS) $(TOP_ECO_VT_SET) $(OPENROAD) -exit -no_init flow/eco_top_vt.tcl)
+	$(call stage,$(TOP_BUILD)/6_eco_vt.odb,flow/eco_top_vt.tcl $(TOP_OPEN) $(TOP_SDC_FUNC) $(TOP_BUDGET_INPUTS) $(TOP_BUILD)/6_eco.odb,$(TOP_ECO_VT_SET) $(TOP_BUDGET_SET) $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS),\
+	  env $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_VIEWS) $(TOP_ECO_VT_SET) $(TOP_BUDGET_SET) $(OPENROAD) -exit -no_init flow/eco_top_vt.tcl)
 
 top-finish: top-$(TOP_FINISH_FROM)
 	$(call stage,$(TOP_BUILD)/6_final.gds,flow/finish_top.tcl $(TOP_OPEN) $(TOP_BUILD)/6_$(TOP_FINISH_FROM).odb $(wildcard $(TOP_SLICE_GDS)),$(TOP_FINISH_SET) $(TOP_ENV) $(TOP_VIEWS) $(TOP_KIT_GDS),\
