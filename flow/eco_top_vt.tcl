@@ -104,19 +104,29 @@ set inside [expr {[info exists ::env(TOP_ECO_VT_INSIDE)] && $::env(TOP_ECO_VT_IN
 set paths {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count [expr {$inside ? 5000 : 200}] \
     -endpoint_path_count 1 -slack_max $target] {
-  set end_name [get_full_name [lindex [[$path_end path] pins] end]]
-  if {$inside && ([string first / $end_name] < 0 ||
-      [get_property [get_cells [string range $end_name 0 [expr {[string last / $end_name] - 1}]]] ref_name] eq "cte_slice")} {
+  # The path's pins run from the endpoint back to the clock source, so they
+  # are reversed, and the stages start behind the launching register.
+  set pins [lreverse [[$path_end path] pins]]
+  set end_name [get_full_name [lindex $pins end]]
+  if {$inside && ([string first / $end_name] < 0 || [string match g_slice* $end_name])} {
     continue
+  }
+  set launch -1
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set cell [get_cells -quiet -of_objects [lindex $pins $index]]
+    if {[llength $cell] && [regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      set launch $index
+      break
+    }
   }
   set stages {}
   set arrival_before ""
-  foreach pin [[$path_end path] pins] {
+  foreach pin [lrange $pins [expr {$launch + 1}] end] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[get_property $pin direction] eq "output"} {
+    if {[get_property $pin direction] eq "output" && $arrival_before ne ""} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {![[$inst getMaster] isBlock] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
-        lappend stages [list $inst [expr {$arrival_before eq "" ? 0 : $arrival - $arrival_before}]]
+        lappend stages [list $inst [expr {$arrival - $arrival_before}]]
       }
     }
     set arrival_before $arrival
