@@ -114,7 +114,7 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
   set launch -1
   for {set index 0} {$index < [llength $pins]} {incr index} {
     set cell [get_cells -quiet -of_objects [lindex $pins $index]]
-    if {[llength $cell] && [regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+    if {[llength $cell] && [regexp {^(DFF|SDF)} [get_property [lindex $cell 0] ref_name]]} {
       set launch $index
       break
     }
