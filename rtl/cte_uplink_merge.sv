@@ -272,14 +272,19 @@ module cte_uplink_merge (
   // Find the oldest entry of each slice and the slices held on the lanes
   always_comb begin
     for (int j = 0; j < LIST; j++) begin
+      logic [ENTRY-1:0] entry;
+      logic [ENTRY-1:0] older_entry;
+
+      entry = list_data[j];
       list_head[j] = list_valid[j];
       for (int k = 0; k < j; k++) begin
-        if (list_valid[k] && list_data[k][3:1] == list_data[j][3:1]) begin
+        older_entry = list_data[k];
+        if (list_valid[k] && older_entry[3:1] == entry[3:1]) begin
           list_head[j] = 1'b0;
         end
       end
-      held_on[0][j] = upl_valid[0] && list_data[j][3:1] == upl_data[6:4];
-      held_on[1][j] = upl_valid[1] && list_data[j][3:1] == upl_data[46:44];
+      held_on[0][j] = upl_valid[0] && entry[3:1] == upl_data[6:4];
+      held_on[1][j] = upl_valid[1] && entry[3:1] == upl_data[46:44];
     end
   end
 
