@@ -109,7 +109,10 @@ if {$no_spef ne "1"} {
 }
 
 # Read the top constraints
+# They take the link neighbours' insertion by corner, from the corner that
+# sign-off names in SIGNOFF_ROLE, so the session names its own the same way.
 set ::clock_tree_built 1
+set ::SIGNOFF_ROLE $corner
 read_sdc $top_sdc
 puts "$tag: constraints from $top_sdc after [expr {[clock seconds] - $start}] s"
 
