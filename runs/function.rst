@@ -299,3 +299,52 @@ not committed, and passed, with ``sweep`` and ``drains``. Not covered, by
 reading and not by a run: a mutant that forces only one of the two valid
 terms of the slave's write transfer would survive, because a master in
 reset drops both valids and the test drops both.
+
+Stalled uplink lane
+-------------------
+
+Review row R35 (*Jarosite-CTE design review*) got the testbench run
+``stall`` before the merge was mended. With THRESHOLD 0 in every slice and
+credits on both lanes of every slice each cycle, it stalls lane 0 and then
+lane 1, each for 3,500 cycles, and counts the entries per slice at the pins
+over 3,000 cycles from the 500th. The ready lane must carry at least 2,900
+entries, the slice held on the stalled lane none, and each other slice a
+seventh of them within 3. The bench now has eleven runs.
+
+On the merge of c118d8a (Verilator, the testbench of c9d9914):
+
+.. code-block:: text
+
+   [4983] stall: lane 0 stalled with a drain of slice 4, entries per slice over 3000 cycles: 0 0 0 0 0 0 0 0
+   BENCH FAIL lane 1 carries 0 entries in 3000 cycles with lane 0 stalled, expected about 3000
+
+On the mended merge (06d5ed4, the same as at c9d9914):
+
+.. code-block:: text
+
+   [4983] stall: lane 0 stalled with a drain of slice 4, entries per slice over 3000 cycles: 429 429 429 428 0 428 428 429
+   [8884] stall: lane 1 stalled with a drain of slice 4, entries per slice over 3000 cycles: 429 429 428 428 0 428 429 429
+   [5283] merge: entries per slice over 3000 cycles: 750 750 750 750 750 750 750 750, 0 cycles with fewer than two
+   [8584] merge: entries per slice over 1200 cycles: 1200 0 0 0 0 0 1200 0, 0 cycles with fewer than two
+
+A copy of the mended merge with ``upl_valid[0]`` inverted in the term
+that holds back the slice on lane 0, at every place of the queue, fails
+``stall`` at once ("both uplink lanes hold a drain of slice 4"). The other
+nine runs pass on the mended RTL, and ``make model`` passes with the
+model's merge passing over a held slice (*Protocol models*, Results).
+
+The sign-off runs of the top at 149cbbe (its mutant draw, on the RTL of
+06d5ed4) left that inversion alive at one place of the queue, place 5,
+where ``stall`` does not kill it. By reading, and not by a run or a proof,
+the hold term changes a pick only at place 0: a lane that moves takes the
+oldest entry whose slice no stalled lane holds, place 0 always holds the
+oldest entry of its slice, and when place 0 is held every entry of that
+slice behind it is also passed over as not the oldest of its slice, so the
+pick is the first place of another slice whichever hold terms are set
+beyond place 0. The hold terms of places 1 to 11 are therefore logic that
+reaches no output, and their mutants are equivalent. 8fbff50 copies each
+entry whole before it is compared, so that Icarus Verilog elaborates the
+search, and its draw no longer takes that term. Sign-off of the top at
+8fbff50 (signoff-14 of the top) catches 29 of 30 mutants and 19 of 20 in
+control logic; the survivors are ``saturated`` stuck at 0 and a register
+file's ``read_enable`` stuck at 1, of the kinds listed under Mutants.
