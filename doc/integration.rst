@@ -138,8 +138,10 @@ ports                                           clock       max (ps)  min (ps)  
 
 These are the budgets of the functional mode, with N the neighbours'
 offset after the mean arrival (86.3 ps at the slow corner in rebudget-9).
-In shift mode every timed port, ``scan_en`` included, has a maximum of
-2,500 ps and a minimum of 0 on its own clock.
+In shift mode every timed port has a maximum of 2,500 ps and a minimum of
+0 on its own clock, except ``scan_en``, whose maximum is 1,500 ps, because
+the block's own tree takes up to 765 ps of the 2,500 ps at which each
+slice takes it.
 
 Slice budgets
 ~~~~~~~~~~~~~
