@@ -43,13 +43,6 @@ for {set chain 0} {$chain < 38} {incr chain} {
 }
 set_input_delay {*}$outside -max 2500 $core_in
 set_input_delay {*}$outside -min 0 $core_in
-
-# Scan enable reaches the spine and all eight slices through one buffer
-# tree, whose latest slice pin lay 765 ps after the block pin in flat
-# timing at SS (rebudget-10), and each slice takes it at 2,500 ps. The
-# block therefore takes it at 1,500 ps, which leaves the tester 8.5 ns of
-# the shift period.
-set_input_delay {*}$outside -max 1500 [get_ports scan_en]
 set_output_delay {*}$outside -max 2500 $core_out
 set_output_delay {*}$outside -min 0 $core_out
 

@@ -112,9 +112,11 @@ the reference, the difference comes off your input paths into the block
 and is added to your output paths from it, and the reverse holds for hold.
 
 The link lanes are timed against the link-layer neighbours' registers
-instead, at 595 ps after the block's clock pin at the slow corner and at
-371 ps at the fast corner (595 ps scaled by the block's own latest register
-insertion at the two corners, 337.2 and 541.3 ps in rebudget-9). Their
+instead, at 595 ps after the block's clock pin at the slow corner, 452 ps
+at the typical corner and 371 ps at the fast corner (595 ps scaled by the
+block's own tree: the latest register insertion at the fast and slow
+corners, 337.2 and 541.3 ps in rebudget-9, and the slice's mean register
+insertion at the typical and slow corners, 179.8 and 236.5 ps). Their
 offset after the block's mean arrival is added to the maximum of
 ``cr_valid`` and ``cr_data`` and taken from the minimum of ``cr_ready``,
 ``bnd_valid`` and ``bnd_data``, at each corner. The maximum of the outputs
@@ -138,10 +140,8 @@ ports                                           clock       max (ps)  min (ps)  
 
 These are the budgets of the functional mode, with N the neighbours'
 offset after the mean arrival (86.3 ps at the slow corner in rebudget-9).
-In shift mode every timed port has a maximum of 2,500 ps and a minimum of
-0 on its own clock, except ``scan_en``, whose maximum is 1,500 ps, because
-the block's own tree takes up to 765 ps of the 2,500 ps at which each
-slice takes it.
+In shift mode every timed port, ``scan_en`` included, has a maximum of
+2,500 ps and a minimum of 0 on its own clock.
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -224,18 +224,16 @@ chains                       clock        flops   inverting
 ``4*s``, slice ``s``         ``clk``      1,352   no
 ``4*s+1`` to ``4*s+3``,      ``clk``      1,353   yes
 slice ``s``
-32                           ``clk``      530     no
-33 to 37                     ``clk``      531     yes
+32, 34, 36                   ``clk``      575     yes
+33, 35, 37                   ``clk``      576     no
 38, 39                       ``axi_clk``  51      yes
 ============================ ============ ======= =========
 
 Chain ``c`` of slice ``s`` runs through the slice's ``scan_in[c]`` and
 ``scan_out[c]``, with two top registers around the slice's chain. The
-lengths are those that the scan stitching of both levels reported on the
-placements of the c118d8a layout run (slice chains of 1,350 and 1,351
-flops, top chains 32 to 39 as above). ``make scan-shift`` has not yet
-traced and shifted them on that run's final databases; on the release 1.1
-run (commit 5b2fab9) it shifted all 44 chains.
+lengths are those that ``make scan-shift`` traced and shifted on the final
+databases of the 156360f layout run (rebudget-10), slice chains of 1,350
+and 1,351 flops.
 
 Supplies and IR drop
 --------------------
