@@ -467,3 +467,56 @@ Every item passes at both corners. The spine sits 19.2 ps after the
 slices' mean at SS, 0.8 ps inside the band's edge, where rebudget-8 of
 the same tree before the ECO read 16.7 ps. The budget table in
 ``runs/budget_table_revised.rst`` comes from this run.
+
+Tenth flat run, the mended design
+---------------------------------
+
+The tenth flat run (rebudget-10, 2026-12-26) is the first on a layout of
+the mended RTL: the slice of 117199c (signoff-18) inside the top of
+eco-3 with its Vt swap (signoff-14 of the top), at 8fbff50 with the flat
+sessions of be1ed8c, which name their corner for the top constraints. Its
+four sessions took about 5 minutes each, two at a time:
+
+.. code-block:: text
+
+   func_slow  block setup: WNS 0.5 ps, block hold: WNS 13.5 ps    PASS budget
+   func_fast  block hold: WNS 3.0 ps                              PASS budget
+   shift_slow block hold: WNS 13.5 ps                             8 port and slice pairs miss their budget
+   shift_fast block hold: WNS 3.0 ps                              8 port and slice pairs miss their budget
+   shift_slow flat_timing: FAIL budget: g_slice[0].u_slice scan_en max: 3265.4 ps against 2500 ps (scan_en)
+   flat_timing: wrote runs/budget_table_revised.rst, 1 ports miss their budget
+
+Every port meets its revised budget in functional mode at both corners.
+In shift mode ``scan_en`` reaches the slice pins at 2,729.9 to 3,265.4 ps
+(SS) against the slices' shift budget of 2,500 ps, in all eight slices.
+The block takes ``scan_en`` at 2,500 ps, the least that the locked limits
+allow on any port in shift mode, and its own buffer tree to the slices
+adds up to 765 ps. ``scan_en`` is timed in shift mode only since c118d8a
+(review row R33), so no earlier flat run saw this. The slices' shift
+budget for it needs the rebudget: the slice meets setup in shift mode with
++5.3 ns (signoff-18), but its shift constraints are an input of the
+slice's last ECO round and of the top's tree, route and ECO stages, so the
+change rebuilds both levels. A trial that took ``scan_en`` at 1,500 ps at
+the block (156360f) failed sign-off's sdc check against the locked limits
+and was taken back.
+
+``make flat-insertion`` on the same pair:
+
+============================== ========= ============== ===============
+figure                         limit     slow corner    fast corner
+============================== ========= ============== ===============
+latest ``clk`` register        595 ps    553.7 ps       350.2 ps
+latest ``axi_clk`` register    700 ps    482.7 ps       266.9 ps
+inside a slice                 350 ps    262.0 ps       170.8 ps
+skew over 46,869 clock pins    100 ps    82.2 ps        58.7 ps
+spread inside a slice          60 ps     48.8 ps        42.6 ps
+slice clock pins apart         20 ps     10.5 ps        7.8 ps
+spine mean after the slices'   0 to 20   25.9 ps        7.1 ps
+============================== ========= ============== ===============
+
+The spine's mean sits 25.9 ps after the slices' at SS (526.0 against
+500.1 ps), outside the plan's band. The tree stage aims 11.5 ps beyond the
+band's middle on its own estimate (``TOP_SPINE_FLAT_OFFSET``), a figure
+read off the release 1.1 pair, where flat timing read the spine 19.2 ps
+after; here the stage's estimate was 20.6 ps and flat timing read 5.3 ps
+more. Both misses stand in the pending list.
