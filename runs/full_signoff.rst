@@ -559,3 +559,143 @@ four failures, each a finding of this run:
 
 The checks after the top's sign-off (flat timing with the budget table,
 flat insertion, Vt mix, scan shift, floorplan, four-state) had not run.
+
+Run of the stalled-lane mend
+----------------------------
+
+The top was built again for the merge that lets a ready uplink lane go on
+while the other is stalled (c9d9914), with the typical corner's link
+reference (8244e12) and the reset synchronizer entry of the crossings
+check given to functional mode (99a757b). The slice was not built again:
+none of its stages' inputs changed, and its sign-off at d99702a
+(signoff-17) repeated signoff-16's figures.
+
+The crossings entry was tried first on the c118d8a layout of signoff-12,
+alone (``signoff run --only crossings``): 5 of 5 items passed in both
+modes. In shift mode ``test_mode`` takes both resets straight from their
+pins, ``scan_en`` is left free since c118d8a, and so the check had
+followed ``axi_aresetn`` through the bypass into the slave's registers
+and judged them as synchronizer first stages. The shift SDC times both
+resets as inputs of their own clocks, so they are no crossing there.
+
+Three builds of the top were needed to reach its route:
+
+================== =========== ===================================================
+stage              wall (s)    result
+================== =========== ===================================================
+place-2 of the top 500         c9d9914: ``north_to_spine`` setup -108.1 ps, 418 of
+                               556 endpoints, from ``upl_ready[0]`` to the north
+                               queue (568 ps of logic after the 640 ps input
+                               delay); the spine +2.3 ps elsewhere
+cts-10 of the top  stopped     GRT-0229 in the tree stage's first global route:
+                               a vertical edge at gcell (311, 471) read a usage
+                               of 65455 against a limit of 3400
+place-3 of the top 416         06d5ed4 (picks made ahead of ``upl_ready``):
+                               ``north_to_spine`` +6.9 ps, spine +2.3 ps
+cts-11 of the top  stopped     GRT-0229 again, at (311, 478), usage 65460
+cts-12 of the top  379         d99702a: setup -32.8 ps (with the slice budgets),
+                               hold +2.1 ps, 2,154 hold buffers; spine 20.6 ps
+                               after the slices' mean on the stage's estimate
+route-20           2,510       no congested gcell, no antenna violation, no
+                               detailed routing violation after 5 passes;
+                               summary setup -31.3 ps, hold -0.7 ps
+================== =========== ===================================================
+
+The global router's cells are 0.57 um square, so column 311 is x 177.3 um,
+the spine's axis, on which the slice branch's three wide nets run between
+its centre and the north branch point, and row 478 is y 272.5 um, just
+above the tap of slice row 1. The placement's own global route passed. On
+a copy of cts-11's database taken before that route, the route failed
+again at once, and passed with the tree builder's double-spacing rule
+taken off its 144 nets, with the branch's wide rules taken off its 9, or
+with the builder's rule taken off only the spine taps' 13 nets or only
+the gated clocks' 131; with the rows' 4 rules alone taken off it failed.
+The count of that edge was driven below zero by the rules together, and
+d99702a takes the builder's rule off, keeping the branch's, which set its
+delay.
+
+On route-20's extraction the ECO stage read the slice ports' budgets
+50.1 ps short at ``cfg_req_addr[5]`` of ``g_slice[4]``, behind long
+buffered wires and two hold buffers from the tree stage, and, in a session
+of its own without budgets, a downward lane's station in the spine
+(``u_spine.g_port[1].g_outer.u_dn.in_data[21]``) 4.5 ps short. The ECO
+had repaired hold and slew alone since route-17, whose setup misses lay
+within the budgets' margin; 149cbbe lets it repair setup, and hold again
+after that. The first ECO on route-20, with hold repair alone, was
+stopped in its detailed route.
+
+================== =========== ===================================================
+stage              wall (s)    result
+================== =========== ===================================================
+eco-3              1,336       149cbbe: extracted setup -50.1 ps with the budgets,
+                               hold -8.6 ps; 69 hold buffers, then setup repair
+                               by 11 resized cells (3 larger, 8 of a faster
+                               Vt) to -21.2 ps, left on the link inputs'
+                               budgets of ``g_slice[6]``, with hold +5.1 ps; the
+                               whole top routed again on its guides, no
+                               violation after 5 passes; extracted setup
+                               -21.9 ps with the budgets, hold +3.3 ps
+finish             58          fill and GDS
+================== =========== ===================================================
+
+The sign-off of eco-3's layout (signoff-13 of the top, at 149cbbe) failed
+setup by 6.1 ps on one spine path of the grant splitter,
+``u_spine.u_grant_split.s1_count[1]`` to
+``u_share.product_shares[118]`` at SS, which the ECO's setup repair had
+left behind the 432 link inputs' budget misses. It passed output hold at
+TT, the crossings in both modes, routing and LVS, so the three pending
+rows of signoff-12 failed as rows under which nothing fails and were
+removed. The run was stopped in its DRC.
+
+74623cb to 5ea6115 add a Vt swap stage after the ECO (``top-eco_vt``,
+``flow/eco_top_vt.tcl`` on ``6_eco.odb``) for setup endpoints inside the
+top. Its first two versions found no such endpoint: timed without the
+slice budgets, the session took the link ports' larger offset at both
+corners and read hold -137.8 ps, and with the budgets it read each path's
+pins in OpenSTA's order, from the endpoint back to the clock source. The
+third (125 s) swapped ``_36389_`` to ``XOR2x2_ASAP7_75t_L`` and
+``place4070`` to ``BUFx10_ASAP7_75t_SL`` for ``product_shares[118]``
+(setup +12.6 ps) and ``fanout7562`` to ``BUFx2_ASAP7_75t_SL`` for a clock
+gate enable of the hub (+13.8 ps), with hold unchanged at +3.3 ps.
+
+``make ci`` at 149cbbe (CI_CORES=4, 3,190 s, a clean clone) failed its
+four-state simulation: Icarus Verilog 13 refuses a part-select of a packed
+array element picked by a loop variable, which the merge's oldest-entry
+search used. 8fbff50 copies each entry whole before it compares it; the
+top's synthesis gave a netlist byte for byte the same as 06d5ed4's, so
+every later stage kept its inputs, and the four-state simulation passes.
+
+The top's sign-off at 8fbff50 (signoff-14 of the top, from 08:05 UTC, 10
+jobs) passed 28 checks: setup +6.6 ps (SS, functional mode), hold +3.3 ps
+(FF), slack 30 of 30 items, routing 6 of 6, LVS 7 of 7, DRC on 310 of
+1,548 windows, crossings 5 of 5 in both modes, bench 15 of 15, gate-level
+simulation 22 of 22, mutants 29 of 30 and 19 of 20 in control logic,
+max slew 274.6 ps (SS), clock slew 45.7 ps, skew 67.0 ps, IR drop 0.294%.
+It failed ``levels`` alone ("cte_slice: no run of its own has judged this
+GDS"), because the slice's sign-off was run again beside it into the
+folder that ``levels`` reads (signoff-18, from 08:06 UTC, SIGNOFF PASS
+with signoff-16's figures), and its power figure (7.0 mW) left the slices
+out for the same reason. A later top sign-off judges the finished slice
+run.
+
+The project's checks on the 8fbff50 pair (``build/flat/final``): flat
+timing and flat insertion are recorded in *Rebudget from the closure
+layouts* (Tenth flat run). ``make vt-mix``: SLVT 16.988% of the slice
+(7,448 of 43,843 cells) and 14.784% of the spine (5,120 of 34,631).
+``make scan-shift``: all 44 chains shifted, the slice's 4 (1,350 and
+1,351 flops) and the top's 40, of which chains 32 to 37 now have 575 and
+576 flops with the merge's larger queue. ``make signoff-floorplan``:
+every item passes, utilization 54.2%, widest row channel 2.15 um.
+``make fourstate``: passed.
+
+156360f took ``scan_en`` at 1,500 ps in the block's shift constraints,
+against flat timing's shift miss; its sign-off (signoff-15 of the top)
+failed the sdc check, since the locked limits ask for at least 2.5 ns on
+every port in shift mode, and 29c011b takes it back.
+
+.. figure:: pictures/jarosite_cte_eco3_gds.png
+
+   The top of the mended design (route-20, eco-3 and its Vt swap),
+   rendered from its GDS by ``scripts/gds_picture.py``: M4 yellow, M5
+   blue and M7 red over the n-wells, the slices in two mirrored columns
+   around the spine.

@@ -120,6 +120,19 @@ route-18    jarosite_cte detailed      -31.2     -11,447  +2.3      0        0  
 cts-9       jarosite_cte clock tree    -24.7     -3,751.2 -1.6                     151,610        `Full sign-off`_
 route-19    jarosite_cte detailed      -31.2     -11,447  +2.3      0        0     151,610        `Full sign-off`_
 eco-2       jarosite_cte ECO route     -25.0              +7.4      0        0     151,610        `Full sign-off`_
+signoff-12  jarosite_cte sign-off                         -57.2     0        19061 151,610        `Full sign-off`_
+place-2     jarosite_cte placement     -108.1    -27,809                           151,610        `Full sign-off`_
+cts-10      jarosite_cte clock tree    stopped                                     151,610        `Full sign-off`_
+place-3     jarosite_cte placement     +2.3      0.0                               151,610        `Full sign-off`_
+cts-11      jarosite_cte clock tree    stopped                                     151,610        `Full sign-off`_
+cts-12      jarosite_cte clock tree    -32.8     -5,979.8 +2.1                     151,610        `Full sign-off`_
+signoff-17  cte_slice    sign-off      +0.5      0.0      +6.4      0        0     15,938         `Full sign-off`_
+route-20    jarosite_cte detailed      -31.3     -11,513  -0.7      0        0     151,610        `Full sign-off`_
+eco-3       jarosite_cte ECO route     -21.9              +3.3      0        0     151,610        `Full sign-off`_
+signoff-13  jarosite_cte sign-off      -6.1               +3.3      0        0     151,610        `Full sign-off`_
+eco-4       jarosite_cte Vt swap       +6.6               +3.3      0        0     151,610        `Full sign-off`_
+signoff-18  cte_slice    sign-off      +0.5      0.0      +6.4      0        0     15,938         `Full sign-off`_
+signoff-14  jarosite_cte sign-off      +6.6      0.0      +3.3      0        0     151,610        `Full sign-off`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
