@@ -506,9 +506,12 @@ interface and the requirements.
        constraints.
      - The slice's sign-off in shift mode (signoff-16: setup +5.3 ns from
        ``scan_en``, hold +6.4 ps at FF; signoff-15 had failed hold on 18 of
-       these paths before the third round). The top's sign-off of the
-       mended layout met setup and hold in shift mode, in a run that failed
-       other checks (``runs/full_signoff.rst``).
+       these paths before the third round). The top's sign-off at 29c011b
+       (signoff-16) meets setup and hold in shift mode. Flat timing
+       (rebudget-10) reads
+       ``scan_en`` at the slice pins up to 3,265.4 ps against the slices'
+       shift budget of 2,500 ps; this is open, as the slices' shift budget
+       for it waits for the next layout of both levels.
    * - R34
      - The link lanes were timed against the spine's mean arrival (508.7 ps
        at SS in rebudget-9), 86.3 ps before the neighbours' registers at
@@ -517,13 +520,14 @@ interface and the requirements.
        capture edge.
      - medium
      - The link inputs' maximum and the outputs' minimum count from the
-       neighbours' registers, 595 ps at SS and 371 ps at FF. The slice's
-       link budgets move by the same offset.
-     - The slice's sign-off with the moved budgets (signoff-16). The top's
-       sign-off of the mended layout failed output hold at TT on the link
-       outputs (-57.2 ps), since the constraints take the neighbours'
-       registers at 595 ps at TT as at SS; this is open. Flat timing with
-       the budget table has not run on the mended layout.
+       neighbours' registers, 595 ps at SS, 452 ps at TT and 371 ps at FF.
+       The slice's link budgets move by the same offset.
+     - The slice's sign-off with the moved budgets (signoff-18). The top's
+       sign-off at c118d8a (signoff-12) failed output hold at TT on the
+       link outputs (-57.2 ps), with the neighbours taken at 595 ps at TT
+       as at SS; at 452 ps (8244e12) signoff-14 and signoff-16 pass it.
+       Flat timing (rebudget-10) meets every link budget in all eight
+       slices at both corners.
    * - R35
      - Every slice drains at THRESHOLD 0 and ``upl_ready`` is 2'b10. The
        entry on lane 0 stays, lane 1 carries one entry of each other slice,

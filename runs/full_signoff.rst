@@ -693,6 +693,28 @@ against flat timing's shift miss; its sign-off (signoff-15 of the top)
 failed the sdc check, since the locked limits ask for at least 2.5 ns on
 every port in shift mode, and 29c011b takes it back.
 
+The top's sign-off at 29c011b (signoff-16 of the top, from 09:17 UTC, 10
+jobs, ``--record``, after the slice's signoff-18 had ended) gives SIGNOFF
+PASS with 29 checks: setup +6.6 ps (SS), hold +3.3 ps (FF), in shift mode
+setup +4.73 ns and hold +3.3 ps, max slew 274.6 ps (SS), clock slew 45.7
+ps, skew 67.0 ps, IR drop 0.359%, 502.7 mW at TT on the workload, DRC
+2,092 s into the run, and mutants 29 of 30 and 19 of 20 with the two
+survivors of signoff-14. Its constraints, RTL and flow are those of
+8fbff50, so the project's checks above stand for it.
+
+================== ============================= ============================
+check              signoff-12 of the top         signoff-16 of the top
+                   (c118d8a)                     (29c011b)
+================== ============================= ============================
+hold at TT         -57.2 ps on 1,616 link        +11.7 ps, worst endpoint
+                   outputs
+crossings          4 of 5, shift mode fails      5 of 5
+routing markers    19,061                        0
+GDS shapes missing 1                             0
+setup at SS        passed                        +6.6 ps
+hold at FF         passed                        +3.3 ps
+================== ============================= ============================
+
 .. figure:: pictures/jarosite_cte_eco3_gds.png
 
    The top of the mended design (route-20, eco-3 and its Vt swap),

@@ -133,6 +133,9 @@ signoff-13  jarosite_cte sign-off      -6.1               +3.3      0        0  
 eco-4       jarosite_cte Vt swap       +6.6               +3.3      0        0     151,610        `Full sign-off`_
 signoff-18  cte_slice    sign-off      +0.5      0.0      +6.4      0        0     15,938         `Full sign-off`_
 signoff-14  jarosite_cte sign-off      +6.6      0.0      +3.3      0        0     151,610        `Full sign-off`_
+signoff-15  jarosite_cte sign-off      +6.6      0.0      +3.3      0        0     151,610        `Full sign-off`_
+rebudget-10 both         flat timing   +0.5      0.0      +3.0                                    `Rebudget`_
+signoff-16  jarosite_cte sign-off      +6.6      0.0      +3.3      0        0     151,610        `Full sign-off`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -201,6 +204,13 @@ its global routing figures, which its summary repeated after extraction
 (the hold of route-17 was -3.6 ps in sign-off). Signoff-14, the top's
 eco-1 (its setup includes the slice port budgets), signoff-11 and
 rebudget-9 are the release 1.1 run at 5b2fab9.
+Place-4 of the slice to signoff-12 of the top are the first builds of the
+mended RTL (c118d8a to 2a94e71). Place-2 of the top to its signoff-16, with
+signoff-17 and signoff-18 of the slice and rebudget-10, are the run of the
+stalled-lane mend: eco-4 of the top is the Vt swap stage after eco-3,
+signoff-14 of the top failed ``levels`` alone because the slice's sign-off
+ran beside it, and signoff-15 failed its sdc check on a shift-mode input
+delay that 29c011b took back.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.

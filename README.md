@@ -7,32 +7,50 @@ bundles of links by programmable weights. It is built in ASAP7 at 850 MHz
 as one hardened slice (`cte_slice`), placed eight times in mirrored pairs
 around a spine that is implemented flat in the top (`jarosite_cte`).
 
-![The assembled block (eco-1 of route-17, release 1.1) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_eco1_gds.png)
+![The assembled block of the mended design (route-20 with its ECO and Vt swap) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_eco3_gds.png)
 
-The RTL and constraints at c118d8a and after mend four faults found in
-release 1.1 (review rows R29 to R34 in `doc/design_review.rst`): a flush
-now drains the credits queued before its write, the AXI4-Lite slave acts
-only on a transfer that took place and holds `s_axi_bvalid` and
-`s_axi_rvalid` low while `axi_aresetn` is low, and the uplink merge takes
-slices in one round robin over both lanes. The link lanes are timed against
-the link-layer neighbours' registers (595 ps at SS, 371 ps at FF), and
-`scan_en` is timed in shift mode at both levels. The bench, mutants,
-coverage and both models pass on this RTL (figures below).
+The RTL and constraints at 29c011b mend five faults found in release 1.1
+(review rows R29 to R35 in `doc/design_review.rst`): a flush now drains
+the credits queued before its write, the AXI4-Lite slave acts only on a
+transfer that took place and holds `s_axi_bvalid` and `s_axi_rvalid` low
+while `axi_aresetn` is low, the uplink merge takes slices in one round
+robin over both lanes, and while one uplink lane is stalled the other goes
+on with the drains of every slice that has none on the stalled lane. The
+link lanes are timed against the link-layer neighbours' registers (595 ps
+at SS, 452 ps at TT, 371 ps at FF), and `scan_en` is timed in shift mode at
+both levels.
 
-Its layout is the run of 2026-12-25/26 in `/var/cache/jarosite/release_build`
-(`runs/full_signoff.rst`, Run of the mended RTL from an empty build folder),
-on the flow at 117199c: the slice's placement keeps cells out of a routing
-hotspot north of the splitter's third weight memory (86b6334), and a third
-slice ECO round repairs hold in shift mode (117199c). The slice gives
-SIGNOFF PASS (signoff-16: setup +0.5 ps, hold +6.4 ps). The top's first
-build on its views stopped in its ECO stage, in the flow's walk along the
-slices' port paths (route-18); its second build, at 2a94e71, failed four
-checks in its sign-off (listed under What is closed and what is open). So
-the top of the mended design is not signed off, flat timing has not run on
-it, and the top and flat figures below are still release 1.1's, made at
-5b2fab9 from the earlier RTL and constraints.
+Its layout is the run of 2026-12-26 in `/var/cache/jarosite/release_build`
+(`runs/full_signoff.rst`, Run of the stalled-lane mend). The slice is the
+layout of 117199c, none of whose stage inputs changed since. The top was
+built again from synthesis for the merge of 06d5ed4, with the tree
+builder's spacing rule taken off its nets (d99702a), setup repair in the
+ECO (149cbbe) and a Vt swap stage after it (5ea6115); the netlist of
+8fbff50's RTL is the same, so every stage was kept at the later commits.
+The folder was not emptied between these builds, so this layout has not
+been built once through from an empty folder.
 
-Release 1.1 is commit 5b2fab9. Its `make signoff` run, on 2026-12-25
+- `cte_slice` (signoff-18, at 8fbff50): SIGNOFF PASS, 28 checks, setup
+  +0.5 ps, hold +6.4 ps, the same figures as signoff-16.
+- `jarosite_cte` (signoff-16, at 29c011b): SIGNOFF PASS, 29 checks,
+  setup +6.6 ps, hold +3.3 ps, no routing marker, DRC or LVS error, the
+  mirrored slices included, 502.7 mW at TT on the workload.
+- Flat timing of both layouts (rebudget-10, at 8fbff50): every slice port
+  meets its revised budget in functional mode in all eight instances at
+  both corners (block setup +0.5 ps, hold +3.0 ps); in shift mode
+  `scan_en` misses its budget of 2,500 ps in all eight slices (up to
+  3,265.4 ps at SS).
+- Flat clock insertion (rebudget-10): every item passes but the spine's
+  place, 25.9 ps after the slices' mean register arrival at SS against the
+  plan's 0 to 20 ps.
+- Vt mix, scan shift of all 44 chains, floorplan and four-state pass.
+
+So the mended design is not signed off: both levels give SIGNOFF PASS,
+but two of the project's own checks miss, and both misses stand in
+`signoff/pending` with their causes. The commits after 29c011b add only
+run records, documents, the pending list and this README.
+
+Release 1.1 is commit 5b2fab9, the last release. Its `make signoff` run, on 2026-12-25
 (`runs/full_signoff.rst`, Release 1.1 run from an empty build folder and
 Release 1.1 run), gives SIGNOFF PASS at both levels, and every project script passes:
 
@@ -49,7 +67,7 @@ Release 1.1 run), gives SIGNOFF PASS at both levels, and every project script pa
   SS and 34.5 ps at FF in flat timing, within its 60 ps share, and the
   block's skew is 70.4 ps against 100 ps (rebudget-9, `runs/rebudget.rst`).
 
-So the design is signed off against every target of its plan. The build
+So release 1.1 was signed off against every target of its plan. The build
 began in an empty folder at 59b0a04 and signed the slice off there; the
 top's sign-off failed on hold (-3.6 ps on five spine endpoints), and
 023f59b and 5b2fab9 turned the top's ECO stage on. `make signoff` at
@@ -76,53 +94,52 @@ on the slice's abstract and timing views instead of its layout.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| credit messages a cycle | at least 16 | 16.000 | bench `workload` in `make ci` (both levels) | c118d8a |
-| downward grants a cycle | at least 1 | 1.000 | bench `workload` in `make ci` | c118d8a |
-| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in `make ci` | c118d8a |
-| RTL coverage, lines and branches | at least 90% | top 99.5%, 98.3%; slice 99.7%, 98.8% | `make ci` | c118d8a |
-| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | `make ci` | c118d8a |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 90% | `make ci` | c118d8a |
-| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-16 (`runs/full_signoff.rst`) | 117199c |
-| slice setup and hold, routed | met | setup +0.5 ps (SS), hold +6.4 ps (FF), both modes | signoff-16 | 117199c |
-| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-16 | 117199c |
-| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 312.2 ps (SS), 44.1 ps | signoff-16 | 117199c |
-| slice static IR drop | at most 1.0% a rail | 0.653% VDD, 0.678% VSS (estimate) | signoff-16 | 117199c |
-| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.5% | signoff-14, `make signoff-floorplan` | 5b2fab9 |
-| slice power, workload at TT | | 62.0 mW (estimate) | signoff-16 | 117199c |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks | signoff-11 (`runs/full_signoff.rst`) | 5b2fab9 |
-| top setup and hold | met | setup +13.0 ps (SS), hold +4.8 ps (FF) (estimates on the slice views; flat figures below) | signoff-11 | 5b2fab9 |
-| top routing violations, DRC, LVS | none; pass | none; pass, with the mirrored slices | signoff-11 | 5b2fab9 |
-| top slew, clock slew | at most 320 ps, 60 ps (TT) | 250.6 ps (SS), 51.3 ps | signoff-11 | 5b2fab9 |
-| top static IR drop | at most 1.5% a rail | 0.358% VDD, 0.358% VSS (estimate) | signoff-11 | 5b2fab9 |
-| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 501.1 mW at TT (estimate) | signoff-11 | 5b2fab9 |
-| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-11 | 5b2fab9 |
-| flat port budgets, eight instances | every port within its revised budget | every port met, both modes and corners; block setup +3.7 ps, hold +4.8 ps flat | rebudget-9 (`runs/budget_table_revised.rst`) | 5b2fab9 |
-| latest register, block clock pin | at most 595 ps | 541.3 ps (flat, SS) | rebudget-9 (`runs/rebudget.rst`) | 5b2fab9 |
-| latest register, `axi_clk` | at most 700 ps | 503.8 ps (flat, SS) | rebudget-9 | 5b2fab9 |
-| insertion inside a slice | at most 350 ps | 263.8 ps (flat, SS) | rebudget-9 | 5b2fab9 |
-| skew across the block | at most 100 ps | 70.4 ps SS, 46.4 ps FF (flat) | rebudget-9 | 5b2fab9 |
-| slice clock spread (plan share) | at most 60 ps | 43.8 ps SS, 34.5 ps FF (flat) | rebudget-9 | 5b2fab9 |
-| slice clock pins (plan) | within 250 to 270 ps, 20 ps apart | 3.0 ps apart (flat, SS); 262.1 to 262.4 ps in the top's tree (estimate) | rebudget-9, route-17 | 5b2fab9 |
-| spine registers against the slices' mean (plan) | 0 to 20 ps after | 19.2 ps after (flat, SS); 1.3 ps at FF | rebudget-9 | 5b2fab9 |
-| SLVT share, slice | at most 25% | 18.2% (7,938 of 43,555 cells) | `make vt-mix` in `make signoff` | 5b2fab9 |
-| SLVT share, spine | at most 25% | 13.4% (3,925 of 29,345 cells) | `make vt-mix` in `make signoff` | 5b2fab9 |
-| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` in `make signoff` | 5b2fab9 |
-| floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` in `make signoff` | 5b2fab9 |
-| no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` in `make signoff` | 5b2fab9 |
+| credit messages a cycle | at least 16 | 16.000 | bench `workload` in signoff-18 and signoff-16 | 29c011b |
+| downward grants a cycle | at least 1 | 1.000 | bench `workload` in signoff-16 | 29c011b |
+| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in signoff-16 | 29c011b |
+| RTL coverage, lines and branches | at least 90% | top 99.5%, 98.4%; slice 99.7%, 98.8% | signoff-14 (top), signoff-18 (slice) | 8fbff50 |
+| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | signoff-14 | 8fbff50 |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 90% | signoff-18 | 8fbff50 |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-18 (`runs/full_signoff.rst`) | 8fbff50 |
+| slice setup and hold, routed | met | setup +0.5 ps (SS), hold +6.4 ps (FF), both modes | signoff-18 | 8fbff50 |
+| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-18 | 8fbff50 |
+| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 312.2 ps (SS), 44.1 ps | signoff-16 of the slice, the same layout | 117199c |
+| slice static IR drop | at most 1.0% a rail | 0.678% worst rail (estimate) | signoff-18 | 8fbff50 |
+| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.2% | signoff-18, `make signoff-floorplan` | 8fbff50 |
+| slice power, workload at TT | | 62.0 mW (estimate) | signoff-18 | 8fbff50 |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | signoff-16 (`runs/full_signoff.rst`) | 29c011b |
+| top setup and hold | met | setup +6.6 ps (SS), hold +3.3 ps (FF) (on the slice views; flat figures below) | signoff-16 | 29c011b |
+| top routing violations, DRC, LVS | none; pass | none; pass, with the mirrored slices | signoff-16 | 29c011b |
+| top slew, clock slew | at most 320 ps, 60 ps (TT) | 274.6 ps (SS), 45.7 ps | signoff-16 | 29c011b |
+| top static IR drop | at most 1.5% a rail | 0.359% worst rail (estimate) | signoff-16 | 29c011b |
+| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 502.7 mW at TT (estimate) | signoff-16 | 29c011b |
+| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-16 | 29c011b |
+| flat port budgets, eight instances | every port within its revised budget | functional mode: every port met at both corners, block setup +0.5 ps, hold +3.0 ps flat; shift mode: `scan_en` missed in all eight slices, up to 3,265.4 ps against 2,500 ps (open) | rebudget-10 (`runs/budget_table_revised.rst`) | 8fbff50 |
+| latest register, block clock pin | at most 595 ps | 553.7 ps (flat, SS) | rebudget-10 (`runs/rebudget.rst`) | 8fbff50 |
+| latest register, `axi_clk` | at most 700 ps | 482.7 ps (flat, SS) | rebudget-10 | 8fbff50 |
+| insertion inside a slice | at most 350 ps | 262.0 ps (flat, SS) | rebudget-10 | 8fbff50 |
+| skew across the block | at most 100 ps | 82.2 ps SS, 58.7 ps FF (flat) | rebudget-10 | 8fbff50 |
+| slice clock spread (plan share) | at most 60 ps | 48.8 ps SS, 42.6 ps FF (flat) | rebudget-10 | 8fbff50 |
+| slice clock pins (plan) | 20 ps apart | 10.5 ps apart (flat, SS) | rebudget-10 | 8fbff50 |
+| spine registers against the slices' mean (plan) | 0 to 20 ps after | 25.9 ps after (flat, SS), missed; 7.1 ps at FF (open) | rebudget-10 | 8fbff50 |
+| SLVT share, slice | at most 25% | 17.0% (7,448 of 43,843 cells) | `make vt-mix` | 8fbff50 |
+| SLVT share, spine | at most 25% | 14.8% (5,120 of 34,631 cells) | `make vt-mix` | 8fbff50 |
+| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` | 8fbff50 |
+| floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` | 8fbff50 |
+| no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` | 8fbff50 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
-| slice cells (planned 26,000) | at most 52,000 | 40,017 at synthesis, 43,555 routed | signoff-14 | 5b2fab9 |
-| spine cells (planned 15,000) | at most 30,000 | 19,673 at synthesis | signoff-11 | 5b2fab9 |
+| slice cells (planned 26,000) | at most 52,000 | 40,120 at synthesis, 43,843 routed | signoff-18 | 8fbff50 |
+| spine cells (planned 15,000) | at most 30,000 | 23,474 at synthesis | signoff-16 | 29c011b |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
 
-The rows that name c118d8a come from `make ci` on the mended RTL (bench of
-ten runs, mutants and coverage at both levels, CI_CORES=4, 3,080 s). The rows
-that name 117199c come from the slice of the mended design's layout run
-(route-15 with its ECO rounds eco-12 to eco-14, and its sign-off
-signoff-16 with `--record`). All rows that name 5b2fab9 come from the
-release 1.1 run: the slice's
-eco-11, the top's route-17 and its ECO eco-1 on the slice's views, the
-sign-off runs signoff-14 and signoff-11 with `--record`, and the project's
-checks on their outputs (rebudget-9 for flat timing and clock insertion).
+The rows that name 8fbff50 and 29c011b come from the layout run of
+2026-12-26 (`runs/full_signoff.rst`, Run of the stalled-lane mend): the
+slice of 117199c and the top's route-20 with eco-3 and its Vt swap, the
+sign-off runs signoff-18 (slice) and signoff-14 and signoff-16 (top), and
+the project's checks on the 8fbff50 pair (rebudget-10 for flat timing and
+clock insertion). Constraints, RTL and flow are the same at the two
+commits. `runs/signoff.csv` holds the figures that signoff-18 and
+signoff-16 recorded.
 
 ## What is closed and what is open
 
@@ -130,13 +147,12 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
 RTL at full size with `NUM_BANKS` 4 (frozen), the reference model and
 testbench, coverage and mutants at both levels, the four-state reset
-simulation, the constraints of both levels and modes (apart from the
-top's link-output minimum at TT, below), the flow of both
+simulation, the constraints of both levels and modes, the flow of both
 levels from synthesis to GDS with ECO stages, scan stitching at both
 levels, the first-round budget table on the closure layouts, the one
-rebudget and the revised table, met in all eight instances, the top's
-repair against the slice budgets, SIGNOFF PASS at both levels for
-release 1.1 and at the slice for the mended design, the
+rebudget and the revised table, met in all eight instances for release
+1.1, the top's repair against the slice budgets, SIGNOFF PASS at both
+levels for release 1.1 and for the mended design, the
 hand-off views with their read-back (`runs/handoff.rst`), the slice's
 clock spread within its share (fourth attempt, `runs/slice_closure.rst`),
 the integration guide (`doc/integration.rst`), and the project's own
@@ -146,29 +162,31 @@ its bad inputs.
 
 Open:
 
-- The top of the mended design is not signed off. Its second build
-  (route-19 and eco-2, at 2a94e71) was in sign-off when these lines were
-  written, and that run had already failed four checks
-  (`runs/full_signoff.rst`, Run of the mended RTL from an empty build
-  folder): output hold at TT on the link outputs (-57.2 ps, 1,616 of
-  1,772 outputs), because the block constraints take the neighbours'
-  registers at 595 ps at TT as at SS; the reset crossing check in shift
-  mode, on the AXI4-Lite slave's outputs; the routing check, with
-  thousands of minimum-area markers, because the ECO stage wrote a
-  database without the router's patches (f594ad8, not yet run); and one
-  shape missing from the GDS. Flat timing with its budget table and the
-  project's checks have not run on this layout, so release 1.1's top and
-  flat figures stand for the earlier RTL only, and `runs/signoff.csv`
-  holds the slice's figures of signoff-16 beside the top's of release 1.1.
+- Flat timing of the mended layout (rebudget-10) misses `scan_en`'s
+  shift-mode budget of 2,500 ps in all eight slices (2,729.9 to
+  3,265.4 ps at SS). The block takes `scan_en` at 2,500 ps, the least the
+  locked limits allow in shift mode, and its tree adds up to 765 ps. The
+  slices' shift budget for it needs the rebudget, which changes an input
+  of both levels' layout stages, so it waits for the next layout of both.
+- The spine's registers sit 25.9 ps after the slices' mean at SS in flat
+  timing (rebudget-10), outside the plan's 0 to 20 ps; the top's tree aims
+  11.5 ps beyond the band's middle on its own estimate
+  (`TOP_SPINE_FLAT_OFFSET`), a figure read off the release 1.1 pair, and
+  this time flat timing read 5.3 ps more than the estimate. Lowering the
+  aim rebuilds the top from its tree stage.
+- The top's ECO stage and its Vt swap (`flow/eco_top.tcl`,
+  `flow/eco_top_vt.tcl`) and every slice ECO round run in `make signoff`
+  at 29c011b; no ECO script or patch is left unused.
 - The slice's soft placement blockage (x 86 to 100 um, y 36 to 48 um) is a
   fixed box, placed where the c118d8a netlist's placement crowded its
   wiring; another netlist may crowd another place.
-- The slice's setup slack at sign-off is +0.5 ps (signoff-16), little
-  room for what flat timing may read inside a slice; flat timing of this
-  layout has not run.
+- The slice's setup slack at sign-off is +0.5 ps (signoff-18), and flat
+  timing read the block's setup at +0.5 ps too (rebudget-10), little room
+  for the next layout.
 - The slice's link budgets (input maximum 639 ps, output minimum -62 ps)
   are the revised table's figures moved by the neighbours' offset of
-  rebudget-9, not figures of a flat run with the new reference.
+  rebudget-9; rebudget-10, the first flat run with the neighbours'
+  reference, met them in all eight slices.
 - A reset pulse shorter than 8 `clk` or 4 `axi_clk` cycles still resets
   its domain, but can lose credits or a transaction taken just after the
   pin rises, and can present a held AXI4-Lite response again; the interface
@@ -176,11 +194,6 @@ Open:
 - The message model keeps the merge's rule at the lanes only; the pair
   stations and the north queue are left out, since a model with them ran
   past five minutes.
-
-- The spine's registers sit 19.2 ps after the slices' mean at SS in flat
-  timing, within the plan's 0 to 20 ps but 0.8 ps from its edge; the
-  top's tree aims 11.5 ps beyond the band's middle on its estimate
-  (`TOP_SPINE_FLAT_OFFSET`), a figure read off one pair of layouts.
 - The top's routing stage summary after extraction repeats its global
   routing figures (route-17: hold +25.2 ps there, -3.6 ps in sign-off),
   so the ECO stage, which reads its extraction per corner, is what judges
@@ -194,10 +207,14 @@ Open:
   hours without ending and has been dropped (52f4b40).
 - Two mutants survive at the slice level (`init_word[2]` inverted, the
   lost reset of `write_valid`) and two at the top (`saturated` stuck at 0,
-  a register file's `read_enable` stuck at 1) in `make ci` at c118d8a,
-  none of which changes a port; each kind is listed with its reason in
-  `runs/function.rst`, from the release 1.1 draws. The lost reset of `write_valid` is proved to reach
-  no port by `make proof` (936e666), which is not a CI step.
+  a register file's `read_enable` stuck at 1) in signoff-18 and
+  signoff-14 at 8fbff50, none of which changes a port; each kind is listed
+  with its reason in `runs/function.rst`. The lost reset of `write_valid`
+  is proved to reach no port by `make proof` (936e666), which is not a CI
+  step. The merge's hold terms beyond place 0 of its north queue reach no
+  output, by reading and not by a proof (`runs/function.rst`, Stalled
+  uplink lane), so their mutants, one of which survived the draw at
+  149cbbe, are equivalent.
 - Static IR drop is judged by sign-off's own `ir` check, with the 1.0% and
   1.5% shares and the register files' power from the locked limits; the
   project writes no drop check of its own.
@@ -282,7 +299,11 @@ passed at `CI_CORES=4` in 2,537 s with an empty `HOME`, beside the slice's
 detailed routing of the c118d8a layout run. Clean clones of 86b6334 (the
 slice's placement blockage) and 3a02d09 (the third slice ECO round and the
 top's constraint reading) passed at `CI_CORES=4` in 2,524 s and 2,768 s,
-beside that run's slice and top stages.
+beside that run's slice and top stages. A clean clone of 149cbbe failed at
+`CI_CORES=4` (3,190 s) in its four-state simulation, which Icarus Verilog
+could not elaborate on the new merge; 8fbff50 mends that, and a clean
+clone of be1ed8c passed at `CI_CORES=4` in 2,753 s, beside the top's
+sign-off runs and the project's checks.
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing and ECO and
