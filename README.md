@@ -50,9 +50,10 @@ but two of the project's own checks miss, and both misses stand in
 `signoff/pending` with their causes. The commits after 29c011b add only
 run records, documents, the pending list and this README.
 
-Release 1.1 is commit 5b2fab9, the last release. Its `make signoff` run, on 2026-12-25
-(`runs/full_signoff.rst`, Release 1.1 run from an empty build folder and
-Release 1.1 run), gives SIGNOFF PASS at both levels, and every project script passes:
+Release 1.1 is commit 5b2fab9, the last release. Its `make signoff` run,
+on 2026-12-25 (`runs/full_signoff.rst`, Release 1.1 run from an empty
+build folder and Release 1.1 run), gave SIGNOFF PASS at both levels, and
+every project script passed:
 
 - `cte_slice` (eco-11, signoff-14): SIGNOFF PASS, 28 checks, setup
   +3.6 ps, hold +4.7 ps, slew 318.4 ps, no DRC or LVS error.
@@ -73,9 +74,8 @@ top's sign-off failed on hold (-3.6 ps on five spine endpoints), and
 023f59b and 5b2fab9 turned the top's ECO stage on. `make signoff` at
 5b2fab9 in the same folder kept every stage whose inputs it had not
 changed (the slice, and the top up to its route) and built the rest, so
-release 1.1's own commit was not built once through from an empty folder. The
-commits after 5b2fab9 add only the run records, documents, README and the
-pending list.
+release 1.1's own commit was not built once through from an empty folder.
+Release 1.1's records were added in the commits up to c39977b.
 
 Release 1.0 (4213929) is the previous release: both levels gave SIGNOFF
 PASS, and the slice's clock spread of 75.5 ps against its 60 ps share
@@ -176,7 +176,10 @@ Open:
   aim rebuilds the top from its tree stage.
 - The top's ECO stage and its Vt swap (`flow/eco_top.tcl`,
   `flow/eco_top_vt.tcl`) and every slice ECO round run in `make signoff`
-  at 29c011b; no ECO script or patch is left unused.
+  at 29c011b. `flow/reroute_top.tcl` (`TOP_ECO=reroute`, since a028a36)
+  and the Vt swap in place of the ECO stage (`TOP_ECO=vt`) stay in the
+  tree outside the default build and CI; they run at 29c011b when named on
+  make's command line.
 - The slice's soft placement blockage (x 86 to 100 um, y 36 to 48 um) is a
   fixed box, placed where the c118d8a netlist's placement crowded its
   wiring; another netlist may crowd another place.
