@@ -178,8 +178,8 @@ Open:
   `flow/eco_top_vt.tcl`) and every slice ECO round run in `make signoff`
   at 29c011b. `flow/reroute_top.tcl` (`TOP_ECO=reroute`, since a028a36)
   and the Vt swap in place of the ECO stage (`TOP_ECO=vt`) stay in the
-  tree outside the default build and CI; they run at 29c011b when named on
-  make's command line.
+  tree outside the default build and CI, and neither was run at this
+  commit.
 - The slice's soft placement blockage (x 86 to 100 um, y 36 to 48 um) is a
   fixed box, placed where the c118d8a netlist's placement crowded its
   wiring; another netlist may crowd another place.
