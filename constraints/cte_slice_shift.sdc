@@ -38,8 +38,9 @@ set_load 8 [all_outputs]
 # The top's link and scan pins have 2.5 ns at the shift rate. A link port
 # gets that plus the top's worst port buffer and wire in the first flat run,
 # and 15 ps. The slice's scan ports face the spine's scan registers, so they
-# keep 2.5 ns. A minimum budget is the worst flat figure less 15 ps where
-# that lies below 0. The link outputs keep their functional minimum, because
+# keep 2.5 ns; scan enable, which comes from a block port, gets more
+# (below). A minimum budget is the worst flat figure less 15 ps where that
+# lies below 0. The link outputs keep their functional minimum, because
 # the same paths hold them in both modes.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -53,6 +54,14 @@ set_output_delay {*}$outside -min -62 [get_ports {cr_ready[*] bnd_valid[*] bnd_d
 # Spine edge inputs
 set spine_inputs [get_ports {up_ready dn_valid dn_group[*] dn_count[*] cfg_req_* rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 2500 $spine_inputs
+# Scan enable comes from no spine register: the block takes it at its own
+# port at 2.5 ns, as every block port is taken in shift mode, and the
+# top's buffer tree carries it to all eight slices. Flat timing of the
+# 8fbff50 layout (rebudget-10) read up to 765.4 ps of that tree at SS
+# (3,265.4 ps at the slice pin), so the slice's budget gives the tree 1 ns
+# beyond the block's 2.5 ns. The slice's worst shift-mode setup slack was
+# +5.3 ns with scan enable at 2.5 ns.
+set_input_delay {*}$outside -max 3500 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports {dn_valid cfg_req_* rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -min -17 [get_ports {up_ready dn_group[*] dn_count[*]}]
 
