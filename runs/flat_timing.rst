@@ -114,12 +114,20 @@ check                     measure                                             li
 ``skew``                  latest less earliest ``clk`` arrival                100
 ``slice_spread``          latest less earliest inside each slice              60
 ``slice_pins``            latest less earliest of the eight slice clock pins  20
+``slice_window``          each slice clock pin's arrival                      250 to
+                                                                              270
 ``spine_offset``          spine ``clk`` mean less the slices' mean            0 to 20
 ========================= =================================================== =======
 
-The first four limits are the specification's, and the last three are the
-split of its skew in the Jarosite-CTE plan (Clock tree and skew). A case file can change a
-limit through ``dict set limits NAME VALUE``.
+The first four limits are the specification's, ``slice_pins`` and
+``spine_offset`` are the split of its skew in the Jarosite-CTE plan (Clock
+tree and skew), and ``slice_window`` is the source latency window of the
+slice constraints, read from the slice constraints that the session loads,
+since the requirements ask that the slice's clock latency window hold in
+all eight placements (added after 9b45416; *Rebudget from the closure
+layouts*, Eleventh flat run). A case file can change a limit through
+``dict set limits NAME VALUE`` (``slice_window_low`` and
+``slice_window_high`` for the window).
 
 Session setup
 -------------

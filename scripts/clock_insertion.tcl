@@ -13,6 +13,26 @@ set limits [dict create \
   spine_offset_low 0 \
   spine_offset_high 20]
 
+# The slice clock pins' window
+# Each slice clock pin must see the clock within the source latency window
+# that the slice constraints assume (the requirements' clock latency window
+# that holds in all eight placements). The window is read from the slice
+# constraints that the session loads, as the top's tree stage reads it.
+if {![info exists ::env(FLAT_SLICE_SDC)] || ![file readable $::env(FLAT_SLICE_SDC)]} {
+  puts "clock_insertion: FAIL input: no slice constraints to read the clock latency window from"
+  exit 1
+}
+set handle [open $::env(FLAT_SLICE_SDC)]
+set slice_text [read $handle]
+close $handle
+if {![regexp -line {set_clock_latency -source -min ([0-9.]+)} $slice_text -> window_min]
+    || ![regexp -line {set_clock_latency -source -max ([0-9.]+)} $slice_text -> window_max]} {
+  puts "clock_insertion: FAIL input: no source latency window in $::env(FLAT_SLICE_SDC)"
+  exit 1
+}
+dict set limits slice_window_low $window_min
+dict set limits slice_window_high $window_max
+
 # Apply a test case
 # A case file may change the limits, to show that each check can fail.
 set case [expr {[info exists ::env(FLAT_CASE)] ? $::env(FLAT_CASE) : ""}]
@@ -161,6 +181,18 @@ set pin_times [dict values $pins]
 set spread [expr {[tcl::mathfunc::max {*}$pin_times] - [tcl::mathfunc::min {*}$pin_times]}]
 check slice_pins [expr {$spread <= [dict get $limits slice_pins]}] \
   [format "%.1f ps between the eight slice clock pins, limit %s ps" $spread [dict get $limits slice_pins]]
+
+set outside {}
+dict for {slice time} $pins {
+  if {$time < [dict get $limits slice_window_low] || $time > [dict get $limits slice_window_high]} {
+    lappend outside [format "%s %.1f" $slice $time]
+  }
+}
+check slice_window [expr {![llength $outside]}] \
+  [format "slice clock pins at %.1f to %.1f ps, window %s to %s ps of the slice constraints, %d of %d outside%s" \
+    [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] \
+    [dict get $limits slice_window_low] [dict get $limits slice_window_high] \
+    [llength $outside] [llength $pin_times] [expr {[llength $outside] ? " ([join $outside {, }] ps)" : ""}]]
 
 set offset [expr {[mean $spine] - [mean $slice_all]}]
 check spine_offset [expr {$offset >= [dict get $limits spine_offset_low] && $offset <= [dict get $limits spine_offset_high]}] \
