@@ -506,12 +506,14 @@ interface and the requirements.
        constraints.
      - The slice's sign-off in shift mode (signoff-16: setup +5.3 ns from
        ``scan_en``, hold +6.4 ps at FF; signoff-15 had failed hold on 18 of
-       these paths before the third round). The top's sign-off at 29c011b
-       (signoff-16) meets setup and hold in shift mode. Flat timing
-       (rebudget-10) reads
-       ``scan_en`` at the slice pins up to 3,265.4 ps against the slices'
-       shift budget of 2,500 ps; this is open, as the slices' shift budget
-       for it waits for the next layout of both levels.
+       these paths before the third round; signoff-19 at 9b45416 the
+       same). The top's sign-off at 29c011b (signoff-16) and at 9b45416
+       (signoff-17) meets setup and hold in shift mode. Flat timing of the
+       8fbff50 layout (rebudget-10) read ``scan_en`` at the slice pins up
+       to 3,265.4 ps against the slices' shift budget of 2,500 ps; the
+       budget is 3,500 ps since 9b45416 (the block's 2,500 ps and 1 ns for
+       the top's tree), and flat timing of that layout (rebudget-11) reads
+       up to 3,270.0 ps, every port within its budget.
    * - R34
      - The link lanes were timed against the spine's mean arrival (508.7 ps
        at SS in rebudget-9), 86.3 ps before the neighbours' registers at
@@ -525,9 +527,9 @@ interface and the requirements.
      - The slice's sign-off with the moved budgets (signoff-18). The top's
        sign-off at c118d8a (signoff-12) failed output hold at TT on the
        link outputs (-57.2 ps), with the neighbours taken at 595 ps at TT
-       as at SS; at 452 ps (8244e12) signoff-14 and signoff-16 pass it.
-       Flat timing (rebudget-10) meets every link budget in all eight
-       slices at both corners.
+       as at SS; at 452 ps (8244e12) signoff-14, signoff-16 and
+       signoff-17 pass it. Flat timing (rebudget-10 and rebudget-11) meets
+       every link budget in all eight slices at both corners.
    * - R35
      - Every slice drains at THRESHOLD 0 and ``upl_ready`` is 2'b10. The
        entry on lane 0 stays, lane 1 carries one entry of each other slice,

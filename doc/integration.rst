@@ -176,7 +176,7 @@ ports                                          max (ps) min (ps) shift max   shi
 ``init_done``                                  450      -37      2,500       -37
 ``scan_in``                                    511      0        2,500       0
 ``scan_out``                                   450      -68      2,500       -68
-``scan_en``                                    (held 0) (held 0) 2,500       0
+``scan_en``                                    (held 0) (held 0) 3,500       0
 ============================================== ======== ======== =========== ===========
 
 The flat figures of each port in each of the eight placements are in the
@@ -232,7 +232,7 @@ slice ``s``
 Chain ``c`` of slice ``s`` runs through the slice's ``scan_in[c]`` and
 ``scan_out[c]``, with two top registers around the slice's chain. The
 lengths are those that ``make scan-shift`` traced and shifted on the final
-databases of the 156360f layout run (rebudget-10), slice chains of 1,350
+databases of the 9b45416 layout (signoff-17 of the top), slice chains of 1,350
 and 1,351 flops.
 
 Supplies and IR drop
@@ -364,6 +364,13 @@ These misses stand at the runs named above.
   registers sit 19.2 ps after the slices' mean at the slow corner,
   0.8 ps inside the plan's 0 to 20 ps band (rebudget-9).
 - The layout, timing and power figures in this guide are release 1.1's
-  (5b2fab9). The mended RTL and constraints of c118d8a, which the
-  interface describes, have not yet been laid out through sign-off, and
-  their figures are not yet recorded.
+  (5b2fab9) unless they name another run. The mended RTL and constraints,
+  which the interface describes, were laid out at 9b45416, where both
+  levels give SIGNOFF PASS (signoff-19 of the slice, signoff-17 of the
+  block) and every slice port meets its budget in all eight placements
+  (rebudget-11); those figures are in the run record *Full sign-off
+  runs* (Run of the scan-enable budget and the spine's aim). On that
+  layout six of the eight slice clock pins see the clock up to 11.3 ps
+  after the end of the slice constraints' latency window of 250 to
+  270 ps at the slow corner (269.1 to 281.3 ps, rebudget-11), which is
+  open.

@@ -521,9 +521,12 @@ leaf across a register file column, and every slice stage reports the
 spread on the same rows (*Jarosite-CTE design review*, R28). On the
 release 1.1 layouts the slice's spread is 43.8 ps at SS and 34.5 ps at FF (rebudget-7, and rebudget-9
 of the release 1.1 run), and the block's skew 70.4 ps (rebudget-9).
-The top's spine tree aims TOP_SPINE_FLAT_OFFSET (11.5 ps) beyond its
-band's middle on its estimate, the difference between the tree stage
-and flat timing on the layouts before it.
+The top's spine tree aims TOP_SPINE_FLAT_OFFSET from its band's middle
+on its own estimate, the difference between the tree stage and flat
+timing on the last layout before it: 11.5 ps beyond the middle from the
+release 1.1 layouts, and -3 ps since 9b45416, after flat timing of the
+8fbff50 layout read the spine 5.3 ps later than the estimate
+(rebudget-10).
 
 The ``axi_clk`` registers are balanced to the spine registers and not to
 their own short tree. The crossings between the hub and the slave are timed in
@@ -744,7 +747,12 @@ In shift mode the top's link and scan pins have 2.5 ns. The link inputs get
 2,500 ps plus the top's worst port buffer and wire (86.3 ps) plus the margin,
 2,602 ps, and the link outputs 2,500 plus 16.6 plus the margin, 2,532 ps.
 The slice's scan ports face the spine's scan registers at the pins, whose
-paths are the functional ones, so they keep 2,500 ps. A shift-mode minimum
+paths are the functional ones, so they keep 2,500 ps. ``scan_en`` comes
+from no spine register but from the block's own port, which takes it at
+2,500 ps, and the top's buffer tree carries it to all eight slices: flat
+timing of the 8fbff50 layout read it at up to 3,265.4 ps at the slice pins
+(rebudget-10), so its shift-mode budget is 3,500 ps since 9b45416, 1 ns
+for that tree. A shift-mode minimum
 is the worst figure less the margin where that lies below 0, and 0
 otherwise: -47 ps on the link inputs, -17 ps on ``up_ready``,
 ``dn_group`` and ``dn_count`` (worst -1.6 ps), and the functional mode's

@@ -184,7 +184,7 @@ TOP_TRUNK_WIDTH     := M2 0.018 M3 0.018 M4 0.12 M5 0.12 M6 0.16 M7 0.16
 TOP_ROW_WIDTH       := M2 0.018 M3 0.018 M4 0.024 M5 0.12 M6 0.16 M7 0.16
 TOP_SPINE_BAND      := 20
 # The spine aims this much beyond the band's middle on the tree's estimate
-# (a negative figure aims short of it). On the 29c011b layout the tree
+# (a negative figure aims short of it). On the 8fbff50 layout the tree
 # stage put the spine's mean 20.6 ps after the slices' mean on its estimate
 # and flat timing read 25.9 ps (rebudget-10): the routed spine tree came
 # out 13.8 ps later than its estimate and the slices' registers 8.5 ps
@@ -193,7 +193,7 @@ TOP_SPINE_BAND      := 20
 # whose tree still had the tree builder's non-default rules, taken off in
 # d99702a. An aim of -3 ps puts the estimate at 7 ps, or up to
 # TOP_DELAY_TOLERANCE short of it, and so 4.3 to 12.3 ps flat if the
-# 29c011b difference holds.
+# 8fbff50 difference holds.
 TOP_SPINE_FLAT_OFFSET := -3
 TOP_INSERTION_MAX   := 595
 TOP_DELAY_TOLERANCE := 8

@@ -721,3 +721,114 @@ hold at FF         passed                        +3.3 ps
    rendered from its GDS by ``scripts/gds_picture.py``: M4 yellow, M5
    blue and M7 red over the n-wells, the slices in two mirrored columns
    around the spine.
+
+Run of the scan-enable budget and the spine's aim
+-------------------------------------------------
+
+9b45416 makes the two changes that the stalled-lane run left open
+(*Rebudget from the closure layouts*, Tenth flat run), in one layout of
+both levels, built from 10:20 UTC on 2026-12-26 in the build folder of the
+29c011b layout, whose stages rerun where their inputs' content changed:
+
+- the slice's shift-mode budget for ``scan_en`` is 3,500 ps, the block's
+  own 2,500 ps and 1 ns for the top's buffer tree to the eight slices
+  (``constraints/cte_slice_shift.sdc``);
+- the top's spine tree aims 3 ps short of its band's middle on its own
+  estimate (``TOP_SPINE_FLAT_OFFSET`` -3, was 11.5), since flat timing of
+  the 8fbff50 layout read the spine 5.3 ps later than the estimate.
+
+The slice's shift constraints are an input of its third ECO round, so
+that round ran again (eco-15, 1,082 s, shift-mode setup +4,335.1 ps on
+its extraction, 3 hold buffers as before). Its database came out byte for
+byte as eco-14's: the finishing and view stages found their inputs
+unchanged and were kept, so the slice's layout and views are those of
+signoff-18. The slice's sign-off at 9b45416 (signoff-19, 6 jobs) gives
+SIGNOFF PASS with 28 checks and signoff-18's figures: setup +0.5 ps, hold
++6.4 ps.
+
+The top reran from its tree stage, since both changes are inputs of it:
+
+================== =========== ===================================================
+stage              wall (s)    result
+================== =========== ===================================================
+cts-13 of the top  310         setup -29.8 ps (with the slice budgets), hold
+                               +1.7 ps, 2,203 hold buffers; spine 8.8 ps after
+                               the slices' mean register arrival on the
+                               stage's estimate (aim 7.0 ps)
+route-21           2,226       0 congested global routing cells (usage 14.1%,
+                               M3 30.2% the highest), no antenna violation,
+                               no detailed routing violation; summary setup
+                               -23.5 ps, hold -10.6 ps
+eco-5              1,181       extracted setup -15.6 ps with the budgets, hold
+                               -16.8 ps, 6 pins over the slew limit; 111 hold
+                               buffers, 1 slew buffer, setup repair by 3 Vt
+                               swaps to -13.9 ps, left on the link inputs'
+                               budgets of ``g_slice[6]`` (``cr_data[27]``);
+                               the whole top routed again on its guides, no
+                               violation; extracted setup -15.6 ps, hold +6.0 ps
+eco-6 (Vt swap)    93          setup -15.3 ps, hold +5.1 ps; no endpoint inside
+                               the top under 3 ps, so nothing swapped; SLVT
+                               5,956 of 34,350 cells
+finish             41          fill and GDS
+================== =========== ===================================================
+
+The setup figures of the flow's stages include the slice ports' budgets
+with 5 ps of margin (``TOP_BUDGET_MARGIN``). Sign-off times the slices by
+their views, and flat timing, below, compares the ports with the budgets.
+
+The top's sign-off at 9b45416 (signoff-17 of the top, from 12:02 UTC, 10
+jobs, ``--record``, after the slice's signoff-19 had ended) gives SIGNOFF
+PASS with 29 checks: setup +8.5 ps (SS), hold +6.0 ps (FF), output hold at
+TT +59.5 ps, in shift mode setup +4.72 ns at the outputs and +6.24 ns
+inside, max slew 282.6 ps (SS, limit 320 ps), clock slew 47.7 ps, port
+skew 42.0 ps at SS (limit 58.8 ps), IR drop 0.359%, 502.7 mW at TT on the
+workload, crossings 5 of 5 in both modes, routing 6 of 6, LVS 7 of 7, DRC
+2,278 s into the run, and mutants 29 of 30 and 19 of 20, with the two
+survivors of signoff-14 (*Function runs*). The worst setup path, from
+the sign-off's report at SS (``timing/func/SS/setup.rpt``):
+
+.. code-block:: text
+
+   Startpoint: u_spine.u_grant_split.s1_count[0]$_DFF_P_ (clk)
+   Endpoint:   u_spine.u_grant_split.u_share.product_shares[93]$_DFF_P_/D
+   0.5692 ^ u_spine.u_grant_split.s1_count[0]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+   1.5988   data arrival time   (26 cells after the flop, fanout7507 with 24 loads)
+   1.6479 ^ u_spine.u_grant_split.u_share.product_shares[93]$_DFF_P_/CLK
+   1.6073   data required time
+   0.0085   slack (MET)
+
+The project's checks on this pair (``build/flat/final``, at 9b45416):
+flat timing passes in both modes at both corners, and flat insertion
+passes every item but the slice clock pins' window, an item added after
+the chain's run, which six of the eight pins miss by up to 11.3 ps at SS
+(open); both are recorded in *Rebudget from the closure layouts*
+(Eleventh flat run). ``make vt-mix``: SLVT 16.988%
+of the slice (7,448 of 43,843 cells) and 17.339% of the spine (5,956 of
+34,350), against 25%. ``make scan-shift``: all 44 chains shifted, the
+slice's 4 and the top's 40, 512 bits each. ``make signoff-floorplan``:
+every item passes at both levels, slice utilization 54.2% of the core,
+widest row channel of the top 2.15 um. ``make fourstate``: 4,001 checks
+passed, none failed. The chain of these checks ended at 13:01 UTC with
+none failed.
+
+================== ============================= ============================
+figure             signoff-16 of the top         signoff-17 of the top
+                   (29c011b)                     (9b45416)
+================== ============================= ============================
+setup at SS        +6.6 ps                       +8.5 ps
+hold at FF         +3.3 ps                       +6.0 ps
+cell area          4,423.0 um2                   4,416.7 um2
+wire length        290,884 um                    290,495 um
+power at TT        502.7 mW                      502.7 mW
+spine after slices 25.9 ps (flat, SS)            13.5 ps (flat, SS)
+slice clock pins   259.4 to 269.9 ps (flat, SS)  269.1 to 281.3 ps (flat, SS)
+``scan_en`` at the 3,265.4 ps against 2,500 ps   3,270.0 ps against 3,500 ps
+slice pins
+================== ============================= ============================
+
+.. figure:: pictures/jarosite_cte_eco5_gds.png
+
+   The top of the scan-enable and spine-aim run (route-21, eco-5 and its
+   Vt swap eco-6), rendered from its GDS by ``scripts/gds_picture.py``:
+   M4 yellow, M5 blue and M7 red over the n-wells, the slices in two
+   mirrored columns around the spine.

@@ -136,6 +136,14 @@ signoff-14  jarosite_cte sign-off      +6.6      0.0      +3.3      0        0  
 signoff-15  jarosite_cte sign-off      +6.6      0.0      +3.3      0        0     151,610        `Full sign-off`_
 rebudget-10 both         flat timing   +0.5      0.0      +3.0                                    `Rebudget`_
 signoff-16  jarosite_cte sign-off      +6.6      0.0      +3.3      0        0     151,610        `Full sign-off`_
+eco-15      cte_slice    ECO route     +0.5               +6.4      0        0     15,938         `Full sign-off`_
+signoff-19  cte_slice    sign-off      +0.5      0.0      +6.4      0        0     15,938         `Full sign-off`_
+cts-13      jarosite_cte clock tree    -29.8     -1,388.0 +1.7                     151,610        `Full sign-off`_
+route-21    jarosite_cte detailed      -23.5     -9,272.4 -10.6     0        0     151,610        `Full sign-off`_
+eco-5       jarosite_cte ECO route     -15.6              +6.0      0        0     151,610        `Full sign-off`_
+eco-6       jarosite_cte Vt swap       -15.3              +5.1      0        0     151,610        `Full sign-off`_
+signoff-17  jarosite_cte sign-off      +8.5      0.0      +6.0      0        0     151,610        `Full sign-off`_
+rebudget-11 both         flat timing   +0.5      0.0      +6.0                                    `Rebudget`_
 =========== ============ ============= ========= ======== ========= ======== ===== ============== ==================
 
 The area is the die's. The cell area of the synthesis run is given for two
@@ -210,7 +218,12 @@ signoff-17 and signoff-18 of the slice and rebudget-10, are the run of the
 stalled-lane mend: eco-4 of the top is the Vt swap stage after eco-3,
 signoff-14 of the top failed ``levels`` alone because the slice's sign-off
 ran beside it, and signoff-15 failed its sdc check on a shift-mode input
-delay that 29c011b took back.
+delay that 29c011b took back. Eco-15 of the slice to rebudget-11 are the
+run of the scan-enable budget and the spine's aim at 9b45416: eco-15 is
+the slice's third ECO round again, whose database came out as eco-14's,
+eco-6 of the top is the Vt swap stage after eco-5, and the setup figures
+of the top's cts-13 to eco-6 include the slice ports' budgets with 5 ps
+of margin.
 The top's cts-3 and cts-4 are trials on views of the slice's clock tree
 database, whose figures are estimates. Cts-4 has the spine's tree built
 from clusters. Cts-5 is the same flow on the routed slice's views, and route-7 its route, timed by the flow on its extracted parasitics.

@@ -520,3 +520,83 @@ band's middle on its own estimate (``TOP_SPINE_FLAT_OFFSET``), a figure
 read off the release 1.1 pair, where flat timing read the spine 19.2 ps
 after; here the stage's estimate was 20.6 ps and flat timing read 5.3 ps
 more. Both misses stand in the pending list.
+
+Eleventh flat run, the scan-enable budget and the spine's aim
+-------------------------------------------------------------
+
+The eleventh flat run (rebudget-11, 2026-12-26) is on the layout of
+9b45416 (*Full sign-off*, Run of the scan-enable budget and the spine's
+aim): the slice of signoff-19, whose layout is signoff-18's, inside the
+top of eco-5 and its Vt swap (signoff-17 of the top). The slices' shift
+budget for ``scan_en`` is 3,500 ps, and the top's spine tree aims 3 ps
+short of its band's middle on its own estimate. Its four sessions took
+about 5 minutes each, two at a time:
+
+.. code-block:: text
+
+   func_slow  block setup: WNS 0.5 ps, block hold: WNS 19.7 ps     PASS budget
+   func_fast  block hold: WNS 6.0 ps                               PASS budget
+   shift_slow block setup: WNS 4516.8 ps, block hold: WNS 19.7 ps  PASS budget
+   shift_fast block hold: WNS 6.0 ps                               PASS budget
+   flat_timing: wrote runs/budget_table_revised.rst, 0 ports miss their budget
+
+Every slice port meets its revised budget in all eight instances, in
+both modes at both corners. ``scan_en`` reaches the slice pins at
+2,729.7 to 3,270.0 ps at SS (``g_slice[7]`` to ``g_slice[0]``), against
+3,500 ps; the top's tree for it is about the same as on the 8fbff50
+layout (3,265.4 ps). Its minimum is 64.2 ps at FF, against 0.
+
+``make flat-insertion`` on the same pair:
+
+============================== ========= ============== ===============
+figure                         limit     slow corner    fast corner
+============================== ========= ============== ===============
+latest ``clk`` register        595 ps    560.8 ps       352.2 ps
+latest ``axi_clk`` register    700 ps    480.9 ps       265.6 ps
+inside a slice                 350 ps    261.8 ps       170.7 ps
+skew over 46,869 clock pins    100 ps    82.4 ps        62.5 ps
+spread inside a slice          60 ps     48.7 ps        42.6 ps
+slice clock pins apart         20 ps     12.2 ps        9.6 ps
+slice clock pins (window)      250 to    269.1 to       165.9 to
+                               270 ps    281.3 ps       175.6 ps
+spine mean after the slices'   0 to 20   13.5 ps        0.7 ps
+============================== ========= ============== ===============
+
+The chain's run of ``make flat-insertion`` (13:01 UTC) passed every item
+it then had. The window item was added to ``scripts/clock_insertion.tcl``
+after that run, on reading the table: the requirements ask for a slice
+constraint set whose clock latency window holds in all eight placements,
+and the check judged the pins' spread but not their place. Run again on
+the same pair, it fails at SS:
+
+.. code-block:: text
+
+   slow clock_insertion: FAIL slice_window: slice clock pins at 269.1 to 281.3 ps,
+        window 250 to 270 ps of the slice constraints, 6 of 8 outside
+        (g_slice[0].u_slice 281.3, g_slice[1].u_slice 281.0, g_slice[2].u_slice 280.5,
+        g_slice[3].u_slice 280.3, g_slice[4].u_slice 270.0, g_slice[5].u_slice 270.1 ps)
+
+The fast corner is reported, not judged, and there every pin lies before
+the window, since the constraints give one window for every corner. The
+case ``tests/cases/insertion/slice_window.tcl`` (window ending at 0 ps)
+fails as expected in ``make flat-cases``. On the 8fbff50 layout the pins
+were at 259.4 to 269.9 ps (rebudget-10), inside. The tree stage aims the
+pins at the window's middle on its estimate, which read 253.0 to 253.4 ps;
+routed, the north slices' pins (``g_slice[0]`` to ``[3]``) came out about
+11 ps later than the south ones. The pins' spread, 12.2 ps, leaves a
+range of 7.8 ps for their place, and by reckoning moving them earlier by
+the 12.1 ps needed takes the link inputs' worst flat figure from 625.1 ps
+to about 637 ps, against their budget of 639 ps. So the mend needs the
+pins' aim calibrated to flat timing, as the spine's is, and the link
+budgets rebudgeted with it, in a new layout of both levels. Every budget
+counts from the slice registers' mean arrival, so by reasoning (no run
+has shown it) no timing figure of either level depends on the window's
+position, only on its width. The miss stands in the pending list.
+
+Every other item passes. The tree stage put the spine's mean 8.8 ps after the
+slices' mean on its estimate (slices 491.6 ps, spine 500.4 ps), and flat
+timing read 13.5 ps (slices 510.9 ps, spine 524.4 ps): 4.7 ps more,
+against 5.3 ps on the 8fbff50 layout, so the aim of -3 ps
+(``TOP_SPINE_FLAT_OFFSET``) put the spine 3.5 ps after the band's middle.
+The fast corner is reported, not judged: there the spine sits 0.7 ps
+after the slices, inside the band.

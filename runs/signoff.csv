@@ -19,16 +19,16 @@ jarosite_cte,bench_credit_rate,16
 jarosite_cte,bench_cycles,7169
 jarosite_cte,bench_grant_latency,11
 jarosite_cte,bench_grant_rate,1
-jarosite_cte,cell_area_um2,4423.03
+jarosite_cte,cell_area_um2,4416.68
 jarosite_cte,core_area_um2,149909
 jarosite_cte,die_area_um2,151611
 jarosite_cte,excepted_endpoints,12
 jarosite_cte,exceptions,7
-jarosite_cte,hold_slack_ns,0.003345
+jarosite_cte,hold_slack_ns,0.005975
 jarosite_cte,max_delays_ns,3.5295
 jarosite_cte,period_ns,1.1765
-jarosite_cte,power_mw,502.679
-jarosite_cte,setup_slack_ns,0.006556
+jarosite_cte,power_mw,502.685
+jarosite_cte,setup_slack_ns,0.008481
 jarosite_cte,synth_cells,23474
 jarosite_cte,timed_endpoints,24039
-jarosite_cte,wire_length_um,290884
+jarosite_cte,wire_length_um,290495

@@ -7,9 +7,9 @@ bundles of links by programmable weights. It is built in ASAP7 at 850 MHz
 as one hardened slice (`cte_slice`), placed eight times in mirrored pairs
 around a spine that is implemented flat in the top (`jarosite_cte`).
 
-![The assembled block of the mended design (route-20 with its ECO and Vt swap) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_eco3_gds.png)
+![The assembled block of the mended design (route-21 with its ECO eco-5 and Vt swap eco-6, at 9b45416) rendered from its GDS: M4 yellow, M5 blue, M7 red over the n-wells, slices in two mirrored columns around the spine](runs/pictures/jarosite_cte_eco5_gds.png)
 
-The RTL and constraints at 29c011b mend five faults found in release 1.1
+The RTL and constraints at 9b45416 mend five faults found in release 1.1
 (review rows R29 to R35 in `doc/design_review.rst`): a flush now drains
 the credits queued before its write, the AXI4-Lite slave acts only on a
 transfer that took place and holds `s_axi_bvalid` and `s_axi_rvalid` low
@@ -18,37 +18,41 @@ robin over both lanes, and while one uplink lane is stalled the other goes
 on with the drains of every slice that has none on the stalled lane. The
 link lanes are timed against the link-layer neighbours' registers (595 ps
 at SS, 452 ps at TT, 371 ps at FF), and `scan_en` is timed in shift mode at
-both levels.
+both levels, with a slice budget of 3,500 ps for the top's tree (9b45416).
 
-Its layout is the run of 2026-12-26 in `/var/cache/jarosite/release_build`
-(`runs/full_signoff.rst`, Run of the stalled-lane mend). The slice is the
-layout of 117199c, none of whose stage inputs changed since. The top was
-built again from synthesis for the merge of 06d5ed4, with the tree
-builder's spacing rule taken off its nets (d99702a), setup repair in the
-ECO (149cbbe) and a Vt swap stage after it (5ea6115); the netlist of
-8fbff50's RTL is the same, so every stage was kept at the later commits.
-The folder was not emptied between these builds, so this layout has not
-been built once through from an empty folder.
+Its layout is the run of 2026-12-26 at 9b45416 in
+`/var/cache/jarosite/release_build` (`runs/full_signoff.rst`, Run of the
+scan-enable budget and the spine's aim). 9b45416 gives the slices'
+`scan_en` a shift budget of 3,500 ps and aims the top's spine tree 3 ps
+short of its band's middle on its estimate. The slice's third ECO round
+ran again on the new shift budget and gave the database of 117199c's
+layout byte for byte, so the slice's finishing and views were kept; the
+top was built again from its tree stage. The folder was not emptied
+between this run and the stalled-lane run before it (29c011b), so this
+layout has not been built once through from an empty folder.
 
-- `cte_slice` (signoff-18, at 8fbff50): SIGNOFF PASS, 28 checks, setup
-  +0.5 ps, hold +6.4 ps, the same figures as signoff-16.
-- `jarosite_cte` (signoff-16, at 29c011b): SIGNOFF PASS, 29 checks,
-  setup +6.6 ps, hold +3.3 ps, no routing marker, DRC or LVS error, the
+- `cte_slice` (signoff-19, at 9b45416): SIGNOFF PASS, 28 checks, setup
+  +0.5 ps, hold +6.4 ps, the same layout and figures as signoff-18.
+- `jarosite_cte` (signoff-17, at 9b45416): SIGNOFF PASS, 29 checks,
+  setup +8.5 ps, hold +6.0 ps, no routing marker, DRC or LVS error, the
   mirrored slices included, 502.7 mW at TT on the workload.
-- Flat timing of both layouts (rebudget-10, at 8fbff50): every slice port
-  meets its revised budget in functional mode in all eight instances at
-  both corners (block setup +0.5 ps, hold +3.0 ps); in shift mode
-  `scan_en` misses its budget of 2,500 ps in all eight slices (up to
-  3,265.4 ps at SS).
-- Flat clock insertion (rebudget-10): every item passes but the spine's
-  place, 25.9 ps after the slices' mean register arrival at SS against the
-  plan's 0 to 20 ps.
+- Flat timing of both layouts (rebudget-11, at 9b45416): every slice port
+  meets its revised budget in all eight instances, in both modes at both
+  corners (block setup +0.5 ps, hold +6.0 ps); `scan_en` reaches the
+  slices at up to 3,270.0 ps against 3,500 ps.
+- Flat clock insertion (rebudget-11): the spine sits 13.5 ps after the
+  slices' mean at SS, inside the plan's 0 to 20 ps, and every item of the
+  check passes but one added after the run: the slice clock pins' place
+  in the slice constraints' latency window of 250 to 270 ps, which six of
+  the eight pins miss by up to 11.3 ps (269.1 to 281.3 ps at SS).
 - Vt mix, scan shift of all 44 chains, floorplan and four-state pass.
 
-So the mended design is not signed off: both levels give SIGNOFF PASS,
-but two of the project's own checks miss, and both misses stand in
-`signoff/pending` with their causes. The commits after 29c011b add only
-run records, documents, the pending list and this README.
+So the mended design is not signed off: both levels give SIGNOFF PASS and
+both misses of the stalled-lane run are mended, but the slice clock pins'
+window, judged for the first time on this layout, misses and stands in
+`signoff/pending` with its cause. The commits after 9b45416 add that check
+item and its case, run records, documents, the pending list and this
+README; no stage input of either level changed.
 
 Release 1.1 is commit 5b2fab9, the last release. Its `make signoff` run,
 on 2026-12-25 (`runs/full_signoff.rst`, Release 1.1 run from an empty
@@ -94,52 +98,54 @@ on the slice's abstract and timing views instead of its layout.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| credit messages a cycle | at least 16 | 16.000 | bench `workload` in signoff-18 and signoff-16 | 29c011b |
-| downward grants a cycle | at least 1 | 1.000 | bench `workload` in signoff-16 | 29c011b |
-| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in signoff-16 | 29c011b |
-| RTL coverage, lines and branches | at least 90% | top 99.5%, 98.4%; slice 99.7%, 98.8% | signoff-14 (top), signoff-18 (slice) | 8fbff50 |
-| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | signoff-14 | 8fbff50 |
-| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 90% | signoff-18 | 8fbff50 |
-| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-18 (`runs/full_signoff.rst`) | 8fbff50 |
-| slice setup and hold, routed | met | setup +0.5 ps (SS), hold +6.4 ps (FF), both modes | signoff-18 | 8fbff50 |
-| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-18 | 8fbff50 |
-| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 312.2 ps (SS), 44.1 ps | signoff-16 of the slice, the same layout | 117199c |
-| slice static IR drop | at most 1.0% a rail | 0.678% worst rail (estimate) | signoff-18 | 8fbff50 |
-| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.2% | signoff-18, `make signoff-floorplan` | 8fbff50 |
-| slice power, workload at TT | | 62.0 mW (estimate) | signoff-18 | 8fbff50 |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks | signoff-16 (`runs/full_signoff.rst`) | 29c011b |
-| top setup and hold | met | setup +6.6 ps (SS), hold +3.3 ps (FF) (on the slice views; flat figures below) | signoff-16 | 29c011b |
-| top routing violations, DRC, LVS | none; pass | none; pass, with the mirrored slices | signoff-16 | 29c011b |
-| top slew, clock slew | at most 320 ps, 60 ps (TT) | 274.6 ps (SS), 45.7 ps | signoff-16 | 29c011b |
-| top static IR drop | at most 1.5% a rail | 0.359% worst rail (estimate) | signoff-16 | 29c011b |
-| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 502.7 mW at TT (estimate) | signoff-16 | 29c011b |
-| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-16 | 29c011b |
-| flat port budgets, eight instances | every port within its revised budget | functional mode: every port met at both corners, block setup +0.5 ps, hold +3.0 ps flat; shift mode: `scan_en` missed in all eight slices, up to 3,265.4 ps against 2,500 ps (open) | rebudget-10 (`runs/budget_table_revised.rst`) | 8fbff50 |
-| latest register, block clock pin | at most 595 ps | 553.7 ps (flat, SS) | rebudget-10 (`runs/rebudget.rst`) | 8fbff50 |
-| latest register, `axi_clk` | at most 700 ps | 482.7 ps (flat, SS) | rebudget-10 | 8fbff50 |
-| insertion inside a slice | at most 350 ps | 262.0 ps (flat, SS) | rebudget-10 | 8fbff50 |
-| skew across the block | at most 100 ps | 82.2 ps SS, 58.7 ps FF (flat) | rebudget-10 | 8fbff50 |
-| slice clock spread (plan share) | at most 60 ps | 48.8 ps SS, 42.6 ps FF (flat) | rebudget-10 | 8fbff50 |
-| slice clock pins (plan) | 20 ps apart | 10.5 ps apart (flat, SS) | rebudget-10 | 8fbff50 |
-| spine registers against the slices' mean (plan) | 0 to 20 ps after | 25.9 ps after (flat, SS), missed; 7.1 ps at FF (open) | rebudget-10 | 8fbff50 |
-| SLVT share, slice | at most 25% | 17.0% (7,448 of 43,843 cells) | `make vt-mix` | 8fbff50 |
-| SLVT share, spine | at most 25% | 14.8% (5,120 of 34,631 cells) | `make vt-mix` | 8fbff50 |
-| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` | 8fbff50 |
-| floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` | 8fbff50 |
-| no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` | 8fbff50 |
+| credit messages a cycle | at least 16 | 16.000 | bench `workload` in signoff-19 and signoff-17 | 9b45416 |
+| downward grants a cycle | at least 1 | 1.000 | bench `workload` in signoff-17 | 9b45416 |
+| grant latency, north pin to bundle lanes | at most 12 edges | 11 | bench `workload` in signoff-17 | 9b45416 |
+| RTL coverage, lines and branches | at least 90% | top 99.5%, 98.4%; slice 99.7%, 98.8% | signoff-17 (top), signoff-19 (slice) | 9b45416 |
+| mutants caught, top | 85% of 30, 70% of 20 | 97%, 95% | signoff-17 | 9b45416 |
+| mutants caught, slice | 85% of 30, 70% of 20 | 100%, 90% | signoff-19 | 9b45416 |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | signoff-19 (`runs/full_signoff.rst`) | 9b45416 |
+| slice setup and hold, routed | met | setup +0.5 ps (SS), hold +6.4 ps (FF), both modes | signoff-19 | 9b45416 |
+| slice routing violations, DRC, LVS | none | none; DRC, LVS and equivalence pass | signoff-19 | 9b45416 |
+| slice slew, clock slew | at most 320 ps, 60 ps (TT) | 312.2 ps (SS), 44.1 ps | signoff-19 | 9b45416 |
+| slice static IR drop | at most 1.0% a rail | 0.678% worst rail (estimate) | signoff-19 | 9b45416 |
+| slice outline | at most 16,000 um2 | 15,938 um2, utilization 54.2% | signoff-19, `make signoff-floorplan` | 9b45416 |
+| slice power, workload at TT | | 62.0 mW (estimate) | signoff-19 | 9b45416 |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | signoff-17 (`runs/full_signoff.rst`) | 9b45416 |
+| top setup and hold | met | setup +8.5 ps (SS), hold +6.0 ps (FF) (on the slice views; flat figures below) | signoff-17 | 9b45416 |
+| top routing violations, DRC, LVS | none; pass | none; pass, with the mirrored slices | signoff-17 | 9b45416 |
+| top slew, clock slew | at most 320 ps, 60 ps (TT) | 282.6 ps (SS), 47.7 ps | signoff-17 | 9b45416 |
+| top static IR drop | at most 1.5% a rail | 0.359% worst rail (estimate) | signoff-17 | 9b45416 |
+| top outline, power | at most 167,000 um2 | 151,610 um2 (354.5 x 427.7 um); 502.7 mW at TT (estimate) | signoff-17 | 9b45416 |
+| top gate-level simulation, equivalence, netlist against the RTL | pass | pass | signoff-17 | 9b45416 |
+| flat port budgets, eight instances | every port within its revised budget | every port met in both modes at both corners, block setup +0.5 ps, hold +6.0 ps flat; `scan_en` up to 3,270.0 ps against 3,500 ps | rebudget-11 (`runs/budget_table_revised.rst`) | 9b45416 |
+| latest register, block clock pin | at most 595 ps | 560.8 ps (flat, SS) | rebudget-11 (`runs/rebudget.rst`) | 9b45416 |
+| latest register, `axi_clk` | at most 700 ps | 480.9 ps (flat, SS) | rebudget-11 | 9b45416 |
+| insertion inside a slice | at most 350 ps | 261.8 ps (flat, SS) | rebudget-11 | 9b45416 |
+| skew across the block | at most 100 ps | 82.4 ps SS, 62.5 ps FF (flat) | rebudget-11 | 9b45416 |
+| slice clock spread (plan share) | at most 60 ps | 48.7 ps SS, 42.6 ps FF (flat) | rebudget-11 | 9b45416 |
+| slice clock pins (plan) | 20 ps apart | 12.2 ps apart (flat, SS) | rebudget-11 | 9b45416 |
+| slice clock pins in the slice constraints' latency window (requirements) | 250 to 270 ps, all eight placements | 269.1 to 281.3 ps (flat, SS), six of eight outside, missed (open) | rebudget-11, window item added after 9b45416 | 9b45416 |
+| spine registers against the slices' mean (plan) | 0 to 20 ps after | 13.5 ps after (flat, SS); 0.7 ps at FF | rebudget-11 | 9b45416 |
+| SLVT share, slice | at most 25% | 17.0% (7,448 of 43,843 cells) | `make vt-mix` | 9b45416 |
+| SLVT share, spine | at most 25% | 17.3% (5,956 of 34,350 cells) | `make vt-mix` | 9b45416 |
+| scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` | 9b45416 |
+| floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` | 9b45416 |
+| no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` | 9b45416 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
-| slice cells (planned 26,000) | at most 52,000 | 40,120 at synthesis, 43,843 routed | signoff-18 | 8fbff50 |
-| spine cells (planned 15,000) | at most 30,000 | 23,474 at synthesis | signoff-16 | 29c011b |
+| slice cells (planned 26,000) | at most 52,000 | 40,120 at synthesis, 43,843 routed | signoff-19 | 9b45416 |
+| spine cells (planned 15,000) | at most 30,000 | 23,474 at synthesis | signoff-17 | 9b45416 |
 | register files | 64 | 64, eight a slice | `make top-place` | 228aef1 |
 
-The rows that name 8fbff50 and 29c011b come from the layout run of
-2026-12-26 (`runs/full_signoff.rst`, Run of the stalled-lane mend): the
-slice of 117199c and the top's route-20 with eco-3 and its Vt swap, the
-sign-off runs signoff-18 (slice) and signoff-14 and signoff-16 (top), and
-the project's checks on the 8fbff50 pair (rebudget-10 for flat timing and
-clock insertion). Constraints, RTL and flow are the same at the two
-commits. `runs/signoff.csv` holds the figures that signoff-18 and
-signoff-16 recorded.
+The rows that name 9b45416 come from the layout run of 2026-12-26 at that
+commit (`runs/full_signoff.rst`, Run of the scan-enable budget and the
+spine's aim): the slice's eco-15, whose database is that of 117199c's
+layout, and the top's route-21 with eco-5 and its Vt swap eco-6, the
+sign-off runs signoff-19 (slice) and signoff-17 (top), and the project's
+checks on that pair (rebudget-11 for flat timing and clock insertion; the
+window item of the clock insertion check was added after 9b45416 and run
+on the same pair). `runs/signoff.csv` holds the figures that signoff-19
+and signoff-17 recorded.
 
 ## What is closed and what is open
 
@@ -152,7 +158,9 @@ levels from synthesis to GDS with ECO stages, scan stitching at both
 levels, the first-round budget table on the closure layouts, the one
 rebudget and the revised table, met in all eight instances for release
 1.1, the top's repair against the slice budgets, SIGNOFF PASS at both
-levels for release 1.1 and for the mended design, the
+levels for release 1.1 and for the mended design (9b45416), the mended
+design's flat timing in both modes, every port within its revised budget
+in all eight instances (rebudget-11), the
 hand-off views with their read-back (`runs/handoff.rst`), the slice's
 clock spread within its share (fourth attempt, `runs/slice_closure.rst`),
 the integration guide (`doc/integration.rst`), and the project's own
@@ -162,34 +170,41 @@ its bad inputs.
 
 Open:
 
-- Flat timing of the mended layout (rebudget-10) misses `scan_en`'s
-  shift-mode budget of 2,500 ps in all eight slices (2,729.9 to
-  3,265.4 ps at SS). The block takes `scan_en` at 2,500 ps, the least the
-  locked limits allow in shift mode, and its tree adds up to 765 ps. The
-  slices' shift budget for it needs the rebudget, which changes an input
-  of both levels' layout stages, so it waits for the next layout of both.
-- The spine's registers sit 25.9 ps after the slices' mean at SS in flat
-  timing (rebudget-10), outside the plan's 0 to 20 ps; the top's tree aims
-  11.5 ps beyond the band's middle on its own estimate
-  (`TOP_SPINE_FLAT_OFFSET`), a figure read off the release 1.1 pair, and
-  this time flat timing read 5.3 ps more than the estimate. Lowering the
-  aim rebuilds the top from its tree stage.
+- The slice clock pins' place (rebudget-11): the requirements ask for a
+  slice constraint set whose clock latency window holds in all eight
+  placements, and flat timing of the 9b45416 layout puts six of the eight
+  slice clock pins after the end of the window of 250 to 270 ps, by up to
+  11.3 ps at SS (269.1 to 281.3 ps; the north slices about 11 ps after
+  the south ones, where the tree's estimate had them within 0.4 ps). The
+  clock insertion check judges this since the commit after 9b45416; no
+  earlier layout was judged on it (the 8fbff50 layout read 259.4 to
+  269.9 ps). The pins' spread (12.2 ps) leaves 7.8 ps for their place,
+  and moving them the 12.1 ps needed brings the link inputs' worst flat
+  figure, by reckoning, to about 637 ps against their budget of 639 ps.
+  The mend is an aim for the pins calibrated to flat timing, as the
+  spine's is, with the link budgets revised beside it, in a new layout of
+  both levels. By reasoning, not by a run, no timing figure depends on the
+  window's position, since every budget counts from the slice registers'
+  mean arrival; only its width does.
 - The top's ECO stage and its Vt swap (`flow/eco_top.tcl`,
   `flow/eco_top_vt.tcl`) and every slice ECO round run in `make signoff`
-  at 29c011b. `flow/reroute_top.tcl` (`TOP_ECO=reroute`, since a028a36)
-  and the Vt swap in place of the ECO stage (`TOP_ECO=vt`) stay in the
-  tree outside the default build and CI, and neither was run at this
-  commit.
+  at 9b45416. Two ECO modes stay in the tree outside the default build
+  and CI: `TOP_ECO=vt`, the Vt swap in place of the ECO stage, ran once,
+  at bc0ba3c on a copy of route-13 (its result stands only in that
+  commit's message), and `TOP_ECO=reroute` (`flow/reroute_top.tcl`,
+  a028a36) was tried at a028a36 on a copy of route-12 and never ended a
+  run (`runs/top_closure.rst`, Reroute of the marked net). Neither was run
+  at a later commit.
 - The slice's soft placement blockage (x 86 to 100 um, y 36 to 48 um) is a
   fixed box, placed where the c118d8a netlist's placement crowded its
   wiring; another netlist may crowd another place.
-- The slice's setup slack at sign-off is +0.5 ps (signoff-18), and flat
-  timing read the block's setup at +0.5 ps too (rebudget-10), little room
+- The slice's setup slack at sign-off is +0.5 ps (signoff-19), and flat
+  timing read the block's setup at +0.5 ps too (rebudget-11), little room
   for the next layout.
 - The slice's link budgets (input maximum 639 ps, output minimum -62 ps)
   are the revised table's figures moved by the neighbours' offset of
-  rebudget-9; rebudget-10, the first flat run with the neighbours'
-  reference, met them in all eight slices.
+  rebudget-9; rebudget-10 and rebudget-11 met them in all eight slices
+  (link inputs up to 636.6 and 625.1 ps).
 - A reset pulse shorter than 8 `clk` or 4 `axi_clk` cycles still resets
   its domain, but can lose credits or a transaction taken just after the
   pin rises, and can present a held AXI4-Lite response again; the interface
@@ -210,8 +225,9 @@ Open:
   hours without ending and has been dropped (52f4b40).
 - Two mutants survive at the slice level (`init_word[2]` inverted, the
   lost reset of `write_valid`) and two at the top (`saturated` stuck at 0,
-  a register file's `read_enable` stuck at 1) in signoff-18 and
-  signoff-14 at 8fbff50, none of which changes a port; each kind is listed
+  a register file's `read_enable` stuck at 1) in signoff-19 and
+  signoff-17 at 9b45416, as in signoff-18 and signoff-14 at 8fbff50,
+  none of which changes a port; each kind is listed
   with its reason in `runs/function.rst`. The lost reset of `write_valid`
   is proved to reach no port by `make proof` (936e666), which is not a CI
   step. The merge's hold terms beyond place 0 of its north queue reach no
