@@ -593,6 +593,28 @@ counts from the slice registers' mean arrival, so by reasoning (no run
 has shown it) no timing figure of either level depends on the window's
 position, only on its width. The miss stands in the pending list.
 
+Where the north pins lose their 11 ps was read in a session of its own on
+the same pair at SS (``sta`` with ``scripts/flat_setup.tcl``, outside
+make, 14:05 UTC), which walked back from each slice clock pin through the
+slice branch's buffers, and in an ``openroad`` session on the top's
+``6_final.odb`` for their places. Late rise arrivals at the buffers'
+outputs, with the derates in:
+
+.. code-block:: text
+
+   clkbuf_slice_centre  (177.2, 213.8 um)  210.5 ps
+   clkbuf_slice_north   (177.2, 319.9 um)  264.7 ps   row_0 298.0, row_1 297.3 ps
+   clkbuf_slice_south   (177.2, 107.5 um)  255.7 ps   row_2 286.6, row_3 285.8 ps
+
+The north and south buffers stand 106.1 and 106.3 um from the centre on
+the spine's axis, so the 9.0 ps between the two branches does not come
+from their places. The north segment's ends lie on the same stretch of
+the axis as those of the trunk's own wide net, from
+``clkbuf_slice_trunk_1`` (y 318.9 um) down to the centre, where global
+routing had stopped on negative edge usage in cts-10 and cts-11. How the
+two segments were routed (layers and length) was not read, so this is the
+likeliest place of the difference, not a measured cause.
+
 Every other item passes. The tree stage put the spine's mean 8.8 ps after the
 slices' mean on its estimate (slices 491.6 ps, spine 500.4 ps), and flat
 timing read 13.5 ps (slices 510.9 ps, spine 524.4 ps): 4.7 ps more,
