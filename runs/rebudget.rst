@@ -608,12 +608,19 @@ outputs, with the derates in:
 
 The north and south buffers stand 106.1 and 106.3 um from the centre on
 the spine's axis, so the 9.0 ps between the two branches does not come
-from their places. The north segment's ends lie on the same stretch of
-the axis as those of the trunk's own wide net, from
-``clkbuf_slice_trunk_1`` (y 318.9 um) down to the centre, where global
-routing had stopped on negative edge usage in cts-10 and cts-11. How the
-two segments were routed (layers and length) was not read, so this is the
-likeliest place of the difference, not a measured cause.
+from their places. The routed wire of the centre buffer's net
+(``clknet_slice_centre``, 214.2 um), read from the database in an
+``openroad -python`` session, takes the two branches on different layers:
+to the north buffer 101.8 um of M5 straight up the axis and 2.8 um of M7
+at its end; to the south buffer 61.1 um of M7, then 21.6 um of M5 and the
+last 23.7 um on M3. The south branch thus runs mostly on M7, whose wider
+wire has the lower resistance, and is the faster one, while the north one
+runs on M5, as the buffer nets of both branches do (``clknet_slice_north``
+and ``clknet_slice_south``, 106.1 and 106.3 um of M5). The router chose the
+layers; the tree's estimate sees one layer for both and puts every pin at
+253.0 to 253.4 ps, 16 to 28 ps before flat timing. A tree whose branch
+nets are held to one layer, with the estimate taken on that layer, would
+remove both differences; it was not built.
 
 Every other item passes. The tree stage put the spine's mean 8.8 ps after the
 slices' mean on its estimate (slices 491.6 ps, spine 500.4 ps), and flat

@@ -176,8 +176,9 @@ Open:
   slice clock pins after the end of the window of 250 to 270 ps, by up to
   11.3 ps at SS (269.1 to 281.3 ps; the north slices about 11 ps after
   the south ones, where the tree's estimate had them within 0.4 ps; 9.0 ps
-  of it lies between the slice branch's centre and north buffers, whose
-  wires were not read, `runs/rebudget.rst`, Eleventh flat run). The
+  of it lies on the slice branch's centre net, whose south branch the
+  router took mostly on M7 and its north branch on M5, `runs/rebudget.rst`,
+  Eleventh flat run). The
   clock insertion check judges this since the commit after 9b45416; no
   earlier layout was judged on it (the 8fbff50 layout read 259.4 to
   269.9 ps). The pins' spread (12.2 ps) leaves 7.8 ps for their place,
