@@ -618,7 +618,10 @@ wire has the lower resistance, and is the faster one, while the north one
 runs on M5, as the buffer nets of both branches do (``clknet_slice_north``
 and ``clknet_slice_south``, 106.1 and 106.3 um of M5). The router chose the
 layers; the tree's estimate sees one layer for both and puts every pin at
-253.0 to 253.4 ps, 16 to 28 ps before flat timing. A tree whose branch
+253.0 to 253.4 ps, 16 to 28 ps before flat timing. The 8fbff50 layout
+showed the same split between the branches, the north pins at 267.2 to
+269.9 ps and the south ones at 259.4 to 260.5 ps (rebudget-10), about
+10 ps earlier than here on both. A tree whose branch
 nets are held to one layer, with the estimate taken on that layer, would
 remove both differences; it was not built.
 
