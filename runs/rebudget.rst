@@ -632,3 +632,50 @@ against 5.3 ps on the 8fbff50 layout, so the aim of -3 ps
 (``TOP_SPINE_FLAT_OFFSET``) put the spine 3.5 ps after the band's middle.
 The fast corner is reported, not judged: there the spine sits 0.7 ps
 after the slices, inside the band.
+
+Trial of a split centre, outside make
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial on the 9b45416 placement (the top's ``4_place.odb``, 13:18 to
+14:15 UTC, in a scratch clone and build folder, not committed) changed
+``flow/cts_top.tcl`` in two places: each branch got a centre buffer of its
+own, both fed from the trunk's last net, so that each centre net runs
+straight to one branch buffer as the branch buffers' own nets do; and the
+slice pins were aimed 18 ps before the window's middle on the estimate.
+The tree stage (6 threads) and the routing stage (7 threads) ran with the
+flow's settings otherwise; the ECO, finishing and sign-off stages did not
+run. The routed top was then read as flat timing reads a finished pair,
+but on the routing stage's netlist and on the flow's own extraction of
+it. The same reading of 9b45416's own route gives the final figures within
+2 ps (pins 270.5 to 279.4 ps against 269.1 to 281.3 ps, spine 13.5 ps
+against 13.5 ps, latest register 560.4 ps against 560.8 ps), so it stands
+for the layout's figures at about that accuracy.
+
+============================== ================= ========================
+figure at SS                   9b45416 (route)   trial (route)
+============================== ================= ========================
+slice pins, estimate           253.0 to 253.4    241.4 to 241.9 (one
+                                                 delay cell, none gave
+                                                 220.3)
+slice pins, flat               270.5 to 279.4    257.7 to 263.4
+slice pins apart               8.9               5.7
+slice_window                   FAIL (8 of 8)     PASS
+spine after the slices' mean   13.5              -6.4 (FAIL; estimate 0.3)
+latest ``clk`` register        560.4             525.8
+skew                           83.5              58.5
+worst ``cr_data`` (max 639)                      637.7
+worst ``cfg_req_addr`` (502)                     501.0
+============================== ================= ========================
+
+The split centre balances the branches (north and south rows within
+5.7 ps) and puts every pin inside the window. Three things stop it from
+being a mend as it stands: the spine falls 6.4 ps before the slices'
+mean, since with fewer delay cells its flat figure exceeded its estimate
+by 10.9 ps against the slices' 17.6 ps (9b45416: 24.0 and 19.3 ps), so its
+aim needs about 10 ps more; the link inputs and ``cfg_req_addr`` keep
+only 1.3 and 1.0 ps of their budgets before the ECO stage; and the pins'
+place moves in steps of one delay cell, 23.2 ps on the estimate, so no
+aim between about 9 and 31 ps before the window's middle changes it. The
+trial's route read setup -37.0 ps and hold -25.3 ps with the slice
+budgets before the ECO stage, against -23.5 and -10.6 ps on 9b45416's
+route.
