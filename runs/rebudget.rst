@@ -633,49 +633,69 @@ against 5.3 ps on the 8fbff50 layout, so the aim of -3 ps
 The fast corner is reported, not judged: there the spine sits 0.7 ps
 after the slices, inside the band.
 
-Trial of a split centre, outside make
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Trials of a split centre, outside make
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A trial on the 9b45416 placement (the top's ``4_place.odb``, 13:18 to
-14:15 UTC, in a scratch clone and build folder, not committed) changed
+Two trials on the 9b45416 placement (the top's ``4_place.odb``), in a
+scratch clone and build folder that were not committed, changed
 ``flow/cts_top.tcl`` in two places: each branch got a centre buffer of its
 own, both fed from the trunk's last net, so that each centre net runs
 straight to one branch buffer as the branch buffers' own nets do; and the
-slice pins were aimed 18 ps before the window's middle on the estimate.
-The tree stage (6 threads) and the routing stage (7 threads) ran with the
-flow's settings otherwise; the ECO, finishing and sign-off stages did not
-run. The routed top was then read as flat timing reads a finished pair,
-but on the routing stage's netlist and on the flow's own extraction of
-it. The same reading of 9b45416's own route gives the final figures within
-2 ps (pins 270.5 to 279.4 ps against 269.1 to 281.3 ps, spine 13.5 ps
-against 13.5 ps, latest register 560.4 ps against 560.8 ps), so it stands
-for the layout's figures at about that accuracy.
+slice pins were aimed 18 ps before the window's middle on the estimate
+(``EXP_PIN_OFFSET`` -18 below):
 
-============================== ================= ========================
-figure at SS                   9b45416 (route)   trial (route)
-============================== ================= ========================
-slice pins, estimate           253.0 to 253.4    241.4 to 241.9 (one
-                                                 delay cell, none gave
-                                                 220.3)
-slice pins, flat               270.5 to 279.4    257.7 to 263.4
-slice pins apart               8.9               5.7
-slice_window                   FAIL (8 of 8)     PASS
-spine after the slices' mean   13.5              -6.4 (FAIL; estimate 0.3)
-latest ``clk`` register        560.4             525.8
-skew                           83.5              58.5
-worst ``cr_data`` (max 639)                      637.7
-worst ``cfg_req_addr`` (502)                     501.0
-============================== ================= ========================
+.. code-block:: text
+
+   foreach {name y rows} [list north $north_y {0 1} south $south_y {2 3}] {
+     set centre_net [add_buffer $buffer clkbuf_slice_centre_$name $net {} $axis $centre_y]
+     set branch_net [add_buffer $buffer clkbuf_slice_$name $centre_net {} $axis $y]
+   ...
+   set target [expr {($pin_min + $pin_max) / 2.0 + $::env(EXP_PIN_OFFSET)}]
+
+The tree and routing stages ran with the flow's settings otherwise (the
+first trial from 13:18 to 14:15 UTC on 6 and 7 threads); the ECO,
+finishing and sign-off stages did not run. The routed top was then read
+as flat timing reads a finished pair, but on the routing stage's netlist
+and on the flow's own extraction of it. The same reading of 9b45416's own
+route gives the final figures within 2 ps (pins 270.5 to 279.4 ps against
+269.1 to 281.3 ps, spine 13.5 ps against 13.5 ps, latest register
+560.4 ps against 560.8 ps), so it stands for the layout's figures at about
+that accuracy.
+
+============================== ================= ================= =================
+figure at SS                   9b45416 (route)   trial 1 (route)   trial 2 (route)
+============================== ================= ================= =================
+``TOP_SPINE_FLAT_OFFSET``      -3                -3                7
+slice pins, estimate           253.0 to 253.4    241.4 to 241.9    241.4 to 241.9
+slice pins, flat               270.5 to 279.4    257.7 to 263.4    256.1 to 263.1
+slice pins apart               8.9               5.7               7.0
+slice_window                   FAIL (8 of 8)     PASS              PASS
+spine after the slices' mean,  8.8               0.3               10.4
+estimate
+spine after the slices' mean,  13.5              -6.4 (FAIL)       9.4
+flat
+latest ``clk`` register        560.4             525.8             528.4
+skew                           83.5              58.5              60.2
+worst ``cr_data`` (max 639)    not read          637.7             639.3 (miss)
+worst ``cfg_req_addr`` (502)   not read          501.0             501.2
+route summary setup, hold      -23.5, -10.6      -37.0, -25.3      -39.7, -18.3
+============================== ================= ================= =================
 
 The split centre balances the branches (north and south rows within
-5.7 ps) and puts every pin inside the window. Three things stop it from
-being a mend as it stands: the spine falls 6.4 ps before the slices'
-mean, since with fewer delay cells its flat figure exceeded its estimate
-by 10.9 ps against the slices' 17.6 ps (9b45416: 24.0 and 19.3 ps), so its
-aim needs about 10 ps more; the link inputs and ``cfg_req_addr`` keep
-only 1.3 and 1.0 ps of their budgets before the ECO stage; and the pins'
-place moves in steps of one delay cell, 23.2 ps on the estimate, so no
-aim between about 9 and 31 ps before the window's middle changes it. The
-trial's route read setup -37.0 ps and hold -25.3 ps with the slice
-budgets before the ECO stage, against -23.5 and -10.6 ps on 9b45416's
-route.
+5.7 ps) and puts every pin inside the window. In the first trial the spine
+fell 6.4 ps before the slices' mean, since with fewer delay cells its flat
+figure exceeded its estimate by 10.9 ps against the slices' 17.6 ps
+(9b45416: 24.0 and 19.3 ps). The second trial (14:29 to 15:18 UTC, the
+tree stage on 12 threads and routing on 14) raised the spine's aim by
+10 ps (``TOP_SPINE_FLAT_OFFSET`` 7), and every item of the clock
+insertion check passes at route level. Two things still stop it from
+being a mend: the link inputs reach 639.3 ps against their budget of
+639 ps, and ``cfg_req_addr`` keeps 0.8 ps, before the ECO stage, whose
+repair works on its own estimate of those ports (on 9b45416 it read the
+link inputs 15.3 ps short where flat timing found 13.9 ps to spare); and
+the pins' place moves in steps of one delay cell, 23.2 ps on the
+estimate, so no aim between about 9 and 31 ps before the window's middle
+changes it, and the pins cannot be set a few ps later to give the link
+inputs room. A finer step at the pins, or link input budgets revised with
+the pins' new place, is what the next layout needs beside the split
+centre; neither was tried.

@@ -188,11 +188,13 @@ Open:
   spine's is, with the link budgets revised beside it, in a new layout of
   both levels. By reasoning, not by a run, no timing figure depends on the
   window's position, since every budget counts from the slice registers'
-  mean arrival; only its width does. A trial outside make on the 9b45416
-  placement, with a centre buffer for each branch and the pins aimed 18 ps
-  earlier, read at route level put the pins at 257.7 to 263.4 ps, inside,
-  but the spine 6.4 ps before the slices' mean and the link inputs within
-  1.3 ps of their budget (`runs/rebudget.rst`, Trial of a split centre).
+  mean arrival; only its width does. Two trials outside make on the
+  9b45416 placement, with a centre buffer for each branch and the pins
+  aimed 18 ps earlier, read at route level put every pin inside the
+  window (256.1 to 263.1 ps in the second, whose spine aim of 7 ps also
+  passes every other item of the check), but the link inputs reached
+  639.3 ps against their budget of 639 ps before the ECO stage
+  (`runs/rebudget.rst`, Trials of a split centre).
 - The top's ECO stage and its Vt swap (`flow/eco_top.tcl`,
   `flow/eco_top_vt.tcl`) and every slice ECO round run in `make signoff`
   at 9b45416. Two ECO modes stay in the tree outside the default build
