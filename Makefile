@@ -51,7 +51,7 @@ endef
 # scaled to add up to CI_CORES, with at least one core a lane. A target that
 # two lanes name runs in the first and is awaited in the second. A level's
 # settings may append a lane of its own, which counts as one core.
-CI_TARGETS := ci-function-top:6 ci-function-slice:4 slice-ci,slice-ci-cases,slice-ci-early:2 \
+CI_TARGETS := ci-function-top:6 ci-function-slice:4 slice-ci,slice-ci-cases,slice-ci-early,slice-bench,slice-bench-case:2 \
   top-synth,fourstate,fourstate-case,clock-compare-cases,slice-ci,slice-ci-abstract,top-ci:2
 CI_CORES   ?= 14
 

@@ -131,3 +131,32 @@ slice-route-case:
 	else \
 	  echo "slice-route-case: FAIL, the stage did not stop on overflow (exit $$status, $$took s), see $$log"; exit 1; \
 	fi
+
+# Slice configuration and share bench
+# The slice alone, at each bank count, with group weight accesses that
+# arrive while dn_valid is 1, which the spine never sends and so the top's
+# bench never makes (tb/cte_slice_tb.sv).
+SLICE_BENCH_BUILD := build/slice_bench
+SLICE_BENCH_RUN    = scripts/slice_bench.sh --banks "2 4 8" --threads $(CHECKS_THREADS)
+
+.PHONY: slice-bench slice-bench-case
+slice-bench:
+	@mkdir -p $(SLICE_BENCH_BUILD)/logs
+	$(SLICE_BENCH_RUN) --build $(SLICE_BENCH_BUILD) 2>&1 | tee $(SLICE_BENCH_BUILD)/logs/slice_bench.log
+
+# Each bad input names on its Expect line the failure it must show.
+slice-bench-case:
+	@failed=0; count=0; \
+	for case in tests/cases/slice_bench/*.patch; do \
+	  name=$$(basename $${case%.*}); count=$$((count + 1)); \
+	  expect=$$(sed -n 's/^Expect: //p' $$case); \
+	  log=$(SLICE_BENCH_BUILD)/cases/$$name/logs/slice_bench.log; mkdir -p $$(dirname $$log); \
+	  $(SLICE_BENCH_RUN) --build $(SLICE_BENCH_BUILD) --patch $$case > $$log 2>&1; status=$$?; \
+	  if [ -n "$$expect" ] && [ $$status -ne 0 ] && grep -q "^$$expect" $$log; then \
+	    echo "slice-bench-case: $$name failed as expected: $$(grep -m1 "^$$expect" $$log)"; \
+	  else \
+	    echo "slice-bench-case: $$name did not fail with '$$expect' (exit $$status), see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "slice-bench-case: $$((count - failed)) of $$count failed as expected"; \
+	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
