@@ -348,3 +348,70 @@ search, and its draw no longer takes that term. Sign-off of the top at
 8fbff50 (signoff-14 of the top) catches 29 of 30 mutants and 19 of 20 in
 control logic; the survivors are ``saturated`` stuck at 0 and a register
 file's ``read_enable`` stuck at 1, of the kinds listed under Mutants.
+
+Slice bench
+-----------
+
+The bad input of this bench is a fault in ``rtl/cte_slice_cfg.sv``: the
+hold of a group weight access (``access_pending``) with its reset condition
+inverted, so that outside reset the hold is cleared in every cycle. An
+access that arrives with ``dn_valid`` 1 is then lost and never answered.
+The top's bench cannot show it: the hub sends a group weight access only
+when every ``init_done`` is high and, for a HI write or a read, into the
+empty slot that its held ``grant_ready`` makes, so the access always
+reaches the slice in a cycle in which ``dn_valid`` is 0 and the hold is
+never set. This is read from ``cte_cfg_hub`` (its ``take`` and
+``slice_load`` terms) and not proved; a copy of the RTL with the fault
+passes all eleven runs of the top's bench (Verilator, the build of
+``signoff run --only bench``, 2026-12-27). The slice's own
+contract (*Jarosite-CTE interface*, Configuration bus timing) performs such
+an access in the first cycle, from its arrival, in which ``dn_valid`` is 0.
+
+``tb/cte_slice_tb.sv`` drives the slice's ports alone. Slice shares come in
+bursts of 1 to 45 cycles with one to four free cycles between them, to six
+groups three times in four and to any group otherwise; configuration
+requests (LO writes, HI writes, LO and HI reads of the same groups, most HI
+writes after a LO write of the same word) follow each response after zero
+to three cycles, so that many arrive inside a burst. The bench keeps a
+model of the 512 weight words and the staging register and judges, from
+*Jarosite-CTE interface* (Configuration bus timing, Slice registers,
+Bundle split, Latency):
+
+- each group weight access is answered a fixed number of edges after the
+  first cycle, from its arrival, in which ``dn_valid`` is 0, and not
+  before it; a LO write a fixed number of edges after its arrival; every
+  request within 64 cycles, with no error;
+- each read returns the word with the effect of every earlier share's
+  pointer and every earlier write, and each write answers 0;
+- each slice share loads the bundle lanes of its split, with the group's
+  pointer moved, in order and a fixed number of edges after the share;
+- at least 200 group weight accesses arrive with ``dn_valid`` 1.
+
+The fixed numbers are taken from the first access and the first share of
+the run. ``make slice-bench`` builds the bench in Verilator with
+``NUM_BANKS`` 2, 4 and 8 (``scripts/slice_bench.sh``) and runs each; ``make
+slice-bench-case`` runs it on ``tests/cases/slice_bench``, which holds the
+fault above as a patch, and must fail. Both are in CI's third lane.
+
+Run: ``make slice-bench-case slice-bench THREADS=2`` on fe30248
+(2026-12-27, Verilator 5.046, 44 s and 45 s). The three bank counts give
+the same figures, since the stimulus does not depend on the bank count and
+the ports behave alike:
+
+.. code-block:: text
+
+   slice_bench: NUM_BANKS 2: 1474 requests, 1031 group weight accesses, 769 of them arrived with dn_valid 1 and waited up to 45 cycles
+   slice_bench: NUM_BANKS 2: 16602 slice shares, 16602 splits on the bundle lanes; latencies 4 edges (weight access), 2 (other), 6 (split)
+   slice_bench: 3 of 3 bank counts passed, in 45 s
+   slice-bench-case: cfg_pending_reset failed as expected: slice_bench: NUM_BANKS 2: FAIL no response to a HI_WRITE of group 391, 4 edges after the first cycle with dn_valid 0 from its arrival at cycle 13 (cycle 20, NUM_BANKS 2)
+
+The fault fails at 4 and 8 banks with the same line. Four more faults in
+copies of ``cte_split`` outside make, at 4 banks, each fail the bench: the
+pointer written back as the target instead of the one after it (lanes
+``00000001`` loaded where the split gives ``00000010``), the forward of the
+write-back of the read's own edge removed and the forward of the one
+before it removed (a bundle share off by 2 and by 7), and
+``access_taken`` without its ``input_valid`` term (no response to a HI
+write). The bench does not reach the credit path, the flush, the control
+registers or the scan ports, which the top's bench covers through the
+spine, and sends no request before ``init_done``, which the hub never does.

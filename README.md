@@ -52,7 +52,9 @@ both misses of the stalled-lane run are mended, but the slice clock pins'
 window, judged for the first time on this layout, misses and stands in
 `signoff/pending` with its cause. The commits after 9b45416 add that check
 item and its case, run records, documents, the pending list and this
-README; no stage input of either level changed.
+README, and a bench of the slice alone at its own ports (fe30248, `make
+slice-bench`, `runs/function.rst`, Slice bench); no stage input of either
+level changed.
 
 Release 1.1 is commit 5b2fab9, the last release. Its `make signoff` run,
 on 2026-12-25 (`runs/full_signoff.rst`, Release 1.1 run from an empty
@@ -132,6 +134,7 @@ on the slice's abstract and timing views instead of its layout.
 | scan chains shifted | every chain | 44 of 44 (4 slice, 40 top) | `make scan-shift` | 9b45416 |
 | floorplan, channels between slices | at most 10 um | 2.15 um between rows, slices 2.00 um from the spine; every floorplan item passes | `make signoff-floorplan` | 9b45416 |
 | no control output unknown after reset (Icarus, four-state) | none | none | `make fourstate` | 9b45416 |
+| slice alone at its ports, `NUM_BANKS` 2, 4 and 8: group weight accesses that arrive with `dn_valid` 1, read data, splits | pass | pass at all three: 1,474 requests, 769 accesses held up to 45 cycles, 16,602 splits; its bad input fails | `make slice-bench slice-bench-case` | fe30248 |
 | accumulate loop slack, every bank | met in one netlist | +281.4 to +327.6 ps, placed | `make slice-place` (`runs/slice_placement.rst`) | 1c73554 |
 | slice cells (planned 26,000) | at most 52,000 | 40,120 at synthesis, 43,843 routed | signoff-19 | 9b45416 |
 | spine cells (planned 15,000) | at most 30,000 | 23,474 at synthesis | signoff-17 | 9b45416 |
@@ -165,8 +168,8 @@ hand-off views with their read-back (`runs/handoff.rst`), the slice's
 clock spread within its share (fourth attempt, `runs/slice_closure.rst`),
 the integration guide (`doc/integration.rst`), and the project's own
 checks (flat timing and budget table, clock insertion and skew, Vt mix,
-scan shift, floorplan and utilization, four-state), each seen to fail on
-its bad inputs.
+scan shift, floorplan and utilization, four-state, the slice bench), each
+seen to fail on its bad inputs.
 
 Open:
 
@@ -243,6 +246,13 @@ Open:
   output, by reading and not by a proof (`runs/function.rst`, Stalled
   uplink lane), so their mutants, one of which survived the draw at
   149cbbe, are equivalent.
+- The slice holds a group weight access that arrives with `dn_valid` 1
+  until a cycle with `dn_valid` 0; only the slice bench shows that hold,
+  since the hub sends such an access only into an empty slot after every
+  `init_done`, and the top's bench passes with the hold broken. That rule
+  of the hub is read from `cte_cfg_hub`, not proved (`runs/function.rst`,
+  Slice bench). The slice bench sends no request before `init_done` and
+  does not reach the credit path, the flush or the control registers.
 - Static IR drop is judged by sign-off's own `ir` check, with the 1.0% and
   1.5% shares and the register files' power from the locked limits; the
   project writes no drop check of its own.
@@ -293,6 +303,7 @@ Verilog, rumur (only for `make model`), GNU make and Python 3, with the ASAP7 pl
 | `make vt-mix`, `make scan-shift` | the SLVT share of the slice and the spine, and a shift through every scan chain in Verilator |
 | `make check-floorplan`, `make signoff-floorplan` | both placed levels, or both final databases, against the floorplan, utilization and scan targets |
 | `make fourstate` | the four-state reset simulation in Icarus |
+| `make slice-bench`, `make slice-bench-case` | the slice alone at its own ports in Verilator, at `NUM_BANKS` 2, 4 and 8 (`tb/cte_slice_tb.sv`): configuration requests inside bursts of slice shares, read data and splits against a model of the weight words; and the same on its bad input, which must fail |
 | `make slice-clock-report CLOCK_REPORT_DB=... CLOCK_REPORT_TAG=...` | the slice's clock report (`flow/clock_report.tcl`: insertion and spread by corner, the tree's last two levels net by net, the 20 latest and earliest leaves) on any checkpoint; every slice stage writes one in `build/cte_slice/reports/clock_*.txt`, and `scripts/clock_compare.py` joins two or more, `scripts/clock_picture.py` draws one over the routing usage |
 | `make model` | both Murphi models and their broken variants (about 5 minutes, outside CI) |
 | `make flat-cases`, `make vt-mix-cases`, `make scan-shift-cases`, `make slice-finish-cases`, `make check-floorplan-cases`, `make clock-compare-cases` | each check on its bad inputs from `tests/cases/`, each of which must fail |
@@ -304,7 +315,7 @@ lock,design,bench,mutants,coverage` on the top, and the same on the slice;
 the slice through global placement with its checks for unconstrained
 endpoints, unmatched constraints, illegal macros and open supplies, each
 also shown to fail on a bad input from `tests/cases/`, then `signoff run
---early` on that placement; and the top's synthesis, the four-state reset
+--early` on that placement, then the slice bench and its bad input; and the top's synthesis, the four-state reset
 simulation and its bad inputs, the slice views from the CI placement, the
 top's floorplan and power grid, `signoff run --early` on the top's netlist,
 and the floorplan and scan checker on both levels with its own bad inputs.
@@ -331,7 +342,10 @@ beside that run's slice and top stages. A clean clone of 149cbbe failed at
 `CI_CORES=4` (3,190 s) in its four-state simulation, which Icarus Verilog
 could not elaborate on the new merge; 8fbff50 mends that, and a clean
 clone of be1ed8c passed at `CI_CORES=4` in 2,753 s, beside the top's
-sign-off runs and the project's checks.
+sign-off runs and the project's checks. A clean clone of fe30248 (the
+slice bench in the third lane) passed at `CI_CORES=14` in 706 s with an
+empty `HOME`, alone on the machine: 13 targets, the third lane the
+longest, ending with `slice-bench` (41 s) and `slice-bench-case` (38 s).
 
 A stage is run again when the content of its inputs changes, and the thread
 count (8 at both levels, 12 for the slice's detailed routing and ECO and
